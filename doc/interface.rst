@@ -1,0 +1,381 @@
+Cozad-NTT interface
+===================
+
+Cozad-NTT computes number-theoretic transforms, polynomial multiplies and SHAKE hashes for ML-KEM (FIPS 203) and ML-DSA (FIPS 204). The core sends commands and data on a 128-bit stream and receives results on another. Software on the coprocessor's control bus reads status and error records and injects errors over a 32-bit AXI4-Lite port. Three lines report completion and errors to the core's machine-check logic. The block also carries the L2 neighbor's store bus from its west edge to its east edge.
+
+This document specifies what is seen at the ports and registers. Internal structure is in the design specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - 1.2 GHz memory fabric clock
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - reset of the ``clk`` domain, active low
+   * - ``axi_clk_en``
+     - in
+     - 1
+     - ``clk``
+     - AXI clock phase, high in alternate ``clk`` cycles
+   * - ``s_axi_aresetn``
+     - in
+     - 1
+     - async
+     - reset of the AXI slave, active low
+   * - ``host_in_valid``, ``host_in_ready``, ``host_in_data[127:0]``
+     - in, out, in
+     - 1, 1, 128
+     - ``clk``
+     - command and data stream from the core
+   * - ``host_out_valid``, ``host_out_ready``, ``host_out_data[127:0]``
+     - out, in, out
+     - 1, 1, 128
+     - ``clk``
+     - result stream to the core
+   * - ``mc_done``
+     - out
+     - 1
+     - ``clk``
+     - one-cycle pulse when a command completes
+   * - ``mc_error_recovered``
+     - out
+     - 1
+     - ``clk``
+     - one-cycle pulse when an error was recovered
+   * - ``mc_error_fatal``
+     - out
+     - 1
+     - ``clk``
+     - high from an uncorrectable error until ``rst_n``
+   * - ``s_axi_*``
+     - 
+     - 
+     - ``axi_clk``
+     - AXI4-Lite slave, 12-bit address, 32-bit data (AW, W, B, AR, R channels, no PROT)
+   * - ``l2_in[295:0]``
+     - in
+     - 296
+     - ``clk``
+     - through bus from the west neighbor (data 255:0, ECC 287:256, control 295:288)
+   * - ``l2_out[295:0]``
+     - out
+     - 296
+     - ``clk``
+     - through bus to the east neighbor
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - 
+     - scan shift enable and test mode, both 0 in functional operation
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - 16, 16
+     - ``clk``
+     - scan chain inputs and outputs
+
+A transfer takes place on a rising ``clk`` edge at which valid and ready are both high. ``host_out_ready`` may be held high, toggled or driven at random. Once ``host_out_valid`` is high, it and ``host_out_data`` stay unchanged until the transfer. ``host_in_valid`` may be raised and lowered by the core at any time.
+
+Clocks
+------
+
+``clk`` runs at 1.2 GHz (833.3 ps). The AXI clock ``axi_clk`` is ``clk`` gated to every second edge, 600 MHz, so the two are synchronous. The chip's clock generator drives ``axi_clk_en`` high in alternate ``clk`` cycles. When ``axi_clk_en`` is sampled high at ``clk`` edge *n*, ``axi_clk`` rises at edge *n* + 1. The AXI master's clock must rise on those same edges. The AXI ports are timed against ``axi_clk`` with 667 ps of input and output delay. ``axi_clk_en`` must keep toggling during an AXI reset.
+
+Polynomial slots
+----------------
+
+The unit holds eight polynomials of 256 coefficients, in slots 0 to 7. Slots 0 to 3 form group A and slots 4 to 7 group B. A coefficient is stored canonical, in [0, *q*), for the modulus of the command that wrote it. Slot contents survive every reset, but a command cut short by a reset leaves its destination slot partly written.
+
+Commands
+--------
+
+A command is one 128-bit beat on ``host_in``, followed by its data beats for LOAD and HASH_ABSORB. Commands run one at a time, in order, and each sees the results of every earlier command. A command beat is accepted only when the unit can start it at once, so the core sees ``host_in_ready`` low while an earlier command runs. The data beats of a LOAD or HASH_ABSORB follow its command beat and are accepted as the unit consumes them. Result beats of UNLOAD and HASH_SQUEEZE appear on ``host_out`` in order.
+
+``mc_done`` pulses for one cycle when a command completes, that is, when its last result is written to a slot, absorbed into the hash state, or transferred on ``host_out``. The next command beat can be accepted in the same cycle.
+
+Command beat
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Use
+   * - 3:0
+     - ``opcode``
+     - see the command table
+   * - 4
+     - ``modulus``
+     - 0: *q* = 3329 (ML-KEM), 1: *q* = 8380417 (ML-DSA)
+   * - 10:8
+     - ``src0``
+     - first source slot
+   * - 14:12
+     - ``src1``
+     - second source slot
+   * - 18:16
+     - ``dst``
+     - destination slot
+   * - 22:20
+     - ``aux``
+     - scratch slot of NTT, INTT and BMUL
+   * - 24
+     - ``shake256``
+     - HASH_INIT: 0 SHAKE128, 1 SHAKE256
+   * - 25
+     - ``last``
+     - HASH_ABSORB: the message ends with these bytes
+   * - 47:32
+     - ``count``
+     - HASH_ABSORB: bytes; HASH_SQUEEZE: beats
+   * - all others
+     - reserved
+     - ignored, written as 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Command
+     - Operation
+     - Slot rule
+   * - 1
+     - LOAD
+     - 64 data beats into ``dst``
+     - any ``dst``
+   * - 2
+     - UNLOAD
+     - 64 result beats from ``src0``
+     - any ``src0``
+   * - 3
+     - NTT
+     - ``dst`` = NTT(``src0``)
+     - ``dst`` and ``aux`` in different groups; ``src0`` differs from both, in the group of ``aux`` for *q* = 3329 and of ``dst`` for *q* = 8380417
+   * - 4
+     - INTT
+     - ``dst`` = NTT\ :sup:`-1`\ (``src0``)
+     - as NTT
+   * - 5
+     - PMUL
+     - ``dst[i]`` = ``src0[i]`` x ``src1[i]`` mod *q*
+     - ``src0`` and ``src1`` different, in one group; ``dst`` in the other
+   * - 6
+     - BMUL
+     - ``dst`` = MultiplyNTTs(``src0``, ``src1``), *q* = 3329 only
+     - ``src0``, ``src1`` and ``aux`` different, in one group; ``dst`` in the other
+   * - 7
+     - HASH_INIT
+     - start a SHAKE128 or SHAKE256 message
+     - none
+   * - 8
+     - HASH_ABSORB
+     - absorb ``count`` bytes from ceil(``count``/16) data beats
+     - none
+   * - 9
+     - HASH_SQUEEZE
+     - ``count`` beats of hash output
+     - none
+   * - 10
+     - SAMPLE
+     - ``dst`` = SampleNTT (``modulus`` 0) or RejNTTPoly (``modulus`` 1) of the SHAKE128 output
+     - any ``dst``
+
+NTT and INTT are the transforms of FIPS 203 (Algorithms 9 and 10, 7 layers) for *q* = 3329 and of FIPS 204 (Algorithms 41 and 42, 8 layers) for *q* = 8380417, including the final scaling of the inverse. Each layer reads the slot that the previous layer wrote and writes a slot of the other group, so the layers alternate between ``dst`` and ``aux``, and the last one writes ``dst``. This is why the group of ``src0`` depends on the number of layers. BMUL is MultiplyNTTs of FIPS 203 (Algorithm 11). NTT, INTT and BMUL leave ``src0`` and ``src1`` unchanged and the ``aux`` slot undefined. Every result is canonical in [0, *q*) and bit-exact to those algorithms, given canonical operands. Operands written under the other modulus give undefined results.
+
+HASH_INIT clears the hash state. HASH_ABSORB appends ``count`` bytes to the message. With ``last`` set, the message ends, the padding of FIPS 202 (Section 6.2) is applied and the hash enters its output phase. HASH_SQUEEZE returns the next ``count`` x 16 bytes of the SHAKE output, continuing where the previous HASH_SQUEEZE stopped. SAMPLE reads the output of a SHAKE128 hash and fills ``dst`` by FIPS 203 Algorithm 7 (SampleNTT) or FIPS 204 Algorithm 30 (RejNTTPoly). After SAMPLE the hash output position is undefined, so the next hash starts with HASH_INIT. A ``count`` of 0 completes at once.
+
+An illegal command ends as an uncorrectable error. A command is illegal when its opcode is 0 or above 10, its slots break the rule above, BMUL has ``modulus`` 1, HASH_ABSORB comes after the message has ended, HASH_ABSORB without ``last`` has a ``count`` that is not a multiple of 8, HASH_SQUEEZE comes before the message has ended, or SAMPLE comes before a SHAKE128 message has ended. A hash is in its output phase only from a HASH_ABSORB with ``last`` until the next HASH_INIT or SAMPLE. After a SAMPLE, every hash command but HASH_INIT is illegal. SAMPLE starts at the current output position, so a HASH_SQUEEZE before it moves the samples along the stream.
+
+Data beats
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Beat *k*
+   * - LOAD, UNLOAD
+     - coefficient 4\ *k* + *i* in bits 32\ *i* + 22 to 32\ *i* (*i* = 0 to 3); bits 32\ *i* + 31 to 32\ *i* + 23 are 0
+   * - HASH_ABSORB
+     - message bytes 16\ *k* to 16\ *k* + 15, byte 16\ *k* in bits 7:0; bytes past ``count`` are ignored
+   * - HASH_SQUEEZE
+     - output bytes 16\ *k* to 16\ *k* + 15 of this command, the first in bits 7:0
+
+A LOAD lane whose 32 bits are *q* or more ends the command as an uncorrectable error, after the beat that holds it. Earlier beats are written, and the four coefficients of that beat are undefined.
+
+Cycle counts
+~~~~~~~~~~~~
+
+The counts run from the cycle in which the command beat is accepted to the ``mc_done`` pulse, with no error and ``host_out_ready`` held high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Cycles
+   * - NTT, INTT, *q* = 8380417
+     - at most 376
+   * - NTT, INTT, *q* = 3329
+     - at most 376
+   * - PMUL
+     - at most 100
+   * - BMUL
+     - at most 220
+   * - LOAD, UNLOAD
+     - 64 beats at one beat a cycle, plus at most 16
+   * - HASH_SQUEEZE
+     - one beat a cycle, plus 24 cycles for each permutation
+
+Errors
+------
+
+Every bank word carries an even parity bit for each coefficient, and each butterfly checks its multiply, reduction and modular adds by residues mod 15. A check fails on a parity error in a word that an NTT, INTT, PMUL or BMUL reads, or on a residue error in a butterfly.
+
+On such an error the unit stops issuing, lets its pipeline drain, and runs the failed pass again from its first cycle, reading the same source slots, which a pass never overwrites. A pass is one layer of an NTT or INTT, the PMUL, or one of the two passes of a BMUL. If the second run is clean, ``mc_error_recovered`` pulses once at its end and the command goes on. A second failure of the same pass ends the command as an uncorrectable error, whatever the unit or the kind of the second failure.
+
+An UNLOAD checks both words of a beat before it offers the beat. On a parity error it reads them once more. If the second read is clean the beat is sent and ``mc_error_recovered`` pulses. Otherwise the command ends as an uncorrectable error and the beat is not sent. LOAD and SAMPLE only write, and their words are checked by the next command that reads them.
+
+An uncorrectable error leaves the destination and ``aux`` slots of its command undefined. It raises ``mc_error_fatal``, which stays high until the ``clk`` domain is reset. From then on the unit accepts no beat on ``host_in``, offers none on ``host_out``, starts no command and pulses no ``mc_done``. The AXI registers stay readable. Software reads the cause from ``ERR_LOG``, and the core resets the unit with ``rst_n``.
+
+Registers
+---------
+
+The registers are 32 bits wide at word addresses, and address bits 1:0 are ignored. A read of an unmapped address returns 0 with SLVERR. A write to an unmapped address or to a read-only register has no effect and returns SLVERR. A write acts only on the bytes whose ``wstrb`` bit is set. Every other access returns OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x435A4E01
+     - block identifier
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``pause``: no command beat is accepted while set; a running command completes
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 busy (a command runs), bit 1 fatal, bit 2 hash in output phase, bit 3 paused and idle
+   * - 0x00C
+     - ``EVENTS``
+     - W1C
+     - 0
+     - bit 0 done, bit 1 recovered, bit 2 fatal; each set by its event until cleared by writing 1
+   * - 0x010
+     - ``ERR_LOG``
+     - RO, write clears
+     - 0
+     - first error since cleared: bit 31 valid, bit 30 fatal, bits 27:24 cause, 23:20 opcode, 19:16 unit, 15:8 pass
+   * - 0x014
+     - ``INJECT``
+     - RW
+     - 0
+     - bits 1:0 kind (0 none, 1 residue, 2 parity), bit 2 every access, bits 5:4 butterfly, bits 10:8 bank
+   * - 0x018
+     - ``DONE_COUNT``
+     - RO
+     - 0
+     - commands completed, wrapping
+   * - 0x01C
+     - ``RECOVERED_COUNT``
+     - RO
+     - 0
+     - errors recovered, wrapping
+   * - 0x020
+     - ``LAST_CYCLES``
+     - RO
+     - 0
+     - cycles from acceptance to ``mc_done`` of the last completed command, saturating
+
+``ERR_LOG`` causes are 1 residue, 2 parity, 3 illegal command, 4 LOAD value out of range. The unit field holds the butterfly (0 to 3) of a residue error and the bank (0 to 7) of a parity error. The pass field holds the layer (0 for the first layer run) of an NTT or INTT, the pass (0 or 1) of a BMUL, 0 for a PMUL and an illegal command, and the beat of an UNLOAD or LOAD. Bit 30 is set when that error ended its command, that is, when its pass or beat failed a second time, and at once for an illegal command or a LOAD value out of range. An error is logged only while bit 31 is clear, so a later uncorrectable error does not change a log that holds an earlier recovered one. Any write to ``ERR_LOG`` clears it, whatever its strobes.
+
+``INJECT`` forces a failure of one check. Kind 1 corrupts the residue check of the selected butterfly for the next item that it processes, and kind 2 the parity check of the next read of the selected bank by an NTT, INTT, PMUL, BMUL or UNLOAD. The stored word is not changed. With bit 2 clear the injection acts once and the register then reads 0. With bit 2 set it acts on every such item or read until the register is written again. A once injection therefore recovers through the replay, and an every-access injection ends as an uncorrectable error.
+
+Writes reach the ``clk`` domain as a single ``clk``-cycle action, and every ``clk`` event is held in ``EVENTS`` until software clears it, so no event or write is lost or repeated at either phase of ``axi_clk``.
+
+Resets
+------
+
+Each reset is synchronized to its own clock, on assertion as well as release, so it takes effect a few cycles after its pin changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Takes effect
+     - Released
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - at the 4th rising ``clk`` edge after ``rst_n`` falls
+     - at the 4th rising ``clk`` edge after ``rst_n`` rises
+   * - ``s_axi_aresetn``
+     - 4 ``axi_clk`` cycles, with ``axi_clk_en`` toggling
+     - at the 2nd rising ``axi_clk`` edge after ``s_axi_aresetn`` falls
+     - at the 2nd rising ``axi_clk`` edge after ``s_axi_aresetn`` rises
+
+``rst_n`` alone resets the ``clk`` domain. The running command is abandoned, with its destination slot partly written, and partial LOAD or HASH_ABSORB data is dropped, so the core sends the whole command again. The hash state is cleared to an empty SHAKE128 message. The registers take their reset values and ``mc_error_fatal`` falls. While the domain is in reset ``host_in_ready``, ``host_out_valid`` and the ``mc_`` lines are low. In the first cycle after release ``host_in_ready`` is high and a command beat is accepted. The AXI slave keeps running. From two ``clk`` cycles after ``rst_n`` falls until the domain is released, ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low. An access accepted before that window but not yet performed when the domain enters reset is answered with SLVERR and has no effect, so the master always gets its response. The first access after release is accepted at the first ``axi_clk`` edge at which the domain is out of reset.
+
+``s_axi_aresetn`` alone resets the AXI slave. An access in progress is dropped without a response, as the master is reset with it. ``s_axi_bvalid``, ``s_axi_rvalid`` and the three ready outputs are low while the slave is in reset. The ``clk`` domain and its registers are not affected, and a write whose action has already reached the ``clk`` domain takes effect. The first access after release is accepted at the first ``axi_clk`` edge after release.
+
+Both resets together reset both domains as above. ``axi_clk`` keeps running during either reset as long as ``axi_clk_en`` toggles.
+
+Through bus
+-----------
+
+``l2_out`` equals ``l2_in`` of exactly two ``clk`` cycles earlier. The two register ranks are not reset and run in every functional state of the unit, in reset too. In scan shift they are part of the chains.
+
+Scan
+----
+
+In functional operation ``scan_en`` and ``test_mode`` are 0. In shift mode both are 1 and ``clk`` runs at up to 100 MHz. Every register is on one of 16 chains from ``scan_in[i]`` to ``scan_out[i]``, except the reset synchronizers, which test mode bypasses from the reset pins. Every clock gate is open while ``scan_en`` is high, so ``axi_clk`` equals ``clk`` in shift. The chain order and lengths are given in the integration notes.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two commands on one slot
+     - Commands run in order; each sees every earlier result
+   * - An AXI read and write of one register accepted on the same ``axi_clk`` edge
+     - The read returns the value before the write
+   * - ``EVENTS`` cleared in the cycle its event sets it
+     - The bit stays set
+   * - ``ERR_LOG`` cleared in the cycle an error is logged
+     - The new error is logged
+   * - ``INJECT`` written in the cycle a once injection acts
+     - The written value stands
+   * - ``INJECT`` written while a command runs
+     - It acts from the next item or read of the selected unit
+   * - Errors in several units in one cycle
+     - One failure of the pass; the log takes the residue error of the lowest butterfly, else the parity error of the lowest bank
+   * - ``pause`` set while a command runs
+     - The command completes; the next command beat waits
+   * - ``rst_n`` during a LOAD, UNLOAD or hash command
+     - The command is abandoned; see Resets

@@ -1,0 +1,520 @@
+Cozad-NTT design specification
+==============================
+
+Cozad-NTT is the lattice-polynomial and hash unit of the mainframe's post-quantum coprocessor. The chip carries eight of them, one beside each core, and this specification describes one instance. The unit runs the number-theoretic transforms, polynomial multiplies, SHAKE hashes and rejection samplers of ML-KEM (FIPS 203) and ML-DSA (FIPS 204) on commands from its core, and it carries the store bus of its L2 neighbor from the west edge to the east edge. The ports, registers and commands are specified in the Cozad-NTT interface specification.
+
+The block is hardened flat as one level, ``cozad_ntt``, on ASAP7 for 1.2 GHz at the slow corner (SS, 0.63 V, 100 C). It is estimated at about 51,000 standard cells as placed, plus eight 128x64 two-port register-file macros (``fakeregfile_128x64``) that hold the coefficients. Four butterfly units work on the eight coefficient banks, a Keccak-f[1600] engine runs one round per cycle, and a sampler turns SHAKE128 output into coefficients.
+
+The banking follows the conflict-free ping-pong addressing of the reference FPGA accelerator document (FPGA Dynamic Partial Reconfiguration: Agile Post-Quantum Cryptography Acceleration and Microarchitecture, Section 4.1.2), and the Keccak engine its state register closed around combinational rounds (Section 4.3.1), here at one round per cycle instead of two. The partial reconfiguration and the masking described in that document are not used.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instance
+     - Function
+     - Cells (estimate)
+   * - ``host_if``
+     -
+     - host stream registers and skid buffers, command and data demultiplexing
+     - 2,000
+   * - ``seq``
+     -
+     - command decode and legality, pass scheduling, bank addresses, replay and error control
+     - 2,000
+   * - ``keccak``, ``keccak_round``
+     - ``u_keccak``
+     - 1600-bit state, one round per cycle, SHAKE128 and SHAKE256 absorb, padding and squeeze
+     - 10,000
+   * - ``sampler``
+     - ``u_sampler``
+     - SampleNTT and RejNTTPoly from SHAKE128 output into a slot
+     - 1,000
+   * - ``bfu`` x 4
+     - ``lanes[p].u_bfu``
+     - forward, inverse, multiply and paired butterflies with mod-15 residue checks
+     - 7,000 each
+   * - ``twiddle_rom``
+     - ``u_rom``
+     - zeta tables of both moduli, four read ports
+     - 3,000
+   * - ``bank_xbar``
+     -
+     - routes four bank words to the butterflies and the results back
+     - 3,000
+   * - ``bank`` x 8
+     -
+     - macro wrapper, parity generation and check, parity injection
+     - 300 each
+   * - ``axi_regs``
+     -
+     - AXI4-Lite protocol on ``axi_clk``, register file on ``clk``
+     - 1,500
+   * - ``l2_thru``
+     -
+     - two free-running ranks of 296 flops
+     - 900
+   * - ``clk_rst``, ``clock_gate``, ``reset_sync``
+     - ``u_clk_rst``
+     - AXI clock gate, phase flop, reset synchronizers
+     - 50
+
+The estimates add up to about 54,000 cells before placement buffers. The number of butterflies, B, is 4. The requirement allows 2 to 4 butterflies, and the bank map below delivers a cube of four butterflies a cycle, which splits evenly only for 2 or 4, so B = 3 is excluded. Cells are counted at the first synthesis and again at the first placement, since 51,000 is a placed count, and B is set to whichever of 2 and 4 brings the placed count nearer 51,000. The placement run record states the choice. At B = 2 a layer takes 77 cycles and an 8-layer transform 616, within the limit of 1024/B + 120 = 632 cycles but above the counts of the interface specification, which are those of B = 4.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Drives
+   * - ``clk``
+     - port ``clk``
+     - 833.3 ps (functional), 10 ns (scan shift)
+     - every register but the AXI protocol registers, and the banks
+   * - ``axi_clk``
+     - ``u_clk_rst.u_axi_gate`` on ``clk``
+     - 1,666.7 ps
+     - AXI4-Lite protocol registers
+
+``axi_clk`` is ``clk`` passed by a clock gate (``ICGx1_ASAP7_75t_R`` inside the ``clock_gate`` wrapper) in alternate cycles, so it is a generated clock of ``clk`` and every path between the two is timed as synchronous. The chip's clock generator drives ``axi_clk_en`` high in alternate ``clk`` cycles. The pin is captured in the port flop ``axi_clk_en_q``, which drives the gate's enable, so ``axi_clk`` rises at the ``clk`` edge after the one that samples ``axi_clk_en`` high. The same flop gives ``axi_phase``, which is high in the ``clk`` cycle that ends with an ``axi_clk`` edge. No reset is ORed into the gate, and ``rst_n`` stays off ``axi_clk_en_q``, so ``axi_clk`` keeps running through a reset of the ``clk`` domain. In scan shift ``scan_en`` opens the gate, so ``axi_clk`` equals ``clk``.
+
+Only the AXI protocol registers run on ``axi_clk``. The control, status, error log, inject and counter registers run on ``clk``. An AXI write reaches them as a strobe of exactly one ``clk`` cycle, qualified by ``axi_phase``, and AXI read data are taken from them at the accepting ``axi_clk`` edge. Every ``clk`` event is held in a sticky bit until software clears it, so no pulse is lost between the two clocks.
+
+Each reset is synchronized to its own clock on assertion as well as release, so every path from a reset is a timed path of that clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Synchronizer
+     - Output
+     - High
+     - Minimum low time
+   * - ``rst_n``
+     - ``u_core_sync``, three stages and the reset register on ``clk``
+     - ``rst_core``
+     - from the 4th rising ``clk`` edge after the pin falls to the 4th after it rises
+     - 8 ``clk`` cycles
+   * - ``rst_n``
+     - same, OR of stage 2, stage 3 and ``rst_core``
+     - ``rst_core_window``
+     - from the 2nd rising ``clk`` edge after the pin falls until ``rst_core`` falls
+     -
+   * - ``s_axi_aresetn``
+     - ``u_axi_sync``, two stages on ``axi_clk``
+     - ``rst_axi``
+     - from the 2nd rising ``axi_clk`` edge after the pin falls to the 2nd after it rises
+     - 4 ``axi_clk`` cycles
+
+Control registers reset synchronously from ``rst_core`` or ``rst_axi``, because ASAP7 scan flops have no asynchronous reset. Datapath registers are not reset. While ``rst_core`` is high, ``host_in_ready``, ``host_out_valid`` and the ``mc_`` outputs are low. The extra stage of ``u_core_sync`` opens ``rst_core_window`` two cycles before ``rst_core``, and from then until release the three AXI ready outputs are low. An access that was accepted before the window but not performed when ``rst_core`` rises is answered with SLVERR, so the master always gets its response and no write is lost without one. The 8-cycle minimum of ``rst_n`` holds ``rst_core`` for at least four ``axi_clk`` edges, so the AXI side always sees the reset and answers a pending access. ``axi_clk_en`` must keep toggling during an AXI reset, because ``u_axi_sync`` and the AXI registers see the reset only on ``axi_clk`` edges.
+
+The synchronizer flops are plain flops named ``*_sync_q``, and the flow keeps them out of the scan chains. With ``test_mode`` high both synchronizers are bypassed, so ``rst_core`` and ``rst_core_window`` follow ``~rst_n`` and ``rst_axi`` follows ``~s_axi_aresetn`` and scan controls every reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clock
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` at 1.2 GHz, ``axi_clk`` at 600 MHz
+     - normal operation
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk`` at 100 MHz, every clock gate open
+     - scan shift through 16 chains stitched by location
+
+Butterfly pipeline
+------------------
+
+A coefficient is 23 bits, canonical in [0, q), with q = 3329 or 8380417 chosen by each command. The path from the bank read address to the bank write takes 13 cycles for every butterfly mode, against the limit of 14. The butterfly unit itself takes exactly 9 clock edges, from its input registers at cycle 3 to its outputs at cycle 11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Forward and multiply
+     - Inverse
+   * - 0
+     - read address registered at the bank pins
+     - same
+   * - 1
+     - bank read (218 ps, 240 ps with the 10% derate of a typical-only model), operand registers beside the bank
+     - same
+   * - 2
+     - parity check, read crossbar into the butterfly input registers
+     - same
+   * - 3
+     - operands pass
+     - a + b and b - a mod q
+   * - 4 to 6
+     - z x b, 23 x 23 bits
+     - z x (b - a)
+   * - 7 to 10
+     - reduction mod q, keeping the quotient for the residue check
+     - same
+   * - 11
+     - a + zb and a - zb mod q, canonical
+     - both results halved mod q
+   * - 12
+     - write crossbar, parity generation, result registers beside the bank
+     - same
+   * - 13
+     - bank write
+     - same
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``in_mode``
+     - Outputs
+     - Used by
+   * - 0 (FWD)
+     - x = a + zb, y = a - zb
+     - forward layers, and multiplies with a = 0
+   * - 1 (INV)
+     - x = (a + b)/2, y = z(b - a)/2
+     - inverse layers
+   * - 2 (PAIR)
+     - x = p + zb, y = 0, with p the reduced product of the neighbor lane
+     - second pass of BMUL, lanes 1 and 3
+
+The residue checker runs beside cycles 3 to 11. It checks the integer product against the operands mod 15, the reduction as product = quotient x q + remainder mod 15, and each modular add and subtract with its correction, and it flags the item by cycle 12. The halvings scale an inverse transform by 2^-layers, which is 2^-7 = 3303 mod 3329 for ML-KEM and 2^-8 = 8347681 mod 8380417 for ML-DSA, the final factors of FIPS 203 Algorithm 10 and FIPS 204 Algorithm 42, so no scaling pass is needed.
+
+NTT schedule
+------------
+
+The forward transform has layers with butterfly bit b = 7 down to 1 for ML-KEM (FIPS 203 Algorithm 9) and 7 down to 0 for ML-DSA (FIPS 204 Algorithm 41). A butterfly of layer b pairs coefficients a and a + 2^b. The inverse transform runs the same layers in the opposite order. Each layer issues 128 butterflies, four per cycle, in 32 cycles. The twiddle of the butterfly with lower index a is entry 2^(7-b) + (a >> (b+1)) of the zeta table in a forward layer and entry 2^(8-b) - 1 - (a >> (b+1)) in an inverse layer, which ``u_rom`` delivers one cycle after the index on each of its four ports.
+
+Any butterfly of a layer can depend on the last word written by the layer before, so a layer's first read follows the cycle of the previous layer's last write. A layer therefore costs 32 + 13 = 45 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Passes
+     - Cycles of the passes
+     - Limit
+   * - NTT, INTT, q = 8380417
+     - 8 layers
+     - 8 x 45 = 360
+     - 376
+   * - NTT, INTT, q = 3329
+     - 7 layers
+     - 7 x 45 = 315
+     - 376
+   * - PMUL
+     - 1
+     - 64 + 13 = 77
+     - 100
+   * - BMUL
+     - 2
+     - (32 + 13) + (128 + 13) = 186
+     - 220
+
+The requirement limits a 256-point transform to 1024/B + 120 cycles, 376 at B = 4. The eight layers take 1024/B + 104 = 360, which leaves 16 cycles for command start (acceptance, decode and the first read address) and done (``mc_done`` after the last write). The same 16-cycle allowance holds for the other commands. There is no command queue. A command beat is accepted only when the command can start at once, so the count from acceptance to ``mc_done`` is the command's own run time.
+
+Each pass reads one slot and writes a slot in the other group, so its source is intact for a replay. A transform alternates its writes between ``dst`` and the scratch slot ``aux``, which lie in different groups, so that the last layer writes ``dst``. Layer *i* of an *L*-layer transform writes ``dst`` when *L* - 1 - *i* is even and ``aux`` when it is odd. The first layer reads ``src0``, which therefore lies in the group of ``aux`` for the seven layers of ML-KEM and in the group of ``dst`` for the eight layers of ML-DSA. ``src0`` is never written, and ``aux`` holds no defined value after the command. The first arrangement, in which the passes alternated between ``src0`` and ``dst``, left the result of an 8-layer transform in ``src0`` (DR-14).
+
+Bank map
+--------
+
+The eight banks hold the eight polynomial slots. Banks 0 to 3 form group A (slots 0 to 3) and banks 4 to 7 group B (slots 4 to 7). A slot has 128 words of two coefficients, word w holding coefficients 2w and 2w + 1 with an even parity bit each in bits 47:0. Bits 63:48 are written as zero.
+
+For slot s, the group is g = s >> 2 and the skew is j = s & 3. Word w of slot s is stored in bank 4g + (m(w) XOR j), row 32j + (w >> 2), where m(w) is a 2-bit linear function of the seven word bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit of m(w)
+     - Value
+   * - 0
+     - w0 XOR w2 XOR w4 XOR w6
+   * - 1
+     - w1 XOR w3 XOR w5
+
+The four words of a row (w >> 2 fixed) take all four values of m, so each row of a slot spans its group's four banks, and each slot owns 32 rows of every bank in its group. The skew j places word w of different slots of a group in different banks, which lets a multiply read the same word of two or three slots in one cycle. As examples, word 0 of slot 5 is in bank 5, row 32, and word 13 of slot 2 (m = 2) is in bank 0, row 67.
+
+A transform cycle works on a cube of four words that differ in two word bits E1 and E2. The cube holds four complete butterflies, and m maps E1 and E2 to independent vectors, so the four words lie in four different banks of the source group and are written to four different banks of the destination group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Butterfly bit b
+     - Coefficient distance
+     - Cube word bits E1, E2
+     - m of the two bits
+   * - 0 (ML-DSA only)
+     - 1
+     - 0, 1 (each word holds one butterfly)
+     - 1, 2
+   * - 1
+     - 2
+     - 0, 1
+     - 1, 2
+   * - 2
+     - 4
+     - 1, 0
+     - 2, 1
+   * - 3
+     - 8
+     - 2, 3
+     - 1, 2
+   * - 4
+     - 16
+     - 3, 2
+     - 2, 1
+   * - 5
+     - 32
+     - 4, 5
+     - 1, 2
+   * - 6
+     - 64
+     - 5, 4
+     - 2, 1
+   * - 7
+     - 128
+     - 6, 5
+     - 1, 2
+
+For b >= 1, E1 = b - 1 is the word bit of the butterfly's distance and E2 = (b - 1) XOR 1, except that E2 = 5 when b - 1 = 6. The 32 cubes of a layer are issued in increasing order of the five remaining word bits. Every transform cycle reads all four source banks and writes all four destination banks.
+
+PMUL takes 64 cycles. Each cycle reads words w and w' of both operands, where w' differs from w in word bit 1 when the skews of ``src0`` and ``src1`` XOR to 1 and in word bit 0 otherwise. The four reads then fall in four different banks. The four butterflies form the four products as FWD with a = 0 and write the two result words to two banks of the other group. A multiply cycle therefore writes two destination banks, not four.
+
+BMUL (MultiplyNTTs of FIPS 203 Algorithm 11, q = 3329) runs two passes on the operands f (``src0``) and g (``src1``) and the scratch slot ``aux``, all in one group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Cycles
+     - Reads
+     - Butterflies
+     - Writes
+   * - 1
+     - 32
+     - a cube of four words of g (word bits 0 and 1), four banks
+     - each lane forms h = gamma x g1 for one word
+     - h into the same words of ``aux``, four banks of the same group
+   * - 2
+     - 128
+     - word w of f, g and ``aux``, three banks
+     - lanes 0 and 2 form f0 g0 and f0 g1, lanes 1 and 3 (PAIR) add f1 h and f1 g0 to them
+     - (c0, c1) into word w of ``dst``, one bank
+
+For word w = 2i + k (k = 0 or 1), gamma is zetas[64 + i] when k = 0 and q - zetas[64 + i] when k = 1, read from the ML-KEM zeta table with the negate of ``u_rom``. The second pass gives c0 = f0 g0 + f1 h and c1 = f0 g1 + f1 g0, which is BaseCaseMultiply (FIPS 203 Algorithm 12). It starts after the last write of the first, so BMUL takes 186 cycles plus start and done.
+
+LOAD and UNLOAD move the two words of a beat (2k and 2k + 1, which differ in m bit 0) through two banks a cycle. SAMPLE writes one word a cycle.
+
+The map is proved by a script that walks every cycle of every layer, transform, modulus, multiply and stream for every legal choice of slots. It checks four reads and four writes in distinct banks for a transform cycle, four reads and two distinct writes for a PMUL cycle, that each schedule covers every word once, and that the schedules give the reference results. The RTL asserts that no cycle addresses a bank twice.
+
+Error detection and replay
+--------------------------
+
+Each bank word carries an even parity bit per coefficient, generated at cycle 12 and checked at cycle 2 of the read. Each butterfly checks its multiply, reduction and modular adds under mod-15 residues. A check fails on a parity error in a word read by NTT, INTT, PMUL or BMUL, or on a residue error.
+
+A pass is one layer of a transform, the PMUL, or one of the two passes of a BMUL. On a failed check the sequencer stops issuing, lets the items in flight drain through the 13-cycle pipeline, and runs the pass again from its first cycle. The pass reads slots that it never writes, so the second run reads the same input and rewrites every word of the destination. A clean second run pulses ``mc_error_recovered`` at its end and the command goes on. A second failure in the same pass, of either kind and in any unit, ends the command as an uncorrectable error.
+
+UNLOAD checks both words of a beat before offering it. A parity error causes one more read of the two words, and the beat is sent if that read is clean. LOAD and SAMPLE only write, so their words are checked by the next command that reads them.
+
+After an uncorrectable error ``mc_error_fatal`` stays high, and the unit accepts no beat, offers none and starts no command until ``rst_n``. With no command queue, nothing is left waiting to run on wrong data. The error log and the inject register are specified in the interface specification, section Registers. Parity injection acts on the check of the next read of the selected bank and residue injection on the check of the next item of the selected butterfly. Neither changes stored data, so a once injection recovers through the replay and an every-access injection ends as uncorrectable.
+
+Keccak engine and sampler
+-------------------------
+
+The Keccak engine holds the 1600-bit state in ``state_q`` and computes one round of Keccak-f[1600] (FIPS 202, Sections 3.2 to 3.4) per cycle, 24 cycles per permutation. It absorbs 16 bytes a beat at the rates of SHAKE128 (168 bytes) and SHAKE256 (136 bytes). Neither rate is a whole number of beats, so an absorb beat that is not the last carries 16 or 8 bytes, and a HASH_ABSORB without ``last`` has a byte count that is a multiple of 8. The last beat applies the SHAKE suffix and pad10*1 (FIPS 202, Sections 5.1 and 6.2), permutes, and puts the engine in its squeeze phase, where each beat returns the next 16 output bytes and a new permutation starts whenever the rate is used up. A reset leaves an empty SHAKE128 message in the absorb phase.
+
+The sampler takes the SHAKE128 squeeze stream 16 bytes a beat and parses it in groups of 3 bytes across beat boundaries. For q = 3329 it forms two 12-bit candidates per group and keeps those below 3329 (SampleNTT, FIPS 203 Algorithm 7). For q = 8380417 it forms one 23-bit candidate per group, with the top bit of the third byte cleared, and keeps it if below 8380417 (RejNTTPoly, FIPS 204 Algorithm 30). It writes at most one word of two coefficients a cycle, in index order, and never stalls, so the Keccak stream waits on the sampler's ready. The unused rest of the stream is dropped, which is why the hash output position is undefined after SAMPLE.
+
+Floorplan
+---------
+
+The core is a 1.6:1 rectangle, long side east-west, sized for 53% utilization by standard cells with scan and macros. At the estimates of 6,600 um2 of cells and 2,250 um2 of macros (8 x 8.36 x 33.6 um), the core area is 8,850 / 0.53 = 16,700 um2, and a 1.6:1 rectangle of that area measures 163.5 x 102.2 um, taken as 164 x 102 um. The outline is recomputed at RTL freeze from the synthesized area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tier
+     - Height
+     - Contents
+   * - North
+     - 35 um
+     - Keccak ring in the west half. Host stream registers and skid buffers under the north pins, command decode, sequencer, sampler and machine-check registers in the east half.
+   * - Middle
+     - 34 um
+     - the bank row, with the twiddle ROM and crossbar stages beside it at its ends
+   * - South
+     - about 30 um
+     - the four butterflies side by side under the bank row, crossbars along the row's south side, AXI slave, clock gate, reset synchronizers and scan logic along the south pins
+
+The tiers take 99 um and leave about 3 um of the height for the gaps between them. The host streams, ``mc_`` outputs and their registers sit on the north edge, the AXI port, clock, resets, ``axi_clk_en`` and scan on the south edge, ``l2_in`` on the west and ``l2_out`` on the east.
+
+Every signal pin of a macro is on one long edge in M4. The eight macros stand in the bank row as four facing pairs, the left macro of each pair mirrored, so that the pin edges of a pair face a shared channel. The channel holds each bank's 48 operand and 48 result registers in columns ordered by bit, each register level with its pin. Two banks need four columns of 1.35 um scan flops, so a channel is about 8 um wide, a pair about 25 um, and the four pairs about 100 um of the 164 um row.
+
+A placement script finds the 1,600 Keccak state registers and the 8 x 96 operand and result registers by netlist name, places each on its site before global placement, and measures each against its site after detailed placement, where every one must lie within 2 um.
+
+Through bus
+~~~~~~~~~~~
+
+``l2_in`` enters on the west edge into rank 1 (``rank1_q``), a column of flops by the west pins, and ``l2_out`` leaves from rank 2 (``rank2_q``) in a column by the east pins. The ranks are not reset, run in every functional state including reset, and are on the scan chains. ``l2_in[i]`` and ``l2_out[i]`` sit at the same height on M4 at two-track spacing, so the 296 pins of each edge span 296 x 0.096 = 28.4 um, within the height of the bank row, and abutted neighbors connect straight.
+
+The 296 wires between the ranks run about 155 um east-west on M6 over the bank row, where the macros block only M1 to M4. The macros are 33.6 um high, which gives 33.6 / 0.064 = 525 M6 tracks. At 75% router capacity the bus needs 296 / 0.75 = 395 free tracks, so supply straps may take at most 130 tracks over the row. An M6 strap of 0.288 um with its spacing blocks 6 tracks, and with adjacent M6 straps 3.2 um or more apart at most 11 fall within the row. They block 66 tracks and leave 459 free. This keeps the bus out of the north tier, whose horizontal tracks the Keccak ring needs.
+
+Keccak ring
+~~~~~~~~~~~
+
+The 64 slices of the Keccak state are folded into two rows of 32, z = 0 to 31 west to east in the upper row and z = 32 to 63 east to west in the lower row, so that z and z + 1 are neighbors everywhere, the wrap from 63 to 0 included. The ring measures about 82 x 35 um, a slice about 2.6 um wide and 17.5 um high. Each slice holds the 25 state bits of one z stacked by lane, and the placer puts the round logic around them.
+
+A vertical line through the middle of the ring cuts it between z = 15 and 16 and between z = 47 and 48. A lane rotated by r sends min(r, 64 - r) bits across each cut by the shorter way, so rho sends 2 x (sum over the 25 lane offsets of min(r, 64 - r)) = 2 x 356 = 712 wires across the middle, with the offsets of FIPS 202 Table 2 (Section 3.2.2). Theta's column parities add 5 wires at each cut, 722 in all. The ring's 35 um height offers 729 M4 and 546 M6 tracks at the cut. Less 66 tracks for 11 M6 straps, at 75% capacity that is about 900 usable tracks, of which the round takes 80%. The longest rho wire is about 87 um, and the longest path of a round, through theta, rho, pi and chi, is taken as 180 um in the timing estimate.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch per net
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018 um
+     - 0.54 um (row pairs)
+     - followpin rails
+   * - M5
+     - vertical
+     - 0.144 um
+     - 8.0 um (VDD and VSS 4.0 um apart)
+     - straps, also over the macros' M4 supply stripes
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 6.4 um (VDD and VSS 3.2 um apart)
+     - straps between M5 and M7
+   * - M7
+     - vertical
+     - 0.8 um
+     - 10.8 um (VDD and VSS 5.4 um apart)
+     - straps, the block's supply pins
+   * - M8, M9
+     -
+     -
+     -
+     - the chip's grid
+
+The chip's grid crosses the block on M8 and M9 and feeds the M7 straps through via stacks where its M8 straps cross them. The IR drop is measured from those crossings, which are named as point sources on M7 at the chip grid's pitch, stated in the integration notes. The drop of the chip grid above the M7 pins is the chip's budget.
+
+The current follows from a power density near 4 W/mm2 over the 0.0167 mm2 core, 66.9 mW, plus 1.5 mW for each of the eight banks, 79 mW in all, which draws 125 mA per rail at 0.63 V, an average of 7.5 uA/um2. Sign-off checks the static drop at the typical corner, 0.7 V, where the same power draws 113 mA and 3% per rail is 21 mV. The grid is sized for 125 mA against 21 mV, with the drop of each level small enough that the sum stays under half the budget. The margin covers the Keccak ring, whose density is well above the average, and the error of the power estimate.
+
+The drops below use the kit's per-length resistances of minimum-width wires converted to sheet resistance (M1 1.27, M2 0.83, M5 0.46, M6 0.38, M7 0.40 ohm per square) and 17.2 ohm per cut for V2 and V3, 11.8 ohm for V4 and V5 and 8.2 ohm for V6. A strap fed at both ends of a span L and loaded evenly with i per unit length drops i R L^2 / 8, with R its resistance per unit length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Current
+     - Drop per rail
+   * - M7 strap between feeds 25 um apart
+     - 8.2 mA per strap over the 102 um height, 2.0 mA per feed
+     - 3.2 mV
+   * - V6 at each M6 and M7 crossing, 4 cuts or more
+     - 0.52 mA
+     - 1.1 mV
+   * - M6 strap between M7 straps
+     - 48 uA per um
+     - 0.9 mV
+   * - V5 at each M5 and M6 crossing, 4 cuts or more
+     - 0.38 mA
+     - 1.1 mV
+   * - M5 strap between M6 straps
+     - 60 uA per um
+     - 1.0 mV
+   * - V2 to V4 stack at each rail and M5 crossing
+     - 32 uA
+     - 1.5 mV
+   * - M1 and M2 rails between M5 straps
+     - 4.0 uA per um
+     - 0.9 mV
+   * - Sum
+     -
+     - 9.7 mV of 21 mV
+
+The M7 term depends on the chip's grid. Its M8 straps of each net must cross the block at most 25 um apart, the outermost within 12.5 um of the north and south edges, and at 28 um the M7 term alone reaches 4 mV. Each bank draws 2.4 mA at 0.63 V through its M4 stripes, and at 8 um per net at least one M5 strap of each net crosses every 8.36 um macro. Against the stock grid (M5 0.12 um and M6 0.288 um at 5.4 um), M5 is wider and sparser, which leaves about 94% of the M5 tracks to signals, and M6 is sparser to keep the through bus's tracks free over the bank row. M7 takes 28 of its 169 tracks in every 10.8 um.
+
+Clock tree
+----------
+
+The clock enters on the south edge. The tree is built with the M5 wire setting and LVT buffers, and the banks' clock pins are sinks of the register tree, not of a separate tree. Clock slew at every clock pin is at most 60 ps at TT, and the tree is built against that limit at SS. Port registers lie within 30 ps of their clock's mean arrival. The clock gate of ``axi_clk`` sits by the AXI slave at the root of its subtree, with ``axi_clk_en_q`` beside it, and the subtree is balanced with the ``clk`` tree because paths between the two clocks are timed as synchronous.
+
+The banks' model is typical-only, so their 50 ps hold time applies at every corner and would cost hold buffers on their 8 x 144 = 1,152 input pins. The banks are therefore clocked early from the register tree by about their hold time, which the short paths from the result and address registers beside them can afford in setup.
+
+Timing budget
+-------------
+
+At 833.3 ps, 25 ps of setup uncertainty leaves 808 ps, and the 5% derates about 770 ps between flops. Clock-to-output and setup leave about 650 ps for logic and wire. LVT is the base library for flops and clock buffers. SLVT is limited to 35% of the cells and used only on critical paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Note
+   * - register to register on ``clk``
+     - about 650 ps of logic and wire
+     - the butterfly stages are sized to it
+   * - Keccak round
+     - about 700 ps estimated at SS in LVT
+     - the tightest loop, first in SLVT and placement priority
+   * - host input to register
+     - 833.3 - 375 - 25 = 433 ps
+     - registers by the north pins
+   * - register to host output
+     - 833.3 - 375 - 25 = 433 ps
+     - registers by the north pins
+   * - ``l2_in`` to rank 1
+     - 833.3 - 400 - 25 = 408 ps
+     - rank 1 by the west pins
+   * - rank 2 to ``l2_out``
+     - 833.3 - 420 - 25 = 388 ps
+     - rank 2 by the east pins
+   * - rank 1 to rank 2
+     - one cycle over about 155 um of M6
+     - repeaters on every wire
+   * - register to ``mc_`` output
+     - 833.3 - 300 - 25 = 508 ps
+     -
+   * - ``axi_clk_en`` to ``axi_clk_en_q``
+     - 833.3 - 375 - 25 = 433 ps
+     - port flop by the south pin
+   * - AXI input to register, register to AXI output
+     - 1,666.7 - 667 - 25 = 975 ps
+     - timed on ``axi_clk``
+   * - bank read to operand register
+     - 833.3 - 240 - 25 = 568 ps, less setup
+     - registers level with the pins
+
+Port budgets count from the mean clock arrival at the port registers and lose a further 5% to the derates. Every input but the resets and scan ends at a flop within a few gates, and every output comes from a flop, with only buffers between or the one reset gate of a handshake output. The ready inputs (``host_out_ready``, ``s_axi_bready``, ``s_axi_rready``) drive the enable of their output register directly, because a registered ready would repeat a transfer.
+
+Main risks
+----------
+
+1. The 23-bit multiply and reduction share their pipeline with the residue checker, in 3 and 4 stages. If the first placement shows short slack, the stages are retimed in the RTL.
+2. The Keccak round at about 700 ps is over the 650 ps budget in LVT, in a loop of one cycle. The folded ring keeps rho within 87 um, SLVT is spent there first, and the round's slack is read at every placement.
+3. The through bus and the Keccak ring compete for horizontal tracks. The bus stays over the bank row on M6, which depends on the M6 strap spacing of 3.2 um or more, and the congestion over the row is read at the first placement.
+4. Hold at the banks. The early bank clock must cover 50 ps without breaking setup into the macros, and any shortfall costs buffers on up to 1,152 pins.
+5. The IR drop near 4 W/mm2, higher over the Keccak ring. The grid leaves about half of the 21 mV unused, and the first IR run on the workload's power decides whether M5 is tightened over the ring.
+6. The cell count. The unit estimates exceed 51,000 by about 6% before buffers, and the placed count decides between B = 4 and B = 2.

@@ -1,0 +1,44 @@
+include = "signoff/cozad_ntt.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/synth.v"
+odb = "build/flow/results/final.odb"
+gds = "build/flow/results/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the functional flops after the floorplan and the chains are stitched by location after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the clk-domain reset pin is asynchronous; assertion and release both pass the two-flop synchronizer u_clk_rst.u_core_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["s_axi_aresetn"]
+modes = ["func"]
+reason = "the AXI reset pin is asynchronous; assertion and release both pass the two-flop synchronizer u_clk_rst.u_axi_sync on axi_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers from the pins so that scan controls every reset"
