@@ -8,6 +8,7 @@
     "rtl/l2_thru.sv",
     "rtl/bfu_residue.sv",
     "rtl/bfu_check.sv",
+    "rtl/bfu_csa_tree.sv",
     "rtl/bfu_mul.sv",
     "rtl/bfu_reduce.sv",
     "rtl/bfu.sv",
@@ -22,14 +23,35 @@
     "rtl/cozad_ntt.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.8333, "target_ns": 0.8333}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "s_axi_aresetn", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8333,
+      "target_ns": 0.8333
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "s_axi_aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "cozad_ntt_tb",
-    "files": ["tb/fakeregfile_128x64.sv", "tb/cozad_ntt_tb.sv"],
+    "files": [
+      "tb/fakeregfile_128x64.sv",
+      "tb/cozad_ntt_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=ntt",
@@ -48,9 +70,23 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/unit.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "bench_max_ntt_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_ntt_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

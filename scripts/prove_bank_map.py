@@ -120,6 +120,8 @@ class Proof:
                 self.fail(f"{name} cycle {index}: reads banks {sorted(reads)}, not all four of the source group")
             if writes != group_banks(destination):
                 self.fail(f"{name} cycle {index}: writes banks {sorted(writes)}, not all four of the destination group")
+            if len({lane.twiddle >> 2 for lane in cycle.lanes}) != 1:
+                self.fail(f"{name} cycle {index}: zeta indices span more than one row of the twiddle table")
             for lane in cycle.lanes:
                 pairs.append((lane.a, lane.b))
                 if lane.twiddle != twiddles[(b, lane.a)]:
@@ -225,6 +227,8 @@ class Proof:
                             reads, writes = self.check_ports(name + " pass 1", index, cycle)
                             if reads != group_banks(g_slot) or writes != group_banks(scratch):
                                 self.fail(f"{name} pass 1 cycle {index}: not all four banks")
+                            if len({(64 + (word >> 1)) >> 2 for _, word in cycle.reads}) != 1:
+                                self.fail(f"{name} pass 1 cycle {index}: gamma indices span more than one row of the twiddle table")
                         for index, cycle in enumerate(second):
                             self.check_ports(name + " pass 2", index, cycle)
                         self.check_coverage(name + " pass 1", first, g_slot, False)

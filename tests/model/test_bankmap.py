@@ -162,6 +162,17 @@ def test_proof_rejects_wrong_twiddle(proof_module, monkeypatch):
     assert any("differs from the reference" in message for message in proof.failures)
 
 
+def test_proof_rejects_twiddles_across_rows(proof_module, monkeypatch):
+    # the twiddle rom reads one row of four entries a cycle
+    import model.bankmap as bankmap
+    original = bankmap.twiddle_index
+    monkeypatch.setattr(bankmap, "twiddle_index",
+                        lambda b, a, inverse: original(b, a, inverse) ^ (4 if b == 2 and a >> 1 & 1 else 0))
+    proof = proof_module.Proof(BankMap())
+    assert not proof.run()
+    assert any("more than one row" in message for message in proof.failures)
+
+
 def ping_pong_slots(layer_count, source, destination, scratch):
     return [(source, destination) if layer % 2 == 0 else (destination, source) for layer in range(layer_count)]
 

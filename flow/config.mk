@@ -1,0 +1,66 @@
+export DESIGN_NAME = cozad_ntt
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export THREADS ?= 4
+
+# libraries
+export CORNER = WC
+export VT_LIST = LVT SLVT RVT
+LIB_SOURCES = $(foreach vt,$(VT_LIST),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2201*.lib*) \
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_211120.lib.gz))
+FAST_LIB_SOURCES = $(foreach vt,$(VT_LIST),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_2201*.lib*) \
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_211120.lib.gz))
+export MACRO_NAME = fakeregfile_128x64
+export MACRO_LIB = $(PLATFORM_DIR)/lib/NLDM/$(MACRO_NAME).lib
+export MACRO_LEF = $(PLATFORM_DIR)/lef/$(MACRO_NAME).lef
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEFS = $(foreach tag,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+
+# the platform bars the x1p and xp sizes and the scan and gate cells for synthesis
+# DFFHQx4 has no scan twin, so flops map to DFFHQN
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export SYNTH_VT = L
+export REPAIR_VTS = L SL
+export SLVT_MAX_PCT = 35
+
+# synthesis
+export CLOCK_PERIOD = 833.3
+export CLOCK_GATE = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_MIN_FLOPS = 8
+export ABC_DRIVER_CELL = BUFx2_ASAP7_75t_L
+export ABC_LOAD_IN_FF = 3.898
+export TIEHI_CELL_AND_PORT = TIEHIx1_ASAP7_75t_L H
+export TIELO_CELL_AND_PORT = TIELOx1_ASAP7_75t_L L
+export MIN_BUF_CELL_AND_PORTS = BUFx2_ASAP7_75t_L A Y
+
+# floorplan
+export CORE_UTILIZATION = 53
+export ASPECT_RATIO = 1.6
+export CORE_MARGIN = 1.08
+export NORTH_TIER = 35
+export BANK_ROW = 34
+export SOUTH_TIER_MIN = 20
+export HOLD_BUFFER = BUFx2_ASAP7_75t_L
+export HOLD_BUFFERS_PER_INPUT = 5
+export HOLD_BUFFER_DENSITY = 0.6
+export BANK_REGISTER_COLUMNS = 2
+export RANK_COLUMNS = 3
+export RANK_GAP = 3
+export MACRO_ROW_HALO = 0.54
+export TAP_CELL = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE = 25
+export SCAN_CHAINS = 16
+export SCAN_FLOP = SDFHx1_ASAP7_75t_L
+export SCAN_EXCLUDE = u_clk_rst.u_core_sync.* u_clk_rst.u_axi_sync.*
+export PLACE_SITE = asap7sc7p5t
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLOCK_ROUTING_LAYER = M4
+export CLOCK_WIRE_LAYER = M5
+
+# placement
+export PLACE_DENSITY = 0.62
+export REGISTER_SITE_LIMIT = 2.0
+export PORT_BUFFER = BUFx4_ASAP7_75t_L
+export PLACED_UTILIZATION_MAX = 70

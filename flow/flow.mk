@@ -1,0 +1,91 @@
+FLOW_BUILD ?= build/flow
+export FLOW_BUILD
+include flow/config.mk
+
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null || ls rtl/*.sv)
+export RTL_FILES
+export FUNC_SDC = constraints/func.sdc
+export SHIFT_SDC = constraints/shift.sdc
+export LIB_FILES = $(LIB_SOURCES)
+
+OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
+OPENROAD_PYTHON = openroad -python -no_splash -exit -threads $(THREADS)
+STAMPS = $(FLOW_BUILD)/stamps
+LOGS = $(FLOW_BUILD)/logs
+LIB_VARS = DONT_USE_CELLS
+SYNTH_VARS = DESIGN_NAME MACRO_NAME SYNTH_VT CLOCK_PERIOD CLOCK_GATE CLOCK_GATE_MIN_FLOPS ABC_DRIVER_CELL ABC_LOAD_IN_FF \
+  TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT MIN_BUF_CELL_AND_PORTS
+PLACE_VARS = VT_LIST DONT_USE_CELLS CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN NORTH_TIER BANK_ROW SOUTH_TIER_MIN \
+  HOLD_BUFFER HOLD_BUFFERS_PER_INPUT HOLD_BUFFER_DENSITY BANK_REGISTER_COLUMNS RANK_COLUMNS RANK_GAP MACRO_ROW_HALO \
+  TAP_CELL TAP_DISTANCE SCAN_CHAINS SCAN_FLOP SCAN_EXCLUDE PLACE_SITE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  MIN_CLOCK_ROUTING_LAYER CLOCK_WIRE_LAYER PLACE_DENSITY PORT_BUFFER
+settings = $(foreach name,$(1),$(name)=$($(name)))
+
+# a stage reruns when the hash of its inputs changes, whatever their dates
+define stamp
+@mkdir -p $(@D) $(LOGS) $(FLOW_BUILD)/reports
+@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run
+@echo "$(1): $(LOGS)/$(1).log"
+@/usr/bin/time -f "$(1) %e s" -a -o $(LOGS)/times.txt $(2) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
+endef
+
+.PHONY: FORCE flow-synth flow-floorplan flow-pdn flow-registers flow-global flow-detail ci-flow flow-check
+
+$(STAMPS)/lib.hash: FORCE
+	$(call stamp,$(LIB_SOURCES) scripts/prepare_liberty.py,$(call settings,$(LIB_VARS)))
+$(FLOW_BUILD)/lib/done: $(STAMPS)/lib.hash
+	$(call run,lib,python3 scripts/prepare_liberty.py --out $(FLOW_BUILD)/lib --dont-use "$(DONT_USE_CELLS)" $(LIB_SOURCES))
+	@sha256sum $(FLOW_BUILD)/lib/*.lib > $@
+
+$(STAMPS)/synth.hash: $(FLOW_BUILD)/lib/done FORCE
+	$(call stamp,$(RTL_FILES) flow/synth.tcl $(FLOW_BUILD)/lib/done,$(call settings,$(SYNTH_VARS)))
+$(FLOW_BUILD)/1_synth.v: $(STAMPS)/synth.hash
+	$(call run,synth,yosys -c flow/synth.tcl)
+	@grep -A3 "Chip area\|Number of cells" $(FLOW_BUILD)/reports/synth_stat.txt | head -12
+
+$(STAMPS)/floorplan.hash: $(FLOW_BUILD)/1_synth.v FORCE
+	$(call stamp,$< flow/setup.tcl flow/scan.tcl flow/floorplan.tcl $(FUNC_SDC),$(call settings,$(PLACE_VARS)))
+$(FLOW_BUILD)/2_1_floorplan.odb: $(STAMPS)/floorplan.hash
+	$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl)
+	@cat $(FLOW_BUILD)/reports/floorplan.txt
+
+$(STAMPS)/pdn.hash: $(FLOW_BUILD)/2_1_floorplan.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/pdn.tcl,$(call settings,$(PLACE_VARS)))
+$(FLOW_BUILD)/2_2_pdn.odb: $(STAMPS)/pdn.hash
+	$(call run,pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(STAMPS)/registers.hash: $(FLOW_BUILD)/2_2_pdn.odb FORCE
+	$(call stamp,$< scripts/place_registers.py,$(call settings,$(PLACE_VARS)))
+$(FLOW_BUILD)/3_1_registers.odb: $(STAMPS)/registers.hash
+	$(call run,registers,$(OPENROAD_PYTHON) scripts/place_registers.py $(FLOW_BUILD)/2_2_pdn.odb $@)
+
+$(STAMPS)/global.hash: $(FLOW_BUILD)/3_1_registers.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/scan.tcl flow/global.tcl $(FUNC_SDC),$(call settings,$(PLACE_VARS)))
+$(FLOW_BUILD)/3_2_global.odb: $(STAMPS)/global.hash
+	$(call run,global,$(OPENROAD) flow/global.tcl)
+	@cat $(FLOW_BUILD)/reports/global.txt
+
+$(STAMPS)/detail.hash: $(FLOW_BUILD)/3_2_global.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/detail.tcl $(FUNC_SDC),$(call settings,$(PLACE_VARS)))
+$(FLOW_BUILD)/3_3_detail.odb: $(STAMPS)/detail.hash
+	$(call run,detail,$(OPENROAD) flow/detail.tcl)
+	$(call run,register_sites,$(OPENROAD_PYTHON) scripts/check_register_sites.py $(FLOW_BUILD)/3_1_registers.odb $@)
+	@cat $(FLOW_BUILD)/reports/detail.txt
+
+flow-synth: $(FLOW_BUILD)/1_synth.v
+flow-floorplan: $(FLOW_BUILD)/2_1_floorplan.odb
+flow-pdn: $(FLOW_BUILD)/2_2_pdn.odb
+flow-registers: $(FLOW_BUILD)/3_1_registers.odb
+flow-global: $(FLOW_BUILD)/3_2_global.odb
+flow-detail: $(FLOW_BUILD)/3_3_detail.odb
+
+CHECK_DB ?= $(FLOW_BUILD)/3_2_global.odb
+flow-check: $(CHECK_DB)
+	$(call run,check_floorplan,$(OPENROAD_PYTHON) scripts/check_floorplan.py $(CHECK_DB))
+	@grep -v "^\[" $(LOGS)/check_floorplan.log
+
+ci-flow: flow-global flow-check

@@ -1,0 +1,117 @@
+proc scan_excluded {name} {
+  foreach pattern $::env(SCAN_EXCLUDE) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 10 "port $name not found"
+  }
+  return [$bterm getNet]
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# ASAP7 scan_replace fails, so each DFFHQN becomes the SDFH of its size here
+proc swap_scan_flops {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set scan_enable [port_net scan_en]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt]} {
+      continue
+    }
+    set name [$inst getName]
+    if {[scan_excluded $name]} {
+      continue
+    }
+    set nets {}
+    foreach pin {D CLK QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$vt] $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$flop findITerm $pin] connect $net
+      }
+    }
+    [$flop findITerm SE] connect $scan_enable
+    incr swapped
+  }
+
+  # clock gates whose test enable synthesis tied low
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set enable [$inst findITerm SE]
+    set net [$enable getNet]
+    if {$net eq "NULL" || [tied_low $net]} {
+      $enable disconnect
+      $enable connect $scan_enable
+      incr gates
+    }
+  }
+  utl::info FLW 11 "$swapped flops swapped to scan flops, $gates clock gates on scan_en"
+}
+
+proc tied_low {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# chains by location: equal slices west to east, each up its west half and down its east half
+proc stitch_scan_chains {count} {
+  set block [ord::get_db_block]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lassign [$inst getLocation] x y
+      lappend flops [list $inst $x $y]
+    }
+  }
+  set flops [lsort -integer -index 1 $flops]
+  set total [llength $flops]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set slice [lrange $flops [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+    set half [expr {[llength $slice] / 2}]
+    set up [lsort -integer -index 2 [lrange $slice 0 [expr {$half - 1}]]]
+    set down [lsort -integer -decreasing -index 2 [lrange $slice $half end]]
+    set previous [port_net "scan_in\[$chain\]"]
+    foreach entry [concat $up $down] {
+      set inst [lindex $entry 0]
+      if {[scan_excluded [$inst getName]]} {
+        utl::error FLW 12 "[$inst getName] is excluded from scan but is a scan flop"
+      }
+      set serial [$inst findITerm SI]
+      $serial disconnect
+      $serial connect $previous
+      set previous [output_net $inst QN]
+    }
+    set out [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]
+    $out disconnect
+    $out connect $previous
+  }
+  utl::info FLW 13 "$total scan flops on $count chains"
+}

@@ -1,0 +1,54 @@
+yosys -import
+
+set build $::env(FLOW_BUILD)
+set vt $::env(SYNTH_VT)VT
+set seq_lib [glob $build/lib/asap7sc7p5t_SEQ_${vt}_SS_*.lib]
+set lib_args {}
+foreach lib [glob $build/lib/asap7sc7p5t_{AO,OA,INVBUF,SIMPLE}_${vt}_SS_*.lib] {
+  lappend lib_args -liberty $lib
+}
+
+# cells and macros as black boxes
+foreach lib [glob $build/lib/*.lib] {
+  read_liberty -overwrite -setattr liberty_cell -lib $lib
+}
+read_liberty -overwrite -setattr liberty_cell -lib $::env(MACRO_LIB)
+
+read_slang -D SYNTHESIS --ignore-assertions --top $::env(DESIGN_NAME) \
+  --blackboxed-module $::env(MACRO_NAME) --blackboxed-module $::env(CLOCK_GATE) {*}$::env(RTL_FILES)
+setattr -unset init
+hierarchy -check -top $::env(DESIGN_NAME)
+
+synth -flatten -top $::env(DESIGN_NAME) -noabc -run :fine
+synth -top $::env(DESIGN_NAME) -noabc -run fine:
+
+# flops take their register names, such as u_keccak.state_q[7], before a purge can prefer an alias
+yosys rename -wire -move-to-cell {t:$_DFF*} {t:$_SDFF*}
+chformal -remove
+delete t:\$print
+opt -purge
+
+# clock gates ahead of flop mapping; the floorplan joins their SE pins to scan_en
+clockgate -pos $::env(CLOCK_GATE) ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+
+# the prepared libraries carry the dont_use marks; abc fails on some -dont_use lists
+dfflibmap -liberty $seq_lib
+opt
+setundef -zero
+
+set constr [open $build/abc.constr w]
+puts $constr "set_driving_cell $::env(ABC_DRIVER_CELL)"
+puts $constr "set_load $::env(ABC_LOAD_IN_FF)"
+close $constr
+abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args -constr $build/abc.constr -D $::env(CLOCK_PERIOD)
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+tee -o $build/reports/synth_check.txt check
+tee -o $build/reports/synth_stat.txt stat -liberty $seq_lib {*}$lib_args -liberty $::env(MACRO_LIB) \
+  -liberty [glob $build/lib/asap7sc7p5t_SEQ_RVT_SS_*.lib]
+check -assert -mapped
+write_verilog -noattr -noexpr -nohex -nodec $build/1_synth.v
