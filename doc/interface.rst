@@ -194,7 +194,7 @@ Command beat
      - ``dst`` = SampleNTT (``modulus`` 0) or RejNTTPoly (``modulus`` 1) of the SHAKE128 output
      - any ``dst``
 
-NTT and INTT are the transforms of FIPS 203 (Algorithms 9 and 10, 7 layers) for *q* = 3329 and of FIPS 204 (Algorithms 41 and 42, 8 layers) for *q* = 8380417, including the final scaling of the inverse. Each layer reads the slot that the previous layer wrote and writes a slot of the other group, so the layers alternate between ``dst`` and ``aux``, and the last one writes ``dst``. This is why the group of ``src0`` depends on the number of layers. BMUL is MultiplyNTTs of FIPS 203 (Algorithm 11). NTT, INTT and BMUL leave ``src0`` and ``src1`` unchanged and the ``aux`` slot undefined. Every result is canonical in [0, *q*) and bit-exact to those algorithms, given canonical operands. Operands written under the other modulus give undefined results.
+NTT and INTT are the transforms of FIPS 203 (Algorithms 9 and 10, 7 layers) for *q* = 3329 and of FIPS 204 (Algorithms 41 and 42, 8 layers) for *q* = 8380417, including the final scaling of the inverse. Each layer reads the slot that the previous layer wrote and writes a slot of the other group, so the layers alternate between ``dst`` and ``aux``, and the last one writes ``dst``. This is why the group of ``src0`` depends on the number of layers. BMUL is MultiplyNTTs of FIPS 203 (Algorithm 11). NTT, INTT, PMUL and BMUL leave ``src0`` and ``src1`` unchanged, and NTT, INTT and BMUL leave the ``aux`` slot undefined. Every result is canonical in [0, *q*) and bit-exact to those algorithms, given canonical operands. Operands written under the other modulus give undefined results.
 
 HASH_INIT clears the hash state. HASH_ABSORB appends ``count`` bytes to the message. With ``last`` set, the message ends, the padding of FIPS 202 (Section 6.2) is applied and the hash enters its output phase. HASH_SQUEEZE returns the next ``count`` x 16 bytes of the SHAKE output, continuing where the previous HASH_SQUEEZE stopped. SAMPLE reads the output of a SHAKE128 hash and fills ``dst`` by FIPS 203 Algorithm 7 (SampleNTT) or FIPS 204 Algorithm 30 (RejNTTPoly). After SAMPLE the hash output position is undefined, so the next hash starts with HASH_INIT. A ``count`` of 0 completes at once.
 
@@ -220,7 +220,7 @@ A LOAD lane whose 32 bits are *q* or more ends the command as an uncorrectable e
 Cycle counts
 ~~~~~~~~~~~~
 
-The counts run from the cycle in which the command beat is accepted to the ``mc_done`` pulse, with no error and ``host_out_ready`` held high.
+A count is the number of rising ``clk`` edges from the edge that accepts the command beat to the edge at which ``mc_done`` is first high, with no error and ``host_out_ready`` held high. ``LAST_CYCLES`` holds the same figure.
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +238,7 @@ The counts run from the cycle in which the command beat is accepted to the ``mc_
    * - LOAD, UNLOAD
      - 64 beats at one beat a cycle, plus at most 16
    * - HASH_SQUEEZE
-     - one beat a cycle, plus 24 cycles for each permutation
+     - one beat a cycle, plus 26 cycles for each permutation, plus at most 16
 
 Errors
 ------
@@ -249,12 +249,12 @@ On such an error the unit stops issuing, lets its pipeline drain, and runs the f
 
 An UNLOAD checks both words of a beat before it offers the beat. On a parity error it reads them once more. If the second read is clean the beat is sent and ``mc_error_recovered`` pulses. Otherwise the command ends as an uncorrectable error and the beat is not sent. LOAD and SAMPLE only write, and their words are checked by the next command that reads them.
 
-An uncorrectable error leaves the destination and ``aux`` slots of its command undefined. It raises ``mc_error_fatal``, which stays high until the ``clk`` domain is reset. From then on the unit accepts no beat on ``host_in``, offers none on ``host_out``, starts no command and pulses no ``mc_done``. The AXI registers stay readable. Software reads the cause from ``ERR_LOG``, and the core resets the unit with ``rst_n``.
+An uncorrectable error leaves the destination and ``aux`` slots of its command undefined. It raises ``mc_error_fatal``, which stays high until the ``clk`` domain is reset. From then on the unit accepts no beat on ``host_in``, offers no new beat on ``host_out`` (a beat already offered stays offered until it is taken), starts no command and pulses no ``mc_done``. The AXI registers stay readable. Software reads the cause from ``ERR_LOG``, and the core resets the unit with ``rst_n``.
 
 Registers
 ---------
 
-The registers are 32 bits wide at word addresses, and address bits 1:0 are ignored. A read of an unmapped address returns 0 with SLVERR. A write to an unmapped address or to a read-only register has no effect and returns SLVERR. A write acts only on the bytes whose ``wstrb`` bit is set. Every other access returns OKAY.
+The registers are 32 bits wide at word addresses, and address bits 1:0 are ignored. A read of an unmapped address returns 0 with SLVERR. A write to an unmapped address or to a read-only register has no effect and returns SLVERR. A write acts only on the bytes whose ``wstrb`` bit is set, and takes effect before its write response is offered. Bits outside the fields below read as 0 and ignore writes. Every other access returns OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -283,7 +283,7 @@ The registers are 32 bits wide at word addresses, and address bits 1:0 are ignor
      - ``EVENTS``
      - W1C
      - 0
-     - bit 0 done, bit 1 recovered, bit 2 fatal; each set by its event until cleared by writing 1
+     - bit 0 done, bit 1 recovered, bit 2 fatal; each set in the cycle of its event (the ``mc_`` pulse, or the rise of ``mc_error_fatal``) and held until cleared by writing 1
    * - 0x010
      - ``ERR_LOG``
      - RO, write clears

@@ -20,7 +20,7 @@ The bench drives its inputs a tenth of a cycle after each rising ``clk`` edge an
    * - Command scoreboard
      - Decodes each accepted command beat, counts its data and result beats, pairs each ``mc_done`` with it and times it
    * - AXI agents
-     - One for writes and one for reads, changing their outputs only after ``axi_clk`` edges, with ``bready`` and ``rready`` held, toggling, random or low
+     - One for writes and one for reads, changing their outputs only after ``axi_clk`` edges, with ``bready`` and ``rready`` held, toggling, random or low, and ``bready`` alone held low to keep a write response waiting
    * - AXI monitor
      - Counts transfers at ``axi_clk`` edges, pairs responses with accesses, and checks that responses hold and that outputs change only after ``axi_clk`` edges
    * - Input noise
@@ -30,7 +30,7 @@ The bench drives its inputs a tenth of a cycle after each rising ``clk`` edge an
    * - Through-bus check
      - Compares ``l2_out`` with ``l2_in`` of two cycles earlier in every cycle
 
-Some rules hold in every run. A command beat is accepted only when no command runs, a data beat only while its LOAD or HASH_ABSORB still takes data, and a result beat only while its UNLOAD or HASH_SQUEEZE still owes one. Each ``mc_done`` closes the running command after all its beats. ``host_out_valid`` and ``host_out_data`` hold until the transfer. While ``mc_error_fatal`` is high nothing is accepted or offered and ``mc_done`` stays low, and the line falls only with a reset. While a domain is in reset its outputs are quiet, and the AXI ready outputs are low from the 4th ``clk`` edge after ``rst_n`` falls until the clk domain is released. Every accepted AXI access gets exactly one response. NTT and INTT take at most 376 cycles, PMUL 100 and BMUL 220 whenever no error was recovered. ``DONE_COUNT``, ``RECOVERED_COUNT`` and ``LAST_CYCLES`` are compared with the pulses and times seen at the ports. The bench judges no output before the resets have acted, and a watchdog ends a run after 400,000 cycles.
+Some rules hold in every run. A command beat is accepted only when no command runs, a data beat only while its LOAD or HASH_ABSORB still takes data, and a result beat only while its UNLOAD or HASH_SQUEEZE still owes one. Each ``mc_done`` closes the running command after all its beats. ``host_out_valid`` and ``host_out_data`` hold until the transfer. While ``mc_error_fatal`` is high nothing is accepted, no new beat is offered and ``mc_done`` stays low, and the line falls only with a reset. A beat that waited on ``host_out`` when the line rose stays offered until it is taken, and it is compared like any other. While a domain is in reset its outputs are quiet. Under ``rst_n`` the AXI ready outputs are low at every ``axi_clk`` edge after the first ``axi_clk`` edge that follows the 2nd ``clk`` edge of the fall, up to the first ``axi_clk`` edge after the clk domain is released. The AXI outputs change only after ``axi_clk`` edges, and every accepted AXI access gets exactly one response. Every register read through the bench's helpers also checks that the bits outside the register's fields are 0. NTT and INTT take at most 376 cycles, PMUL 100 and BMUL 220 whenever no error was recovered. In the scripted runs, where beats are offered back to back and ``host_out_ready`` is held high, LOAD and UNLOAD take at most 80 cycles and each HASH_SQUEEZE stays within the bound given below. ``DONE_COUNT``, ``RECOVERED_COUNT`` and ``LAST_CYCLES`` are compared with the pulses and times seen at the ports. The bench judges no output before the resets have acted, and a watchdog ends a run after 400,000 cycles.
 
 A run ends with ``BENCH PASS`` only if no check failed. Each failure prints one line with its time and the run ends with ``BENCH FAIL``. The plusarg ``+trace`` prints every command, completion, error pulse, AXI transfer and reset.
 
@@ -44,38 +44,38 @@ Runs
      - Cycles
      - Covers
    * - ``+test=ntt``
-     - 18,000
-     - NTT and INTT of random and edge polynomials for both moduli, each inverse of a forward result, every slot, unused fields and reserved bits set
+     - 20,400
+     - NTT and INTT of random and edge polynomials for both moduli, each inverse of a forward result, every slot with random legal ``dst`` and ``aux`` slots, ``src0`` unloaded again after each transform, unused fields and reserved bits set
    * - ``+test=mul``
-     - 7,000
-     - PMUL for both moduli, BMUL with random operands and with odd parts of one that return every gamma, whole products through NTT, multiply and INTT against the schoolbook product
+     - 9,000
+     - PMUL for both moduli with a random ``aux`` field, BMUL with random operands and with odd parts of one that return every gamma, both sources unloaded again after each multiply, whole products through NTT, multiply and INTT against the schoolbook product
    * - ``+test=hash``
-     - 5,000
-     - SHAKE128 and SHAKE256 for lengths 0 to 504 bytes around both rates, absorbs split over several commands and commands of zero bytes, bytes past ``count`` random, squeezes of 0 to 120 beats, SampleNTT and RejNTTPoly from seeds chosen for many blocks and many rejections, the empty SHAKE128 message after reset
+     - 5,900
+     - SHAKE128 and SHAKE256 for lengths 0 to 504 bytes around both rates, absorbs split over several commands and commands of zero bytes, bytes past ``count`` random, squeezes of 0 to 120 beats, SampleNTT and RejNTTPoly from seeds chosen for many blocks and many rejections, SAMPLE after squeezes of 3 and 11 beats, the empty SHAKE128 message after reset
    * - ``+test=workload``
      - 7,000
      - NTT, BMUL, PMUL, INTT, SAMPLE, SHAKE absorbs and squeezes back to back with ``host_out_ready`` high, for throughput and power activity
    * - ``+test=ready +seed=1``
-     - 3,600
+     - 3,300
      - UNLOAD and HASH_SQUEEZE with ``host_out_ready`` held, toggling and random, LOAD and HASH_ABSORB with random gaps, beats withdrawn and offered again, decoy beats while an UNLOAD waits
    * - ``+test=axi``
-     - 5,000
-     - Register reset values, unmapped and read-only accesses, byte strobes, ``STATUS`` bits, ``pause`` while idle, during a transform and during a LOAD, pause writes at both phases, a read and a write on the same edge, ``bready`` and ``rready`` modes, input noise and phantom accesses, ``EVENTS`` cleared around its event, the recovered and fatal events
+     - 7,000
+     - Register reset values, unmapped and read-only accesses, address bits 1:0 set, writes of ones outside the fields, byte strobes, ``STATUS`` bits, ``pause`` while idle, during a transform and during a LOAD, pause writes at both phases, reads while a write response is held back, a read and a write on the same edge, ``bready`` and ``rready`` modes, input noise and phantom accesses, ``EVENTS`` cleared around its event and read around each of its three events, the fatal event cleared while ``mc_error_fatal`` stays high
    * - ``+test=inject``
-     - 17,000
-     - Once and every-access injections of both kinds for NTT, INTT, PMUL, BMUL and UNLOAD, with ``ERR_LOG``, counters, data and the queued command after a fatal error, ``INJECT`` written during a transform and around a once injection, ``ERR_LOG`` cleared around a new error, once injections written at both phases
+     - 21,600
+     - Once and every-access injections of both kinds for NTT, INTT, PMUL, BMUL and UNLOAD, with ``ERR_LOG``, counters, data, the source slot and the queued command after a fatal error, every-access parity in UNLOADs of all slots while ``host_out_ready`` is low or random, ``INJECT`` written during a transform and around a once injection, ``ERR_LOG`` cleared around a new error, once injections written at both phases
    * - ``+test=reset_core +seed=2``
-     - 2,400
-     - ``rst_n`` of minimum and longer length at random phases while idle, mid LOAD, mid UNLOAD, mid NTT, mid absorb or squeeze, and in a fatal state, with an AXI access caught by it or held through it
+     - 3,000
+     - ``rst_n`` of minimum and longer length at random phases while idle, mid LOAD, mid UNLOAD, mid NTT, mid absorb or squeeze, and in a fatal state, with an AXI read caught by it or held through it and a write whose data comes after the window has begun
    * - ``+test=reset_axi +seed=3``
-     - 2,400
+     - 2,800
      - ``s_axi_aresetn`` at random phases with a write or read in flight, a response held back by the master, a write whose data comes late, and a transform running in the clk domain
    * - ``+test=reset_both +seed=4``
-     - 2,400
+     - 1,900
      - Both resets a few cycles apart or together, at minimum length, during the same activities
    * - ``+test=illegal``
-     - 3,600
-     - Every kind of illegal command and LOAD lanes out of range for both moduli
+     - 6,700
+     - Every kind of illegal command, including each way an NTT or INTT breaks its slot rule for both moduli and every hash command but HASH_INIT after SAMPLE, LOAD lanes out of range for both moduli, the whole ``ERR_LOG`` entry of each, and legal transforms with the slot layouts that the other modulus forbids
    * - ``+test=thru``
      - 700
      - The through bus with random data while a transform runs and through each reset
@@ -91,15 +91,19 @@ Exact timing checks
    * - Case
      - Check
    * - ``rst_n`` falls
-     - An idle unit keeps ``host_in_ready`` and a fatal one keeps ``mc_error_fatal`` through the 3rd edge, and all host outputs are low after the 4th
+     - An idle unit keeps ``host_in_ready`` and a fatal one keeps ``mc_error_fatal`` through the 3rd edge, all host outputs are low after the 4th, and the AXI ready outputs are low at every ``axi_clk`` edge after the first one from the 3rd ``clk`` edge on
    * - ``rst_n`` rises
-     - ``host_in_ready`` is high after the 4th edge and a waiting command beat is accepted at the 5th, and an AXI access held through the reset is accepted at the first ``axi_clk`` edge from the 5th on
+     - ``host_in_ready`` is high after the 4th edge and a waiting command beat is accepted at the 5th, and an AXI access held through the reset is accepted at the second ``axi_clk`` edge from the 5th on
    * - ``s_axi_aresetn`` falls
      - A response held back by the master stays valid after the 1st ``axi_clk`` edge, and the slave is quiet after the 2nd
    * - ``s_axi_aresetn`` rises
      - A read started right after the 2nd ``axi_clk`` edge is accepted at the 3rd
    * - Events against register writes
      - Each race moves the write in steps of one ``clk`` cycle across the event, so that every offset and both phases occur near the change of outcome, and the outcomes change once
+   * - ``EVENTS`` against its events
+     - Reads follow each other through a HASH_INIT, a PMUL that recovers and an illegal command, started at six offsets, and a read accepted at one of the two edges after the event is required
+   * - Pause write
+     - No command beat is accepted at or after the first edge that sees the write response of the setting write
 
 Readings of the interface
 -------------------------
@@ -112,31 +116,25 @@ The bench takes the following readings where the interface specification leaves 
    * - Point
      - Reading in the bench
    * - Cycle counts and ``LAST_CYCLES``
-     - The edge of the ``mc_done`` sample minus the edge at which the command beat was accepted
+     - The edge that samples ``mc_done`` high minus the edge at which the command beat was accepted
    * - HASH_SQUEEZE time
-     - One beat a cycle, 24 cycles for each block that the squeeze enters, one more for the first squeeze after the message ends, and 16 cycles of latency as for LOAD and UNLOAD
-   * - AXI ready window under ``rst_n``
-     - Low at every ``axi_clk`` edge from the 4th ``clk`` edge after the fall to the release, since the ready outputs may change only after ``axi_clk`` edges
+     - One beat a cycle, 26 cycles for each block that the squeeze enters and for one more permutation in the first squeeze after the message ends, which may still wait for the last data block and the padded block, and 16 cycles as for LOAD and UNLOAD
+   * - ``EVENTS`` timing
+     - A bit is set at the edge that ends the cycle of its event, as a register that samples the pulse, so a read accepted after that edge shows it and a read answered before it does not
+   * - Write responses
+     - A write acts no later than the edge at which its response is first offered, so no command beat is accepted after that edge under a pause write, and a read accepted after it returns the new value
    * - Accesses caught by ``rst_n``
-     - Either answered OKAY with their effect or SLVERR without it. A write whose address came before the window and whose data came after it is judged the same way
-   * - ``pause``
-     - No command beat is accepted after the write response of the setting write
+     - Either answered OKAY with their effect or SLVERR without it, since the bench cannot see when an access is performed. A write whose address came before the window and whose data came after it is judged the same way
    * - Uncorrectable error
-     - Nothing is accepted or offered from the first cycle in which ``mc_error_fatal`` is high, and a LOAD takes no data beat after the one with the bad lane
+     - A beat counts as already offered only if it was offered and not taken in the cycle before ``mc_error_fatal`` rose, and a LOAD takes no data beat after the one with the bad lane
    * - ``ERR_LOG`` pass field
-     - Below the layer count for NTT and INTT, 0 for PMUL, 0 or 1 for BMUL, and the number of beats sent for a fatal UNLOAD
-   * - ``ERR_LOG`` bit 30
-     - Checked for injected errors, not for illegal commands and LOAD lanes
-   * - Hash order after SAMPLE
-     - HASH_SQUEEZE and SAMPLE are illegal, since the output phase has ended
-   * - ``EVENTS`` fatal bit
-     - Not cleared in the bench while ``mc_error_fatal`` is high
-   * - Source slots
-     - Reloaded before each use, since the specification does not say whether NTT and INTT keep ``src0``
-   * - Register bits outside the fields
-     - Masked in ``CTRL``, ``STATUS`` and ``INJECT`` reads
+     - Below the layer count for NTT and INTT and 0 or 1 for BMUL, since the bench does not know which pass an injection hits, and for an UNLOAD the number of its beats sent before it ended
+   * - ``ERR_LOG`` unit field
+     - Not checked for illegal commands and LOAD lanes, for which the specification gives no value
+   * - ``src1`` of NTT and INTT
+     - An unused field, so only ``src0`` is checked to be unchanged
 
 Not covered
 -----------
 
-Errors in several units in one cycle cannot be made from the ports, since ``INJECT`` selects one butterfly or one bank, so the row of the table for that case is not exercised. Parity errors in stored words exist only through ``INJECT``, and the bench does not know which banks a command reads, so it accepts a parity error in the command or in the UNLOAD that follows it. Scan shift is not run, and ``scan_out`` is not checked. AXI addresses that are not word aligned are not used. The wrapping of the counters and the saturation of ``LAST_CYCLES`` are not reached.
+Errors in several units in one cycle cannot be made from the ports, since ``INJECT`` selects one butterfly or one bank, so the row of the table for that case is not exercised. Parity errors in stored words exist only through ``INJECT``, and the bench does not know which banks a command reads, so it accepts a parity error in the command or in the UNLOADs that follow it, and it unloads every slot where an UNLOAD alone must meet the injected bank. For the same reason it cannot force a beat to wait on ``host_out`` when ``mc_error_fatal`` rises. It holds ``host_out_ready`` low or random around every-access parity errors in several banks, which leaves such a beat whenever the design reads ahead. The ``aux`` slot after NTT, INTT and BMUL is undefined and not read. Scan shift is not run, and ``scan_out`` is not checked. The wrapping of the counters and the saturation of ``LAST_CYCLES`` are not reached.

@@ -6,6 +6,10 @@ set_layers
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+connect_supplies
+check_supplies
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 estimate_parasitics -placement
 report_stage detail
@@ -13,5 +17,13 @@ report_checks -path_delay max -group_path_count 10 -format end > $build/reports/
 report_design_area
 
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-global_route -allow_congestion -congestion_report_file $build/reports/detail.congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $build/reports/detail.congestion.rpt
 write_db $build/3_3_detail.odb
+
+# picture of the placed design, supplies and wires hidden
+file mkdir $build/runtime
+file attributes $build/runtime -permissions 0700
+set ::env(XDG_RUNTIME_DIR) $build/runtime
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -resolution 0.08 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Layers/* false} -display_option {Instances/Physical/* false} $build/reports/detail.png

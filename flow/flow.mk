@@ -7,6 +7,7 @@ export RTL_FILES
 export FUNC_SDC = constraints/func.sdc
 export SHIFT_SDC = constraints/shift.sdc
 export LIB_FILES = $(LIB_SOURCES)
+export FAST_LIB_FILES = $(FAST_LIB_SOURCES)
 
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 OPENROAD_PYTHON = openroad -python -no_splash -exit -threads $(THREADS)
@@ -19,6 +20,7 @@ PLACE_VARS = VT_LIST DONT_USE_CELLS CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN NO
   HOLD_BUFFER HOLD_BUFFERS_PER_INPUT HOLD_BUFFER_DENSITY BANK_REGISTER_COLUMNS RANK_COLUMNS RANK_GAP MACRO_ROW_HALO \
   TAP_CELL TAP_DISTANCE SCAN_CHAINS SCAN_FLOP SCAN_EXCLUDE PLACE_SITE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   MIN_CLOCK_ROUTING_LAYER CLOCK_WIRE_LAYER PLACE_DENSITY PORT_BUFFER
+CTS_VARS = $(PLACE_VARS) CTS_ROOT_BUFFER CTS_BUFFERS SETUP_MARGIN HOLD_MARGIN
 settings = $(foreach name,$(1),$(name)=$($(name)))
 
 # a stage reruns when the hash of its inputs changes, whatever their dates
@@ -33,7 +35,7 @@ define run
 @/usr/bin/time -f "$(1) %e s" -a -o $(LOGS)/times.txt $(2) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
 endef
 
-.PHONY: FORCE flow-synth flow-floorplan flow-pdn flow-registers flow-global flow-detail ci-flow flow-check
+.PHONY: FORCE flow-check-selftest flow-synth flow-floorplan flow-pdn flow-registers flow-global flow-detail flow-cts ci-flow flow-check
 
 $(STAMPS)/lib.hash: FORCE
 	$(call stamp,$(LIB_SOURCES) scripts/prepare_liberty.py,$(call settings,$(LIB_VARS)))
@@ -76,16 +78,37 @@ $(FLOW_BUILD)/3_3_detail.odb: $(STAMPS)/detail.hash
 	$(call run,register_sites,$(OPENROAD_PYTHON) scripts/check_register_sites.py $(FLOW_BUILD)/3_1_registers.odb $@)
 	@cat $(FLOW_BUILD)/reports/detail.txt
 
+$(STAMPS)/cts.hash: $(FLOW_BUILD)/3_3_detail.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/cts.tcl $(FUNC_SDC),$(call settings,$(CTS_VARS)))
+$(FLOW_BUILD)/4_cts.odb: $(STAMPS)/cts.hash
+	$(call run,cts,$(OPENROAD) flow/cts.tcl)
+	@cat $(FLOW_BUILD)/reports/cts.txt
+
 flow-synth: $(FLOW_BUILD)/1_synth.v
 flow-floorplan: $(FLOW_BUILD)/2_1_floorplan.odb
 flow-pdn: $(FLOW_BUILD)/2_2_pdn.odb
 flow-registers: $(FLOW_BUILD)/3_1_registers.odb
 flow-global: $(FLOW_BUILD)/3_2_global.odb
 flow-detail: $(FLOW_BUILD)/3_3_detail.odb
+flow-cts: $(FLOW_BUILD)/4_cts.odb
 
 CHECK_DB ?= $(FLOW_BUILD)/3_2_global.odb
 flow-check: $(CHECK_DB)
 	$(call run,check_floorplan,$(OPENROAD_PYTHON) scripts/check_floorplan.py $(CHECK_DB))
 	@grep -v "^\[" $(LOGS)/check_floorplan.log
 
-ci-flow: flow-global flow-check
+# both checks must reject the power-grid database, whose cells are unplaced and whose chains are unstitched
+flow-check-selftest: $(FLOW_BUILD)/2_2_pdn.odb $(FLOW_BUILD)/3_1_registers.odb
+	@if $(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/2_2_pdn.odb > $(LOGS)/selftest_floorplan.log 2>&1; \
+	  then echo "check_floorplan.py passed a bad database"; exit 1; fi
+	@grep -c "^FAIL" $(LOGS)/selftest_floorplan.log | sed 's/^/check_floorplan.py rejects the unplaced database: /'
+	@if $(OPENROAD_PYTHON) scripts/check_register_sites.py $(FLOW_BUILD)/3_1_registers.odb $(FLOW_BUILD)/2_2_pdn.odb \
+	  > $(LOGS)/selftest_sites.log 2>&1; then echo "check_register_sites.py passed a bad database"; exit 1; fi
+	@tail -2 $(LOGS)/selftest_sites.log | head -1 | sed 's/^/check_register_sites.py rejects the unplaced database: /'
+	@{ cat $(FUNC_SDC); echo 'set_false_path -to [get_ports no_such_port]'; } > $(FLOW_BUILD)/selftest.sdc
+	@printf 'source flow/setup.tcl\nread_db $$build/2_2_pdn.odb\nread_constraints\n' > $(FLOW_BUILD)/selftest.tcl
+	@if FUNC_SDC=$(FLOW_BUILD)/selftest.sdc $(OPENROAD) $(FLOW_BUILD)/selftest.tcl > $(LOGS)/selftest_sdc.log 2>&1; \
+	  then echo "read_constraints passed an SDC that names a missing port"; exit 1; fi
+	@grep FLW-0031 $(LOGS)/selftest_sdc.log | sed 's/^/read_constraints rejects a bad SDC: /'
+
+ci-flow: flow-global flow-check flow-check-selftest

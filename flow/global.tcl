@@ -4,18 +4,21 @@ read_db $build/3_1_registers.odb
 read_constraints
 set_layers
 
-# port buffers; buffer_ports passes over inputs under case analysis
+# port buffers; scan_en and test_mode are free here, so buffer_ports takes them too
 buffer_ports
-foreach port {scan_en test_mode} {
-  insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets $port] -buffer_name ${port}_buffer -net_name ${port}_buffered
-}
 
+elapsed "port buffers"
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+elapsed "global placement"
 
 # chains follow the placement
 stitch_scan_chains $::env(SCAN_CHAINS)
 
 estimate_parasitics -placement
 repair_design
+elapsed "repair"
+connect_supplies
+check_supplies
+check_endpoints
 report_stage global
 write_db $build/3_2_global.odb

@@ -72,6 +72,34 @@ proc swap_scan_flops {} {
   utl::info FLW 11 "$swapped flops swapped to scan flops, $gates clock gates on scan_en"
 }
 
+# a port buffer beside each scan pin, which the chains only now reach
+proc buffer_port {bus index} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm "$bus\[$index\]"]
+  set outer [$bterm getNet]
+  set inner [odb::dbNet_create $block "${bus}_${index}_buffered"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER)] "${bus}_${index}_buffer"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$outer getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $inner
+  }
+  set core [$block getCoreArea]
+  lassign [$bterm getFirstPinLocation] found x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 proc tied_low {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
@@ -112,6 +140,8 @@ proc stitch_scan_chains {count} {
     set out [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]
     $out disconnect
     $out connect $previous
+    buffer_port scan_in $chain
+    buffer_port scan_out $chain
   }
   utl::info FLW 13 "$total scan flops on $count chains"
 }

@@ -7,17 +7,41 @@ foreach lef $::env(SC_LEFS) {
 }
 read_lef $::env(MACRO_LEF)
 
-# a standard-cell library first, so the session works in ps and fF
+# a standard-cell library first, so the session works in ps and fF; the bank macro has one view for both corners
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+if {[info exists fast_corner] && $fast_corner} {
+  define_corners ss ff
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner ss $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner ff $lib
+  }
+  read_liberty -corner ss $::env(MACRO_LIB)
+  read_liberty -corner ff $::env(MACRO_LIB)
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
+  read_liberty $::env(MACRO_LIB)
 }
-read_liberty $::env(MACRO_LIB)
 
-# scan_en and test_mode stay free in the flow, so shift paths get repaired too
+# a constraint that names nothing stops the flow; scan_en and test_mode stay free, so shift paths get repaired too
 proc read_constraints {} {
-  read_sdc $::env(FUNC_SDC)
-  unset_case_analysis [get_ports {scan_en test_mode}]
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $::env(FUNC_SDC)} message]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {$failed} {
+    utl::error FLW 30 $message
+  }
+  if {[regexp {[^\n]*(not found|no valid objects)[^\n]*} $text line]} {
+    utl::error FLW 31 "$::env(FUNC_SDC) names what the netlist lacks: $line"
+  }
+  set test_ports [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_ports
+  set_input_delay -clock clk -max 0 $test_ports
+  set_input_delay -clock clk -min 0 $test_ports
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
   set_dont_use $::env(DONT_USE_CELLS)
@@ -33,6 +57,45 @@ proc connect_supplies {} {
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
   global_connect
+}
+
+# the asynchronous resets carry a set_max_delay in place of an input delay
+proc check_endpoints {} {
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {[string trim $text] ne ""} {
+    utl::error FLW 32 "check_setup is not clean"
+  }
+}
+
+# every supply pin on its net; legal rows also reach the grid
+proc check_supplies {} {
+  set loose {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getName] ne [expr {$type eq "POWER" ? "VDD" : "VSS"}]} {
+        lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $loose]} {
+    utl::error FLW 33 "[llength $loose] supply pins off VDD and VSS, such as [lrange $loose 0 4]"
+  }
+}
+
+proc elapsed {step} {
+  global stage_start
+  if {![info exists stage_start]} {
+    set stage_start [clock seconds]
+  }
+  utl::info FLW 50 "$step at [expr {[clock seconds] - $stage_start}] s"
 }
 
 proc report_stage {name} {
@@ -54,6 +117,7 @@ proc report_stage {name} {
   puts $out "cell_area_um2 [format %.1f $area]"
   puts $out "wns_ps [format %.1f [worst_slack -max]]"
   puts $out "tns_ps [format %.1f [total_negative_slack -max]]"
+  puts $out "slvt_pct [format %.1f [expr {100.0 * [llength [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_SL"]] / max(1, $cells)}]]"
   close $out
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $::env(FLOW_BUILD)/reports/$name.paths.txt
   puts "$name: $cells cells, [format %.1f $area] um2"

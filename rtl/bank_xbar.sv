@@ -63,7 +63,7 @@ module bank_xbar (
   logic [45:0] result_word [4];
   logic [45:0] sample_q;
 
-  // read requests; banks k and k+4 share a position and differ in group
+  // read requests, banks k and k+4 share a row and differ in group
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       read_row_at[i] = '0;

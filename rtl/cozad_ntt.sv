@@ -175,6 +175,7 @@ module cozad_ntt (
     .host_out_ready   (host_out_ready),
     .host_out_data    (host_out_data),
     .command_open     (command_open),
+    .pause            (ctrl_pause),
     .data_grant       (data_grant),
     .data_count       (data_count),
     .range_check      (range_check),

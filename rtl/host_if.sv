@@ -8,6 +8,7 @@ module host_if (
   input  logic         host_out_ready,
   output logic [127:0] host_out_data,
   input  logic         command_open,
+  input  logic         pause,
   input  logic         data_grant,
   input  logic [12:0]  data_count,
   input  logic         range_check,
@@ -29,6 +30,7 @@ module host_if (
 );
 
   logic         ready_q;
+  logic         ready;
   logic         command_q;
   logic [12:0]  remaining_q;
   logic         push;
@@ -53,7 +55,9 @@ module host_if (
   logic         out_enable;
   logic [127:0] beat;
 
-  assign push = host_in_valid & ready_q;
+  // a pause written in this cycle stops the next command beat at once
+  assign ready = ready_q & ~(command_q & pause);
+  assign push = host_in_valid & ready;
   assign command_transfer = push & command_q;
   assign data_transfer = push & ~command_q;
 
@@ -86,7 +90,7 @@ module host_if (
     end
   end
 
-  // ready for the next beat; a lane out of range closes the input at once
+  // ready for the next beat
   always_comb begin
     if (data_grant) begin
       more_data = data_count != 13'd0;
@@ -111,6 +115,7 @@ module host_if (
       head_valid_q <= 1'b0;
       tail_valid_q <= 1'b0;
     end else begin
+      // the beat holding a lane out of range is the last one taken
       ready_q <= command_open | (more_data & ~tail_valid_d & ~bad_push);
       command_q <= command_open;
       head_valid_q <= head_valid_d;
@@ -123,7 +128,7 @@ module host_if (
     end
   end
 
-  assign host_in_ready = ready_q & ~rst;
+  assign host_in_ready = ready & ~rst;
   assign head_valid = head_valid_q;
   assign head_data = head_q;
   assign head_bad = head_bad_q;
@@ -132,15 +137,20 @@ module host_if (
   assign out_enable = host_out_ready | ~out_valid_q;
   assign beat = source_squeeze ? squeeze_beat : unload_beat;
 
+  // after a fatal error the offered beat stays until taken and the skid beat is dropped
   always_ff @(posedge clk) begin
-    if (rst | close) begin
+    if (rst) begin
       out_valid_q <= 1'b0;
       skid_valid_q <= 1'b0;
-    end else if (out_enable) begin
-      out_valid_q <= skid_valid_q | source_valid;
-      skid_valid_q <= 1'b0;
-    end else if (source_valid) begin
-      skid_valid_q <= 1'b1;
+    end else begin
+      if (out_enable) begin
+        out_valid_q <= (skid_valid_q & ~close) | source_valid;
+      end
+      if (out_enable | close) begin
+        skid_valid_q <= 1'b0;
+      end else if (source_valid) begin
+        skid_valid_q <= 1'b1;
+      end
     end
   end
 

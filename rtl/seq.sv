@@ -110,7 +110,6 @@ module seq (
     S_DECODE,
     S_SETUP,
     S_PASS,
-    S_DRAIN,
     S_OUTPUT,
     S_LOAD,
     S_ABSORB,
@@ -139,6 +138,7 @@ module seq (
   logic         illegal;
 
   // hash phase
+  logic         hash_ended_q;
   logic         hash_output_q;
   logic         hash_wide_q;
 
@@ -169,6 +169,7 @@ module seq (
   logic [2:0]   layer_e1;
   logic [2:0]   layer_e2;
   logic         inverse;
+  logic         layer_scratch;
 
   logic [6:0]   cfg_d1;
   logic [6:0]   cfg_d2;
@@ -197,8 +198,6 @@ module seq (
   logic [2:0]   pass_q;
   logic         replay_q;
   logic         replay_d;
-  logic [6:0]   restart_q;
-  logic [6:0]   restart_d;
   logic [6:0]   issue_word_q;
   logic [6:0]   issue_word_d;
   logic         issue_done_q;
@@ -277,13 +276,15 @@ module seq (
     return {word[1] ^ word[3] ^ word[5], word[0] ^ word[2] ^ word[4] ^ word[6]};
   endfunction
 
-  function automatic logic [6:0] role(input logic [6:0] base, input logic [1:0] r, input logic [6:0] d1, input logic [6:0] d2);
+  function automatic logic [6:0] role(input logic [6:0] base, input logic [1:0] r, input logic [6:0] d1,
+                                      input logic [6:0] d2);
     return base ^ (r[0] ? d1 : 7'd0) ^ (r[1] ? d2 : 7'd0);
   endfunction
 
   // command checks
   assign head_op = head_data[3:0];
   assign head_count = head_data[47:32];
+  assign absorb_beats = head_count[15:4] + {12'd0, head_count[3:0] != 4'd0};
 
   always_comb begin
     illegal = 1'b0;
@@ -292,13 +293,15 @@ module seq (
       OP_UNLOAD,
       OP_HASH_INIT: illegal = 1'b0;
       OP_NTT,
-      OP_INTT: illegal = head_data[10] == head_data[18];
+      OP_INTT: illegal = (head_data[18] == head_data[22]) | (head_data[10:8] == head_data[18:16])
+                         | (head_data[10:8] == head_data[22:20])
+                         | (head_data[10] != (head_data[4] ? head_data[18] : head_data[22]));
       OP_PMUL: illegal = (head_data[10:8] == head_data[14:12]) | (head_data[10] != head_data[14])
                          | (head_data[18] == head_data[10]);
       OP_BMUL: illegal = (head_data[10:8] == head_data[14:12]) | (head_data[10:8] == head_data[22:20])
                          | (head_data[14:12] == head_data[22:20]) | (head_data[10] != head_data[14])
                          | (head_data[10] != head_data[22]) | (head_data[18] == head_data[10]) | head_data[4];
-      OP_HASH_ABSORB: illegal = hash_output_q | (~head_data[25] & (head_data[34:32] != 3'd0));
+      OP_HASH_ABSORB: illegal = hash_ended_q | (~head_data[25] & (head_data[34:32] != 3'd0));
       OP_HASH_SQUEEZE: illegal = ~hash_output_q;
       OP_SAMPLE: illegal = ~hash_output_q | hash_wide_q;
       default: illegal = 1'b1;
@@ -318,6 +321,9 @@ module seq (
     end else begin
       layer_e2 = (layer_b - 3'd1) ^ 3'd1;
     end
+
+    // the layers alternate between dst and aux and end in dst
+    layer_scratch = modulus_q ^ config_pass[0];
 
     next_d1 = '0;
     next_d2 = '0;
@@ -360,9 +366,11 @@ module seq (
         next_d2 = 7'd1 << layer_e2;
         next_read_en = 4'b1111;
         if (config_pass != 3'd0) begin
-          next_read_j = {4{dst_q[1:0]}};
-          next_read_group = dst_q[2];
+          next_read_j = {4{layer_scratch ? dst_q[1:0] : aux_q[1:0]}};
+          next_read_group = layer_scratch ? dst_q[2] : aux_q[2];
         end
+        next_write_j = layer_scratch ? aux_q[1:0] : dst_q[1:0];
+        next_write_group = layer_scratch ? aux_q[2] : dst_q[2];
         next_write_en = 4'b1111;
         next_a_pair = layer_b == 3'd0;
         next_b_select = (layer_b == 3'd0) ? 2'd1 : 2'd0;
@@ -474,7 +482,6 @@ module seq (
     state_d = state_q;
     load_config = 1'b0;
     replay_d = replay_q;
-    restart_d = restart_q;
     issue_word_d = issue_word_q;
     issue_done_d = issue_done_q;
     retry_d = retry_q;
@@ -499,7 +506,6 @@ module seq (
     log_opcode_d = op_q;
     log_unit_d = {1'b0, parity_bank};
     log_pass_d = {5'd0, pass_q};
-    absorb_beats = head_count[15:4] + {12'd0, head_count[3:0] != 4'd0};
 
     keccak_in_valid = 1'b0;
     keccak_out_ready = 1'b0;
@@ -611,10 +617,9 @@ module seq (
             issue_done_d = 1'b0;
           end
         end else if (residue_fail | parity_fail) begin
+          // the items in flight are dropped and the pass runs again from its first item
           issue = 1'b0;
-          kill_all = residue_fail;
-          kill_front = ~residue_fail;
-          restart_d = residue_fail ? word_q[12] : word_q[3];
+          kill_all = 1'b1;
           log_d = 1'b1;
           log_cause_d = residue_fail ? CAUSE_RESIDUE : CAUSE_PARITY;
           log_unit_d = residue_fail ? {2'b00, residue_lane} : {1'b0, parity_bank};
@@ -622,7 +627,9 @@ module seq (
             fatal_d = 1'b1;
             log_fatal_d = 1'b1;
           end else begin
-            state_d = S_DRAIN;
+            replay_d = 1'b1;
+            issue_word_d = '0;
+            issue_done_d = 1'b0;
           end
         end else if (issue_done_q & ~(|valid_q[11:0])) begin
           if (~cfg_last) begin
@@ -640,21 +647,6 @@ module seq (
         if (issue) begin
           issue_word_d = next_word;
           issue_done_d = &(issue_word_q | skip);
-        end
-      end
-
-      S_DRAIN: begin
-        if (residue_fail) begin
-          kill_all = 1'b1;
-          restart_d = word_q[12];
-          log_d = 1'b1;
-          log_cause_d = CAUSE_RESIDUE;
-          log_unit_d = {2'b00, residue_lane};
-        end else if (~(|valid_q)) begin
-          state_d = S_PASS;
-          replay_d = 1'b1;
-          issue_word_d = restart_q;
-          issue_done_d = 1'b0;
         end
       end
 
@@ -719,10 +711,8 @@ module seq (
         state_d = S_FINISH;
       end
 
-      // a SAMPLE leaves the sponge as after reset, an empty SHAKE128 message
       S_FINISH: begin
         done_d = 1'b1;
-        init_d = op_q == OP_SAMPLE;
         state_d = S_IDLE;
       end
 
@@ -739,12 +729,13 @@ module seq (
   assign close = fatal_d;
   assign cmd_accept = command_transfer;
 
-  // item pipeline
+  // item pipeline, unload beats leave it at stage 3
   always_comb begin
     valid_d[0] = issue;
     for (int s = 1; s < 13; s++) begin
       valid_d[s] = valid_q[s-1] & ~kill_all & ~(kill_front & (s <= 4));
     end
+    valid_d[4] = valid_d[4] & ~cfg_unload;
     if (state_d == S_FATAL) begin
       valid_d = '0;
     end
@@ -861,6 +852,7 @@ module seq (
       replay_q <= 1'b0;
       retry_q <= 1'b0;
       issue_done_q <= 1'b1;
+      hash_ended_q <= 1'b0;
       hash_output_q <= 1'b0;
       hash_wide_q <= 1'b0;
       done_q <= 1'b0;
@@ -892,10 +884,12 @@ module seq (
       if ((state_q == S_DECODE) & ~illegal) begin
         case (head_op)
           OP_HASH_INIT: begin
+            hash_ended_q <= 1'b0;
             hash_output_q <= 1'b0;
             hash_wide_q <= head_data[24];
           end
           OP_HASH_ABSORB: begin
+            hash_ended_q <= head_data[25];
             hash_output_q <= head_data[25];
           end
           OP_SAMPLE: begin
@@ -908,7 +902,6 @@ module seq (
   end
 
   always_ff @(posedge clk) begin
-    restart_q <= restart_d;
     issue_word_q <= issue_word_d;
     if (state_q == S_DECODE) begin
       op_q <= head_op;

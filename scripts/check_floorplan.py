@@ -88,6 +88,8 @@ def check_outline(report, block, dbu):
     target = float(env("ASPECT_RATIO"))
     report.check(abs(ratio - target) < 0.01 and width > height,
                  f"core {width:.2f} x {height:.2f} um, {ratio:.3f}:1, long side east-west (target {target}:1)")
+    unplaced = [plain(i.getName()) for i in block.getInsts() if not i.isPlaced()]
+    report.check(not unplaced, f"{len(unplaced)} unplaced instances" + (f": {unplaced[:5]}" if unplaced else ""))
     cells = macros = 0.0
     for inst in block.getInsts():
         box = inst.getBBox()
@@ -119,8 +121,10 @@ def check_macros(report, block, dbu):
         centre = (pin.yMin() + pin.yMax()) // 2
         report.check((centre - M4_OFFSET) % M4_PITCH == 0, f"{name} pins on M4 tracks")
         for other in macros[index + 1:]:
-            report.check(not box.overlaps(other.getBBox()) or box.xMax() == other.getBBox().xMin(),
-                         f"{name} clear of {plain(other.getName())}")
+            theirs = other.getBBox()
+            clear = box.xMax() <= theirs.xMin() or theirs.xMax() <= box.xMin() \
+                or box.yMax() <= theirs.yMin() or theirs.yMax() <= box.yMin()
+            report.check(clear, f"{name} clear of {plain(other.getName())}")
     for left, right in zip(macros[0::2], macros[1::2]):
         gap = (left.getBBox().xMax(), right.getBBox().xMin())
         soft = [b for b in block.getBlockages() if b.isSoft()
@@ -213,7 +217,7 @@ def check_layers(report, block, dbu):
                     continue
                 if layer.getRoutingLevel() > 7:
                     high.add(layer.getName())
-                if layer.getName() == "M6" and box.getDir() == 0 and not box.isVia():
+                if layer.getName() == "M6" and not box.isVia():
                     straps.append((box.yMin(), box.yMax(), box.xMin(), box.xMax()))
         for bterm in net.getBTerms():
             for bpin in bterm.getBPins():
@@ -225,9 +229,9 @@ def check_layers(report, block, dbu):
     if macros:
         low, top = min(b.yMin() for b in macros), max(b.yMax() for b in macros)
         over = sorted({(y0, y1) for y0, y1, x0, x1 in straps if y0 < top and y1 > low and x1 - x0 > 10 * dbu})
-        gaps = [(b[0] - a[1]) / dbu for a, b in zip(over, over[1:])]
-        report.check(bool(gaps) and min(gaps) >= 3.2 - 0.3,
-                     f"M6 straps over the bank row {min(gaps) if gaps else 0:.2f} um apart at least (edge to edge)")
+        gaps = [(b[0] + b[1] - a[0] - a[1]) / 2 / dbu for a, b in zip(over, over[1:])]
+        report.check(bool(gaps) and min(gaps) >= 3.2,
+                     f"M6 straps over the bank row {min(gaps) if gaps else 0:.2f} um apart at least")
 
 
 def main():

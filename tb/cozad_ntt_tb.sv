@@ -25,8 +25,12 @@ module cozad_ntt_tb;
 
   localparam logic [31:0] ID_VALUE = 32'h435A4E01;
   localparam logic [31:0] INJECT_FIELDS = 32'h0000_0737;
-  localparam logic [1:0] OKAY = 2'b00;
-  localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [31:0] ERR_LOG_FIELDS = 32'hCFFF_FF00;
+  localparam logic [31:0] ERR_LOG_NO_UNIT = 32'hCFF0_FF00;
+  // responses as the bench sees them, with a code for an access dropped by an axi reset
+  localparam logic [2:0] OKAY = 3'b000;
+  localparam logic [2:0] SLVERR = 3'b010;
+  localparam logic [2:0] DROPPED = 3'b100;
 
   localparam int KEM_Q = 3329;
   localparam int DSA_Q = 8380417;
@@ -61,6 +65,7 @@ module cozad_ntt_tb;
   localparam int BMUL_LIMIT = 220;
   localparam int STREAM_FILL = 16;
   localparam int STREAM_LIMIT = 64 + STREAM_FILL;
+  localparam int PERMUTATION_CYCLES = 26;
 
   localparam longint WATCHDOG_CYCLES = 400000;
 
@@ -141,7 +146,7 @@ module cozad_ntt_tb;
     .scan_out(scan_out)
   );
 
-  // loop counts; loops bounded by variables stay rolled, which keeps the compiled bench small
+  // loop bounds are variables, since the simulator unrolls loops with constant bounds and the bench then builds slowly
   int poly_beats = 64;
   int ready_modes = 3;
   int sweep_trials = 16;
@@ -296,6 +301,7 @@ module cozad_ntt_tb;
 
   // ready of the master: 0 high, 1 toggling, 2 random, 3 low
   int axi_ready_mode = 0;
+  bit hold_bready = 0;
 
   always @(posedge clk) begin
     #(2 * skew);
@@ -318,6 +324,7 @@ module cozad_ntt_tb;
           m_rready = 0;
         end
       endcase
+      if (hold_bready) m_bready = 0;
     end
   end
 
@@ -379,6 +386,13 @@ module cozad_ntt_tb;
     return core_fall >= 0 && after_edge >= core_fall + 4 && (core_rise < 0 || after_edge < core_rise + 4);
   endfunction
 
+  // the axi ready outputs fall at the first axi_clk edge after the 2nd clk edge of the fall and rise at the first
+  // axi_clk edge after release, so they are low at the axi_clk edges in between
+  function automatic bit axi_ready_barred(input longint at_edge);
+    return core_fall >= 0 && at_edge > first_axi_edge(core_fall + 3)
+           && (core_rise < 0 || at_edge <= first_axi_edge(core_rise + 5));
+  endfunction
+
   function automatic bit axi_in_reset(input longint after_axi_edge);
     return axi_fall >= 0 && after_axi_edge >= axi_fall + 2 && (axi_rise < 0 || after_axi_edge < axi_rise + 2);
   endfunction
@@ -393,7 +407,10 @@ module cozad_ntt_tb;
   int run_errors = 0;
   int squeeze_bound = 0;
   bit fatal_seen = 0;
-  longint fatal_edge = 0;
+  longint fatal_edge = -1;
+  longint recovered_edge = -1;
+  int beats_held_at_fatal = 0;
+  int beats_after_fatal = 0;
   int done_total = 0;
   int recovered_total = 0;
   int commands_accepted = 0;
@@ -415,7 +432,6 @@ module cozad_ntt_tb;
   // hash position for the squeeze limit
   int hash_rate = 168;
   longint hash_position = 0;
-  bit hash_output = 0;
   bit hash_first_squeeze = 0;
 
   // host output stability
@@ -426,15 +442,16 @@ module cozad_ntt_tb;
   bit hs_aw = 0;
   bit hs_w = 0;
   bit hs_ar = 0;
-  longint aw_edge = -1;
   longint w_edge = -1;
   longint ar_edge = -1;
-  longint b_edge = -1;
   longint r_edge = -1;
   longint aw_axi_edge = -1;
   longint w_axi_edge = -1;
   longint ar_axi_edge = -1;
   logic [1:0] b_queue[$];
+  longint b_offer_queue[$];
+  longint b_offer_edge = -1;
+  bit b_offered = 0;
   logic [33:0] r_queue[$];
   int aw_count = 0;
   int w_count = 0;
@@ -470,12 +487,8 @@ module cozad_ntt_tb;
     last_command_edge = at_edge;
     if (first_command_edge < 0) first_command_edge = at_edge;
     case (run_op)
-      HASH_INIT: begin
-        hash_rate = beat[24] ? 136 : 168;
-        hash_output = 0;
-      end
+      HASH_INIT: hash_rate = beat[24] ? 136 : 168;
       HASH_ABSORB: if (beat[25]) begin
-        hash_output = 1;
         hash_position = 0;
         hash_first_squeeze = 1;
       end
@@ -487,11 +500,10 @@ module cozad_ntt_tb;
         int permutations = int'(last - first + 1);
         if (hash_first_squeeze) permutations++;
         else if (hash_position % hash_rate != 0) permutations--;
-        squeeze_bound = count + (count == 0 ? 0 : 24 * permutations) + STREAM_FILL;
+        squeeze_bound = count + (count == 0 ? 0 : PERMUTATION_CYCLES * permutations) + STREAM_FILL;
         hash_position += bytes;
         if (count > 0) hash_first_squeeze = 0;
       end
-      SAMPLE: hash_output = 0;
       default: ;
     endcase
   endtask
@@ -558,7 +570,6 @@ module cozad_ntt_tb;
         out_expect.delete();
         out_stalled = 0;
         hash_rate = 168;
-        hash_output = 0;
       end
     end
     if (core_judge && in_reset) begin
@@ -578,10 +589,10 @@ module cozad_ntt_tb;
           fatal_seen = 1;
           fatal_edge = next_edge;
           fatal_phase_seen[next_is_axi] = 1;
+          if (out_stalled) beats_held_at_fatal++;
         end
         if (mc_done) fail("mc_done while mc_error_fatal is high");
         if (mc_error_recovered) fail("mc_error_recovered while mc_error_fatal is high");
-        if (host_out_valid) fail("host_out_valid while mc_error_fatal is high");
         if (host_in_valid && host_in_ready) fail("host_in beat accepted while mc_error_fatal is high");
       end else if (fatal_seen) begin
         fail("mc_error_fatal fell without a reset");
@@ -589,6 +600,7 @@ module cozad_ntt_tb;
       end
       if (mc_error_recovered) begin
         recovered_total++;
+        recovered_edge = next_edge;
         recovered_phase_seen[next_is_axi] = 1;
         if (running) run_errors++;
       end
@@ -602,15 +614,18 @@ module cozad_ntt_tb;
         else start_command(host_in_data, next_edge);
       end
 
-      // host output
-      if (out_stalled && !mc_error_fatal) begin
+      // host output, where a beat offered before an uncorrectable error stays offered until it is taken
+      if (out_stalled) begin
         if (!host_out_valid) fail("host_out_valid fell before the transfer");
         else if (host_out_data != out_stalled_data) fail("host_out_data changed before the transfer");
+      end else if (host_out_valid && mc_error_fatal) begin
+        fail("host_out beat offered while mc_error_fatal is high");
       end
       out_stalled = host_out_valid && !host_out_ready;
       out_stalled_data = host_out_data;
-      if (host_out_valid && host_out_ready && !mc_error_fatal) begin
+      if (host_out_valid && host_out_ready) begin
         beats_out++;
+        if (mc_error_fatal) beats_after_fatal++;
         if (!running || out_left == 0) fail($sformatf("result beat %h with no result due", host_out_data));
         else out_left--;
         if (out_expect.size() == 0) fail($sformatf("result beat %h not expected", host_out_data));
@@ -634,6 +649,7 @@ module cozad_ntt_tb;
       ar_count = 0;
       r_count = 0;
       b_queue.delete();
+      b_offer_queue.delete();
       r_queue.delete();
       b_stalled = 0;
       r_stalled = 0;
@@ -643,8 +659,15 @@ module cozad_ntt_tb;
     if (axi_judge && axi_out_known && !axi_edge_now && axi_outputs() != axi_out_previous)
       fail($sformatf("axi output changed after a clk edge without axi_clk: %h to %h", axi_out_previous,
                      axi_outputs()));
+    if (trace && {s_axi_awready, s_axi_wready, s_axi_arready} != axi_out_previous[40:38])
+      $display("%0.3f ns after edge %0d axi readies %b%b%b", $realtime, edge_count, s_axi_awready, s_axi_wready,
+               s_axi_arready);
     axi_out_previous = axi_outputs();
     axi_out_known = axi_judge;
+
+    // first edge that sees each write response
+    if (s_axi_bvalid && !b_offered) b_offer_edge = next_edge;
+    b_offered = s_axi_bvalid && !(next_is_axi && s_axi_bready);
 
     // axi transfers at the coming axi_clk edge
     if (next_is_axi) begin
@@ -652,9 +675,9 @@ module cozad_ntt_tb;
       hs_w = s_axi_wvalid && s_axi_wready;
       hs_ar = s_axi_arvalid && s_axi_arready;
       if (axi_judge && !axi_in_reset(axi_edge_count)) begin
-        if (core_fall >= 0 && next_edge >= core_fall + 4 && (core_rise < 0 || next_edge <= core_rise + 4)
-            && (s_axi_awready || s_axi_wready || s_axi_arready))
-          fail("axi ready high while the clk domain is in reset");
+        if (axi_ready_barred(next_edge) && (s_axi_awready || s_axi_wready || s_axi_arready))
+          fail($sformatf("axi ready high at edge %0d, rst_n fell after edge %0d and rose after edge %0d", next_edge,
+                         core_fall, core_rise));
         if (b_stalled && (!s_axi_bvalid || s_axi_bresp != b_stalled_resp)) fail("write response withdrawn");
         if (r_stalled && (!s_axi_rvalid || {s_axi_rresp, s_axi_rdata} != r_stalled_value))
           fail("read response withdrawn or changed");
@@ -672,17 +695,16 @@ module cozad_ntt_tb;
           if ((aw_count < w_count ? aw_count : w_count) <= b_count) fail("write response with no write pending");
           b_count++;
           b_queue.push_back(s_axi_bresp);
-          b_edge = next_edge;
+          b_offer_queue.push_back(b_offer_edge);
         end
         if (s_axi_rvalid && s_axi_rready) begin
           if (ar_count <= r_count) fail("read response with no read pending");
           r_count++;
-          r_queue.push_back({s_axi_rresp, s_axi_rdata});
           r_edge = next_edge;
+          r_queue.push_back({s_axi_rresp, s_axi_rdata});
         end
         if (hs_aw) begin
           aw_count++;
-          aw_edge = next_edge;
           aw_axi_edge = axi_edge_count + 1;
         end
         if (hs_w) begin
@@ -721,8 +743,9 @@ module cozad_ntt_tb;
   int writes_done = 0;
   int reads_issued = 0;
   int reads_done = 0;
-  logic [1:0] write_response = '0;
-  logic [1:0] read_response = '0;
+  logic [2:0] write_response = '0;
+  longint write_offer_edge = -1;
+  logic [2:0] read_response = '0;
   logic [31:0] read_data = '0;
 
   // agents act after the tests in each cycle, so that a request made after an axi_clk edge starts at once
@@ -742,12 +765,12 @@ module cozad_ntt_tb;
       // requests waiting when the master is reset are dropped
       while (m_reset && write_requests.size() > 0) begin
         void'(write_requests.pop_front());
-        write_response = 2'bxx;
+        write_response = DROPPED;
         writes_done++;
       end
       if (write_requests.size() > 0) begin
         request = write_requests.pop_front();
-        write_response = 2'bxx;
+        write_response = DROPPED;
         guard = 0;
         fork
           begin
@@ -777,7 +800,10 @@ module cozad_ntt_tb;
           guard++;
         end
         if (!m_reset && b_queue.size() == 0) fail($sformatf("no write response for address %h", request.address));
-        if (!m_reset && b_queue.size() > 0) write_response = b_queue.pop_front();
+        if (!m_reset && b_queue.size() > 0) begin
+          write_response = {1'b0, b_queue.pop_front()};
+          write_offer_edge = b_offer_queue.pop_front();
+        end
         writes_done++;
       end
     end
@@ -791,14 +817,14 @@ module cozad_ntt_tb;
       agent_sync();
       while (m_reset && read_requests.size() > 0) begin
         void'(read_requests.pop_front());
-        read_response = 2'bxx;
-        read_data = 'x;
+        read_response = DROPPED;
+        read_data = '0;
         reads_done++;
       end
       if (read_requests.size() > 0) begin
         address = read_requests.pop_front();
-        read_response = 2'bxx;
-        read_data = 'x;
+        read_response = DROPPED;
+        read_data = '0;
         guard = 0;
         m_araddr = address;
         m_arvalid = 1;
@@ -812,7 +838,8 @@ module cozad_ntt_tb;
         if (!m_reset && r_queue.size() == 0) fail($sformatf("no read response for address %h", address));
         if (!m_reset && r_queue.size() > 0) begin
           value = r_queue.pop_front();
-          {read_response, read_data} = value;
+          read_response = {1'b0, value[33:32]};
+          read_data = value[31:0];
         end
         reads_done++;
       end
@@ -820,7 +847,7 @@ module cozad_ntt_tb;
   end
 
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                           output logic [1:0] response, input int aw_delay, input int w_delay);
+                           output logic [2:0] response, input int aw_delay, input int w_delay);
     int ticket = writes_issued;
     writes_issued++;
     write_requests.push_back({address, data, strobe, 8'(aw_delay), 8'(w_delay)});
@@ -828,7 +855,7 @@ module cozad_ntt_tb;
     response = write_response;
   endtask
 
-  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [2:0] response);
     int ticket = reads_issued;
     reads_issued++;
     read_requests.push_back(address);
@@ -837,15 +864,28 @@ module cozad_ntt_tb;
     data = read_data;
   endtask
 
+  function automatic logic [31:0] field_mask(input logic [11:0] address);
+    case (address & 12'hFFC)
+      CTRL: return 32'h0000_0001;
+      STATUS: return 32'h0000_000F;
+      EVENTS: return 32'h0000_0007;
+      ERR_LOG: return ERR_LOG_FIELDS;
+      INJECT: return INJECT_FIELDS;
+      default: return 32'hFFFF_FFFF;
+    endcase
+  endfunction
+
   task automatic read_reg(input logic [11:0] address, output logic [31:0] data);
-    logic [1:0] response;
+    logic [2:0] response;
     axi_read(address, data, response);
     if (response !== OKAY) fail($sformatf("read of %h answered %b", address, response));
+    else if ((data & ~field_mask(address)) != 0)
+      fail($sformatf("register %h reads %h, with bits set outside its fields", address, data));
   endtask
 
   task automatic write_reg(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                           input logic [1:0] expected);
-    logic [1:0] response;
+                           input logic [2:0] expected);
+    logic [2:0] response;
     axi_write(address, data, strobe, response, 0, 0);
     if (response !== expected) fail($sformatf("write of %h answered %b, expected %b", address, response, expected));
   endtask
@@ -971,7 +1011,7 @@ module cozad_ntt_tb;
     reset_fraction = choices[$urandom_range(7)];
   endtask
 
-  // rst_n low for cycles clk periods from the current fraction of a cycle; the follow-up is offered before release
+  // rst_n low for the given clk periods from the current fraction of a cycle, the follow-up offered before release
   localparam int FOLLOW_NONE = 0;
   localparam int FOLLOW_INIT = 1;
   localparam int FOLLOW_ABSORB = 2;
@@ -1011,7 +1051,7 @@ module cozad_ntt_tb;
     #(skew);
   endtask
 
-  // s_axi_aresetn low for cycles clk periods; returns at the drive point after the release edge
+  // s_axi_aresetn low for the given clk periods, returning at the drive point after the release edge
   task automatic axi_reset(input int cycles);
     @(posedge clk);
     #(reset_fraction * period);
@@ -1033,10 +1073,10 @@ module cozad_ntt_tb;
   endtask
 
   task automatic check_reset_values(input bit hash_bit);
-    check_reg(CTRL, 0, 32'h1);
-    check_reg(STATUS, hash_bit ? 32'h4 : 32'h0, 32'hF);
+    check_reg(CTRL, 0, '1);
+    check_reg(STATUS, hash_bit ? 32'h4 : 32'h0, '1);
     check_reg(ERR_LOG, 0, 32'hFFFF_FFFF);
-    check_reg(INJECT, 0, INJECT_FIELDS);
+    check_reg(INJECT, 0, '1);
     check_reg(RECOVERED_COUNT, 0, 32'hFFFF_FFFF);
   endtask
 
@@ -1091,13 +1131,19 @@ module cozad_ntt_tb;
     check_counters();
   endtask
 
-  // axi register behaviour
+  // axi registers
   task automatic test_axi();
+    fork test_axi_registers(); join
+    fork test_axi_commands(); join
+    fork test_axi_timing(); join
+    fork test_axi_events(); join
+  endtask
+
+  task automatic test_axi_registers();
     logic [31:0] data;
-    logic [1:0] response;
-    logic [11:0] unmapped [7] = '{12'h024, 12'h028, 12'h030, 12'h100, 12'h7FC, 12'h800, 12'hFFC};
-    logic [11:0] read_only [5] = '{ID, STATUS, DONE_COUNT, RECOVERED_COUNT, LAST_CYCLES};
-    int hits;
+    logic [2:0] response;
+    logic [11:0] unmapped [7] = '{12'h024, 12'h02B, 12'h030, 12'h101, 12'h7FE, 12'h800, 12'hFFF};
+    logic [11:0] read_only [6] = '{ID, STATUS, DONE_COUNT, RECOVERED_COUNT, LAST_CYCLES, 12'h00B};
 
     // values after reset
     check_reg(ID, ID_VALUE, '1);
@@ -1118,33 +1164,61 @@ module cozad_ntt_tb;
         fail($sformatf("read of unmapped %h gave %h %b", unmapped[i], data, response));
       write_reg(unmapped[i], '1, 4'hF, SLVERR);
     end
-    foreach (read_only[i]) write_reg(read_only[i], 32'h0000_0001, 4'hF, SLVERR);
+    foreach (read_only[i]) write_reg(read_only[i], 32'hFFFF_FFFF, 4'hF, SLVERR);
     check_reg(ID, ID_VALUE, '1);
     check_reg(CTRL, 0, '1);
     check_reg(STATUS, 0, '1);
-    check_reg(INJECT, 0, INJECT_FIELDS);
+    check_reg(INJECT, 0, '1);
     check_reg(DONE_COUNT, 0, '1);
     check_reg(LAST_CYCLES, 0, '1);
 
+    // address bits 1:0 ignored
+    check_reg(12'h001, ID_VALUE, '1);
+    check_reg(12'h003, ID_VALUE, '1);
+    write_reg(12'h006, 1, 4'hF, OKAY);
+    check_reg(CTRL, 1, '1);
+    check_reg(12'h005, 1, '1);
+    write_reg(12'h007, 0, 4'hF, OKAY);
+    check_reg(CTRL, 0, '1);
+    write_reg(12'h017, 32'h0000_0520, 4'hF, OKAY);
+    check_reg(12'h016, 32'h0000_0520, '1);
+    write_reg(12'h015, 0, 4'hF, OKAY);
+    check_reg(INJECT, 0, '1);
+
+    // bits outside the fields
+    write_reg(CTRL, 32'hFFFF_FFFF, 4'hF, OKAY);
+    check_reg(CTRL, 1, '1);
+    write_reg(CTRL, 32'hFFFF_FFFE, 4'hF, OKAY);
+    check_reg(CTRL, 0, '1);
+    write_reg(INJECT, 32'hFFFF_F8C8, 4'hF, OKAY);
+    check_reg(INJECT, 0, '1);
+    write_reg(INJECT, 32'hFFFF_FFFE, 4'hF, OKAY);
+    check_reg(INJECT, 32'h0000_0736, '1);
+    write_reg(INJECT, 0, 4'hF, OKAY);
+    write_reg(EVENTS, 32'hFFFF_FFF8, 4'hF, OKAY);
+    check_reg(EVENTS, 0, '1);
+    write_reg(ERR_LOG, 32'hFFFF_FFFF, 4'hF, OKAY);
+    check_reg(ERR_LOG, 0, '1);
+
     // byte strobes
     write_reg(CTRL, 1, 4'h0, OKAY);
-    check_reg(CTRL, 0, 32'h1);
+    check_reg(CTRL, 0, '1);
     write_reg(CTRL, 1, 4'hE, OKAY);
-    check_reg(CTRL, 0, 32'h1);
+    check_reg(CTRL, 0, '1);
     write_reg(CTRL, 1, 4'h1, OKAY);
-    check_reg(CTRL, 1, 32'h1);
+    check_reg(CTRL, 1, '1);
     write_reg(CTRL, 0, 4'h1, OKAY);
-    check_reg(CTRL, 0, 32'h1);
+    check_reg(CTRL, 0, '1);
     write_reg(INJECT, 32'h0000_0734, 4'h2, OKAY);
-    check_reg(INJECT, 32'h0000_0700, INJECT_FIELDS);
+    check_reg(INJECT, 32'h0000_0700, '1);
     write_reg(INJECT, 32'h0000_0034, 4'h1, OKAY);
-    check_reg(INJECT, 32'h0000_0734, INJECT_FIELDS);
+    check_reg(INJECT, 32'h0000_0734, '1);
     write_reg(INJECT, 32'hFFFF_F800, 4'hE, OKAY);
-    check_reg(INJECT, 32'h0000_0034, INJECT_FIELDS);
+    check_reg(INJECT, 32'h0000_0034, '1);
     write_reg(INJECT, 0, 4'hF, OKAY);
-    check_reg(INJECT, 0, INJECT_FIELDS);
+    check_reg(INJECT, 0, '1);
 
-    // response ready held, toggling and random; aw and w apart
+    // response ready held, toggling and random, with aw and w apart
     for (int mode = 0; mode < ready_modes; mode++) begin
       axi_ready_mode = mode;
       for (int i = 0; i < 6; i++) begin
@@ -1152,11 +1226,16 @@ module cozad_ntt_tb;
         axi_sync();
         axi_write(INJECT, value, 4'hF, response, i % 3 == 1 ? 3 : 0, i % 3 == 2 ? 3 : 0);
         if (response !== OKAY) fail("INJECT write not OKAY");
-        check_reg(INJECT, value, INJECT_FIELDS);
+        check_reg(INJECT, value, '1);
       end
     end
     axi_ready_mode = 0;
     write_reg(INJECT, 0, 4'hF, OKAY);
+  endtask
+
+  task automatic test_axi_commands();
+    logic [31:0] data;
+    logic [2:0] response;
 
     // events, counters and status
     in_queue.push_back(hash_command(HASH_INIT, 0, 0, 0));
@@ -1171,43 +1250,50 @@ module cozad_ntt_tb;
     check_counters();
     push_message(BEAT_ABC, 3, 1);
     wait_idle(400);
-    check_reg(STATUS, 32'h4, 32'hF);
+    check_reg(STATUS, 32'h4, '1);
     push_squeeze(BEAT_ABC_SHAKE128, 2);
     wait_idle(400);
-    check_reg(STATUS, 32'h4, 32'hF);
+    check_reg(STATUS, 32'h4, '1);
     in_queue.push_back(hash_command(HASH_INIT, 1, 0, 0));
     wait_idle(200);
-    check_reg(STATUS, 32'h0, 32'hF);
+    check_reg(STATUS, 32'h0, '1);
     push_message(BEAT_ABC, 3, 1);
     push_squeeze(BEAT_ABC_SHAKE256, 2);
     in_queue.push_back(hash_command(HASH_INIT, 0, 0, 0));
     push_message(BEAT_KEM_SEED, 34, 1);
     wait_idle(800);
-    check_reg(STATUS, 32'h4, 32'hF);
+    check_reg(STATUS, 32'h4, '1);
     in_queue.push_back(command(SAMPLE, 0, 0, 0, 2, 0));
     push_unload(2, KEM_SAMPLE);
     wait_idle(3000);
-    check_reg(STATUS, 32'h0, 32'hF);
+    check_reg(STATUS, 32'h0, '1);
+    in_queue.push_back(hash_command(HASH_INIT, 0, 0, 0));
+    push_message(BEAT_DSA_SEED, 34, 1);
+    in_queue.push_back(command(SAMPLE, 1, 0, 0, 6, 0));
+    push_unload(6, DSA_SAMPLE);
+    wait_idle(3000);
     check_counters();
 
     // busy while a transform runs
     push_load(1, DSA_A, 1);
     wait_idle(400);
-    in_queue.push_back(command(NTT, 1, 1, 0, 6, 0));
+    in_queue.push_back(command(NTT, 1, 1, 0, 3, 5));
     wait_for_op(NTT, 100);
-    check_reg(STATUS, 32'h1, 32'hF);
+    check_reg(STATUS, 32'h1, '1);
+    push_unload(3, DSA_A_NTT);
+    push_unload(1, DSA_A);
     wait_idle(1000);
     check_counters();
 
     // pause while idle
     write_reg(CTRL, 1, 4'hF, OKAY);
-    check_reg(STATUS, 32'h8, 32'hF);
+    check_reg(STATUS, 32'h8, '1);
     begin
       int baseline = commands_accepted;
       in_queue.push_back(hash_command(HASH_INIT, 0, 0, 0));
       idle(60);
       if (commands_accepted != baseline) fail("command accepted while paused");
-      check_reg(STATUS, 32'h8, 32'hF);
+      check_reg(STATUS, 32'h8, '1);
       write_reg(CTRL, 0, 4'hF, OKAY);
       wait_idle(100);
       if (commands_accepted != baseline + 1) fail("command not accepted after pause cleared");
@@ -1219,14 +1305,15 @@ module cozad_ntt_tb;
     in_queue.push_back(command(NTT, 0, 2, 0, 5, 0));
     wait_for_op(NTT, 100);
     write_reg(CTRL, 1, 4'hF, OKAY);
-    check_reg(STATUS, 32'h1, 32'hF);
+    check_reg(STATUS, 32'h1, '1);
     begin
       int baseline = commands_accepted;
       push_unload(5, KEM_A_NTT);
+      push_unload(2, KEM_A);
       while (running) step();
       idle(40);
       if (commands_accepted != baseline) fail("command accepted after pause during a transform");
-      check_reg(STATUS, 32'h8, 32'hF);
+      check_reg(STATUS, 32'h8, '1);
       write_reg(CTRL, 0, 4'hF, OKAY);
       wait_idle(400);
     end
@@ -1259,6 +1346,9 @@ module cozad_ntt_tb;
       if (trial % 2) step();
       axi_sync();
       axi_write(CTRL, 1, 4'hF, response, 0, 0);
+      if (last_command_edge >= write_offer_edge)
+        fail($sformatf("command accepted at edge %0d, the response of the pause write offered at edge %0d",
+                       last_command_edge, write_offer_edge));
       baseline = commands_accepted;
       idle(20);
       if (commands_accepted != baseline) fail("command accepted after the pause write was answered");
@@ -1269,6 +1359,61 @@ module cozad_ntt_tb;
       wait_idle(400);
     end
     check_counters();
+  endtask
+
+  task automatic test_axi_timing();
+    logic [31:0] data;
+    logic [2:0] response;
+    int hits = 0;
+
+    // writes act before their responses, read while the response is held back
+    for (int trial = 0; trial < 6; trial++) begin
+      logic [2:0] write_result;
+      logic [11:0] address = trial % 3 == 0 ? CTRL : trial % 3 == 1 ? INJECT : EVENTS;
+      logic [31:0] value = trial % 3 == 0 ? 32'h1 : trial % 3 == 1 ? 32'(trial << 8 | 32'h20) : 32'h1;
+      logic [31:0] expected = trial % 3 == 2 ? 32'h0 : value;
+      int guard = 0;
+      if (address == EVENTS) begin
+        in_queue.push_back(hash_command(HASH_INIT, 0, 0, 0));
+        wait_idle(100);
+      end
+      if (address == CTRL) for (int i = 0; i < 12; i++) in_queue.push_back(hash_command(HASH_INIT, 0, 0, 0));
+      idle(trial);
+      hold_bready = 1;
+      fork
+        axi_write(address, value, 4'hF, write_result, 0, 0);
+        begin
+          while (!s_axi_bvalid && guard < 40) begin
+            step();
+            guard++;
+          end
+          if (guard >= 40) fail("no write response offered to a master holding bready low");
+          fork
+            begin
+              axi_read(address, data, response);
+              if (response !== OKAY || data !== expected)
+                fail($sformatf("register %h read %h after the response of a write of %h was offered, expected %h",
+                               address, data, value, expected));
+              if (hold_bready) hits++;
+            end
+            begin
+              idle(40);
+              hold_bready = 0;
+            end
+          join
+        end
+      join
+      if (write_result !== OKAY) fail($sformatf("write of %h answered %b", address, write_result));
+      if (address == CTRL) begin
+        if (last_command_edge >= write_offer_edge)
+          fail($sformatf("command accepted at edge %0d, the response of the pause write offered at edge %0d",
+                         last_command_edge, write_offer_edge));
+        write_reg(CTRL, 0, 4'hF, OKAY);
+        wait_idle(400);
+      end
+    end
+    write_reg(INJECT, 0, 4'hF, OKAY);
+    if (trace) $display("%0d of 6 reads answered while a write response was held back", hits);
 
     // read and write of one register accepted on the same edge
     hits = 0;
@@ -1276,12 +1421,13 @@ module cozad_ntt_tb;
       logic [31:0] previous = 0;
       for (int i = 0; i < 8; i++) begin
         logic [31:0] value = (32'(i + 1) << 8 | 32'(i) << 4) & INJECT_FIELDS;
-        logic [1:0] write_response;
+        logic [2:0] write_result;
         axi_sync();
         fork
-          axi_write(INJECT, value, 4'hF, write_response, 0, 0);
+          axi_write(INJECT, value, 4'hF, write_result, 0, 0);
           axi_read(INJECT, data, response);
         join
+        if (write_result !== OKAY || response !== OKAY) fail("read beside a write not OKAY");
         if (ar_axi_edge == aw_axi_edge && aw_axi_edge == w_axi_edge) begin
           hits++;
           if ((data & INJECT_FIELDS) != previous)
@@ -1291,12 +1437,13 @@ module cozad_ntt_tb;
       end
       write_reg(INJECT, 0, 4'hF, OKAY);
       for (int i = 0; i < 4; i++) begin
-        logic [1:0] write_response;
+        logic [2:0] write_result;
         axi_sync();
         fork
-          axi_write(CTRL, 32'(i % 2 == 0), 4'hF, write_response, 0, 0);
+          axi_write(CTRL, 32'(i % 2 == 0), 4'hF, write_result, 0, 0);
           axi_read(CTRL, data, response);
         join
+        if (write_result !== OKAY || response !== OKAY) fail("read beside a write not OKAY");
         if (ar_axi_edge == aw_axi_edge && aw_axi_edge == w_axi_edge) begin
           hits++;
           if (data[0] != 1'(i % 2)) fail($sformatf("read beside a write of CTRL gave %h", data));
@@ -1313,7 +1460,7 @@ module cozad_ntt_tb;
       axi_sync();
       axi_write(INJECT, value, 4'hF, response, i % 2, 0);
       if (response !== OKAY) fail("INJECT write not OKAY under input noise");
-      check_reg(INJECT, value, INJECT_FIELDS);
+      check_reg(INJECT, value, '1);
       check_reg(ID, ID_VALUE, '1);
     end
     axi_ready_mode = 0;
@@ -1322,7 +1469,7 @@ module cozad_ntt_tb;
     for (int i = 0; i < 4; i++) begin
       check_reg(ID, ID_VALUE, '1);
       write_reg(CTRL, 32'(i % 2), 4'hF, OKAY);
-      check_reg(CTRL, 32'(i % 2), 32'h1);
+      check_reg(CTRL, 32'(i % 2), '1);
     end
     write_reg(CTRL, 0, 4'hF, OKAY);
     begin
@@ -1334,7 +1481,7 @@ module cozad_ntt_tb;
       axi_noise = 0;
       idle(10);
       if (b_count + r_count != responses) fail("an input seen only between axi_clk edges was taken");
-      check_reg(CTRL, 0, 32'h1);
+      check_reg(CTRL, 0, '1);
       // responses held while the ready is only high between edges
       axi_ready_mode = 3;
       axi_noise = 2;
@@ -1354,10 +1501,13 @@ module cozad_ntt_tb;
         end
       join
       axi_noise = 0;
-      check_reg(INJECT, 32'h0000_0520, INJECT_FIELDS);
+      check_reg(INJECT, 32'h0000_0520, '1);
       write_reg(INJECT, 0, 4'hF, OKAY);
     end
 
+  endtask
+
+  task automatic test_axi_events();
     // EVENTS cleared as its event sets it
     race_sweep(RACE_EVENTS, "EVENTS done cleared around mc_done");
 
@@ -1365,29 +1515,98 @@ module cozad_ntt_tb;
     push_load(0, KEM_A, 0);
     push_load(3, KEM_B, 0);
     wait_idle(400);
+    event_sweep();
     write_reg(EVENTS, 32'h7, 4'hF, OKAY);
     write_reg(INJECT, 32'h0000_0011, 4'hF, OKAY);
     in_queue.push_back(command(PMUL, 0, 0, 3, 7, 0));
     push_unload(7, KEM_PMUL);
     wait_idle(1000);
-    check_reg(EVENTS, 32'h3, 32'h7);
-    check_reg(INJECT, 0, INJECT_FIELDS);
+    check_reg(EVENTS, 32'h3, '1);
+    check_reg(INJECT, 0, '1);
     check_counters();
     write_reg(ERR_LOG, 0, 4'hF, OKAY);
     in_queue.push_back(command(15, 0, 0, 0, 0, 0));
     wait_fatal(200);
     if (!fatal_seen) fail("opcode 15 did not raise mc_error_fatal");
-    check_reg(EVENTS, 32'h7, 32'h7);
+    check_reg(EVENTS, 32'h7, '1);
     check_reg(STATUS, 32'h2, 32'h3);
     check_reg(ID, ID_VALUE, '1);
-    check_reg(ERR_LOG, error_log(3, 15, 0, 0, 0), 32'h8FF0_0000);
+    check_reg(ERR_LOG, error_log(3, 15, 0, 0, 1), ERR_LOG_NO_UNIT);
+    write_reg(EVENTS, 32'h4, 4'hF, OKAY);
+    check_reg(EVENTS, 32'h3, '1);
     write_reg(ERR_LOG, 32'h0, 4'hF, OKAY);
     check_reg(ERR_LOG, 32'h0, '1);
     core_reset(8, FOLLOW_INIT);
     wait_idle(200);
-    check_reg(EVENTS, 32'h1, 32'h7);
+    check_reg(EVENTS, 32'h1, '1);
     check_counters();
     if (!done_phase_seen[0] || !done_phase_seen[1]) fail("mc_done not seen at both axi_clk phases");
+  endtask
+
+  // reads of EVENTS around its event at every offset; the bit is set at the edge that ends the cycle of the event,
+  // so a read accepted after that edge shows it and a read answered before it does not
+  localparam int EVENT_DONE = 0;
+  localparam int EVENT_RECOVERED = 1;
+  localparam int EVENT_FATAL = 2;
+
+  task automatic event_sweep();
+    int hits;
+    logic [31:0] data;
+    logic [2:0] response;
+    longint start;
+    longint event_at;
+    longint accepted [$];
+    longint answered [$];
+    logic [31:0] shown [$];
+    int guard;
+    for (int trial = 0; trial < 18; trial++) begin
+      int kind = trial / 6;
+      int offset = trial % 6;
+      if (offset == 0) hits = 0;
+      event_at = -1;
+      guard = 0;
+      accepted.delete();
+      answered.delete();
+      shown.delete();
+      write_reg(EVENTS, 32'h7, 4'hF, OKAY);
+      if (kind == EVENT_RECOVERED) write_reg(INJECT, 32'h0000_0001, 4'hF, OKAY);
+      start = edge_count;
+      axi_sync();
+      fork
+        begin
+          idle(offset);
+          case (kind)
+            EVENT_DONE: in_queue.push_back(hash_command(HASH_INIT, 0, 0, 0));
+            EVENT_RECOVERED: in_queue.push_back(command(PMUL, 0, 0, 3, 7, 0));
+            default: in_queue.push_back(command(15, 0, 0, 0, 0, 0));
+          endcase
+        end
+        while ((event_at <= start || ar_edge < event_at + 4) && guard < 100) begin
+          axi_read(EVENTS, data, response);
+          accepted.push_back(ar_edge);
+          answered.push_back(r_edge);
+          shown.push_back(data);
+          event_at = kind == EVENT_DONE ? last_done_edge : kind == EVENT_RECOVERED ? recovered_edge : fatal_edge;
+          guard++;
+        end
+      join
+      if (event_at <= start) begin
+        fail($sformatf("event %0d did not occur", kind));
+        return;
+      end
+      foreach (accepted[i]) begin
+        if (accepted[i] > event_at && !shown[i][kind])
+          fail($sformatf("EVENTS %h in a read accepted at edge %0d, event %0d seen at edge %0d", shown[i], accepted[i],
+                         kind, event_at));
+        if (answered[i] < event_at && shown[i][kind])
+          fail($sformatf("EVENTS %h in a read answered at edge %0d, event %0d seen at edge %0d", shown[i], answered[i],
+                         kind, event_at));
+        if (accepted[i] == event_at + 1 || accepted[i] == event_at + 2) hits++;
+      end
+      if (kind == EVENT_FATAL) core_reset(8, FOLLOW_NONE);
+      wait_idle(400);
+      if (offset == 5 && hits == 0) fail($sformatf("no read of EVENTS accepted at the edge of event %0d", kind));
+    end
   endtask
 
   // every trial of a sweep gives one of two outcomes, 1 below some offset and 0 above it, and both occur
@@ -1429,7 +1648,7 @@ module cozad_ntt_tb;
         baseline = recovered_total;
         race(command(PMUL, 0, 0, 3, 7, 0), INJECT, 32'h0000_0734, delay);
         wait_idle(400);
-        check_reg(INJECT, 32'h0000_0734, INJECT_FIELDS);
+        check_reg(INJECT, 32'h0000_0734, '1);
         if (recovered_total - baseline > 1) fail("one once injection recovered twice");
         outcome = recovered_total == baseline ? 1 : 0;
       end
@@ -1466,31 +1685,41 @@ module cozad_ntt_tb;
     longint offset [32];
     int low = -16;
     int high = 128;
+    int delay;
     int result;
     longint at;
-    race_trial(kind, low, at, result);
-    if (result != 1) begin
-      fail($sformatf("%s: outcome %0d with the write %0d cycles ahead", what, result, -at));
-      return;
+    int trial = 0;
+    int swept = 0;
+    while (swept < sweep_trials) begin
+      if (trial == 0) delay = low;
+      else if (trial == 1) delay = high;
+      else if (high - low > 1) delay = (low + high) / 2;
+      else delay = low - sweep_trials / 2 + 1 + swept;
+      race_trial(kind, delay, at, result);
+      if (trial == 0 && result != 1) begin
+        fail($sformatf("%s: outcome %0d with the write %0d cycles ahead", what, result, -at));
+        return;
+      end
+      if (trial == 1 && result != 0) begin
+        fail($sformatf("%s: outcome %0d with the write %0d cycles behind", what, result, at));
+        return;
+      end
+      if (trial > 1 && high - low > 1) begin
+        if (result == 1) low = delay;
+        else high = delay;
+      end else if (trial > 1) begin
+        outcome[swept] = result;
+        offset[swept] = at;
+        swept++;
+      end
+      trial++;
     end
-    race_trial(kind, high, at, result);
-    if (result != 0) begin
-      fail($sformatf("%s: outcome %0d with the write %0d cycles behind", what, result, at));
-      return;
-    end
-    while (high - low > 1) begin
-      int middle = (low + high) / 2;
-      race_trial(kind, middle, at, result);
-      if (result == 1) low = middle;
-      else high = middle;
-    end
-    for (int i = 0; i < sweep_trials; i++) race_trial(kind, low - sweep_trials / 2 + 1 + i, offset[i], outcome[i]);
     check_sweep(what, outcome, offset);
   endtask
 
   // start a register write delay clk cycles after a command, or before it when delay is negative
   task automatic race(input logic [127:0] beat, input logic [11:0] address, input logic [31:0] data, input int delay);
-    logic [1:0] response;
+    logic [2:0] response;
     int write_wait = delay > 0 ? (delay + 1) / 2 : 0;
     int command_wait = 2 * write_wait - delay;
     axi_sync();
@@ -1516,47 +1745,56 @@ module cozad_ntt_tb;
     int layers = modulus ? 8 : 7;
     int result_slot;
     int result_poly;
+    int source_slot;
+    int source_poly;
     int recovered_before;
     int out_before;
-    int unload_start_beats;
     logic [31:0] log;
     logic [127:0] beat;
 
     // operands
     case (opcode)
       NTT: begin
-        push_load(1, modulus ? DSA_A : KEM_A, modulus);
-        beat = command(NTT, modulus, 1, 0, 5, 0);
-        result_slot = 5;
+        source_slot = 1;
+        source_poly = modulus ? DSA_A : KEM_A;
+        beat = modulus ? command(NTT, 1, 1, 0, 3, 6) : command(NTT, 0, 1, 0, 5, 2);
+        result_slot = modulus ? 3 : 5;
         result_poly = modulus ? DSA_A_NTT : KEM_A_NTT;
       end
       INTT: begin
-        push_load(6, modulus ? DSA_A : KEM_A, modulus);
-        beat = command(INTT, modulus, 6, 0, 2, 0);
-        result_slot = 2;
+        source_slot = 6;
+        source_poly = modulus ? DSA_A : KEM_A;
+        beat = modulus ? command(INTT, 1, 6, 0, 7, 0) : command(INTT, 0, 6, 0, 2, 4);
+        result_slot = modulus ? 7 : 2;
         result_poly = modulus ? DSA_A_INTT : KEM_A_INTT;
       end
       PMUL: begin
-        push_load(0, modulus ? DSA_A : KEM_A, modulus);
+        source_slot = 0;
+        source_poly = modulus ? DSA_A : KEM_A;
         push_load(3, modulus ? DSA_B : KEM_B, modulus);
         beat = command(PMUL, modulus, 0, 3, 7, 0);
         result_slot = 7;
         result_poly = modulus ? DSA_PMUL : KEM_PMUL;
       end
       BMUL: begin
-        push_load(4, KEM_A, 0);
+        source_slot = 4;
+        source_poly = KEM_A;
         push_load(5, KEM_B, 0);
         beat = command(BMUL, 0, 4, 5, 1, 7);
         result_slot = 1;
         result_poly = KEM_BMUL;
       end
       default: begin
-        push_load(bank, KEM_A, 0);
+        // the bench does not know which slot a bank holds, so every slot is unloaded
+        source_slot = 0;
+        source_poly = KEM_A;
+        for (int slot = 1; slot < 8; slot++) push_load(slot, slot % 2 ? KEM_B : KEM_A, 0);
         beat = '0;
-        result_slot = bank;
+        result_slot = 0;
         result_poly = KEM_A;
       end
     endcase
+    push_load(source_slot, source_poly, modulus);
     wait_idle(1000);
     write_reg(ERR_LOG, 0, 4'hF, OKAY);
     write_reg(EVENTS, 32'h7, 4'hF, OKAY);
@@ -1565,8 +1803,13 @@ module cozad_ntt_tb;
 
     // command and result
     align_phase(trial % 2);
-    if (beat != '0) in_queue.push_back(beat);
-    push_unload(result_slot, result_poly);
+    if (beat != '0) begin
+      in_queue.push_back(beat);
+      push_unload(result_slot, result_poly);
+      push_unload(source_slot, source_poly);
+    end else begin
+      for (int slot = 0; slot < 8; slot++) push_unload(slot, slot % 2 ? KEM_B : KEM_A);
+    end
     if (every) in_queue.push_back(hash_command(HASH_INIT, 0, 0, 0));
     out_before = beats_out;
     wait_idle(3000);
@@ -1580,8 +1823,8 @@ module cozad_ntt_tb;
       if (log[31:30] != 2'b10 || log[27:24] != 4'(kind) || log[19:16] != 4'(unit))
         fail($sformatf("ERR_LOG %h after once injection kind %0d unit %0d in opcode %0d", log, kind, unit, opcode));
       check_error_pass(log, opcode, kind, layers);
-      check_reg(INJECT, 0, INJECT_FIELDS);
-      check_reg(EVENTS, 32'h3, 32'h7);
+      check_reg(INJECT, 0, '1);
+      check_reg(EVENTS, 32'h3, '1);
       check_reg(STATUS, 0, 32'h3);
       check_counters();
       return;
@@ -1628,10 +1871,13 @@ module cozad_ntt_tb;
   endtask
 
   task automatic test_inject();
+    fork test_inject_cases(); join
+    fork test_inject_races(); join
+  endtask
+
+  task automatic test_inject_cases();
     int opcodes [5] = '{NTT, INTT, PMUL, BMUL, UNLOAD};
     int case_index = 0;
-    logic [31:0] data;
-    logic [1:0] response;
 
     for (int index = 0; index < inject_cases; index++) begin
       int kind = 1 + index / 2 % 2;
@@ -1641,20 +1887,52 @@ module cozad_ntt_tb;
       end
     end
 
+    // uncorrectable UNLOADs while the core stalls host_out, where a beat offered before the error stays offered
+    for (int slot = 0; slot < 8; slot++) push_load(slot, slot % 2 ? KEM_B : KEM_A, 0);
+    wait_idle(1000);
+    for (int trial = 0; trial < 6; trial++) begin
+      int bank = 3 * trial % 8;
+      int out_before = beats_out;
+      logic [31:0] log;
+      write_reg(ERR_LOG, 0, 4'hF, OKAY);
+      write_reg(INJECT, 32'(bank << 8 | 6), 4'hF, OKAY);
+      out_mode = trial % 2 ? 3 : 2;
+      for (int slot = 0; slot < 8; slot++) push_unload(slot, slot % 2 ? KEM_B : KEM_A);
+      if (out_mode == 3) begin
+        wait_fatal(60);
+        out_mode = 1;
+      end
+      wait_idle(3000);
+      idle(30);
+      if (!fatal_seen) fail($sformatf("every-access parity injection in bank %0d did not end fatal", bank));
+      read_reg(ERR_LOG, log);
+      if ((log & ERR_LOG_FIELDS) != error_log(2, UNLOAD, bank, (beats_out - out_before) % 64, 1))
+        fail($sformatf("ERR_LOG %h after every-access parity in bank %0d and %0d UNLOAD beats", log, bank,
+                       beats_out - out_before));
+      core_reset(8, FOLLOW_NONE);
+      out_mode = 0;
+    end
+    if (trace) $display("%0d beats held at the rise of mc_error_fatal, %0d taken after it", beats_held_at_fatal,
+                        beats_after_fatal);
+  endtask
+
+  task automatic test_inject_races();
+    logic [2:0] response;
+
     // written while a transform runs
     push_load(1, DSA_A, 1);
     wait_idle(400);
     write_reg(ERR_LOG, 0, 4'hF, OKAY);
     begin
       int baseline = recovered_total;
-      in_queue.push_back(command(NTT, 1, 1, 0, 5, 0));
+      in_queue.push_back(command(NTT, 1, 1, 0, 3, 6));
       wait_for_op(NTT, 100);
       idle(60);
       write_reg(INJECT, 32'h0000_0021, 4'hF, OKAY);
       while (running) step();
       if (recovered_total != baseline + 1 || last_done_op != NTT || last_done_errors != 1)
         fail("INJECT written during an NTT did not recover once within it");
-      push_unload(5, DSA_A_NTT);
+      push_unload(3, DSA_A_NTT);
       wait_idle(2000);
       check_reg(ERR_LOG, error_log(1, NTT, 2, 0, 0), 32'hCFFF_0000);
     end
@@ -1675,8 +1953,10 @@ module cozad_ntt_tb;
       idle(i);
       axi_sync();
       axi_write(INJECT, 32'(i % 4 << 4 | 1), 4'hF, response, 0, 0);
+      if (response !== OKAY) fail("INJECT write not OKAY");
       wait_idle(1000);
-      if (recovered_total != baseline + 1) fail($sformatf("once injection gave %0d recoveries", recovered_total - baseline));
+      if (recovered_total != baseline + 1)
+        fail($sformatf("once injection gave %0d recoveries", recovered_total - baseline));
     end
     check_counters();
     if (!recovered_phase_seen[0] || !recovered_phase_seen[1])
@@ -1725,7 +2005,7 @@ module cozad_ntt_tb;
     idle(40);
     if (commands_accepted != accepted + 1) fail("command accepted after an illegal command");
     read_reg(ERR_LOG, log);
-    if (log[31] != 1 || log[27:24] != 4'(cause) || log[23:20] != beat[3:0])
+    if ((log & ERR_LOG_NO_UNIT) != error_log(cause, int'(beat[3:0]), 0, 0, 1))
       fail($sformatf("ERR_LOG %h after illegal command %h", log, beat));
     check_reg(STATUS, 32'h2, 32'h3);
     check_reg(EVENTS, 32'h4, 32'h4);
@@ -1760,8 +2040,8 @@ module cozad_ntt_tb;
       fail($sformatf("LOAD with a bad lane in beat %0d took %0d data beats", beat_index,
                      beats_accepted - beats_before - 1));
     read_reg(ERR_LOG, log);
-    if (log[31] != 1 || log[27:24] != 4'd4 || log[23:20] != 4'(LOAD))
-      fail($sformatf("ERR_LOG %h after LOAD lane %h", log, value));
+    if ((log & ERR_LOG_NO_UNIT) != error_log(4, LOAD, 0, beat_index, 1))
+      fail($sformatf("ERR_LOG %h after LOAD lane %h in beat %0d", log, value, beat_index));
     core_reset(8, FOLLOW_INIT);
     wait_idle(200);
   endtask
@@ -1774,10 +2054,16 @@ module cozad_ntt_tb;
     for (int opcode = 11; opcode < 16; opcode++) add_illegal(AFTER_RESET, command(opcode, 0, 0, 0, 4, 0));
 
     // slot rules
-    add_illegal(AFTER_RESET, command(NTT, 0, 1, 0, 2, 0));
-    add_illegal(AFTER_RESET, command(NTT, 1, 6, 0, 6, 0));
-    add_illegal(AFTER_RESET, command(INTT, 0, 5, 0, 7, 0));
-    add_illegal(AFTER_RESET, command(INTT, 1, 0, 0, 3, 0));
+    add_illegal(AFTER_RESET, command(NTT, 0, 2, 0, 0, 1));
+    add_illegal(AFTER_RESET, command(NTT, 0, 1, 0, 4, 1));
+    add_illegal(AFTER_RESET, command(NTT, 0, 5, 0, 4, 1));
+    add_illegal(AFTER_RESET, command(NTT, 1, 1, 0, 5, 0));
+    add_illegal(AFTER_RESET, command(NTT, 1, 5, 0, 5, 0));
+    add_illegal(AFTER_RESET, command(NTT, 1, 6, 0, 5, 4));
+    add_illegal(AFTER_RESET, command(INTT, 0, 6, 0, 2, 6));
+    add_illegal(AFTER_RESET, command(INTT, 0, 6, 0, 7, 2));
+    add_illegal(AFTER_RESET, command(INTT, 1, 2, 0, 6, 0));
+    add_illegal(AFTER_RESET, command(INTT, 1, 3, 0, 1, 2));
     add_illegal(AFTER_RESET, command(PMUL, 0, 1, 1, 4, 0));
     add_illegal(AFTER_RESET, command(PMUL, 1, 0, 5, 6, 0));
     add_illegal(AFTER_RESET, command(PMUL, 0, 0, 1, 2, 0));
@@ -1797,6 +2083,9 @@ module cozad_ntt_tb;
     add_illegal(AFTER_RESET, hash_command(HASH_SQUEEZE, 0, 0, 1));
     add_illegal(AFTER_PART, hash_command(HASH_SQUEEZE, 0, 0, 2));
     add_illegal(AFTER_SAMPLE, hash_command(HASH_SQUEEZE, 0, 0, 1));
+    add_illegal(AFTER_SAMPLE, hash_command(HASH_ABSORB, 0, 1, 3));
+    add_illegal(AFTER_SAMPLE, hash_command(HASH_ABSORB, 0, 0, 8));
+    add_illegal(AFTER_SAMPLE, hash_command(HASH_ABSORB, 0, 0, 0));
     add_illegal(AFTER_RESET, command(SAMPLE, 0, 0, 0, 3, 0));
     add_illegal(AFTER_PART, command(SAMPLE, 1, 0, 0, 3, 0));
     add_illegal(AFTER_SHAKE256_END, command(SAMPLE, 0, 0, 0, 3, 0));
@@ -1813,13 +2102,23 @@ module cozad_ntt_tb;
     load_range_case(0, 63, 3, 32'h8000_0005, 0);
     load_range_case(1, 31, 1, 32'h0080_0000, 1);
 
-    // legal commands after the last reset
+    // legal commands after the last reset, with the slot layouts that the other modulus forbids
     push_load(0, KEM_A, 0);
-    in_queue.push_back(command(NTT, 0, 0, 0, 4, 0));
+    in_queue.push_back(command(NTT, 0, 0, 0, 4, 1));
     push_unload(4, KEM_A_NTT);
+    push_unload(0, KEM_A);
+    push_load(5, DSA_A, 1);
+    in_queue.push_back(command(NTT, 1, 5, 0, 4, 1));
+    push_unload(4, DSA_A_NTT);
+    push_unload(5, DSA_A);
+    in_queue.push_back(command(INTT, 1, 5, 0, 7, 2));
+    push_unload(7, DSA_A_INTT);
+    push_load(2, KEM_A, 0);
+    in_queue.push_back(command(INTT, 0, 2, 0, 6, 0));
+    push_unload(6, KEM_A_INTT);
     push_message(BEAT_ABC, 3, 1);
     push_squeeze(BEAT_ABC_SHAKE128, 2);
-    wait_idle(2000);
+    wait_idle(4000);
     if (!fatal_phase_seen[0] || !fatal_phase_seen[1]) fail("mc_error_fatal not seen rising at both axi_clk phases");
   endtask
 
@@ -1833,7 +2132,7 @@ module cozad_ntt_tb;
       end
       3: begin
         push_load(1, DSA_A, 1);
-        in_queue.push_back(command(NTT, 1, 1, 0, 5, 0));
+        in_queue.push_back(command(NTT, 1, 1, 0, 2, 5));
       end
       4: if (variant % 2) begin
         in_gaps = 1;
@@ -1852,7 +2151,7 @@ module cozad_ntt_tb;
 
   task automatic test_reset_core();
     logic [31:0] data;
-    logic [1:0] response;
+    logic [2:0] response;
     push_load(7, KEM_B, 0);
     wait_idle(400);
     for (int trial = 0; trial < core_reset_trials; trial++) begin
@@ -1861,7 +2160,7 @@ module cozad_ntt_tb;
       int resets = core_resets;
       bit access = trial % 2 == 1;
       bit split_write = trial % 4 == 3;
-      logic [1:0] split_response = 2'bxx;
+      logic [2:0] split_response = DROPPED;
       bit ready_before;
       int activity_op [6] = '{0, LOAD, UNLOAD, NTT, trial % 12 < 6 ? HASH_SQUEEZE : HASH_ABSORB, 0};
       out_mode = activity == 2 ? trial % 3 : 0;
@@ -1900,9 +2199,9 @@ module cozad_ntt_tb;
             if (response !== OKAY) fail("first access after the reset not OKAY");
             held_edge = ar_edge;
           end
-          if (held_edge > core_fall + 3 && held_edge != first_axi_edge(core_rise + 5))
-            fail($sformatf("access held through the reset accepted at edge %0d, release at %0d", held_edge,
-                           core_rise + 4));
+          if (held_edge > first_axi_edge(core_fall + 3) && held_edge != first_axi_edge(core_rise + 5) + 2)
+            fail($sformatf("access held through the reset accepted at edge %0d, release at %0d, expected at %0d",
+                           held_edge, core_rise + 4, first_axi_edge(core_rise + 5) + 2));
         end
         begin
           // the edge at which the reset acts, seen from an idle unit or a fatal one
@@ -1920,7 +2219,7 @@ module cozad_ntt_tb;
       while (edge_count < core_rise + 5) step();
       if (last_command_edge != core_rise + 5) fail("command not accepted in the first cycle after release");
       if (split_write) begin
-        check_reg(CTRL, split_response === OKAY ? 1 : 0, 32'h1);
+        check_reg(CTRL, split_response === OKAY ? 1 : 0, '1);
         write_reg(CTRL, 0, 4'hF, OKAY);
       end
       push_squeeze(BEAT_ABC_SHAKE128, 2);
@@ -1937,18 +2236,18 @@ module cozad_ntt_tb;
   // axi slave reset in the middle of each kind of access
   task automatic test_reset_axi();
     logic [31:0] data;
-    logic [1:0] response;
+    logic [2:0] response;
     logic [31:0] inject_value = 0;
     for (int trial = 0; trial < axi_reset_trials; trial++) begin
       int activity = trial % 6;
       int low = trial % 3 == 0 ? 8 + 2 * $urandom_range(2) : 8;
       logic [31:0] value = ($urandom & 32'h0000_0730);
       bit completed = 0;
-      bit response_pending = 0;
+      bit response_pending = activity == 2 || activity == 3;
       if (trial % 4 == 3) begin
         push_load(1, DSA_A, 1);
-        in_queue.push_back(command(NTT, 1, 1, 0, 5, 0));
-        push_unload(5, DSA_A_NTT);
+        in_queue.push_back(command(NTT, 1, 1, 0, 2, 5));
+        push_unload(2, DSA_A_NTT);
       end
       pick_fraction();
       fork
@@ -1961,12 +2260,10 @@ module cozad_ntt_tb;
             end
             2: begin
               axi_ready_mode = 3;
-              response_pending = 1;
               axi_write(INJECT, value, 4'hF, response, 0, 0);
             end
             3: begin
               axi_ready_mode = 3;
-              response_pending = 1;
               axi_read(ID, data, response);
             end
             4: axi_write(INJECT, value, 4'hF, response, 0, 6);
@@ -1979,11 +2276,14 @@ module cozad_ntt_tb;
           endcase
         end
         begin
-          idle($urandom_range(activity == 2 || activity == 3 ? 14 : 6, 1));
-          if (response_pending) begin
-            idle(8);
-            if (!s_axi_bvalid && !s_axi_rvalid) fail("response not held while the master's ready is low");
+          int guard = 0;
+          while (response_pending && !s_axi_bvalid && !s_axi_rvalid && guard < 40) begin
+            step();
+            guard++;
           end
+          if (guard >= 40) fail("no response offered to a master holding its ready low");
+          idle($urandom_range(6, 1));
+          if (response_pending && !s_axi_bvalid && !s_axi_rvalid) fail("response withdrawn before the axi reset");
           axi_reset(low);
         end
         begin
@@ -2019,7 +2319,7 @@ module cozad_ntt_tb;
 
   task automatic test_reset_both();
     logic [31:0] data;
-    logic [1:0] response;
+    logic [2:0] response;
     push_load(7, DSA_B, 1);
     wait_idle(400);
     for (int trial = 0; trial < both_reset_trials; trial++) begin
@@ -2059,7 +2359,7 @@ module cozad_ntt_tb;
 
   task automatic test_thru();
     push_load(0, KEM_A, 0);
-    in_queue.push_back(command(NTT, 0, 0, 0, 4, 0));
+    in_queue.push_back(command(NTT, 0, 0, 0, 4, 1));
     push_unload(4, KEM_A_NTT);
     idle(100);
     pick_fraction();
@@ -2072,7 +2372,7 @@ module cozad_ntt_tb;
       axi_reset(10);
     join
     push_load(0, KEM_A, 0);
-    in_queue.push_back(command(NTT, 0, 0, 0, 4, 0));
+    in_queue.push_back(command(NTT, 0, 0, 0, 4, 1));
     push_unload(4, KEM_A_NTT);
     wait_idle(2000);
   endtask
@@ -2119,17 +2419,19 @@ module cozad_ntt_tb;
     step();
     check_reg(ID, ID_VALUE, '1);
 
+    // each test part runs as a process of its own, since the simulator inlines tasks and builds one large
+    // function slowly
     case (test_name)
-      "ntt", "mul", "hash": test_scripts(test_name);
-      "workload": test_workload();
-      "ready": test_ready();
-      "axi": test_axi();
-      "inject": test_inject();
-      "reset_core": test_reset_core();
-      "reset_axi": test_reset_axi();
-      "reset_both": test_reset_both();
-      "illegal": test_illegal();
-      "thru": test_thru();
+      "ntt", "mul", "hash": fork test_scripts(test_name); join
+      "workload": fork test_workload(); join
+      "ready": fork test_ready(); join
+      "axi": fork test_axi(); join
+      "inject": fork test_inject(); join
+      "reset_core": fork test_reset_core(); join
+      "reset_axi": fork test_reset_axi(); join
+      "reset_both": fork test_reset_both(); join
+      "illegal": fork test_illegal(); join
+      "thru": fork test_thru(); join
       default: fail({"unknown test '", test_name, "'"});
     endcase
 

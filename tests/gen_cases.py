@@ -2,6 +2,7 @@ import argparse
 import hashlib
 import random
 import sys
+from itertools import islice
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -60,13 +61,17 @@ class Cases:
     def __init__(self, seed):
         self.random = random.Random(seed)
         self.polys = []
+        self.poly_index = {}
         self.beats = []
         self.scripts = {}
 
     def poly(self, values):
         assert len(values) == N
-        self.polys.append(list(values))
-        return len(self.polys) - 1
+        key = tuple(values)
+        if key not in self.poly_index:
+            self.polys.append(list(values))
+            self.poly_index[key] = len(self.polys) - 1
+        return self.poly_index[key]
 
     def beat_block(self, beats):
         self.beats.extend(beats)
@@ -114,12 +119,14 @@ class Cases:
             offset += 16 * count
         return lines
 
-    def sample(self, seed, modulus, slot, values, split=False):
+    def sample(self, seed, modulus, slot, values, split=False, squeeze=0):
         lines = [(0, command(HASH_INIT))]
         if split:
             lines += self.absorb(seed[:32], 0) + self.absorb(seed[32:], 1)
         else:
             lines += self.absorb(seed, 1)
+        if squeeze:
+            lines += self.squeeze(shake(168, seed, 16 * squeeze))
         lines += [(0, command(SAMPLE, modulus, dst=slot))]
         lines += self.unload(slot, values)
         return lines
@@ -127,6 +134,13 @@ class Cases:
 
 def other_group(slot, generator):
     return (4 if slot < 4 else 0) + generator.randrange(4)
+
+
+def transform_slots(modulus, src, generator):
+    # the first layer writes the group that src0 is not in, dst for 7 layers and aux for 8
+    partner = 4 * (src // 4) + generator.choice([s for s in range(4) if s != src % 4])
+    other = other_group(src, generator)
+    return (other, partner) if modulus == 0 else (partner, other)
 
 
 def same_group_distinct(generator, count):
@@ -172,8 +186,8 @@ def dsa_seed_search(generator):
     return best[1]
 
 
-def sampled(seed, modulus):
-    stream = Shake128(seed).stream()
+def sampled(seed, modulus, skip=0):
+    stream = islice(Shake128(seed).stream(), skip, None)
     return sample_ntt(stream) if modulus == 0 else rej_ntt_poly(stream)
 
 
@@ -193,6 +207,7 @@ def fixed(cases):
     }
     for name in FIXED_POLYS:
         cases.poly(values[name])
+    assert len(cases.polys) == len(FIXED_POLYS)
     cases.beat_block(cases.message_beats(b"abc"))
     cases.beat_block(cases.message_beats(shake(168, b"abc", 32)))
     cases.beat_block(cases.message_beats(shake(136, b"abc", 32)))
@@ -217,22 +232,24 @@ def ntt_script(cases):
         inputs = [cases.random_poly(q), cases.random_poly(q)] + edge_polys(q)
         for n, x in enumerate(inputs):
             src = slot_cycle[n % 8]
-            dst = other_group(src, generator)
-            back = other_group(dst, generator)
+            dst, aux = transform_slots(modulus, src, generator)
+            back, back_aux = transform_slots(modulus, dst, generator)
             extra = {}
             if n % 2:
-                extra = dict(src1=generator.randrange(8), aux=generator.randrange(8),
-                             reserved=reserved_bits(generator))
+                extra = dict(src1=generator.randrange(8), reserved=reserved_bits(generator))
             lines += cases.load(src, x, modulus)
-            lines += [(0, command(NTT, modulus, src0=src, dst=dst, **extra))]
+            lines += [(0, command(NTT, modulus, src0=src, dst=dst, aux=aux, **extra))]
             lines += cases.unload(dst, ntt(x, q))
-            lines += [(0, command(INTT, modulus, src0=dst, dst=back))]
+            lines += [(0, command(INTT, modulus, src0=dst, dst=back, aux=back_aux))]
             lines += cases.unload(back, x)
+            lines += cases.unload(dst, ntt(x, q))
+            if back != src and back_aux != src:
+                lines += cases.unload(src, x)
         for y in [cases.random_poly(q), cases.random_poly(q), [q - 1] * N, [1] + [0] * (N - 1)]:
             src = generator.randrange(8)
-            dst = other_group(src, generator)
+            dst, aux = transform_slots(modulus, src, generator)
             lines += cases.load(src, y, modulus)
-            lines += [(0, command(INTT, modulus, src0=src, dst=dst))]
+            lines += [(0, command(INTT, modulus, src0=src, dst=dst, aux=aux))]
             lines += cases.unload(dst, intt(y, q))
     return lines
 
@@ -250,6 +267,7 @@ def mul_script(cases):
             lines += [(0, command(PMUL, modulus, src0=src0, src1=src1, dst=dst,
                                   aux=generator.randrange(8)))]
             lines += cases.unload(dst, pointwise(f, g, q))
+            lines += cases.unload(src0, f) + cases.unload(src1, g)
 
     # base-case multiply; odd ones times odd ones gives every gamma
     odd = [i % 2 for i in range(N)]
@@ -265,6 +283,7 @@ def mul_script(cases):
         lines += cases.load(src0, f, 0) + cases.load(src1, g, 0)
         lines += [(0, command(BMUL, 0, src0=src0, src1=src1, dst=dst, aux=aux))]
         lines += cases.unload(dst, basemul(f, g))
+        lines += cases.unload(src0, f) + cases.unload(src1, g)
 
     # whole products through the transforms
     for modulus, q in ((0, MLKEM_Q), (1, MLDSA_Q)):
@@ -274,13 +293,15 @@ def mul_script(cases):
         c_hat = basemul(a_hat, b_hat) if modulus == 0 else pointwise(a_hat, b_hat, q)
         if intt(c_hat, q) != product:
             raise SystemExit("model transforms disagree with the schoolbook product")
-        lines += cases.load(0, a, modulus) + cases.load(1, b, modulus)
-        lines += [(0, command(NTT, modulus, src0=0, dst=4)), (0, command(NTT, modulus, src0=1, dst=5))]
         if modulus == 0:
-            lines += [(0, command(BMUL, 0, src0=4, src1=5, aux=6, dst=2))]
+            lines += cases.load(0, a, 0) + cases.load(1, b, 0)
+            lines += [(0, command(NTT, 0, src0=0, dst=4, aux=2)), (0, command(NTT, 0, src0=1, dst=5, aux=3)),
+                      (0, command(BMUL, 0, src0=4, src1=5, aux=6, dst=2)),
+                      (0, command(INTT, 0, src0=2, dst=7, aux=3))]
         else:
-            lines += [(0, command(PMUL, 1, src0=4, src1=5, dst=2))]
-        lines += [(0, command(INTT, modulus, src0=2, dst=7))]
+            lines += cases.load(0, a, 1) + cases.load(1, b, 1)
+            lines += [(0, command(NTT, 1, src0=0, dst=2, aux=4)), (0, command(NTT, 1, src0=1, dst=3, aux=5)),
+                      (0, command(PMUL, 1, src0=2, src1=3, dst=6)), (0, command(INTT, 1, src0=6, dst=7, aux=0))]
         lines += cases.unload(7, product)
     return lines
 
@@ -309,6 +330,10 @@ def hash_script(cases, kem_seed, dsa_seed):
     lines += cases.sample(seed, 0, 5, sampled(seed, 0), split=True)
     seed = data(34)
     lines += cases.sample(seed, 1, 0, sampled(seed, 1))
+    seed = data(34)
+    lines += cases.sample(seed, 0, 2, sampled(seed, 0, 48), squeeze=3)
+    seed = data(34)
+    lines += cases.sample(seed, 1, 7, sampled(seed, 1, 176), split=True, squeeze=11)
     lines += cases.message(136, data(33), [4])
     return lines
 
@@ -319,16 +344,16 @@ def workload_script(cases):
     for round_index in range(2):
         a, b = cases.random_poly(MLKEM_Q), cases.random_poly(MLKEM_Q)
         lines += cases.load(0, a, 0) + cases.load(1, b, 0)
-        lines += [(0, command(NTT, 0, src0=0, dst=4)), (0, command(NTT, 0, src0=1, dst=5)),
-                  (0, command(BMUL, 0, src0=4, src1=5, aux=6, dst=2)), (0, command(INTT, 0, src0=2, dst=7))]
+        lines += [(0, command(NTT, 0, src0=0, dst=4, aux=2)), (0, command(NTT, 0, src0=1, dst=5, aux=3)),
+                  (0, command(BMUL, 0, src0=4, src1=5, aux=6, dst=2)), (0, command(INTT, 0, src0=2, dst=7, aux=3))]
         lines += cases.unload(7, negacyclic(a, b, MLKEM_Q))
         seed = bytes(generator.randrange(256) for _ in range(34))
         lines += cases.sample(seed, 0, 3, sampled(seed, 0))
 
         a, b = cases.random_poly(MLDSA_Q), cases.random_poly(MLDSA_Q)
         lines += cases.load(4, a, 1) + cases.load(5, b, 1)
-        lines += [(0, command(NTT, 1, src0=4, dst=0)), (0, command(NTT, 1, src0=5, dst=1)),
-                  (0, command(PMUL, 1, src0=0, src1=1, dst=6)), (0, command(INTT, 1, src0=6, dst=3))]
+        lines += [(0, command(NTT, 1, src0=4, dst=6, aux=0)), (0, command(NTT, 1, src0=5, dst=7, aux=1)),
+                  (0, command(PMUL, 1, src0=6, src1=7, dst=0)), (0, command(INTT, 1, src0=0, dst=3, aux=4))]
         lines += cases.unload(3, negacyclic(a, b, MLDSA_Q))
         seed = bytes(generator.randrange(256) for _ in range(34))
         lines += cases.sample(seed, 1, 2, sampled(seed, 1))
@@ -349,7 +374,7 @@ def ready_script(cases):
 
 
 def build():
-    cases = Cases(20240611)
+    cases = Cases(1)
     kem_seed, dsa_seed = fixed(cases)
     cases.scripts["ntt"] = ntt_script(cases)
     cases.scripts["mul"] = mul_script(cases)

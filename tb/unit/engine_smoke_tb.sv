@@ -131,9 +131,10 @@ module engine_smoke_tb;
   int           done_pulses = 0;
   int           recovered_pulses = 0;
   bit           random_ready = 1'b0;
+  bit           stall_output = 1'b0;
   logic [127:0] received [$];
 
-  // edge bookkeeping; the bench drives and samples a tenth of a nanosecond after each edge
+  // edge bookkeeping, sampled 0.1 ns after each edge
   bit           enable_sampled = 1'b0;
   bit           axi_edge_now = 1'b0;
 
@@ -143,7 +144,7 @@ module engine_smoke_tb;
     edge_count++;
     #0.1;
     axi_clk_en = ~axi_clk_en;
-    host_out_ready = random_ready ? 1'($urandom_range(0, 1)) : 1'b1;
+    host_out_ready = random_ready ? 1'($urandom_range(0, 1)) : !stall_output;
     if (mc_done) begin
       done_pulses++;
       done_edge = edge_count;
@@ -427,9 +428,12 @@ module engine_smoke_tb;
     int cycles;
     int recovered_before;
     logic [31:0] data;
+    string vectors;
 
-    $readmemh("build/engine/vectors/engine_polys.hex", polys);
-    $readmemh("build/engine/vectors/engine_beats.hex", stream_beats);
+    if (!$value$plusargs("vectors=%s", vectors)) vectors = "build/engine/vectors";
+    $readmemh({vectors, "/engine_polys.hex"}, polys);
+    $readmemh({vectors, "/engine_beats.hex"}, stream_beats);
+    check(polys[0] !== 'x && stream_beats[0] !== 'x, {"vectors read from ", vectors});
     repeat (12) step();
     rst_n = 1'b1;
     s_axi_aresetn = 1'b1;
@@ -438,23 +442,23 @@ module engine_smoke_tb;
 
     // ML-KEM transforms
     load(0, 0, KEM_A);
-    run(NTT, 0, 0, 0, 4, 0, NTT_LIMIT, "NTT q=3329");
+    run(NTT, 0, 0, 0, 4, 3, NTT_LIMIT, "NTT q=3329");
     unload(4, KEM_A_NTT, "NTT q=3329");
     unload(0, KEM_A, "NTT source kept");
-    run(INTT, 0, 4, 0, 1, 0, NTT_LIMIT, "INTT q=3329");
+    run(INTT, 0, 4, 0, 1, 7, NTT_LIMIT, "INTT q=3329");
     unload(1, KEM_A, "INTT of NTT q=3329");
-    run(INTT, 0, 0, 0, 5, 0, NTT_LIMIT, "INTT q=3329 random");
+    run(INTT, 0, 0, 0, 5, 3, NTT_LIMIT, "INTT q=3329 random");
     unload(5, KEM_A_INTT, "INTT q=3329");
 
     // ML-DSA transforms
     load(2, 1, DSA_A);
-    run(NTT, 1, 2, 0, 6, 0, NTT_LIMIT, "NTT q=8380417");
-    unload(6, DSA_A_NTT, "NTT q=8380417");
+    run(NTT, 1, 2, 0, 3, 6, NTT_LIMIT, "NTT q=8380417");
+    unload(3, DSA_A_NTT, "NTT q=8380417");
     unload(2, DSA_A, "NTT q=8380417 source kept");
-    run(INTT, 1, 6, 0, 3, 0, NTT_LIMIT, "INTT q=8380417");
-    unload(3, DSA_A, "INTT of NTT q=8380417");
-    run(INTT, 1, 2, 0, 7, 0, NTT_LIMIT, "INTT q=8380417 random");
-    unload(7, DSA_A_INTT, "INTT q=8380417");
+    run(INTT, 1, 3, 0, 1, 5, NTT_LIMIT, "INTT q=8380417");
+    unload(1, DSA_A, "INTT of NTT q=8380417");
+    run(INTT, 1, 2, 0, 3, 6, NTT_LIMIT, "INTT q=8380417 random");
+    unload(3, DSA_A_INTT, "INTT q=8380417");
 
     // multiplies
     load(1, 0, KEM_B);
@@ -493,12 +497,13 @@ module engine_smoke_tb;
     simple(SAMPLE, 1, 6, 0, "SAMPLE q=8380417");
     unload(6, DSA_SAMPLE, "RejNTTPoly");
     expect_register(STATUS, 32'd0, "STATUS after SAMPLE");
+    simple(HASH_INIT, 0, 0, 0, "HASH_INIT after SAMPLE");
     absorb(3, 1, SHORT_MESSAGE, "HASH_ABSORB after SAMPLE");
     squeeze_check(2, SHORT_DIGEST, "SHAKE128 after SAMPLE");
 
     // once injections recover
-    recover(32'h0000_0021, NTT, 0, 0, 4, 0, KEM_A_NTT, 32'h8132_0000, "residue butterfly 2 in NTT");
-    recover(32'h0000_0502, NTT, 0, 0, 4, 0, KEM_A_NTT, 32'h8235_0100, "parity bank 5 in NTT");
+    recover(32'h0000_0021, NTT, 0, 0, 4, 3, KEM_A_NTT, 32'h8132_0000, "residue butterfly 2 in NTT");
+    recover(32'h0000_0502, NTT, 0, 0, 4, 3, KEM_A_NTT, 32'h8235_0100, "parity bank 5 in NTT");
     recover(32'h0000_0001, PMUL, 0, 1, 4, 0, KEM_PMUL, 32'h8150_0000, "residue butterfly 0 in PMUL");
     recover(32'h0000_0302, BMUL, 0, 1, 7, 3, KEM_BMUL, 32'h8263_0000, "parity bank 3 in BMUL");
     axi_write(ERR_LOG, 32'd0);
@@ -509,6 +514,19 @@ module engine_smoke_tb;
     expect_register(ERR_LOG, 32'h8223_0100, "UNLOAD parity ERR_LOG");
     axi_read(LAST_CYCLES, data);
     check(data == 32'(done_edge - accept_edge), $sformatf("LAST_CYCLES %0d", data));
+
+    // an injection written late in an NTT hits an in-place layer
+    axi_write(ERR_LOG, 32'd0);
+    recovered_before = recovered_pulses;
+    command(NTT, 1, 2, 0, 3, 6);
+    repeat (330) step();
+    axi_write(INJECT, 32'h0000_0011);
+    wait_done(cycles, "NTT with a late injection");
+    repeat (2) step();
+    check(recovered_pulses == recovered_before + 1, "late injection recovered once");
+    axi_read(ERR_LOG, data);
+    check(data[31:16] == 16'h8131 && data[15:8] == 8'd7, $sformatf("late injection ERR_LOG %08x", data));
+    unload(3, DSA_A_NTT, "NTT q=8380417 with a late injection");
 
     // every-access injections end the command
     axi_write(ERR_LOG, 32'd0);
@@ -521,16 +539,39 @@ module engine_smoke_tb;
     reset_core();
     check(mc_error_fatal === 1'b0 && host_in_ready === 1'b1, "reset clears the fatal state");
 
+    axi_write(INJECT, 32'h0000_0306);
+    received.delete();
+    stall_output = 1'b1;
+    command(UNLOAD, 0, 0);
+    wait_fatal(100, "parity every access in UNLOAD");
+    repeat (10) step();
+    check(host_out_valid === 1'b1 && host_out_data === poly_beat(KEM_A, 0), "beat offered before the fatal error stays");
+    stall_output = 1'b0;
+    repeat (10) step();
+    check(received.size() == 1 && received[0] === poly_beat(KEM_A, 0),
+          $sformatf("UNLOAD sent %0d beats around the fatal error", received.size()));
+    expect_register(ERR_LOG, 32'hC223_0100, "UNLOAD fatal ERR_LOG");
+    expect_closed("UNLOAD fatal");
+    reset_core();
+
     axi_write(INJECT, 32'h0000_0035);
-    command(INTT, 1, 2, 0, 7);
+    command(INTT, 1, 2, 0, 3, 6);
     wait_fatal(300, "residue every access in INTT");
     expect_register(ERR_LOG, 32'hC143_0000, "INTT fatal ERR_LOG");
     reset_core();
 
     // illegal command and LOAD range
-    command(NTT, 0, 0, 0, 1);
-    wait_fatal(20, "NTT within one group");
+    command(NTT, 0, 0, 0, 1, 4);
+    wait_fatal(20, "NTT q=3329 with src0 in the group of dst");
     expect_register(ERR_LOG, 32'hC330_0000, "illegal ERR_LOG");
+    reset_core();
+
+    simple(HASH_INIT, 0, 0, 0, "HASH_INIT before SAMPLE");
+    absorb(34, 1, KEM_SEED, "HASH_ABSORB before SAMPLE");
+    simple(SAMPLE, 0, 5, 0, "SAMPLE before HASH_ABSORB");
+    command(HASH_ABSORB, 0, 0, 0, 0, 0, 0, 1, 3);
+    wait_fatal(20, "HASH_ABSORB after SAMPLE");
+    expect_register(ERR_LOG, 32'hC380_0000, "HASH_ABSORB after SAMPLE ERR_LOG");
     reset_core();
 
     command(LOAD, 0, 0, 0, 5);

@@ -1,0 +1,77 @@
+set fast_corner 1
+source flow/setup.tcl
+read_db $build/3_3_detail.odb
+read_constraints
+set_layers
+estimate_parasitics -placement
+
+# the bank clock pins leave the macro tree and hang on the register tree afterwards
+set block [ord::get_db_block]
+set hangers {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  regexp {^(.*)u_macro$} [$macro getName] -> prefix
+  foreach pin {rclk wclk} {
+    set iterm [$macro findITerm $pin]
+    set net [$iterm getNet]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    set best 1e12
+    foreach inst [$block getInsts] {
+      if {![string match "${prefix}*" [$inst getName]] || [$inst findITerm CLK] eq "NULL"} {
+        continue
+      }
+      if {[[$inst findITerm CLK] getNet] ne $net} {
+        continue
+      }
+      lassign [$inst getLocation] ix iy
+      set distance [expr {hypot($ix - $x, $iy - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $inst
+      }
+    }
+    if {$nearest eq ""} {
+      utl::error FLW 40 "no register of [$macro getName] shares its $pin net"
+    }
+    lappend hangers [list $iterm $nearest]
+    $iterm disconnect
+  }
+}
+
+repair_clock_inverters
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -sink_clustering_enable \
+  -repair_clock_nets
+
+foreach hanger $hangers {
+  lassign $hanger iterm flop
+  $iterm connect [[$flop findITerm CLK] getNet]
+}
+utl::info FLW 41 "[llength $hangers] bank clock pins on the register tree"
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+connect_supplies
+check_supplies
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+estimate_parasitics -placement
+report_stage cts
+report_clock_skew > $build/reports/cts.skew.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $build/reports/cts.hold.txt
+write_db $build/4_cts.odb
