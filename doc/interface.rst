@@ -194,7 +194,7 @@ Command beat
      - ``dst`` = SampleNTT (``modulus`` 0) or RejNTTPoly (``modulus`` 1) of the SHAKE128 output
      - any ``dst``
 
-NTT and INTT are the transforms of FIPS 203 (Algorithms 9 and 10, 7 layers) for *q* = 3329 and of FIPS 204 (Algorithms 41 and 42, 8 layers) for *q* = 8380417, including the final scaling of the inverse. Each layer reads the slot that the previous layer wrote and writes a slot of the other group, so the layers alternate between ``dst`` and ``aux``, and the last one writes ``dst``. This is why the group of ``src0`` depends on the number of layers. BMUL is MultiplyNTTs of FIPS 203 (Algorithm 11). NTT, INTT, PMUL and BMUL leave ``src0`` and ``src1`` unchanged, and NTT, INTT and BMUL leave the ``aux`` slot undefined. Every result is canonical in [0, *q*) and bit-exact to those algorithms, given canonical operands. Operands written under the other modulus give undefined results.
+NTT and INTT are the transforms of FIPS 203 (Algorithms 9 and 10, 7 layers) for *q* = 3329 and of FIPS 204 (Algorithms 41 and 42, 8 layers) for *q* = 8380417, including the final scaling of the inverse. Each layer reads the slot that the previous layer wrote and writes a slot of the other group, so the layers alternate between ``dst`` and ``aux``, and the last one writes ``dst``. This is why the group of ``src0`` depends on the number of layers. BMUL is MultiplyNTTs of FIPS 203 (Algorithm 11). NTT and INTT leave ``src0`` unchanged, PMUL and BMUL leave ``src0`` and ``src1`` unchanged, and NTT, INTT and BMUL leave the ``aux`` slot undefined. Every result is canonical in [0, *q*) and bit-exact to those algorithms, given canonical operands. Operands written under the other modulus give undefined results.
 
 HASH_INIT clears the hash state. HASH_ABSORB appends ``count`` bytes to the message. With ``last`` set, the message ends, the padding of FIPS 202 (Section 6.2) is applied and the hash enters its output phase. HASH_SQUEEZE returns the next ``count`` x 16 bytes of the SHAKE output, continuing where the previous HASH_SQUEEZE stopped. SAMPLE reads the output of a SHAKE128 hash and fills ``dst`` by FIPS 203 Algorithm 7 (SampleNTT) or FIPS 204 Algorithm 30 (RejNTTPoly). After SAMPLE the hash output position is undefined, so the next hash starts with HASH_INIT. A ``count`` of 0 completes at once.
 

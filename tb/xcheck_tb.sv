@@ -315,7 +315,7 @@ module xcheck_tb;
     wait_done(5);
 
     section = "transform";
-    send_beat(command(NTT, 4, 0, 0, 1'b0));
+    send_beat(command(NTT, 4, 0, 0, 1'b0) | (128'd1 << 20));  // aux slot 1
     wait_done(6);
     axi_read(12'h020);
 

@@ -83,6 +83,13 @@ module axi_regs_unit_tb;
   bit          reset_checks;
   int          core_edges;
   int          axi_edges;
+  realtime     axi_edge_time;
+  bit          window_started;
+  bit          window_ended;
+  realtime     window_start;
+  realtime     window_end;
+  bit          ready_window;
+  bit          axi_blocked;
   int          b_handshakes;
   int          r_handshakes;
   int          b_expected;
@@ -103,6 +110,12 @@ module axi_regs_unit_tb;
   int          accept_cycle;
   int          okay_count;
   int          error_count;
+  int          first_low;
+  int          first_high;
+  int          accept_edges;
+  realtime     release_time;
+  logic [15:0] low_edges_seen;
+  logic [15:0] high_edges_seen;
   logic [1:0]  response;
   logic [31:0] read_value;
   logic [31:0] value;
@@ -188,10 +201,49 @@ module axi_regs_unit_tb;
   // reset reference, counted from the pin edges
   initial core_edges = 0;
   initial axi_edges = 0;
-  always @(rst_n) core_edges = 0;
+  initial axi_edge_time = 0;
   always @(s_axi_aresetn) axi_edges = 0;
-  always @(posedge clk) core_edges = core_edges + 1;
-  always @(posedge axi_clk) axi_edges = axi_edges + 1;
+
+  // the ready window opens after the 2nd clk edge from the fall and closes at the core release, or at the pins in
+  // test mode. the readies follow it from the next axi_clk edge, so ready_window and axi_blocked are
+  // nonblocking and read at an axi_clk edge as the values held before it.
+  initial window_started = 1'b0;
+  initial window_ended = 1'b0;
+
+  always @(rst_n) begin
+    core_edges = 0;
+    if (rst_n === 1'b0) begin
+      window_started = test_mode === 1'b1;
+      window_start = $realtime;
+      window_ended = 1'b0;
+    end else begin
+      window_ended = test_mode === 1'b1;
+      window_end = $realtime;
+    end
+  end
+
+  always @(posedge clk) begin
+    core_edges = core_edges + 1;
+    if (test_mode !== 1'b1 && rst_n === 1'b0 && core_edges == 2) begin
+      window_started = 1'b1;
+      window_start = $realtime;
+    end
+    if (test_mode !== 1'b1 && rst_n === 1'b1 && core_edges == 4) begin
+      window_ended = 1'b1;
+      window_end = $realtime;
+    end
+  end
+
+  function automatic bit window_at(input realtime moment);
+    return window_started && moment > window_start && !(window_ended && moment > window_end);
+  endfunction
+
+  always @(posedge axi_clk) begin
+    axi_edges = axi_edges + 1;
+    axi_edge_time = $realtime;
+    ready_window <= window_at($realtime);
+    axi_blocked <= axi_expected();
+  end
 
   initial clk_cycles = 0;
   always @(posedge clk) clk_cycles = clk_cycles + 1;
@@ -219,11 +271,17 @@ module axi_regs_unit_tb;
       check(rst_core === core_expected(), $sformatf("rst_core %b after %0d edges, rst_n %b", rst_core, core_edges, rst_n));
       check(rst_core_window === window_expected(), $sformatf("rst_core_window %b after %0d edges, rst_n %b", rst_core_window, core_edges, rst_n));
       check(rst_axi === axi_expected(), $sformatf("rst_axi %b after %0d axi edges, aresetn %b", rst_axi, axi_edges, s_axi_aresetn));
-      if (window_expected() || axi_expected())
+      if (ready_window || axi_expected())
         check({s_axi_awready, s_axi_wready, s_axi_arready} === 3'b000, "ready high in a reset window");
       if (axi_expected())
         check({s_axi_bvalid, s_axi_rvalid} === 2'b00, "valid high in axi reset");
     end
+  end
+
+  // axi outputs move only at axi_clk edges, except through the test mode bypass
+  always @(s_axi_awready or s_axi_wready or s_axi_arready or s_axi_bvalid or s_axi_bresp or s_axi_rvalid or s_axi_rdata or s_axi_rresp) begin
+    if (test_mode === 1'b0)
+      check($realtime == axi_edge_time, $sformatf("axi outputs changed %0.1f ns after the last axi_clk edge", $realtime - axi_edge_time));
   end
 
   // responses stay until taken, and each is taken once
@@ -423,7 +481,8 @@ module axi_regs_unit_tb;
     pulse_now(PULSE_ERROR);
   endtask
 
-  // returns once the next handshake of an already raised arvalid happens, checking it comes at the first unblocked edge
+  // returns once the next handshake of an already raised arvalid happens, checking it comes at the first edge that
+  // the reset references leave open
   task automatic expect_first_accept(input string label);
     bit      blocked;
     realtime start;
@@ -433,7 +492,7 @@ module axi_regs_unit_tb;
       @(posedge axi_clk);
       if ($realtime == start)
         continue;
-      blocked = rst_axi !== 1'b0 || rst_core_window !== 1'b0;
+      blocked = ready_window || axi_blocked;
       if (s_axi_arready === 1'b1)
         break;
       check(blocked, $sformatf("%s: read not accepted at an unblocked edge", label));
@@ -790,6 +849,66 @@ module axi_regs_unit_tb;
     pulse_now(PULSE_DONE);
     expect_read(ADDR_LAST_CYCLES, 32'hFFFF_FFFF, OKAY);
     expect_read(ADDR_DONE_COUNT, 32'd4, OKAY);
+
+    section = "rst_n alone: ready window on an idle bus";
+    low_edges_seen = 16'd0;
+    high_edges_seen = 16'd0;
+    for (int slip = 0; slip < 2; slip++) begin
+      for (int extra = 0; extra < 2; extra++) begin
+        @(posedge axi_clk);
+        repeat (slip) @(posedge clk);
+        #3;
+        rst_n = 1'b0;
+        first_low = 0;
+        for (int count = 1; count <= 10 + extra; count++) begin
+          @(posedge clk);
+          #1;
+          check({s_axi_awready, s_axi_wready, s_axi_arready} === {3{!ready_window}}, $sformatf("readies %b at clk edge %0d after rst_n fell", {s_axi_awready, s_axi_wready, s_axi_arready}, count));
+          if (first_low == 0 && s_axi_awready === 1'b0)
+            first_low = count;
+        end
+        check(first_low == 3 || first_low == 4, $sformatf("readies first low at clk edge %0d after rst_n fell, 0 for never", first_low));
+        low_edges_seen[first_low] = 1'b1;
+        #2;
+        rst_n = 1'b1;
+        s_axi_araddr <= ADDR_ID;
+        s_axi_arvalid <= 1'b1;
+        fork
+          begin
+            first_high = 0;
+            for (int count = 1; count <= 8; count++) begin
+              @(posedge clk);
+              #1;
+              check({s_axi_awready, s_axi_wready} === {2{!ready_window}}, $sformatf("readies %b at clk edge %0d after rst_n rose", {s_axi_awready, s_axi_wready}, count));
+              if (first_high == 0 && s_axi_awready === 1'b1)
+                first_high = count;
+            end
+          end
+          begin
+            repeat (4) @(posedge clk);
+            release_time = $realtime;
+            accept_edges = 0;
+            do begin
+              @(posedge axi_clk);
+              if ($realtime > release_time)
+                accept_edges++;
+            end while (s_axi_arready !== 1'b1 && accept_edges < 4);
+            s_axi_arvalid <= 1'b0;
+            check(accept_edges == 2, $sformatf("first read accepted at axi_clk edge %0d after the core release", accept_edges));
+            if (s_axi_arready === 1'b1) begin
+              do
+                @(posedge axi_clk);
+              while (!(s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1));
+              check(s_axi_rdata === ID_VALUE && s_axi_rresp === OKAY, "first read after an idle core reset");
+              r_expected++;
+            end
+          end
+        join
+        check(first_high == 5 || first_high == 6, $sformatf("readies first high at clk edge %0d after rst_n rose, 0 for never", first_high));
+        high_edges_seen[first_high] = 1'b1;
+      end
+    end
+    check(low_edges_seen[4:3] === 2'b11 && high_edges_seen[6:5] === 2'b11, $sformatf("readies fell at edges %b and rose at edges %b", low_edges_seen, high_edges_seen));
 
     section = "rst_n alone: a response waiting across the reset";
     write_ok(ADDR_CTRL, 32'h1, 4'h1, TOGETHER);
