@@ -128,6 +128,7 @@ module engine_smoke_tb;
   int unsigned  edge_count = 0;
   int unsigned  done_edge = 0;
   int unsigned  accept_edge = 0;
+  int unsigned  send_edge = 0;
   int           done_pulses = 0;
   int           recovered_pulses = 0;
   bit           random_ready = 1'b0;
@@ -216,7 +217,7 @@ module engine_smoke_tb;
     host_in_valid = 1'b1;
     host_in_data = beat;
     while (!host_in_ready) step();
-    accept_edge = edge_count;
+    send_edge = edge_count;
     step();
     host_in_valid = 1'b0;
   endtask
@@ -225,6 +226,7 @@ module engine_smoke_tb;
                          input int dst = 0, input int aux = 0, input int shake256 = 0, input int last = 0,
                          input int count = 0);
     send(command_beat(opcode, modulus, src0, src1, dst, aux, shake256, last, count));
+    accept_edge = send_edge;
   endtask
 
   task automatic wait_done(output int cycles, input string what);
@@ -248,6 +250,7 @@ module engine_smoke_tb;
     end
     wait_done(cycles, $sformatf("LOAD slot %0d", slot));
     check(cycles <= 80, $sformatf("LOAD in %0d cycles", cycles));
+    if (slot == 0) $display("LOAD: %0d cycles", cycles);
   endtask
 
   task automatic unload(input int slot, input int poly, input string what);
@@ -271,6 +274,7 @@ module engine_smoke_tb;
     if (!random_ready) begin
       check(cycles <= 80, $sformatf("%s: UNLOAD in %0d cycles", what, cycles));
     end
+    if (slot == 4 && poly == KEM_A_NTT) $display("UNLOAD: %0d cycles", cycles);
   endtask
 
   task automatic run(input int opcode, input int modulus, input int src0, input int src1, input int dst,
