@@ -158,16 +158,19 @@ A coefficient is 23 bits, canonical in [0, q), with q = 3329 or 8380417 chosen b
      - same
    * - 3
      - operands pass
-     - a + b and b - a mod q
+     - a + b and b - a + q, left uncorrected
    * - 4 to 6
-     - z x b, 23 x 23 bits
-     - z x (b - a)
-   * - 7 to 10
-     - reduction mod q, keeping the quotient for the residue check
+     - z x b, 23 x 24 bits, in partial products summed over three stages
+     - z x (b - a + q), and a + b corrected and halved beside it
+   * - 7 to 9
+     - Barrett reduction mod q, keeping the quotient estimate and its correction for the residue check
      - same
-   * - 11
+   * - 10
      - a + zb and a - zb mod q, canonical
-     - both results halved mod q
+     - the product halved mod q
+   * - 11
+     - residue checks of both results and of the reduction, outputs registered
+     - same
    * - 12
      - write crossbar, parity generation, result registers beside the bank
      - same
@@ -191,7 +194,7 @@ A coefficient is 23 bits, canonical in [0, q), with q = 3329 or 8380417 chosen b
      - x = p + zb, y = 0, with p the reduced product of the neighbor lane
      - second pass of BMUL, lanes 1 and 3
 
-The residue checker runs beside cycles 3 to 11. It checks the integer product against the operands mod 15, the reduction as product = quotient x q + remainder mod 15, and each modular add and subtract with its correction, and it flags the item by cycle 12. The halvings scale an inverse transform by 2^-layers, which is 2^-7 = 3303 mod 3329 for ML-KEM and 2^-8 = 8347681 mod 8380417 for ML-DSA, the final factors of FIPS 203 Algorithm 10 and FIPS 204 Algorithm 42, so no scaling pass is needed.
+The residue checker runs beside cycles 3 to 11. It checks the integer product against the operands mod 15, the reduction as product = quotient x q + remainder mod 15, and each modular add and subtract with its correction, and it flags the item with its results at cycle 11. A post-stage add and the residue check of its own result do not fit one cycle together, so the reduction takes three stages and the checks of the results take cycle 11. The subtraction b - a is kept in [1, 2q) by adding q, which widens the multiplier by one bit and removes a correction from cycle 3. In PAIR mode a lane adds the reduced product of its neighbor, registered at the end of cycle 9, in its own cycle 10. The correction bits of the modular adds are used by the checks but not checked themselves, so an error that leaves a congruent but non-canonical value, or an error that is a multiple of 15, is not detected. The halvings scale an inverse transform by 2^-layers, which is 2^-7 = 3303 mod 3329 for ML-KEM and 2^-8 = 8347681 mod 8380417 for ML-DSA, the final factors of FIPS 203 Algorithm 10 and FIPS 204 Algorithm 42, so no scaling pass is needed.
 
 NTT schedule
 ------------

@@ -50,8 +50,8 @@ Runs
      - 9,000
      - PMUL for both moduli with a random ``aux`` field, BMUL with random operands and with odd parts of one that return every gamma, both sources unloaded again after each multiply, whole products through NTT, multiply and INTT against the schoolbook product
    * - ``+test=hash``
-     - 5,900
-     - SHAKE128 and SHAKE256 for lengths 0 to 504 bytes around both rates, absorbs split over several commands and commands of zero bytes, bytes past ``count`` random, squeezes of 0 to 120 beats, SampleNTT and RejNTTPoly from seeds chosen for many blocks and many rejections, SAMPLE after squeezes of 3 and 11 beats, the empty SHAKE128 message after reset
+     - 9,400
+     - SHAKE128 and SHAKE256 for lengths 0 to 504 bytes around both rates, absorbs split over several commands and commands of zero bytes, bytes past ``count`` random, one HASH_ABSORB of 1,025 data beats, squeezes of 0 to 120 beats, SampleNTT and RejNTTPoly from seeds chosen for many blocks and many rejections, SAMPLE after squeezes of 3 and 11 beats, the empty SHAKE128 message after reset
    * - ``+test=workload``
      - 7,000
      - NTT, BMUL, PMUL, INTT, SAMPLE, SHAKE absorbs and squeezes back to back with ``host_out_ready`` high, for throughput and power activity
@@ -62,8 +62,8 @@ Runs
      - 7,000
      - Register reset values, unmapped and read-only accesses, address bits 1:0 set, writes of ones outside the fields, byte strobes, ``STATUS`` bits, ``pause`` while idle, during a transform and during a LOAD, pause writes at both phases, reads while a write response is held back, a read and a write on the same edge, ``bready`` and ``rready`` modes, input noise and phantom accesses, ``EVENTS`` cleared around its event and read around each of its three events, the fatal event cleared while ``mc_error_fatal`` stays high
    * - ``+test=inject``
-     - 21,600
-     - Once and every-access injections of both kinds for NTT, INTT, PMUL, BMUL and UNLOAD, with ``ERR_LOG``, counters, data, the source slot and the queued command after a fatal error, every-access parity in UNLOADs of all slots while ``host_out_ready`` is low or random, ``INJECT`` written during a transform and around a once injection, ``ERR_LOG`` cleared around a new error, once injections written at both phases
+     - 33,800
+     - Once and every-access injections of both kinds for NTT, INTT, PMUL, BMUL and UNLOAD, with ``ERR_LOG``, counters, data, the source slot and the queued command after a fatal error, every-access parity in UNLOADs of all slots while ``host_out_ready`` is low or random, a once parity injection in each bank around an UNLOAD of each slot and an every-access one in a bank that the UNLOAD does not read, ``INJECT`` written during a transform and around a once injection, ``ERR_LOG`` cleared around a new error, once injections written at both phases
    * - ``+test=reset_core +seed=2``
      - 3,000
      - ``rst_n`` of minimum and longer length at random phases while idle, mid LOAD, mid UNLOAD, mid NTT, mid absorb or squeeze, and in a fatal state, with an AXI read caught by it or held through it and a write whose data comes after the window has begun
@@ -133,8 +133,10 @@ The bench takes the following readings where the interface specification leaves 
      - Not checked for illegal commands and LOAD lanes, for which the specification gives no value
    * - ``src1`` of NTT and INTT
      - An unused field, so only ``src0`` is checked to be unchanged
+   * - Banks read by an UNLOAD
+     - A once parity injection fails the beat that holds the first word that the UNLOAD reads from its bank, or none if the UNLOAD reads nothing there and the injection stays armed. A beat holds two words, so at most two banks first fail at one beat. An every-access injection in a bank that a once injection did not find leaves the UNLOAD untouched
 
 Not covered
 -----------
 
-Errors in several units in one cycle cannot be made from the ports, since ``INJECT`` selects one butterfly or one bank, so the row of the table for that case is not exercised. Parity errors in stored words exist only through ``INJECT``, and the bench does not know which banks a command reads, so it accepts a parity error in the command or in the UNLOADs that follow it, and it unloads every slot where an UNLOAD alone must meet the injected bank. For the same reason it cannot force a beat to wait on ``host_out`` when ``mc_error_fatal`` rises. It holds ``host_out_ready`` low or random around every-access parity errors in several banks, which leaves such a beat whenever the design reads ahead. The ``aux`` slot after NTT, INTT and BMUL is undefined and not read. Scan shift is not run, and ``scan_out`` is not checked. The wrapping of the counters and the saturation of ``LAST_CYCLES`` are not reached.
+Errors in several units in one cycle cannot be made from the ports, since ``INJECT`` selects one butterfly or one bank, so the row of the table for that case is not exercised. Parity errors in stored words exist only through ``INJECT``, and the bench does not know which banks a command reads, so it accepts a parity error in the command or in the UNLOADs that follow it, and it unloads every slot where an UNLOAD alone must meet the injected bank. For the same reason it cannot force a beat to wait on ``host_out`` when ``mc_error_fatal`` rises. It holds ``host_out_ready`` low or random around every-access parity errors in several banks, which leaves such a beat whenever the design reads ahead. The ``aux`` slot after NTT, INTT and BMUL is undefined and not read. Cycle counts are judged only against the limits of the interface specification, so a design that spends one more cycle on a HASH_SQUEEZE, for instance by fetching its first beat only once the command starts, still passes. Scan shift is not run, and ``scan_out`` is not checked. The wrapping of the counters and the saturation of ``LAST_CYCLES`` are not reached.

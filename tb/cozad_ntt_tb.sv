@@ -1872,6 +1872,7 @@ module cozad_ntt_tb;
 
   task automatic test_inject();
     fork test_inject_cases(); join
+    fork test_inject_banks(); join
     fork test_inject_races(); join
   endtask
 
@@ -1914,6 +1915,86 @@ module cozad_ntt_tb;
     end
     if (trace) $display("%0d beats held at the rise of mc_error_fatal, %0d taken after it", beats_held_at_fatal,
                         beats_after_fatal);
+  endtask
+
+  // once parity injections in each bank around an UNLOAD of each slot. a bank that the UNLOAD reads fails the beat
+  // that holds its first word there, and a beat holds two words, so at most two banks can first fail at one beat
+  task automatic test_inject_banks();
+    for (int slot = 0; slot < 8; slot++) push_load(slot, slot % 2 ? KEM_B : KEM_A, 0);
+    wait_idle(1000);
+    write_reg(ERR_LOG, 0, 4'hF, OKAY);
+    for (int slot = 0; slot < 8; slot++) begin
+      int first_beat [8];
+      int unread_bank = -1;
+      int acting = 0;
+      out_mode = slot % 2 ? 2 : 0;
+      for (int bank = 0; bank < 8; bank++) begin
+        logic [31:0] value = 32'(bank << 8 | 2);
+        int baseline = recovered_total;
+        logic [31:0] data;
+        write_reg(INJECT, value, 4'hF, OKAY);
+        push_unload(slot, slot % 2 ? KEM_B : KEM_A);
+        wait_idle(1000);
+        if (fatal_seen) begin
+          fail($sformatf("once parity injection in bank %0d ended the UNLOAD of slot %0d fatal", bank, slot));
+          core_reset(8, FOLLOW_NONE);
+          return;
+        end
+        first_beat[bank] = -1;
+        if (recovered_total == baseline) begin
+          check_reg(INJECT, value, '1);
+          check_reg(ERR_LOG, 0, '1);
+          unread_bank = bank;
+        end else if (recovered_total == baseline + 1 && last_done_op == UNLOAD && last_done_errors == 1) begin
+          check_reg(INJECT, 0, '1);
+          read_reg(ERR_LOG, data);
+          if (data[31:30] != 2'b10 || data[27:24] != 4'd2 || data[23:20] != 4'(UNLOAD) || data[19:16] != 4'(bank)
+              || data[15:8] > 63)
+            fail($sformatf("ERR_LOG %h after a once parity injection in bank %0d during the UNLOAD of slot %0d", data,
+                           bank, slot));
+          first_beat[bank] = int'(data[15:8]);
+          acting++;
+          write_reg(ERR_LOG, 0, 4'hF, OKAY);
+        end else begin
+          fail($sformatf("once parity injection in bank %0d: %0d recoveries in the UNLOAD of slot %0d",
+                         bank, recovered_total - baseline, slot));
+        end
+      end
+      if (trace) begin
+        string beats = "";
+        foreach (first_beat[bank]) beats = {beats, $sformatf(" %0d", first_beat[bank])};
+        $display("UNLOAD of slot %0d, first failing beat by bank:%s", slot, beats);
+      end
+      if (acting == 0) fail($sformatf("no bank failed a once parity injection in the UNLOAD of slot %0d", slot));
+      for (int beat = 0; beat < 64; beat++) begin
+        string banks = "";
+        int count = 0;
+        for (int bank = 0; bank < 8; bank++) if (first_beat[bank] == beat) begin
+          banks = {banks, $sformatf(" %0d", bank)};
+          count++;
+        end
+        if (count > 2)
+          fail($sformatf("banks%s all first failed at beat %0d of the UNLOAD of slot %0d, which holds two words",
+                         banks, beat, slot));
+      end
+
+      // every access to a bank that the UNLOAD does not read
+      if (unread_bank >= 0) begin
+        int baseline = recovered_total;
+        write_reg(INJECT, 32'(unread_bank << 8 | 6), 4'hF, OKAY);
+        push_unload(slot, slot % 2 ? KEM_B : KEM_A);
+        wait_idle(1000);
+        if (fatal_seen || recovered_total != baseline)
+          fail($sformatf("every-access parity in bank %0d acted in the UNLOAD of slot %0d, which a once one did not",
+                         unread_bank, slot));
+        if (fatal_seen) core_reset(8, FOLLOW_NONE);
+        else check_reg(INJECT, 32'(unread_bank << 8 | 6), '1);
+        write_reg(ERR_LOG, 0, 4'hF, OKAY);
+      end
+    end
+    out_mode = 0;
+    write_reg(INJECT, 0, 4'hF, OKAY);
+    check_counters();
   endtask
 
   task automatic test_inject_races();

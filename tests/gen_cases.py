@@ -335,6 +335,10 @@ def hash_script(cases, kem_seed, dsa_seed):
     seed = data(34)
     lines += cases.sample(seed, 1, 7, sampled(seed, 1, 176), split=True, squeeze=11)
     lines += cases.message(136, data(33), [4])
+
+    # one absorb of more than 1024 data beats, from a generator of its own so that the other scripts keep their data
+    long_message = random.Random(2)
+    lines += cases.message(168, bytes(long_message.randrange(256) for _ in range(16 * 1025)), [3], split=False)
     return lines
 
 
