@@ -19,7 +19,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# scan shift
+# scan shift: the enable holds every scan mux on the chain input and opens every clock gate
 set_case_analysis 1 [get_ports scan_en]
 # test mode on, so the reset pins bypass the synchronizers
 set_case_analysis 1 [get_ports test_mode]
@@ -60,6 +60,9 @@ set_output_delay {*}$axi_outside -max 667 $axi_outputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
 
 # asynchronous resets
+# the resets take a zero delay on their synchronizer's clock only so that the max delays below have a start clock
+set_input_delay {*}$clk_outside 0 [get_ports rst_n]
+set_input_delay {*}$axi_outside 0 [get_ports s_axi_aresetn]
 # in test mode rst_n reaches the clk registers' resets directly; bound it to one clk period and skip hold
 set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n]
 # rst_n does not change during shift, so it has no hold check

@@ -15,6 +15,20 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# scan ports in functional mode, timed like the host streams
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+# every port in scan shift at 100 MHz keeps at least its functional budget
+[[timing.port]]
+name = ["host_*", "l2_*", "s_axi_*", "axi_clk_en", "mc_*", "scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.300]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/fakeregfile_128x64.sv"]
