@@ -123,6 +123,7 @@ module bfu (
   logic [23:0] quotient_estimate;
   logic [1:0]  quotient_correction;
   logic [22:0] remainder;
+  logic [23:0] remainder_less_q;
 
   bfu_reduce reduce (
     .clk                 (clk),
@@ -130,77 +131,72 @@ module bfu (
     .product             (product),
     .quotient_estimate   (quotient_estimate),
     .quotient_correction (quotient_correction),
-    .remainder           (remainder)
+    .remainder           (remainder),
+    .remainder_less_q    (remainder_less_q)
   );
 
   // the neighbour adds this product in its own cycle 10
   assign pair_product_out = remainder;
 
   // cycle 10, post stage
-  // the sum a + R and its correction by q are formed in parallel, and the
-  // halving passes u through them with R and q gated off. the y tree forms
-  // u - R + q, or R + q for an odd R when halving.
+  // the own sum u + R, the pair sum p + R and each of them less q are formed
+  // in parallel from R and R - q, and x is selected at the end, so that the
+  // mode selects run beside the adders. the halving passes u through. y is
+  // selected the same way from u - R, u - R + q and the halved R, made even
+  // by q when odd.
   logic [22:0] post_u;
-  logic [22:0] addend;
-  logic [22:0] sum_remainder;
-  logic [24:0] post_minus_q;
-  logic [22:0] post_sum;
-  logic [24:0] post_sum_less_q_sum;
-  logic [24:0] post_sum_less_q_carry;
-  logic [24:0] post_sum_less_q;
+  logic [22:0] own_sum;
+  logic [23:0] own_less_q;
+  logic        own_carry;
+  logic [22:0] pair_sum;
+  logic [23:0] pair_less_q;
+  logic        pair_carry;
   logic        post_sum_carry;
   logic [23:0] post_difference;
   logic        post_difference_borrow;
-  logic [74:0] y_rows;
-  logic [24:0] y_tree_sum;
-  logic [24:0] y_tree_carry;
-  logic [23:0] y_total;
+  logic [22:0] difference_plus_q;
+  logic [23:0] remainder_even;
   logic [22:0] x_next;
   logic [22:0] y_next;
 
   assign post_u = post_u_q[9];
-  assign addend = pair_q[9] ? pair_product_in : post_u;
-  assign sum_remainder = inverse_q[9] ? 23'd0 : remainder;
-  assign post_minus_q = inverse_q[9] ? 25'd0 : q_sel_q[9] ? -25'(Q_DSA) : -25'(Q_KEM);
 
-  assign post_sum = addend + sum_remainder;
+  // own sum
+  assign own_sum = post_u + remainder;
+  assign own_less_q = 24'(post_u) + remainder_less_q;
+  assign own_carry = !own_less_q[23];
 
-  bfu_csa_tree #(.WIDTH(25), .ROWS(3)) post_sum_less_q_tree (
-    .rows  ({25'(addend), 25'(sum_remainder), post_minus_q}),
-    .sum   (post_sum_less_q_sum),
-    .carry (post_sum_less_q_carry)
-  );
+  // pair sum
+  assign pair_sum = pair_product_in + remainder;
+  assign pair_less_q = 24'(pair_product_in) + remainder_less_q;
+  assign pair_carry = !pair_less_q[23];
 
-  assign post_sum_less_q = post_sum_less_q_sum + post_sum_less_q_carry;
-  assign post_sum_carry = !post_sum_less_q[24];
+  assign post_sum_carry = pair_q[9] ? pair_carry : own_carry;
 
+  // own difference, and plus q
   assign post_difference = 24'(post_u) - 24'(remainder);
   assign post_difference_borrow = post_difference[23];
+  assign difference_plus_q = post_u - remainder_less_q[22:0];
+
+  // halved remainder
+  assign remainder_even = 24'(remainder) + (remainder[0] ? 24'(q_sel_q[9] ? Q_DSA : Q_KEM) : 24'd0);
 
   always_comb begin
-    if (inverse_q[9])
-      y_rows = {25'(remainder), 25'd0, remainder[0] ? 25'(q_sel_q[9] ? Q_DSA : Q_KEM) : 25'd0};
+    if (pair_q[9])
+      x_next = pair_carry ? pair_less_q[22:0] : pair_sum;
+    else if (inverse_q[9])
+      x_next = post_u;
     else
-      y_rows = {25'(post_u), ~25'(remainder), 25'(q_sel_q[9] ? Q_DSA : Q_KEM) + 25'd1};
+      x_next = own_carry ? own_less_q[22:0] : own_sum;
   end
 
-  bfu_csa_tree #(.WIDTH(25), .ROWS(3)) y_tree (
-    .rows  (y_rows),
-    .sum   (y_tree_sum),
-    .carry (y_tree_carry)
-  );
-
-  assign y_total = 24'(y_tree_sum + y_tree_carry);
-
-  assign x_next = post_sum_carry ? post_sum_less_q[22:0] : post_sum;
-
   always_comb begin
     if (inverse_q[9])
-      y_next = y_total[23:1];
+      y_next = remainder_even[23:1];
     else if (pair_q[9])
       y_next = '0;
     else
-      y_next = post_difference_borrow ? y_total[22:0] : post_difference[22:0];
+      y_next = post_difference_borrow ? difference_plus_q : post_difference[22:0];
   end
 
   logic [22:0] x_q;

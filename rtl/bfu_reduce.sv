@@ -4,7 +4,8 @@ module bfu_reduce (
   input  logic [46:0] product,
   output logic [23:0] quotient_estimate,    // cycle 8
   output logic [1:0]  quotient_correction,  // cycle 10
-  output logic [22:0] remainder
+  output logic [22:0] remainder,
+  output logic [23:0] remainder_less_q
 );
 
   localparam logic [25:0] Q_KEM = 26'd3329;
@@ -90,34 +91,42 @@ module bfu_reduce (
 
   // cycle 9, subtract q twice, once or not at all
   // the quotient stays as estimate and correction, which only the residue
-  // check reads.
+  // check reads. R - q comes from one more subtraction, so that the post
+  // stage adds two operands and takes its corrections from carry outs.
   logic [25:0] modulus;
   logic [25:0] less_one;
   logic [25:0] less_two;
+  logic [25:0] less_three;
   logic [1:0]  correction_q;
   logic [22:0] remainder_q;
+  logic [23:0] remainder_less_q_q;
 
   assign modulus = q_sel[9] ? Q_DSA : Q_KEM;
   assign less_one = 26'(remainder_estimate_q) - modulus;
   assign less_two = 26'(remainder_estimate_q) - {modulus[24:0], 1'b0};
+  assign less_three = 26'(remainder_estimate_q) - (q_sel[9] ? 3 * Q_DSA : 3 * Q_KEM);
 
   always_ff @(posedge clk) begin
     if (!less_two[25]) begin
       correction_q <= 2'd2;
       remainder_q <= less_two[22:0];
+      remainder_less_q_q <= less_three[23:0];
     end
     else if (!less_one[25]) begin
       correction_q <= 2'd1;
       remainder_q <= less_one[22:0];
+      remainder_less_q_q <= less_two[23:0];
     end
     else begin
       correction_q <= 2'd0;
       remainder_q <= remainder_estimate_q[22:0];
+      remainder_less_q_q <= less_one[23:0];
     end
   end
 
   assign quotient_estimate = estimate_q;
   assign quotient_correction = correction_q;
   assign remainder = remainder_q;
+  assign remainder_less_q = remainder_less_q_q;
 
 endmodule

@@ -106,6 +106,30 @@ def small_remainders(rng, count):
     return cycles
 
 
+def double_corrections(rng, count):
+    # products of ml-kem operands above 5q/6 whose quotient estimate falls short by two,
+    # which only the forward and pair modes can reach with v < q. ml-dsa reaches none.
+    q = MODULUS[0]
+    low = q - q // 6
+    found = []
+    for _ in range(400000):
+        z = rng.randrange(low, q)
+        b = rng.randrange(low, q)
+        if reduction_correction(FWD, q, 0, b, z) == 2:
+            found.append((z, b))
+            if len(found) == LANES * count:
+                break
+    assert len(found) == LANES * count, "too few double corrections found"
+    cycles = []
+    for k in range(count):
+        lanes = []
+        for lane in range(LANES):
+            z, b = found[LANES * k + lane]
+            lanes.append(Item(1, rng.choice([FWD, PAIR]), rng.randrange(q), b, z))
+        cycles.append(Cycle(0, lanes))
+    return cycles
+
+
 def random_cycles(rng, count):
     cycles = []
     while len(cycles) < count:
@@ -195,7 +219,7 @@ def main():
             assert 2 * half(value, q) % q == value
 
     rng = random.Random(args.seed)
-    cycles = sweep() + small_remainders(rng, 20) + random_cycles(rng, args.random) + drain(LATENCY + 3)
+    cycles = sweep() + small_remainders(rng, 20) + double_corrections(rng, 40) + random_cycles(rng, args.random) + drain(LATENCY + 3)
     stats = {"items presented": 0, "injected": 0, "resets": 0}
     expected = expected_outputs(cycles, stats)
 
