@@ -328,7 +328,7 @@ Error detection and replay
 
 Each bank word carries an even parity bit per coefficient, generated at cycle 12 and checked at cycle 2 of the read. Each butterfly checks its multiply, reduction and modular adds under mod-15 residues. A check fails on a parity error in a word read by NTT, INTT, PMUL or BMUL, or on a residue error.
 
-A pass is one layer of a transform, the PMUL, or one of the two passes of a BMUL. On a failed check the sequencer stops issuing, lets the items in flight drain through the 13-cycle pipeline, and runs the pass again from its first cycle. The pass reads slots that it never writes, so the second run reads the same input and rewrites every word of the destination. A clean second run pulses ``mc_error_recovered`` at its end and the command goes on. A second failure in the same pass, of either kind and in any unit, ends the command as an uncorrectable error.
+A pass is one layer of a transform, the PMUL, or one of the two passes of a BMUL. On a failed check the sequencer stops issuing, drops every item still in flight without writing it, and runs the pass again from its first cycle in the next cycle. The pass reads slots that it never writes, so the second run reads the same input and rewrites every word of the destination, and the dropped items are not missed. A clean second run pulses ``mc_error_recovered`` at its end and the command goes on. A second failure in the same pass, of either kind and in any unit, ends the command as an uncorrectable error.
 
 UNLOAD checks both words of a beat before offering it. A parity error causes one more read of the two words, and the beat is sent if that read is clean. LOAD and SAMPLE only write, so their words are checked by the next command that reads them.
 

@@ -1,0 +1,28 @@
+Runs
+====
+
+One row per run that decided something. Slack figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 25 ps setup uncertainty and ideal clocks, as the placement stage reports them. Hold, DRC and IR figures need the clock tree and routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - `p1 <p1-first-placement.rst>`_
+     - ae50bc6
+     - detailed placement, global route
+     - -173.7
+     - -16.7
+     - not run
+     - 0
+     - not run
+     - 75,466
+     - 10,356
