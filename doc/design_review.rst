@@ -1,7 +1,7 @@
 Cozad-NTT design review
 =======================
 
-Each row is a case that fails on the design as first planned, worked through step by step, with the fix now in the design specification and the test or run that covers it. DR-1 to DR-12 come from the first design review, DR-13 and DR-14 from working out the schedules, and R2-1 to R2-4 from a second review of the reset and command changes. Bench runs are runs of ``tb/cozad_ntt_tb.sv`` selected by the ``test`` plusarg. The status is open until the covering test or run has passed on the current design.
+Each row is a case that fails on the design as first planned, worked through step by step, with the fix now in the design specification and the test or run that covers it. DR-1 to DR-12 come from the first design review, DR-13 and DR-14 from working out the schedules, and R2-1 to R2-4 from a second review of the reset and command changes. Bench runs are runs of ``tb/cozad_ntt_tb.sv`` selected by the ``test`` plusarg. The status is open until the covering test or run has passed on the current design. Bench rows passed with every run of ``signoff run --only lock,design,bench`` at RTL commit 2bfc99f, and the proof rows with ``scripts/prove_bank_map.py`` at the same commit.
 
 .. list-table::
    :header-rows: 1
@@ -18,106 +18,106 @@ Each row is a case that fails on the design as first planned, worked through ste
      - high
      - Inverse layers form a + b and b - a at cycle 3, before the multiply. The latency stays 13 cycles.
      - ``test=ntt``
-     - open
+     - passed
    * - DR-2
      - ML-DSA layer with butterfly bit 0. A cube over coefficient bits {0, b, t} with b = 0 holds only two words, so the layer runs at half rate, 76 cycles, and the transform takes 384 cycles against 376.
      - high
      - The b = 0 cube is word bits 0 and 1. The map proof checks that every transform cycle reads four source banks and writes four destination banks.
      - bank-map proof, ``test=ntt``, ``test=workload``
-     - proof passes, bench open
+     - passed
    * - DR-3
      - AXI read with ``rready`` held high. A registered ready lets ``rvalid`` stay high one cycle after the handshake, and the master takes a second response. The same happens on the B channel and on ``host_out``, where every later beat lands one place late.
      - high
      - ``host_out_ready``, ``s_axi_bready`` and ``s_axi_rready`` drive the enable of their output register directly.
      - ``test=ready``
-     - open
+     - passed
    * - DR-4
      - A one-cycle ``clk`` pulse that starts on an edge without an ``axi_clk`` edge is never sampled. A missed "taken" pulse leaves a once injection armed, so its replay fails again and ends fatal. A write strobe of one ``axi_clk`` cycle lasts two ``clk`` cycles and acts twice.
      - high
      - Only the AXI protocol registers run on ``axi_clk``. Writes reach the ``clk`` registers as one-cycle strobes qualified by ``axi_phase``, and ``clk`` events are sticky until cleared.
      - ``test=axi``, ``test=inject``
-     - open
+     - passed
    * - DR-5
      - 64 Keccak slices in one row across 163 um. Rho sends 712 wires across the middle, where a 17.7 um band has about 455 usable tracks. The longest path is about 160 um plus the 320 um theta wrap, about 730 ps at SS.
      - high
      - The slices are folded into a ring of two rows of 32, about 82 x 35 um, with about 900 usable tracks at the middle and the longest path near 180 um. The floorplan has three tiers.
      - placement run record (congestion over the ring, Keccak round slack)
-     - open
+     - congestion passed in run p1 (no overflow); round slack open
    * - DR-6
      - Base-case multiply with f = (1, 2), g = (3, 4) and gamma = 17 must give (139, 10). c0 needs a product fed into a multiply and c1 the sum of two products, and one butterfly pass forms neither.
      - medium
      - A first pass writes h = gamma x g1 into ``aux``. In the second pass lanes 1 and 3 add the reduced product of lanes 0 and 2 (PAIR mode).
      - ``test=mul``
-     - open
+     - passed
    * - DR-7
      - A beat offered one edge after ``rst_n`` fell was accepted with the domain in reset. ``bvalid`` and ``rvalid`` stayed high while ``s_axi_aresetn`` was low, and with ``axi_clk_en`` low the AXI registers were never reset.
      - medium
      - Each reset is synchronized on assertion and release and takes effect at a stated edge (the 4th ``clk`` edge, the 2nd ``axi_clk`` edge). The handshake outputs are inactive from then until release. ``axi_clk_en`` must toggle during an AXI reset. The minimum lengths are 8 ``clk`` and 4 ``axi_clk`` cycles. This fix replaces the first one, as R2-1 to R2-3 found.
      - ``test=reset_core``, ``test=reset_axi``, ``test=reset_both``
-     - open
+     - passed
    * - DR-8
      - A once parity error in an UNLOAD after 20 beats, replayed from the start, sends those beats again and reports a recovery. A multiply written in place would replay from overwritten operands. Parity corrupted in the stored word can never recover.
      - medium
      - Every pass reads slots that it never writes. UNLOAD checks a beat before offering it and reads it once more on an error. Parity injection acts on the read check.
      - ``test=inject``
-     - open
+     - passed
    * - DR-9
      - At 8,000 cells a butterfly, the nearest count to 51,000 picks B = 3, for which the cube map does not apply. The figure for B = 2 was also wrong. It is 616 cycles against 632.
      - medium
      - B is 2 or 4, chosen on the placed count, and the figures are corrected.
      - placement run record (cell counts and the choice of B)
-     - open
+     - passed (run p1)
    * - DR-10
      - Fed at chip bumps 50 um apart, the chip grid alone drops about 2.7% at 1.6 W/mm2, about 6.8% at the block's 4 W/mm2, before any drop in the block.
      - medium
      - The block's supply pins are its M7 straps, fed at the crossings of the chip's M8 straps, and the 3% is measured from there. M6 straps over the bank row are at least 3.2 um apart to keep 395 tracks for the through bus.
      - IR drop run record, placement run record (congestion over the bank row)
-     - open
+     - congestion passed in run p1 (no overflow); IR drop open
    * - DR-11
      - ``axi_clk_en`` drove the gate directly. The gate sits 50 to 100 ps before the mean ``clk`` arrival, outside the port-register window, and an enable registered elsewhere would put ``axi_clk`` a whole ``clk`` cycle off the master's clock, leaving 167 ps of AXI input window.
      - low
      - ``axi_clk_en`` is captured in the port flop ``axi_clk_en_q``, which drives the gate. ``axi_clk`` rises at the edge after the one that samples ``axi_clk_en`` high.
      - ``test=axi``
-     - open
+     - passed
    * - DR-12
      - The inverse scaling was given as n^-1 = 3316 mod 3329, but seven halvings give 2^-7 = 3303, the factor of FIPS 203.
      - low
      - The scaling is 2^-layers, 3303 mod 3329 and 8347681 mod 8380417.
      - ``test=ntt``
-     - open
+     - passed
    * - DR-13
      - A PMUL cycle reads two words of each operand and forms four products, which fill two words. It writes two destination banks, so a proof that demands four destination banks in every multiply cycle fails on every PMUL cycle.
      - low
      - The proof checks four reads and two distinct writes for PMUL, and four reads and four writes for transform layers only.
      - bank-map proof, RTL assertion that no cycle addresses a bank twice, ``test=mul``
-     - proof passes, others open
+     - passed
    * - DR-14
      - ML-DSA NTT from slot 0 to slot 4. The passes alternate 0 to 4, 4 to 0 and so on, so the eighth pass writes slot 0 and slot 4 holds the result of seven layers.
      - high
      - A transform writes alternately to ``dst`` and a scratch slot ``aux`` of the other group, ending in ``dst``, and leaves ``src0`` unchanged. ``src0`` lies in the group of ``aux`` for seven layers and of ``dst`` for eight, and the command is illegal otherwise. The bank-map proof executes this schedule and checks the result in ``dst``.
      - ``test=ntt`` (q = 8380417, result read from ``dst``)
-     - open
+     - passed
    * - R2-1
      - ``rst_n`` alone. An AXI write accepted around the assertion reached the ``clk`` registers while they were in reset and was lost, and an access waiting on the ``clk`` domain had no response until the domain was released, so the master could hang.
      - high
      - The AXI readys are low from the 2nd ``clk`` edge after ``rst_n`` falls until the domain is released. An access accepted but not performed when the domain enters reset is answered with SLVERR.
      - ``test=reset_core``
-     - open
+     - passed
    * - R2-2
      - With the reset ORed into the gate's enable, ``axi_clk`` ran at the ``clk`` rate while the AXI reset was held, so the release and the first updates after it had 833 ps, while sign-off timed them on ``axi_clk`` with 1,667 ps.
      - medium
      - No reset enters the clock gate. ``s_axi_aresetn`` is synchronized on ``axi_clk``, so every path from ``rst_axi`` has a full ``axi_clk`` period, as timed.
      - ``test=reset_axi``
-     - open
+     - passed
    * - R2-3
      - Synchronizer stages with an asynchronous clear asserted the reset at any point of the cycle into synchronous resets, clock-gate enables and handshake outputs watched by the live core and AXI master. Those paths were untimed, so a flop could go metastable, a gate could glitch its clock, and a neighbor could see a handshake change mid-cycle.
      - high
      - Both resets are synchronized on assertion as well as release (``rst_n`` by three stages and the reset register on ``clk``, ``s_axi_aresetn`` by two stages on ``axi_clk``). The synchronizers are plain flops kept off the scan chains and bypassed in test mode.
      - ``test=reset_core``, ``test=reset_axi``, ``test=reset_both``
-     - open
+     - passed
    * - R2-4
      - An NTT ended as uncorrectable with an UNLOAD of its ``dst`` queued behind it. The queue ran the UNLOAD, which delivered a partly written slot as good data.
      - high
      - There is no command queue. A command beat is accepted only when it can start at once, and after an uncorrectable error nothing is accepted or offered until ``rst_n``.
      - ``test=inject``, ``test=illegal``
-     - open
+     - passed
