@@ -70,11 +70,14 @@ set_output_delay {*}$axi_outside -max 667 $axi_outputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
 
 # asynchronous resets
-# rst_n enters a two-flop synchronizer, so its arrival is bounded to one clk period and never checked for hold
+# the resets take a zero delay on their synchronizer's clock only so that the max delays below have a start clock
+set_input_delay {*}$clk_outside 0 [get_ports rst_n]
+set_input_delay {*}$axi_outside 0 [get_ports s_axi_aresetn]
+# rst_n enters the core reset synchronizer, so its arrival is bounded to one clk period
 set_max_delay -ignore_clock_latency 833.3 -from [get_ports rst_n]
 # the synchronizer's first stage resolves any hold miss on rst_n
 set_false_path -hold -from [get_ports rst_n]
-# s_axi_aresetn enters a two-flop synchronizer on axi_clk, so its arrival is bounded to one axi_clk period
+# s_axi_aresetn enters the axi reset synchronizer, so its arrival is bounded to one axi_clk period
 set_max_delay -ignore_clock_latency 1666.7 -from [get_ports s_axi_aresetn]
 # the synchronizer's first stage resolves any hold miss on s_axi_aresetn
 set_false_path -hold -from [get_ports s_axi_aresetn]

@@ -7,12 +7,17 @@ estimate_parasitics -placement
 
 # the bank clock pins leave the macro tree and hang on the register tree afterwards
 set block [ord::get_db_block]
+set bank_flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*u_bank\.)} [$inst getName] -> prefix] && [$inst findITerm CLK] ne "NULL"} {
+    dict lappend bank_flops $prefix $inst
+  }
+}
 set hangers {}
 foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} {
+  if {![[$macro getMaster] isBlock] || ![regexp {^(.*u_bank\.)} [$macro getName] -> prefix]} {
     continue
   }
-  regexp {^(.*)u_macro$} [$macro getName] -> prefix
   foreach pin {rclk wclk} {
     set iterm [$macro findITerm $pin]
     set net [$iterm getNet]
@@ -21,10 +26,7 @@ foreach macro [$block getInsts] {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set nearest ""
     set best 1e12
-    foreach inst [$block getInsts] {
-      if {![string match "${prefix}*" [$inst getName]] || [$inst findITerm CLK] eq "NULL"} {
-        continue
-      }
+    foreach inst [dict get $bank_flops $prefix] {
       if {[[$inst findITerm CLK] getNet] ne $net} {
         continue
       }
@@ -44,8 +46,9 @@ foreach macro [$block getInsts] {
 }
 
 repair_clock_inverters
+# balance_levels keeps the gated branches, axi_clk among them, level with the free clock
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -sink_clustering_enable \
-  -repair_clock_nets
+  -repair_clock_nets -balance_levels
 
 foreach hanger $hangers {
   lassign $hanger iterm flop
@@ -61,14 +64,23 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
+elapsed "clock tree"
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+elapsed "setup repair"
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+elapsed "hold repair"
 detailed_placement
 check_placement -verbose
 connect_supplies
 check_supplies
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+set slvt [llength [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_SL"]]
+set share [expr {100.0 * $slvt / [llength [get_cells *]]}]
+if {$share > $::env(SLVT_MAX_PCT)} {
+  utl::error FLW 42 "SLVT cells are [format %.1f $share]% of the cells, over $::env(SLVT_MAX_PCT)%"
+}
 
 estimate_parasitics -placement
 report_stage cts

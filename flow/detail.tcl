@@ -3,6 +3,10 @@ read_db $build/3_2_global.odb
 read_constraints
 set_layers
 
+# setup repair with placement parasitics; SLVT is spent here on the butterflies' adder paths
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

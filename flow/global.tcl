@@ -4,11 +4,16 @@ read_db $build/3_1_registers.odb
 read_constraints
 set_layers
 
-# port buffers; scan_en and test_mode are free here, so buffer_ports takes them too
+# synthesis buffers out, port buffers in; buffer_ports passes over test_mode, held by case analysis
+remove_buffers
 buffer_ports
+insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets test_mode] -buffer_name test_mode_buffer \
+  -net_name test_mode_buffered
 
 elapsed "port buffers"
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# one timing-driven pass, after remove_buffers: two passes over the synthesis buffers took 20 minutes
+global_placement -timing_driven -density $::env(PLACE_DENSITY) \
+  -timing_driven_net_reweight_overflow $::env(TIMING_REWEIGHT_OVERFLOW)
 elapsed "global placement"
 
 # chains follow the placement

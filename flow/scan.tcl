@@ -109,7 +109,32 @@ proc tied_low {net} {
   return 0
 }
 
-# chains by location: equal slices west to east, each up its west half and down its east half
+# the registers clocked through a gate, whose tree comes later than the free clock's
+proc flops_behind {gate} {
+  set found {}
+  set todo [list [[[[ord::get_db_block] findInst $gate] findITerm GCLK] getNet]]
+  while {[llength $todo]} {
+    set todo [lassign $todo net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] || [string match DFF* $master]} {
+        dict set found $inst 1
+      } elseif {[string match ICG* $master]} {
+        lappend todo [[$inst findITerm GCLK] getNet]
+      } elseif {[string match BUF* $master] || [string match INV* $master]} {
+        lappend todo [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# chains by location: equal slices west to east, each up its west half and down its east half;
+# a chain starts with its late-clocked registers, so it never passes from the free clock into the gated one
 proc stitch_scan_chains {count} {
   set block [ord::get_db_block]
   set flops {}
@@ -120,14 +145,24 @@ proc stitch_scan_chains {count} {
     }
   }
   set flops [lsort -integer -index 1 $flops]
+  set late_flops [flops_behind $::env(LATE_CLOCK_GATE)]
   set total [llength $flops]
   for {set chain 0} {$chain < $count} {incr chain} {
     set slice [lrange $flops [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
     set half [expr {[llength $slice] / 2}]
     set up [lsort -integer -index 2 [lrange $slice 0 [expr {$half - 1}]]]
     set down [lsort -integer -decreasing -index 2 [lrange $slice $half end]]
-    set previous [port_net "scan_in\[$chain\]"]
+    set early {}
+    set late {}
     foreach entry [concat $up $down] {
+      if {[dict exists $late_flops [lindex $entry 0]]} {
+        lappend late $entry
+      } else {
+        lappend early $entry
+      }
+    }
+    set previous [port_net "scan_in\[$chain\]"]
+    foreach entry [concat $late $early] {
       set inst [lindex $entry 0]
       if {[scan_excluded [$inst getName]]} {
         utl::error FLW 12 "[$inst getName] is excluded from scan but is a scan flop"

@@ -1,4 +1,5 @@
 set build $::env(FLOW_BUILD)
+set stage_start [clock seconds]
 set_thread_count $::env(THREADS)
 
 read_lef $::env(TECH_LEF)
@@ -26,7 +27,7 @@ if {[info exists fast_corner] && $fast_corner} {
   read_liberty $::env(MACRO_LIB)
 }
 
-# a constraint that names nothing stops the flow; scan_en and test_mode stay free, so shift paths get repaired too
+# a constraint that names nothing stops the flow; scan_en stays free, so shift paths get repaired too
 proc read_constraints {} {
   sta::redirect_string_begin
   set failed [catch {read_sdc $::env(FUNC_SDC)} message]
@@ -38,10 +39,10 @@ proc read_constraints {} {
   if {[regexp {[^\n]*(not found|no valid objects)[^\n]*} $text line]} {
     utl::error FLW 31 "$::env(FUNC_SDC) names what the netlist lacks: $line"
   }
-  set test_ports [get_ports {scan_en test_mode}]
-  unset_case_analysis $test_ports
-  set_input_delay -clock clk -max 0 $test_ports
-  set_input_delay -clock clk -min 0 $test_ports
+  unset_case_analysis [get_ports scan_en]
+  set outside [at_mean_arrival clk]
+  set_input_delay {*}$outside -max 0 [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
   set_dont_use $::env(DONT_USE_CELLS)
@@ -92,9 +93,6 @@ proc check_supplies {} {
 
 proc elapsed {step} {
   global stage_start
-  if {![info exists stage_start]} {
-    set stage_start [clock seconds]
-  }
   utl::info FLW 50 "$step at [expr {[clock seconds] - $stage_start}] s"
 }
 

@@ -19,6 +19,11 @@ read_slang -D SYNTHESIS --ignore-assertions --top $::env(DESIGN_NAME) \
 setattr -unset init
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# each bank keeps its own macro-pin registers; merged, one flop would drive macros in two pairs
+foreach register $::env(KEEP_REGISTERS) {
+  setattr -set keep 1 c:$register
+}
+
 synth -flatten -top $::env(DESIGN_NAME) -noabc -run :fine
 synth -top $::env(DESIGN_NAME) -noabc -run fine:
 

@@ -26,3 +26,23 @@ One row per run that decided something. Slack figures are at the slow corner (SS
      - not run
      - 75,466
      - 10,356
+   * - `p2a <p2-placement-closed.rst>`_
+     - 2bfc99f
+     - detailed placement, global route
+     - -108.6
+     - -17.6
+     - not run
+     - 0
+     - not run
+     - 74,272
+     - 10,271
+   * - `p2b <p2-placement-closed.rst>`_
+     - 2bfc99f
+     - detailed placement with setup repair, global route
+     - -4.8
+     - -0.08
+     - not run
+     - 0
+     - not run
+     - 74,451
+     - 10,288

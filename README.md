@@ -4,22 +4,26 @@ Cozad-NTT is the lattice-polynomial and hash unit of a mainframe post-quantum co
 
 ![placed layout](runs/figures/placed.png)
 
-**State: not signed off.** The RTL is at full size and passes its own testbench; the flow reaches detailed placement. Clock tree, routing, GDS and the full sign-off run have not been made yet. The RTL is not frozen.
+**State: not signed off.** The RTL is at full size and passes its testbench, with mutants and coverage. The flow reaches detailed placement within the period at the slow corner. The clock tree, routing, GDS and the full sign-off run have not been made yet, and the RTL is not frozen. The picture and the figures below come from run p2b on RTL commit 2bfc99f.
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock `clk` | 833.3 ps at SS | see runs/ | placement run |
-| 256-point NTT or INTT, acceptance to done | at most 376 cycles | 364 | `signoff --only bench`, FIGURE ntt_cycles |
+| `clk` at SS with 5% derates and 25 ps uncertainty | WNS at least -42 ps at placement, 0 at sign-off | -4.8 ps at detailed placement (ideal clocks) | run p2b |
+| Keccak round, one cycle | positive slack | +204 ps at detailed placement | run p2b |
+| 256-point NTT or INTT, command accepted to done | at most 376 cycles | 364 (q = 8380417), 319 (q = 3329) | `signoff --only bench`, figure bench_max_ntt_cycles |
 | Butterfly latency, bank read address to bank write | at most 14 cycles | 13 | design specification, butterfly pipeline |
-| Synthesized cells (B = 4, with the eight macros) | about 51,000 (estimate) | 72,449 | synthesis report |
-| Scripted registers from their sites after detailed placement | at most 2 um | see runs/ | `scripts/check_register_sites.py` |
-| SLVT share | at most 35% of cells | see runs/ | placement report |
-| Static IR drop per rail | at most 3% | not measured | |
-| Setup and hold at SS and FF with OCV | no negative slack | not measured | |
+| Scripted registers from their sites after detailed placement | at most 2 um | 0.00 um worst of 2,960 | run p2b, `scripts/check_register_sites.py` |
+| SLVT share | at most 35% of cells | 0.7% | run p2b |
+| Global-route overflow | none | 0 on every layer | run p2b |
+| Testbench coverage | 90% of lines and branches | 100% lines, 99.7% branches | `signoff --only mutants,coverage`, RTL ae50bc6 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 95% | same run |
+| Cells as placed (B = 4) | about 51,000 (estimate) | 74,451 | run p2b |
+| Outline | 1.6:1 at 53% starting utilization | 191.7 x 119.9 um core (not frozen) | run p1 |
+| Hold at FF, static IR drop (3%), DRC, LVS | sign-off | not run | |
 
-Every figure names the run that made it; the runs table is [runs/runs.rst](runs/runs.rst).
+The runs table is [runs/runs.rst](runs/runs.rst).
 
 ## Layout of the repository
 
