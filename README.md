@@ -17,8 +17,8 @@ Cozad-NTT is the lattice-polynomial and hash unit of a mainframe post-quantum co
 | Scripted registers from their sites after detailed placement | at most 2 um | 0.00 um worst of 2,960 | run p2b, `scripts/check_register_sites.py` |
 | SLVT share | at most 35% of cells | 0.7% | run p2b |
 | Global-route overflow | none | 0 on every layer | run p2b |
-| Testbench coverage | 90% of lines and branches | 100% lines, 99.7% branches | `signoff --only mutants,coverage`, RTL ae50bc6 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 95% | same run |
+| Testbench coverage | 90% of lines and branches | 100% lines, 99.7% branches | `signoff --only mutants,coverage`, RTL 2bfc99f |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100% | same run |
 | Cells as placed (B = 4) | about 51,000 (estimate) | 74,451 | run p2b |
 | Outline | 1.6:1 at 53% starting utilization | 191.7 x 119.9 um core (not frozen) | run p1 |
 | Hold at FF, static IR drop (3%), DRC, LVS | sign-off | not run | |
@@ -52,4 +52,8 @@ It installs pytest and runs `make ci`: the model tests and the bank-map proof, t
 
 ## Open items
 
-Open checks stand in `signoff/pending` and `tb/pending` with their figures and reasons.
+- The clock tree, hold repair, detailed routing, fill and GDS are not run, so the full sign-off run has not been made. `signoff/pending` lists it.
+- The RTL is not frozen and the outline is not fixed.
+- `host_in_ready` passes two gates after its register, the reset gate and the `pause` gate, so that a command beat is refused from the edge at which a `pause` write is answered. The port rule allows one gate.
+- Two mutants survive the bench by design of the interface: one in the fatal-state done path, which no input reaches (proved), and one that delays a squeeze beat by one cycle within the specified limit. `doc/verification.rst` lists them.
+- The placed cell count (74,451) is well above the estimate of 51,000. Two butterflies would come nearer, but the 376-cycle transform limit needs four (run p1).
