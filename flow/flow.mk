@@ -92,7 +92,8 @@ flow-global: $(FLOW_BUILD)/3_2_global.odb
 flow-detail: $(FLOW_BUILD)/3_3_detail.odb
 flow-cts: $(FLOW_BUILD)/4_cts.odb
 
-CHECK_DB ?= $(FLOW_BUILD)/3_2_global.odb
+# macro keep-outs are judged on the legal placement
+CHECK_DB ?= $(FLOW_BUILD)/3_3_detail.odb
 flow-check: $(CHECK_DB)
 	$(call run,check_floorplan,$(OPENROAD_PYTHON) scripts/check_floorplan.py $(CHECK_DB))
 	@grep -v "^\[" $(LOGS)/check_floorplan.log
@@ -111,4 +112,4 @@ flow-check-selftest: $(FLOW_BUILD)/2_2_pdn.odb $(FLOW_BUILD)/3_1_registers.odb
 	  then echo "read_constraints passed an SDC that names a missing port"; exit 1; fi
 	@grep FLW-0031 $(LOGS)/selftest_sdc.log | sed 's/^/read_constraints rejects a bad SDC: /'
 
-ci-flow: flow-global flow-check flow-check-selftest
+ci-flow: flow-detail flow-check flow-check-selftest

@@ -48,7 +48,7 @@ The project needs the installed tools of the ASAP7 flow: Yosys with read_slang, 
 
     bash .ci/run
 
-It installs pytest and runs `make ci`: the model tests and the bank-map proof, the vector check, the unit benches, `signoff run signoff/cozad_ntt.toml --only lock,design,bench`, the flow through global placement with its floorplan and scan check, and `signoff run --early` on the placed database.
+It installs pytest and runs `make ci`: the model tests and the bank-map proof, the vector check, the unit benches, `signoff run signoff/cozad_ntt.toml --only lock,design,bench`, the flow through detailed placement with its floorplan, scan and register-site checks, and `signoff run --early` on the globally placed database. It takes about 40 minutes on 4 threads.
 
 ## Open items
 
