@@ -52,6 +52,7 @@ export TAP_DISTANCE = 25
 export SCAN_CHAINS = 16
 export SCAN_FLOP = SDFHx1_ASAP7_75t_L
 export SCAN_EXCLUDE = u_clk_rst.u_core_sync.* u_clk_rst.u_axi_sync.*
+export LATE_CLOCK_GATE = u_clk_rst.u_axi_gate.u_icg
 export PLACE_SITE = asap7sc7p5t
 
 # routing layers
@@ -62,6 +63,7 @@ export CLOCK_WIRE_LAYER = M5
 
 # placement
 export PLACE_DENSITY = 0.62
+export TIMING_REWEIGHT_OVERFLOW = 40
 export REGISTER_SITE_LIMIT = 2.0
 export PORT_BUFFER = BUFx4_ASAP7_75t_L
 export PLACED_UTILIZATION_MAX = 70
@@ -71,5 +73,3 @@ export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_BUFFERS = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SETUP_MARGIN = 0
 export HOLD_MARGIN = 5
-export TIMING_REWEIGHT_OVERFLOW = 40
-export LATE_CLOCK_GATE = u_clk_rst.u_axi_gate.u_icg

@@ -50,6 +50,20 @@ repair_clock_inverters
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -sink_clustering_enable \
   -repair_clock_nets -balance_levels
 
+# the tree builder delays each clock gate to the registers' latency without counting the tree behind it;
+# the axi gate moves to the root, so that axi_clk lands near the free clock
+set gate_clock [[$block findInst $::env(LATE_CLOCK_GATE)] findITerm CLK]
+set net [$gate_clock getNet]
+$gate_clock disconnect
+$gate_clock connect [[$block findBTerm clk] getNet]
+while {[llength [$net getITerms]] == 1} {
+  set driver [[lindex [$net getITerms] 0] getInst]
+  set next [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  set net $next
+}
+
 foreach hanger $hangers {
   lassign $hanger iterm flop
   $iterm connect [[$flop findITerm CLK] getNet]

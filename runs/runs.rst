@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Slack figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 25 ps setup uncertainty and ideal clocks, as the placement stage reports them. Hold, DRC and IR figures need the clock tree and routing, which no run has reached yet.
+One row per run that decided something. Slack figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 25 ps setup uncertainty and ideal clocks, as the placement stage reports them. DRC and IR figures need routing, which no run has reached yet.
 
 .. list-table::
    :header-rows: 1
@@ -46,3 +46,13 @@ One row per run that decided something. Slack figures are at the slow corner (SS
      - not run
      - 74,451
      - 10,288
+   * - `p3 <p3-clock-tree.rst>`_
+     - 2bfc99f
+     - clock tree, setup and hold repair
+     - -0.6
+     - -0.0017
+     - +5.0 (SS and FF, placement parasitics)
+     - not run
+     - not run
+     - 81,532
+     - 10,948
