@@ -4,7 +4,7 @@ Cozad-NTT is the lattice-polynomial and hash unit of a mainframe post-quantum co
 
 ![placed layout](runs/figures/placed.png)
 
-**State: not signed off.** The RTL is at full size and passes its testbench, with mutants and coverage. The flow reaches detailed placement within the period at the slow corner. The clock tree, routing, GDS and the full sign-off run have not been made yet, and the RTL is not frozen. The picture and the figures below come from run p2b on RTL commit 2bfc99f.
+**State: not signed off.** The RTL is at full size and passes its testbench, with mutants and coverage. The flow reaches detailed placement within the period at the slow corner, and a first clock tree with setup and hold repaired on placement parasitics (run p3). Routing, GDS and the full sign-off run have not been made yet, and the RTL is not frozen. The picture and the figures below come from run p2b on RTL commit 2bfc99f.
 
 ## Targets and results
 
@@ -21,7 +21,8 @@ Cozad-NTT is the lattice-polynomial and hash unit of a mainframe post-quantum co
 | Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100% | same run |
 | Cells as placed (B = 4) | about 51,000 (estimate) | 74,451 | run p2b |
 | Outline | 1.6:1 at 53% starting utilization | 191.7 x 119.9 um core (not frozen) | run p1 |
-| Hold at FF, static IR drop (3%), DRC, LVS | sign-off | not run | |
+| Setup and hold after the clock tree, placement parasitics | no negative slack | setup -0.6 ps, hold +5.0 ps at SS and FF | run p3 |
+| Sign-off timing with extracted parasitics, static IR drop (3%), DRC, LVS | sign-off | not run | |
 
 The runs table is [runs/runs.rst](runs/runs.rst).
 
@@ -52,7 +53,7 @@ It installs pytest and runs `make ci`: the model tests and the bank-map proof, t
 
 ## Open items
 
-- The clock tree, hold repair, detailed routing, fill and GDS are not run, so the full sign-off run has not been made. `signoff/pending` lists it.
+- Detailed routing, fill and GDS are not run, so the full sign-off run has not been made. `signoff/pending` lists it.
 - The RTL is not frozen and the outline is not fixed.
 - `host_in_ready` passes two gates after its register, the reset gate and the `pause` gate, so that a command beat is refused from the edge at which a `pause` write is answered. The port rule allows one gate.
 - Two mutants survive the bench by design of the interface: one in the fatal-state done path, which no input reaches (proved), and one that delays a squeeze beat by one cycle within the specified limit. `doc/verification.rst` lists them.
