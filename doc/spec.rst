@@ -344,7 +344,7 @@ The sampler takes the SHAKE128 squeeze stream 16 bytes a beat and parses it in g
 Floorplan
 ---------
 
-The core is a 1.6:1 rectangle, long side east-west, sized for 53% utilization by standard cells with scan and macros. At the estimates of 6,600 um2 of cells and 2,250 um2 of macros (8 x 8.36 x 33.6 um), the core area is 8,850 / 0.53 = 16,700 um2, and a 1.6:1 rectangle of that area measures 163.5 x 102.2 um, taken as 164 x 102 um. The outline is recomputed at RTL freeze from the synthesized area.
+The core is a 1.6:1 rectangle, long side east-west, sized for 53% utilization by standard cells with scan and macros. At the estimates of 6,600 um2 of cells and 2,250 um2 of macros (8 x 8.36 x 33.6 um), the core area is 8,850 / 0.53 = 16,700 um2, and a 1.6:1 rectangle of that area measures 163.5 x 102.2 um, taken as 164 x 102 um. The outline is recomputed from the synthesized area, and fixed at RTL freeze. The full RTL synthesizes to about 11,600 um2 of cells, which gives a core of 191.7 x 119.9 um (run p1).
 
 .. list-table::
    :header-rows: 1
@@ -385,6 +385,8 @@ A vertical line through the middle of the ring cuts it between z = 15 and 16 and
 Power grid
 ----------
 
+The grid is built by ``flow/pdn.tcl``.
+
 .. list-table::
    :header-rows: 1
 
@@ -400,18 +402,18 @@ Power grid
      - followpin rails
    * - M5
      - vertical
-     - 0.144 um
-     - 8.0 um (VDD and VSS 4.0 um apart)
+     - 0.12 um
+     - 5.4 um
      - straps, also over the macros' M4 supply stripes
    * - M6
      - horizontal
      - 0.288 um
-     - 6.4 um (VDD and VSS 3.2 um apart)
+     - 6.48 um (VDD and VSS 3.24 um apart)
      - straps between M5 and M7
    * - M7
      - vertical
-     - 0.8 um
-     - 10.8 um (VDD and VSS 5.4 um apart)
+     - 0.544 um
+     - 10.8 um
      - straps, the block's supply pins
    * - M8, M9
      -
@@ -421,42 +423,9 @@ Power grid
 
 The chip's grid crosses the block on M8 and M9 and feeds the M7 straps through via stacks where its M8 straps cross them. The IR drop is measured from those crossings, which are named as point sources on M7 at the chip grid's pitch, stated in the integration notes. The drop of the chip grid above the M7 pins is the chip's budget.
 
-The current follows from a power density near 4 W/mm2 over the 0.0167 mm2 core, 66.9 mW, plus 1.5 mW for each of the eight banks, 79 mW in all, which draws 125 mA per rail at 0.63 V, an average of 7.5 uA/um2. Sign-off checks the static drop at the typical corner, 0.7 V, where the same power draws 113 mA and 3% per rail is 21 mV. The grid is sized for 125 mA against 21 mV, with the drop of each level small enough that the sum stays under half the budget. The margin covers the Keccak ring, whose density is well above the average, and the error of the power estimate.
+The current follows from a power density near 4 W/mm2 over the 0.0230 mm2 core of run p1, about 92 mW, plus 1.5 mW for each of the eight banks, about 104 mW in all, which draws about 165 mA per rail at 0.63 V, an average of 6.4 uA/um2 and 8.5 uA/um2 over a macro. The limit is 3% per rail. With the kit's per-length resistances of minimum-width wires, the estimated drop per rail is 0.2 mV on the M1 and M2 rails between M5 straps, 0.7 to 0.9 mV along M5, 0.8 mV along M6 and 2.5 mV along M7 if the chip's M8 straps of each net cross the block every 20 um, about 4.4 mV (0.7%) in all. With M8 only at the block's edges the M7 term alone would reach 91 mV, so the chip's M8 straps must cross the block at 25 um or closer. These figures are estimates. The sign-off IR check on the workload's power has not been run.
 
-The drops below use the kit's per-length resistances of minimum-width wires converted to sheet resistance (M1 1.27, M2 0.83, M5 0.46, M6 0.38, M7 0.40 ohm per square) and 17.2 ohm per cut for V2 and V3, 11.8 ohm for V4 and V5 and 8.2 ohm for V6. A strap fed at both ends of a span L and loaded evenly with i per unit length drops i R L^2 / 8, with R its resistance per unit length.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Current
-     - Drop per rail
-   * - M7 strap between feeds 25 um apart
-     - 8.2 mA per strap over the 102 um height, 2.0 mA per feed
-     - 3.2 mV
-   * - V6 at each M6 and M7 crossing, 4 cuts or more
-     - 0.52 mA
-     - 1.1 mV
-   * - M6 strap between M7 straps
-     - 48 uA per um
-     - 0.9 mV
-   * - V5 at each M5 and M6 crossing, 4 cuts or more
-     - 0.38 mA
-     - 1.1 mV
-   * - M5 strap between M6 straps
-     - 60 uA per um
-     - 1.0 mV
-   * - V2 to V4 stack at each rail and M5 crossing
-     - 32 uA
-     - 1.5 mV
-   * - M1 and M2 rails between M5 straps
-     - 4.0 uA per um
-     - 0.9 mV
-   * - Sum
-     -
-     - 9.7 mV of 21 mV
-
-The M7 term depends on the chip's grid. Its M8 straps of each net must cross the block at most 25 um apart, the outermost within 12.5 um of the north and south edges, and at 28 um the M7 term alone reaches 4 mV. Each bank draws 2.4 mA at 0.63 V through its M4 stripes, and at 8 um per net at least one M5 strap of each net crosses every 8.36 um macro. Against the stock grid (M5 0.12 um and M6 0.288 um at 5.4 um), M5 is wider and sparser, which leaves about 94% of the M5 tracks to signals, and M6 is sparser to keep the through bus's tracks free over the bank row. M7 takes 28 of its 169 tracks in every 10.8 um.
+The M6 straps over the bank row lie 3.24 um apart at least, so the through bus keeps the tracks it needs (see Floorplan). M6 and M7 straps are joined with a cut pitch of 0.34 x 0.08 um, which keeps the vias clear of the V6 spacing rule.
 
 Clock tree
 ----------

@@ -57,4 +57,6 @@ It installs pytest and runs `make ci`: the model tests and the bank-map proof, t
 - The RTL is not frozen and the outline is not fixed.
 - `host_in_ready` passes two gates after its register, the reset gate and the `pause` gate, so that a command beat is refused from the edge at which a `pause` write is answered. The port rule allows one gate.
 - Two mutants survive the bench by design of the interface: one in the fatal-state done path, which no input reaches (proved), and one that delays a squeeze beat by one cycle within the specified limit. `doc/verification.rst` lists them.
+- There are no placement fences. The sequencer and the crossbar spread over the south half instead of lining the bank row, and the scan chains have no lockup latches.
+- CI takes about 35 minutes, over its aim of 20, because the floorplan check runs on the legal placement.
 - The placed cell count (74,451) is well above the estimate of 51,000. Two butterflies would come nearer, but the 376-cycle transform limit needs four (run p1).
