@@ -344,7 +344,7 @@ The sampler takes the SHAKE128 squeeze stream 16 bytes a beat and parses it in g
 Floorplan
 ---------
 
-The core is a 1.6:1 rectangle, long side east-west, sized for 53% utilization by standard cells with scan and macros. At the estimates of 6,600 um2 of cells and 2,250 um2 of macros (8 x 8.36 x 33.6 um), the core area is 8,850 / 0.53 = 16,700 um2, and a 1.6:1 rectangle of that area measures 163.5 x 102.2 um, taken as 164 x 102 um. The outline is recomputed from the synthesized area, and fixed at RTL freeze. The full RTL synthesizes to about 11,600 um2 of cells, which gives a core of 191.7 x 119.9 um (run p1).
+The core is a 1.6:1 rectangle, long side east-west, sized for 53% utilization by standard cells with scan and macros. At the estimates of 6,600 um2 of cells and 2,250 um2 of macros (8 x 8.36 x 33.6 um), the core area is 8,850 / 0.53 = 16,700 um2, and a 1.6:1 rectangle of that area measures 163.5 x 102.2 um, taken as 164 x 102 um. The outline was recomputed from each synthesized netlist until RTL freeze and is fixed since. The frozen netlist has 10,077 um2 of cells with scan and 2,247 um2 of macros, which at 53% gives a core of 192.888 x 120.420 um (1.602:1). With the 1.08 um margin on every side the die measures 195.048 x 122.580 um, 23,909 um2 (1.591:1).
 
 .. list-table::
    :header-rows: 1

@@ -36,6 +36,9 @@ export MIN_BUF_CELL_AND_PORTS = BUFx2_ASAP7_75t_L A Y
 # floorplan
 export CORE_UTILIZATION = 53
 export ASPECT_RATIO = 1.6
+# outline frozen with the RTL
+export CORE_WIDTH = 192.888
+export CORE_HEIGHT = 120.420
 export CORE_MARGIN = 1.08
 export NORTH_TIER = 35
 export BANK_ROW = 34
@@ -60,6 +63,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLOCK_ROUTING_LAYER = M4
 export CLOCK_WIRE_LAYER = M5
+export ROUTING_ADJUSTMENT = 0.25
 
 # placement
 export PLACE_DENSITY = 0.62
@@ -73,3 +77,10 @@ export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_BUFFERS = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SETUP_MARGIN = 0
 export HOLD_MARGIN = 5
+
+# routing and fill
+export DETAIL_ROUTE_ITERATIONS = 64
+export ECO_HOLD_MARGIN = 3
+export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+export GDS_ALLOW_EMPTY = fake.*
+export GDS_FILES = $(foreach tag,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)

@@ -90,11 +90,7 @@ check_supplies
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-set slvt [llength [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_SL"]]
-set share [expr {100.0 * $slvt / [llength [get_cells *]]}]
-if {$share > $::env(SLVT_MAX_PCT)} {
-  utl::error FLW 42 "SLVT cells are [format %.1f $share]% of the cells, over $::env(SLVT_MAX_PCT)%"
-}
+check_slvt_share
 
 estimate_parasitics -placement
 report_stage cts

@@ -20,7 +20,7 @@ report_stage detail
 report_checks -path_delay max -group_path_count 10 -format end > $build/reports/detail.endpoints.txt
 report_design_area
 
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 global_route -allow_congestion -verbose -congestion_report_file $build/reports/detail.congestion.rpt
 write_db $build/3_3_detail.odb
 

@@ -75,6 +75,11 @@ set core_width [expr {max($core_width, $row_width)}]
 set core_width [expr {max($core_width, ($::env(NORTH_TIER) + $::env(BANK_ROW) + $::env(SOUTH_TIER_MIN)) * $::env(ASPECT_RATIO))}]
 set core_width [snap $core_width $site_width]
 set core_height [snap [expr {$core_width / $::env(ASPECT_RATIO)}] $row_height]
+utl::info FLW 23 "the netlist at $::env(CORE_UTILIZATION)% gives a core of [format %.3f $core_width] x [format %.3f $core_height] um"
+
+# the outline was fixed at RTL freeze from the figures above
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -16,11 +16,13 @@ LOGS = $(FLOW_BUILD)/logs
 LIB_VARS = DONT_USE_CELLS
 SYNTH_VARS = DESIGN_NAME MACRO_NAME KEEP_REGISTERS SYNTH_VT CLOCK_PERIOD CLOCK_GATE CLOCK_GATE_MIN_FLOPS ABC_DRIVER_CELL ABC_LOAD_IN_FF \
   TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT MIN_BUF_CELL_AND_PORTS
-PLACE_VARS = VT_LIST DONT_USE_CELLS CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN NORTH_TIER BANK_ROW SOUTH_TIER_MIN \
+PLACE_VARS = VT_LIST DONT_USE_CELLS CORE_UTILIZATION ASPECT_RATIO CORE_WIDTH CORE_HEIGHT CORE_MARGIN NORTH_TIER BANK_ROW SOUTH_TIER_MIN \
   HOLD_BUFFER HOLD_BUFFERS_PER_INPUT HOLD_BUFFER_DENSITY BANK_REGISTER_COLUMNS RANK_COLUMNS RANK_GAP MACRO_ROW_HALO \
   TAP_CELL TAP_DISTANCE SCAN_CHAINS SCAN_FLOP SCAN_EXCLUDE LATE_CLOCK_GATE PLACE_SITE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-  MIN_CLOCK_ROUTING_LAYER CLOCK_WIRE_LAYER PLACE_DENSITY PORT_BUFFER TIMING_REWEIGHT_OVERFLOW
+  MIN_CLOCK_ROUTING_LAYER CLOCK_WIRE_LAYER ROUTING_ADJUSTMENT PLACE_DENSITY PORT_BUFFER TIMING_REWEIGHT_OVERFLOW
 CTS_VARS = $(PLACE_VARS) SLVT_MAX_PCT CTS_ROOT_BUFFER CTS_BUFFERS SETUP_MARGIN HOLD_MARGIN
+ROUTE_VARS = $(CTS_VARS) DETAIL_ROUTE_ITERATIONS
+FINAL_VARS = $(ROUTE_VARS) FILL_CELLS GDS_ALLOW_EMPTY
 settings = $(foreach name,$(1),$(name)=$($(name)))
 
 # a stage reruns when the hash of its inputs changes, whatever their dates
@@ -35,7 +37,8 @@ define run
 @/usr/bin/time -f "$(1) %e s" -a -o $(LOGS)/times.txt $(2) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
 endef
 
-.PHONY: FORCE flow-check-selftest flow-synth flow-floorplan flow-pdn flow-registers flow-global flow-detail flow-cts ci-flow flow-check
+.PHONY: FORCE flow-check-selftest flow-synth flow-floorplan flow-pdn flow-registers flow-global flow-detail flow-cts \
+  flow-global-route flow-detail-route flow-eco flow-final flow-gds ci-flow flow-check
 
 $(STAMPS)/lib.hash: FORCE
 	$(call stamp,$(LIB_SOURCES) scripts/prepare_liberty.py,$(call settings,$(LIB_VARS)))
@@ -84,6 +87,42 @@ $(FLOW_BUILD)/4_cts.odb: $(STAMPS)/cts.hash
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
 	@cat $(FLOW_BUILD)/reports/cts.txt
 
+$(STAMPS)/global_route.hash: $(FLOW_BUILD)/4_cts.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/global_route.tcl $(FUNC_SDC),$(call settings,$(ROUTE_VARS)))
+$(FLOW_BUILD)/5_1_global_route.odb: $(STAMPS)/global_route.hash
+	$(call run,global_route,$(OPENROAD) flow/global_route.tcl)
+	@cat $(FLOW_BUILD)/reports/global_route.txt
+
+$(STAMPS)/detail_route.hash: $(FLOW_BUILD)/5_1_global_route.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/detail_route.tcl,$(call settings,$(ROUTE_VARS)))
+$(FLOW_BUILD)/5_2_route.odb: $(STAMPS)/detail_route.hash
+	$(call run,detail_route,$(OPENROAD) flow/detail_route.tcl)
+	@grep "Total wire length\|Total number of vias\|violations" $(LOGS)/detail_route.log | tail -4
+
+$(STAMPS)/eco.hash: $(FLOW_BUILD)/5_2_route.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/eco.tcl $(FUNC_SDC),$(call settings,$(ROUTE_VARS) ECO_HOLD_MARGIN))
+$(FLOW_BUILD)/5_3_eco.odb: $(STAMPS)/eco.hash
+	$(call run,eco,$(OPENROAD) flow/eco.tcl)
+	@cat $(FLOW_BUILD)/reports/eco_before.txt
+
+$(STAMPS)/final.hash: $(FLOW_BUILD)/5_3_eco.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/final.tcl $(FUNC_SDC),$(call settings,$(FINAL_VARS)))
+$(FLOW_BUILD)/6_final.odb: $(STAMPS)/final.hash
+	$(call run,final,$(OPENROAD) flow/final.tcl)
+	@cat $(FLOW_BUILD)/reports/final.txt
+
+# the layout technology's LEF paths count from the DEF's folder
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(FLOW_BUILD)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEFS) $(MACRO_LEF) --reference-dir $(FLOW_BUILD)
+	$(call run,gds,klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(FLOW_BUILD)/6_final.def \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py)
+
+# IR-drop sources for sign-off; the committed copy is compared with this one
+$(FLOW_BUILD)/power_sources.toml: $(FLOW_BUILD)/2_2_pdn.odb scripts/power_sources.py
+	$(call run,power_sources,$(OPENROAD_PYTHON) scripts/power_sources.py $< $@)
+
 flow-synth: $(FLOW_BUILD)/1_synth.v
 flow-floorplan: $(FLOW_BUILD)/2_1_floorplan.odb
 flow-pdn: $(FLOW_BUILD)/2_2_pdn.odb
@@ -91,6 +130,11 @@ flow-registers: $(FLOW_BUILD)/3_1_registers.odb
 flow-global: $(FLOW_BUILD)/3_2_global.odb
 flow-detail: $(FLOW_BUILD)/3_3_detail.odb
 flow-cts: $(FLOW_BUILD)/4_cts.odb
+flow-global-route: $(FLOW_BUILD)/5_1_global_route.odb
+flow-detail-route: $(FLOW_BUILD)/5_2_route.odb
+flow-eco: $(FLOW_BUILD)/5_3_eco.odb
+flow-final: $(FLOW_BUILD)/6_final.odb
+flow-gds: $(FLOW_BUILD)/6_final.gds
 
 # macro keep-outs are judged on the legal placement
 CHECK_DB ?= $(FLOW_BUILD)/3_3_detail.odb

@@ -91,6 +91,14 @@ proc check_supplies {} {
   }
 }
 
+proc check_slvt_share {} {
+  set slvt [llength [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_SL"]]
+  set share [expr {100.0 * $slvt / [llength [get_cells *]]}]
+  if {$share > $::env(SLVT_MAX_PCT)} {
+    utl::error FLW 42 "SLVT cells are [format %.1f $share]% of the cells, over $::env(SLVT_MAX_PCT)%"
+  }
+}
+
 proc elapsed {step} {
   global stage_start
   utl::info FLW 50 "$step at [expr {[clock seconds] - $stage_start}] s"
@@ -115,6 +123,7 @@ proc report_stage {name} {
   puts $out "cell_area_um2 [format %.1f $area]"
   puts $out "wns_ps [format %.1f [worst_slack -max]]"
   puts $out "tns_ps [format %.1f [total_negative_slack -max]]"
+  puts $out "hold_ps [format %.1f [worst_slack -min]]"
   puts $out "slvt_pct [format %.1f [expr {100.0 * [llength [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_SL"]] / max(1, $cells)}]]"
   close $out
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $::env(FLOW_BUILD)/reports/$name.paths.txt

@@ -1,11 +1,16 @@
-include = "signoff/cozad_ntt.limits.toml"
+include = ["signoff/cozad_ntt.limits.toml", "signoff/cozad_ntt.sources.toml"]
 design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/synth.v"
-odb = "build/flow/results/final.odb"
-gds = "build/flow/results/final.gds"
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+# the IR-drop sources follow the power grid of the build
+[[rebuilt]]
+committed = "signoff/cozad_ntt.sources.toml"
+built = "build/flow/power_sources.toml"
 
 [[mode]]
 name = "func"

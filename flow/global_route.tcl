@@ -1,0 +1,42 @@
+set fast_corner 1
+source flow/setup.tcl
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_layers
+
+# the same adjustment as the placement's congestion estimate
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+pin_access
+global_route -congestion_iterations 100 -verbose -congestion_report_file $build/reports/global_route.congestion.rpt
+elapsed "global route"
+
+# repair on global-route parasitics, then reroute only what moved
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+elapsed "repair"
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/global_route.repair.rpt
+
+# the new buffers' nets were estimated until now; a second round sees their routes
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+elapsed "second repair"
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/global_route.second.rpt
+check_placement -verbose
+connect_supplies
+check_supplies
+check_slvt_share
+
+estimate_parasitics -global_routing
+report_stage global_route
+report_checks -path_delay min -group_path_count 5 -digits 1 > $build/reports/global_route.hold.txt
+write_guides $build/route.guide
+write_db $build/5_1_global_route.odb
