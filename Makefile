@@ -78,4 +78,130 @@ unit-bank:
 xcheck:
 	bash scripts/sim_x_check.sh
 
+# the project's own checks of the final layout
+FINAL ?= $(FLOW_BUILD)/6_final
+CHECKS := build/checks
+
+.PHONY: signoff-scripts signoff-scripts-selftest check-scan-shift check-layout-targets \
+  check-scan-shift-selftest check-layout-targets-selftest
+
+# every check runs, whatever the others find
+signoff-scripts:
+	@$(MAKE) --no-print-directory -k check-scan-shift check-layout-targets
+
+check-scan-shift:
+	$(PYTHON) scripts/scan_shift_sim.py $(FINAL).v --out $(CHECKS)/scan
+
+check-layout-targets:
+	@$(OPENROAD_PYTHON) scripts/check_layout_targets.py $(FINAL).odb --ceiling $(PLACED_UTILIZATION_MAX) 2>&1 | grep -v "^\["; \
+	  exit $${PIPESTATUS[0]}
+
+signoff-scripts-selftest:
+	@$(MAKE) --no-print-directory -k check-scan-shift-selftest check-layout-targets-selftest
+
+# one chain cut at its input, and one scan flop with its clock stopped, which only the simulation sees
+check-scan-shift-selftest:
+	@mkdir -p $(CHECKS)/selftest
+	@if $(PYTHON) scripts/scan_shift_sim.py $(CHECKS)/selftest/missing.v --out $(CHECKS)/selftest/missing \
+	  > $(CHECKS)/selftest/scan_missing.log 2>&1; then echo "scan_shift_sim.py passed a missing netlist"; exit 1; fi
+	@sed 's/\.A(scan_in\[5\])/.A(scan_cut)/' $(FINAL).v > $(CHECKS)/selftest/scan_cut.v
+	@sed '0,/^\( SDFHx[0-9]_ASAP7_75t_[A-Z]* [^(]*(\.CLK(\)[^)]*)/s//\1scan_stopped)/' $(FINAL).v \
+	  > $(CHECKS)/selftest/scan_stopped.v
+	@for fault in cut stopped; do \
+	  if cmp -s $(FINAL).v $(CHECKS)/selftest/scan_$$fault.v; then echo "no place for the $$fault fault"; exit 1; fi; \
+	  if $(PYTHON) scripts/scan_shift_sim.py $(CHECKS)/selftest/scan_$$fault.v --out $(CHECKS)/selftest/scan_$$fault \
+	    > $(CHECKS)/selftest/scan_$$fault.log 2>&1; then echo "scan_shift_sim.py passed the $$fault netlist"; exit 1; fi; \
+	done
+	@grep "^FAIL  chain 5: trace" $(CHECKS)/selftest/scan_cut.log | sed 's/^/chain cut at scan_in[5]: /' | grep .
+	@grep -q "^FAIL  chain 5: not traced; simulated no delay fits" $(CHECKS)/selftest/scan_cut.log
+	@grep "^FAIL  chain [0-9]*: traced .*simulated no delay fits" $(CHECKS)/selftest/scan_stopped.log \
+	  | sed 's/^/scan flop clock stopped: /' | grep .
+
+check-layout-targets-selftest:
+	@mkdir -p $(CHECKS)/selftest
+	@if $(OPENROAD_PYTHON) scripts/check_layout_targets.py $(CHECKS)/selftest/missing.odb --ceiling 100 \
+	  > $(CHECKS)/selftest/layout_missing.log 2>&1; then echo "check_layout_targets.py passed a missing database"; exit 1; fi
+	@if $(OPENROAD_PYTHON) scripts/check_layout_targets.py $(FINAL).odb --ceiling 1 --aspect 1.0 --slvt-max 0 \
+	  > $(CHECKS)/selftest/layout_targets.log 2>&1; then echo "check_layout_targets.py passed impossible targets"; exit 1; fi
+	@grep "^FAIL  " $(CHECKS)/selftest/layout_targets.log | sed 's/^/impossible target: /' | grep .
+	@test $$(grep -c "^FAIL  " $(CHECKS)/selftest/layout_targets.log) -eq 3
+
 -include flow/flow.mk
+
+# sign-off from a clean checkout: the flow to GDS, the command in every mode and corner, and the project's own checks;
+# every part runs whatever the others find
+SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_THREADS ?= 8
+
+signoff: flow-gds $(FLOW_BUILD)/power_sources.toml
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) || failed=1; \
+	$(OPENROAD_PYTHON) scripts/check_register_sites.py $(FLOW_BUILD)/3_1_registers.odb $(FLOW_BUILD)/6_final.odb \
+	  > $(LOGS)/final_register_sites.log 2>&1 || failed=1; \
+	tail -2 $(LOGS)/final_register_sites.log; \
+	$(MAKE) --no-print-directory xcheck || failed=1; \
+	$(MAKE) --no-print-directory signoff-scripts || failed=1; \
+	$(MAKE) --no-print-directory signoff-scripts-selftest || failed=1; \
+	$(MAKE) --no-print-directory handoff || failed=1; \
+	exit $$failed
+
+# hand-off views for the chip
+VIEWS ?= build/views
+HANDOFF ?= build/handoff
+VIEW_CORNERS = ss tt ff
+ss_LIBS = $(LIB_SOURCES)
+tt_LIBS = $(subst _SS_nldm_,_TT_nldm_,$(LIB_SOURCES))
+ff_LIBS = $(FAST_LIB_SOURCES)
+func_SDC = $(FUNC_SDC)
+shift_SDC = $(SHIFT_SDC)
+VIEW_SESSION = HANDOFF=$(HANDOFF) $(OPENROAD) flow/views.tcl
+HANDOFF_FILES = $(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .lef .v .spef $(VIEW_CORNERS:%=_%.lib) _func.sdc _shift.sdc) \
+  $(HANDOFF)/place_registers.py
+
+.PHONY: handoff
+
+handoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.odb $(HANDOFF)/manifest.sha256
+
+# each session takes THREADS, so the views are built one at a time
+.NOTPARALLEL: $(HANDOFF)/manifest.sha256
+
+$(VIEWS)/stamps/views.hash: $(FLOW_BUILD)/6_final.odb FORCE
+	$(call stamp,$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef flow/setup.tcl flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) \
+	  $(MACRO_LIB) $(foreach corner,$(VIEW_CORNERS),$($(corner)_LIBS)),$(call settings,DESIGN_NAME VIEW_CORNERS))
+
+# write_timing_model adds the clock port's driving cell to every arc, so the models read func.sdc without it
+$(VIEWS)/func_model.sdc: $(VIEWS)/stamps/views.hash
+	@sed '/^\s*set_driving_cell/{:a;/\\$$/{N;ba};d}' $(FUNC_SDC) > $@
+	@if grep -q set_driving_cell $@; then echo "$@ keeps a set_driving_cell"; rm $@; exit 1; fi
+
+# one corner a session, since with several corners loaded the fast model took the slow clock-to-output
+$(HANDOFF)/$(DESIGN_NAME)_%.lib: $(VIEWS)/func_model.sdc
+	@mkdir -p $(@D) $(VIEWS)/logs
+	@rm -f $@
+	@echo "views $*: $(VIEWS)/logs/views_$*.log"
+	@VIEW_CORNER=$* VIEW_SDC=$< LIB_FILES="$($*_LIBS)" $(VIEW_SESSION) > $(VIEWS)/logs/views_$*.log 2>&1 \
+	  || { tail -30 $(VIEWS)/logs/views_$*.log; exit 1; }
+	@grep "worst slack" $(VIEWS)/logs/views_$*.log | sed 's/^/views $*: /'
+
+$(HANDOFF)/$(DESIGN_NAME)_%.sdc: $(VIEWS)/stamps/views.hash
+	@mkdir -p $(@D) $(VIEWS)/logs
+	@rm -f $@
+	@echo "constraints $*: $(VIEWS)/logs/sdc_$*.log"
+	@VIEW_MODE=$* VIEW_SDC=$($*_SDC) LIB_FILES="$(ss_LIBS)" $(VIEW_SESSION) > $(VIEWS)/logs/sdc_$*.log 2>&1 \
+	  || { tail -30 $(VIEWS)/logs/sdc_$*.log; exit 1; }
+	@grep "worst slack" $(VIEWS)/logs/sdc_$*.log | sed 's/^/constraints $*: /'
+
+$(HANDOFF)/$(DESIGN_NAME).gds: $(FLOW_BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN_NAME).%: $(FLOW_BUILD)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_BUILD)/6_final.$* $@
+
+$(HANDOFF)/place_registers.py: scripts/place_registers.py
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/manifest.sha256: $(HANDOFF_FILES)
+	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_FILES)) > manifest.sha256

@@ -81,6 +81,7 @@ export HOLD_MARGIN = 5
 # routing and fill
 export DETAIL_ROUTE_ITERATIONS = 64
 export ECO_HOLD_MARGIN = 3
+export BANK_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 export GDS_ALLOW_EMPTY = fake.*
 export GDS_FILES = $(foreach tag,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)

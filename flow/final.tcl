@@ -7,6 +7,18 @@ check_placement -verbose
 connect_supplies
 check_supplies
 
+# scan stitching took each scan_out port off the tie net that synthesis named after it; a netlist written
+# with that name would drive the port from the tie cell too
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set bterm [$block findBTerm [$net getName]]
+  if {$bterm ne "NULL" && [$bterm getNet] ne $net} {
+    set name [regsub -all {[^A-Za-z0-9_]} [$net getName] _]unported
+    utl::info FLW 65 "net [$net getName] renamed $name"
+    $net rename $name
+  }
+}
+
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog $build/6_final.v

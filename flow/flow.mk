@@ -100,7 +100,7 @@ $(FLOW_BUILD)/5_2_route.odb: $(STAMPS)/detail_route.hash
 	@grep "Total wire length\|Total number of vias\|violations" $(LOGS)/detail_route.log | tail -4
 
 $(STAMPS)/eco.hash: $(FLOW_BUILD)/5_2_route.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/eco.tcl $(FUNC_SDC),$(call settings,$(ROUTE_VARS) ECO_HOLD_MARGIN))
+	$(call stamp,$< flow/setup.tcl flow/eco.tcl $(FUNC_SDC),$(call settings,$(ROUTE_VARS) ECO_HOLD_MARGIN BANK_CLOCK_BUFFER))
 $(FLOW_BUILD)/5_3_eco.odb: $(STAMPS)/eco.hash
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)
 	@cat $(FLOW_BUILD)/reports/eco_before.txt
