@@ -3,7 +3,7 @@ PYTHON ?= python3
 THREADS ?= 4
 SIGNOFF_CONFIG := signoff/cozad_ntt.toml
 
-.PHONY: all model-test map-proof cases unit unit-bfu unit-rom unit-keccak unit-axi unit-l2 unit-bank xcheck bench bench-ci mutants coverage early ci signoff
+.PHONY: all model-test map-proof cases unit unit-bfu unit-rom unit-keccak unit-axi unit-l2 unit-bank xcheck xcheck-selftest bench bench-ci mutants coverage early ci signoff
 
 all: ci
 
@@ -28,7 +28,7 @@ bench-ci:
 early: flow-global
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_2_global.odb -j $(THREADS) --out build/signoff/early
 
-ci: model-test map-proof cases unit xcheck bench-ci ci-flow early
+ci: model-test map-proof cases unit xcheck xcheck-selftest bench-ci ci-flow early
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
@@ -77,6 +77,15 @@ unit-bank:
 # four-state simulation: no control output unknown after reset
 xcheck:
 	bash scripts/sim_x_check.sh
+
+# a copy of the RTL whose sticky fatal-error register has no reset must fail
+xcheck-selftest:
+	@rm -rf build/small/xcheck_bad && mkdir -p build/small/xcheck_bad && cp -r rtl build/small/xcheck_bad/
+	@sed -i "0,/ fatal_q <= 1'b0;/s///" build/small/xcheck_bad/rtl/seq.sv
+	@if cmp -s rtl/seq.sv build/small/xcheck_bad/rtl/seq.sv; then echo "no reset to remove"; exit 1; fi
+	@if XCHECK_OUT=build/small/xcheck_bad/out bash scripts/sim_x_check.sh build/small/xcheck_bad/rtl \
+	  > build/small/xcheck_bad/run.log 2>&1; then echo "sim_x_check.sh passed an unreset fatal_q"; exit 1; fi
+	@grep -m1 -i "fail" build/small/xcheck_bad/run.log | sed 's/^/sim_x_check.sh rejects an unreset fatal_q: /'
 
 # the project's own checks of the final layout
 FINAL ?= $(FLOW_BUILD)/6_final
@@ -139,7 +148,7 @@ signoff: flow-gds $(FLOW_BUILD)/power_sources.toml
 	$(OPENROAD_PYTHON) scripts/check_register_sites.py $(FLOW_BUILD)/3_1_registers.odb $(FLOW_BUILD)/6_final.odb \
 	  > $(LOGS)/final_register_sites.log 2>&1 || failed=1; \
 	tail -2 $(LOGS)/final_register_sites.log; \
-	$(MAKE) --no-print-directory xcheck || failed=1; \
+	$(MAKE) --no-print-directory xcheck xcheck-selftest || failed=1; \
 	$(MAKE) --no-print-directory signoff-scripts || failed=1; \
 	$(MAKE) --no-print-directory signoff-scripts-selftest || failed=1; \
 	$(MAKE) --no-print-directory handoff || failed=1; \

@@ -139,4 +139,31 @@ The bench takes the following readings where the interface specification leaves 
 Not covered
 -----------
 
-Errors in several units in one cycle cannot be made from the ports, since ``INJECT`` selects one butterfly or one bank, so the row of the table for that case is not exercised. Parity errors in stored words exist only through ``INJECT``, and the bench does not know which banks a command reads, so it accepts a parity error in the command or in the UNLOADs that follow it, and it unloads every slot where an UNLOAD alone must meet the injected bank. For the same reason it cannot force a beat to wait on ``host_out`` when ``mc_error_fatal`` rises. It holds ``host_out_ready`` low or random around every-access parity errors in several banks, which leaves such a beat whenever the design reads ahead. The ``aux`` slot after NTT, INTT and BMUL is undefined and not read. Cycle counts are judged only against the limits of the interface specification, so a design that spends one more cycle on a HASH_SQUEEZE, for instance by fetching its first beat only once the command starts, still passes. Scan shift is not run, and ``scan_out`` is not checked. The wrapping of the counters and the saturation of ``LAST_CYCLES`` are not reached.
+Errors in several units in one cycle cannot be made from the ports, since ``INJECT`` selects one butterfly or one bank, so the row of the table for that case is not exercised. Parity errors in stored words exist only through ``INJECT``, and the bench does not know which banks a command reads, so it accepts a parity error in the command or in the UNLOADs that follow it, and it unloads every slot where an UNLOAD alone must meet the injected bank. For the same reason it cannot force a beat to wait on ``host_out`` when ``mc_error_fatal`` rises. It holds ``host_out_ready`` low or random around every-access parity errors in several banks, which leaves such a beat whenever the design reads ahead. The ``aux`` slot after NTT, INTT and BMUL is undefined and not read. Cycle counts are judged only against the limits of the interface specification, so a design that spends one more cycle on a HASH_SQUEEZE, for instance by fetching its first beat only once the command starts, still passes. The bench does not run scan shift or check ``scan_out``; the layout checks below do. The wrapping of the counters and the saturation of ``LAST_CYCLES`` are not reached.
+
+Layout checks
+-------------
+
+``make signoff`` runs the sign-off command on the final layout and then the project's own checks of the targets that the command does not measure. Each has a self-test (``make signoff-scripts-selftest``) that feeds it a bad input and requires it to fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it does
+     - Bad inputs it rejects
+   * - ``scripts/scan_shift_sim.py``
+     - Traces the 16 chains of the final netlist from ``scan_in`` to ``scan_out`` through the scan flops, buffers and inverters, then simulates the netlist in Icarus with the ASAP7 cell models, ``test_mode`` and ``scan_en`` high, and shifts a random sequence through every chain. Each chain must deliver the sequence after exactly its traced length and with its traced polarity.
+     - a missing netlist, a chain cut at ``scan_in[5]``, one scan flop with its clock cut
+   * - ``scripts/check_layout_targets.py``
+     - SLVT cells at most 35% of the standard cells (fill and taps not counted), the core a 1.6:1 rectangle within 1% with the long side east-west, and utilization between the 53% start and the flow's ceiling.
+     - a missing database, impossible targets
+   * - ``scripts/check_register_sites.py``
+     - Every scripted register within 2 um of the site that ``scripts/place_registers.py`` gave it, on the final database.
+     - the unplaced database
+   * - ``scripts/sim_x_check.sh``
+     - A four-state Icarus simulation of the RTL in which no control output is unknown after each reset.
+     - a copy of the RTL whose sticky fatal-error register has no reset
+
+The scan simulation has no delays beyond 100 ps of clock-to-output on the flops, so it proves the chains' wiring, length and polarity, not shift timing, which the sign-off command times in the ``shift`` mode. Port-register skew, clock slew and insertion delay are measured by the sign-off command's clock check, not by a script of the project.
+

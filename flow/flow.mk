@@ -28,7 +28,7 @@ settings = $(foreach name,$(1),$(name)=$($(name)))
 # a stage reruns when the hash of its inputs changes, whatever their dates
 define stamp
 @mkdir -p $(@D) $(LOGS) $(FLOW_BUILD)/reports
-@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+@set -o pipefail; { sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -113,6 +113,7 @@ $(FLOW_BUILD)/6_final.odb: $(STAMPS)/final.hash
 
 # the layout technology's LEF paths count from the DEF's folder
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
+	@mkdir -p $(LOGS)
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(FLOW_BUILD)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEFS) $(MACRO_LEF) --reference-dir $(FLOW_BUILD)
 	$(call run,gds,klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(FLOW_BUILD)/6_final.def \
