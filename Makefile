@@ -141,10 +141,12 @@ check-layout-targets-selftest:
 # every part runs whatever the others find
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_THREADS ?= 8
+# --record renews runs/signoff.csv after a change that moves the main figures
+SIGNOFF_ARGS ?=
 
 signoff: flow-gds $(FLOW_BUILD)/power_sources.toml
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) || failed=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed=1; \
 	$(OPENROAD_PYTHON) scripts/check_register_sites.py $(FLOW_BUILD)/3_1_registers.odb $(FLOW_BUILD)/6_final.odb \
 	  > $(LOGS)/final_register_sites.log 2>&1 || failed=1; \
 	tail -2 $(LOGS)/final_register_sites.log; \

@@ -75,13 +75,15 @@ export PLACED_UTILIZATION_MAX = 70
 # clock tree and repair
 export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_BUFFERS = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export BANK_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export SETUP_MARGIN = 0
 export HOLD_MARGIN = 5
 
 # routing and fill
 export DETAIL_ROUTE_ITERATIONS = 64
+# ECO = 1 puts flow/eco.tcl between routing and fill; its incremental route still reroutes every net
+export ECO = 0
 export ECO_HOLD_MARGIN = 3
-export BANK_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
-export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+export FILL_CELLS = $(foreach tag,L SL R,FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
 export GDS_ALLOW_EMPTY = fake.*
 export GDS_FILES = $(foreach tag,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)

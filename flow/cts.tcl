@@ -70,6 +70,48 @@ foreach hanger $hangers {
 }
 utl::info FLW 41 "[llength $hangers] bank clock pins on the register tree"
 
+# each bank's clock pins leave the register leaf for a buffer of their own, fed from the leaf's input net,
+# so that the leaf keeps its slew and the banks keep the leaf's arrival
+set dbu [$block getDbUnitsPerMicron]
+set clock_buffer [[ord::get_db] findMaster $::env(BANK_CLOCK_BUFFER)]
+set bank_index 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set leaf_net [[$macro findITerm rclk] getNet]
+  set parent_net ""
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set parent_net [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  if {$parent_net eq ""} {
+    utl::error FLW 61 "no buffer drives the clock leaf of [$macro getName]"
+  }
+  set name bank_clock_[incr bank_index]
+  set buffer [odb::dbInst_create $block $clock_buffer ${name}_buffer]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent_net
+  [$buffer findITerm Y] connect $net
+  set pin_box [[$macro findITerm rclk] getBBox]
+  set macro_box [$macro getBBox]
+  if {[$pin_box xMin] < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set x [expr {[$macro_box xMin] - [$clock_buffer getWidth] - round(0.5 * $dbu)}]
+  } else {
+    set x [expr {[$macro_box xMax] + round(0.5 * $dbu)}]
+  }
+  $buffer setLocation $x [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  foreach pin {rclk wclk} {
+    set iterm [$macro findITerm $pin]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+utl::info FLW 62 "$bank_index bank clock buffers"
+
 # port budgets follow the tree
 set ::clock_tree_built 1
 read_constraints

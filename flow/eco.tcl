@@ -23,52 +23,6 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# each bank's clock pins leave the register leaf for a buffer of their own, fed from the leaf's input net,
-# so that the leaf keeps its slew and the banks keep the leaf's arrival
-set rerouted [dict create]
-set dbu [$block getDbUnitsPerMicron]
-set clock_buffer [[ord::get_db] findMaster $::env(BANK_CLOCK_BUFFER)]
-set bank_index 0
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} {
-    continue
-  }
-  set leaf_net [[$macro findITerm rclk] getNet]
-  set parent_net ""
-  foreach iterm [$leaf_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set parent_net [[[$iterm getInst] findITerm A] getNet]
-    }
-  }
-  if {$parent_net eq ""} {
-    utl::error FLW 61 "no buffer drives the clock leaf of [$macro getName]"
-  }
-  set name bank_clock_[incr bank_index]
-  set buffer [odb::dbInst_create $block $clock_buffer ${name}_buffer]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent_net
-  [$buffer findITerm Y] connect $net
-  set pin_box [[$macro findITerm rclk] getBBox]
-  set macro_box [$macro getBBox]
-  if {[$pin_box xMin] < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
-    set x [expr {[$macro_box xMin] - [$clock_buffer getWidth] - round(0.5 * $dbu)}]
-  } else {
-    set x [expr {[$macro_box xMax] + round(0.5 * $dbu)}]
-  }
-  $buffer setLocation $x [$pin_box yMin]
-  $buffer setPlacementStatus PLACED
-  foreach pin {rclk wclk} {
-    set iterm [$macro findITerm $pin]
-    dict set rerouted [[$iterm getNet] getName] [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  dict set rerouted [$parent_net getName] $parent_net
-  dict set rerouted [$net getName] $net
-}
-utl::info FLW 62 "$bank_index bank clock buffers"
-
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
@@ -89,7 +43,7 @@ foreach inst $held {
 }
 
 # the wires of every net whose pins were added, resized or moved are rerouted
-set touched $rerouted
+set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $build/5_3_eco.odb
+read_db $::env(ROUTED_DB)
 
 # fill cells carry only the rails, so they go in after routing; decaps would meet signal wires on M1
 filler_placement $::env(FILL_CELLS)
@@ -32,3 +32,11 @@ write_spef $build/6_final.spef
 read_spef $build/6_final.spef
 report_stage final
 report_checks -path_delay min -group_path_count 5 -digits 1 > $build/reports/final.hold.txt
+
+# picture of the routed design, supplies and fill hidden
+file mkdir $build/runtime
+file attributes $build/runtime -permissions 0700
+set ::env(XDG_RUNTIME_DIR) $build/runtime
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -resolution 0.08 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/* false} $build/reports/final.png

@@ -20,9 +20,9 @@ PLACE_VARS = VT_LIST DONT_USE_CELLS CORE_UTILIZATION ASPECT_RATIO CORE_WIDTH COR
   HOLD_BUFFER HOLD_BUFFERS_PER_INPUT HOLD_BUFFER_DENSITY BANK_REGISTER_COLUMNS RANK_COLUMNS RANK_GAP MACRO_ROW_HALO \
   TAP_CELL TAP_DISTANCE SCAN_CHAINS SCAN_FLOP SCAN_EXCLUDE LATE_CLOCK_GATE PLACE_SITE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   MIN_CLOCK_ROUTING_LAYER CLOCK_WIRE_LAYER ROUTING_ADJUSTMENT PLACE_DENSITY PORT_BUFFER TIMING_REWEIGHT_OVERFLOW
-CTS_VARS = $(PLACE_VARS) SLVT_MAX_PCT CTS_ROOT_BUFFER CTS_BUFFERS SETUP_MARGIN HOLD_MARGIN
+CTS_VARS = $(PLACE_VARS) SLVT_MAX_PCT CTS_ROOT_BUFFER CTS_BUFFERS BANK_CLOCK_BUFFER SETUP_MARGIN HOLD_MARGIN
 ROUTE_VARS = $(CTS_VARS) DETAIL_ROUTE_ITERATIONS
-FINAL_VARS = $(ROUTE_VARS) FILL_CELLS GDS_ALLOW_EMPTY
+FINAL_VARS = $(ROUTE_VARS) FILL_CELLS GDS_ALLOW_EMPTY ECO
 settings = $(foreach name,$(1),$(name)=$($(name)))
 
 # a stage reruns when the hash of its inputs changes, whatever their dates
@@ -100,12 +100,16 @@ $(FLOW_BUILD)/5_2_route.odb: $(STAMPS)/detail_route.hash
 	@grep "Total wire length\|Total number of vias\|violations" $(LOGS)/detail_route.log | tail -4
 
 $(STAMPS)/eco.hash: $(FLOW_BUILD)/5_2_route.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/eco.tcl $(FUNC_SDC),$(call settings,$(ROUTE_VARS) ECO_HOLD_MARGIN BANK_CLOCK_BUFFER))
+	$(call stamp,$< flow/setup.tcl flow/eco.tcl $(FUNC_SDC),$(call settings,$(ROUTE_VARS) ECO_HOLD_MARGIN))
 $(FLOW_BUILD)/5_3_eco.odb: $(STAMPS)/eco.hash
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)
 	@cat $(FLOW_BUILD)/reports/eco_before.txt
 
-$(STAMPS)/final.hash: $(FLOW_BUILD)/5_3_eco.odb FORCE
+# the ECO stage is off until its incremental route keeps the unchanged wires
+ROUTED_DB = $(if $(filter 1,$(ECO)),$(FLOW_BUILD)/5_3_eco.odb,$(FLOW_BUILD)/5_2_route.odb)
+export ROUTED_DB
+
+$(STAMPS)/final.hash: $(ROUTED_DB) FORCE
 	$(call stamp,$< flow/setup.tcl flow/final.tcl $(FUNC_SDC),$(call settings,$(FINAL_VARS)))
 $(FLOW_BUILD)/6_final.odb: $(STAMPS)/final.hash
 	$(call run,final,$(OPENROAD) flow/final.tcl)

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Slack figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 25 ps setup uncertainty and ideal clocks, as the placement stage reports them. DRC and IR figures need routing, which no run has reached yet.
+One row per run that decided something. Slack figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 25 ps setup uncertainty, as the flow stage named reports them, with ideal clocks up to placement and propagated clocks from the clock tree on. Hold is at SS and FF. DRC counts are the detailed router's own.
 
 .. list-table::
    :header-rows: 1
@@ -56,3 +56,23 @@ One row per run that decided something. Slack figures are at the slow corner (SS
      - not run
      - 81,532
      - 10,948
+   * - `p4 <p4-routing.rst>`_
+     - 2bfc99f
+     - global route, one repair round
+     - -73.0
+     - -2.9
+     - -9.0 (global-route parasitics)
+     - 0
+     - not run
+     - 82,681
+     - 11,121
+   * - `p4 <p4-routing.rst>`_ (release clone)
+     - 2bfc99f
+     - global route, two repair rounds
+     - -23.0
+     - -0.56
+     - +5.0 (global-route parasitics)
+     - 0
+     - not run
+     - 82,723
+     - 11,126
