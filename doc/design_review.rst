@@ -52,7 +52,7 @@ Each row is a case that fails on the design as first planned, worked through ste
    * - DR-7
      - A beat offered one edge after ``rst_n`` fell was accepted with the domain in reset. ``bvalid`` and ``rvalid`` stayed high while ``s_axi_aresetn`` was low, and with ``axi_clk_en`` low the AXI registers were never reset.
      - medium
-     - Each reset is synchronized on assertion and release and takes effect at a stated edge (the 4th ``clk`` edge, the 2nd ``axi_clk`` edge). The handshake outputs are inactive from then until release. ``axi_clk_en`` must toggle during an AXI reset. The minimum lengths are 8 ``clk`` and 4 ``axi_clk`` cycles. This fix replaces the first one, as R2-1 to R2-3 found.
+     - Each reset is synchronized on assertion and release and takes effect at a stated edge (the 5th ``clk`` edge, the 2nd ``axi_clk`` edge). The handshake outputs are inactive from then until release. ``axi_clk_en`` must toggle during an AXI reset. The minimum lengths are 8 ``clk`` and 4 ``axi_clk`` cycles. This fix replaces the first one, as R2-1 to R2-3 found.
      - ``test=reset_core``, ``test=reset_axi``, ``test=reset_both``
      - passed
    * - DR-8
@@ -100,7 +100,7 @@ Each row is a case that fails on the design as first planned, worked through ste
    * - R2-1
      - ``rst_n`` alone. An AXI write accepted around the assertion reached the ``clk`` registers while they were in reset and was lost, and an access waiting on the ``clk`` domain had no response until the domain was released, so the master could hang.
      - high
-     - The AXI readys are low from the 2nd ``clk`` edge after ``rst_n`` falls until the domain is released. An access accepted but not performed when the domain enters reset is answered with SLVERR.
+     - The AXI readys are low from the 3rd ``clk`` edge after ``rst_n`` falls until the domain is released. An access accepted but not performed when the domain enters reset is answered with SLVERR.
      - ``test=reset_core``
      - passed
    * - R2-2
@@ -112,7 +112,7 @@ Each row is a case that fails on the design as first planned, worked through ste
    * - R2-3
      - Synchronizer stages with an asynchronous clear asserted the reset at any point of the cycle into synchronous resets, clock-gate enables and handshake outputs watched by the live core and AXI master. Those paths were untimed, so a flop could go metastable, a gate could glitch its clock, and a neighbor could see a handshake change mid-cycle.
      - high
-     - Both resets are synchronized on assertion as well as release (``rst_n`` by three stages and the reset register on ``clk``, ``s_axi_aresetn`` by two stages on ``axi_clk``). The synchronizers are plain flops kept off the scan chains and bypassed in test mode.
+     - Both resets are synchronized on assertion as well as release (``rst_n`` by four stages and the reset register on ``clk``, whose first stage feeds only the second, ``s_axi_aresetn`` by two stages on ``axi_clk``). The synchronizers are plain flops kept off the scan chains and bypassed in test mode.
      - ``test=reset_core``, ``test=reset_axi``, ``test=reset_both``
      - passed
    * - R2-4

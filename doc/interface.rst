@@ -330,14 +330,14 @@ Each reset is synchronized to its own clock, on assertion as well as release, so
      - Released
    * - ``rst_n``
      - 8 ``clk`` cycles
-     - at the 4th rising ``clk`` edge after ``rst_n`` falls
-     - at the 4th rising ``clk`` edge after ``rst_n`` rises
+     - at the 5th rising ``clk`` edge after ``rst_n`` falls
+     - at the 5th rising ``clk`` edge after ``rst_n`` rises
    * - ``s_axi_aresetn``
      - 4 ``axi_clk`` cycles, with ``axi_clk_en`` toggling
      - at the 2nd rising ``axi_clk`` edge after ``s_axi_aresetn`` falls
      - at the 2nd rising ``axi_clk`` edge after ``s_axi_aresetn`` rises
 
-``rst_n`` alone resets the ``clk`` domain. The running command is abandoned, with its destination slot partly written, and partial LOAD or HASH_ABSORB data is dropped, so the core sends the whole command again. The hash state is cleared to an empty SHAKE128 message. The registers take their reset values and ``mc_error_fatal`` falls. While the domain is in reset ``host_in_ready``, ``host_out_valid`` and the ``mc_`` lines are low. In the first cycle after release ``host_in_ready`` is high and a command beat is accepted. The AXI slave keeps running, and its outputs change only at ``axi_clk`` edges. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low from the first ``axi_clk`` edge after the 2nd rising ``clk`` edge after ``rst_n`` falls (that is, from the 3rd or the 4th edge) until the first ``axi_clk`` edge after the domain is released. An access accepted before then but not yet performed when the domain enters reset is answered with SLVERR and has no effect, so the master always gets its response. The first access after release is accepted at the second ``axi_clk`` edge after the domain is released.
+``rst_n`` alone resets the ``clk`` domain. The running command is abandoned, with its destination slot partly written, and partial LOAD or HASH_ABSORB data is dropped, so the core sends the whole command again. The hash state is cleared to an empty SHAKE128 message. The registers take their reset values and ``mc_error_fatal`` falls. While the domain is in reset ``host_in_ready``, ``host_out_valid`` and the ``mc_`` lines are low. In the first cycle after release ``host_in_ready`` is high and a command beat is accepted. The AXI slave keeps running, and its outputs change only at ``axi_clk`` edges. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low from the first ``axi_clk`` edge after the 3rd rising ``clk`` edge after ``rst_n`` falls (that is, from the 4th or the 5th edge) until the first ``axi_clk`` edge after the domain is released. An access accepted before then but not yet performed when the domain enters reset is answered with SLVERR and has no effect, so the master always gets its response. The first access after release is accepted at the second ``axi_clk`` edge after the domain is released.
 
 ``s_axi_aresetn`` alone resets the AXI slave. An access in progress is dropped without a response, as the master is reset with it. ``s_axi_bvalid``, ``s_axi_rvalid`` and the three ready outputs are low while the slave is in reset. The ``clk`` domain and its registers are not affected, and a write whose action has already reached the ``clk`` domain takes effect. The first access after release is accepted at the first ``axi_clk`` edge after release.
 

@@ -98,14 +98,14 @@ Each reset is synchronized to its own clock on assertion as well as release, so 
      - High
      - Minimum low time
    * - ``rst_n``
-     - ``u_core_sync``, three stages and the reset register on ``clk``
+     - ``u_core_sync``, four stages and the reset register on ``clk``
      - ``rst_core``
-     - from the 4th rising ``clk`` edge after the pin falls to the 4th after it rises
+     - from the 5th rising ``clk`` edge after the pin falls to the 5th after it rises
      - 8 ``clk`` cycles
    * - ``rst_n``
-     - same, OR of stage 2, stage 3 and ``rst_core``
+     - same, OR of stages 2 to 4, registered
      - ``rst_core_window``
-     - from the 2nd rising ``clk`` edge after the pin falls until ``rst_core`` falls
+     - from the 3rd rising ``clk`` edge after the pin falls until ``rst_core`` falls
      -
    * - ``s_axi_aresetn``
      - ``u_axi_sync``, two stages on ``axi_clk``

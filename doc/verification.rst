@@ -30,7 +30,7 @@ The bench drives its inputs a tenth of a cycle after each rising ``clk`` edge an
    * - Through-bus check
      - Compares ``l2_out`` with ``l2_in`` of two cycles earlier in every cycle
 
-Some rules hold in every run. A command beat is accepted only when no command runs, a data beat only while its LOAD or HASH_ABSORB still takes data, and a result beat only while its UNLOAD or HASH_SQUEEZE still owes one. Each ``mc_done`` closes the running command after all its beats. ``host_out_valid`` and ``host_out_data`` hold until the transfer. While ``mc_error_fatal`` is high nothing is accepted, no new beat is offered and ``mc_done`` stays low, and the line falls only with a reset. A beat that waited on ``host_out`` when the line rose stays offered until it is taken, and it is compared like any other. While a domain is in reset its outputs are quiet. Under ``rst_n`` the AXI ready outputs are low at every ``axi_clk`` edge after the first ``axi_clk`` edge that follows the 2nd ``clk`` edge of the fall, up to the first ``axi_clk`` edge after the clk domain is released. The AXI outputs change only after ``axi_clk`` edges, and every accepted AXI access gets exactly one response. Every register read through the bench's helpers also checks that the bits outside the register's fields are 0. NTT and INTT take at most 376 cycles, PMUL 100 and BMUL 220 whenever no error was recovered. In the scripted runs, where beats are offered back to back and ``host_out_ready`` is held high, LOAD and UNLOAD take at most 80 cycles and each HASH_SQUEEZE stays within the bound given below. ``DONE_COUNT``, ``RECOVERED_COUNT`` and ``LAST_CYCLES`` are compared with the pulses and times seen at the ports. The bench judges no output before the resets have acted, and a watchdog ends a run after 400,000 cycles.
+Some rules hold in every run. A command beat is accepted only when no command runs, a data beat only while its LOAD or HASH_ABSORB still takes data, and a result beat only while its UNLOAD or HASH_SQUEEZE still owes one. Each ``mc_done`` closes the running command after all its beats. ``host_out_valid`` and ``host_out_data`` hold until the transfer. While ``mc_error_fatal`` is high nothing is accepted, no new beat is offered and ``mc_done`` stays low, and the line falls only with a reset. A beat that waited on ``host_out`` when the line rose stays offered until it is taken, and it is compared like any other. While a domain is in reset its outputs are quiet. Under ``rst_n`` the AXI ready outputs are low at every ``axi_clk`` edge after the first ``axi_clk`` edge that follows the 3rd ``clk`` edge of the fall, up to the first ``axi_clk`` edge after the clk domain is released. The AXI outputs change only after ``axi_clk`` edges, and every accepted AXI access gets exactly one response. Every register read through the bench's helpers also checks that the bits outside the register's fields are 0. NTT and INTT take at most 376 cycles, PMUL 100 and BMUL 220 whenever no error was recovered. In the scripted runs, where beats are offered back to back and ``host_out_ready`` is held high, LOAD and UNLOAD take at most 80 cycles and each HASH_SQUEEZE stays within the bound given below. ``DONE_COUNT``, ``RECOVERED_COUNT`` and ``LAST_CYCLES`` are compared with the pulses and times seen at the ports. The bench judges no output before the resets have acted, and a watchdog ends a run after 400,000 cycles.
 
 A run ends with ``BENCH PASS`` only if no check failed. Each failure prints one line with its time and the run ends with ``BENCH FAIL``. The plusarg ``+trace`` prints every command, completion, error pulse, AXI transfer and reset.
 
@@ -91,9 +91,9 @@ Exact timing checks
    * - Case
      - Check
    * - ``rst_n`` falls
-     - An idle unit keeps ``host_in_ready`` and a fatal one keeps ``mc_error_fatal`` through the 3rd edge, all host outputs are low after the 4th, and the AXI ready outputs are low at every ``axi_clk`` edge after the first one from the 3rd ``clk`` edge on
+     - An idle unit keeps ``host_in_ready`` and a fatal one keeps ``mc_error_fatal`` through the 4th edge, all host outputs are low after the 5th, and the AXI ready outputs are low at every ``axi_clk`` edge after the first one from the 4th ``clk`` edge on
    * - ``rst_n`` rises
-     - ``host_in_ready`` is high after the 4th edge and a waiting command beat is accepted at the 5th, and an AXI access held through the reset is accepted at the second ``axi_clk`` edge from the 5th on
+     - ``host_in_ready`` is high after the 5th edge and a waiting command beat is accepted at the 6th, and an AXI access held through the reset is accepted at the second ``axi_clk`` edge from the 6th on
    * - ``s_axi_aresetn`` falls
      - A response held back by the master stays valid after the 1st ``axi_clk`` edge, and the slave is quiet after the 2nd
    * - ``s_axi_aresetn`` rises

@@ -13,7 +13,7 @@ module clk_rst (
 );
 
   logic       axi_clk_en_q;
-  logic [3:0] core_stage;
+  logic [4:0] core_stage;
   logic       window_sync_q;
 
   // axi clock
@@ -31,7 +31,7 @@ module clk_rst (
 
   // core reset
   reset_sync #(
-    .STAGES(4)
+    .STAGES(5)
   ) u_core_sync (
     .clk(clk),
     .reset_n(rst_n),
@@ -40,11 +40,11 @@ module clk_rst (
     .reset(rst_core)
   );
 
-  // register the window from the stage before, so that it equals stage 2, stage 3 or rst_core
+  // register the window from the stages before, so that it equals stage 3, stage 4 or rst_core
   // from one flop. it gates the AXI ready ports, which keep only 166 ps after a clk edge
-  // that falls between axi_clk edges.
+  // that falls between axi_clk edges. the first stage feeds only the second, as a synchronizer must.
   always_ff @(posedge clk)
-    window_sync_q <= |core_stage[2:0];
+    window_sync_q <= |core_stage[3:1];
 
   assign rst_core_window = test_mode ? !rst_n : window_sync_q;
 

@@ -383,14 +383,14 @@ module cozad_ntt_tb;
   bit axi_judge = 0;
 
   function automatic bit core_in_reset(input longint after_edge);
-    return core_fall >= 0 && after_edge >= core_fall + 4 && (core_rise < 0 || after_edge < core_rise + 4);
+    return core_fall >= 0 && after_edge >= core_fall + 5 && (core_rise < 0 || after_edge < core_rise + 5);
   endfunction
 
-  // the axi ready outputs fall at the first axi_clk edge after the 2nd clk edge of the fall and rise at the first
+  // the axi ready outputs fall at the first axi_clk edge after the 3rd clk edge of the fall and rise at the first
   // axi_clk edge after release, so they are low at the axi_clk edges in between
   function automatic bit axi_ready_barred(input longint at_edge);
-    return core_fall >= 0 && at_edge > first_axi_edge(core_fall + 3)
-           && (core_rise < 0 || at_edge <= first_axi_edge(core_rise + 5));
+    return core_fall >= 0 && at_edge > first_axi_edge(core_fall + 4)
+           && (core_rise < 0 || at_edge <= first_axi_edge(core_rise + 6));
   endfunction
 
   function automatic bit axi_in_reset(input longint after_axi_edge);
@@ -556,7 +556,7 @@ module cozad_ntt_tb;
     in_reset = core_in_reset(edge_count);
 
     // core reset window
-    if (core_fall >= 0 && edge_count >= core_fall + 4) begin
+    if (core_fall >= 0 && edge_count >= core_fall + 5) begin
       core_judge = 1;
       if (!core_flushed) begin
         core_flushed = 1;
@@ -577,7 +577,7 @@ module cozad_ntt_tb;
         fail($sformatf("clk domain in reset but ready %b valid %b done %b recovered %b fatal %b", host_in_ready,
                        host_out_valid, mc_done, mc_error_recovered, mc_error_fatal));
     end
-    if (core_rise >= 0 && edge_count == core_rise + 4 && !host_in_ready)
+    if (core_rise >= 0 && edge_count == core_rise + 5 && !host_in_ready)
       fail("host_in_ready low in the first cycle after release");
 
     // completion and error lines
@@ -1028,7 +1028,7 @@ module cozad_ntt_tb;
     if (trace) $display("%0.3f ns rst_n falls after edge %0d", $realtime, core_fall);
     fork
       begin
-        wait (edge_count >= core_fall + 5);
+        wait (edge_count >= core_fall + 6);
         #(skew);
         in_queue.delete();
         in_taken = 0;
@@ -1047,7 +1047,7 @@ module cozad_ntt_tb;
         if (trace) $display("%0.3f ns rst_n rises after edge %0d", $realtime, core_rise);
       end
     join
-    wait (edge_count >= core_rise + 4);
+    wait (edge_count >= core_rise + 5);
     #(skew);
   endtask
 
@@ -1850,7 +1850,7 @@ module cozad_ntt_tb;
     check_reg(STATUS, 32'h2, 32'h3);
     core_reset(8, FOLLOW_INIT);
     wait_idle(200);
-    if (last_command_edge != core_rise + 5) fail("queued command not accepted in the first cycle after release");
+    if (last_command_edge != core_rise + 6) fail("queued command not accepted in the first cycle after release");
     check_reset_values(0);
   endtask
 
@@ -2092,7 +2092,7 @@ module cozad_ntt_tb;
     check_reg(EVENTS, 32'h4, 32'h4);
     core_reset(8 + $urandom_range(3), FOLLOW_INIT);
     wait_idle(200);
-    if (last_command_edge != core_rise + 5) fail("queued command not accepted in the first cycle after release");
+    if (last_command_edge != core_rise + 6) fail("queued command not accepted in the first cycle after release");
     if (done_total != 1) fail("no mc_done for the command after the reset");
   endtask
 
@@ -2273,32 +2273,32 @@ module cozad_ntt_tb;
             if (response !== OKAY && response !== SLVERR) fail("access around a reset not answered");
           end
           wait (core_resets > resets);
-          wait (edge_count >= core_fall + 6);
-          if (core_rise < 0 || edge_count < core_rise + 4) begin
+          wait (edge_count >= core_fall + 7);
+          if (core_rise < 0 || edge_count < core_rise + 5) begin
             axi_sync();
             axi_read(DONE_COUNT, data, response);
             if (response !== OKAY) fail("first access after the reset not OKAY");
             held_edge = ar_edge;
           end
-          if (held_edge > first_axi_edge(core_fall + 3) && held_edge != first_axi_edge(core_rise + 5) + 2)
+          if (held_edge > first_axi_edge(core_fall + 4) && held_edge != first_axi_edge(core_rise + 6) + 2)
             fail($sformatf("access held through the reset accepted at edge %0d, release at %0d, expected at %0d",
-                           held_edge, core_rise + 4, first_axi_edge(core_rise + 5) + 2));
+                           held_edge, core_rise + 5, first_axi_edge(core_rise + 6) + 2));
         end
         begin
           // the edge at which the reset acts, seen from an idle unit or a fatal one
           wait (core_resets > resets);
-          repeat (3) begin
+          repeat (4) begin
             @(negedge clk);
             if (activity == 0 && ready_before && trial % 4 != 1 && !host_in_ready)
-              fail("host_in_ready fell before the 4th edge after rst_n fell");
-            if (activity == 5 && !mc_error_fatal) fail("mc_error_fatal fell before the 4th edge after rst_n fell");
+              fail("host_in_ready fell before the 5th edge after rst_n fell");
+            if (activity == 5 && !mc_error_fatal) fail("mc_error_fatal fell before the 5th edge after rst_n fell");
           end
         end
       join
       out_mode = 0;
       in_gaps = 0;
-      while (edge_count < core_rise + 5) step();
-      if (last_command_edge != core_rise + 5) fail("command not accepted in the first cycle after release");
+      while (edge_count < core_rise + 6) step();
+      if (last_command_edge != core_rise + 6) fail("command not accepted in the first cycle after release");
       if (split_write) begin
         check_reg(CTRL, split_response === OKAY ? 1 : 0, '1);
         write_reg(CTRL, 0, 4'hF, OKAY);
@@ -2423,8 +2423,8 @@ module cozad_ntt_tb;
       join
       out_mode = 0;
       in_gaps = 0;
-      while (edge_count < core_rise + 5) step();
-      if (last_command_edge != core_rise + 5) fail("command not accepted in the first cycle after release");
+      while (edge_count < core_rise + 6) step();
+      if (last_command_edge != core_rise + 6) fail("command not accepted in the first cycle after release");
       axi_ready_mode = trial % 3;
       axi_read(ID, data, response);
       if (response !== OKAY || data !== ID_VALUE) fail("first read after both resets failed");
@@ -2496,7 +2496,7 @@ module cozad_ntt_tb;
     core_rise = edge_count;
     while (axi_edge_count < axi_rise + 2) step();
     m_reset = 0;
-    wait (edge_count >= core_rise + 4);
+    wait (edge_count >= core_rise + 5);
     step();
     check_reg(ID, ID_VALUE, '1);
 

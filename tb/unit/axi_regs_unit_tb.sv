@@ -204,7 +204,7 @@ module axi_regs_unit_tb;
   initial axi_edge_time = 0;
   always @(s_axi_aresetn) axi_edges = 0;
 
-  // the ready window opens after the 2nd clk edge from the fall and closes at the core release, or at the pins in
+  // the ready window opens after the 3rd clk edge from the fall and closes at the core release, or at the pins in
   // test mode. the readies follow it from the next axi_clk edge, so ready_window and axi_blocked are
   // nonblocking and read at an axi_clk edge as the values held before it.
   initial window_started = 1'b0;
@@ -224,11 +224,11 @@ module axi_regs_unit_tb;
 
   always @(posedge clk) begin
     core_edges = core_edges + 1;
-    if (test_mode !== 1'b1 && rst_n === 1'b0 && core_edges == 2) begin
+    if (test_mode !== 1'b1 && rst_n === 1'b0 && core_edges == 3) begin
       window_started = 1'b1;
       window_start = $realtime;
     end
-    if (test_mode !== 1'b1 && rst_n === 1'b1 && core_edges == 4) begin
+    if (test_mode !== 1'b1 && rst_n === 1'b1 && core_edges == 5) begin
       window_ended = 1'b1;
       window_end = $realtime;
     end
@@ -251,13 +251,13 @@ module axi_regs_unit_tb;
   function automatic bit core_expected();
     if (test_mode)
       return !rst_n;
-    return rst_n ? (core_edges < 4) : (core_edges >= 4);
+    return rst_n ? (core_edges < 5) : (core_edges >= 5);
   endfunction
 
   function automatic bit window_expected();
     if (test_mode)
       return !rst_n;
-    return rst_n ? (core_edges < 4) : (core_edges >= 2);
+    return rst_n ? (core_edges < 5) : (core_edges >= 3);
   endfunction
 
   function automatic bit axi_expected();
@@ -867,7 +867,7 @@ module axi_regs_unit_tb;
           if (first_low == 0 && s_axi_awready === 1'b0)
             first_low = count;
         end
-        check(first_low == 3 || first_low == 4, $sformatf("readies first low at clk edge %0d after rst_n fell, 0 for never", first_low));
+        check(first_low == 4 || first_low == 5, $sformatf("readies first low at clk edge %0d after rst_n fell, 0 for never", first_low));
         low_edges_seen[first_low] = 1'b1;
         #2;
         rst_n = 1'b1;
@@ -876,7 +876,7 @@ module axi_regs_unit_tb;
         fork
           begin
             first_high = 0;
-            for (int count = 1; count <= 8; count++) begin
+            for (int count = 1; count <= 9; count++) begin
               @(posedge clk);
               #1;
               check({s_axi_awready, s_axi_wready} === {2{!ready_window}}, $sformatf("readies %b at clk edge %0d after rst_n rose", {s_axi_awready, s_axi_wready}, count));
@@ -885,7 +885,7 @@ module axi_regs_unit_tb;
             end
           end
           begin
-            repeat (4) @(posedge clk);
+            repeat (5) @(posedge clk);
             release_time = $realtime;
             accept_edges = 0;
             do begin
@@ -904,11 +904,11 @@ module axi_regs_unit_tb;
             end
           end
         join
-        check(first_high == 5 || first_high == 6, $sformatf("readies first high at clk edge %0d after rst_n rose, 0 for never", first_high));
+        check(first_high == 6 || first_high == 7, $sformatf("readies first high at clk edge %0d after rst_n rose, 0 for never", first_high));
         high_edges_seen[first_high] = 1'b1;
       end
     end
-    check(low_edges_seen[4:3] === 2'b11 && high_edges_seen[6:5] === 2'b11, $sformatf("readies fell at edges %b and rose at edges %b", low_edges_seen, high_edges_seen));
+    check(low_edges_seen[5:4] === 2'b11 && high_edges_seen[7:6] === 2'b11, $sformatf("readies fell at edges %b and rose at edges %b", low_edges_seen, high_edges_seen));
 
     section = "rst_n alone: a response waiting across the reset";
     write_ok(ADDR_CTRL, 32'h1, 4'h1, TOGETHER);

@@ -625,7 +625,7 @@ module engine_smoke_tb;
     rst_n = 1'b0;
     repeat (8) step();
     rst_n = 1'b1;
-    repeat (3) begin
+    repeat (4) begin
       step();
       check(!host_in_ready && !host_out_valid && !mc_done, "outputs low in reset");
     end
