@@ -24,6 +24,7 @@ write_def $build/6_final.def
 write_verilog $build/6_final.v
 write_abstract_lef -bloat_occupied_layers $build/6_final.lef
 
+set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X

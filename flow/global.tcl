@@ -4,6 +4,13 @@ read_db $build/3_1_registers.odb
 read_constraints
 set_layers
 
+# one tie cell for each load, before remove_buffers: a shared tie net ran across the die to 131 pins at 5.9 ns of slew
+foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
+  lassign $tie cell port
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 0.5 $library/$cell/$port
+}
+
 # synthesis buffers out, port buffers in; buffer_ports passes over test_mode, held by case analysis
 remove_buffers
 buffer_ports

@@ -76,3 +76,13 @@ One row per run that decided something. Slack figures are at the slow corner (SS
      - not run
      - 82,723
      - 11,126
+   * - `p5 <p5-first-signoff.rst>`_
+     - 2bfc99f
+     - detailed route, fill, GDS, full sign-off
+     - -64.2
+     - -3.69
+     - -1.5 (FF, extracted)
+     - 0
+     - 0
+     - 82,681
+     - 11,121

@@ -48,7 +48,7 @@ reason = "scan flops replace the functional flops after the floorplan and the ch
 scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
-reason = "the clk-domain reset pin is asynchronous; assertion and release both pass the two-flop synchronizer u_clk_rst.u_core_sync"
+reason = "the clk-domain reset pin is asynchronous; assertion and release both pass the five-flop synchronizer u_clk_rst.u_core_sync"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -61,3 +61,22 @@ scheme = "other"
 from = ["rst_n", "s_axi_aresetn"]
 modes = ["shift"]
 reason = "test mode bypasses the reset synchronizers from the pins so that scan controls every reset"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register is a 32-bit word at a word-aligned address, so the byte offset is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[3]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]",
+  "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]",
+  "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]",
+  "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "no register has a writable bit in these positions, and writes to them are ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0"
+
