@@ -423,14 +423,14 @@ The grid is built by ``flow/pdn.tcl``.
 
 The chip's grid crosses the block on M8 and M9 and feeds the M7 straps through via stacks where its M8 straps cross them. The IR drop is measured from those crossings, which are named as point sources on M7 at the chip grid's pitch, stated in the integration notes. The drop of the chip grid above the M7 pins is the chip's budget.
 
-The current follows from a power density near 4 W/mm2 over the 0.0230 mm2 core of run p1, about 92 mW, plus 1.5 mW for each of the eight banks, about 104 mW in all, which draws about 165 mA per rail at 0.63 V, an average of 6.4 uA/um2 and 8.5 uA/um2 over a macro. The limit is 3% per rail. With the kit's per-length resistances of minimum-width wires, the estimated drop per rail is 0.2 mV on the M1 and M2 rails between M5 straps, 0.7 to 0.9 mV along M5, 0.8 mV along M6 and 2.5 mV along M7 if the chip's M8 straps of each net cross the block every 20 um, about 4.4 mV (0.7%) in all. With M8 only at the block's edges the M7 term alone would reach 91 mV, so the chip's M8 straps must cross the block at 25 um or closer. These figures are estimates. The sign-off IR check on the workload's power has not been run.
+The current follows from a power density near 4 W/mm2 over the 0.0230 mm2 core of run p1, about 92 mW, plus 1.5 mW for each of the eight banks, about 104 mW in all, which draws about 165 mA per rail at 0.63 V, an average of 6.4 uA/um2 and 8.5 uA/um2 over a macro. The limit is 3% per rail. With the kit's per-length resistances of minimum-width wires, the estimated drop per rail is 0.2 mV on the M1 and M2 rails between M5 straps, 0.7 to 0.9 mV along M5, 0.8 mV along M6 and 2.5 mV along M7 if the chip's M8 straps of each net cross the block every 20 um, about 4.4 mV (0.7%) in all. With M8 only at the block's edges the M7 term alone would reach 91 mV, so the chip's M8 straps must cross the block at 25 um or closer. These figures are estimates. The sign-off IR check of run p5, on the workload's power with the banks' typical-only model, read 3.11% on VDD at a bank's supply pin and less on VSS, also an estimate, since that model's own power (64.7 mW for the eight banks) came on top of the 1.5 mW a bank assumed here.
 
 The M6 straps over the bank row lie 3.24 um apart at least, so the through bus keeps the tracks it needs (see Floorplan). M6 and M7 straps are joined with a cut pitch of 0.34 x 0.08 um, which keeps the vias clear of the V6 spacing rule.
 
 Clock tree
 ----------
 
-The clock enters on the south edge. The tree is built with the M5 wire setting and LVT buffers, and the banks' clock pins are sinks of the register tree, not of a separate tree. Clock slew at every clock pin is at most 60 ps at TT, and the tree is built against that limit at SS. Port registers lie within 30 ps of their clock's mean arrival. The clock gate of ``axi_clk`` sits by the AXI slave at the root of its subtree, with ``axi_clk_en_q`` beside it, and the subtree is balanced with the ``clk`` tree because paths between the two clocks are timed as synchronous.
+The clock enters on the south edge. The tree is built with the M5 wire setting and LVT buffers, and the banks' clock pins are on the register tree, not on a separate tree. The tree is built without them, and then each bank's ``rclk`` and ``wclk`` get a BUFx8 of their own beside the macro, fed from the net that drives the nearest register leaf of that bank, so that a leaf does not carry 50 fF of macro pins and the bank keeps the leaf's arrival. Clock slew at every clock pin is at most 60 ps at TT, and the tree is built against that limit at SS. Port registers lie within 30 ps of their clock's mean arrival. The clock gate of ``axi_clk`` sits by the AXI slave at the root of its subtree, with ``axi_clk_en_q`` beside it, and the subtree is balanced with the ``clk`` tree because paths between the two clocks are timed as synchronous.
 
 The banks' model is typical-only, so their 50 ps hold time applies at every corner and would cost hold buffers on their 8 x 144 = 1,152 input pins. The banks are therefore clocked early from the register tree by about their hold time, which the short paths from the result and address registers beside them can afford in setup.
 
