@@ -56,7 +56,7 @@ The project needs the installed tools of the ASAP7 flow: Yosys with read_slang, 
 
     bash .ci/run
 
-It installs pytest and runs `make ci`: the model tests and the bank-map proof, the vector check, the unit benches, the four-state check and its self-test, `signoff run signoff/cozad_ntt.toml --only lock,design,bench,mutants,coverage`, the flow through detailed placement with its floorplan, scan and register-site checks, and `signoff run --early` on the globally placed database. A clean clone of commit b29e55c passed it in 30 minutes on 4 threads.
+It installs pytest and runs `make ci`: the model tests and the bank-map proof, the vector check, the unit benches, the four-state check and its self-test, `signoff run signoff/cozad_ntt.toml --only lock,design,bench,mutants,coverage`, the flow through detailed placement with its floorplan, scan and register-site checks, and `signoff run --early` on the globally placed database. A clean clone of commit 330c1ae passed it in 29 minutes on 4 threads.
 
 ## Sign-off and hand-off
 
