@@ -52,7 +52,7 @@ Setup. The worst path is the one of p4, from ``lanes[1].u_bfu.reduce.remainder_e
 
   fail setup/func/SS: -0.064152 ns (at least 0), lanes[1].u_bfu.reduce.remainder_estimate_q[7]/QN to lanes[1].u_bfu.reduce.remainder_less_q_q[19]/D; 134 of 17348 endpoints miss, by 3.693 ns in all
 
-The global route with two repair rounds ends at -23.0 ps where this one ended at -73.0 ps (p4). The ECO stage (``flow/eco.tcl``) repaired this database on extracted parasitics to -12.2 ps over 25 endpoints and hold to +3.0 ps with 51 buffers, but its incremental global route, started in a fresh session, gave every net a guide, and the detailed route then rerouted the whole design over the existing wires (1,245,427 markers in its first pass). It was stopped, and the ECO stage is off (``ECO = 0``) until it reroutes only the nets it touched. The cause of the long paths is the lane placement, which needs fences.
+The global route with two repair rounds ends at -23.0 ps where this one ended at -73.0 ps (p4). The ECO stage (``flow/eco.tcl``) repaired this database on extracted parasitics to -12.2 ps over 25 endpoints and hold to +3.0 ps with 51 buffers, but its incremental global route, started in a fresh session, gave every net a guide, and the detailed route then rerouted the whole design over the existing wires (1,245,427 markers in its first pass). It was stopped. Three more attempts on the same database, without the clock-buffer edit, failed earlier: repair_timing stopped with ``RSZ-0074`` (a tree from the global routes of a repaired net found 1 of 3 pins), once more with rebuffering left out, and crashed in ``makeBufferedNetGroute`` when the incremental route started after repair. The ECO stage is off (``ECO = 0``) until it repairs and reroutes only the nets it touched. The cause of the long paths is the lane placement, which needs fences.
 
 Hold. Nine scan-shift endpoints in the twiddle ROM miss by 1.5 ps at FF in both modes. Hold was repaired to +5 ps on global-route parasitics and lost 6.5 ps to extraction.
 
