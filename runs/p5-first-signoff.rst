@@ -60,7 +60,7 @@ Clock slew::
 
   fail slew/func/TT: 221.38 ps (at most 60), banks[1].u_bank.wen_q/CLK; 38 of 8410 pins over
 
-The clock pins of banks 1, 2 and 3 hung on one register leaf, 150 fF of macro pins on a BUFx12f. ``flow/cts.tcl`` now gives each bank a BUFx8 fed from its leaf's input net. On the clock-tree database this takes the macro pins off the leaves; its effect on the routed slew is not measured yet.
+The clock pins of banks 1, 2 and 3 hung on one register leaf, 150 fF of macro pins on a BUFx12f. ``flow/cts.tcl`` now gives each bank a BUFx8 fed from its leaf's input net. On the clock-tree database of the release build (commit 330c1ae, 8 threads), a TT reading in OpenSTA with placement parasitics, not a sign-off figure, gives a worst clock-pin slew of 65.6 ps, down from 208 ps on p3's database by the same reading. The remaining 21 pins over 60 ps are the inputs of leaf buffers 72 to 78, which share one upper-level net. Port registers there lie within 9.2 ps of their clock's mean arrival. The routed figure is not measured yet.
 
 Slew::
 
