@@ -24,7 +24,10 @@ foreach register $::env(KEEP_REGISTERS) {
   setattr -set keep 1 c:$register
 }
 
-synth -flatten -top $::env(DESIGN_NAME) -noabc -run :fine
+# registers keep their rtl names and encodings, since a widened memory packs several array words
+# under one name and a recoded state machine changes what its bits mean
+memory_map
+synth -flatten -top $::env(DESIGN_NAME) -noabc -nofsm -run :fine
 synth -top $::env(DESIGN_NAME) -noabc -run fine:
 
 # flops take their register names, such as u_keccak.state_q[7], before a purge can prefer an alias
