@@ -76,8 +76,12 @@ export PLACED_UTILIZATION_MAX = 70
 export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_BUFFERS = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export BANK_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
-export SETUP_MARGIN = 0
-export HOLD_MARGIN = 5
+export SETUP_MARGIN = 10
+export HOLD_MARGIN = 8
+
+# global-route repair, in percent of the Liberty limits
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 
 # routing and fill
 export DETAIL_ROUTE_ITERATIONS = 64

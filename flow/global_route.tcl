@@ -12,9 +12,10 @@ pin_access
 global_route -congestion_iterations 100 -verbose -congestion_report_file $build/reports/global_route.congestion.rpt
 elapsed "global route"
 
-# repair on global-route parasitics, then reroute only what moved
+# repair on global-route parasitics, then reroute only what moved; slew and load keep a margin,
+# since extraction gave long nets more than their global routes
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 elapsed "repair"
@@ -24,6 +25,7 @@ global_route -end_incremental -congestion_report_file $build/reports/global_rout
 
 # the new buffers' nets were estimated until now; a second round sees their routes
 estimate_parasitics -global_routing
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 elapsed "second repair"
