@@ -2,7 +2,7 @@ source flow/setup.tcl
 read_db $build/2_1_floorplan.odb
 suppress_message PDN 1041
 
-# 4 W/mm2 plus 1.5 mW a bank: M5 at 5.4, M6 at 6.48 and M7 at 10.8 um each hold under 2.5 mV
+# 4 W/mm2 of cells: M5 at 5.4, M6 at 6.48 and M7 at 10.8 um each hold under 2.5 mV
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -17,9 +17,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 # pdngen's default V6 array is too dense for the deck's cut spacing
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# the banks' M4 stripes meet the M5 straps
+# a bank draws about 8 mW, which one core M5 strap over it cannot carry to M6, so M5 straps every 1.08 um
+# over each bank take its M4 stripes to every M6 strap it crosses
 define_pdn_grid -name bank -voltage_domains CORE -macro -cells $::env(MACRO_NAME) -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid bank -layers {M4 M5}
+add_pdn_connect -grid bank -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD
