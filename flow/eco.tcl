@@ -5,32 +5,75 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_layers
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+set block [ord::get_db_block]
+
+proc extract {name} {
+  global build
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $build/$name.spef
+  read_spef -corner ss $build/$name.spef
+  read_spef -corner ff $build/$name.spef
+  report_stage $name
+  report_check_types -max_slew -violators > $build/reports/$name.slew.txt
+  set pins [regexp -all -line {VIOLATED} [read_file $build/reports/$name.slew.txt]]
+  utl::info FLW 61 "$name: $pins pins over their slew limit"
+}
+
+proc read_file {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+# VT twins share their pins and outline, so a VT swap leaves the wires as they are
+proc cell_state {inst} {
+  set master [[$inst getMaster] getName]
+  regsub {_ASAP7_75t_[A-Z]+$} $master "" footprint
+  return [list {*}[$inst getLocation] [$inst getOrient] $footprint]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
 
 # parasitics of the routed wires, one rule set for both corners
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/eco_before.spef
-read_spef -corner ss $build/eco_before.spef
-read_spef -corner ff $build/eco_before.spef
-report_stage eco_before
+extract eco_before
 
-# where every cell stands before the repair
-set block [ord::get_db_block]
-set before [dict create]
+# cells and net pins before the repair
+set cells_before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
 }
 
-global_route -start_incremental
-
+# new and changed nets are judged by Steiner estimates, the others keep their extracted parasitics,
+# since the routed database holds no global routes to rebuffer along
+est::set_parasitics_src placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+elapsed repair
 
 # only new and resized cells move in legalization
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
@@ -41,12 +84,22 @@ detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+check_placement -verbose
 
-# the wires of every net whose pins were added, resized or moved are rerouted
+# a net is rerouted when its pins changed or one of its cells moved or changed size
 set touched [dict create]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -61,13 +114,28 @@ foreach net [dict values $touched] {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  grt::add_net_to_route $net
 }
 utl::info FLW 60 "[dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file $build/reports/eco.congestion.rpt
+
+# the touched nets get new guides, the others keep theirs from the full route
+global_route -congestion_report_file $build/reports/eco.congestion.rpt
 connect_supplies
 check_supplies
 check_slvt_share
+elapsed "global route"
 
+# the detailed router reroutes every net that has a guide, so only the touched nets keep theirs until it is done
+write_guides $build/eco.guide
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    $net clearGuides
+  }
+}
 detailed_route -output_drc $build/reports/eco.drc.rpt \
   -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -or_seed 1 -verbose 1
+read_guides $build/eco.guide
+elapsed "detailed route"
+
+extract eco_after
 write_db $build/5_3_eco.odb

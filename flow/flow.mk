@@ -103,9 +103,9 @@ $(STAMPS)/eco.hash: $(FLOW_BUILD)/5_2_route.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/eco.tcl $(FUNC_SDC),$(call settings,$(ROUTE_VARS) ECO_HOLD_MARGIN))
 $(FLOW_BUILD)/5_3_eco.odb: $(STAMPS)/eco.hash
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)
-	@cat $(FLOW_BUILD)/reports/eco_before.txt
+	@cat $(FLOW_BUILD)/reports/eco_before.txt $(FLOW_BUILD)/reports/eco_after.txt
 
-# the ECO stage is off until its incremental route keeps the unchanged wires
+# the ECO stage runs with ECO = 1
 ROUTED_DB = $(if $(filter 1,$(ECO)),$(FLOW_BUILD)/5_3_eco.odb,$(FLOW_BUILD)/5_2_route.odb)
 export ROUTED_DB
 
