@@ -86,7 +86,7 @@ export CAP_MARGIN = 10
 # routing and fill
 export DETAIL_ROUTE_ITERATIONS = 64
 # ECO = 1 puts flow/eco.tcl between routing and fill
-export ECO = 0
+export ECO = 1
 export ECO_HOLD_MARGIN = 3
 export FILL_CELLS = $(foreach tag,L SL R,FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
 export GDS_ALLOW_EMPTY = fake.*
