@@ -425,7 +425,7 @@ The chip's grid crosses the block on M8 and M9 and feeds the M7 straps through v
 
 The current follows from a power density near 4 W/mm2 over the 0.0230 mm2 core of run p1, about 92 mW, plus 1.5 mW for each of the eight banks, about 104 mW in all, which draws about 165 mA per rail at 0.63 V, an average of 6.4 uA/um2 and 8.5 uA/um2 over a macro. The limit is 3% per rail. With the kit's per-length resistances of minimum-width wires, the estimated drop per rail is 0.2 mV on the M1 and M2 rails between M5 straps, 0.7 to 0.9 mV along M5, 0.8 mV along M6 and 2.5 mV along M7 if the chip's M8 straps of each net cross the block every 20 um, about 4.4 mV (0.7%) in all. With M8 only at the block's edges the M7 term alone would reach 91 mV, so the chip's M8 straps must cross the block at 25 um or closer. These figures are estimates. The sign-off IR check of run p5, on the workload's power with the banks' typical-only model, read 3.11% on VDD at a bank's supply pin and less on VSS, also an estimate. That model draws 8.1 mW a bank on the workload (64.7 mW for the eight), not the 1.5 mW assumed above, and one M5 strap of each net over a bank carried it all from the bank's 44 M4 stripes to M6.
 
-Each bank therefore has M5 straps of its own every 1.08 um, joined to its M4 stripes below and to the M6 straps above. On the placed database of the same netlist, with run p5's instance powers, OpenROAD's grid analysis put the worst drop at 21.4 mV (3.06%) on VDD with the old grid and 14.8 mV (2.12%) with the bank straps, and 2.74% and 1.80% on VSS (estimates). The straps block 56 of a bank's 174 M5 tracks, 23% of the M5 tracks across the bank row.
+Each bank therefore has M5 straps of its own every 1.08 um, joined to its M4 stripes below and to the M6 straps above. On the placed database of the same netlist, with run p5's instance powers, OpenROAD's grid analysis put the worst drop at 21.4 mV (3.06%) on VDD with the old grid and 14.8 mV (2.12%) with the bank straps, and 2.74% and 1.80% on VSS (estimates). The straps block 56 of a bank's 174 M5 tracks, 23% of the M5 tracks across the bank row. The sign-off IR check of run r2, routed with these straps, read 2.17% on VDD (15.2 mV at banks[5]) and 1.84% on VSS, estimates on the same model.
 
 The M6 straps over the bank row lie 3.24 um apart at least, so the through bus keeps the tracks it needs (see Floorplan). M6 and M7 straps are joined with a cut pitch of 0.34 x 0.08 um, which keeps the vias clear of the V6 spacing rule.
 

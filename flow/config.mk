@@ -85,8 +85,9 @@ export CAP_MARGIN = 10
 
 # routing and fill
 export DETAIL_ROUTE_ITERATIONS = 64
-# ECO = 1 puts flow/eco.tcl between routing and fill
-export ECO = 1
+# ECO = 1 puts flow/eco.tcl between routing and fill; its detailed route has not yet completed on 8 threads
+# within the machine's memory
+export ECO = 0
 export ECO_HOLD_MARGIN = 3
 export FILL_CELLS = $(foreach tag,L SL R,FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
 export GDS_ALLOW_EMPTY = fake.*

@@ -86,3 +86,33 @@ One row per run that decided something. Slack figures are at the slow corner (SS
      - 0
      - 82,681
      - 11,121
+   * - `p6a <p6a-lane-fences.rst>`_
+     - 2bfc99f
+     - global placement with a fence for each butterfly
+     - -830.0
+     - -359.3
+     - not run
+     - not run
+     - not run
+     - 79,634
+     - 10,884
+   * - `r1 <r1-release-330c1ae.rst>`_ (clean clone of 330c1ae)
+     - 409e517
+     - make signoff: detailed route, fill, GDS, full sign-off
+     - -65.3
+     - -3.35
+     - +0.7 (FF, extracted)
+     - 0
+     - 0
+     - 82,578
+     - 11,101
+   * - `r2 <r2-release-1836def.rst>`_ (clean clone of 1836def)
+     - 409e517
+     - make signoff: detailed route, fill, GDS, full sign-off
+     - -29.1
+     - -0.12
+     - +2.0 (FF, extracted)
+     - 0
+     - 0
+     - 83,017
+     - 11,236

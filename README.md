@@ -4,32 +4,33 @@ Cozad-NTT is the lattice-polynomial and hash unit of a mainframe post-quantum co
 
 ![routed layout](runs/figures/routed.png)
 
-**State: not signed off.** The RTL is frozen (commit 2bfc99f, with one later change to the reset synchronizer in 409e517 that a sign-off finding called for), and the outline is fixed at a core of 192.888 x 120.420 um, a die of 195.048 x 122.580 um (23,909 um2). The flow reaches a routed, filled GDS, and the whole sign-off has run once on it (run p5): 22 checks pass, and setup at SS (-64.2 ps), hold at FF (-1.5 ps), clock slew, signal slew, VDD drop, the reset synchronizer's structure and the register match to the RTL fail. `signoff/pending` lists each with its figure and cause. The picture and the figures below come from run p5 on RTL 2bfc99f, unless a row names another run.
+**State: not signed off.** The RTL is frozen (commit 2bfc99f, with one later change to the reset synchronizer in 409e517 that a sign-off finding called for), and the outline is fixed at a core of 192.888 x 120.420 um, a die of 195.048 x 122.580 um (23,909 um2). `make signoff` has run from a clean checkout to its end twice, on commits 330c1ae (run r1) and 1836def (run r2). In run r2 the command's verdict is SIGNOFF OPEN, with 26 checks passed and two open: setup at SS misses by 29.1 ps on 17 endpoints, and 62 pins exceed the 320 ps slew limit at SS. `signoff/pending` lists both with their figures and causes. The picture and the figures below come from run r2 on commit 1836def (RTL 409e517), unless a row names another run. The picture is flow/final.tcl's image of the routed layout, scaled down.
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| `clk` setup at SS, 5% derates, 25 ps uncertainty, extracted | no negative slack | -64.2 ps over 134 endpoints | run p5, signoff slack |
-| Hold at FF, extracted | no negative slack | -1.5 ps over 9 scan-shift endpoints | run p5, signoff slack |
-| Scan shift at 100 MHz | no negative slack | setup +5.72 ns at SS, hold as above | run p5, signoff slack |
-| 256-point NTT or INTT, command accepted to done | at most 376 cycles | 364 (q = 8380417), 319 (q = 3329) | run p5, bench_max_ntt_cycles |
+| `clk` setup at SS, 5% derates, 25 ps uncertainty, extracted | no negative slack | -29.1 ps over 17 endpoints (TNS -0.12 ns) | run r2, signoff slack |
+| Hold at FF, extracted | no negative slack | +2.0 ps | run r2, signoff slack |
+| Scan shift at 100 MHz | no negative slack | setup +5.72 ns at SS, hold as above | run r2, signoff slack |
+| 256-point NTT or INTT, command accepted to done | at most 376 cycles | 364 (q = 8380417), 319 (q = 3329) | run r2, bench_max_ntt_cycles |
 | Butterfly latency, bank read address to bank write | at most 14 cycles | 13 | design specification, butterfly pipeline |
-| Bench on RTL, synthesized and final netlists | every run passes | 15 of 15 runs; gate-level from four starts | run p5, signoff bench and gatesim |
-| Testbench coverage | 90% of lines and branches | 100% lines, 99.7% branches | run p5 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100% | run p5 |
-| Clock-pin slew at TT | at most 60 ps | 221 ps at the bank registers of banks 1 to 3 | run p5, signoff clocks |
-| Port registers from their clock's mean arrival | within 30 ps | 26 ps | run p5, signoff clocks |
-| Signal slew | Liberty's 320 ps | 303 pins over at SS | run p5, signoff electrical |
-| Static IR drop, 1.5 mW a bank, chip M8 every 20 um | at most 3% per rail | VDD 3.11%, VSS within (estimate) | run p5, signoff ir |
-| Power on the workload at TT | | 104.6 mW, 64.7 mW of it in the banks (estimate) | run p5, signoff power |
-| DRC, LVS, routing | no marker beyond a stock block's | 0 router markers, 0 DRC markers outside the stock rules, LVS pass | run p5 |
-| Equivalence, final against synthesized netlist | proved | pass | run p5, signoff equiv |
-| Scan chains through every scan flop | 16 chains, all flops | 8,404 flops, 525 or 526 a chain, all shift | run p5, `scripts/scan_shift_sim.py` |
-| Scripted registers from their sites | at most 2 um | within 2 um, all 2,960 | run p5, `scripts/check_register_sites.py` |
-| SLVT share | at most 35% of cells | 2.5% | run p5, `scripts/check_layout_targets.py` |
-| Outline | 1.6:1 at 53% starting utilization | core 1.602:1, 58.0% as routed | run p5, `scripts/check_layout_targets.py` |
-| Cells as placed (B = 4) | about 51,000 (estimate) | 82,681 after routing, 72,845 synthesized | run p5 |
+| Bench on RTL, synthesized and final netlists | every run passes | 15 of 15 runs; gate-level from four starts | run r2, signoff bench and gatesim |
+| Testbench coverage | 90% of lines and branches | 100% lines, 99.7% branches | run r2 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100% | run r2 |
+| Registers against the RTL | every register proved | 8,582 of 8,583 proved, one on 20,000 random cycles | run r2, signoff rtl |
+| Clock-pin slew at TT | at most 60 ps | 52.0 ps | run r2, signoff clocks |
+| Port registers from their clock's mean arrival | within 30 ps | 17.9 ps | run r2, signoff clocks |
+| Signal slew | Liberty's 320 ps | 62 pins over at SS, worst 346 ps | run r2, signoff electrical |
+| Static IR drop, chip M8 every 20 um | at most 3% per rail | VDD 2.17%, VSS 1.84% (estimate) | run r2, signoff ir |
+| Power on the workload at TT | | 105.3 mW, 64.7 mW of it in the banks (estimate) | run r2, signoff power |
+| DRC, LVS, routing | no marker beyond a stock block's | 0 router markers, 0 DRC markers outside the stock rules, LVS pass | run r2 |
+| Equivalence, final against synthesized netlist | proved | pass | run r2, signoff equiv |
+| Scan chains through every scan flop | 16 chains, all flops | 8,404 flops, 525 or 526 a chain, all shift | run r2, `scripts/scan_shift_sim.py` |
+| Scripted registers from their sites | at most 2 um | within 2 um, all 2,960 | run r2, `scripts/check_register_sites.py` |
+| SLVT share | at most 35% of cells | 1.4% | run r2, `scripts/check_layout_targets.py` |
+| Outline | 1.6:1 at 53% starting utilization | core 1.602:1, 58.5% as routed | run r2, `scripts/check_layout_targets.py` |
+| Cells as placed (B = 4) | about 51,000 (estimate) | 83,017 after routing, 73,126 synthesized | run r2 |
 
 The runs table is [runs/runs.rst](runs/runs.rst).
 
@@ -56,21 +57,20 @@ The project needs the installed tools of the ASAP7 flow: Yosys with read_slang, 
 
     bash .ci/run
 
-It installs pytest and runs `make ci`: the model tests and the bank-map proof, the vector check, the unit benches, the four-state check and its self-test, `signoff run signoff/cozad_ntt.toml --only lock,design,bench,mutants,coverage`, the flow through detailed placement with its floorplan, scan and register-site checks, and `signoff run --early` on the globally placed database. A clean clone of commit 330c1ae passed it in 29 minutes on 4 threads.
+It installs pytest and runs `make ci`: the model tests and the bank-map proof, the vector check, the unit benches, the four-state check and its self-test, `signoff run signoff/cozad_ntt.toml --only lock,design,bench,mutants,coverage`, the flow through detailed placement with its floorplan, scan and register-site checks, and `signoff run --early` on the globally placed database. A clean clone of commit b8ef250 passed it in 34 minutes on 4 threads, beside an 8-thread detailed route.
 
 ## Sign-off and hand-off
 
-`make signoff` builds the flow to GDS (`flow-gds`), runs `signoff run signoff/cozad_ntt.toml` in full, and then the project's own checks: the scripted register sites on the final database, the four-state simulation, the scan shift simulation through all 16 chains, the SLVT, outline and utilization check, the self-test of each, and `make handoff`. Its stages took about four hours on 8 threads in run p5, most of it in detailed routing. `make handoff` collects the GDS, abstract LEF, Liberty models at SS, TT and FF, netlist, SPEF and SDC of both modes in `build/handoff`. `doc/integration.rst` describes them. Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv` after a change that moves the main figures.
+`make signoff` builds the flow to GDS (`flow-gds`), runs `signoff run signoff/cozad_ntt.toml` in full, and then the project's own checks: the scripted register sites on the final database, the four-state simulation, the scan shift simulation through all 16 chains, the SLVT, outline and utilization check, the self-test of each, and `make handoff`. It took about 4 hours 20 minutes on 8 threads in run r2, 2 hours of it in detailed routing. `make handoff` collects the GDS, abstract LEF, Liberty models at SS, TT and FF, netlist, SPEF and SDC of both modes in `build/handoff`. `doc/integration.rst` describes them. Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv` after a change that moves the main figures.
 
 ## Open items
 
-- Sign-off fails on the items in `signoff/pending`: setup at SS (-64.2 ps), hold at FF (-1.5 ps), clock-pin slew (221 ps at TT), signal slew (303 pins), VDD drop (3.11%), the `rst_n` synchronizer's structure and the register match to the RTL. The clock-slew, tie-net and synchronizer fixes are committed but have not been through a routed run.
-- The ECO stage (`flow/eco.tcl`) repairs timing on extracted parasitics, but its incremental route reroutes every net, so it is off (`ECO = 0`).
-- `make signoff` has not yet run from a clean checkout to its end. Run p5 was made in the working build with stages restarted by hand, and its detailed route came from a global route with one repair round where the committed stage has two.
-- There are no placement fences. Each butterfly stretches about 150 um from its multiplier to its reduction and results, which sets the worst setup paths, and the scan chains have no lockup latches.
+- Sign-off fails on the two items in `signoff/pending`: setup at SS (-29.1 ps on 17 endpoints, worst from the Keccak squeeze lane select, `u_keccak.lane_q[8]`, whose smallest scan flop drives 58 loads) and signal slew (62 pins, worst 346 ps). Extraction reads setup 38 ps worse than global route, where the flow repairs with a 10 ps margin.
+- The ECO stage (`flow/eco.tcl`) repairs the extracted database and reroutes only the nets it touched. On run r2's database it repaired all 41 setup endpoints and 119 slew nets, but its detailed route reached 32 GB on 8 threads beside a sign-off run and was stopped by the kernel, so it is off (`ECO = 0`) until it completes a run.
+- There are no placement fences. A fence for each butterfly tripled the wire length and worsened setup (run p6a), and the scan chains have no lockup latches.
 - The figures that involve the banks (their setup, hold, power and the IR drop) rest on the typical-only model of the macro and are estimates.
 - The Liberty models have no arcs for the ports timed on `axi_clk`, since `write_timing_model` makes none for a clock generated inside the block. The integration notes say how to time them.
 - `host_in_ready` passes two gates after its register, the reset gate and the `pause` gate, so that a command beat is refused from the edge at which a `pause` write is answered. The port rule allows one gate.
 - Two mutants survive the bench by design of the interface: one in the fatal-state done path, which no input reaches (proved), and one that delays a squeeze beat by one cycle within the specified limit. `doc/verification.rst` lists them.
-- CI takes about 30 minutes, over its aim of 20, because the floorplan check runs on the legal placement.
-- The placed cell count (82,681 after routing) is well above the estimate of 51,000. Two butterflies would come nearer, but the 376-cycle transform limit needs four (run p1).
+- CI takes about 34 minutes, over its aim of 20, because the flow runs through detailed placement for the floorplan check.
+- The placed cell count (83,017 after routing) is well above the estimate of 51,000. Two butterflies would come nearer, but the 376-cycle transform limit needs four (run p1).
