@@ -81,3 +81,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_max_ntt_cycles"
 max = 376
+
+# outline fixed at RTL freeze: a 1.6:1 core at 53% starting utilization, die 195.048 x 122.580 um
+[[goal]]
+figure = "die_area_um2"
+max = 23909
