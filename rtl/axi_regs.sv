@@ -25,6 +25,7 @@ module axi_regs (
   output logic [1:0]  s_axi_rresp,
 
   output logic        ctrl_pause,
+  output logic        ctrl_pause_next,
   output logic [1:0]  inject_kind,
   output logic        inject_every,
   output logic [1:0]  inject_bfu,
@@ -288,12 +289,17 @@ module axi_regs (
   assign write_strobe = write_perform && !write_lost_q && axi_phase;
 
   // control
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (rst_core)
-      ctrl_pause_q <= 1'b0;
+      ctrl_pause_next = 1'b0;
     else if (write_strobe && write_ctrl && w_strb_q[0])
-      ctrl_pause_q <= w_data_q[0];
+      ctrl_pause_next = w_data_q[0];
+    else
+      ctrl_pause_next = ctrl_pause_q;
   end
+
+  always_ff @(posedge clk)
+    ctrl_pause_q <= ctrl_pause_next;
 
   assign ctrl_pause = ctrl_pause_q;
 

@@ -46,6 +46,7 @@ module cozad_ntt (
 
   // registers
   logic         ctrl_pause;
+  logic         ctrl_pause_next;
   logic [1:0]   inject_kind;
   logic         inject_every;
   logic [1:0]   inject_bfu;
@@ -175,7 +176,7 @@ module cozad_ntt (
     .host_out_ready   (host_out_ready),
     .host_out_data    (host_out_data),
     .command_open     (command_open),
-    .pause            (ctrl_pause),
+    .pause_next       (ctrl_pause_next),
     .data_grant       (data_grant),
     .data_count       (data_count),
     .range_check      (range_check),
@@ -427,6 +428,7 @@ module cozad_ntt (
     .s_axi_rdata        (s_axi_rdata),
     .s_axi_rresp        (s_axi_rresp),
     .ctrl_pause         (ctrl_pause),
+    .ctrl_pause_next    (ctrl_pause_next),
     .inject_kind        (inject_kind),
     .inject_every       (inject_every),
     .inject_bfu         (inject_bfu),

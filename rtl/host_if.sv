@@ -8,7 +8,7 @@ module host_if (
   input  logic         host_out_ready,
   output logic [127:0] host_out_data,
   input  logic         command_open,
-  input  logic         pause,
+  input  logic         pause_next,
   input  logic         data_grant,
   input  logic [12:0]  data_count,
   input  logic         range_check,
@@ -30,7 +30,6 @@ module host_if (
 );
 
   logic         ready_q;
-  logic         ready;
   logic         command_q;
   logic [12:0]  remaining_q;
   logic         push;
@@ -55,9 +54,7 @@ module host_if (
   logic         out_enable;
   logic [127:0] beat;
 
-  // a pause written in this cycle stops the next command beat at once
-  assign ready = ready_q & ~(command_q & pause);
-  assign push = host_in_valid & ready;
+  assign push = host_in_valid & ready_q;
   assign command_transfer = push & command_q;
   assign data_transfer = push & ~command_q;
 
@@ -115,8 +112,10 @@ module host_if (
       head_valid_q <= 1'b0;
       tail_valid_q <= 1'b0;
     end else begin
-      // the beat holding a lane out of range is the last one taken
-      ready_q <= command_open | (more_data & ~tail_valid_d & ~bad_push);
+      // the next pause is used so that host_in_ready needs only its reset gate. a pause
+      // written in this cycle still stops the next command beat, and the beat holding a
+      // lane out of range is the last one taken
+      ready_q <= command_open ? ~pause_next : (more_data & ~tail_valid_d & ~bad_push);
       command_q <= command_open;
       head_valid_q <= head_valid_d;
       tail_valid_q <= tail_valid_d;
@@ -128,7 +127,7 @@ module host_if (
     end
   end
 
-  assign host_in_ready = ready & ~rst;
+  assign host_in_ready = ready_q & ~rst;
   assign head_valid = head_valid_q;
   assign head_data = head_q;
   assign head_bad = head_bad_q;

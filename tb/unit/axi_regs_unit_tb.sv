@@ -159,6 +159,7 @@ module axi_regs_unit_tb;
     .s_axi_rdata        (s_axi_rdata),
     .s_axi_rresp        (s_axi_rresp),
     .ctrl_pause         (ctrl_pause),
+    .ctrl_pause_next    (),
     .inject_kind        (inject_kind),
     .inject_every       (inject_every),
     .inject_bfu         (inject_bfu),
