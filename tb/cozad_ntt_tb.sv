@@ -428,6 +428,9 @@ module cozad_ntt_tb;
   bit done_phase_seen [2] = '{0, 0};
   bit recovered_phase_seen [2] = '{0, 0};
   bit fatal_phase_seen [2] = '{0, 0};
+  bit log_commands = 0;
+  longint command_log[$];
+  longint done_log[$];
 
   // hash position for the squeeze limit
   int hash_rate = 168;
@@ -442,6 +445,7 @@ module cozad_ntt_tb;
   bit hs_aw = 0;
   bit hs_w = 0;
   bit hs_ar = 0;
+  longint aw_edge = -1;
   longint w_edge = -1;
   longint ar_edge = -1;
   longint r_edge = -1;
@@ -485,6 +489,7 @@ module cozad_ntt_tb;
     if (trace) $display("%0.3f ns edge %0d command %h", $realtime, at_edge, beat);
     commands_accepted++;
     last_command_edge = at_edge;
+    if (log_commands) command_log.push_back(at_edge);
     if (first_command_edge < 0) first_command_edge = at_edge;
     case (run_op)
       HASH_INIT: hash_rate = beat[24] ? 136 : 168;
@@ -539,6 +544,7 @@ module cozad_ntt_tb;
     running = 0;
     done_total++;
     last_done_edge = at_edge;
+    if (log_commands) done_log.push_back(at_edge);
     last_done_cycles = cycles;
     last_done_errors = run_errors;
     last_done_op = run_op;
@@ -705,6 +711,7 @@ module cozad_ntt_tb;
         end
         if (hs_aw) begin
           aw_count++;
+          aw_edge = next_edge;
           aw_axi_edge = axi_edge_count + 1;
         end
         if (hs_w) begin
@@ -1129,6 +1136,79 @@ module cozad_ntt_tb;
     in_gaps = 0;
     out_mode = 0;
     check_counters();
+
+    // pause set and cleared while a command beat is offered in every cycle
+    axi_ready_mode = 0;
+    for (int trial = 0; trial < 6; trial++)
+      pause_trial(1'(trial % 2), trial / 2 == 1 ? 1 : 0, trial / 2 == 2 ? 2 : 0);
+    if (!pause_phase_seen[0] || !pause_phase_seen[1])
+      fail("pause writes did not meet commands accepted at both axi_clk phases");
+    if (pause_tight_trials == 0) fail("no pause write was answered as the unit became free");
+    check_counters();
+  endtask
+
+  bit pause_phase_seen [2] = '{0, 0};
+  int pause_tight_trials = 0;
+
+  task automatic pause_trial(input bit phase, input int aw_delay, input int w_delay);
+    logic [2:0] response;
+    longint set_offer;
+    longint clear_accept;
+    longint clear_offer;
+    longint last_before = -1;
+    longint resumed = -1;
+    longint free_edge = -1;
+    int guard = 0;
+
+    command_log.delete();
+    done_log.delete();
+    log_commands = 1;
+    align_phase(phase);
+    for (int i = 0; i < 24; i++) in_queue.push_back(hash_command(HASH_INIT, 0, 0, 0));
+    idle(4);
+
+    // set
+    axi_sync();
+    axi_write(CTRL, 1, 4'hF, response, aw_delay, w_delay);
+    if (response !== OKAY) fail($sformatf("pause write answered %b", response));
+    set_offer = write_offer_edge;
+    idle(16);
+    if (in_queue.size() == 0) fail("command beats ran out before the pause was cleared");
+
+    // clear, with the delays of the two channels swapped
+    axi_write(CTRL, 0, 4'hF, response, w_delay, aw_delay);
+    if (response !== OKAY) fail($sformatf("pause clear answered %b", response));
+    clear_accept = aw_edge > w_edge ? aw_edge : w_edge;
+    clear_offer = write_offer_edge;
+    while ((command_log.size() == 0 || command_log[$] <= clear_accept) && guard < 200) begin
+      step();
+      guard++;
+    end
+    log_commands = 0;
+
+    foreach (command_log[i]) begin
+      if (command_log[i] < set_offer) begin
+        last_before = command_log[i];
+      end else if (command_log[i] <= clear_accept) begin
+        fail($sformatf("command accepted at edge %0d, pause seen answered at edge %0d, its clear accepted at edge %0d",
+                       command_log[i], set_offer, clear_accept));
+      end else if (resumed < 0) begin
+        resumed = command_log[i];
+      end
+    end
+    foreach (done_log[i]) if (free_edge < 0 && done_log[i] > last_before) free_edge = done_log[i];
+
+    if (last_before < 0) fail("no command accepted before the pause write was answered");
+    else pause_phase_seen[1'(last_before % 2) == axi_parity] = 1;
+    if (free_edge == set_offer) pause_tight_trials++;
+    if (resumed < 0) fail("no command accepted after pause was cleared");
+    if (trace) begin
+      $display("%0.3f ns pause seen answered at edge %0d, last command at %0d done at %0d", $realtime, set_offer,
+               last_before, free_edge);
+      $display("%0.3f ns clear accepted at edge %0d, seen answered at %0d, next command at %0d", $realtime,
+               clear_accept, clear_offer, resumed);
+    end
+    wait_idle(400);
   endtask
 
   // axi registers
