@@ -18,6 +18,8 @@ export SC_LEFS = $(foreach tag,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_
 # the platform bars the x1p and xp sizes and the scan and gate cells for synthesis
 # DFFHQx4 has no scan twin, so flops map to DFFHQN
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# after the scan swap, repair may size scan flops and clock gates
+export PLACE_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 export SYNTH_VT = L
 export REPAIR_VTS = L SL
 export SLVT_MAX_PCT = 35
@@ -64,6 +66,9 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLOCK_ROUTING_LAYER = M4
 export CLOCK_WIRE_LAYER = M5
 export ROUTING_ADJUSTMENT = 0.25
+# global route leaves more of M2 and M3 to pin access, where the detailed router's first pass
+# found most of its violations
+export ROUTE_LAYER_ADJUSTMENTS = M2 0.5 M3 0.35
 
 # placement
 export PLACE_DENSITY = 0.62
@@ -79,15 +84,19 @@ export BANK_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export SETUP_MARGIN = 10
 export HOLD_MARGIN = 8
 
-# global-route repair, in percent of the Liberty limits
-export SLEW_MARGIN = 20
+# global-route repair, in percent of the Liberty limits. Extraction of run r2 read the slew of long
+# and high-fanout nets up to 1.83 times their global-route estimate with the fitted wire RC, and
+# 320 ps / 1.83 is 175 ps, a margin of 45%
+export SLEW_MARGIN = 45
 export CAP_MARGIN = 10
 
 # routing and fill
 export DETAIL_ROUTE_ITERATIONS = 64
-# ECO = 1 puts flow/eco.tcl between routing and fill; its detailed route has not yet completed on 8 threads
-# within the machine's memory
-export ECO = 0
+# ECO = 1 puts flow/eco.tcl between routing and fill. It swaps VT first, which keeps every wire, and
+# buffers and reroutes only with ECO_REROUTE = 1, since that detailed route sweeps the whole die
+export ECO = 1
+export ECO_REROUTE = 0
+export ECO_SETUP_MARGIN = 3
 export ECO_HOLD_MARGIN = 3
 export FILL_CELLS = $(foreach tag,L SL R,FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
 export GDS_ALLOW_EMPTY = fake.*

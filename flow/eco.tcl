@@ -5,26 +5,37 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_layers
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+set_route_adjustments
 set block [ord::get_db_block]
-
-proc extract {name} {
-  global build
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $build/$name.spef
-  read_spef -corner ss $build/$name.spef
-  read_spef -corner ff $build/$name.spef
-  report_stage $name
-  report_check_types -max_slew -violators > $build/reports/$name.slew.txt
-  set pins [regexp -all -line {VIOLATED} [read_file $build/reports/$name.slew.txt]]
-  utl::info FLW 61 "$name: $pins pins over their slew limit"
-}
 
 proc read_file {path} {
   set channel [open $path]
   set text [read $channel]
   close $channel
   return $text
+}
+
+proc read_parasitics {name} {
+  global build
+  read_spef -corner ss $build/$name.spef
+  read_spef -corner ff $build/$name.spef
+}
+
+proc report_eco {name} {
+  global build
+  report_stage $name
+  report_check_types -max_slew -violators > $build/reports/$name.slew.txt
+  set pins [regexp -all -line {VIOLATED} [read_file $build/reports/$name.slew.txt]]
+  utl::info FLW 61 "$name: $pins pins over their slew limit"
+  return $pins
+}
+
+proc extract {name} {
+  global build
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $build/$name.spef
+  read_parasitics $name
+  return [report_eco $name]
 }
 
 # VT twins share their pins and outline, so a VT swap leaves the wires as they are
@@ -47,7 +58,37 @@ proc net_pins {net} {
 
 # parasitics of the routed wires, one rule set for both corners
 define_process_corner -ext_model_index 0 X
-extract eco_before
+set slew_pins [extract eco_before]
+
+# setup first by VT swaps alone, which need no new wires
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+# a swap notifies the global router, which crashes on a routed database unless incremental routing is open
+global_route -start_incremental
+repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SETUP_MARGIN)
+global_route -end_incremental
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[dict get $masters_before [$inst getName]] ne [[$inst getMaster] getName]} {
+    incr swapped
+  }
+}
+check_slvt_share
+read_parasitics eco_before
+set slew_pins [report_eco eco_swap]
+utl::info FLW 62 "$swapped cells swapped to another VT"
+elapsed "VT swap"
+
+set closed [expr {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && $slew_pins == 0}]
+if {$closed || !$::env(ECO_REROUTE)} {
+  if {!$closed} {
+    utl::warn FLW 63 "VT swaps leave misses, and ECO_REROUTE is 0, so nothing is rerouted"
+  }
+  write_db $build/5_3_eco.odb
+  exit
+}
 
 # cells and net pins before the repair
 set cells_before [dict create]
@@ -63,7 +104,6 @@ foreach net [$block getNets] {
 
 # new and changed nets are judged by Steiner estimates, the others keep their extracted parasitics,
 # since the routed database holds no global routes to rebuffer along
-est::set_parasitics_src placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

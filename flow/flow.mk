@@ -16,12 +16,12 @@ LOGS = $(FLOW_BUILD)/logs
 LIB_VARS = DONT_USE_CELLS
 SYNTH_VARS = DESIGN_NAME MACRO_NAME KEEP_REGISTERS SYNTH_VT CLOCK_PERIOD CLOCK_GATE CLOCK_GATE_MIN_FLOPS ABC_DRIVER_CELL ABC_LOAD_IN_FF \
   TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT MIN_BUF_CELL_AND_PORTS
-PLACE_VARS = VT_LIST DONT_USE_CELLS CORE_UTILIZATION ASPECT_RATIO CORE_WIDTH CORE_HEIGHT CORE_MARGIN NORTH_TIER BANK_ROW SOUTH_TIER_MIN \
+PLACE_VARS = VT_LIST DONT_USE_CELLS PLACE_DONT_USE_CELLS CORE_UTILIZATION ASPECT_RATIO CORE_WIDTH CORE_HEIGHT CORE_MARGIN NORTH_TIER BANK_ROW SOUTH_TIER_MIN \
   HOLD_BUFFER HOLD_BUFFERS_PER_INPUT HOLD_BUFFER_DENSITY BANK_REGISTER_COLUMNS RANK_COLUMNS RANK_GAP MACRO_ROW_HALO \
   TAP_CELL TAP_DISTANCE SCAN_CHAINS SCAN_FLOP SCAN_EXCLUDE LATE_CLOCK_GATE PLACE_SITE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   MIN_CLOCK_ROUTING_LAYER CLOCK_WIRE_LAYER ROUTING_ADJUSTMENT PLACE_DENSITY PORT_BUFFER TIMING_REWEIGHT_OVERFLOW
 CTS_VARS = $(PLACE_VARS) SLVT_MAX_PCT CTS_ROOT_BUFFER CTS_BUFFERS BANK_CLOCK_BUFFER SETUP_MARGIN HOLD_MARGIN
-ROUTE_VARS = $(CTS_VARS) SLEW_MARGIN CAP_MARGIN DETAIL_ROUTE_ITERATIONS
+ROUTE_VARS = $(CTS_VARS) ROUTE_LAYER_ADJUSTMENTS SLEW_MARGIN CAP_MARGIN DETAIL_ROUTE_ITERATIONS
 FINAL_VARS = $(ROUTE_VARS) FILL_CELLS GDS_ALLOW_EMPTY ECO
 settings = $(foreach name,$(1),$(name)=$($(name)))
 
@@ -34,7 +34,7 @@ endef
 
 define run
 @echo "$(1): $(LOGS)/$(1).log"
-@/usr/bin/time -f "$(1) %e s" -a -o $(LOGS)/times.txt $(2) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
+@/usr/bin/time -f "$(1) %e s %M KB" -a -o $(LOGS)/times.txt $(2) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
 endef
 
 .PHONY: FORCE flow-check-selftest flow-synth flow-floorplan flow-pdn flow-registers flow-global flow-detail flow-cts \
@@ -53,13 +53,13 @@ $(FLOW_BUILD)/1_synth.v: $(STAMPS)/synth.hash
 	@grep -A3 "Chip area\|Number of cells" $(FLOW_BUILD)/reports/synth_stat.txt | head -12
 
 $(STAMPS)/floorplan.hash: $(FLOW_BUILD)/1_synth.v FORCE
-	$(call stamp,$< flow/setup.tcl flow/scan.tcl flow/floorplan.tcl $(FUNC_SDC),$(call settings,$(PLACE_VARS)))
+	$(call stamp,$< flow/setup.tcl flow/layer_rc.tcl flow/scan.tcl flow/floorplan.tcl $(FUNC_SDC),$(call settings,$(PLACE_VARS)))
 $(FLOW_BUILD)/2_1_floorplan.odb: $(STAMPS)/floorplan.hash
 	$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl)
 	@cat $(FLOW_BUILD)/reports/floorplan.txt
 
 $(STAMPS)/pdn.hash: $(FLOW_BUILD)/2_1_floorplan.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/pdn.tcl,$(call settings,$(PLACE_VARS)))
+	$(call stamp,$< flow/setup.tcl flow/layer_rc.tcl flow/pdn.tcl,$(call settings,$(PLACE_VARS)))
 $(FLOW_BUILD)/2_2_pdn.odb: $(STAMPS)/pdn.hash
 	$(call run,pdn,$(OPENROAD) flow/pdn.tcl)
 
@@ -69,38 +69,38 @@ $(FLOW_BUILD)/3_1_registers.odb: $(STAMPS)/registers.hash
 	$(call run,registers,$(OPENROAD_PYTHON) scripts/place_registers.py $(FLOW_BUILD)/2_2_pdn.odb $@)
 
 $(STAMPS)/global.hash: $(FLOW_BUILD)/3_1_registers.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/scan.tcl flow/global.tcl $(FUNC_SDC),$(call settings,$(PLACE_VARS)))
+	$(call stamp,$< flow/setup.tcl flow/layer_rc.tcl flow/scan.tcl flow/global.tcl $(FUNC_SDC),$(call settings,$(PLACE_VARS)))
 $(FLOW_BUILD)/3_2_global.odb: $(STAMPS)/global.hash
 	$(call run,global,$(OPENROAD) flow/global.tcl)
 	@cat $(FLOW_BUILD)/reports/global.txt
 
 $(STAMPS)/detail.hash: $(FLOW_BUILD)/3_2_global.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/detail.tcl $(FUNC_SDC),$(call settings,$(PLACE_VARS)))
+	$(call stamp,$< flow/setup.tcl flow/layer_rc.tcl flow/detail.tcl $(FUNC_SDC),$(call settings,$(PLACE_VARS)))
 $(FLOW_BUILD)/3_3_detail.odb: $(STAMPS)/detail.hash
 	$(call run,detail,$(OPENROAD) flow/detail.tcl)
 	$(call run,register_sites,$(OPENROAD_PYTHON) scripts/check_register_sites.py $(FLOW_BUILD)/3_1_registers.odb $@)
 	@cat $(FLOW_BUILD)/reports/detail.txt
 
 $(STAMPS)/cts.hash: $(FLOW_BUILD)/3_3_detail.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/cts.tcl $(FUNC_SDC),$(call settings,$(CTS_VARS)))
+	$(call stamp,$< flow/setup.tcl flow/layer_rc.tcl flow/cts.tcl $(FUNC_SDC),$(call settings,$(CTS_VARS)))
 $(FLOW_BUILD)/4_cts.odb: $(STAMPS)/cts.hash
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
 	@cat $(FLOW_BUILD)/reports/cts.txt
 
 $(STAMPS)/global_route.hash: $(FLOW_BUILD)/4_cts.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/global_route.tcl $(FUNC_SDC),$(call settings,$(ROUTE_VARS)))
+	$(call stamp,$< flow/setup.tcl flow/layer_rc.tcl flow/global_route.tcl $(FUNC_SDC),$(call settings,$(ROUTE_VARS)))
 $(FLOW_BUILD)/5_1_global_route.odb: $(STAMPS)/global_route.hash
 	$(call run,global_route,$(OPENROAD) flow/global_route.tcl)
 	@cat $(FLOW_BUILD)/reports/global_route.txt
 
 $(STAMPS)/detail_route.hash: $(FLOW_BUILD)/5_1_global_route.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/detail_route.tcl,$(call settings,$(ROUTE_VARS)))
+	$(call stamp,$< flow/setup.tcl flow/layer_rc.tcl flow/detail_route.tcl,$(call settings,$(ROUTE_VARS)))
 $(FLOW_BUILD)/5_2_route.odb: $(STAMPS)/detail_route.hash
 	$(call run,detail_route,$(OPENROAD) flow/detail_route.tcl)
 	@grep "Total wire length\|Total number of vias\|violations" $(LOGS)/detail_route.log | tail -4
 
 $(STAMPS)/eco.hash: $(FLOW_BUILD)/5_2_route.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/eco.tcl $(FUNC_SDC),$(call settings,$(ROUTE_VARS) ECO_HOLD_MARGIN))
+	$(call stamp,$< flow/setup.tcl flow/layer_rc.tcl flow/eco.tcl $(FUNC_SDC),$(call settings,$(ROUTE_VARS) ECO_REROUTE ECO_SETUP_MARGIN ECO_HOLD_MARGIN))
 $(FLOW_BUILD)/5_3_eco.odb: $(STAMPS)/eco.hash
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)
 	@cat $(FLOW_BUILD)/reports/eco_before.txt $(FLOW_BUILD)/reports/eco_after.txt
@@ -110,7 +110,7 @@ ROUTED_DB = $(if $(filter 1,$(ECO)),$(FLOW_BUILD)/5_3_eco.odb,$(FLOW_BUILD)/5_2_
 export ROUTED_DB
 
 $(STAMPS)/final.hash: $(ROUTED_DB) FORCE
-	$(call stamp,$< flow/setup.tcl flow/final.tcl $(FUNC_SDC),$(call settings,$(FINAL_VARS)))
+	$(call stamp,$< flow/setup.tcl flow/layer_rc.tcl flow/final.tcl $(FUNC_SDC),$(call settings,$(FINAL_VARS)))
 $(FLOW_BUILD)/6_final.odb: $(STAMPS)/final.hash
 	$(call run,final,$(OPENROAD) flow/final.tcl)
 	@cat $(FLOW_BUILD)/reports/final.txt
@@ -156,7 +156,7 @@ flow-check-selftest: $(FLOW_BUILD)/2_2_pdn.odb $(FLOW_BUILD)/3_1_registers.odb
 	  > $(LOGS)/selftest_sites.log 2>&1; then echo "check_register_sites.py passed a bad database"; exit 1; fi
 	@tail -2 $(LOGS)/selftest_sites.log | head -1 | sed 's/^/check_register_sites.py rejects the unplaced database: /'
 	@{ cat $(FUNC_SDC); echo 'set_false_path -to [get_ports no_such_port]'; } > $(FLOW_BUILD)/selftest.sdc
-	@printf 'source flow/setup.tcl\nread_db $$build/2_2_pdn.odb\nread_constraints\n' > $(FLOW_BUILD)/selftest.tcl
+	@printf 'source flow/setup.tcl flow/layer_rc.tcl\nread_db $$build/2_2_pdn.odb\nread_constraints\n' > $(FLOW_BUILD)/selftest.tcl
 	@if FUNC_SDC=$(FLOW_BUILD)/selftest.sdc $(OPENROAD) $(FLOW_BUILD)/selftest.tcl > $(LOGS)/selftest_sdc.log 2>&1; \
 	  then echo "read_constraints passed an SDC that names a missing port"; exit 1; fi
 	@grep FLW-0031 $(LOGS)/selftest_sdc.log | sed 's/^/read_constraints rejects a bad SDC: /'

@@ -6,8 +6,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 set_layers
 
-# the same adjustment as the placement's congestion estimate
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+set_route_adjustments
 pin_access
 global_route -congestion_iterations 100 -verbose -congestion_report_file $build/reports/global_route.congestion.rpt
 elapsed "global route"

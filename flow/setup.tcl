@@ -43,15 +43,29 @@ proc read_constraints {} {
   set outside [at_mean_arrival clk]
   set_input_delay {*}$outside -max 0 [get_ports scan_en]
   set_input_delay {*}$outside -min 0 [get_ports scan_en]
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source flow/layer_rc.tcl
   set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
-  set_dont_use $::env(DONT_USE_CELLS)
+  set_dont_use $::env(PLACE_DONT_USE_CELLS)
   set_dont_use [get_lib_cells *_ASAP7_75t_R]
+
+  # registers on scripted sites are FIRM, and a larger size would overlap the next site
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setDoNotTouch 1
+    }
+  }
 }
 
 proc set_layers {} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+proc set_route_adjustments {} {
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+  foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
 }
 
 proc connect_supplies {} {
