@@ -116,3 +116,33 @@ One row per run that decided something. Slack figures are at the slow corner (SS
      - 0
      - 83,017
      - 11,236
+   * - `c1 <c1-wire-rc.rst>`_ (r2's routed database)
+     - 409e517
+     - analysis: estimate against extraction, layer RC fitted
+     - -19.7 (placement estimate, fitted RC; -29.1 extracted)
+     - 
+     - not run
+     - not run
+     - not run
+     - 83,017
+     - 11,236
+   * - `e1 <e1-eco-vt-swap.rst>`_ (r2's routed database)
+     - 409e517
+     - ECO stage: VT swaps on the extraction, no rerouting
+     - +3.3
+     - 0
+     - +2.0 (FF, extracted)
+     - not run
+     - not run
+     - 83,017
+     - 11,237
+   * - `t1 <t1-sizable-flops.rst>`_
+     - 409e517
+     - global placement; detailed placement failed (DPL-0033)
+     - -49.9
+     - -2.96
+     - +11.8
+     - not run
+     - not run
+     - 73,979
+     - 10,267
