@@ -137,6 +137,17 @@ check-layout-targets-selftest:
 
 -include flow/flow.mk
 
+# wire resistance and capacitance per layer for flow/layer_rc.tcl, fitted to a routed run's extraction
+# and named after that run (RC_RUN)
+RC_DB ?= $(FLOW_BUILD)/5_2_route.odb
+RC_SPEF ?= build/signoff/full/parasitics/SS.spef
+
+.PHONY: layer-rc
+
+layer-rc:
+	@test -n "$(RC_RUN)" || { echo "RC_RUN names the run that routed $(RC_DB)"; exit 1; }
+	$(OPENROAD_PYTHON) scripts/fit_layer_rc.py $(RC_DB) $(RC_SPEF) flow/layer_rc.tcl --run $(RC_RUN)
+
 # sign-off from a clean checkout: the flow to GDS, the command in every mode and corner, and the project's own checks;
 # every part runs whatever the others find
 SIGNOFF_OUT ?= build/signoff/full
