@@ -118,14 +118,14 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
-detailed_placement
+legalize
 estimate_parasitics -placement
 elapsed "clock tree"
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 elapsed "setup repair"
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 elapsed "hold repair"
-detailed_placement
+legalize
 check_placement -verbose
 connect_supplies
 check_supplies

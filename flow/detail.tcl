@@ -7,7 +7,7 @@ set_layers
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 connect_supplies

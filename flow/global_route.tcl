@@ -19,7 +19,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 elapsed "repair"
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $build/reports/global_route.repair.rpt
 
 # the new buffers' nets were estimated until now; a second round sees their routes
@@ -29,7 +29,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 elapsed "second repair"
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $build/reports/global_route.second.rpt
 check_placement -verbose
 connect_supplies

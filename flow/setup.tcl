@@ -47,12 +47,21 @@ proc read_constraints {} {
   set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
   set_dont_use $::env(PLACE_DONT_USE_CELLS)
   set_dont_use [get_lib_cells *_ASAP7_75t_R]
+}
 
-  # registers on scripted sites are FIRM, and a larger size would overlap the next site
+# repair may give a register on its scripted (FIRM) site a larger size, so those registers legalize
+# with the rest; the site check after detailed placement holds them within 2 um
+proc legalize {} {
+  set firm {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "FIRM"} {
-      $inst setDoNotTouch 1
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+      lappend firm $inst
     }
+  }
+  detailed_placement
+  foreach inst $firm {
+    $inst setPlacementStatus FIRM
   }
 }
 
