@@ -8,4 +8,11 @@ Global placement and its repair read -49.9 ps against r2's -53.6. Setup repair i
   [WARNING DPL-0005] Overlap check failed (134).
   [ERROR DPL-0033] detailed placement checks failed.
 
-The 134 cells were registers on their scripted sites (``u_l2.rank1_q``, the Keccak state, the bank operand registers), which are FIRM. Repair made some of them larger, and the legalizer may not move a FIRM cell, so each larger flop overlapped the next site. ``read_constraints`` now marks every FIRM instance dont_touch, so the scripted registers keep the size that synthesis gave them, and every other flop and gate can be sized. The trial stopped there and the next release run carries the change.
+The 134 cells were registers on their scripted sites (``u_l2.rank1_q``, the Keccak state, the bank operand registers), which are FIRM. Repair made some of them larger, and the legalizer may not move a FIRM cell, so each larger flop overlapped the next site.
+
+The first cure marked every FIRM instance dont_touch. It stopped the next run in timing-driven global placement, whose repair may not buffer in front of a dont_touch load::
+
+  [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_l2.rank2_q\[295\]/D' is dont_touch. Cannot insert a buffer.
+  [ERROR RSZ-3006] Failed to insert buffer before loads for net u_l2.rank1_q\[295\]_1
+
+The flow now legalizes the FIRM registers with the rest: a ``legalize`` step in ``flow/setup.tcl`` sets them PLACED for each detailed placement and FIRM again after it. The site check after detailed placement (``scripts/check_register_sites.py``) still holds each scripted register within 2 um of its site, and fails the stage otherwise.
