@@ -240,6 +240,15 @@ A count is the number of rising ``clk`` edges from the edge that accepts the com
    * - HASH_SQUEEZE
      - one beat a cycle, plus 26 cycles for each permutation, plus at most 16
 
+Squeeze beats
+~~~~~~~~~~~~~
+
+A beat is offered from the first rising ``clk`` edge at which ``host_out_valid`` is high with it. The unit reads the SHAKE output ahead of the core into a read-ahead register of one beat, also between commands and while ``host_out_ready`` is low. At every edge at which no permutation runs, the register takes the next output bytes if it is empty or passes its beat on at that edge. A permutation starts at the edge at which the register takes the last byte of a block, and no output is read at the 24 edges that follow. A beat that spans two blocks is taken in two parts and is whole once its second part is taken. The first permutation of the output phase starts at the 2nd edge before the one at which ``mc_done`` of the HASH_ABSORB that ends the message is first high.
+
+A HASH_SQUEEZE takes whole beats from the register from the 2nd edge after the edge that accepts its command beat, one at each edge before which fewer than two of its beats wait on ``host_out``, until it has taken ``count`` beats. A beat taken at edge *n* is offered from edge *n* + 1, or, if the beat before it has not been transferred by edge *n*, from the edge after that transfer.
+
+For example, a HASH_SQUEEZE whose first beat has been read ahead offers it from the 3rd edge after the accepting edge, and the beats of a block then follow at consecutive edges while ``host_out_ready`` is high. The first HASH_SQUEEZE after the message ends offers its first beat from the 25th edge after the edge at which mc_done of that HASH_ABSORB is first high, or later if it is accepted later. With ``host_out_ready`` high, the first beat that holds bytes of a new block is offered 25 edges after the transfer of the beat before it, or 26 edges after it when it spans two blocks. While the core holds ``host_out_ready`` low, the unit still reads up to two beats beyond the offered one, so a permutation that they start runs during the wait.
+
 Errors
 ------
 
@@ -315,6 +324,8 @@ The registers are 32 bits wide at word addresses, and address bits 1:0 are ignor
 ``INJECT`` forces a failure of one check. Kind 1 corrupts the residue check of the selected butterfly for the next item that it processes, and kind 2 the parity check of the next read of the selected bank by an NTT, INTT, PMUL, BMUL or UNLOAD. The stored word is not changed. With bit 2 clear the injection acts once and the register then reads 0. With bit 2 set it acts on every such item or read until the register is written again. A once injection therefore recovers through the replay, and an every-access injection ends as an uncorrectable error.
 
 Writes reach the ``clk`` domain as a single ``clk``-cycle action, and every ``clk`` event is held in ``EVENTS`` until software clears it, so no event or write is lost or repeated at either phase of ``axi_clk``.
+
+A write that sets ``pause`` stops command beats at the edge at which ``s_axi_bvalid`` is first high with its response. A command beat can still be accepted at the edge before it, and none is accepted at that edge or later while ``pause`` stays set. After a write that clears ``pause``, with no command running, ``host_in_ready`` is first high at the edge after the one at which ``s_axi_bvalid`` is first high with its response, and a waiting command beat is accepted there. Both hold whichever phase of ``axi_clk`` the command beats are offered at. Data beats of a running LOAD or HASH_ABSORB do not depend on ``pause``.
 
 Resets
 ------

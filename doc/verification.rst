@@ -56,8 +56,8 @@ Runs
      - 7,000
      - NTT, BMUL, PMUL, INTT, SAMPLE, SHAKE absorbs and squeezes back to back with ``host_out_ready`` high, for throughput and power activity
    * - ``+test=ready +seed=1``
-     - 3,800
-     - UNLOAD and HASH_SQUEEZE with ``host_out_ready`` held, toggling and random, LOAD and HASH_ABSORB with random gaps, beats withdrawn and offered again, decoy beats while an UNLOAD waits, and ``pause`` set and cleared over AXI while a command beat is offered in every cycle, with the last command before the pause accepted at either ``axi_clk`` phase
+     - 4,000
+     - UNLOAD and HASH_SQUEEZE with ``host_out_ready`` held, toggling and random, LOAD and HASH_ABSORB with random gaps, beats withdrawn and offered again, decoy beats while an UNLOAD waits, squeeze beats at their exact edges, and ``pause`` set and cleared over AXI while a command beat is offered in every cycle, with the last command before the pause accepted at either ``axi_clk`` phase
    * - ``+test=axi``
      - 7,000
      - Register reset values, unmapped and read-only accesses, address bits 1:0 set, writes of ones outside the fields, byte strobes, ``STATUS`` bits, ``pause`` while idle, during a transform and during a LOAD, pause writes at both phases, reads while a write response is held back, a read and a write on the same edge, ``bready`` and ``rready`` modes, input noise and phantom accesses, ``EVENTS`` cleared around its event and read around each of its three events, the fatal event cleared while ``mc_error_fatal`` stays high
@@ -102,8 +102,10 @@ Exact timing checks
      - Each race moves the write in steps of one ``clk`` cycle across the event, so that every offset and both phases occur near the change of outcome, and the outcomes change once
    * - ``EVENTS`` against its events
      - Reads follow each other through a HASH_INIT, a PMUL that recovers and an illegal command, started at six offsets, and a read accepted at one of the two edges after the event is required
+   * - Squeeze beats
+     - In the ready run the SHAKE128 message of the ready script is replayed twice. A HASH_SQUEEZE queued behind the HASH_ABSORB that ends it must offer its first beat at the later of the 3rd edge after acceptance and the 25th edge after the edge at which its ``mc_done`` is first high, and the next beats at the edge after each transfer. A HASH_SQUEEZE of 24 beats accepted 30 cycles after the message ends, with ``host_out_ready`` low for its first five edges, must offer beat 0 at the 3rd edge after acceptance. The core then holds beat 8 for 30 cycles, so that beat 10, which spans two blocks, is permuted during the wait. Every later beat must be offered at the edge after the transfer of the one before, except beat 21, which starts the third block and must be offered 25 edges after the transfer of beat 20
    * - Pause write
-     - No command beat is accepted at or after the first edge that sees the write response of the setting write, nor at or before the edge that accepts the clearing write, and one is accepted after the clearing write. In the ready run a command beat is offered in every cycle, and the unit completes its last command exactly at that first edge in some trials
+     - The ready run offers a command beat in every cycle and takes the edge at which ``s_axi_bvalid`` is first high with each response. After the setting write, the last command beat must be accepted at the last edge before that edge at which the unit is free, at either ``axi_clk`` phase, and none may follow until the clearing write's response. The first one after it must be accepted exactly at the edge after the one at which that response is first high. The unit completes its last command exactly at the first of these edges in some trials. The axi run checks the setting write against the same edge with commands at both phases and with the response held back
 
 Readings of the interface
 -------------------------
@@ -122,9 +124,7 @@ The bench takes the following readings where the interface specification leaves 
    * - ``EVENTS`` timing
      - A bit is set at the edge that ends the cycle of its event, as a register that samples the pulse, so a read accepted after that edge shows it and a read answered before it does not
    * - Write responses
-     - A write acts no later than the edge at which its response is first offered, so no command beat is accepted after that edge under a pause write, and a read accepted after it returns the new value. A command beat offered between the acceptance of the write and that edge may be taken or refused
-   * - Clearing ``pause``
-     - The specification gives no cycle at which ``host_in_ready`` rises again, so the bench only requires that a command beat is accepted at some edge after the clearing write
+     - A write acts no later than the edge at which its response is first offered, so a read accepted after it returns the new value
    * - Accesses caught by ``rst_n``
      - Either answered OKAY with their effect or SLVERR without it, since the bench cannot see when an access is performed. A write whose address came before the window and whose data came after it is judged the same way
    * - Uncorrectable error
@@ -141,12 +141,12 @@ The bench takes the following readings where the interface specification leaves 
 Not covered
 -----------
 
-Errors in several units in one cycle cannot be made from the ports, since ``INJECT`` selects one butterfly or one bank, so the row of the table for that case is not exercised. Parity errors in stored words exist only through ``INJECT``, and the bench does not know which banks a command reads, so it accepts a parity error in the command or in the UNLOADs that follow it, and it unloads every slot where an UNLOAD alone must meet the injected bank. For the same reason it cannot force a beat to wait on ``host_out`` when ``mc_error_fatal`` rises. It holds ``host_out_ready`` low or random around every-access parity errors in several banks, which leaves such a beat whenever the design reads ahead. The ``aux`` slot after NTT, INTT and BMUL is undefined and not read. Cycle counts are judged only against the limits of the interface specification, so a design that spends one more cycle on a HASH_SQUEEZE, for instance by fetching its first beat only once the command starts, still passes. The bench does not run scan shift or check ``scan_out``; the layout checks below do. The wrapping of the counters and the saturation of ``LAST_CYCLES`` are not reached.
+Errors in several units in one cycle cannot be made from the ports, since ``INJECT`` selects one butterfly or one bank, so the row of the table for that case is not exercised. Parity errors in stored words exist only through ``INJECT``, and the bench does not know which banks a command reads, so it accepts a parity error in the command or in the UNLOADs that follow it, and it unloads every slot where an UNLOAD alone must meet the injected bank. For the same reason it cannot force a beat to wait on ``host_out`` when ``mc_error_fatal`` rises. It holds ``host_out_ready`` low or random around every-access parity errors in several banks, which leaves such a beat whenever the design reads ahead. The ``aux`` slot after NTT, INTT and BMUL is undefined and not read. Cycle counts of the other commands are judged only against the limits of the interface specification, and squeeze beats are timed exactly only in the cases of the ready run listed above. Within those, only SHAKE128 block boundaries are timed, not SHAKE256 ones. A HASH_SQUEEZE that follows one which has already started a permutation, the read-ahead under random ``host_out_ready``, and a clearing write of ``pause`` while a command runs are checked only against the limits. The bench does not run scan shift or check ``scan_out``; the layout checks below do. The wrapping of the counters and the saturation of ``LAST_CYCLES`` are not reached.
 
 Surviving mutants
 -----------------
 
-Two mutants of the sign-off's draw survive the bench. Neither is answered by a change of the design.
+One mutant of the sign-off's draw survives the bench. It is not answered by a change of the design. Mutant 5, ``u_keccak.out_valid_q`` stuck at 1 in the load condition of the squeeze output register, no longer reads a squeeze beat ahead, so it offers the first beat of a HASH_SQUEEZE whose output was ready one edge late. The run ``+test=ready +seed=1`` catches it at its squeeze checks.
 
 .. list-table::
    :header-rows: 1
@@ -155,10 +155,6 @@ Two mutants of the sign-off's draw survive the bench. Neither is answered by a c
      - Change
      - Effect at the ports
      - Reason it survives
-   * - 5
-     - ``u_keccak.out_valid_q`` stuck at 1 in the load condition of the squeeze output register
-     - The register no longer fetches a squeeze beat ahead, so the first beat of a HASH_SQUEEZE that starts after its permutation has ended is offered one cycle later, and a beat that waited on ``host_out_ready`` across a permutation can leave a one-cycle gap
-     - A real difference, which the interface specification allows. It bounds a HASH_SQUEEZE only by its cycle count with ``host_out_ready`` held high, which the extra cycle keeps, and it gives no cycle at which a squeeze beat is offered
    * - 20
      - ``u_seq.state_q[3]`` read as 0 where ``done_d`` decodes the state S_OUTPUT, so that S_FATAL decodes as S_OUTPUT too
      - ``mc_done`` would pulse under ``mc_error_fatal`` if the last beat of an UNLOAD or HASH_SQUEEZE were taken in the fatal state

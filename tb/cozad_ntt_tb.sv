@@ -431,6 +431,9 @@ module cozad_ntt_tb;
   bit log_commands = 0;
   longint command_log[$];
   longint done_log[$];
+  bit log_beats = 0;
+  longint offer_log[$];
+  longint transfer_log[$];
 
   // hash position for the squeeze limit
   int hash_rate = 168;
@@ -627,6 +630,8 @@ module cozad_ntt_tb;
       end else if (host_out_valid && mc_error_fatal) begin
         fail("host_out beat offered while mc_error_fatal is high");
       end
+      if (log_beats && host_out_valid && !out_stalled) offer_log.push_back(next_edge);
+      if (log_beats && host_out_valid && host_out_ready) transfer_log.push_back(next_edge);
       out_stalled = host_out_valid && !host_out_ready;
       out_stalled_data = host_out_data;
       if (host_out_valid && host_out_ready) begin
@@ -1137,6 +1142,9 @@ module cozad_ntt_tb;
     out_mode = 0;
     check_counters();
 
+    fork squeeze_trials(); join
+    check_counters();
+
     // pause set and cleared while a command beat is offered in every cycle
     axi_ready_mode = 0;
     for (int trial = 0; trial < 6; trial++)
@@ -1145,6 +1153,107 @@ module cozad_ntt_tb;
       fail("pause writes did not meet commands accepted at both axi_clk phases");
     if (pause_tight_trials == 0) fail("no pause write was answered as the unit became free");
     check_counters();
+  endtask
+
+  // replays the message of the ready script that a HASH_SQUEEZE of the given beats reads out
+  task automatic ready_message(input int squeeze_beats, output int output_beat);
+    int init_line = -1;
+    int squeeze_line = -1;
+    output_beat = 0;
+    for (int i = 0; i < SCRIPT_LIMIT; i++) script_mem[i] = '0;
+    $readmemh("tests/cases/ready.hex", script_mem);
+    for (int i = 0; i < SCRIPT_LIMIT && script_mem[i] != '0 && squeeze_line < 0; i++) begin
+      if (int'(script_mem[i][3:0]) == HASH_INIT) init_line = i;
+      if (int'(script_mem[i][3:0]) == HASH_SQUEEZE && int'(script_mem[i][47:32]) == squeeze_beats) squeeze_line = i;
+    end
+    if (init_line < 0 || squeeze_line < 0) begin
+      fail($sformatf("no message with a squeeze of %0d beats in tests/cases/ready.hex", squeeze_beats));
+      return;
+    end
+
+    for (int i = init_line; i < squeeze_line; i++) begin
+      logic [127:0] beat = script_mem[i][127:0];
+      int operand = int'(script_mem[i][143:128]);
+      in_queue.push_back(beat);
+      if (int'(beat[3:0]) == HASH_ABSORB)
+        for (int k = 0; k < (int'(beat[47:32]) + 15) / 16; k++) in_queue.push_back(beat_mem[operand + k]);
+    end
+    output_beat = int'(script_mem[squeeze_line][143:128]);
+  endtask
+
+  task automatic check_offer(input int beat, input longint expected, input string rule);
+    if (beat >= offer_log.size())
+      fail($sformatf("squeeze beat %0d never offered, due at edge %0d (%s)", beat, expected, rule));
+    else if (offer_log[beat] != expected)
+      fail($sformatf("squeeze beat %0d first offered at edge %0d, expected %0d (%s)", beat, offer_log[beat], expected,
+                     rule));
+  endtask
+
+  // SHAKE128 output: beat 10 spans the first two blocks and beat 20 ends the second
+  task automatic squeeze_trials();
+    int output_beat;
+    longint accepted;
+    longint ended;
+    longint first_due;
+
+    // accepted right behind the HASH_ABSORB that ends the message
+    out_mode = 0;
+    in_gaps = 0;
+    offer_log.delete();
+    transfer_log.delete();
+    command_log.delete();
+    done_log.delete();
+    log_commands = 1;
+    log_beats = 1;
+    ready_message(40, output_beat);
+    push_squeeze(output_beat, 3);
+    wait_idle(400);
+    log_commands = 0;
+    log_beats = 0;
+    if (done_log.size() < 2) begin
+      fail("the message and its squeeze did not complete");
+    end else begin
+      accepted = command_log[$];
+      ended = done_log[done_log.size() - 2];
+      first_due = accepted + 3 > ended + 25 ? accepted + 3 : ended + 25;
+      check_offer(0, first_due, "first beat after the message ends");
+      for (int k = 1; k < 3 && k < transfer_log.size(); k++)
+        check_offer(k, transfer_log[k - 1] + 1, "next beat of the block");
+    end
+
+    // accepted after the permutation has ended, first with host_out_ready low
+    ready_message(40, output_beat);
+    wait_idle(400);
+    idle(30);
+    out_mode = 3;
+    offer_log.delete();
+    transfer_log.delete();
+    log_beats = 1;
+    ended = last_done_edge;
+    push_squeeze(output_beat, 24);
+    wait_for_op(HASH_SQUEEZE, 40);
+    accepted = last_command_edge;
+    if (accepted < ended + 22) fail($sformatf("squeeze accepted at edge %0d, before the output was ready", accepted));
+    while (edge_count < accepted + 5) step();
+    out_mode = 0;
+
+    // the core waits on beat 8 while beat 10 has its block permuted
+    while (transfer_log.size() < 8 && edge_count < accepted + 100) step();
+    out_mode = 3;
+    idle(30);
+    out_mode = 0;
+    wait_idle(400);
+    log_beats = 0;
+
+    check_offer(0, accepted + 3, "first beat with the output ready");
+    for (int k = 1; k < 24 && k < transfer_log.size(); k++) begin
+      if (k == 21) check_offer(k, transfer_log[k - 1] + 25, "first beat after a block that ends with a beat");
+      else check_offer(k, transfer_log[k - 1] + 1, "next beat read ahead");
+    end
+    if (transfer_log.size() != 24) fail($sformatf("%0d of 24 squeeze beats transferred", transfer_log.size()));
+    if (trace && offer_log.size() > 21)
+      $display("%0.3f ns squeeze accepted at edge %0d, beats 0, 10 and 21 offered at %0d, %0d and %0d", $realtime,
+               accepted, offer_log[0], offer_log[10], offer_log[21]);
   endtask
 
   bit pause_phase_seen [2] = '{0, 0};
@@ -1180,7 +1289,7 @@ module cozad_ntt_tb;
     if (response !== OKAY) fail($sformatf("pause clear answered %b", response));
     clear_accept = aw_edge > w_edge ? aw_edge : w_edge;
     clear_offer = write_offer_edge;
-    while ((command_log.size() == 0 || command_log[$] <= clear_accept) && guard < 200) begin
+    while ((command_log.size() == 0 || command_log[$] <= clear_offer) && guard < 200) begin
       step();
       guard++;
     end
@@ -1189,19 +1298,28 @@ module cozad_ntt_tb;
     foreach (command_log[i]) begin
       if (command_log[i] < set_offer) begin
         last_before = command_log[i];
-      end else if (command_log[i] <= clear_accept) begin
-        fail($sformatf("command accepted at edge %0d, pause seen answered at edge %0d, its clear accepted at edge %0d",
-                       command_log[i], set_offer, clear_accept));
+      end else if (command_log[i] <= clear_offer) begin
+        fail($sformatf("command accepted at edge %0d, pause seen answered at edge %0d, its clear at edge %0d",
+                       command_log[i], set_offer, clear_offer));
       end else if (resumed < 0) begin
         resumed = command_log[i];
       end
     end
     foreach (done_log[i]) if (free_edge < 0 && done_log[i] > last_before) free_edge = done_log[i];
 
+    // HASH_INIT frees the unit at every second edge, so the last free edge before the response is one of two
+    if (command_log.size() > 0) begin
+      longint last_free = (set_offer - 1 - command_log[0]) % 2 != 0 ? set_offer - 2 : set_offer - 1;
+      if (last_before != last_free)
+        fail($sformatf("last command before the pause at edge %0d, expected %0d, pause seen answered at edge %0d",
+                       last_before, last_free, set_offer));
+    end
     if (last_before < 0) fail("no command accepted before the pause write was answered");
     else pause_phase_seen[1'(last_before % 2) == axi_parity] = 1;
     if (free_edge == set_offer) pause_tight_trials++;
     if (resumed < 0) fail("no command accepted after pause was cleared");
+    else if (resumed != clear_offer + 1)
+      fail($sformatf("first command after the clear at edge %0d, expected %0d", resumed, clear_offer + 1));
     if (trace) begin
       $display("%0.3f ns pause seen answered at edge %0d, last command at %0d done at %0d", $realtime, set_offer,
                last_before, free_edge);
