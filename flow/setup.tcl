@@ -47,22 +47,34 @@ proc read_constraints {} {
   set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
   set_dont_use $::env(PLACE_DONT_USE_CELLS)
   set_dont_use [get_lib_cells *_ASAP7_75t_R]
-}
 
-# repair may give a register on its scripted (FIRM) site a larger size, so those registers legalize
-# with the rest; the site check after detailed placement holds them within 2 um
-proc legalize {} {
-  set firm {}
+  global firm_masters
+  set firm_masters [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
-      $inst setPlacementStatus PLACED
-      lappend firm $inst
+      dict set firm_masters [$inst getName] [$inst getMaster]
     }
   }
-  detailed_placement
-  foreach inst $firm {
-    $inst setPlacementStatus FIRM
+}
+
+# registers on scripted (FIRM) sites keep the width they had when the stage began, so that they stay
+# on their sites; repair may still swap their VT, which keeps the outline
+proc legalize {} {
+  global firm_masters
+  set restored 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $firm_masters $name]} {
+      continue
+    }
+    set master [dict get $firm_masters $name]
+    if {[[$inst getMaster] getWidth] != [$master getWidth]} {
+      $inst swapMaster $master
+      incr restored
+    }
   }
+  utl::info FLW 64 "$restored registers on scripted sites restored to their width"
+  detailed_placement
 }
 
 proc set_layers {} {
