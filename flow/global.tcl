@@ -28,6 +28,7 @@ stitch_scan_chains $::env(SCAN_CHAINS)
 
 estimate_parasitics -placement
 repair_design
+restore_firm_widths
 elapsed "repair"
 connect_supplies
 check_supplies

@@ -59,7 +59,7 @@ proc read_constraints {} {
 
 # registers on scripted (FIRM) sites keep the width they had when the stage began, so that they stay
 # on their sites; repair may still swap their VT, which keeps the outline
-proc legalize {} {
+proc restore_firm_widths {} {
   global firm_masters
   set restored 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -74,6 +74,10 @@ proc legalize {} {
     }
   }
   utl::info FLW 64 "$restored registers on scripted sites restored to their width"
+}
+
+proc legalize {} {
+  restore_firm_widths
   detailed_placement
 }
 
