@@ -483,6 +483,13 @@ At 833.3 ps, 25 ps of setup uncertainty leaves 808 ps, and the 5% derates about 
 
 Port budgets count from the mean clock arrival at the port registers and lose a further 5% to the derates. Every input but the resets and scan ends at a flop within a few gates, and every output comes from a flop, with only buffers between or the one reset gate of a handshake output. The ready inputs (``host_out_ready``, ``s_axi_bready``, ``s_axi_rready``) drive the enable of their output register directly, because a registered ready would repeat a transfer.
 
+Estimates and repair margins
+----------------------------
+
+Placement, clock-tree and global-route repair time the design on estimated wires. The wire resistance and capacitance per layer (``flow/layer_rc.tcl``) are fitted to the extraction of a routed run of this block (run c1). The extraction rules give 3 to 15% more capacitance per um than the platform's values on every signal layer and less resistance on M2 to M4, and the vias that the detailed router adds for pin access make up about half of a net's resistance.
+
+No per-um value predicts the detours and vias of a single long net, so repair keeps margins that come from the same comparison. Extraction read the slew of long and high-fanout nets up to 1.83 times their global-route estimate, so global-route repair aims at 320 / 1.83 = 175 ps against the 320 ps limit, a slew margin of 45%. Setup repair keeps 10 ps and hold repair 8 ps. The gap on setup differs from path to path, so the last picoseconds are repaired on the extraction itself: the ECO stage swaps cells between LVT and SLVT on the routed database, which changes no wire (run e1). Registers on scripted sites keep the width that synthesis gave them, and every other flop and clock gate may be sized.
+
 Main risks
 ----------
 
