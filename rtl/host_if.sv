@@ -33,6 +33,8 @@ module host_if (
   logic         command_q;
   logic [12:0]  remaining_q;
   logic         push;
+  logic         open_next;
+  logic         data_next;
   logic [3:0]   lane_bad;
   logic         bad_push;
   logic         lane_out_of_range;
@@ -55,6 +57,8 @@ module host_if (
   logic [127:0] beat;
 
   assign push = host_in_valid & ready_q;
+  assign open_next = command_open & ~pause_next;
+  assign data_next = ~command_open & more_data & ~tail_valid_d;
   assign command_transfer = push & command_q;
   assign data_transfer = push & ~command_q;
 
@@ -112,10 +116,10 @@ module host_if (
       head_valid_q <= 1'b0;
       tail_valid_q <= 1'b0;
     end else begin
-      // the next pause is used so that host_in_ready needs only its reset gate. a pause
-      // written in this cycle still stops the next command beat, and the beat holding a
+      // the next pause is used so that host_in_ready needs only its reset gate. the range check
+      // of host_in_data, which arrives late in the cycle, enters last, and the beat holding a
       // lane out of range is the last one taken
-      ready_q <= command_open ? ~pause_next : (more_data & ~tail_valid_d & ~bad_push);
+      ready_q <= open_next | (data_next & ~bad_push);
       command_q <= command_open;
       head_valid_q <= head_valid_d;
       tail_valid_q <= tail_valid_d;
