@@ -103,7 +103,7 @@ $(STAMPS)/eco.hash: $(FLOW_BUILD)/5_2_route.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/layer_rc.tcl flow/eco.tcl $(FUNC_SDC),$(call settings,$(ROUTE_VARS) ECO_REROUTE ECO_SETUP_MARGIN ECO_HOLD_MARGIN))
 $(FLOW_BUILD)/5_3_eco.odb: $(STAMPS)/eco.hash
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)
-	@cat $(FLOW_BUILD)/reports/eco_before.txt $(FLOW_BUILD)/reports/eco_after.txt
+	@cat $(FLOW_BUILD)/reports/eco_before.txt $(FLOW_BUILD)/reports/eco_swap.txt
 
 # the ECO stage runs with ECO = 1
 ROUTED_DB = $(if $(filter 1,$(ECO)),$(FLOW_BUILD)/5_3_eco.odb,$(FLOW_BUILD)/5_2_route.odb)
