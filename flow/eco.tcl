@@ -65,20 +65,29 @@ set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
-# a swap notifies the global router, which crashes on a routed database unless incremental routing is open
+# a swap notifies the global router, which crashes on a routed database unless incremental routing
+# is open; ending it would reroute the swapped cells' nets globally and drop their wires, so it stays open
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SETUP_MARGIN)
-global_route -end_incremental
 set swapped 0
 foreach inst [$block getInsts] {
   if {[dict get $masters_before [$inst getName]] ne [[$inst getMaster] getName]} {
     incr swapped
   }
 }
-check_slvt_share
-read_parasitics eco_before
-set slew_pins [report_eco eco_swap]
 utl::info FLW 62 "$swapped cells swapped to another VT"
+check_slvt_share
+
+set unwired {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unwired [$net getName]
+  }
+}
+if {[llength $unwired]} {
+  utl::error FLW 65 "[llength $unwired] nets lost their wires in the VT swaps, such as [lrange $unwired 0 4]"
+}
+set slew_pins [extract eco_swap]
 elapsed "VT swap"
 
 set closed [expr {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && $slew_pins == 0}]
