@@ -65,10 +65,34 @@ set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
+# every LVT cell on a path within the margin goes to SLVT, until no such path has one left.
 # a swap notifies the global router, which crashes on a routed database unless incremental routing
-# is open; ending it would reroute the swapped cells' nets globally and drop their wires, so it stays open
+# is open. the resizer's own VT swaps rerouted the swapped cells' nets globally and dropped their
+# wires (215 nets in run r3), so the swaps go through replace_cell and the routing stays open
 global_route -start_incremental
-repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SETUP_MARGIN)
+for {set pass 0} {$pass < 20} {incr pass} {
+  set changed 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_SETUP_MARGIN)] {
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "NULL" || $inst eq ""} {
+        continue
+      }
+      if {![regsub {_ASAP7_75t_L$} [get_property $inst ref_name] {_ASAP7_75t_SL} twin]} {
+        continue
+      }
+      if {[get_lib_cells -quiet */$twin] eq ""} {
+        continue
+      }
+      replace_cell $inst $twin
+      incr changed
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+}
 set swapped 0
 foreach inst [$block getInsts] {
   if {[dict get $masters_before [$inst getName]] ne [[$inst getMaster] getName]} {
