@@ -66,9 +66,10 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLOCK_ROUTING_LAYER = M4
 export CLOCK_WIRE_LAYER = M5
 export ROUTING_ADJUSTMENT = 0.25
-# global route leaves more of M2 and M3 to pin access, where the detailed router's first pass
-# found most of its violations
-export ROUTE_LAYER_ADJUSTMENTS = M2 0.5 M3 0.35
+# per-layer global-route adjustments after ROUTING_ADJUSTMENT. M2 at 0.5 and M3 at 0.35 cut the
+# detailed route from 2 hours to 1 hour 17 minutes in run r3, but sign-off's DRC then found V1 enclosure
+# and M2 and M3 corner spacing faults that run r2 did not have, so none are set until that is understood
+export ROUTE_LAYER_ADJUSTMENTS =
 
 # placement
 export PLACE_DENSITY = 0.62

@@ -146,3 +146,13 @@ One row per run that decided something. Slack figures are at the slow corner (SS
      - not run
      - 73,979
      - 10,267
+   * - `r3 <r3-release-98c6554.rst>`_ (clean clone of 98c6554, ECO fixes applied)
+     - 4e3e2e3
+     - make signoff: detailed route, ECO, fill, GDS, sign-off
+     - -1.7
+     - -0.002
+     - +3.5 (ECO stage's extraction)
+     - 0
+     - 0 (router); sign-off DRC 22,151 markers in 52 windows
+     - 85,288
+     - 11,623

@@ -4,33 +4,33 @@ Cozad-NTT is the lattice-polynomial and hash unit of a mainframe post-quantum co
 
 ![routed layout](runs/figures/routed.png)
 
-**State: not signed off.** The RTL is frozen (commit 2bfc99f, with one later change to the reset synchronizer in 409e517 that a sign-off finding called for), and the outline is fixed at a core of 192.888 x 120.420 um, a die of 195.048 x 122.580 um (23,909 um2). `make signoff` has run from a clean checkout to its end twice, on commits 330c1ae (run r1) and 1836def (run r2). In run r2 the command's verdict is SIGNOFF OPEN, with 26 checks passed and two open: setup at SS misses by 29.1 ps on 17 endpoints, and 62 pins exceed the 320 ps slew limit at SS. `signoff/pending` lists both with their figures and causes. The picture and the figures below come from run r2 on commit 1836def (RTL 409e517), unless a row names another run. The picture is flow/final.tcl's image of the routed layout, scaled down.
+**State: not signed off.** The outline is fixed at a core of 192.888 x 120.420 um, a die of 195.048 x 122.580 um (23,909 um2). `make signoff` has run from a clean checkout to its end on commits 330c1ae (run r1), 1836def (run r2) and 98c6554 (run r3, RTL 4e3e2e3, with three fixes to the ECO stage applied during the run). In run r3 setup at SS misses by 1.7 ps on one endpoint, one pin is over the slew limit, and sign-off's DRC and LVS fail on routing faults that run r2 did not have. `signoff/pending` lists each with its figure and cause. The RTL has changed twice since run r2, both times for a review finding or a miss of a run: `host_in_ready` passes one gate after its register (4e3e2e3), and the cone into that register was restructured (eac341c, not yet through the flow). The picture and the figures below come from run r3 unless a row names another run. The picture is flow/final.tcl's image of the routed layout, scaled down.
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| `clk` setup at SS, 5% derates, 25 ps uncertainty, extracted | no negative slack | -29.1 ps over 17 endpoints (TNS -0.12 ns) | run r2, signoff slack |
-| Hold at FF, extracted | no negative slack | +2.0 ps | run r2, signoff slack |
+| `clk` setup at SS, 5% derates, 25 ps uncertainty, extracted | no negative slack | -1.7 ps on one endpoint | run r3, signoff slack |
+| Hold at FF, extracted | no negative slack | +2.0 ps (run r3's ECO stage: +3.5 ps at SS and FF) | run r2, signoff slack |
 | Scan shift at 100 MHz | no negative slack | setup +5.72 ns at SS, hold as above | run r2, signoff slack |
 | 256-point NTT or INTT, command accepted to done | at most 376 cycles | 364 (q = 8380417), 319 (q = 3329) | run r2, bench_max_ntt_cycles |
 | Butterfly latency, bank read address to bank write | at most 14 cycles | 13 | design specification, butterfly pipeline |
-| Bench on RTL, synthesized and final netlists | every run passes | 15 of 15 runs; gate-level from four starts | run r2, signoff bench and gatesim |
-| Testbench coverage | 90% of lines and branches | 100% lines, 99.7% branches | run r2 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100% | run r2 |
+| Bench on RTL, synthesized and final netlists | every run passes | 15 of 15 runs; gate-level 24 of 24 | run r3, signoff bench and gatesim |
+| Testbench coverage | 90% of lines and branches | 100% lines, 99.7% branches | CI run of 9af1636 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 100% | CI run of 9af1636 |
 | Registers against the RTL | every register proved | 8,582 of 8,583 proved, one on 20,000 random cycles | run r2, signoff rtl |
 | Clock-pin slew at TT | at most 60 ps | 52.0 ps | run r2, signoff clocks |
 | Port registers from their clock's mean arrival | within 30 ps | 17.9 ps | run r2, signoff clocks |
-| Signal slew | Liberty's 320 ps | 62 pins over at SS, worst 346 ps | run r2, signoff electrical |
+| Signal slew | Liberty's 320 ps | 1 pin over at SS, 345.8 ps | run r3, signoff electrical |
 | Static IR drop, chip M8 every 20 um | at most 3% per rail | VDD 2.17%, VSS 1.84% (estimate) | run r2, signoff ir |
 | Power on the workload at TT | | 105.3 mW, 64.7 mW of it in the banks (estimate) | run r2, signoff power |
-| DRC, LVS, routing | no marker beyond a stock block's | 0 router markers, 0 DRC markers outside the stock rules, LVS pass | run r2 |
+| DRC, LVS, routing | no marker beyond a stock block's | 0 router markers; DRC 22,151 markers in 52 of 260 windows in rules that stock blocks pass, 3 wires missing from the GDS (run r3); run r2 passed | run r3, signoff drc and lvs |
 | Equivalence, final against synthesized netlist | proved | pass | run r2, signoff equiv |
 | Scan chains through every scan flop | 16 chains, all flops | 8,404 flops, 525 or 526 a chain, all shift | run r2, `scripts/scan_shift_sim.py` |
 | Scripted registers from their sites | at most 2 um | within 2 um, all 2,960 | run r2, `scripts/check_register_sites.py` |
 | SLVT share | at most 35% of cells | 1.4% | run r2, `scripts/check_layout_targets.py` |
 | Outline | 1.6:1 at 53% starting utilization | core 1.602:1, 58.5% as routed | run r2, `scripts/check_layout_targets.py` |
-| Cells as placed (B = 4) | about 51,000 (estimate) | 83,017 after routing, 73,126 synthesized | run r2 |
+| Cells as placed (B = 4) | about 51,000 (estimate) | 85,288 after routing, 73,126 synthesized | run r3 |
 
 The runs table is [runs/runs.rst](runs/runs.rst).
 
@@ -57,20 +57,21 @@ The project needs the installed tools of the ASAP7 flow: Yosys with read_slang, 
 
     bash .ci/run
 
-It installs pytest and runs `make ci`: the model tests and the bank-map proof, the vector check, the unit benches, the four-state check and its self-test, `signoff run signoff/cozad_ntt.toml --only lock,design,bench,mutants,coverage`, the flow through detailed placement with its floorplan, scan and register-site checks, and `signoff run --early` on the globally placed database. A clean clone of commit b8ef250 passed it in 34 minutes on 4 threads, beside an 8-thread detailed route.
+It installs pytest and runs `make ci` on 8 threads: the model tests and the bank-map proof, the vector check, the unit benches, the four-state check and its self-test, `signoff run signoff/cozad_ntt.toml --only lock,design,bench,mutants,coverage`, the flow through detailed placement with its floorplan, scan and register-site checks, and `signoff run --early` on the globally placed database. A clean clone of commit 9af1636 passed it in 37 minutes, beside a release run.
 
 ## Sign-off and hand-off
 
-`make signoff` builds the flow to GDS (`flow-gds`), runs `signoff run signoff/cozad_ntt.toml` in full, and then the project's own checks: the scripted register sites on the final database, the four-state simulation, the scan shift simulation through all 16 chains, the SLVT, outline and utilization check, the self-test of each, and `make handoff`. It took about 4 hours 20 minutes on 8 threads in run r2, 2 hours of it in detailed routing. `make handoff` collects the GDS, abstract LEF, Liberty models at SS, TT and FF, netlist, SPEF and SDC of both modes in `build/handoff`. `doc/integration.rst` describes them. Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv` after a change that moves the main figures.
+`make signoff` builds the flow to GDS (`flow-gds`), runs `signoff run signoff/cozad_ntt.toml` in full, and then the project's own checks: the scripted register sites on the final database, the four-state simulation, the scan shift simulation through all 16 chains, the SLVT, outline and utilization check, the self-test of each, and `make handoff`. Between detailed routing and fill, the ECO stage (`flow/eco.tcl`) extracts the routed database and swaps LVT cells to SLVT on every path within 3 ps of failing, which changes no wire. `make handoff` collects the GDS, abstract LEF, Liberty models at SS, TT and FF, netlist, SPEF and SDC of both modes in `build/handoff`. `doc/integration.rst` describes them. Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv` after a change that moves the main figures. `make layer-rc RC_RUN=NAME` fits `flow/layer_rc.tcl` to a routed run's extraction.
 
 ## Open items
 
-- Sign-off fails on the two items in `signoff/pending`: setup at SS (-29.1 ps on 17 endpoints, worst from the Keccak squeeze lane select, `u_keccak.lane_q[8]`, whose smallest scan flop drives 58 loads) and signal slew (62 pins, worst 346 ps). Extraction reads setup 38 ps worse than global route, where the flow repairs with a 10 ps margin.
-- The ECO stage (`flow/eco.tcl`) repairs the extracted database and reroutes only the nets it touched. On run r2's database it repaired all 41 setup endpoints and 119 slew nets, but its detailed route reached 32 GB on 8 threads beside a sign-off run and was stopped by the kernel, so it is off (`ECO = 0`) until it completes a run.
+- Run r3 leaves two items in `signoff/pending`. Setup at SS misses by 0.2 ps on one endpoint, from `host_in_data` through the lane range check to `u_host.ready_q`. The change that gave `host_in_ready` a single gate after its register (4e3e2e3) let synthesis build that cone 14 gates deep. Commit eac341c writes the range check in last and is proved equivalent, and on the synthesized netlist it takes 344 ps from the pin against 392, but it has not been through the flow. One pin is over the slew limit, `u_keccak.out_q[121]/D` at 345.8 ps, where the OR tree of the squeeze output drives the wire to its output register.
+- Sign-off's DRC in run r3 found 20,445 V1 vias with 5 nm of M2 on one side and 1,706 M2, M3 and V1 corner-spacing faults in 52 of the die's 260 windows, and LVS and DRC found 3 M2 wires or vias missing from the GDS. Run r2 had none, and the detailed router reported none. The only routing setting that changed, the M2 and M3 derating in global route, is off again until a run shows whether it caused them; with it, detailed routing took 1 hour 17 minutes against 2 hours 2 minutes (run r3).
+- `runs/signoff.csv` still holds run r2's figures, since run r3 had no second sign-off with `--record`.
+- The ECO stage swaps VT only. Buffering and rerouting on the extraction (`ECO_REROUTE = 1`) has not completed a run, because the detailed router's first pass sweeps the whole die at about 25 GB however few nets change (run e1).
+- Timing-driven global placement takes about 14 minutes since scan flops and clock gates may be sized, against 5 before, and CI takes 37 minutes against its aim of 20.
 - There are no placement fences. A fence for each butterfly tripled the wire length and worsened setup (run p6a), and the scan chains have no lockup latches.
 - The figures that involve the banks (their setup, hold, power and the IR drop) rest on the typical-only model of the macro and are estimates.
 - The Liberty models have no arcs for the ports timed on `axi_clk`, since `write_timing_model` makes none for a clock generated inside the block. The integration notes say how to time them.
-- `host_in_ready` passes two gates after its register, the reset gate and the `pause` gate, so that a command beat is refused from the edge at which a `pause` write is answered. The port rule allows one gate.
-- Two mutants survive the bench by design of the interface: one in the fatal-state done path, which no input reaches (proved), and one that delays a squeeze beat by one cycle within the specified limit. `doc/verification.rst` lists them.
-- CI takes about 34 minutes, over its aim of 20, because the flow runs through detailed placement for the floorplan check.
-- The placed cell count (83,017 after routing) is well above the estimate of 51,000. Two butterflies would come nearer, but the 376-cycle transform limit needs four (run p1).
+- One mutant survives the bench, in the fatal-state done path, which no input reaches. `doc/verification.rst` lists it with its reason.
+- The placed cell count (85,288 after routing) is well above the estimate of 51,000. Two butterflies would come nearer, but the 376-cycle transform limit needs four (run p1).
