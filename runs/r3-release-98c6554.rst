@@ -29,9 +29,9 @@ Two earlier attempts stopped in placement: marking the scripted registers dont_t
 
 1. The stage's make recipe printed a report that exists only when it reroutes (eaacaee).
 2. Sign-off found 215 nets open in LVS and without parasitics, the nets of the 74 cells that ``repair_timing -sequence vt_swap`` had swapped: ending incremental global routing rerouted them globally and dropped their wires. The stage had re-read its earlier extraction and did not notice.
-3. With incremental routing left open, the resizer's swaps still dropped the same 215 wires, which the new wire check caught (FLW-0065). The swaps now go through ``replace_cell`` (a3a1dee), which keeps them, and the stage extracts again after the swaps.
+3. With incremental routing left open, the resizer's swaps still dropped the same 215 wires, which the new wire check caught (FLW-0065). The swaps now go through ``replace_cell`` (202593b and d00a492), which keeps them, and the stage extracts again after the swaps.
 
-Before sign-off began, ``signoff/pending`` was set to the ECO stage's figures (51f795a).
+Before sign-off began, ``signoff/pending`` was set to the ECO stage's figures (3924042). The clone thus ran 98c6554 with eaacaee, 202593b, d00a492 and 3924042 applied, and without the RTL change eac341c.
 
 Stages
 ------
