@@ -4,7 +4,7 @@ Cozad-NTT is the lattice-polynomial and hash unit of a mainframe post-quantum co
 
 ![routed layout](runs/figures/routed.png)
 
-**State: not signed off.** The outline is fixed at a core of 192.888 x 120.420 um, a die of 195.048 x 122.580 um (23,909 um2). `make signoff` has run from a clean checkout to its end on commits 330c1ae (run r1), 1836def (run r2) and 98c6554 (run r3, RTL 4e3e2e3, with three fixes to the ECO stage applied during the run). In run r3 setup at SS misses by 1.7 ps on one endpoint, one pin is over the slew limit, and sign-off's DRC and LVS fail on routing faults that run r2 did not have. `signoff/pending` lists each with its figure and cause. The RTL has changed twice since run r2, both times for a review finding or a miss of a run: `host_in_ready` passes one gate after its register (4e3e2e3), and the cone into that register was restructured (eac341c, not yet through the flow). The picture and the figures below come from run r3 unless a row names another run. The picture is flow/final.tcl's image of the routed layout, scaled down.
+**State: not signed off.** The outline is fixed at a core of 192.888 x 120.420 um, a die of 195.048 x 122.580 um (23,909 um2). `make signoff` has run from a clean checkout to its end on commits 330c1ae (run r1), 1836def (run r2) and 98c6554 (run r3, RTL 4e3e2e3, with three fixes to the ECO stage applied during the run). In run r3 the command's verdict is SIGNOFF FAIL, with 23 checks passed. Setup at SS misses by 1.7 ps on one endpoint and one pin is over the slew limit (both open), and routing, DRC and LVS fail on faults that run r2 did not have, as do clock-pin slew and the record of run r2's figures. `signoff/pending` lists each with its figure and cause. The RTL has changed twice since run r2, both times for a review finding or a miss of a run: `host_in_ready` passes one gate after its register (4e3e2e3), and the cone into that register was restructured (eac341c, not yet through the flow). The picture and the figures below come from run r3 unless a row names another run. The picture is flow/final.tcl's image of the routed layout, scaled down.
 
 ## Targets and results
 
@@ -19,15 +19,15 @@ Cozad-NTT is the lattice-polynomial and hash unit of a mainframe post-quantum co
 | Testbench coverage | 90% of lines and branches | 100% lines, 99.7% branches | CI run of 9af1636 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 100% | CI run of 9af1636 |
 | Registers against the RTL | every register proved | 8,582 of 8,583 proved, one on 20,000 random cycles | run r2, signoff rtl |
-| Clock-pin slew at TT | at most 60 ps | 52.0 ps | run r2, signoff clocks |
+| Clock-pin slew at TT | at most 60 ps | 75.5 ps, 4 pins over | run r3, signoff clocks |
 | Port registers from their clock's mean arrival | within 30 ps | 17.9 ps | run r2, signoff clocks |
 | Signal slew | Liberty's 320 ps | 1 pin over at SS, 345.8 ps | run r3, signoff electrical |
 | Static IR drop, chip M8 every 20 um | at most 3% per rail | VDD 2.17%, VSS 1.84% (estimate) | run r2, signoff ir |
-| Power on the workload at TT | | 105.3 mW, 64.7 mW of it in the banks (estimate) | run r2, signoff power |
-| DRC, LVS, routing | no marker beyond a stock block's | 0 router markers; DRC 22,151 markers in 52 of 260 windows in rules that stock blocks pass, 3 wires missing from the GDS (run r3); run r2 passed | run r3, signoff drc and lvs |
+| Power on the workload at TT | | 107.0 mW (estimate) | run r3, signoff power |
+| DRC, LVS, routing | no marker beyond a stock block's | router 0 at its end; sign-off routing check 9,929 corner-spacing and 16 end-of-line faults, DRC 22,151 markers in 52 of 260 windows, 3 wires missing from the GDS; run r2 passed all three | run r3, signoff routing, drc and lvs |
 | Equivalence, final against synthesized netlist | proved | pass | run r2, signoff equiv |
 | Scan chains through every scan flop | 16 chains, all flops | 8,404 flops, 525 or 526 a chain, all shift | run r2, `scripts/scan_shift_sim.py` |
-| Scripted registers from their sites | at most 2 um | within 2 um, all 2,960 | run r2, `scripts/check_register_sites.py` |
+| Scripted registers from their sites | at most 2 um | all 2,960 on their sites (0.00 um) | run r3, `scripts/check_register_sites.py` |
 | SLVT share | at most 35% of cells | 1.4% | run r2, `scripts/check_layout_targets.py` |
 | Outline | 1.6:1 at 53% starting utilization | core 1.602:1, 58.5% as routed | run r2, `scripts/check_layout_targets.py` |
 | Cells as placed (B = 4) | about 51,000 (estimate) | 85,288 after routing, 73,126 synthesized | run r3 |
@@ -66,6 +66,7 @@ It installs pytest and runs `make ci` on 8 threads: the model tests and the bank
 ## Open items
 
 - Run r3 leaves two items in `signoff/pending`. Setup at SS misses by 0.2 ps on one endpoint, from `host_in_data` through the lane range check to `u_host.ready_q`. The change that gave `host_in_ready` a single gate after its register (4e3e2e3) let synthesis build that cone 14 gates deep. Commit eac341c writes the range check in last and is proved equivalent, and on the synthesized netlist it takes 344 ps from the pin against 392, but it has not been through the flow. One pin is over the slew limit, `u_keccak.out_q[121]/D` at 345.8 ps, where the OR tree of the squeeze output drives the wire to its output register.
+- Sign-off's routing check in run r3 found 9,929 corner-spacing faults on M2 to M7 in the final database, although the detailed router ended with none, so the database changed after routing, and the ECO stage's 503 VT swaps are the first suspect. Clock-pin slew reached 75.5 ps at TT on 4 bank register pins. Neither was analysed before this landing.
 - Sign-off's DRC in run r3 found 20,445 V1 vias with 5 nm of M2 on one side and 1,706 M2, M3 and V1 corner-spacing faults in 52 of the die's 260 windows, and LVS and DRC found 3 M2 wires or vias missing from the GDS. Run r2 had none, and the detailed router reported none. The only routing setting that changed, the M2 and M3 derating in global route, is off again until a run shows whether it caused them; with it, detailed routing took 1 hour 17 minutes against 2 hours 2 minutes (run r3).
 - `runs/signoff.csv` still holds run r2's figures, since run r3 had no second sign-off with `--record`.
 - The ECO stage swaps VT only. Buffering and rerouting on the extraction (`ECO_REROUTE = 1`) has not completed a run, because the detailed router's first pass sweeps the whole die at about 25 GB however few nets change (run e1).
