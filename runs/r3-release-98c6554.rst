@@ -176,7 +176,17 @@ The last sign-off of the run, on the database with the final ECO stage, read::
   FAIL  lvs          6 of 7 items passed
           fail gds/wires: 3 wires, vias or pins of the database are missing from the GDS
 
-Lock, rebuilt, size, structure, placement, design, bench (15 of 15), grid, crossings, equiv, coverage, mutants, macros, parasitics, corners, gatesim (24 of 24), rtl and power passed. The remaining checks were still running when this record was written, and the command's verdict line is not in it.
+  FAIL  routing      5 of 22 items passed
+          fail rules/Corner_Spacing/M3: 6197 ...   M4: 2641   M2: 732   M5: 354   M6: 2   M7: 1
+  FAIL  clocks       14 of 16 items passed
+          fail slew/func/TT: 75.519 ps (at most 60), banks[2].u_bank.wdata_q[45]/CLK; 4 of 8411 pins over
+  FAIL  record       14 of 17 items passed
+  SIGNOFF FAIL cozad_ntt (not signed off): 23 passed; failed: routing, drc, lvs, clocks, record;
+    open: slack, electrical; not applicable: frozen, antenna, levels, faults
+
+Lock, rebuilt, size, structure, placement, design, bench (15 of 15), grid, crossings, equiv, coverage, mutants, macros, parasitics, corners, gatesim (24 of 24), rtl, ir, power, sdc, constrained, exceptions and goals passed. The project's register-site check (all 2,960 at 0.00 um), the four-state simulation and its self-test, and the scan shift through all 16 chains passed. The remaining project checks and the hand-off were still running when this record was written.
+
+The routing check reads the final database with the detailed router's own rules, and finds 9,929 corner-spacing faults on M2 to M7 where the router ended with none, so the wires changed after routing. Between the two only the ECO stage (503 VT swaps through ``replace_cell``, with incremental global routing open) and fill ran, and run r2, with neither swaps nor derating, passed. The swaps are the first suspect. Clock-pin slew reached 75.5 ps at four bank register pins against 52.0 ps in r2. Neither was analysed before the landing.
 
 Setup misses by 1.7 ps on the one endpoint that the RTL change of 4e3e2e3 made deep, and commit eac341c restructures that cone. The slew miss is the squeeze output's OR tree. Both stand in ``signoff/pending`` with their figures.
 
