@@ -153,6 +153,6 @@ One row per run that decided something. Slack figures are at the slow corner (SS
      - -0.002
      - +3.5 (ECO stage's extraction)
      - 0
-     - 0 (router); sign-off DRC 22,151 markers in 52 windows
+     - 0 (router); sign-off routing check 9,945, DRC 22,151 in 52 windows
      - 85,288
      - 11,623
