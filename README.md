@@ -11,7 +11,7 @@ Cozad-NTT is the lattice-polynomial and hash unit of a mainframe post-quantum co
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | `clk` setup at SS, 5% derates, 25 ps uncertainty, extracted | no negative slack | -1.7 ps on one endpoint | run r3, signoff slack |
-| Hold at FF, extracted | no negative slack | +2.0 ps (run r3's ECO stage: +3.5 ps at SS and FF) | run r2, signoff slack |
+| Hold at FF, extracted | no negative slack | +3.5 ps | run r3, signoff slack |
 | Scan shift at 100 MHz | no negative slack | setup +5.72 ns at SS, hold as above | run r2, signoff slack |
 | 256-point NTT or INTT, command accepted to done | at most 376 cycles | 364 (q = 8380417), 319 (q = 3329) | run r2, bench_max_ntt_cycles |
 | Butterfly latency, bank read address to bank write | at most 14 cycles | 13 | design specification, butterfly pipeline |
@@ -26,10 +26,10 @@ Cozad-NTT is the lattice-polynomial and hash unit of a mainframe post-quantum co
 | Power on the workload at TT | | 107.0 mW (estimate) | run r3, signoff power |
 | DRC, LVS, routing | no marker beyond a stock block's | router 0 at its end; sign-off routing check 9,929 corner-spacing and 16 end-of-line faults, DRC 22,151 markers in 52 of 260 windows, 3 wires missing from the GDS; run r2 passed all three | run r3, signoff routing, drc and lvs |
 | Equivalence, final against synthesized netlist | proved | pass | run r2, signoff equiv |
-| Scan chains through every scan flop | 16 chains, all flops | 8,404 flops, 525 or 526 a chain, all shift | run r2, `scripts/scan_shift_sim.py` |
+| Scan chains through every scan flop | 16 chains, all flops | 8,404 flops, 525 or 526 a chain, all shift | run r3, `scripts/scan_shift_sim.py` |
 | Scripted registers from their sites | at most 2 um | all 2,960 on their sites (0.00 um) | run r3, `scripts/check_register_sites.py` |
-| SLVT share | at most 35% of cells | 1.4% | run r2, `scripts/check_layout_targets.py` |
-| Outline | 1.6:1 at 53% starting utilization | core 1.602:1, 58.5% as routed | run r2, `scripts/check_layout_targets.py` |
+| SLVT share | at most 35% of cells | 2.2% | run r3, `scripts/check_layout_targets.py` |
+| Outline | 1.6:1 at 53% starting utilization | core 1.602:1, 60.1% as routed | run r3, `scripts/check_layout_targets.py` |
 | Cells as placed (B = 4) | about 51,000 (estimate) | 85,288 after routing, 73,126 synthesized | run r3 |
 
 The runs table is [runs/runs.rst](runs/runs.rst).
