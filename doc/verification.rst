@@ -82,6 +82,8 @@ Runs
 
 The run ``workload`` prints ``FIGURE cycles``, the cycles from its first accepted command to its last ``mc_done``. Every run that completes an NTT or INTT without a recovered error prints ``FIGURE ntt_cycles``, the longest such transform from the acceptance of its command beat to its ``mc_done``.
 
+Two latencies are measured inside the design by unit benches. ``tb/unit/engine_smoke_tb.sv`` times every butterfly item of its NTT, INTT, PMUL and BMUL commands from the read address at the bank pins to the write at the bank pins, against the limit of the Cozad-NTT design specification, Butterfly pipeline. ``tb/unit/keccak_unit_tb.sv`` requires every permutation to keep ``busy`` high for exactly 24 cycles.
+
 Exact timing checks
 ~~~~~~~~~~~~~~~~~~~
 

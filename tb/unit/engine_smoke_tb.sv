@@ -44,6 +44,7 @@ module engine_smoke_tb;
   localparam int EMPTY_DIGEST = 42;
 
   localparam int NTT_LIMIT = 376;
+  localparam int BUTTERFLY_LIMIT = 14;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -155,6 +156,60 @@ module engine_smoke_tb;
     end
     if (host_out_valid && host_out_ready) begin
       received.push_back(host_out_data);
+    end
+  end
+
+  // bank pins
+  logic [7:0]   bank_read;
+  logic [7:0]   bank_write;
+  logic [6:0]   bank_read_row [8];
+  logic [6:0]   bank_write_row [8];
+
+  for (genvar k = 0; k < 8; k++) begin : g_bank_pins
+    assign bank_read[k] = dut.banks[k].u_bank.ren_q;
+    assign bank_write[k] = dut.banks[k].u_bank.wen_q;
+    assign bank_read_row[k] = dut.banks[k].u_bank.raddr_q;
+    assign bank_write_row[k] = dut.banks[k].u_bank.waddr_q;
+  end
+
+  // butterfly path, from the edge that sets the read pins of an item to the edge that sets its write pins
+  bit           timing_items = 1'b0;
+  int unsigned  read_edges [$];
+  logic [31:0]  read_rows [$];
+  int           items_timed = 0;
+  int           items_mismatched = 0;
+  int           path_min = 0;
+  int           path_max = 0;
+  int           path_worst = 0;
+  int           items_total = 0;
+
+  always @(posedge clk) begin
+    logic [31:0] rows_read;
+    logic [31:0] rows_written;
+    int          path;
+    #0.05;
+    rows_read = '0;
+    rows_written = '0;
+    for (int k = 0; k < 8; k++) begin
+      if (bank_read[k]) rows_read[bank_read_row[k][4:0]] = 1'b1;
+      if (bank_write[k]) rows_written[bank_write_row[k][4:0]] = 1'b1;
+    end
+
+    // a written row must match a row of the paired read below the slot bits
+    if (timing_items && |bank_write) begin
+      if (read_edges.size() == 0) begin
+        items_mismatched++;
+      end else begin
+        path = int'(edge_count - read_edges.pop_front());
+        if ((rows_written & ~read_rows.pop_front()) != '0) items_mismatched++;
+        path_min = (items_timed == 0 || path < path_min) ? path : path_min;
+        path_max = (items_timed == 0 || path > path_max) ? path : path_max;
+        items_timed++;
+      end
+    end
+    if (timing_items && |bank_read) begin
+      read_edges.push_back(edge_count);
+      read_rows.push_back(rows_read);
     end
   end
 
@@ -280,10 +335,25 @@ module engine_smoke_tb;
   task automatic run(input int opcode, input int modulus, input int src0, input int src1, input int dst,
                      input int aux, input int limit, input string what);
     int cycles;
+    read_edges.delete();
+    read_rows.delete();
+    items_timed = 0;
+    items_mismatched = 0;
+    timing_items = 1'b1;
     command(opcode, modulus, src0, src1, dst, aux);
     wait_done(cycles, what);
-    $display("%s: %0d cycles", what, cycles);
+    timing_items = 1'b0;
+    $display("%s: %0d cycles, bank read to bank write %0d to %0d cycles over %0d items", what, cycles, path_min,
+             path_max, items_timed);
     check(cycles <= limit, $sformatf("%s within %0d cycles", what, limit));
+
+    check(items_timed > 0 && read_edges.size() == 0 && items_mismatched == 0,
+          $sformatf("%s: %0d items written, %0d reads unwritten, %0d writes unpaired", what, items_timed,
+                    read_edges.size(), items_mismatched));
+    check(path_max <= BUTTERFLY_LIMIT, $sformatf("%s: bank read to bank write in %0d cycles, limit %0d", what,
+                                                 path_max, BUTTERFLY_LIMIT));
+    path_worst = path_max > path_worst ? path_max : path_worst;
+    items_total += items_timed;
   endtask
 
   task automatic squeeze_check(input int count, input int first, input string what);
@@ -639,6 +709,8 @@ module engine_smoke_tb;
     unload(2, DSA_A, "slot 2 after resets");
     expect_register(RECOVERED_COUNT, 32'd0, "RECOVERED_COUNT after reset");
 
+    $display("butterfly path: at most %0d cycles from bank read to bank write over %0d items, limit %0d",
+             path_worst, items_total, BUTTERFLY_LIMIT);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

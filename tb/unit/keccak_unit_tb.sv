@@ -2,6 +2,7 @@ module keccak_unit_tb;
 
   localparam int Depth = 1 << 18;
   localparam int Patience = 2000;
+  localparam int PermutationCycles = 24;
 
   logic         clk;
   logic         rst;
@@ -35,6 +36,11 @@ module keccak_unit_tb;
   bit           test_ok;
   logic         held_valid;
   logic [127:0] held_data;
+  int           rounds;
+  int           permutations;
+  int           permutation_errors;
+  int           rounds_min;
+  int           rounds_max;
 
   keccak u_keccak (
     .clk           (clk),
@@ -69,6 +75,28 @@ module keccak_unit_tb;
     end
     held_valid <= out_valid && !out_ready && !init && !rst;
     held_data <= out_data;
+  end
+
+  // permutation length, one round at each edge while busy
+  initial rounds = 0;
+  initial permutations = 0;
+  initial permutation_errors = 0;
+
+  always @(posedge clk) begin
+    if (rst || init) begin
+      rounds = 0;
+    end else if (busy) begin
+      rounds++;
+    end else if (rounds != 0) begin
+      if (rounds != PermutationCycles && permutation_errors == 0) begin
+        $display("cycle %0d: permutation of %0d cycles, expected %0d", cycle, rounds, PermutationCycles);
+      end
+      permutation_errors += int'(rounds != PermutationCycles);
+      rounds_min = (permutations == 0 || rounds < rounds_min) ? rounds : rounds_min;
+      rounds_max = (permutations == 0 || rounds > rounds_max) ? rounds : rounds_max;
+      permutations++;
+      rounds = 0;
+    end
   end
 
   task automatic next_cycle();
@@ -183,6 +211,11 @@ module keccak_unit_tb;
     end
 
     next_cycle();
+    $display("keccak_unit: permutation of %0d to %0d cycles over %0d permutations, %0d required", rounds_min,
+             rounds_max, permutations, PermutationCycles);
+    if (permutations == 0 || permutation_errors != 0) begin
+      failed++;
+    end
     $display("keccak_unit: %0d passed, %0d failed", passed, failed);
     if (failed != 0 || passed == 0) begin
       $fatal(1, "keccak_unit failed");

@@ -2,12 +2,13 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/engine
-mkdir -p "$out"
 cd "$root"
+source_dir=${1:-rtl}
+out=${ENGINE_OUT:-$root/build/engine}
+mkdir -p "$out"
 
 python3 tb/unit/engine_vectors.py "$out/vectors" > /dev/null
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+rtl=$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + f.split("/")[-1] for f in json.load(open("design.json"))["files"]))' "$source_dir")
 
 # the clock gate cell comes from the kit's simulation model
 iverilog -g2012 -Wno-timescale -s engine_smoke_tb -o "$out/engine_smoke.vvp" $rtl tb/fakeregfile_128x64.sv \
