@@ -30,14 +30,6 @@ proc report_eco {name} {
   return $pins
 }
 
-proc extract {name} {
-  global build
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $build/$name.spef
-  read_parasitics $name
-  return [report_eco $name]
-}
-
 # VT twins share their pins and outline, so a VT swap leaves the wires as they are
 proc cell_state {inst} {
   set master [[$inst getMaster] getName]
@@ -56,37 +48,52 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-# parasitics of the routed wires, one rule set for both corners
-define_process_corner -ext_model_index 0 X
-set slew_pins [extract eco_before]
+set wires_before [wire_signatures]
+read_parasitics eco_before
+set slew_pins [report_eco eco_before]
 
 # setup first by VT swaps alone, which need no new wires
 set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
-# every LVT cell on a path within the margin goes to SLVT, until no such path has one left.
 # a swap notifies the global router, which crashes on a routed database unless incremental routing
 # is open. the resizer's own VT swaps rerouted the swapped cells' nets globally and dropped their
 # wires (215 nets in run r3), so the swaps go through replace_cell and the routing stays open
+proc swap_to_slvt {inst} {
+  if {![regsub {_ASAP7_75t_L$} [get_property $inst ref_name] {_ASAP7_75t_SL} twin]} {
+    return 0
+  }
+  if {[get_lib_cells -quiet */$twin] eq ""} {
+    return 0
+  }
+  replace_cell $inst $twin
+  return 1
+}
 global_route -start_incremental
+
+# drivers of nets over their slew limit
+foreach line [split [read_file $build/reports/eco_before.slew.txt] \n] {
+  if {[regexp {^(\S+)\s.*VIOLATED} $line -> name]} {
+    set net [get_nets -of_objects [get_pins $name]]
+    foreach pin [get_pins -of_objects $net] {
+      if {[get_property $pin direction] eq "output"} {
+        swap_to_slvt [$pin instance]
+      }
+    }
+  }
+}
+
+# every LVT cell on a path within the margin, until no such path has one left
 for {set pass 0} {$pass < 20} {incr pass} {
   set changed 0
   foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max $::env(ECO_SETUP_MARGIN)] {
     foreach pin [[$path_end path] pins] {
       set inst [$pin instance]
-      if {$inst eq "NULL" || $inst eq ""} {
-        continue
+      if {$inst ne "NULL" && $inst ne ""} {
+        incr changed [swap_to_slvt $inst]
       }
-      if {![regsub {_ASAP7_75t_L$} [get_property $inst ref_name] {_ASAP7_75t_SL} twin]} {
-        continue
-      }
-      if {[get_lib_cells -quiet */$twin] eq ""} {
-        continue
-      }
-      replace_cell $inst $twin
-      incr changed
     }
   }
   if {$changed == 0} {
@@ -102,16 +109,9 @@ foreach inst [$block getInsts] {
 utl::info FLW 62 "$swapped cells swapped to another VT"
 check_slvt_share
 
-set unwired {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend unwired [$net getName]
-  }
-}
-if {[llength $unwired]} {
-  utl::error FLW 65 "[llength $unwired] nets lost their wires in the VT swaps, such as [lrange $unwired 0 4]"
-}
-set slew_pins [extract eco_swap]
+# VT twins share their pins, so the extracted wires still hold
+check_wires_kept $wires_before
+set slew_pins [report_eco eco_swap]
 elapsed "VT swap"
 
 set closed [expr {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && $slew_pins == 0}]
@@ -210,5 +210,8 @@ detailed_route -output_drc $build/reports/eco.drc.rpt \
 read_guides $build/eco.guide
 elapsed "detailed route"
 
-extract eco_after
+foreach name [dict keys $touched] {
+  dict unset wires_before $name
+}
+check_wires_kept $wires_before
 write_db $build/5_3_eco.odb

@@ -21,7 +21,7 @@ PLACE_VARS = VT_LIST DONT_USE_CELLS PLACE_DONT_USE_CELLS CORE_UTILIZATION ASPECT
   TAP_CELL TAP_DISTANCE SCAN_CHAINS SCAN_FLOP SCAN_EXCLUDE LATE_CLOCK_GATE PLACE_SITE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   MIN_CLOCK_ROUTING_LAYER CLOCK_WIRE_LAYER ROUTING_ADJUSTMENT PLACE_DENSITY PORT_BUFFER TIMING_REWEIGHT_OVERFLOW
 CTS_VARS = $(PLACE_VARS) SLVT_MAX_PCT CTS_ROOT_BUFFER CTS_BUFFERS BANK_CLOCK_BUFFER SETUP_MARGIN HOLD_MARGIN
-ROUTE_VARS = $(CTS_VARS) ROUTE_LAYER_ADJUSTMENTS SLEW_MARGIN CAP_MARGIN DETAIL_ROUTE_ITERATIONS
+ROUTE_VARS = $(CTS_VARS) ROUTE_LAYER_ADJUSTMENTS SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH DETAIL_ROUTE_ITERATIONS
 FINAL_VARS = $(ROUTE_VARS) FILL_CELLS GDS_ALLOW_EMPTY ECO
 settings = $(foreach name,$(1),$(name)=$($(name)))
 
@@ -37,7 +37,7 @@ define run
 @/usr/bin/time -f "$(1) %e s %M KB" -a -o $(LOGS)/times.txt $(2) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
 endef
 
-.PHONY: FORCE flow-check-selftest flow-synth flow-floorplan flow-pdn flow-registers flow-global flow-detail flow-cts \
+.PHONY: FORCE flow-check-selftest flow-wire-check-selftest flow-synth flow-floorplan flow-pdn flow-registers flow-global flow-detail flow-cts \
   flow-global-route flow-detail-route flow-eco flow-final flow-gds ci-flow flow-check
 
 $(STAMPS)/lib.hash: FORCE
@@ -100,10 +100,16 @@ $(FLOW_BUILD)/5_2_route.odb: $(STAMPS)/detail_route.hash
 	@grep "Total wire length\|Total number of vias\|violations" $(LOGS)/detail_route.log | tail -4
 
 $(STAMPS)/eco.hash: $(FLOW_BUILD)/5_2_route.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/layer_rc.tcl flow/eco.tcl $(FUNC_SDC),$(call settings,$(ROUTE_VARS) ECO_REROUTE ECO_SETUP_MARGIN ECO_HOLD_MARGIN))
+	$(call stamp,$< flow/setup.tcl flow/layer_rc.tcl flow/eco_extract.tcl flow/eco.tcl $(FUNC_SDC),$(call settings,$(ROUTE_VARS) ECO_REROUTE ECO_SETUP_MARGIN ECO_HOLD_MARGIN))
 $(FLOW_BUILD)/5_3_eco.odb: $(STAMPS)/eco.hash
+	$(call run,eco_extract,$(OPENROAD) flow/eco_extract.tcl)
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)
 	@cat $(FLOW_BUILD)/reports/eco_before.txt $(FLOW_BUILD)/reports/eco_swap.txt
+
+# the ECO stage's wire check must fail on wires that extraction rewrote
+flow-wire-check-selftest: $(FLOW_BUILD)/5_2_route.odb
+	$(OPENROAD) flow/wire_check_selftest.tcl > $(LOGS)/wire_check_selftest.log 2>&1 || { tail -5 $(LOGS)/wire_check_selftest.log; exit 1; }
+	@grep "rejects" $(LOGS)/wire_check_selftest.log
 
 # the ECO stage runs with ECO = 1
 ROUTED_DB = $(if $(filter 1,$(ECO)),$(FLOW_BUILD)/5_3_eco.odb,$(FLOW_BUILD)/5_2_route.odb)

@@ -168,3 +168,31 @@ proc report_stage {name} {
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $::env(FLOW_BUILD)/reports/$name.paths.txt
   puts "$name: $cells cells, [format %.1f $area] um2"
 }
+
+# a wire's opcode and point counts. extraction rewrites every wire of its session's database and drops the
+# router's end extensions (run r3's corner-spacing and V1 enclosure faults), so a stage that writes a
+# routed database times on the spef of another session and checks that every wire is as it found it
+proc wire_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      dict set signatures [$net getName] [list [$wire length] [$wire count]]
+    }
+  }
+  return $signatures
+}
+
+proc check_wires_kept {before} {
+  set changed {}
+  set after [wire_signatures]
+  dict for {name signature} $before {
+    if {![dict exists $after $name] || [dict get $after $name] ne $signature} {
+      lappend changed $name
+    }
+  }
+  if {[llength $changed]} {
+    utl::error FLW 65 "[llength $changed] routed nets changed or lost their wires, such as [lrange $changed 0 4]"
+  }
+  utl::info FLW 66 "[dict size $before] routed nets kept their wires"
+}
