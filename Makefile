@@ -177,10 +177,11 @@ ff_LIBS = $(FAST_LIB_SOURCES)
 func_SDC = $(FUNC_SDC)
 shift_SDC = $(SHIFT_SDC)
 VIEW_SESSION = HANDOFF=$(HANDOFF) $(OPENROAD) flow/views.tcl
+RUN_RECORDS = $(wildcard runs/*.rst runs/figures/*)
 HANDOFF_FILES = $(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .lef .v .spef $(VIEW_CORNERS:%=_%.lib) _func.sdc _shift.sdc) \
-  $(HANDOFF)/place_registers.py
+  $(HANDOFF)/place_registers.py $(HANDOFF)/integration.rst $(addprefix $(HANDOFF)/,$(RUN_RECORDS))
 
-.PHONY: handoff
+.PHONY: handoff handoff-check handoff-check-selftest
 
 handoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.odb $(HANDOFF)/manifest.sha256
 
@@ -191,10 +192,14 @@ $(VIEWS)/stamps/views.hash: $(FLOW_BUILD)/6_final.odb FORCE
 	$(call stamp,$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef flow/setup.tcl flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) \
 	  $(MACRO_LIB) $(foreach corner,$(VIEW_CORNERS),$($(corner)_LIBS)),$(call settings,DESIGN_NAME VIEW_CORNERS))
 
-# write_timing_model adds the clock port's driving cell to every arc, so the models read func.sdc without it
+# write_timing_model relates arcs only to clocks defined on ports, so the models read func.sdc with the
+# generated axi_clk left out and the AXI registers clocked by clk through their gate. set_driving_cell is
+# left out too, since write_timing_model adds the clock port's driving cell to every arc.
 $(VIEWS)/func_model.sdc: $(VIEWS)/stamps/views.hash
-	@sed '/^\s*set_driving_cell/{:a;/\\$$/{N;ba};d}' $(FUNC_SDC) > $@
-	@if grep -q set_driving_cell $@; then echo "$@ keeps a set_driving_cell"; rm $@; exit 1; fi
+	@sed -e '/^\s*set_driving_cell/{:a;/\\$$/{N;ba};d}' -e '/^\s*create_generated_clock .*axi_clk/{:b;/\\$$/{N;bb};d}' \
+	  -e 's/at_mean_arrival axi_clk\]/at_mean_arrival clk]/' $(FUNC_SDC) > $@
+	@if grep -q '^[^#]*\(set_driving_cell\|create_generated_clock\|axi_clk\b\)' $@; then \
+	  echo "$@ keeps a driving cell or a generated clock"; rm $@; exit 1; fi
 
 # one corner a session, since with several corners loaded the fast model took the slow clock-to-output
 $(HANDOFF)/$(DESIGN_NAME)_%.lib: $(VIEWS)/func_model.sdc
@@ -203,7 +208,6 @@ $(HANDOFF)/$(DESIGN_NAME)_%.lib: $(VIEWS)/func_model.sdc
 	@echo "views $*: $(VIEWS)/logs/views_$*.log"
 	@VIEW_CORNER=$* VIEW_SDC=$< LIB_FILES="$($*_LIBS)" $(VIEW_SESSION) > $(VIEWS)/logs/views_$*.log 2>&1 \
 	  || { tail -30 $(VIEWS)/logs/views_$*.log; exit 1; }
-	@grep "worst slack" $(VIEWS)/logs/views_$*.log | sed 's/^/views $*: /'
 
 $(HANDOFF)/$(DESIGN_NAME)_%.sdc: $(VIEWS)/stamps/views.hash
 	@mkdir -p $(@D) $(VIEWS)/logs
@@ -212,6 +216,13 @@ $(HANDOFF)/$(DESIGN_NAME)_%.sdc: $(VIEWS)/stamps/views.hash
 	@VIEW_MODE=$* VIEW_SDC=$($*_SDC) LIB_FILES="$(ss_LIBS)" $(VIEW_SESSION) > $(VIEWS)/logs/sdc_$*.log 2>&1 \
 	  || { tail -30 $(VIEWS)/logs/sdc_$*.log; exit 1; }
 	@grep "worst slack" $(VIEWS)/logs/sdc_$*.log | sed 's/^/constraints $*: /'
+
+# the abstract is opened at every pin, so the chip reaches the signal pins from outside and the M7 straps from M8
+$(HANDOFF)/$(DESIGN_NAME).lef: $(FLOW_BUILD)/6_final.odb flow/abstract.tcl
+	@mkdir -p $(@D) $(VIEWS)/logs
+	@echo "abstract: $(VIEWS)/logs/abstract.log"
+	@HANDOFF=$(HANDOFF) $(OPENROAD) flow/abstract.tcl > $(VIEWS)/logs/abstract.log 2>&1 \
+	  || { tail -30 $(VIEWS)/logs/abstract.log; exit 1; }
 
 $(HANDOFF)/$(DESIGN_NAME).gds: $(FLOW_BUILD)/6_final.gds
 	@mkdir -p $(@D)
@@ -225,5 +236,49 @@ $(HANDOFF)/place_registers.py: scripts/place_registers.py
 	@mkdir -p $(@D)
 	cp $< $@
 
+$(HANDOFF)/integration.rst: doc/integration.rst
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/runs/%: runs/%
+	@mkdir -p $(@D)
+	cp $< $@
+
 $(HANDOFF)/manifest.sha256: $(HANDOFF_FILES)
-	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_FILES)) > manifest.sha256
+	cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)) > manifest.sha256
+
+# the package as the chip reads it: the abstract's pins, and each model timed as a cell against the
+# netlist and SPEF under the package's functional SDC; every check runs, whatever the others find
+MODEL_CHECK = $(VIEWS)/model_check
+
+handoff-check:
+	@failed=0; \
+	$(PYTHON) scripts/check_abstract_lef.py $(HANDOFF)/$(DESIGN_NAME).lef --tech $(TECH_LEF) \
+	  --netlist $(HANDOFF)/$(DESIGN_NAME).v || failed=1; \
+	$(foreach corner,$(VIEW_CORNERS),$(PYTHON) scripts/check_timing_model.py --corner $(corner) \
+	  --model $(HANDOFF)/$(DESIGN_NAME)_$(corner).lib --netlist $(HANDOFF)/$(DESIGN_NAME).v \
+	  --spef $(HANDOFF)/$(DESIGN_NAME).spef --sdc $(HANDOFF)/$(DESIGN_NAME)_func.sdc \
+	  --libs "$($(corner)_LIBS) $(MACRO_LIB)" --out $(MODEL_CHECK) || failed=1;) \
+	exit $$failed
+
+# the abstract of the final stage, whose obstruction covers every pin, an abstract with an M8 obstruction,
+# and the slow model without the arcs of s_axi_awvalid; the last reuses the netlist's slacks of handoff-check
+handoff-check-selftest:
+	@mkdir -p $(VIEWS)/selftest
+	@if $(PYTHON) scripts/check_abstract_lef.py $(FLOW_BUILD)/6_final.lef --tech $(TECH_LEF) --netlist $(HANDOFF)/$(DESIGN_NAME).v \
+	  > $(VIEWS)/selftest/lef_covered.log 2>&1; then echo "check_abstract_lef.py passed pins under the obstruction"; exit 1; fi
+	@grep -q "^FAIL  .*: no shape on the edge clear of the obstruction" $(VIEWS)/selftest/lef_covered.log
+	@grep "^FAIL: " $(VIEWS)/selftest/lef_covered.log | sed 's/^/abstract of the final stage: /'
+	@sed 's/^  OBS$$/&\n    LAYER M8 ;\n     RECT  0 0 10 10 ;/' $(HANDOFF)/$(DESIGN_NAME).lef > $(VIEWS)/selftest/m8.lef
+	@if $(PYTHON) scripts/check_abstract_lef.py $(VIEWS)/selftest/m8.lef --tech $(TECH_LEF) --netlist $(HANDOFF)/$(DESIGN_NAME).v \
+	  > $(VIEWS)/selftest/lef_m8.log 2>&1; then echo "check_abstract_lef.py passed an M8 obstruction"; exit 1; fi
+	@grep "^FAIL  M8: 1 obstructions" $(VIEWS)/selftest/lef_m8.log | sed 's/^/abstract with an M8 obstruction: /' | grep .
+	@awk 'index($$0, "pin(\"s_axi_awvalid\")") { print; print "      direction : input;"; skip = 1; next } \
+	  skip && /^    }/ { skip = 0 } !skip' $(HANDOFF)/$(DESIGN_NAME)_ss.lib > $(VIEWS)/selftest/$(DESIGN_NAME)_ss.lib
+	@if cmp -s $(HANDOFF)/$(DESIGN_NAME)_ss.lib $(VIEWS)/selftest/$(DESIGN_NAME)_ss.lib; then echo "no arc to remove"; exit 1; fi
+	@mkdir -p $(VIEWS)/selftest/model && cp $(MODEL_CHECK)/netlist_ss.txt $(VIEWS)/selftest/model/
+	@if $(PYTHON) scripts/check_timing_model.py --corner ss --model $(VIEWS)/selftest/$(DESIGN_NAME)_ss.lib \
+	  --netlist $(HANDOFF)/$(DESIGN_NAME).v --spef $(HANDOFF)/$(DESIGN_NAME).spef --sdc $(HANDOFF)/$(DESIGN_NAME)_func.sdc \
+	  --libs "$(ss_LIBS) $(MACRO_LIB)" --out $(VIEWS)/selftest/model --reuse > $(VIEWS)/selftest/model.log 2>&1; \
+	  then echo "check_timing_model.py passed a model without the arcs of s_axi_awvalid"; exit 1; fi
+	@grep "^FAIL  s_axi_awvalid: no \(setup\|hold\) arc" $(VIEWS)/selftest/model.log | sed 's/^/model without an arc: /' | grep .

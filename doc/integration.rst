@@ -3,6 +3,8 @@ Cozad-NTT integration notes
 
 Cozad-NTT is hardened flat as one block, ``cozad_ntt``, on ASAP7 for 1.2 GHz at the slow corner (SS, 0.63 V, 100 C). The die measures 195.048 x 122.580 um, with a 1.08 um margin around the core on every side (Cozad-NTT design specification, Floorplan). The chip places eight instances, one beside each core, and abuts each block with its L2 neighbors so that the through bus passes straight from ``l2_in`` to ``l2_out``. The block occupies M1 to M7 and leaves M8 and M9 to the chip. Its ports, registers and commands are specified in the Cozad-NTT interface, and its structure in the Cozad-NTT design specification.
 
+Figures in these notes come from run r3 unless another run is named. Run r3 did not pass sign-off, and its record lists what failed (Runs, r3).
+
 Views
 -----
 
@@ -19,7 +21,7 @@ Views
      - the final DEF streamed by KLayout with the standard-cell GDS
    * - ``cozad_ntt.lef``
      - abstract
-     - ``write_abstract_lef`` of the final database, with every occupied layer blocked over the whole outline
+     - ``write_abstract_lef`` of the final database, its obstructions opened at every pin (see Abstract)
    * - ``cozad_ntt.v``
      - netlist
      - ``write_verilog`` of the final database
@@ -28,18 +30,103 @@ Views
      - OpenRCX with the platform's extraction rules
    * - ``cozad_ntt_ss.lib``, ``cozad_ntt_tt.lib``, ``cozad_ntt_ff.lib``
      - timing models
-     - ``write_timing_model`` at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), in the functional mode
+     - ``write_timing_model`` at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), in the functional mode (see Timing models)
    * - ``cozad_ntt_func.sdc``, ``cozad_ntt_shift.sdc``
      - constraints
      - ``write_sdc`` after reading each mode's SDC on the final database with its SPEF at SS
    * - ``place_registers.py``
      - placement script
      - places and fixes the Keccak state registers, the bank operand and result registers and the through-bus ranks by netlist name, for any rerun of the block's placement
+   * - ``integration.rst``, ``runs/*.rst``, ``runs/figures/*``
+     - notes and run records
+     - these notes, and the record of every run with its figures
 
-ASAP7 has one extraction rule set for all corners, so one SPEF serves the three timing models. The models are built without the SDC's driving cells, so each arc starts at the block's pin and the chip adds its own drivers. Both SDC files hold the port delays resolved against this layout, each with the register pin that it counts from. The abstract blocks M1 to M7 over the whole outline, pin shapes included, so the chip reaches the signal pins at the die edge and the supply pins only by vias from M8.
+ASAP7 has one extraction rule set for all corners, so one SPEF serves the three timing models. Both SDC files hold the port delays resolved against this layout, each with the register pin that it counts from. A hand-off is identified by the sums in its manifest, and a figure holds for it only when it comes from the run that built it.
 
-Clocks and resets
------------------
+``make handoff-check`` checks the package as the chip reads it (see Abstract and Timing models), and ``make handoff-check-selftest`` shows that each check fails on a bad input.
+
+Pins
+----
+
+All signal pins sit on the die edge, each a 0.024 x 0.192 um shape, 0.096 um apart on the south, west and east edges and 0.192 um apart on the north edge. The chip's clock tree reaches ``clk`` from the south, and the through bus needs the neighbors at the same height on the west and east edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Placement
+   * - north
+     - M5
+     - ``host_in_*``, ``host_out_*``, ``mc_*``
+     - from x = 143.5 to 193.8 um, in the order ``host_in_valid``, ``host_in_ready``, ``host_in_data``, ``host_out_valid``, ``host_out_ready``, ``host_out_data``, ``mc_done``, ``mc_error_fatal``, ``mc_error_recovered``
+   * - south
+     - M5
+     - ``clk``, ``rst_n``, ``axi_clk_en``, ``s_axi_*``, ``scan_en``, ``test_mode``
+     - from x = 87.0 to 97.7 um, ``clk`` at 97.548 um (the middle of the core width), the AXI port to its west and ``scan_en`` and ``test_mode`` to its east
+   * - south
+     - M5
+     - ``scan_in[i]``, ``scan_out[i]``
+     - near 1/4 and 3/4 of the i-th sixteenth of the core width, counted from the west
+   * - west
+     - M4
+     - ``l2_in[295:0]``
+     - from y = 55.308 to 83.628 um, bit 0 lowest, 0.096 um apart, centred on the bank row
+   * - east
+     - M4
+     - ``l2_out[295:0]``
+     - ``l2_out[i]`` at the height of ``l2_in[i]``
+
+Through-bus pairing follows from the heights. ``l2_out[i]`` of one block abuts ``l2_in[i]`` of its east neighbor at the same y, on the same layer, so the chip needs no wire between abutted blocks. ``l2_out`` equals ``l2_in`` of two ``clk`` cycles earlier, so a chain of n blocks delays the bus by 2n cycles.
+
+Abstract
+--------
+
+``write_abstract_lef -bloat_occupied_layers`` blocks every occupied layer, M1 to M7, over the whole outline, pin shapes included. A router that must overlap a pin shape to connect to it then meets the obstruction, so such a pin is not reachable. The hand-off session (``flow/abstract.tcl``) therefore cuts the obstruction of each layer around the pins on that layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shape
+     - Opening in the obstruction
+   * - signal pin (M4, M5)
+     - the pin shape grown by the layer's minimum spacing (0.024 um), clipped to the outline
+   * - VDD and VSS strap (M7)
+     - the strap itself, so that the chip's vias from M8 land on it
+
+The obstruction stays whole on M1 to M3 and M6, and the abstract holds nothing on V7, M8, V8 and M9. ``scripts/check_abstract_lef.py`` reads the abstract and confirms that every port of the netlist is a pin with a shape on the outline's edge and clear of the obstruction on its own layer by that spacing, that VDD and VSS are pins with M7 shapes outside the obstruction, and that no pin shape or obstruction lies above M7. On run r3's database it finds 592 reachable pins on M4, 407 on M5 and 18 straps of each supply net. It rejects the abstract that the final stage writes (every pin under the obstruction) and one with an added M8 obstruction.
+
+Power
+-----
+
+The block's supply pins are its M7 straps. They are 0.544 um wide and run from y = 1.071 to 121.617 um (VDD) and 121.509 um (VSS), each net at a pitch of 10.8 um, with VDD and VSS alternating 5.4 um apart, 18 straps of each net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Block pins
+     - Centre lines from the die's west edge
+     - Chip straps
+     - Centre lines from the die's south edge
+   * - VDD
+     - M7, vertical
+     - x = 8.48 + 10.8k um
+     - M8, horizontal, 20 um pitch
+     - y = 5 + 20k um
+   * - VSS
+     - M7, vertical
+     - x = 3.08 + 10.8k um
+     - M8, horizontal, 20 um pitch
+     - y = 15 + 20k um
+
+The chip's M8 straps of each net must cross the block at this pitch, six of each net over the die height, and drop a via stack to every M7 strap of the same net that they cross. These 108 crossings of each net are the ideal source points of the block's IR-drop sign-off, whose limit is 3% of the supply per rail inside the block. Run r3 read 2.18% (15.2 mV) on VDD at ``banks[5]`` and 1.85% (12.9 mV) on VSS at ``banks[2]``. The drop of the chip's grid down to the M7 pins adds to these figures and is the chip's budget. With M8 straps only at the block's edges, the M7 straps alone would drop about 91 mV (Cozad-NTT design specification, Power grid).
+
+On run r3's workload at TT the block draws 107 mW: 77.7 mW internal, 16.2 mW switching and 1.2 mW leakage, of which 64.7 mW is in the eight banks and 9.7 mW in the clock network. The workload runs 5,893 ns and takes 631 nJ. The activity comes from a simulation without cell delays, so glitch power is left out.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -48,26 +135,42 @@ Clocks and resets
      - Edge
      - Chip provides
    * - ``clk``
-     - south, middle of the edge
+     - south
      - 1.2 GHz (833.3 ps) in functional operation, at most 100 MHz in scan shift
    * - ``axi_clk_en``
      - south
      - high in alternate ``clk`` cycles, timed on ``clk``, toggling during an AXI reset too
-   * - ``rst_n``
-     - south
-     - asynchronous, low for at least 8 ``clk`` cycles
-   * - ``s_axi_aresetn``
-     - south
-     - asynchronous, low for at least 4 ``axi_clk`` cycles
 
-``clk`` is the block's only clock input. The AXI clock ``axi_clk`` is made inside the block by a clock gate on ``clk`` whose enable is ``axi_clk_en`` registered, so ``axi_clk`` rises at the ``clk`` edge after the one that samples ``axi_clk_en`` high and runs at 600 MHz. The chip's AXI master must be clocked on those same edges, since the AXI ports are timed on ``axi_clk`` as a clock synchronous to ``clk``. In scan shift the gate is held open and ``axi_clk`` equals ``clk``.
+``clk`` is the block's only clock input. The AXI clock ``axi_clk`` is made inside the block by a clock gate on ``clk`` (``u_clk_rst.u_axi_gate.u_icg``) whose enable is ``axi_clk_en`` registered in ``axi_clk_en_q``. When ``axi_clk_en`` is sampled high at ``clk`` edge n, ``axi_clk`` rises at edge n + 1, so it runs at 600 MHz on every second ``clk`` edge. ``axi_clk_en`` has an input delay of 375 ps at most and 0 ps at least against ``clk``, like the host inputs. The chip's AXI master must be clocked on the ``clk`` edges at which ``axi_clk`` rises. In scan shift the gate is held open and ``axi_clk`` equals ``clk``.
 
-Each reset is synchronized inside the block on assertion and release, so the chip may drive both asynchronously. Inside the block each reset pin reaches its synchronizer within one period of that synchronizer's clock, and neither has a hold check.
+The insertion delay is the mean arrival of the clock at the block's registers, counted from the ``clk`` pin with the ``BUFx4_ASAP7_75t_R`` that the SDC puts on it. Each timing model also carries the least and greatest arrival at any register as the minimum and maximum clock-tree path of ``clk``, counted from the pin with an ideal edge, for the rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean arrival, ``clk`` registers (ps)
+     - Mean arrival, ``axi_clk`` registers (ps)
+     - Model clock-tree path, min to max (ps)
+   * - SS
+     - 254.1
+     - 211.1
+     - 153.2 to 270.3
+   * - TT
+     - 189.4
+     - 143.2
+     - 109.6 to 208.5
+   * - FF
+     - 155.4
+     - 106.9
+     - 85.2 to 175.1
+
+Port registers lie within 30 ps of their clock's mean (30.4 ps at SS for ``clk`` and 3.5 ps for ``axi_clk``).
 
 Port budgets
 ------------
 
-The functional SDC gives each port an external delay that counts from the clock's mean arrival at the block's port registers, not from the edge at the ``clk`` pin. The delays therefore hold when the chip balances its clock tree to the block's registers, using the insertion delay that the timing models carry as the minimum and maximum clock-tree path of ``clk``. The chip's share of each cycle is the delay below, and the block's share is the rest of the period less 25 ps of setup uncertainty.
+The functional SDC gives each port an external delay that counts from the clock's mean arrival at the block's registers, not from the edge at the ``clk`` pin. The delays therefore hold when the chip balances its clock tree to the block's registers, with its own launching and capturing registers at the insertion delay above. The chip's share of each cycle is the delay below, and the block's share is the rest of the period less 25 ps of setup uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -111,64 +214,56 @@ The functional SDC gives each port an external delay that counts from the clock'
 
 The minimum input and output delays are 0 ps. The budgets assume a ``BUFx4_ASAP7_75t_R`` driving each input and a load of 5 fF on each output, with 5% on-chip variation on cells and wires and 10% on the banks. In scan shift the scan ports have 4,000 ps of a 10 ns period, and the other ports keep their functional budgets.
 
-Pins
-----
+The AXI ports count from the mean arrival of ``axi_clk``, which lies about 43 ps before that of ``clk`` at SS. In the timing models their arcs are written against ``clk`` (see Timing models), so the chip times them against ``clk`` with a multicycle of two ``clk`` cycles for setup and one back for hold, which is the AXI master's own relation to ``clk``. For an instance named ``u_ntt``:
 
-All signal pins sit on the die edge. The chip's clock tree reaches ``clk`` from the south, and the through bus needs the neighbors at the same height on the west and east edges.
+.. code-block:: tcl
 
-.. list-table::
-   :header-rows: 1
+   set_multicycle_path -setup 2 -through [get_pins {u_ntt/s_axi_*}]
+   set_multicycle_path -hold 1 -through [get_pins {u_ntt/s_axi_*}]
 
-   * - Edge
-     - Layer
-     - Ports
-     - Placement
-   * - north
-     - M5
-     - ``host_in_*``, ``host_out_*``, ``mc_*``
-     - over the east half of the edge
-   * - south
-     - M5
-     - ``clk``, ``rst_n``, ``axi_clk_en``, ``s_axi_*``, ``scan_en``, ``test_mode``
-     - at two-track steps around ``clk``, which sits at the middle of the core width, with the AXI port to its west and ``scan_en`` and ``test_mode`` to its east
-   * - south
-     - M5
-     - ``scan_in[i]``, ``scan_out[i]``
-     - near 1/4 and 3/4 of the i-th sixteenth of the core width, counted from the west
-   * - west
-     - M4
-     - ``l2_in[295:0]``
-     - bit 0 lowest, 0.096 um apart, centred on the bank row
-   * - east
-     - M4
-     - ``l2_out[295:0]``
-     - ``l2_out[i]`` at the height of ``l2_in[i]``
-
-Power
------
-
-The block's supply pins are its M7 straps. They are 0.544 um wide and run the full core height, each net at a pitch of 10.8 um, with VDD and VSS alternating 5.4 um apart.
+Resets
+------
 
 .. list-table::
    :header-rows: 1
 
-   * - Net
-     - Block pins
-     - Centre lines from the die's west edge
-     - Chip straps
-     - Centre lines from the die's south edge
-   * - VDD
-     - M7, vertical
-     - x = 8.48 + 10.8k um
-     - M8, horizontal, 20 um pitch
-     - y = 5 + 20k um
-   * - VSS
-     - M7, vertical
-     - x = 3.08 + 10.8k um
-     - M8, horizontal, 20 um pitch
-     - y = 15 + 20k um
+   * - Port
+     - Edge
+     - Minimum low time
+     - Takes effect and is released
+   * - ``rst_n``
+     - south
+     - 8 ``clk`` cycles
+     - at the 5th rising ``clk`` edge after the pin falls, and after it rises
+   * - ``s_axi_aresetn``
+     - south
+     - 4 ``axi_clk`` cycles, with ``axi_clk_en`` toggling
+     - at the 2nd rising ``axi_clk`` edge after the pin falls, and after it rises
 
-The chip's M8 straps of each net must cross the block at this pitch, six of each net over the die height, and drop a via stack to every M7 strap of the same net that they cross. These crossings are the source points of the block's IR-drop sign-off, whose limit is 3% of the supply per rail inside the block. The drop of the chip's grid down to the M7 pins is the chip's budget. With M8 straps only at the block's edges, the M7 straps alone would drop about 91 mV (Cozad-NTT design specification, Power grid). The same section estimates the block's power at about 104 mW, which is not a sign-off figure.
+Each reset is synchronized inside the block on assertion and release, so the chip may drive both asynchronously. Inside the block each reset pin reaches its synchronizer within one period of that synchronizer's clock (833.3 ps for ``rst_n``, 1,666.7 ps for ``s_axi_aresetn``), and neither has a hold check.
+
+``rst_n`` alone resets the ``clk`` domain. The running command is abandoned with its destination slot partly written, the registers take their reset values and ``mc_error_fatal`` falls. While the domain is in reset ``host_in_ready``, ``host_out_valid`` and the ``mc_`` lines are low, and the AXI slave keeps running and answers with SLVERR any access that it cannot perform. ``s_axi_aresetn`` alone resets the AXI slave, which drops an access in progress without a response. The ``clk`` domain is not affected. ``axi_clk`` keeps running during either reset as long as ``axi_clk_en`` toggles. The Cozad-NTT interface, section Resets, gives the cycle-exact behavior.
+
+Machine check
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Behavior
+     - Output delay (ps)
+   * - ``mc_done``
+     - one-cycle pulse when a command completes
+     - 300
+   * - ``mc_error_recovered``
+     - one-cycle pulse when an error was recovered by a replay
+     - 300
+   * - ``mc_error_fatal``
+     - high from an uncorrectable error until ``rst_n``
+     - 300
+
+The three lines come from registers on ``clk`` and are low while the ``clk`` domain is in reset. The chip's machine-check logic samples them on ``clk``.
 
 Scan
 ----
@@ -193,11 +288,154 @@ Every register but the reset synchronizers is on one of 16 chains from ``scan_in
 
 The chains are stitched by location. The scan flops are split into 16 slices of equal count west to east, so chain lengths differ by at most one flop, and chain i runs up the west half of slice i and down its east half, starting with its ``axi_clk`` registers. The frozen netlist has 8,404 scan flops, so chains 3, 7, 11 and 15 hold 526 and the other twelve 525. The netlist gives the order. Each scan pin has a buffer beside it, and the chains have no lockup latches. The shift SDC times the chains at 10 ns with the same uncertainty and derates as the functional mode.
 
-Limits of the views
--------------------
+Timing models
+-------------
 
-The bank macro ``fakeregfile_128x64`` has a single typical view, which every corner uses with a 10% derate in place of 5%. Figures that rest on it, such as the bank read and write paths, the hold margin at the bank inputs and the bank power, are estimates at SS and FF. The macro has no layout, so its instances in ``cozad_ntt.gds`` are empty cells that the chip's library must fill.
+``write_timing_model`` relates an arc only to a clock defined on a port. The model session therefore reads the functional SDC without the generated clock ``axi_clk``, so that ``clk`` reaches the AXI registers through their clock gate, and without ``set_driving_cell``, which the command would add to every arc. Each model is written in a session of its own corner. Every signal port with a timed path then has arcs against ``clk``, the AXI ports, ``s_axi_aresetn`` and the ``scan_in`` pins of chains that start at an ``axi_clk`` register included. ``scan_en`` and ``test_mode`` are held at 0 in the functional mode and have no arcs. ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` are constant and the unused ``s_axi_awaddr``, ``s_axi_araddr`` and ``s_axi_wdata`` bits reach no register, so they have none either. VDD and VSS are plain input pins.
 
-The timing models have no arcs for the ports timed on ``axi_clk``, since ``write_timing_model`` makes none for a clock generated inside the block. The AXI4-Lite ports, ``s_axi_aresetn`` and the ``scan_in`` pins whose chain starts at an ``axi_clk`` register are therefore bare pins in the models, and the chip times them with the netlist, the SPEF and the functional SDC. ``scan_en`` and ``test_mode`` are held at 0 in the models and have no arcs either. The models list VDD and VSS as plain input pins.
+``scripts/check_timing_model.py`` times the block as a cell of its model in a wrapper netlist, under the port constraints of the package's functional SDC, and compares each port's worst setup and hold slack with the timing of the netlist and SPEF under that SDC. In the wrapper a delay that counts from a register pin of the block is replaced by a number, the delay plus that pin's clock arrival in the netlist (late for a maximum, early for a minimum). Ports on ``axi_clk`` move to ``clk`` with the multicycle above. The derates are left out of the wrapper, since the model stands for the derated block. The check fails when a port that the netlist times has no arc in the model, or when the model's slack reads more than 5 ps above the netlist's or more than 25 ps below it.
 
-The figures in the project overview (Cozad-NTT, Targets and results) come from named runs, which the run records (Runs) list with their RTL commit and the stage that each reached. They describe those runs. A hand-off is identified by the sums in its manifest, and a figure holds for it only when it comes from the run that built it.
+.. list-table:: Worst slack of each port group at SS (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - Model
+     - Netlist and SPEF
+     - Model less netlist
+   * - host inputs
+     - setup
+     - 34.4
+     - -1.6
+     - +32.0 to +37.0
+   * - host inputs
+     - hold
+     - 36.2
+     - 24.3
+     - +10.1 to +16.9
+   * - host outputs
+     - setup
+     - 179.8
+     - 166.7
+     - +4.7 to +13.7
+   * - host outputs
+     - hold
+     - 107.8
+     - 61.2
+     - +45.5 to +131.7
+   * - ``mc_*``
+     - setup
+     - 220.4
+     - 205.6
+     - +13.5 to +16.7
+   * - ``mc_*``
+     - hold
+     - 286.6
+     - 213.4
+     - +63.6 to +92.7
+   * - ``axi_clk_en``
+     - setup
+     - 284.9
+     - 262.3
+     - +22.6 to +22.6
+   * - ``axi_clk_en``
+     - hold
+     - 65.4
+     - 49.9
+     - +15.6 to +15.6
+   * - ``l2_in``
+     - setup
+     - 54.9
+     - 17.8
+     - +24.7 to +37.1
+   * - ``l2_in``
+     - hold
+     - 71.4
+     - 53.9
+     - +15.5 to +28.0
+   * - ``l2_out``
+     - setup
+     - 229.2
+     - 220.8
+     - +6.5 to +8.4
+   * - ``l2_out``
+     - hold
+     - 139.8
+     - 93.0
+     - +46.4 to +50.1
+   * - ``scan_in``
+     - setup
+     - 219.4
+     - 204.8
+     - +13.5 to +24.4
+   * - ``scan_in``
+     - hold
+     - 55.8
+     - 40.8
+     - +15.1 to +21.4
+   * - ``scan_out``
+     - setup
+     - 273.1
+     - 258.0
+     - +11.7 to +15.2
+   * - ``scan_out``
+     - hold
+     - 118.5
+     - 79.4
+     - +39.1 to +46.0
+   * - AXI inputs
+     - setup
+     - 513.8
+     - 503.9
+     - -11.2 to +9.9
+   * - AXI inputs
+     - hold
+     - 29.1
+     - 29.3
+     - -0.7 to +2.9
+   * - AXI outputs
+     - setup
+     - 772.1
+     - 753.8
+     - +11.1 to +18.2
+   * - AXI outputs
+     - hold
+     - 132.6
+     - 87.5
+     - +40.6 to +125.6
+   * - ``rst_n``
+     - setup
+     - 715.5
+     - 510.3
+     - +205.2 to +205.2
+   * - ``s_axi_aresetn``
+     - setup
+     - 1552.2
+     - 1383.7
+     - +168.5 to +168.5
+
+At TT and FF the model is optimistic at the same ports, by less. The host inputs read up to 28.6 ps (TT) and 23.5 ps (FF) high on setup, the host outputs up to 111.6 and 100.9 ps high on hold, and ``rst_n`` 160.8 and 136.9 ps high. No port of the netlist lacks an arc at any corner.
+
+The models fail this check. They are optimistic in three ways, which the chip must cover until the models are built otherwise:
+
+1. ``write_timing_model`` leaves out the on-chip variation derates. A setup constraint then lacks 5% of the data path and of the capture clock path, up to 37 ps at SS on the host inputs and ``l2_in``, and a clock-to-output arc lacks 5% of the launch path.
+2. A clock-to-output arc has one delay table, the late one, which the chip's hold analysis reads as the earliest output change. The outputs' hold slack therefore reads 39 to 132 ps high at SS.
+3. The resets' setup arcs subtract the clock latency to their synchronizers, which the block's ``-ignore_clock_latency`` maximum delay does not credit, so ``rst_n`` and ``s_axi_aresetn`` read 169 to 205 ps high at SS.
+
+Until then the chip times the block's ports from the netlist, the SPEF and ``cozad_ntt_func.sdc`` in place of the models.
+
+Estimates
+---------
+
+The bank macro ``fakeregfile_128x64`` has a single typical view, which every corner uses with a 10% derate in place of 5%. Figures that rest on it are estimates: the bank read and write paths, the hold margin at the bank inputs, the banks' 64.7 mW of the block's power on the workload, the IR drop, which follows from that power, and every SS and FF figure of a path through a bank. The macro has no layout, so its instances in ``cozad_ntt.gds`` are empty cells that the chip's library must fill.
+
+Placement script
+----------------
+
+``place_registers.py`` places the 1,600 Keccak state registers (``u_keccak.state_q[i]``), the 768 bank operand and result registers (``banks[b].u_bank.rdata_q[i]`` and ``wdata_q[i]``) and the 592 through-bus rank registers (``u_l2.rank1_q[i]`` and ``rank2_q[i]``) on their sites and fixes them (FIRM). It runs in OpenROAD's Python on a database that holds the new netlist after the floorplan and power grid, with the bank macros and the pins placed, and before global placement:
+
+.. code-block:: sh
+
+   NORTH_TIER=35 openroad -python -exit place_registers.py 2_2_pdn.odb 3_1_registers.odb
+
+``NORTH_TIER`` is the height of the north tier in um. The script finds the registers by name, so the new netlist must keep these names. It prints how many of each group it placed and how far the worst one landed from its target, and stops without writing the database when it finds no Keccak or bank registers. Legalization and sizing must keep the fixed registers on their sites, and each must lie within 2 um of its site after detailed placement (Cozad-NTT design specification, Floorplan).

@@ -32,15 +32,19 @@ if {[regexp {[^\n]*(not found|no valid objects)[^\n]*} $text line]} {
   utl::error FLW 71 "$sdc names what the netlist lacks: $line"
 }
 set_propagated_clock [all_clocks]
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 
 set name $::env(DESIGN_NAME)
 set handoff $::env(HANDOFF)
 if {[info exists ::env(VIEW_MODE)]} {
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
   write_sdc -no_timestamp -digits 3 $handoff/${name}_$::env(VIEW_MODE).sdc
 } else {
-  # the models read func.sdc without set_driving_cell, which write_timing_model would add to every arc
+  # write_timing_model relates arcs only to clocks defined on ports, so the model SDC drops the generated
+  # axi_clk and clk reaches the AXI registers through their gate. Paths between the AXI registers and
+  # the clk registers then read one clk cycle short, so this session reports no slack.
+  # The model SDC has no set_driving_cell either, which write_timing_model would add to every arc.
   set corner $::env(VIEW_CORNER)
   write_timing_model -library_name ${name}_$corner -cell_name $name $handoff/${name}_$corner.lib
+  utl::info FLW 73 "$corner model written"
 }
