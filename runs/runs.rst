@@ -156,3 +156,13 @@ One row per run that decided something. Slack figures are at the slow corner (SS
      - 0 (router); sign-off routing check 9,945, DRC 22,151 in 52 windows
      - 85,288
      - 11,623
+   * - `d1 <d1-eco-wires.rst>`_ (r3's routed database)
+     - 4e3e2e3
+     - ECO stage repaired: extraction in its own session, wire check
+     - -0.2
+     - -0.0002
+     - +3.5 (ECO stage's SPEF)
+     - not run
+     - 0 (sign-off routing check, against 9,929 on r3's ECO database)
+     - 85,288
+     - 11,623
