@@ -146,7 +146,8 @@ def write_wrapper_sdc(commands, arrivals, path):
 
     A delay with a reference pin counts from that pin's clock arrival, late for a max delay and early for a
     min delay, as in the netlist. Ports timed on axi_clk move to clk with a two-cycle setup, the AXI
-    master's own relation to clk. The derates are left out, since the model's arcs already carry them."""
+    master's own relation to clk. The derates are left out, so the comparison shows what the arcs carry
+    without the chip's own derates."""
     axi_inputs, axi_outputs = [], []
     lines = []
     for command in commands:
