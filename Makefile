@@ -3,7 +3,7 @@ PYTHON ?= python3
 THREADS ?= 4
 SIGNOFF_CONFIG := signoff/cozad_ntt.toml
 
-.PHONY: all model-test map-proof cases unit unit-bfu unit-rom unit-keccak unit-axi unit-l2 unit-bank xcheck xcheck-selftest bench bench-ci mutants coverage early ci signoff
+.PHONY: all model-test map-proof cases unit unit-bfu unit-rom unit-keccak unit-axi unit-l2 unit-bank unit-engine xcheck xcheck-selftest bench bench-ci mutants coverage early ci ci-tests signoff
 
 all: ci
 
@@ -28,7 +28,17 @@ bench-ci:
 early: flow-global
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_2_global.odb -j $(THREADS) --out build/signoff/early
 
-ci: model-test map-proof cases unit xcheck xcheck-selftest bench-ci ci-flow early
+# the flow keeps THREADS, so that placement repeats exactly, and the simulations beside it run one at a time
+# on CI_TEST_THREADS
+CI_JOBS ?= 4
+CI_TEST_THREADS ?= 4
+
+ci:
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-flow early ci-tests
+
+.NOTPARALLEL: ci-tests
+ci-tests: override THREADS = $(CI_TEST_THREADS)
+ci-tests: model-test map-proof cases unit xcheck xcheck-selftest bench-ci
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
@@ -41,7 +51,7 @@ UNIT := build/unit
 VERILATOR_UNIT = verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style
 ICG_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-unit: unit-bfu unit-rom unit-keccak unit-axi unit-l2 unit-bank
+unit: unit-bfu unit-rom unit-keccak unit-axi unit-l2 unit-bank unit-engine
 
 unit-bfu:
 	@mkdir -p $(UNIT)
@@ -73,6 +83,10 @@ unit-bank:
 	@mkdir -p $(UNIT)
 	iverilog -g2012 -s fakeregfile_unit_tb -o $(UNIT)/bank.vvp tb/unit/fakeregfile_unit_tb.sv tb/fakeregfile_128x64.sv
 	vvp -n $(UNIT)/bank.vvp | tail -2
+
+# the whole engine on a few commands, with the butterfly path from bank read to bank write timed
+unit-engine:
+	bash tb/unit/run_engine_smoke.sh
 
 # four-state simulation: no control output unknown after reset
 xcheck:

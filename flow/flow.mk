@@ -38,7 +38,7 @@ define run
 endef
 
 .PHONY: FORCE flow-check-selftest flow-wire-check-selftest flow-synth flow-floorplan flow-pdn flow-registers flow-global flow-detail flow-cts \
-  flow-global-route flow-detail-route flow-eco flow-final flow-gds ci-flow flow-check
+  flow-global-route flow-detail-route flow-eco flow-final flow-gds ci-flow flow-check global-check-selftest
 
 $(STAMPS)/lib.hash: FORCE
 	$(call stamp,$(LIB_SOURCES) scripts/prepare_liberty.py,$(call settings,$(LIB_VARS)))
@@ -147,11 +147,20 @@ flow-eco: $(FLOW_BUILD)/5_3_eco.odb
 flow-final: $(FLOW_BUILD)/6_final.odb
 flow-gds: $(FLOW_BUILD)/6_final.gds
 
-# macro keep-outs are judged on the legal placement
-CHECK_DB ?= $(FLOW_BUILD)/3_3_detail.odb
-flow-check: $(CHECK_DB)
-	$(call run,check_floorplan,$(OPENROAD_PYTHON) scripts/check_floorplan.py $(CHECK_DB))
+# CI stops at global placement. Legality, the register sites after legalization and all that follows are judged
+# by the detailed stage and sign-off
+GLOBAL_DB = $(FLOW_BUILD)/3_2_global.odb
+SELFTEST = $(FLOW_BUILD)/selftest
+
+flow-check: $(GLOBAL_DB)
+	$(call run,check_global,env CHECK_DB=$< $(OPENROAD) flow/check_global.tcl)
+	@grep FLW-0034 $(LOGS)/check_global.log
+	$(call run,check_floorplan,$(OPENROAD_PYTHON) scripts/check_floorplan.py $< --global)
 	@grep -v "^\[" $(LOGS)/check_floorplan.log
+	$(call run,check_layout_targets,$(OPENROAD_PYTHON) scripts/check_layout_targets.py $< --ceiling $(PLACED_UTILIZATION_MAX))
+	@grep -v "^\[" $(LOGS)/check_layout_targets.log
+	$(call run,global_register_sites,$(OPENROAD_PYTHON) scripts/check_register_sites.py $(FLOW_BUILD)/3_1_registers.odb $<)
+	@tail -2 $(LOGS)/global_register_sites.log | head -1
 
 # both checks must reject the power-grid database, whose cells are unplaced and whose chains are unstitched
 flow-check-selftest: $(FLOW_BUILD)/2_2_pdn.odb $(FLOW_BUILD)/3_1_registers.odb
@@ -162,9 +171,68 @@ flow-check-selftest: $(FLOW_BUILD)/2_2_pdn.odb $(FLOW_BUILD)/3_1_registers.odb
 	  > $(LOGS)/selftest_sites.log 2>&1; then echo "check_register_sites.py passed a bad database"; exit 1; fi
 	@tail -2 $(LOGS)/selftest_sites.log | head -1 | sed 's/^/check_register_sites.py rejects the unplaced database: /'
 	@{ cat $(FUNC_SDC); echo 'set_false_path -to [get_ports no_such_port]'; } > $(FLOW_BUILD)/selftest.sdc
-	@printf 'source flow/setup.tcl flow/layer_rc.tcl\nread_db $$build/2_2_pdn.odb\nread_constraints\n' > $(FLOW_BUILD)/selftest.tcl
-	@if FUNC_SDC=$(FLOW_BUILD)/selftest.sdc $(OPENROAD) $(FLOW_BUILD)/selftest.tcl > $(LOGS)/selftest_sdc.log 2>&1; \
-	  then echo "read_constraints passed an SDC that names a missing port"; exit 1; fi
-	@grep FLW-0031 $(LOGS)/selftest_sdc.log | sed 's/^/read_constraints rejects a bad SDC: /'
+	@{ cat $(FUNC_SDC); echo 'set_false_path -through [get_pins no_such_cell/A]'; } > $(FLOW_BUILD)/selftest_pin.sdc
+	@printf 'source flow/setup.tcl\nread_db $$build/2_2_pdn.odb\nread_constraints\n' > $(FLOW_BUILD)/selftest.tcl
+	@for fault in "" _pin; do \
+	  if FUNC_SDC=$(FLOW_BUILD)/selftest$$fault.sdc $(OPENROAD) $(FLOW_BUILD)/selftest.tcl > $(LOGS)/selftest_sdc$$fault.log 2>&1; \
+	    then echo "read_constraints passed $(FLOW_BUILD)/selftest$$fault.sdc"; exit 1; fi; \
+	  grep "ERROR FLW-0031" $(LOGS)/selftest_sdc$$fault.log | sed 's/^/read_constraints rejects a bad SDC: /' | grep . || exit 1; \
+	done
 
-ci-flow: flow-detail flow-check flow-check-selftest
+# one supply pin cut, one bank moved onto its neighbour with a fixed cell inside it, and the machine-check outputs
+# left without a delay
+define plant_faults
+read_db $$::env(CHECK_DB)
+set block [ord::get_db_block]
+foreach inst [$$block getInsts] {
+  set pin [$$inst findITerm VDD]
+  if {![[$$inst getMaster] isBlock] && $$pin ne "NULL"} {
+    break
+  }
+}
+set net [$$pin getNet]
+$$pin disconnect
+write_db $(SELFTEST)/supply.odb
+$$pin connect $$net
+
+set banks {}
+foreach inst [$$block getInsts] {
+  if {[[$$inst getMaster] isBlock]} {
+    lappend banks [list [lindex [$$inst getLocation] 0] $$inst]
+  }
+}
+lassign [lsort -integer -index 0 $$banks] west neighbour
+set bank [lindex $$neighbour 1]
+$$bank setPlacementStatus PLACED
+$$bank setLocation {*}[[lindex $$west 1] getLocation]
+$$bank setPlacementStatus FIRM
+foreach inst [$$block getInsts] {
+  if {[$$inst getPlacementStatus] eq "FIRM" && ![[$$inst getMaster] isBlock]} {
+    break
+  }
+}
+$$inst setPlacementStatus PLACED
+$$inst setLocation {*}[[lindex $$west 1] getLocation]
+$$inst setPlacementStatus FIRM
+write_db $(SELFTEST)/bank.odb
+endef
+
+global-check-selftest: export PLANT_FAULTS = $(plant_faults)
+global-check-selftest: $(GLOBAL_DB)
+	@mkdir -p $(SELFTEST)
+	@printf '%s\n' "$$PLANT_FAULTS" > $(SELFTEST)/plant_faults.tcl
+	@CHECK_DB=$< $(OPENROAD) $(SELFTEST)/plant_faults.tcl > $(SELFTEST)/plant_faults.log 2>&1 || { tail $(SELFTEST)/plant_faults.log; exit 1; }
+	@sed '/\$$check_outputs$$/d' $(FUNC_SDC) > $(SELFTEST)/unconstrained.sdc
+	@if cmp -s $(FUNC_SDC) $(SELFTEST)/unconstrained.sdc; then echo "no output delay to remove"; exit 1; fi
+	@if CHECK_DB=$< FUNC_SDC=$(SELFTEST)/unconstrained.sdc $(OPENROAD) flow/check_global.tcl > $(SELFTEST)/unconstrained.log 2>&1; \
+	  then echo "check_global.tcl passed outputs without a delay"; exit 1; fi
+	@grep -m1 "unconstrained endpoints" $(SELFTEST)/unconstrained.log | sed 's/^/check_global.tcl rejects an unconstrained output: /' | grep .
+	@if CHECK_DB=$(SELFTEST)/supply.odb $(OPENROAD) flow/check_global.tcl > $(SELFTEST)/supply.log 2>&1; \
+	  then echo "check_global.tcl passed a cut supply pin"; exit 1; fi
+	@grep "ERROR FLW-0033" $(SELFTEST)/supply.log | sed 's/^/check_global.tcl rejects a cut supply pin: /' | grep .
+	@if $(OPENROAD_PYTHON) scripts/check_floorplan.py $(SELFTEST)/bank.odb --global > $(SELFTEST)/bank.log 2>&1; \
+	  then echo "check_floorplan.py passed a bank on its neighbour and a fixed cell in a bank"; exit 1; fi
+	@grep "^FAIL .* clear of" $(SELFTEST)/bank.log | sed 's/^/check_floorplan.py rejects a bank on its neighbour: /' | grep .
+	@grep "^FAIL .* overlaps" $(SELFTEST)/bank.log | sed 's/^/check_floorplan.py rejects a fixed cell in a bank: /' | grep .
+
+ci-flow: flow-check flow-check-selftest global-check-selftest

@@ -1,5 +1,6 @@
 """Hold a placed database and the flow settings to the floorplan and scan targets."""
 
+import argparse
 import fnmatch
 import os
 import re
@@ -105,7 +106,7 @@ def check_outline(report, block, dbu):
                  f"started at {start}%, at most {env('PLACED_UTILIZATION_MAX')}% placed)")
 
 
-def check_macros(report, block, dbu):
+def check_macros(report, block, dbu, global_placement):
     core = block.getCoreArea()
     macros = sorted((i for i in block.getInsts() if i.getMaster().isBlock()), key=lambda i: i.getBBox().xMin())
     report.check(len(macros) == 8, f"{len(macros)} bank macros")
@@ -130,6 +131,7 @@ def check_macros(report, block, dbu):
         soft = [b for b in block.getBlockages() if b.isSoft()
                 and b.getBBox().xMin() <= gap[0] and b.getBBox().xMax() >= gap[1]]
         report.check(len(soft) == 1, f"channel {gap[0] / dbu:.2f}-{gap[1] / dbu:.2f} um kept for registers and hold buffers")
+    movable = set()
     for inst in block.getInsts():
         if inst.getMaster().isBlock() or not inst.isPlaced():
             continue
@@ -137,7 +139,12 @@ def check_macros(report, block, dbu):
         for macro in macros:
             mbox = macro.getBBox()
             if box.xMin() < mbox.xMax() and mbox.xMin() < box.xMax() and box.yMin() < mbox.yMax() and mbox.yMin() < box.yMax():
-                report.check(False, f"{plain(inst.getName())} overlaps {plain(macro.getName())}")
+                if global_placement and not inst.isFixed():
+                    movable.add(inst.getId())
+                else:
+                    report.check(False, f"{plain(inst.getName())} overlaps {plain(macro.getName())}")
+    if global_placement:
+        print(f"note  {len(movable)} movable cells over the banks, left to legalization")
 
 
 def check_pins(report, block, dbu):
@@ -235,13 +242,21 @@ def check_layers(report, block, dbu):
 
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("database")
+    parser.add_argument("--global", dest="global_placement", action="store_true",
+                        help="globally placed: only fixed cells must keep off the banks")
+    args = parser.parse_args()
+    if not os.path.isfile(args.database):
+        sys.exit(f"FAIL: no database {args.database}")
+
     db = odb.dbDatabase.create()
-    odb.read_db(db, sys.argv[1])
+    odb.read_db(db, args.database)
     block = db.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
     report = Report()
     check_outline(report, block, dbu)
-    check_macros(report, block, dbu)
+    check_macros(report, block, dbu, args.global_placement)
     check_pins(report, block, dbu)
     check_chains(report, block)
     check_layers(report, block, dbu)
