@@ -186,5 +186,37 @@ Layout checks
      - A four-state Icarus simulation of the RTL in which no control output is unknown after each reset.
      - a copy of the RTL whose sticky fatal-error register has no reset
 
+Further checks run inside the flow and the hand-off, each with a bad input that it must reject:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Where it runs
+     - What it does
+     - Bad inputs it rejects
+   * - ``flow/check_global.tcl``
+     - ``make ci``, on the globally placed database
+     - Reads both constraints and fails on a constraint that names nothing, a supply pin off VDD and VSS, or an unconstrained endpoint.
+     - an SDC naming a missing port, one naming a missing pin, the SDC without the machine-check output delays, a cell with its VDD pin cut
+   * - ``scripts/check_floorplan.py --global``
+     - ``make ci``
+     - The floorplan and scan targets on the globally placed database: banks, channels, pins, chains and layers, with only fixed cells held off the banks.
+     - the power-grid database, a bank moved onto its neighbour, a fixed register moved into a bank
+   * - wire check of the ECO stage
+     - ``flow/eco.tcl``, ``make flow-wire-check-selftest``
+     - Every routed net keeps the opcode and point counts of its wire through the stage, so that no extraction or swap rewrites the router's wires.
+     - a routed database after ``extract_parasitics``
+   * - ``scripts/check_abstract_lef.py``
+     - ``make handoff-check``
+     - Every signal pin of the abstract has a shape on the outline's edge clear of the obstruction, VDD and VSS have their M7 straps as pins, and nothing lies above M7.
+     - the final stage's abstract with every pin under the obstruction, an abstract with an M8 obstruction
+   * - ``scripts/check_timing_model.py``
+     - ``make handoff-check``
+     - Times each Liberty model as a cell in a wrapper and compares every port's setup and hold slack with the netlist and SPEF under the package's SDC. A port without an arc fails, as does a model more than 5 ps above or 25 ps below the netlist.
+     - the SS model without the arcs of ``s_axi_awvalid``
+
+The timing models fail their check: they read optimistic on most ports, by up to 37 ps on input setup and 132 ps on output hold at SS, because ``write_timing_model`` leaves out the 5% derates and writes one clock-to-output table (Cozad-NTT integration notes, Timing models).
+
 The scan simulation has no delays beyond 100 ps of clock-to-output on the flops, so it proves the chains' wiring, length and polarity, not shift timing, which the sign-off command times in the ``shift`` mode. Port-register skew, clock slew and insertion delay are measured by the sign-off command's clock check, not by a script of the project.
 
