@@ -166,3 +166,13 @@ One row per run that decided something. Slack figures are at the slow corner (SS
      - 0 (sign-off routing check, against 9,929 on r3's ECO database)
      - 85,288
      - 11,623
+   * - `k1 <k1-clock-leaves.rst>`_ (r3's detailed placement)
+     - 4e3e2e3
+     - clock tree: leaf sinks cut off by a macro row moved
+     - -11.8
+     - 
+     - +7.3
+     - not run
+     - not run
+     - 81,911
+     - 11,015
