@@ -82,6 +82,11 @@ export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_BUFFERS = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export BANK_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export SETUP_MARGIN = 10
+# one BUFx2 on the clock pin of each register named, which the tree clocks well ahead of the mean arrival
+# that its input budget counts from (flow/cts.tcl)
+export SKEW_CLOCK_PINS = u_host.ready_q/CLK
+export SKEW_BUFFER = BUFx2_ASAP7_75t_L
+export SKEW_BUFFERS = 1
 export HOLD_MARGIN = 8
 
 # global-route repair, in percent of the Liberty limits. Extraction of run r2 read the slew of long

@@ -19,6 +19,7 @@ proc read_parasitics {name} {
   global build
   read_spef -corner ss $build/$name.spef
   read_spef -corner ff $build/$name.spef
+  repick_reference
 }
 
 proc report_eco {name} {

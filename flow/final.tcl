@@ -31,6 +31,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/6_final.spef
 read_spef $build/6_final.spef
+repick_reference
 report_stage final
 report_checks -path_delay min -group_path_count 5 -digits 1 > $build/reports/final.hold.txt
 

@@ -81,6 +81,13 @@ proc legalize {} {
   detailed_placement
 }
 
+# the port budgets count from the register nearest the mean clock arrival, which the SDC picks when it is read; read
+# it again once the parasitics are in, as sign-off reads it on the extraction (before them the pick was 7 ps late)
+proc repick_reference {} {
+  read_constraints
+  set_propagated_clock [all_clocks]
+}
+
 proc set_layers {} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
