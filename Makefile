@@ -33,8 +33,12 @@ early: flow-global
 CI_JOBS ?= 4
 CI_TEST_THREADS ?= 4
 
+# ci keeps scan flops and clock gates at their synthesized size, since sizing them in repair takes most of global
+# placement's time, and ci judges no slack. the list is in the stage stamps, so make signoff places afresh
+CI_SETTINGS = PLACE_DONT_USE_CELLS="$(PLACE_DONT_USE_CELLS) SDF* ICG*"
+
 ci:
-	@$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-flow early ci-tests
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target $(CI_SETTINGS) ci-flow early ci-tests
 
 .NOTPARALLEL: ci-tests
 ci-tests: override THREADS = $(CI_TEST_THREADS)

@@ -176,3 +176,13 @@ One row per run that decided something. Slack figures are at the slow corner (SS
      - not run
      - 81,911
      - 11,015
+   * - `r4 <r4-release-e3e398b.rst>`_ (clean clone of e3e398b)
+     - eac341c
+     - make signoff: stopped in detailed routing when the machine was replaced
+     - -14.0 (global route)
+     - -0.014
+     - +8.0 (global-route parasitics)
+     - 0
+     - 3,469 after the second pass
+     - 85,250
+     - 11,615
