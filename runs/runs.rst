@@ -186,3 +186,13 @@ One row per run that decided something. Slack figures are at the slow corner (SS
      - 3,469 after the second pass
      - 85,250
      - 11,615
+   * - `r5 <r5-release-9db2065.rst>`_ (clean clone of 9db2065)
+     - eac341c
+     - make signoff: stopped in detailed routing for run r6
+     - -48.7 (global route)
+     - -0.10
+     - +7.3 (global-route parasitics)
+     - 0
+     - not run
+     - 87,141
+     - 11,763
