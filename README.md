@@ -4,7 +4,7 @@ Cozad-NTT is the lattice-polynomial and hash unit of a mainframe post-quantum co
 
 ![routed layout](runs/figures/routed.png)
 
-**State: not signed off.** The outline is fixed at a core of 192.888 x 120.420 um, a die of 195.048 x 122.580 um (23,909 um2). `make signoff` has run from a clean checkout to its end on commits 330c1ae (run r1), 1836def (run r2) and 98c6554 (run r3, RTL 4e3e2e3, with three fixes to the ECO stage applied during the run). In run r3 the command's verdict is SIGNOFF FAIL, with 23 checks passed. Setup at SS misses by 1.7 ps on one endpoint and one pin is over the slew limit (both open), and routing, DRC and LVS fail on faults that run r2 did not have, as do clock-pin slew and the record of run r2's figures. `signoff/pending` lists each with its figure and cause. The RTL has changed twice since run r2, both times for a review finding or a miss of a run: `host_in_ready` passes one gate after its register (4e3e2e3), and the cone into that register was restructured (eac341c, not yet through the flow). The picture and the figures below come from run r3 unless a row names another run. The picture is flow/final.tcl's image of the routed layout, scaled down.
+**State: not signed off.** The outline is fixed at a core of 192.888 x 120.420 um, a die of 195.048 x 122.580 um (23,909 um2). The last `make signoff` that reached its end is run r3 (clean clone of 98c6554, RTL 4e3e2e3), whose verdict was SIGNOFF FAIL. Its routing, DRC and LVS faults came from the ECO stage, which wrote the database after extracting it, and are fixed (run d1). Runs r4 and r5 stopped in detailed routing. Run r6, a clean build of cf86933, is the release candidate and had not finished when this was written. The picture and the figures below come from run r3 unless a row names another run.
 
 ## Targets and results
 
@@ -14,7 +14,8 @@ Cozad-NTT is the lattice-polynomial and hash unit of a mainframe post-quantum co
 | Hold at FF, extracted | no negative slack | +3.5 ps | run r3, signoff slack |
 | Scan shift at 100 MHz | no negative slack | setup +5.72 ns at SS, hold as above | run r2, signoff slack |
 | 256-point NTT or INTT, command accepted to done | at most 376 cycles | 364 (q = 8380417), 319 (q = 3329) | run r2, bench_max_ntt_cycles |
-| Butterfly latency, bank read address to bank write | at most 14 cycles | 13 | design specification, butterfly pipeline |
+| Butterfly latency, bank read address to bank write | at most 14 cycles | 13 cycles, over 1,728 butterflies | CI run of 44d90d7, `make unit-engine` |
+| Keccak-f[1600] permutation, one round per cycle | 24 cycles | 24 cycles, over 2,594 permutations | CI run of 44d90d7, `make unit-keccak` |
 | Bench on RTL, synthesized and final netlists | every run passes | 15 of 15 runs; gate-level 24 of 24 | run r3, signoff bench and gatesim |
 | Testbench coverage | 90% of lines and branches | 100% lines, 99.7% branches | CI run of 9af1636 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 100% | CI run of 9af1636 |
@@ -32,7 +33,23 @@ Cozad-NTT is the lattice-polynomial and hash unit of a mainframe post-quantum co
 | Outline | 1.6:1 at 53% starting utilization | core 1.602:1, 60.1% as routed | run r3, `scripts/check_layout_targets.py` |
 | Cells as placed (B = 4) | about 51,000 (estimate) | 85,288 after routing, 73,126 synthesized | run r3 |
 
-The runs table is [runs/runs.rst](runs/runs.rst).
+The runs table is [runs/runs.rst](runs/runs.rst), and `runs/signoff.csv` holds the sign-off figures of run r2.
+
+## Open items
+
+- Setup at SS on the host input paths through the lane range check into `u_host.ready_q` and `u_host.head_bad_q`: -1.7 ps in run r3, -14.0 ps at global route in run r4 and -48.7 ps in run r5. Run r5 showed that each stage after the tree picked the port budgets' reference register before its parasitics were in, 7 ps late against sign-off's pick. Commit cf86933 picks it again once they are in and delays `u_host.ready_q`'s clock by a BUFx2 (+22 ps). Not yet through a full run.
+- One pin over the slew limit in run r3, `u_keccak.out_q[121]/D` at 345.8 ps. Nets are now split at 150 um (e3e398b). Not yet through a full run.
+- Clock-pin slew of 75.5 ps at TT on four bank register pins in run r3, against 60 ps. The tree step that moves sinks cut off by a macro row (run k1) has not yet been through a full run.
+- The ECO stage swaps VT only. Buffering and rerouting on the extraction (`ECO_REROUTE = 1`) has not completed a run.
+- The Liberty models fail their check against the netlist (`make handoff-check`): they leave out the 5% derates and carry one clock-to-output table, so they read up to 37 ps high on input setup and up to 132 ps high on output hold at SS (run r3).
+- There are no placement fences. A fence for each butterfly tripled the wire length and worsened setup (run p6a), and the scan chains have no lockup latches.
+- The figures that involve the banks (their setup, hold, power and the IR drop) rest on the typical-only model of the macro and are estimates.
+- One mutant survives the bench, in the fatal-state done path, which no input reaches. `doc/verification.rst` lists it with its reason.
+- The placed cell count (85,288 after routing in run r3) is well above the estimate of 51,000. Two butterflies would come nearer, but the 376-cycle transform limit needs four (run p1).
+
+## Release 1.0
+
+Release 1.0 is to be built by one `make signoff` on a clean clone of its commit. It has not been built yet.
 
 ## Layout of the repository
 
@@ -46,7 +63,7 @@ The runs table is [runs/runs.rst](runs/runs.rst).
 | `flow/` | Tcl flow by stage, driven by `flow/flow.mk` |
 | `scripts/` | placement, floorplan and sign-off helper scripts, bank-map proof, ROM generator |
 | `signoff/` | sign-off configuration and the specification's limits |
-| `doc/` | specification (`spec.rst`), interface (`interface.rst`), verification plan, design review |
+| `doc/` | specification (`spec.rst`), interface (`interface.rst`), verification plan, integration notes, design review |
 | `runs/` | run records and figures |
 
 ## Tools
@@ -57,22 +74,8 @@ The project needs the installed tools of the ASAP7 flow: Yosys with read_slang, 
 
     bash .ci/run
 
-It installs pytest and runs `make ci` on 8 threads: the model tests and the bank-map proof, the vector check, the unit benches, the four-state check and its self-test, `signoff run signoff/cozad_ntt.toml --only lock,design,bench,mutants,coverage`, the flow through detailed placement with its floorplan, scan and register-site checks, and `signoff run --early` on the globally placed database. A clean clone of commit 9af1636 passed it in 37 minutes, beside a release run.
+It installs pytest and runs `make ci` on 8 threads: the model tests and the bank-map proof, the vector check, the unit benches (the butterfly and Keccak latencies among them), the four-state check and its self-test, `signoff run signoff/cozad_ntt.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks of supplies, endpoints, constraints, floorplan, scan chains, layout targets and register sites, and `signoff run --early` on the globally placed database. In CI, global placement holds scan flops and clock gates at their synthesized size, which saves most of the stage's time, so `make signoff` places the design again. A clean clone of commit 44d90d7 passed it in 10 min 44 s with an empty HOME, beside two flow runs.
 
 ## Sign-off and hand-off
 
-`make signoff` builds the flow to GDS (`flow-gds`), runs `signoff run signoff/cozad_ntt.toml` in full, and then the project's own checks: the scripted register sites on the final database, the four-state simulation, the scan shift simulation through all 16 chains, the SLVT, outline and utilization check, the self-test of each, and `make handoff`. Between detailed routing and fill, the ECO stage (`flow/eco.tcl`) extracts the routed database and swaps LVT cells to SLVT on every path within 3 ps of failing, which changes no wire. `make handoff` collects the GDS, abstract LEF, Liberty models at SS, TT and FF, netlist, SPEF and SDC of both modes in `build/handoff`. `doc/integration.rst` describes them. Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv` after a change that moves the main figures. `make layer-rc RC_RUN=NAME` fits `flow/layer_rc.tcl` to a routed run's extraction.
-
-## Open items
-
-- Run r3 leaves two items in `signoff/pending`. Setup at SS misses by 0.2 ps on one endpoint, from `host_in_data` through the lane range check to `u_host.ready_q`. The change that gave `host_in_ready` a single gate after its register (4e3e2e3) let synthesis build that cone 14 gates deep. Commit eac341c writes the range check in last and is proved equivalent, and on the synthesized netlist it takes 344 ps from the pin against 392, but it has not been through the flow. One pin is over the slew limit, `u_keccak.out_q[121]/D` at 345.8 ps, where the OR tree of the squeeze output drives the wire to its output register.
-- Sign-off's routing check in run r3 found 9,929 corner-spacing faults on M2 to M7 in the final database, although the detailed router ended with none, so the database changed after routing, and the ECO stage's 503 VT swaps are the first suspect. Clock-pin slew reached 75.5 ps at TT on 4 bank register pins. Neither was analysed before this landing.
-- Sign-off's DRC in run r3 found 20,445 V1 vias with 5 nm of M2 on one side and 1,706 M2, M3 and V1 corner-spacing faults in 52 of the die's 260 windows, and LVS and DRC found 3 M2 wires or vias missing from the GDS. Run r2 had none, and the detailed router reported none. The only routing setting that changed, the M2 and M3 derating in global route, is off again until a run shows whether it caused them; with it, detailed routing took 1 hour 17 minutes against 2 hours 2 minutes (run r3).
-- `runs/signoff.csv` still holds run r2's figures, since run r3 had no second sign-off with `--record`.
-- The ECO stage swaps VT only. Buffering and rerouting on the extraction (`ECO_REROUTE = 1`) has not completed a run, because the detailed router's first pass sweeps the whole die at about 25 GB however few nets change (run e1).
-- Timing-driven global placement takes about 14 minutes since scan flops and clock gates may be sized, against 5 before, and CI takes 37 minutes against its aim of 20.
-- There are no placement fences. A fence for each butterfly tripled the wire length and worsened setup (run p6a), and the scan chains have no lockup latches.
-- The figures that involve the banks (their setup, hold, power and the IR drop) rest on the typical-only model of the macro and are estimates.
-- The Liberty models have no arcs for the ports timed on `axi_clk`, since `write_timing_model` makes none for a clock generated inside the block. The integration notes say how to time them.
-- One mutant survives the bench, in the fatal-state done path, which no input reaches. `doc/verification.rst` lists it with its reason.
-- The placed cell count (85,288 after routing) is well above the estimate of 51,000. Two butterflies would come nearer, but the 376-cycle transform limit needs four (run p1).
+`make signoff` builds the flow to GDS (`flow-gds`), runs `signoff run signoff/cozad_ntt.toml` in full, and then the project's own checks: the scripted register sites on the final database, the four-state simulation, the scan shift simulation through all 16 chains, the SLVT, outline and utilization check, the self-test of each, and `make handoff`. Between detailed routing and fill, the ECO stage (`flow/eco.tcl`) extracts the routed database in a session of its own and swaps LVT cells to SLVT on every path within 3 ps of failing, which changes no wire, and stops if any routed net changed. `make handoff` collects the GDS, abstract LEF, Liberty models at SS, TT and FF, netlist, SPEF, SDC of both modes, the register placement script, the integration notes and the run records in `build/handoff`, with a manifest of checksums. `make handoff-check` reads the abstract's pins and times each model against the netlist. `doc/integration.rst` describes the package. Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv` after a change that moves the main figures. `make layer-rc RC_RUN=NAME` fits `flow/layer_rc.tcl` to a routed run's extraction.
