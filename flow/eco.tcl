@@ -61,9 +61,16 @@ foreach inst [$block getInsts] {
 # a swap notifies the global router, which crashes on a routed database unless incremental routing
 # is open. the resizer's own VT swaps rerouted the swapped cells' nets globally and dropped their
 # wires (215 nets in run r3), so the swaps go through replace_cell and the routing stays open
+# a path's pins include its clock path, and a faster clock buffer moves every register below it (run r6 swapped 68
+# clock-tree cells, the root among them, and hold fell from +2.1 to -0.8 ps), so clock cells keep their VT
 proc swap_to_slvt {inst} {
   if {![regsub {_ASAP7_75t_L$} [get_property $inst ref_name] {_ASAP7_75t_SL} twin]} {
     return 0
+  }
+  foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 0
+    }
   }
   if {[get_lib_cells -quiet */$twin] eq ""} {
     return 0
@@ -101,6 +108,31 @@ for {set pass 0} {$pass < 20} {incr pass} {
     break
   }
 }
+# a swap that leaves a path under the hold margin goes back
+set reverted 0
+for {set pass 0} {$pass < 20} {incr pass} {
+  set changed 0
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_HOLD_MARGIN)] {
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "NULL" || $inst eq "" || [sta::sta_to_db_inst $inst] eq "NULL"} {
+        continue
+      }
+      set before [dict get $masters_before [[sta::sta_to_db_inst $inst] getName]]
+      if {[get_property $inst ref_name] ne $before} {
+        replace_cell $inst $before
+        incr changed
+      }
+    }
+  }
+  incr reverted $changed
+  if {$changed == 0} {
+    break
+  }
+}
+utl::info FLW 83 "$reverted swaps taken back for hold"
+
 set swapped 0
 foreach inst [$block getInsts] {
   if {[dict get $masters_before [$inst getName]] ne [[$inst getMaster] getName]} {
