@@ -196,3 +196,23 @@ One row per run that decided something. Slack figures are at the slow corner (SS
      - not run
      - 87,141
      - 11,763
+   * - `r6 <r6-release-cf86933.rst>`_ (clean clone of cf86933)
+     - eac341c
+     - make signoff: detailed route, ECO, fill, GDS, sign-off; SIGNOFF FAIL on slack, from clock-tree cells swapped in the ECO stage
+     - -5.4
+     - -0.005
+     - -0.9 (SS, extracted)
+     - 0
+     - 0
+     - 85,890
+     - 11,664
+   * - `r6b <r6-release-cf86933.rst>`_ (r6's routed database, ECO stage on at 554dcf5)
+     - eac341c
+     - ECO, fill, GDS, sign-off, hand-off; SIGNOFF PASS
+     - +1.7
+     - 0
+     - +2.2 (FF, extracted)
+     - 0
+     - 0
+     - 85,890
+     - 11,664

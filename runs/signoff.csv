@@ -1,16 +1,16 @@
 name,figure,value
 cozad_ntt,bench_cycles,7006
 cozad_ntt,bench_ntt_cycles,364
-cozad_ntt,cell_area_um2,11236.5
+cozad_ntt,cell_area_um2,11663.8
 cozad_ntt,core_area_um2,23227.6
 cozad_ntt,die_area_um2,23909
 cozad_ntt,excepted_endpoints,3842
 cozad_ntt,exceptions,12
-cozad_ntt,hold_slack_ns,0.001982
+cozad_ntt,hold_slack_ns,0.002163
 cozad_ntt,max_delays_ns,12.5
 cozad_ntt,period_ns,0.8333
-cozad_ntt,power_mw,105.271
-cozad_ntt,setup_slack_ns,-0.029088
-cozad_ntt,synth_cells,73126
+cozad_ntt,power_mw,106.955
+cozad_ntt,setup_slack_ns,0.001705
+cozad_ntt,synth_cells,73190
 cozad_ntt,timed_endpoints,35664
-cozad_ntt,wire_length_um,631088
+cozad_ntt,wire_length_um,666984

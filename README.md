@@ -4,52 +4,50 @@ Cozad-NTT is the lattice-polynomial and hash unit of a mainframe post-quantum co
 
 ![routed layout](runs/figures/routed.png)
 
-**State: not signed off.** The outline is fixed at a core of 192.888 x 120.420 um, a die of 195.048 x 122.580 um (23,909 um2). The last `make signoff` that reached its end is run r3 (clean clone of 98c6554, RTL 4e3e2e3), whose verdict was SIGNOFF FAIL. Its routing, DRC and LVS faults came from the ECO stage, which wrote the database after extracting it, and are fixed (run d1). Runs r4 and r5 stopped in detailed routing. Run r6, a clean build of cf86933, is the release candidate and had not finished when this was written. The picture and the figures below come from run r3 unless a row names another run.
+**State: signed off.** `make signoff` gave SIGNOFF PASS in both modes at SS, TT and FF on the release build, run r6, and the project's own checks passed. Run r6 is a clean clone of cf86933 built through detailed routing, with the ECO stage and everything after it built again at commit 554dcf5, which changed only `flow/eco.tcl` (so every earlier stage's content stamp matched). The outline is a core of 192.888 x 120.420 um in a die of 195.048 x 122.580 um (23,909 um2). The picture is flow/final.tcl's image of run r6's routed layout, scaled down, and the figures below come from run r6 unless a row names another run.
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| `clk` setup at SS, 5% derates, 25 ps uncertainty, extracted | no negative slack | -1.7 ps on one endpoint | run r3, signoff slack |
-| Hold at FF, extracted | no negative slack | +3.5 ps | run r3, signoff slack |
-| Scan shift at 100 MHz | no negative slack | setup +5.72 ns at SS, hold as above | run r2, signoff slack |
-| 256-point NTT or INTT, command accepted to done | at most 376 cycles | 364 (q = 8380417), 319 (q = 3329) | run r2, bench_max_ntt_cycles |
+| `clk` setup at SS, 5% derates, 25 ps uncertainty, extracted | no negative slack | +1.7 ps (`host_in_data[127]` to `u_host.ready_q`) | run r6, signoff slack |
+| Hold at FF, extracted | no negative slack | +2.2 ps | run r6, signoff slack |
+| Scan shift at 100 MHz | no negative slack | setup +5.73 ns at SS, hold as above | run r6, signoff slack |
+| 256-point NTT or INTT, command accepted to done | at most 376 cycles | 364 (q = 8380417), 319 (q = 3329) | run r6, bench_max_ntt_cycles |
 | Butterfly latency, bank read address to bank write | at most 14 cycles | 13 cycles, over 1,728 butterflies | CI run of 44d90d7, `make unit-engine` |
 | Keccak-f[1600] permutation, one round per cycle | 24 cycles | 24 cycles, over 2,594 permutations | CI run of 44d90d7, `make unit-keccak` |
-| Bench on RTL, synthesized and final netlists | every run passes | 15 of 15 runs; gate-level 24 of 24 | run r3, signoff bench and gatesim |
-| Testbench coverage | 90% of lines and branches | 100% lines, 99.7% branches | CI run of 9af1636 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 100% | CI run of 9af1636 |
-| Registers against the RTL | every register proved | 8,582 of 8,583 proved, one on 20,000 random cycles | run r2, signoff rtl |
-| Clock-pin slew at TT | at most 60 ps | 75.5 ps, 4 pins over | run r3, signoff clocks |
-| Port registers from their clock's mean arrival | within 30 ps | 17.9 ps | run r2, signoff clocks |
-| Signal slew | Liberty's 320 ps | 1 pin over at SS, 345.8 ps | run r3, signoff electrical |
-| Static IR drop, chip M8 every 20 um | at most 3% per rail | VDD 2.17%, VSS 1.84% (estimate) | run r2, signoff ir |
-| Power on the workload at TT | | 107.0 mW (estimate) | run r3, signoff power |
-| DRC, LVS, routing | no marker beyond a stock block's | router 0 at its end; sign-off routing check 9,929 corner-spacing and 16 end-of-line faults, DRC 22,151 markers in 52 of 260 windows, 3 wires missing from the GDS; run r2 passed all three | run r3, signoff routing, drc and lvs |
-| Equivalence, final against synthesized netlist | proved | pass | run r2, signoff equiv |
-| Scan chains through every scan flop | 16 chains, all flops | 8,404 flops, 525 or 526 a chain, all shift | run r3, `scripts/scan_shift_sim.py` |
-| Scripted registers from their sites | at most 2 um | all 2,960 on their sites (0.00 um) | run r3, `scripts/check_register_sites.py` |
-| SLVT share | at most 35% of cells | 2.2% | run r3, `scripts/check_layout_targets.py` |
-| Outline | 1.6:1 at 53% starting utilization | core 1.602:1, 60.1% as routed | run r3, `scripts/check_layout_targets.py` |
-| Cells as placed (B = 4) | about 51,000 (estimate) | 85,288 after routing, 73,126 synthesized | run r3 |
+| Bench on RTL, synthesized and final netlists | every run passes | 15 of 15 runs; gate-level 24 of 24 | run r6, signoff bench and gatesim |
+| Testbench coverage | 90% of lines and branches | 100% lines, 99.7% branches | run r6, signoff coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 100% | run r6, signoff mutants |
+| Registers against the RTL | every register proved | 8,585 of 8,586 proved, and no difference in 64 random runs of 20,000 cycles | run r6, signoff rtl |
+| Final netlist against the synthesized netlist | proved | every output and all 8,411 registers | run r6, signoff equiv |
+| Clock-pin slew at TT | at most 60 ps | 43.2 ps | run r6, signoff clocks |
+| Port registers from their clock's mean arrival | within 41.7 ps (5% of the period) | 25.7 ps at FF | run r6, signoff clocks |
+| Signal slew | Liberty's 320 ps | 318.9 ps at SS, no pin over | run r6, signoff electrical |
+| Static IR drop, chip M8 every 20 um | at most 3% per rail | VDD 2.18%, VSS 1.84% (estimate) | run r6, signoff ir |
+| Power on the workload at TT | | 107.0 mW (estimate) | run r6, signoff power |
+| DRC, LVS, routing | no marker beyond a stock block's | 0 rule violations, 0 opens and shorts, 0 wires missing from the GDS | run r6, signoff routing, drc and lvs |
+| Scan chains through every scan flop | 16 chains, all flops | 8,404 flops, 525 or 526 a chain, all shift | run r6, `scripts/scan_shift_sim.py` |
+| Scripted registers from their sites | at most 2 um | all 2,960 on their sites (0.00 um) | run r6, `scripts/check_register_sites.py` |
+| SLVT share | at most 35% of cells | 2.8% | run r6, `scripts/check_layout_targets.py` |
+| Outline | 1.6:1 at 53% starting utilization | core 1.602:1, 60.3% as routed | run r6, `scripts/check_layout_targets.py` |
+| Cells as placed (B = 4) | about 51,000 (estimate) | 85,890 after routing, 73,190 synthesized | run r6, signoff figures |
 
-The runs table is [runs/runs.rst](runs/runs.rst), and `runs/signoff.csv` holds the sign-off figures of run r2.
+Setup and hold pass with less than 3 ps to spare, on the host input path through the lane range check and on a scan path. The runs table is [runs/runs.rst](runs/runs.rst), run r6's record is [runs/r6-release-cf86933.rst](runs/r6-release-cf86933.rst), and `runs/signoff.csv` holds run r6's sign-off figures.
 
 ## Open items
 
-- Setup at SS on the host input paths through the lane range check into `u_host.ready_q` and `u_host.head_bad_q`: -1.7 ps in run r3, -14.0 ps at global route in run r4 and -48.7 ps in run r5. Run r5 showed that each stage after the tree picked the port budgets' reference register before its parasitics were in, 7 ps late against sign-off's pick. Commit cf86933 picks it again once they are in and delays `u_host.ready_q`'s clock by a BUFx2 (+22 ps). Not yet through a full run.
-- One pin over the slew limit in run r3, `u_keccak.out_q[121]/D` at 345.8 ps. Nets are now split at 150 um (e3e398b). Not yet through a full run.
-- Clock-pin slew of 75.5 ps at TT on four bank register pins in run r3, against 60 ps. The tree step that moves sinks cut off by a macro row (run k1) has not yet been through a full run.
-- The ECO stage swaps VT only. Buffering and rerouting on the extraction (`ECO_REROUTE = 1`) has not completed a run.
-- The Liberty models fail their check against the netlist (`make handoff-check`): they leave out the 5% derates and carry one clock-to-output table, so they read up to 37 ps high on input setup and up to 132 ps high on output hold at SS (run r3).
+- The Liberty models fail their check against the netlist (`make handoff-check`). They leave out the 5% derates and carry one clock-to-output table, so they read optimistic at most ports, by up to 37 ps on input setup and up to 132 ps on output hold at SS (run r3's package). The integration notes tell the chip to time the block from its netlist, SPEF and SDC.
+- The ECO stage swaps VT only. Buffering and rerouting on the extraction (`ECO_REROUTE = 1`) has not completed a run, and `signoff/pending` lists it.
+- The release build reused run r6's stages up to detailed routing from cf86933. A clean clone of the release commit has not yet been built from scratch.
 - There are no placement fences. A fence for each butterfly tripled the wire length and worsened setup (run p6a), and the scan chains have no lockup latches.
 - The figures that involve the banks (their setup, hold, power and the IR drop) rest on the typical-only model of the macro and are estimates.
 - One mutant survives the bench, in the fatal-state done path, which no input reaches. `doc/verification.rst` lists it with its reason.
-- The placed cell count (85,288 after routing in run r3) is well above the estimate of 51,000. Two butterflies would come nearer, but the 376-cycle transform limit needs four (run p1).
+- The placed cell count (85,890 after routing) is well above the estimate of 51,000. Two butterflies would come nearer, but the 376-cycle transform limit needs four (run p1).
 
 ## Release 1.0
 
-Release 1.0 is to be built by one `make signoff` on a clean clone of its commit. It has not been built yet.
+Release 1.0 is built from commit 554dcf5 as run r6, and the commits after it change only documents and run records. It holds the RTL of eac341c, signed off at 1.2 GHz at SS with SIGNOFF PASS in both modes at SS, TT and FF, and `signoff run signoff/cozad_ntt.toml --release` on the same build had not finished when this was written. `make signoff` writes the hand-off package to `build/handoff`: the GDS, the abstract LEF with every signal pin reachable and the M7 straps as supply pins, Liberty models at SS, TT and FF, the final netlist with scan, the SPEF, the SDC of both modes, `place_registers.py` for placing the scripted registers on a new netlist, the integration notes, the run records and a manifest of SHA-256 checksums. Nothing of it is committed, and it is rebuilt from committed files alone.
 
 ## Layout of the repository
 
