@@ -3,7 +3,7 @@ Cozad-NTT integration notes
 
 Cozad-NTT is hardened flat as one block, ``cozad_ntt``, on ASAP7 for 1.2 GHz at the slow corner (SS, 0.63 V, 100 C). The die measures 195.048 x 122.580 um, with a 1.08 um margin around the core on every side (Cozad-NTT design specification, Floorplan). The chip places eight instances, one beside each core, and abuts each block with its L2 neighbors so that the through bus passes straight from ``l2_in`` to ``l2_out``. The block occupies M1 to M7 and leaves M8 and M9 to the chip. Its ports, registers and commands are specified in the Cozad-NTT interface, and its structure in the Cozad-NTT design specification.
 
-Figures in these notes come from run r3 unless another run is named. Run r3 did not pass sign-off, and its record lists what failed (Runs, r3).
+Figures in these notes come from run r6 unless another run is named. Run r6 passed sign-off in both modes at SS, TT and FF, and its record lists what was left unchecked (Runs, r6). The release sign-off (``signoff run --release``) of the same build also gave SIGNOFF PASS.
 
 Views
 -----
@@ -95,7 +95,7 @@ Abstract
    * - VDD and VSS strap (M7)
      - the strap itself, so that the chip's vias from M8 land on it
 
-The obstruction stays whole on M1 to M3 and M6, and the abstract holds nothing on V7, M8, V8 and M9. ``scripts/check_abstract_lef.py`` reads the abstract and confirms that every port of the netlist is a pin with a shape on the outline's edge and clear of the obstruction on its own layer by that spacing, that VDD and VSS are pins with M7 shapes outside the obstruction, and that no pin shape or obstruction lies above M7. On run r3's database it finds 592 reachable pins on M4, 407 on M5 and 18 straps of each supply net. It rejects the abstract that the final stage writes (every pin under the obstruction) and one with an added M8 obstruction.
+The obstruction stays whole on M1 to M3 and M6, and the abstract holds nothing on V7, M8, V8 and M9. ``scripts/check_abstract_lef.py`` reads the abstract and confirms that every port of the netlist is a pin with a shape on the outline's edge and clear of the obstruction on its own layer by that spacing, that VDD and VSS are pins with M7 shapes outside the obstruction, and that no pin shape or obstruction lies above M7. On run r6's abstract it finds 592 reachable pins on M4, 407 on M5 and 18 straps of each supply net, and passes. Its self-test (``make handoff-check-selftest``) shows that it rejects the abstract that the final stage writes (every pin under the obstruction) and one with an added M8 obstruction. The self-test passed on run r6's package.
 
 Power
 -----
@@ -121,9 +121,9 @@ The block's supply pins are its M7 straps. They are 0.544 um wide and run from y
      - M8, horizontal, 20 um pitch
      - y = 15 + 20k um
 
-The chip's M8 straps of each net must cross the block at this pitch, six of each net over the die height, and drop a via stack to every M7 strap of the same net that they cross. These 108 crossings of each net are the ideal source points of the block's IR-drop sign-off, whose limit is 3% of the supply per rail inside the block. Run r3 read 2.18% (15.2 mV) on VDD at ``banks[5]`` and 1.85% (12.9 mV) on VSS at ``banks[2]``. The drop of the chip's grid down to the M7 pins adds to these figures and is the chip's budget. With M8 straps only at the block's edges, the M7 straps alone would drop about 91 mV (Cozad-NTT design specification, Power grid).
+The chip's M8 straps of each net must cross the block at this pitch, six of each net over the die height, and drop a via stack to every M7 strap of the same net that they cross. These 108 crossings of each net are the ideal source points of the block's IR-drop sign-off, whose limit is 3% of the supply per rail inside the block. Run r6 read 2.18% (15.3 mV) on VDD at ``banks[5]`` and 1.84% (12.9 mV) on VSS at ``banks[2]``. The drop of the chip's grid down to the M7 pins adds to these figures and is the chip's budget. With M8 straps only at the block's edges, the M7 straps alone would drop about 91 mV (Cozad-NTT design specification, Power grid).
 
-On run r3's workload at TT the block draws 107 mW: 77.7 mW internal, 16.2 mW switching and 1.2 mW leakage, of which 64.7 mW is in the eight banks and 9.7 mW in the clock network. The workload runs 5,893 ns and takes 631 nJ. The activity comes from a simulation without cell delays, so glitch power is left out.
+In run r6 the block draws 107 mW on the workload at TT: 77.7 mW internal, 16.1 mW switching and 1.2 mW leakage, of which 64.7 mW is in the eight banks and 9.3 mW in the clock network. The workload runs 5,893 ns and takes 630 nJ. The activity comes from a simulation without cell delays, so glitch power is left out.
 
 Clocks
 ------
@@ -153,19 +153,19 @@ The insertion delay is the mean arrival of the clock at the block's registers, c
      - Mean arrival, ``axi_clk`` registers (ps)
      - Model clock-tree path, min to max (ps)
    * - SS
-     - 254.1
-     - 211.1
-     - 153.2 to 270.3
+     - 269.8
+     - 202.6
+     - 149.2 to 295.4
    * - TT
-     - 189.4
-     - 143.2
-     - 109.6 to 208.5
+     - 197.4
+     - 139.3
+     - 106.7 to 223.8
    * - FF
-     - 155.4
-     - 106.9
-     - 85.2 to 175.1
+     - 157.5
+     - 104.6
+     - 82.9 to 183.5
 
-Port registers lie within 30 ps of their clock's mean (30.4 ps at SS for ``clk`` and 3.5 ps for ``axi_clk``).
+Port registers lie within 30 ps of their clock's mean (22.1 ps at SS for ``clk`` and 3.8 ps for ``axi_clk``).
 
 Port budgets
 ------------
@@ -214,7 +214,7 @@ The functional SDC gives each port an external delay that counts from the clock'
 
 The minimum input and output delays are 0 ps. The budgets assume a ``BUFx4_ASAP7_75t_R`` driving each input and a load of 5 fF on each output, with 5% on-chip variation on cells and wires and 10% on the banks. In scan shift the scan ports have 4,000 ps of a 10 ns period, and the other ports keep their functional budgets.
 
-The AXI ports count from the mean arrival of ``axi_clk``, which lies about 43 ps before that of ``clk`` at SS. In the timing models their arcs are written against ``clk`` (see Timing models), so the chip times them against ``clk`` with a multicycle of two ``clk`` cycles for setup and one back for hold, which is the AXI master's own relation to ``clk``. For an instance named ``u_ntt``:
+The AXI ports count from the mean arrival of ``axi_clk``, which lies about 67 ps before that of ``clk`` at SS. In the timing models their arcs are written against ``clk`` (see Timing models), so the chip times them against ``clk`` with a multicycle of two ``clk`` cycles for setup and one back for hold, which is the AXI master's own relation to ``clk``. For an instance named ``u_ntt``:
 
 .. code-block:: tcl
 
@@ -305,122 +305,122 @@ Timing models
      - Model less netlist
    * - host inputs
      - setup
-     - 34.4
-     - -1.6
-     - +32.0 to +37.0
+     - 35.0
+     - 1.8
+     - +24.9 to +33.2
    * - host inputs
      - hold
-     - 36.2
-     - 24.3
-     - +10.1 to +16.9
+     - 46.0
+     - 24.6
+     - +20.7 to +25.3
    * - host outputs
      - setup
-     - 179.8
-     - 166.7
-     - +4.7 to +13.7
+     - 129.8
+     - 106.3
+     - +13.5 to +23.4
    * - host outputs
      - hold
-     - 107.8
-     - 61.2
-     - +45.5 to +131.7
+     - 117.9
+     - 74.5
+     - +42.1 to +175.6
    * - ``mc_*``
      - setup
-     - 220.4
-     - 205.6
-     - +13.5 to +16.7
+     - 149.4
+     - 120.4
+     - +27.6 to +38.1
    * - ``mc_*``
      - hold
-     - 286.6
-     - 213.4
-     - +63.6 to +92.7
+     - 349.3
+     - 208.0
+     - +140.2 to +147.9
    * - ``axi_clk_en``
      - setup
-     - 284.9
-     - 262.3
-     - +22.6 to +22.6
+     - 249.0
+     - 229.4
+     - +19.7 to +19.7
    * - ``axi_clk_en``
      - hold
-     - 65.4
-     - 49.9
-     - +15.6 to +15.6
+     - 95.8
+     - 70.5
+     - +25.2 to +25.2
    * - ``l2_in``
      - setup
-     - 54.9
-     - 17.8
-     - +24.7 to +37.1
+     - 124.6
+     - 95.2
+     - +20.0 to +29.4
    * - ``l2_in``
      - hold
-     - 71.4
-     - 53.9
-     - +15.5 to +28.0
+     - 91.1
+     - 66.2
+     - +23.8 to +30.3
    * - ``l2_out``
      - setup
-     - 229.2
-     - 220.8
-     - +6.5 to +8.4
+     - 238.4
+     - 222.5
+     - +13.8 to +16.0
    * - ``l2_out``
      - hold
-     - 139.8
-     - 93.0
-     - +46.4 to +50.1
+     - 129.0
+     - 86.6
+     - +40.8 to +45.9
    * - ``scan_in``
      - setup
-     - 219.4
-     - 204.8
-     - +13.5 to +24.4
+     - 203.8
+     - 192.6
+     - +10.7 to +20.2
    * - ``scan_in``
      - hold
-     - 55.8
-     - 40.8
-     - +15.1 to +21.4
+     - 58.9
+     - 36.4
+     - +22.4 to +25.8
    * - ``scan_out``
      - setup
-     - 273.1
-     - 258.0
-     - +11.7 to +15.2
+     - 291.0
+     - 269.5
+     - +19.6 to +22.1
    * - ``scan_out``
      - hold
-     - 118.5
-     - 79.4
-     - +39.1 to +46.0
+     - 112.6
+     - 76.8
+     - +35.1 to +44.7
    * - AXI inputs
      - setup
-     - 513.8
-     - 503.9
-     - -11.2 to +9.9
+     - 480.4
+     - 471.3
+     - -13.1 to +9.1
    * - AXI inputs
      - hold
-     - 29.1
-     - 29.3
-     - -0.7 to +2.9
+     - 32.4
+     - 30.3
+     - +1.7 to +4.7
    * - AXI outputs
      - setup
-     - 772.1
-     - 753.8
-     - +11.1 to +18.2
+     - 764.8
+     - 743.8
+     - +13.4 to +21.1
    * - AXI outputs
      - hold
-     - 132.6
-     - 87.5
-     - +40.6 to +125.6
+     - 130.2
+     - 88.2
+     - +37.9 to +124.8
    * - ``rst_n``
      - setup
-     - 715.5
-     - 510.3
-     - +205.2 to +205.2
+     - 721.7
+     - 491.7
+     - +229.9 to +229.9
    * - ``s_axi_aresetn``
      - setup
-     - 1552.2
-     - 1383.7
-     - +168.5 to +168.5
+     - 1555.7
+     - 1391.0
+     - +164.7 to +164.7
 
-At TT and FF the model is optimistic at the same ports, by less. The host inputs read up to 28.6 ps (TT) and 23.5 ps (FF) high on setup, the host outputs up to 111.6 and 100.9 ps high on hold, and ``rst_n`` 160.8 and 136.9 ps high. No port of the netlist lacks an arc at any corner.
+At TT and FF the model is optimistic at the same ports, by less. The host inputs read up to 25.6 ps (TT) and 21.0 ps (FF) high on setup, the host outputs up to 139.5 and 118.4 ps high on hold, and ``rst_n`` 173.8 and 141.6 ps high. No port of the netlist lacks an arc at any corner.
 
-The models fail this check. They are optimistic in three ways, which the chip must cover until the models are built otherwise:
+The models of run r6 fail this check at all three corners, with no arc missing. They are optimistic in three ways, which the chip must cover until the models are built otherwise:
 
-1. ``write_timing_model`` leaves out the on-chip variation derates. A setup constraint then lacks 5% of the data path and of the capture clock path, up to 37 ps at SS on the host inputs and ``l2_in``, and a clock-to-output arc lacks 5% of the launch path.
-2. A clock-to-output arc has one delay table, the late one, which the chip's hold analysis reads as the earliest output change. The outputs' hold slack therefore reads 39 to 132 ps high at SS.
-3. The resets' setup arcs subtract the clock latency to their synchronizers, which the block's ``-ignore_clock_latency`` maximum delay does not credit, so ``rst_n`` and ``s_axi_aresetn`` read 169 to 205 ps high at SS.
+1. ``write_timing_model`` leaves out the on-chip variation derates. A setup constraint then lacks 5% of the data path and of the capture clock path, up to 33 ps at SS on the host inputs and 29 ps on ``l2_in``, and a clock-to-output arc lacks 5% of the launch path.
+2. A clock-to-output arc has one delay table, the late one, which the chip's hold analysis reads as the earliest output change. The outputs' hold slack therefore reads 35 to 176 ps high at SS.
+3. The resets' setup arcs subtract the clock latency to their synchronizers, which the block's ``-ignore_clock_latency`` maximum delay does not credit, so ``s_axi_aresetn`` and ``rst_n`` read 165 to 230 ps high at SS.
 
 Until then the chip times the block's ports from the netlist, the SPEF and ``cozad_ntt_func.sdc`` in place of the models.
 

@@ -218,7 +218,7 @@ Further checks run inside the flow and the hand-off, each with a bad input that 
 
 The database that ``make ci`` checks is placed with every scan flop and clock gate held at its synthesized size, because sizing them in design repair takes most of the time of global placement. The checks of ``make ci`` judge its structure and not its cell sizes or placement, which differ from the release flow's. The list of held cells is part of each stage's stamp, so ``make signoff`` places the design again.
 
-The timing models fail their check: they read optimistic on most ports, by up to 37 ps on input setup and 132 ps on output hold at SS, because ``write_timing_model`` leaves out the 5% derates and writes one clock-to-output table (Cozad-NTT integration notes, Timing models).
+The timing models fail their check: they read optimistic on most ports, by up to 33 ps on input setup and 176 ps on output hold at SS in run r6, because ``write_timing_model`` leaves out the 5% derates and writes one clock-to-output table (Cozad-NTT integration notes, Timing models).
 
 The scan simulation has no delays beyond 100 ps of clock-to-output on the flops, so it proves the chains' wiring, length and polarity, not shift timing, which the sign-off command times in the ``shift`` mode. Port-register skew, clock slew and insertion delay are measured by the sign-off command's clock check, not by a script of the project.
 

@@ -4,7 +4,7 @@ Cozad-NTT is the lattice-polynomial and hash unit of a mainframe post-quantum co
 
 ![routed layout](runs/figures/routed.png)
 
-**State: signed off.** `make signoff` gave SIGNOFF PASS in both modes at SS, TT and FF on the release build, run r6, and the project's own checks passed. Run r6 is a clean clone of cf86933 built through detailed routing, with the ECO stage and everything after it built again at commit 554dcf5, which changed only `flow/eco.tcl` (so every earlier stage's content stamp matched). The outline is a core of 192.888 x 120.420 um in a die of 195.048 x 122.580 um (23,909 um2). The picture is flow/final.tcl's image of run r6's routed layout, scaled down, and the figures below come from run r6 unless a row names another run.
+**State: signed off.** `make signoff` gave SIGNOFF PASS in both modes at SS, TT and FF on the release build, run r6, and the project's own checks passed. Run r6 is a clean clone of cf86933 built through detailed routing, with the ECO stage and everything after it built again at commit 554dcf5, whose only change to the flow after cf86933 is in `flow/eco.tcl`, so every earlier stage's content stamp matched. The outline is a core of 192.888 x 120.420 um in a die of 195.048 x 122.580 um (23,909 um2). The picture is flow/final.tcl's image of run r6's routed layout, scaled down, and the figures below come from run r6 unless a row names another run.
 
 ## Targets and results
 
@@ -22,7 +22,7 @@ Cozad-NTT is the lattice-polynomial and hash unit of a mainframe post-quantum co
 | Registers against the RTL | every register proved | 8,585 of 8,586 proved, and no difference in 64 random runs of 20,000 cycles | run r6, signoff rtl |
 | Final netlist against the synthesized netlist | proved | every output and all 8,411 registers | run r6, signoff equiv |
 | Clock-pin slew at TT | at most 60 ps | 43.2 ps | run r6, signoff clocks |
-| Port registers from their clock's mean arrival | within 41.7 ps (5% of the period) | 25.7 ps at FF | run r6, signoff clocks |
+| Port registers from their clock's mean arrival | within 30 ps (sign-off's limit 41.7 ps) | 25.7 ps at FF | run r6, signoff clocks |
 | Signal slew | Liberty's 320 ps | 318.9 ps at SS, no pin over | run r6, signoff electrical |
 | Static IR drop, chip M8 every 20 um | at most 3% per rail | VDD 2.18%, VSS 1.84% (estimate) | run r6, signoff ir |
 | Power on the workload at TT | | 107.0 mW (estimate) | run r6, signoff power |
@@ -37,9 +37,9 @@ Setup and hold pass with less than 3 ps to spare, on the host input path through
 
 ## Open items
 
-- The Liberty models fail their check against the netlist (`make handoff-check`). They leave out the 5% derates and carry one clock-to-output table, so they read optimistic at most ports, by up to 37 ps on input setup and up to 132 ps on output hold at SS (run r3's package). The integration notes tell the chip to time the block from its netlist, SPEF and SDC.
+- The Liberty models fail their check against the netlist (`make handoff-check`). They leave out the 5% derates and carry one clock-to-output table, so they read optimistic at most ports, by up to 33 ps on input setup and up to 176 ps on output hold at SS (run r6's package). The integration notes tell the chip to time the block from its netlist, SPEF and SDC.
 - The ECO stage swaps VT only. Buffering and rerouting on the extraction (`ECO_REROUTE = 1`) has not completed a run, and `signoff/pending` lists it.
-- The release build reused run r6's stages up to detailed routing from cf86933. A clean clone of the release commit has not yet been built from scratch.
+- The release build reused run r6's stages up to detailed routing from cf86933. A build of the release commit from scratch (run r7) was started and had not finished.
 - There are no placement fences. A fence for each butterfly tripled the wire length and worsened setup (run p6a), and the scan chains have no lockup latches.
 - The figures that involve the banks (their setup, hold, power and the IR drop) rest on the typical-only model of the macro and are estimates.
 - One mutant survives the bench, in the fatal-state done path, which no input reaches. `doc/verification.rst` lists it with its reason.
@@ -47,7 +47,7 @@ Setup and hold pass with less than 3 ps to spare, on the host input path through
 
 ## Release 1.0
 
-Release 1.0 is built from commit 554dcf5 as run r6, and the commits after it change only documents and run records. It holds the RTL of eac341c, signed off at 1.2 GHz at SS with SIGNOFF PASS in both modes at SS, TT and FF, and `signoff run signoff/cozad_ntt.toml --release` on the same build had not finished when this was written. `make signoff` writes the hand-off package to `build/handoff`: the GDS, the abstract LEF with every signal pin reachable and the M7 straps as supply pins, Liberty models at SS, TT and FF, the final netlist with scan, the SPEF, the SDC of both modes, `place_registers.py` for placing the scripted registers on a new netlist, the integration notes, the run records and a manifest of SHA-256 checksums. Nothing of it is committed, and it is rebuilt from committed files alone.
+Release 1.0 is built from commit 554dcf5 as run r6, and the commits after it change only documents and run records. It holds the RTL of eac341c, signed off at 1.2 GHz at SS with SIGNOFF PASS in both modes at SS, TT and FF, and `signoff run signoff/cozad_ntt.toml --release` on the same build gave SIGNOFF PASS, 30 checks passed, the record of the figures among them. `make signoff` writes the hand-off package to `build/handoff`: the GDS, the abstract LEF with every signal pin reachable and the M7 straps as supply pins, Liberty models at SS, TT and FF, the final netlist with scan, the SPEF, the SDC of both modes, `place_registers.py` for placing the scripted registers on a new netlist, the integration notes, the run records and a manifest of SHA-256 checksums. Nothing of it is committed, and it is rebuilt from committed files alone.
 
 ## Layout of the repository
 
@@ -76,4 +76,4 @@ It installs pytest and runs `make ci` on 8 threads: the model tests and the bank
 
 ## Sign-off and hand-off
 
-`make signoff` builds the flow to GDS (`flow-gds`), runs `signoff run signoff/cozad_ntt.toml` in full, and then the project's own checks: the scripted register sites on the final database, the four-state simulation, the scan shift simulation through all 16 chains, the SLVT, outline and utilization check, the self-test of each, and `make handoff`. Between detailed routing and fill, the ECO stage (`flow/eco.tcl`) extracts the routed database in a session of its own and swaps LVT cells to SLVT on every path within 3 ps of failing, which changes no wire, and stops if any routed net changed. `make handoff` collects the GDS, abstract LEF, Liberty models at SS, TT and FF, netlist, SPEF, SDC of both modes, the register placement script, the integration notes and the run records in `build/handoff`, with a manifest of checksums. `make handoff-check` reads the abstract's pins and times each model against the netlist. `doc/integration.rst` describes the package. Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv` after a change that moves the main figures. `make layer-rc RC_RUN=NAME` fits `flow/layer_rc.tcl` to a routed run's extraction.
+`make signoff` builds the flow to GDS (`flow-gds`), runs `signoff run signoff/cozad_ntt.toml` in full, and then the project's own checks: the scripted register sites on the final database, the four-state simulation, the scan shift simulation through all 16 chains, the SLVT, outline and utilization check, the self-test of each, and `make handoff`. Between detailed routing and fill, the ECO stage (`flow/eco.tcl`) extracts the routed database in a session of its own and swaps LVT cells to SLVT on every path within 3 ps of failing, clock-tree cells excepted, which changes no wire. It takes a swap back if a path through it falls under the hold margin, and stops if any routed net changed. `make handoff` collects the GDS, abstract LEF, Liberty models at SS, TT and FF, netlist, SPEF, SDC of both modes, the register placement script, the integration notes and the run records in `build/handoff`, with a manifest of checksums. `make handoff-check` reads the abstract's pins and times each model against the netlist. `doc/integration.rst` describes the package. Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv` after a change that moves the main figures. `make layer-rc RC_RUN=NAME` fits `flow/layer_rc.tcl` to a routed run's extraction.
