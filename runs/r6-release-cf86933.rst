@@ -141,6 +141,16 @@ The project's checks passed: all 2,960 scripted registers on their sites, the fo
 
 The clock latency at SS rose by 23.6 ps, since r6's swaps had sped up the tree's root and branches and r6b leaves them as the tree builder made them.
 
+Release sign-off and hand-off
+-----------------------------
+
+``signoff run signoff/cozad_ntt.toml --release`` on the same build read::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS cozad_ntt: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``make handoff`` wrote the package, and was run again at 3b0ffc3 to take in the integration notes and run records of this run, which rebuilt no stage and no view. ``make handoff-check`` passed the abstract (1,001 pins, 592 reachable on M4 and 407 on M5, 18 M7 straps of each supply net) and failed the timing models at all three corners, with no arc missing: 1,865 port slacks outside the tolerance at SS, 1,866 at TT and 1,729 at FF. ``make handoff-check-selftest`` passed.
+
 Left open
 ---------
 

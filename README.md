@@ -47,7 +47,7 @@ Setup and hold pass with less than 3 ps to spare, on the host input path through
 
 ## Release 1.0
 
-Release 1.0 is built from commit 554dcf5 as run r6, and the commits after it change only documents and run records. It holds the RTL of eac341c, signed off at 1.2 GHz at SS with SIGNOFF PASS in both modes at SS, TT and FF, and `signoff run signoff/cozad_ntt.toml --release` on the same build gave SIGNOFF PASS, 30 checks passed, the record of the figures among them. `make signoff` writes the hand-off package to `build/handoff`: the GDS, the abstract LEF with every signal pin reachable and the M7 straps as supply pins, Liberty models at SS, TT and FF, the final netlist with scan, the SPEF, the SDC of both modes, `place_registers.py` for placing the scripted registers on a new netlist, the integration notes, the run records and a manifest of SHA-256 checksums. Nothing of it is committed, and it is rebuilt from committed files alone.
+Release 1.0 is commit 3b0ffc3, built as run r6. Its flow is that of 554dcf5, and the commits after that change only documents, run records and the text of `signoff/pending`. It holds the RTL of eac341c, signed off at 1.2 GHz at SS with SIGNOFF PASS in both modes at SS, TT and FF, and `signoff run signoff/cozad_ntt.toml --release` on the same build gave SIGNOFF PASS, 30 checks passed, the record of the figures among them. `make signoff` writes the hand-off package to `build/handoff`: the GDS, the abstract LEF with every signal pin reachable and the M7 straps as supply pins, Liberty models at SS, TT and FF, the final netlist with scan, the SPEF, the SDC of both modes, `place_registers.py` for placing the scripted registers on a new netlist, the integration notes, the run records and a manifest of SHA-256 checksums. Nothing of it is committed, and it is rebuilt from committed files alone.
 
 ## Layout of the repository
 
