@@ -196,7 +196,8 @@ func_SDC = $(FUNC_SDC)
 shift_SDC = $(SHIFT_SDC)
 VIEW_SESSION = HANDOFF=$(HANDOFF) $(OPENROAD) flow/views.tcl
 RUN_RECORDS = $(wildcard runs/*.rst runs/figures/*)
-HANDOFF_FILES = $(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .lef .v .spef $(VIEW_CORNERS:%=_%.lib) _func.sdc _shift.sdc) \
+HANDOFF_FILES = $(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .lef .v .spef $(foreach corner,$(VIEW_CORNERS),_$(corner)_late.lib \
+  _$(corner)_early.lib) _func.sdc _shift.sdc) \
   $(HANDOFF)/place_registers.py $(HANDOFF)/integration.rst $(addprefix $(HANDOFF)/,$(RUN_RECORDS))
 
 .PHONY: handoff handoff-check handoff-check-selftest
@@ -207,25 +208,41 @@ handoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.odb $(HANDOFF)/manifest
 .NOTPARALLEL: $(HANDOFF)/manifest.sha256
 
 $(VIEWS)/stamps/views.hash: $(FLOW_BUILD)/6_final.odb FORCE
-	$(call stamp,$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef flow/setup.tcl flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) \
+	$(call stamp,$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef flow/setup.tcl flow/views.tcl \
+	  scripts/write_timing_views.py scripts/port_fanout.tcl $(FUNC_SDC) $(SHIFT_SDC) \
 	  $(MACRO_LIB) $(foreach corner,$(VIEW_CORNERS),$($(corner)_LIBS)),$(call settings,DESIGN_NAME VIEW_CORNERS))
 
 # write_timing_model relates arcs only to clocks defined on ports, so the models read func.sdc with the
-# generated axi_clk left out and the AXI registers clocked by clk through their gate. set_driving_cell is
-# left out too, since write_timing_model adds the clock port's driving cell to every arc.
+# generated axi_clk left out and the AXI registers clocked by clk through their gate. clk keeps no driving
+# cell, since the arcs count from an ideal clk edge at the pin and the chip's own tree drives it.
 $(VIEWS)/func_model.sdc: $(VIEWS)/stamps/views.hash
-	@sed -e '/^\s*set_driving_cell/{:a;/\\$$/{N;ba};d}' -e '/^\s*create_generated_clock .*axi_clk/{:b;/\\$$/{N;bb};d}' \
+	@sed -e '/^\s*set_driving_cell/s/\[all_inputs\]$$/[all_inputs -no_clocks]/' \
+	  -e '/^\s*create_generated_clock .*axi_clk/{:b;/\\$$/{N;bb};d}' \
 	  -e 's/at_mean_arrival axi_clk\]/at_mean_arrival clk]/' $(FUNC_SDC) > $@
-	@if grep -q '^[^#]*\(set_driving_cell\|create_generated_clock\|axi_clk\b\)' $@; then \
-	  echo "$@ keeps a driving cell or a generated clock"; rm $@; exit 1; fi
+	@if grep -q '^[^#]*\(create_generated_clock\|axi_clk\b\)' $@ || \
+	  grep '^[^#]*set_driving_cell' $@ | grep -qv '\[all_inputs -no_clocks\]$$'; then \
+	  echo "$@ keeps a generated clock or a driving cell on clk"; rm $@; exit 1; fi
 
-# one corner a session, since with several corners loaded the fast model took the slow clock-to-output
-$(HANDOFF)/$(DESIGN_NAME)_%.lib: $(VIEWS)/func_model.sdc
+# the arcs are timed without the driving cells, whose delay the chip times with its own drivers
+$(VIEWS)/func_time.sdc: $(VIEWS)/func_model.sdc
+	@sed -e '/^\s*set_driving_cell/{:a;/\\$$/{N;ba};d}' $< > $@
+	@if grep -q '^[^#]*set_driving_cell' $@; then echo "$@ keeps a driving cell"; rm $@; exit 1; fi
+
+# one corner a session, since with several corners loaded the fast model took the slow clock-to-output;
+# the session writes write_timing_model's view and times each arc again with the derates, and
+# write_timing_views.py makes the late and the early view of the corner from the two
+$(HANDOFF)/$(DESIGN_NAME)_%_late.lib $(HANDOFF)/$(DESIGN_NAME)_%_early.lib: $(VIEWS)/func_model.sdc $(VIEWS)/func_time.sdc
 	@mkdir -p $(@D) $(VIEWS)/logs
-	@rm -f $@
-	@echo "views $*: $(VIEWS)/logs/views_$*.log"
-	@VIEW_CORNER=$* VIEW_SDC=$< LIB_FILES="$($*_LIBS)" $(VIEW_SESSION) > $(VIEWS)/logs/views_$*.log 2>&1 \
-	  || { tail -30 $(VIEWS)/logs/views_$*.log; exit 1; }
+	@rm -f $(HANDOFF)/$(DESIGN_NAME)_$*_late.lib $(HANDOFF)/$(DESIGN_NAME)_$*_early.lib
+	@echo "views $*: $(VIEWS)/logs/views_$*_raw.log, $(VIEWS)/logs/views_$*_time.log"
+	@for step in raw:$(VIEWS)/func_model.sdc time:$(VIEWS)/func_time.sdc; do \
+	  VIEW_STEP=$${step%%:*} VIEW_SDC=$${step#*:} VIEW_CORNER=$* VIEW_RAW_MODEL=$(VIEWS)/raw_$*.lib \
+	    VIEW_SLEWS=$(VIEWS)/slews_$*.txt VIEW_MEASURE=$(VIEWS)/timed_$*.txt LIB_FILES="$($*_LIBS)" \
+	    $(VIEW_SESSION) > $(VIEWS)/logs/views_$*_$${step%%:*}.log 2>&1 \
+	    || { tail -30 $(VIEWS)/logs/views_$*_$${step%%:*}.log; exit 1; }; \
+	done
+	@$(PYTHON) scripts/write_timing_views.py --raw $(VIEWS)/raw_$*.lib --measure $(VIEWS)/timed_$*.txt --sdc $< \
+	  --corner $* --late $(HANDOFF)/$(DESIGN_NAME)_$*_late.lib --early $(HANDOFF)/$(DESIGN_NAME)_$*_early.lib
 
 $(HANDOFF)/$(DESIGN_NAME)_%.sdc: $(VIEWS)/stamps/views.hash
 	@mkdir -p $(@D) $(VIEWS)/logs
@@ -274,13 +291,15 @@ handoff-check:
 	$(PYTHON) scripts/check_abstract_lef.py $(HANDOFF)/$(DESIGN_NAME).lef --tech $(TECH_LEF) \
 	  --netlist $(HANDOFF)/$(DESIGN_NAME).v || failed=1; \
 	$(foreach corner,$(VIEW_CORNERS),$(PYTHON) scripts/check_timing_model.py --corner $(corner) \
-	  --model $(HANDOFF)/$(DESIGN_NAME)_$(corner).lib --netlist $(HANDOFF)/$(DESIGN_NAME).v \
+	  --model $(HANDOFF)/$(DESIGN_NAME)_$(corner)_late.lib --early-model $(HANDOFF)/$(DESIGN_NAME)_$(corner)_early.lib \
+	  --netlist $(HANDOFF)/$(DESIGN_NAME).v \
 	  --spef $(HANDOFF)/$(DESIGN_NAME).spef --sdc $(HANDOFF)/$(DESIGN_NAME)_func.sdc \
 	  --libs "$($(corner)_LIBS) $(MACRO_LIB)" --out $(MODEL_CHECK) || failed=1;) \
 	exit $$failed
 
 # the abstract of the final stage, whose obstruction covers every pin, an abstract with an M8 obstruction,
-# and the slow model without the arcs of s_axi_awvalid; the last reuses the netlist's slacks of handoff-check
+# the slow late view without the arcs of s_axi_awvalid, and write_timing_model's own slow view, without derates
+# and with one clock-to-output table, read as both views; the last two reuse the netlist's slacks of handoff-check
 handoff-check-selftest:
 	@mkdir -p $(VIEWS)/selftest
 	@if $(PYTHON) scripts/check_abstract_lef.py $(FLOW_BUILD)/6_final.lef --tech $(TECH_LEF) --netlist $(HANDOFF)/$(DESIGN_NAME).v \
@@ -292,11 +311,17 @@ handoff-check-selftest:
 	  > $(VIEWS)/selftest/lef_m8.log 2>&1; then echo "check_abstract_lef.py passed an M8 obstruction"; exit 1; fi
 	@grep "^FAIL  M8: 1 obstructions" $(VIEWS)/selftest/lef_m8.log | sed 's/^/abstract with an M8 obstruction: /' | grep .
 	@awk 'index($$0, "pin(\"s_axi_awvalid\")") { print; print "      direction : input;"; skip = 1; next } \
-	  skip && /^    }/ { skip = 0 } !skip' $(HANDOFF)/$(DESIGN_NAME)_ss.lib > $(VIEWS)/selftest/$(DESIGN_NAME)_ss.lib
-	@if cmp -s $(HANDOFF)/$(DESIGN_NAME)_ss.lib $(VIEWS)/selftest/$(DESIGN_NAME)_ss.lib; then echo "no arc to remove"; exit 1; fi
+	  skip && /^    }/ { skip = 0 } !skip' $(HANDOFF)/$(DESIGN_NAME)_ss_late.lib > $(VIEWS)/selftest/$(DESIGN_NAME)_ss_late.lib
+	@if cmp -s $(HANDOFF)/$(DESIGN_NAME)_ss_late.lib $(VIEWS)/selftest/$(DESIGN_NAME)_ss_late.lib; then echo "no arc to remove"; exit 1; fi
 	@mkdir -p $(VIEWS)/selftest/model && cp $(MODEL_CHECK)/netlist_ss.txt $(VIEWS)/selftest/model/
-	@if $(PYTHON) scripts/check_timing_model.py --corner ss --model $(VIEWS)/selftest/$(DESIGN_NAME)_ss.lib \
-	  --netlist $(HANDOFF)/$(DESIGN_NAME).v --spef $(HANDOFF)/$(DESIGN_NAME).spef --sdc $(HANDOFF)/$(DESIGN_NAME)_func.sdc \
+	@if $(PYTHON) scripts/check_timing_model.py --corner ss --model $(VIEWS)/selftest/$(DESIGN_NAME)_ss_late.lib \
+	  --early-model $(HANDOFF)/$(DESIGN_NAME)_ss_early.lib --netlist $(HANDOFF)/$(DESIGN_NAME).v --spef $(HANDOFF)/$(DESIGN_NAME).spef --sdc $(HANDOFF)/$(DESIGN_NAME)_func.sdc \
 	  --libs "$(ss_LIBS) $(MACRO_LIB)" --out $(VIEWS)/selftest/model --reuse > $(VIEWS)/selftest/model.log 2>&1; \
 	  then echo "check_timing_model.py passed a model without the arcs of s_axi_awvalid"; exit 1; fi
 	@grep "^FAIL  s_axi_awvalid: no \(setup\|hold\) arc" $(VIEWS)/selftest/model.log | sed 's/^/model without an arc: /' | grep .
+	@mkdir -p $(VIEWS)/selftest/raw && cp $(MODEL_CHECK)/netlist_ss.txt $(VIEWS)/selftest/raw/
+	@if $(PYTHON) scripts/check_timing_model.py --corner ss --model $(VIEWS)/raw_ss.lib --early-model $(VIEWS)/raw_ss.lib \
+	  --netlist $(HANDOFF)/$(DESIGN_NAME).v --spef $(HANDOFF)/$(DESIGN_NAME).spef --sdc $(HANDOFF)/$(DESIGN_NAME)_func.sdc \
+	  --libs "$(ss_LIBS) $(MACRO_LIB)" --out $(VIEWS)/selftest/raw --reuse > $(VIEWS)/selftest/raw.log 2>&1; \
+	  then echo "check_timing_model.py passed write_timing_model's own view"; exit 1; fi
+	@grep "^FAIL: 0 arcs missing and [1-9][0-9]* slacks off" $(VIEWS)/selftest/raw.log | sed 's/^/raw write_timing_model view: /' | grep .

@@ -28,9 +28,9 @@ Views
    * - ``cozad_ntt.spef``
      - parasitics
      - OpenRCX with the platform's extraction rules
-   * - ``cozad_ntt_ss.lib``, ``cozad_ntt_tt.lib``, ``cozad_ntt_ff.lib``
-     - timing models
-     - ``write_timing_model`` at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), in the functional mode (see Timing models)
+   * - ``cozad_ntt_ss_late.lib``, ``cozad_ntt_ss_early.lib``, and the same for ``tt`` and ``ff``
+     - timing models, a late and an early view a corner
+     - ``write_timing_model`` at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C) in the functional mode, each arc retimed with the block's derates (see Timing models)
    * - ``cozad_ntt_func.sdc``, ``cozad_ntt_shift.sdc``
      - constraints
      - ``write_sdc`` after reading each mode's SDC on the final database with its SPEF at SS
@@ -41,7 +41,7 @@ Views
      - notes and run records
      - these notes, and the record of every run with its figures
 
-ASAP7 has one extraction rule set for all corners, so one SPEF serves the three timing models. Both SDC files hold the port delays resolved against this layout, each with the register pin that it counts from. A hand-off is identified by the sums in its manifest, and a figure holds for it only when it comes from the run that built it.
+ASAP7 has one extraction rule set for all corners, so one SPEF serves the timing models of all three corners. Both SDC files hold the port delays resolved against this layout, each with the register pin that it counts from. A hand-off is identified by the sums in its manifest, and a figure holds for it only when it comes from the run that built it.
 
 ``make handoff-check`` checks the package as the chip reads it (see Abstract and Timing models), and ``make handoff-check-selftest`` shows that each check fails on a bad input.
 
@@ -143,7 +143,7 @@ Clocks
 
 ``clk`` is the block's only clock input. The AXI clock ``axi_clk`` is made inside the block by a clock gate on ``clk`` (``u_clk_rst.u_axi_gate.u_icg``) whose enable is ``axi_clk_en`` registered in ``axi_clk_en_q``. When ``axi_clk_en`` is sampled high at ``clk`` edge n, ``axi_clk`` rises at edge n + 1, so it runs at 600 MHz on every second ``clk`` edge. ``axi_clk_en`` has an input delay of 375 ps at most and 0 ps at least against ``clk``, like the host inputs. The chip's AXI master must be clocked on the ``clk`` edges at which ``axi_clk`` rises. In scan shift the gate is held open and ``axi_clk`` equals ``clk``.
 
-The insertion delay is the mean arrival of the clock at the block's registers, counted from the ``clk`` pin with the ``BUFx4_ASAP7_75t_R`` that the SDC puts on it. Each timing model also carries the least and greatest arrival at any register as the minimum and maximum clock-tree path of ``clk``, counted from the pin with an ideal edge, for the rising edge.
+The insertion delay is the mean arrival of the clock at the block's registers, counted from the ``clk`` pin with the ``BUFx4_ASAP7_75t_R`` that the SDC puts on it. Each timing model also carries the least early and the greatest late arrival at any register or bank as the minimum and maximum clock-tree path of ``clk``, derates included, counted from the pin with an ideal edge, for the rising edge.
 
 .. list-table::
    :header-rows: 1
@@ -155,15 +155,15 @@ The insertion delay is the mean arrival of the clock at the block's registers, c
    * - SS
      - 269.8
      - 202.6
-     - 149.2 to 295.4
+     - 141.8 to 310.2
    * - TT
      - 197.4
      - 139.3
-     - 106.7 to 223.8
+     - 101.4 to 234.9
    * - FF
      - 157.5
      - 104.6
-     - 82.9 to 183.5
+     - 78.8 to 192.6
 
 Port registers lie within 30 ps of their clock's mean (22.1 ps at SS for ``clk`` and 3.8 ps for ``axi_clk``).
 
@@ -291,9 +291,25 @@ The chains are stitched by location. The scan flops are split into 16 slices of 
 Timing models
 -------------
 
-``write_timing_model`` relates an arc only to a clock defined on a port. The model session therefore reads the functional SDC without the generated clock ``axi_clk``, so that ``clk`` reaches the AXI registers through their clock gate, and without ``set_driving_cell``, which the command would add to every arc. Each model is written in a session of its own corner. Every signal port with a timed path then has arcs against ``clk``, the AXI ports, ``s_axi_aresetn`` and the ``scan_in`` pins of chains that start at an ``axi_clk`` register included. ``scan_en`` and ``test_mode`` are held at 0 in the functional mode and have no arcs. ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` are constant and the unused ``s_axi_awaddr``, ``s_axi_araddr`` and ``s_axi_wdata`` bits reach no register, so they have none either. VDD and VSS are plain input pins.
+Each corner has two Liberty views of the block: ``cozad_ntt_<corner>_late.lib`` with the late delays and ``cozad_ntt_<corner>_early.lib`` with the early ones. The chip reads the late view for maximum and the early view for minimum delays, in OpenSTA for instance:
 
-``scripts/check_timing_model.py`` times the block as a cell of its model in a wrapper netlist, under the port constraints of the package's functional SDC, and compares each port's worst setup and hold slack with the timing of the netlist and SPEF under that SDC. In the wrapper a delay that counts from a register pin of the block is replaced by a number, the delay plus that pin's clock arrival in the netlist (late for a maximum, early for a minimum). Ports on ``axi_clk`` move to ``clk`` with the multicycle above. The derates are left out of the wrapper, since the model stands for the derated block. The check fails when a port that the netlist times has no arc in the model, or when the model's slack reads more than 5 ps above the netlist's or more than 25 ps below it.
+.. code-block:: tcl
+
+   read_liberty -max cozad_ntt_ss_late.lib
+   read_liberty -min cozad_ntt_ss_early.lib
+
+Both views of a corner have the same pins and arcs, and the same setup and hold constraints; their clock-to-output tables differ. Read alone, the late view reads the outputs' hold optimistic by up to 176 ps at SS, since its clock-to-output tables hold the latest arrival.
+
+The views come from two sessions of their own corner on the final netlist and SPEF. The first runs ``write_timing_model``, which relates an arc only to a clock defined on a port, so it reads the functional SDC without the generated clock ``axi_clk``, and ``clk`` reaches the AXI registers through their clock gate. Its view gives the pins, their capacitance and the arcs, but its numbers leave out the on-chip variation derates, and each clock-to-output arc has one table, the late one. The second session times every port again under the same SDC with its derates, from an ideal ``clk`` edge at the pin and without clock uncertainty: each input at a zero input delay, with the transition that the SDC's ``BUFx4_ASAP7_75t_R`` gives it but without that cell's delay, and each output at a zero output delay under each load of the view's tables. ``scripts/write_timing_views.py`` then writes these numbers into the arcs:
+
+- setup constraint: one ``clk`` period less the input's setup slack. For ``rst_n`` and ``s_axi_aresetn`` it is their maximum delay less the slack, so that the chip's own ``set_max_delay -ignore_clock_latency`` (see Resets) gives the block's slack.
+- hold constraint: the input's hold slack, negated.
+- clock to output: the late arrival at the port in the late view and the early arrival in the early view, each with its transition. The loads were set on the port, and the chip adds the output pin's own capacitance to the load that it looks up, so each table's index is the load plus that capacitance.
+- clock-tree paths: as above (see Clock).
+
+The arcs hold the block's derates, so the chip derates its own cells and wires and leaves the block's arcs at 1.0. An arc counts from the ``clk`` pin: the chip's clock tree and the cell that drives each input add their own delay at the pin. The constraints are single numbers at the transition that the SDC's driving cell gives; a slower transition at a pin moves them. Every signal port with a timed path has arcs against ``clk``, the AXI ports, ``s_axi_aresetn`` and the ``scan_in`` pins of chains that start at an ``axi_clk`` register included. ``scan_en`` and ``test_mode`` are held at 0 in the functional mode and have no arcs. ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` are constant and the unused ``s_axi_awaddr``, ``s_axi_araddr`` and ``s_axi_wdata`` bits reach no register, so they have none either. VDD and VSS are plain input pins.
+
+``scripts/check_timing_model.py`` times the block as a cell of its two views in a wrapper netlist, under the port constraints of the package's functional SDC, and compares each port's worst setup and hold slack with the timing of the netlist and SPEF under that SDC. Both sides time ``clk`` without the SDC's driving cell, because the arcs count from the pin and the chip drives ``clk`` from its own tree; the other inputs keep theirs. In the wrapper a delay that counts from a register pin of the block is replaced by a number, the delay plus that pin's clock arrival in the netlist (late for a maximum, early for a minimum). Ports on ``axi_clk`` move to ``clk`` with the multicycle above. The derates are left out of the wrapper, since the views stand for the derated block. The check fails when a port that the netlist times has no arc, or when the views' slack reads more than 5 ps above the netlist's or more than 25 ps below it.
 
 .. list-table:: Worst slack of each port group at SS (ps)
    :header-rows: 1
@@ -305,124 +321,118 @@ Timing models
      - Model less netlist
    * - host inputs
      - setup
-     - 35.0
-     - 1.8
-     - +24.9 to +33.2
+     - 8.1
+     - 8.6
+     - -3.1 to +0.1
    * - host inputs
      - hold
-     - 46.0
-     - 24.6
-     - +20.7 to +25.3
+     - 32.1
+     - 31.8
+     - +0.3 to +4.2
    * - host outputs
      - setup
-     - 129.8
      - 106.3
-     - +13.5 to +23.4
+     - 106.3
+     - -0.0 to +0.1
    * - host outputs
      - hold
-     - 117.9
-     - 74.5
-     - +42.1 to +175.6
+     - 74.2
+     - 74.2
+     - -0.1 to +0.0
    * - ``mc_*``
      - setup
-     - 149.4
      - 120.4
-     - +27.6 to +38.1
+     - 120.4
+     - +0.0 to +0.0
    * - ``mc_*``
      - hold
-     - 349.3
      - 208.0
-     - +140.2 to +147.9
+     - 208.0
+     - +0.0 to +0.0
    * - ``axi_clk_en``
      - setup
-     - 249.0
-     - 229.4
-     - +19.7 to +19.7
+     - 236.3
+     - 236.3
+     - +0.0 to +0.0
    * - ``axi_clk_en``
      - hold
-     - 95.8
-     - 70.5
-     - +25.2 to +25.2
+     - 77.8
+     - 77.4
+     - +0.3 to +0.3
    * - ``l2_in``
      - setup
-     - 124.6
-     - 95.2
-     - +20.0 to +29.4
+     - 100.7
+     - 102.1
+     - -4.4 to +0.1
    * - ``l2_in``
      - hold
-     - 91.1
-     - 66.2
-     - +23.8 to +30.3
+     - 73.6
+     - 73.1
+     - +0.3 to +7.2
    * - ``l2_out``
      - setup
-     - 238.4
      - 222.5
-     - +13.8 to +16.0
+     - 222.5
+     - -0.0 to +0.1
    * - ``l2_out``
      - hold
-     - 129.0
+     - 86.5
      - 86.6
-     - +40.8 to +45.9
+     - -0.1 to +0.0
    * - ``scan_in``
      - setup
-     - 203.8
-     - 192.6
-     - +10.7 to +20.2
+     - 197.2
+     - 197.1
+     - +0.0 to +0.0
    * - ``scan_in``
      - hold
-     - 58.9
-     - 36.4
-     - +22.4 to +25.8
+     - 43.6
+     - 43.3
+     - +0.3 to +0.5
    * - ``scan_out``
      - setup
-     - 291.0
      - 269.5
-     - +19.6 to +22.1
+     - 269.5
+     - +0.0 to +0.0
    * - ``scan_out``
      - hold
-     - 112.6
      - 76.8
-     - +35.1 to +44.7
+     - 76.8
+     - -0.0 to +0.0
    * - AXI inputs
      - setup
-     - 480.4
-     - 471.3
-     - -13.1 to +9.1
+     - 460.1
+     - 471.4
+     - -11.3 to -11.2
    * - AXI inputs
      - hold
-     - 32.4
+     - 19.5
      - 30.3
-     - +1.7 to +4.7
+     - -10.9 to -10.6
    * - AXI outputs
      - setup
-     - 764.8
+     - 743.9
      - 743.8
-     - +13.4 to +21.1
+     - +0.0 to +0.1
    * - AXI outputs
      - hold
-     - 130.2
+     - 88.1
      - 88.2
-     - +37.9 to +124.8
+     - -0.1 to +0.0
    * - ``rst_n``
      - setup
-     - 721.7
-     - 491.7
-     - +229.9 to +229.9
+     - 532.8
+     - 532.8
+     - +0.0 to +0.0
    * - ``s_axi_aresetn``
      - setup
-     - 1555.7
-     - 1391.0
-     - +164.7 to +164.7
+     - 1435.0
+     - 1435.0
+     - +0.0 to +0.0
 
-At TT and FF the model is optimistic at the same ports, by less. The host inputs read up to 25.6 ps (TT) and 21.0 ps (FF) high on setup, the host outputs up to 139.5 and 118.4 ps high on hold, and ``rst_n`` 173.8 and 141.6 ps high. No port of the netlist lacks an arc at any corner.
+At TT and FF the views read within the same spread: the host and ``l2_in`` inputs up to 3.9 ps low on setup, ``l2_in`` up to 5.6 ps (TT) and 4.5 ps (FF) high on hold, the AXI inputs 7.2 and 5.1 ps low, and the outputs within 0.1 ps at both. The check passes at FF and fails at SS and TT on the same three ports: ``l2_in[151]``, ``l2_in[215]`` and ``l2_in[250]`` read 5.9 to 7.2 ps high on hold at SS and 5.1 to 5.7 ps at TT. These are the ``l2_in`` pins with the longest nets inside the block (11 fF). The views give such a net as one lumped pin capacitance, which the chip's driver charges without the net's resistance, and OpenSTA then splits the delay between the driver and the net otherwise than on the extracted net: on ``l2_in[250]`` at SS the driver's early delay reads 19.2 ps into the lumped pin and 25.1 ps into the extracted net, while the path from the pin to its register reads 13 ps shorter behind that driver than behind the ideal source at which the views were timed. The chip should allow 8 ps of extra hold margin on ``l2_in``, or time these pins from the netlist.
 
-The models of run r6 fail this check at all three corners, with no arc missing. They are optimistic in three ways, which the chip must cover until the models are built otherwise:
-
-1. ``write_timing_model`` leaves out the on-chip variation derates. A setup constraint then lacks 5% of the data path and of the capture clock path, up to 33 ps at SS on the host inputs and 29 ps on ``l2_in``, and a clock-to-output arc lacks 5% of the launch path.
-2. A clock-to-output arc has one delay table, the late one, which the chip's hold analysis reads as the earliest output change. The outputs' hold slack therefore reads 35 to 176 ps high at SS.
-3. The resets' setup arcs subtract the clock latency to their synchronizers, which the block's ``-ignore_clock_latency`` maximum delay does not credit, so ``s_axi_aresetn`` and ``rst_n`` read 165 to 230 ps high at SS.
-
-Until then the chip times the block's ports from the netlist, the SPEF and ``cozad_ntt_func.sdc`` in place of the models.
+The AXI inputs read 5 to 11 ps below the netlist on both setup and hold, on the safe side; the netlist times them against the generated ``axi_clk``, the views against ``clk`` through its gate. The cause of the offset was not traced further.
 
 Estimates
 ---------

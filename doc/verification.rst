@@ -213,12 +213,12 @@ Further checks run inside the flow and the hand-off, each with a bad input that 
      - the final stage's abstract with every pin under the obstruction, an abstract with an M8 obstruction
    * - ``scripts/check_timing_model.py``
      - ``make handoff-check``
-     - Times each Liberty model as a cell in a wrapper and compares every port's setup and hold slack with the netlist and SPEF under the package's SDC. A port without an arc fails, as does a model more than 5 ps above or 25 ps below the netlist.
-     - the SS model without the arcs of ``s_axi_awvalid``
+     - Times the late and early Liberty views of a corner as a cell in a wrapper and compares every port's setup and hold slack with the netlist and SPEF under the package's SDC. A port without an arc fails, as does a view more than 5 ps above or 25 ps below the netlist.
+     - the SS late view without the arcs of ``s_axi_awvalid``; ``write_timing_model``'s own SS view, read as both views
 
 The database that ``make ci`` checks is placed with every scan flop and clock gate held at its synthesized size, because sizing them in design repair takes most of the time of global placement. The checks of ``make ci`` judge its structure and not its cell sizes or placement, which differ from the release flow's. The list of held cells is part of each stage's stamp, so ``make signoff`` places the design again.
 
-The timing models fail their check: they read optimistic on most ports, by up to 33 ps on input setup and 176 ps on output hold at SS in run r6, because ``write_timing_model`` leaves out the 5% derates and writes one clock-to-output table (Cozad-NTT integration notes, Timing models).
+The timing models fail their check at SS and TT on three ``l2_in`` pins, which read 5.1 to 7.2 ps high on hold, and pass at FF; every other slack reads between 11.3 ps below and 4.9 ps above the netlist's at SS (Cozad-NTT integration notes, Timing models). ``write_timing_model``'s own view, which leaves out the derates and has one clock-to-output table, fails the same check on 1,420 slacks at SS.
 
 The scan simulation has no delays beyond 100 ps of clock-to-output on the flops, so it proves the chains' wiring, length and polarity, not shift timing, which the sign-off command times in the ``shift`` mode. Port-register skew, clock slew and insertion delay are measured by the sign-off command's clock check, not by a script of the project.
 

@@ -30,18 +30,7 @@ proc slack_text {value} {
   }
   return [format %%.2f $value]
 }
-proc fanout {port} {
-  set count 0
-  foreach vertex [[sta::get_port_pin $port] vertices] {
-    set edges [$vertex out_edge_iterator]
-    while {[$edges has_next]} {
-      $edges next
-      incr count
-    }
-    $edges finish
-  }
-  return $count
-}
+source {%(fanout)s}
 
 set out [open {%(out)s} w]
 foreach port [get_ports *] {
@@ -92,7 +81,8 @@ MODEL_SESSION = """
 foreach lib {%(libs)s} {
   read_liberty $lib
 }
-read_liberty {%(model)s}
+read_liberty -max {%(model)s}
+read_liberty -min {%(early_model)s}
 read_verilog {%(wrapper)s}
 link_design %(design)s_wrapper
 read_sdc {%(sdc)s}
@@ -106,6 +96,10 @@ def run(command, log):
         result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
     if result.returncode:
         sys.exit(f"FAIL: {' '.join(command)} stopped with {result.returncode}, see {log}")
+
+
+FANOUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "port_fanout.tcl")
+CLOCK_DRIVER = re.compile(r"set_driving_cell .*\[get_ports \{?clk\}?\]")
 
 
 def sdc_commands(path):
@@ -203,7 +197,8 @@ def group_of(port):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--corner", required=True)
-    parser.add_argument("--model", required=True, help="the block's Liberty model at this corner")
+    parser.add_argument("--model", required=True, help="the block's late Liberty view at this corner")
+    parser.add_argument("--early-model", required=True, help="the block's early Liberty view at this corner")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef", required=True)
     parser.add_argument("--sdc", required=True, help="the functional SDC written for the package")
@@ -217,11 +212,18 @@ def main():
 
     os.makedirs(args.out, exist_ok=True)
     sta = ["sta", "-no_splash", "-exit", "-threads", os.environ.get("THREADS", "4")]
-    for path in (args.model, args.netlist, args.spef, args.sdc):
+    for path in (args.model, args.early_model, args.netlist, args.spef, args.sdc):
         if not os.path.isfile(path):
             sys.exit(f"FAIL: {path} is missing")
 
-    commands = sdc_commands(args.sdc)
+    # the model's arcs count from an ideal clk edge at the pin, and the chip's own tree drives clk, so both
+    # sides time clk without the package's driving cell; the data ports keep theirs
+    commands = [command for command in sdc_commands(args.sdc) if not CLOCK_DRIVER.fullmatch(command)]
+    if len(commands) == len(sdc_commands(args.sdc)):
+        sys.exit(f"FAIL: no driving cell on clk in {args.sdc}")
+    netlist_sdc = os.path.join(args.out, f"netlist_{args.corner}.sdc")
+    with open(netlist_sdc, "w") as handle:
+        handle.write("\n".join(commands) + "\n")
     references = sorted({delay_fields(command)[4] for command in commands
                          if command.startswith(("set_input_delay", "set_output_delay"))} - {None})
 
@@ -231,8 +233,9 @@ def main():
         session = os.path.join(args.out, f"netlist_{args.corner}.tcl")
         with open(session, "w") as handle:
             handle.write(NETLIST_SESSION % dict(libs=args.libs, netlist=os.path.abspath(args.netlist), design=args.design,
-                                                spef=os.path.abspath(args.spef), sdc=os.path.abspath(args.sdc),
-                                                out=os.path.abspath(netlist_slacks), references=" ".join(references)))
+                                                spef=os.path.abspath(args.spef), sdc=os.path.abspath(netlist_sdc),
+                                                out=os.path.abspath(netlist_slacks), references=" ".join(references),
+                                                fanout=FANOUT))
         run(sta + [session], os.path.join(args.out, f"netlist_{args.corner}.log"))
     netlist, arrivals = read_slacks(netlist_slacks)
     if set(references) - set(arrivals):
@@ -246,9 +249,10 @@ def main():
     model_slacks = os.path.join(args.out, f"model_{args.corner}.txt")
     session = os.path.join(args.out, f"model_{args.corner}.tcl")
     with open(session, "w") as handle:
-        handle.write(MODEL_SESSION % dict(libs=args.libs, model=os.path.abspath(args.model), design=args.design,
+        handle.write(MODEL_SESSION % dict(libs=args.libs, model=os.path.abspath(args.model),
+                                          early_model=os.path.abspath(args.early_model), design=args.design,
                                           wrapper=os.path.abspath(wrapper), sdc=os.path.abspath(wrapper_sdc),
-                                          out=os.path.abspath(model_slacks)))
+                                          out=os.path.abspath(model_slacks), fanout=FANOUT))
     run(sta + [session], os.path.join(args.out, f"model_{args.corner}.log"))
     model, _ = read_slacks(model_slacks)
 

@@ -37,7 +37,7 @@ Setup and hold pass with less than 3 ps to spare, on the host input path through
 
 ## Open items
 
-- The Liberty models fail their check against the netlist (`make handoff-check`). They leave out the 5% derates and carry one clock-to-output table, so they read optimistic at most ports, by up to 33 ps on input setup and up to 176 ps on output hold at SS (run r6's package). The integration notes tell the chip to time the block from its netlist, SPEF and SDC.
+- The timing models fail their check against the netlist (`make handoff-check`) at SS and TT on three `l2_in` pins, which read 5.9 to 7.2 ps (SS) and 5.1 to 5.7 ps (TT) high on hold against a tolerance of 5 ps; FF passes, and every other slack at SS lies between 11.3 ps below and 4.9 ps above the netlist's (views built by this flow on run r6's final database). The views carry each of these long input nets as one lumped pin capacitance, and the integration notes ask the chip for 8 ps of extra hold margin on `l2_in`.
 - The ECO stage swaps VT only. Buffering and rerouting on the extraction (`ECO_REROUTE = 1`) has not completed a run, and `signoff/pending` lists it.
 - The release build reused run r6's stages up to detailed routing from cf86933. A build of the release commit from scratch (run r7) was started and had not finished.
 - There are no placement fences. A fence for each butterfly tripled the wire length and worsened setup (run p6a), and the scan chains have no lockup latches.
@@ -47,7 +47,7 @@ Setup and hold pass with less than 3 ps to spare, on the host input path through
 
 ## Release 1.0
 
-Release 1.0 is commit 3b0ffc3, built as run r6. Its flow is that of 554dcf5, and the commits after that change only documents, run records and the text of `signoff/pending`. It holds the RTL of eac341c, signed off at 1.2 GHz at SS with SIGNOFF PASS in both modes at SS, TT and FF, and `signoff run signoff/cozad_ntt.toml --release` on the same build gave SIGNOFF PASS, 30 checks passed, the record of the figures among them. `make signoff` writes the hand-off package to `build/handoff`: the GDS, the abstract LEF with every signal pin reachable and the M7 straps as supply pins, Liberty models at SS, TT and FF, the final netlist with scan, the SPEF, the SDC of both modes, `place_registers.py` for placing the scripted registers on a new netlist, the integration notes, the run records and a manifest of SHA-256 checksums. Nothing of it is committed, and it is rebuilt from committed files alone.
+Release 1.0 is commit 3b0ffc3, built as run r6. Its flow is that of 554dcf5, and the commits after that change only documents, run records and the text of `signoff/pending`. It holds the RTL of eac341c, signed off at 1.2 GHz at SS with SIGNOFF PASS in both modes at SS, TT and FF, and `signoff run signoff/cozad_ntt.toml --release` on the same build gave SIGNOFF PASS, 30 checks passed, the record of the figures among them. `make signoff` writes the hand-off package to `build/handoff`: the GDS, the abstract LEF with every signal pin reachable and the M7 straps as supply pins, late and early Liberty views at SS, TT and FF, the final netlist with scan, the SPEF, the SDC of both modes, `place_registers.py` for placing the scripted registers on a new netlist, the integration notes, the run records and a manifest of SHA-256 checksums. Nothing of it is committed, and it is rebuilt from committed files alone.
 
 ## Layout of the repository
 
@@ -76,4 +76,4 @@ It installs pytest and runs `make ci` on 8 threads: the model tests and the bank
 
 ## Sign-off and hand-off
 
-`make signoff` builds the flow to GDS (`flow-gds`), runs `signoff run signoff/cozad_ntt.toml` in full, and then the project's own checks: the scripted register sites on the final database, the four-state simulation, the scan shift simulation through all 16 chains, the SLVT, outline and utilization check, the self-test of each, and `make handoff`. Between detailed routing and fill, the ECO stage (`flow/eco.tcl`) extracts the routed database in a session of its own and swaps LVT cells to SLVT on every path within 3 ps of failing, clock-tree cells excepted, which changes no wire. It takes a swap back if a path through it falls under the hold margin, and stops if any routed net changed. `make handoff` collects the GDS, abstract LEF, Liberty models at SS, TT and FF, netlist, SPEF, SDC of both modes, the register placement script, the integration notes and the run records in `build/handoff`, with a manifest of checksums. `make handoff-check` reads the abstract's pins and times each model against the netlist. `doc/integration.rst` describes the package. Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv` after a change that moves the main figures. `make layer-rc RC_RUN=NAME` fits `flow/layer_rc.tcl` to a routed run's extraction.
+`make signoff` builds the flow to GDS (`flow-gds`), runs `signoff run signoff/cozad_ntt.toml` in full, and then the project's own checks: the scripted register sites on the final database, the four-state simulation, the scan shift simulation through all 16 chains, the SLVT, outline and utilization check, the self-test of each, and `make handoff`. Between detailed routing and fill, the ECO stage (`flow/eco.tcl`) extracts the routed database in a session of its own and swaps LVT cells to SLVT on every path within 3 ps of failing, clock-tree cells excepted, which changes no wire. It takes a swap back if a path through it falls under the hold margin, and stops if any routed net changed. `make handoff` collects the GDS, abstract LEF, late and early Liberty views at SS, TT and FF (`write_timing_model`'s arcs retimed with the block's derates by `flow/views.tcl` and `scripts/write_timing_views.py`), netlist, SPEF, SDC of both modes, the register placement script, the integration notes and the run records in `build/handoff`, with a manifest of checksums. `make handoff-check` reads the abstract's pins and times each corner's views against the netlist. `doc/integration.rst` describes the package. Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv` after a change that moves the main figures. `make layer-rc RC_RUN=NAME` fits `flow/layer_rc.tcl` to a routed run's extraction.
