@@ -3,7 +3,7 @@ Cozad-NTT integration notes
 
 Cozad-NTT is hardened flat as one block, ``cozad_ntt``, on ASAP7 for 1.2 GHz at the slow corner (SS, 0.63 V, 100 C). The die measures 195.048 x 122.580 um, with a 1.08 um margin around the core on every side (Cozad-NTT design specification, Floorplan). The chip places eight instances, one beside each core, and abuts each block with its L2 neighbors so that the through bus passes straight from ``l2_in`` to ``l2_out``. The block occupies M1 to M7 and leaves M8 and M9 to the chip. Its ports, registers and commands are specified in the Cozad-NTT interface, and its structure in the Cozad-NTT design specification.
 
-Figures in these notes come from run r6 unless another run is named. Run r6 passed sign-off in both modes at SS, TT and FF, and its record lists what was left unchecked (Runs, r6). The release sign-off (``signoff run --release``) of the same build also gave SIGNOFF PASS.
+Figures in these notes come from run r7, the release build from scratch, unless another run is named. Run r7 passed sign-off in both modes at SS, TT and FF, and its record lists what was left unchecked (Runs, r7). Its routed and final databases are bit-identical to those of run r6. The release sign-off (``signoff run --release``) of the same build also gave SIGNOFF PASS.
 
 Views
 -----
@@ -95,7 +95,7 @@ Abstract
    * - VDD and VSS strap (M7)
      - the strap itself, so that the chip's vias from M8 land on it
 
-The obstruction stays whole on M1 to M3 and M6, and the abstract holds nothing on V7, M8, V8 and M9. ``scripts/check_abstract_lef.py`` reads the abstract and confirms that every port of the netlist is a pin with a shape on the outline's edge and clear of the obstruction on its own layer by that spacing, that VDD and VSS are pins with M7 shapes outside the obstruction, and that no pin shape or obstruction lies above M7. On run r6's abstract it finds 592 reachable pins on M4, 407 on M5 and 18 straps of each supply net, and passes. Its self-test (``make handoff-check-selftest``) shows that it rejects the abstract that the final stage writes (every pin under the obstruction) and one with an added M8 obstruction. The self-test passed on run r6's package.
+The obstruction stays whole on M1 to M3 and M6, and the abstract holds nothing on V7, M8, V8 and M9. ``scripts/check_abstract_lef.py`` reads the abstract and confirms that every port of the netlist is a pin with a shape on the outline's edge and clear of the obstruction on its own layer by that spacing, that VDD and VSS are pins with M7 shapes outside the obstruction, and that no pin shape or obstruction lies above M7. On run r7's abstract it finds 592 reachable pins on M4, 407 on M5 and 18 straps of each supply net, and passes. Its self-test (``make handoff-check-selftest``) shows that it rejects the abstract that the final stage writes (every pin under the obstruction) and one with an added M8 obstruction. The self-test passed on run r6's package.
 
 Power
 -----
@@ -121,9 +121,9 @@ The block's supply pins are its M7 straps. They are 0.544 um wide and run from y
      - M8, horizontal, 20 um pitch
      - y = 15 + 20k um
 
-The chip's M8 straps of each net must cross the block at this pitch, six of each net over the die height, and drop a via stack to every M7 strap of the same net that they cross. These 108 crossings of each net are the ideal source points of the block's IR-drop sign-off, whose limit is 3% of the supply per rail inside the block. Run r6 read 2.18% (15.3 mV) on VDD at ``banks[5]`` and 1.84% (12.9 mV) on VSS at ``banks[2]``. The drop of the chip's grid down to the M7 pins adds to these figures and is the chip's budget. With M8 straps only at the block's edges, the M7 straps alone would drop about 91 mV (Cozad-NTT design specification, Power grid).
+The chip's M8 straps of each net must cross the block at this pitch, six of each net over the die height, and drop a via stack to every M7 strap of the same net that they cross. These 108 crossings of each net are the ideal source points of the block's IR-drop sign-off, whose limit is 3% of the supply per rail inside the block. Run r7 read 2.18% (15.3 mV) on VDD at ``banks[5]`` and 1.84% (12.9 mV) on VSS at ``banks[2]``. The drop of the chip's grid down to the M7 pins adds to these figures and is the chip's budget. With M8 straps only at the block's edges, the M7 straps alone would drop about 91 mV (Cozad-NTT design specification, Power grid).
 
-In run r6 the block draws 107 mW on the workload at TT: 77.7 mW internal, 16.1 mW switching and 1.2 mW leakage, of which 64.7 mW is in the eight banks and 9.3 mW in the clock network. The workload runs 5,893 ns and takes 630 nJ. The activity comes from a simulation without cell delays, so glitch power is left out.
+In run r7 the block draws 107 mW on the workload at TT: 77.7 mW internal, 16.1 mW switching and 1.2 mW leakage, of which 64.7 mW is in the eight banks and 9.3 mW in the clock network. The workload runs 5,893 ns and takes 630 nJ. The activity comes from a simulation without cell delays, so glitch power is left out.
 
 Clocks
 ------
@@ -298,20 +298,20 @@ Each corner has two Liberty views of the block: ``cozad_ntt_<corner>_late.lib`` 
    read_liberty -max cozad_ntt_ss_late.lib
    read_liberty -min cozad_ntt_ss_early.lib
 
-Both views of a corner have the same pins and arcs, and the same setup and hold constraints; their clock-to-output tables differ. Read alone, the late view reads the outputs' hold optimistic by up to 176 ps at SS, since its clock-to-output tables hold the latest arrival.
+Both views of a corner have the same pins, arcs and setup and hold constraints, and differ only in their clock-to-output tables. Read alone, the late view gives the outputs' hold from their latest arrival, 47 to 194 ps optimistic at SS in run r7.
 
 The views come from two sessions of their own corner on the final netlist and SPEF. The first runs ``write_timing_model``, which relates an arc only to a clock defined on a port, so it reads the functional SDC without the generated clock ``axi_clk``, and ``clk`` reaches the AXI registers through their clock gate. Its view gives the pins, their capacitance and the arcs, but its numbers leave out the on-chip variation derates, and each clock-to-output arc has one table, the late one. The second session times every port again under the same SDC with its derates, from an ideal ``clk`` edge at the pin and without clock uncertainty: each input at a zero input delay, with the transition that the SDC's ``BUFx4_ASAP7_75t_R`` gives it but without that cell's delay, and each output at a zero output delay under each load of the view's tables. ``scripts/write_timing_views.py`` then writes these numbers into the arcs:
 
 - setup constraint: one ``clk`` period less the input's setup slack. For ``rst_n`` and ``s_axi_aresetn`` it is their maximum delay less the slack, so that the chip's own ``set_max_delay -ignore_clock_latency`` (see Resets) gives the block's slack.
 - hold constraint: the input's hold slack, negated.
 - clock to output: the late arrival at the port in the late view and the early arrival in the early view, each with its transition. The loads were set on the port, and the chip adds the output pin's own capacitance to the load that it looks up, so each table's index is the load plus that capacitance.
-- clock-tree paths: as above (see Clock).
+- clock-tree paths: the least early and the greatest late arrival at a register or bank (see Clocks).
 
-The arcs hold the block's derates, so the chip derates its own cells and wires and leaves the block's arcs at 1.0. An arc counts from the ``clk`` pin: the chip's clock tree and the cell that drives each input add their own delay at the pin. The constraints are single numbers at the transition that the SDC's driving cell gives; a slower transition at a pin moves them. Every signal port with a timed path has arcs against ``clk``, the AXI ports, ``s_axi_aresetn`` and the ``scan_in`` pins of chains that start at an ``axi_clk`` register included. ``scan_en`` and ``test_mode`` are held at 0 in the functional mode and have no arcs. ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` are constant and the unused ``s_axi_awaddr``, ``s_axi_araddr`` and ``s_axi_wdata`` bits reach no register, so they have none either. VDD and VSS are plain input pins.
+The arcs hold the block's derates, so the chip derates its own cells and wires and leaves the block's arcs at 1.0. An arc counts from the ``clk`` pin, so the chip's clock tree and the cell that drives each input add their own delay at the pin. The constraints are single numbers at the transition that the SDC's driving cell gives; a slower transition at a pin moves them. Every signal port with a timed path has arcs against ``clk``, the AXI ports, ``s_axi_aresetn`` and the ``scan_in`` pins of chains that start at an ``axi_clk`` register included. ``scan_en`` and ``test_mode`` are held at 0 in the functional mode and have no arcs. ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` are constant and the unused ``s_axi_awaddr``, ``s_axi_araddr`` and ``s_axi_wdata`` bits reach no register, so they have none either. VDD and VSS are plain input pins.
 
-``scripts/check_timing_model.py`` times the block as a cell of its two views in a wrapper netlist, under the port constraints of the package's functional SDC, and compares each port's worst setup and hold slack with the timing of the netlist and SPEF under that SDC. Both sides time ``clk`` without the SDC's driving cell, because the arcs count from the pin and the chip drives ``clk`` from its own tree; the other inputs keep theirs. In the wrapper a delay that counts from a register pin of the block is replaced by a number, the delay plus that pin's clock arrival in the netlist (late for a maximum, early for a minimum). Ports on ``axi_clk`` move to ``clk`` with the multicycle above. The derates are left out of the wrapper, since the views stand for the derated block. The check fails when a port that the netlist times has no arc, or when the views' slack reads more than 5 ps above the netlist's or more than 25 ps below it.
+``scripts/check_timing_model.py`` times the block as a cell of its two views in a wrapper netlist, under the port constraints of the package's functional SDC, and compares each port's worst setup and hold slack with the timing of the netlist and SPEF under that SDC. Both sides time ``clk`` without the SDC's driving cell, because the arcs count from the pin and the chip drives ``clk`` from its own tree. The other inputs keep theirs. In the wrapper a delay that counts from a register pin of the block is replaced by a number, the delay plus that pin's clock arrival in the netlist (late for a maximum, early for a minimum). Ports on ``axi_clk`` move to ``clk`` with the multicycle above. The derates are left out of the wrapper, since the views stand for the derated block. The check fails when a port that the netlist times has no arc, or when the views' slack reads more than 5 ps above the netlist's or more than 25 ps below it.
 
-.. list-table:: Worst slack of each port group at SS (ps)
+.. list-table:: Worst slack of each port group at SS, run r7 (ps)
    :header-rows: 1
 
    * - Ports
@@ -430,9 +430,9 @@ The arcs hold the block's derates, so the chip derates its own cells and wires a
      - 1435.0
      - +0.0 to +0.0
 
-At TT and FF the views read within the same spread: the host and ``l2_in`` inputs up to 3.9 ps low on setup, ``l2_in`` up to 5.6 ps (TT) and 4.5 ps (FF) high on hold, the AXI inputs 7.2 and 5.1 ps low, and the outputs within 0.1 ps at both. The check passes at FF and fails at SS and TT on the same three ports: ``l2_in[151]``, ``l2_in[215]`` and ``l2_in[250]`` read 5.9 to 7.2 ps high on hold at SS and 5.1 to 5.7 ps at TT. These are the ``l2_in`` pins with the longest nets inside the block (11 fF). The views give such a net as one lumped pin capacitance, which the chip's driver charges without the net's resistance, and OpenSTA then splits the delay between the driver and the net otherwise than on the extracted net: on ``l2_in[250]`` at SS the driver's early delay reads 19.2 ps into the lumped pin and 25.1 ps into the extracted net, while the path from the pin to its register reads 13 ps shorter behind that driver than behind the ideal source at which the views were timed. The chip should allow 8 ps of extra hold margin on ``l2_in``, or time these pins from the netlist.
+At TT and FF the views read within the same spread: the host and ``l2_in`` inputs up to 3.9 ps low on setup, ``l2_in`` up to 5.6 ps (TT) and 4.5 ps (FF) high on hold, the AXI inputs 7.2 and 5.1 ps low, and the outputs within 0.1 ps at both. The check passes at FF and fails at SS and TT on the same three ports: ``l2_in[151]``, ``l2_in[215]`` and ``l2_in[250]`` read 5.9 to 7.2 ps high on hold at SS and 5.1 to 5.7 ps at TT. They are among the eleven ``l2_in`` pins whose net inside the block carries more than 10 fF (11.0 to 12.2 fF, against a median of 2.6 fF). The views give such a net as one lumped pin capacitance, which the chip's driver charges without the net's resistance, and OpenSTA then splits the delay between the driver and the net otherwise than on the extracted net: on ``l2_in[250]`` at SS the driver's early delay reads 19.2 ps into the lumped pin and 25.1 ps into the extracted net, while the path from the pin to its register reads 13 ps shorter behind that driver than behind the ideal source at which the views were timed. The chip should allow 8 ps of extra hold margin on ``l2_in``, or time these pins from the netlist.
 
-The AXI inputs read 5 to 11 ps below the netlist on both setup and hold, on the safe side; the netlist times them against the generated ``axi_clk``, the views against ``clk`` through its gate. The cause of the offset was not traced further.
+The AXI inputs read 5 to 11 ps below the netlist on both setup and hold, which is on the safe side. The netlist times them against the generated ``axi_clk`` and the views against ``clk`` through its gate, and the cause of the offset was not traced further.
 
 Estimates
 ---------

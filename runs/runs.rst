@@ -216,3 +216,13 @@ One row per run that decided something. Slack figures are at the slow corner (SS
      - 0
      - 85,890
      - 11,664
+   * - `r7 <r7-release-6fe612f.rst>`_ (clean clone of 6fe612f, from scratch)
+     - eac341c
+     - make signoff to hand-off; SIGNOFF PASS, databases bit-identical to r6b's
+     - +1.7
+     - 0
+     - +2.2 (FF, extracted)
+     - 0
+     - 0
+     - 85,890
+     - 11,664
