@@ -47,7 +47,7 @@ Setup and hold pass with less than 3 ps to spare, on the host input path through
 
 ## Release 1.0
 
-Release 1.0 is built from scratch as run r7. Its flow is that of ae6a106, and the commits after that add run r7's record and figures to the documents. It holds the RTL of eac341c, signed off at 1.2 GHz at SS with SIGNOFF PASS in both modes at SS, TT and FF, and `signoff run signoff/cozad_ntt.toml --release` on the same build gave SIGNOFF PASS, 30 checks passed, the record of the figures among them. `make handoff-check` passes the abstract and fails the timing views on three `l2_in` pins at SS and TT (see Open items). `make signoff` writes the hand-off package to `build/handoff`: the GDS, the abstract LEF with every signal pin reachable and the M7 straps as supply pins, late and early Liberty views at SS, TT and FF, the final netlist with scan, the SPEF, the SDC of both modes, `place_registers.py` for placing the scripted registers on a new netlist, the integration notes, the run records and a manifest of SHA-256 checksums. Nothing of it is committed, and it is rebuilt from committed files alone.
+Release 1.0 is commit 3ccf305, built from scratch as run r7. Its flow is that of ae6a106, and 3ccf305 adds run r7's record and figures to the documents. `make handoff` was run again on r7's build at 3ccf305 to take in the integration notes and run records, which rebuilt no view. It holds the RTL of eac341c, signed off at 1.2 GHz at SS with SIGNOFF PASS in both modes at SS, TT and FF, and `signoff run signoff/cozad_ntt.toml --release` on the same build gave SIGNOFF PASS, 30 checks passed, the record of the figures among them. `make handoff-check` passes the abstract and fails the timing views on three `l2_in` pins at SS and TT (see Open items). `make signoff` writes the hand-off package to `build/handoff`: the GDS, the abstract LEF with every signal pin reachable and the M7 straps as supply pins, late and early Liberty views at SS, TT and FF, the final netlist with scan, the SPEF, the SDC of both modes, `place_registers.py` for placing the scripted registers on a new netlist, the integration notes, the run records and a manifest of SHA-256 checksums. Nothing of it is committed, and it is rebuilt from committed files alone.
 
 ## Layout of the repository
 
