@@ -72,7 +72,7 @@ The project needs the installed tools of the ASAP7 flow: Yosys with read_slang, 
 
     bash .ci/run
 
-It installs pytest and runs `make ci` on 8 threads: the model tests and the bank-map proof, the vector check, the unit benches (the butterfly and Keccak latencies among them), the four-state check and its self-test, `signoff run signoff/cozad_ntt.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks of supplies, endpoints, constraints, floorplan, scan chains, layout targets and register sites, and `signoff run --early` on the globally placed database. In CI, global placement holds scan flops and clock gates at their synthesized size, which saves most of the stage's time, so `make signoff` places the design again. A clean clone of commit ae6a106 passed it in 11 min 25 s with an empty HOME, beside run r7's detailed routing.
+It installs pytest and runs `make ci` on 8 threads: the model tests and the bank-map proof, the vector check, the unit benches (the butterfly and Keccak latencies among them), the four-state check and its self-test, `signoff run signoff/cozad_ntt.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks of supplies, endpoints, constraints, floorplan, scan chains, layout targets and register sites, and `signoff run --early` on the globally placed database. In CI, global placement holds scan flops and clock gates at their synthesized size, which saves most of the stage's time, so `make signoff` places the design again. A clean clone of commit 7d2b4c0 passed it in 8 min 15 s with an empty HOME, and one of ae6a106 in 11 min 25 s beside run r7's detailed routing.
 
 ## Sign-off and hand-off
 
