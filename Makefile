@@ -154,6 +154,7 @@ check-layout-targets-selftest:
 	@test $$(grep -c "^FAIL  " $(CHECKS)/selftest/layout_targets.log) -eq 3
 
 -include flow/flow.mk
+-include eco/eco.mk
 
 # wire resistance and capacitance per layer for flow/layer_rc.tcl, fitted to a routed run's extraction
 # and named after that run (RC_RUN)

@@ -3,7 +3,7 @@ Cozad-NTT interface
 
 Cozad-NTT computes number-theoretic transforms, polynomial multiplies and SHAKE hashes for ML-KEM (FIPS 203) and ML-DSA (FIPS 204). The core sends commands and data on a 128-bit stream and receives results on another. Software on the coprocessor's control bus reads status and error records and injects errors over a 32-bit AXI4-Lite port. Three lines report completion and errors to the core's machine-check logic. The block also carries the L2 neighbor's store bus from its west edge to its east edge.
 
-This document specifies what is seen at the ports and registers. Internal structure is in the design specification.
+This document specifies what is seen at the ports and registers of interface revision 2, which release 1.1 implements. Internal structure is in the design specification. The changes from revision 1 (release 1.0) are listed under Revisions at the end.
 
 Ports
 -----
@@ -276,13 +276,13 @@ The registers are 32 bits wide at word addresses, and address bits 1:0 are ignor
    * - 0x000
      - ``ID``
      - RO
-     - 0x435A4E01
-     - block identifier
+     - 0x435A4E02
+     - block identifier; bits 7:0 are the interface revision
    * - 0x004
      - ``CTRL``
      - RW
      - 0
-     - bit 0 ``pause``: no command beat is accepted while set; a running command completes
+     - bit 0 ``pause``: no command beat is accepted while set; a running command completes. Bit 1 ``mask_recovered``: ``mc_error_recovered`` does not pulse while set
    * - 0x008
      - ``STATUS``
      - RO
@@ -292,7 +292,7 @@ The registers are 32 bits wide at word addresses, and address bits 1:0 are ignor
      - ``EVENTS``
      - W1C
      - 0
-     - bit 0 done, bit 1 recovered, bit 2 fatal; each set in the cycle of its event (the ``mc_`` pulse, or the rise of ``mc_error_fatal``) and held until cleared by writing 1
+     - bit 0 done, bit 1 recovered, bit 2 fatal; each set in the cycle of its event (the ``mc_`` pulse, which ``mask_recovered`` may suppress, or the rise of ``mc_error_fatal``) and held until cleared by writing 1
    * - 0x010
      - ``ERR_LOG``
      - RO, write clears
@@ -326,6 +326,8 @@ The registers are 32 bits wide at word addresses, and address bits 1:0 are ignor
 Writes reach the ``clk`` domain as a single ``clk``-cycle action, and every ``clk`` event is held in ``EVENTS`` until software clears it, so no event or write is lost or repeated at either phase of ``axi_clk``.
 
 A write that sets ``pause`` stops command beats at the edge at which ``s_axi_bvalid`` is first high with its response. A command beat can still be accepted at the edge before it, and none is accepted at that edge or later while ``pause`` stays set. After a write that clears ``pause``, with no command running, ``host_in_ready`` is first high at the edge after the one at which ``s_axi_bvalid`` is first high with its response, and a waiting command beat is accepted there. Both hold whichever phase of ``axi_clk`` the command beats are offered at. Data beats of a running LOAD or HASH_ABSORB do not depend on ``pause``.
+
+``mask_recovered`` lets diagnostic software inject errors through ``INJECT`` without raising machine checks at the core. While it is set, a recovered error does not pulse ``mc_error_recovered``, and ``EVENTS`` bit 1, ``RECOVERED_COUNT`` and ``ERR_LOG`` record it exactly as they do with the bit clear. Let E be the edge at which ``s_axi_bvalid`` is first high with the response of a write that changes the bit. A pulse of ``mc_error_recovered`` that would be high at E or earlier follows the old value, and one that would be high at the edge after E or later follows the new value. This holds at either phase of ``axi_clk``, and also when the write's strobe falls in the cycle in which the recovered error is detected. Uncorrectable errors and ``mc_error_fatal`` do not depend on the bit.
 
 Resets
 ------
@@ -388,5 +390,28 @@ Where requests meet
      - One failure of the pass; the log takes the residue error of the lowest butterfly, else the parity error of the lowest bank
    * - ``pause`` set while a command runs
      - The command completes; the next command beat waits
+   * - ``mask_recovered`` written in the cycle of a recovered error
+     - The pulse follows the rule for the edge at which it would be high (see Registers); ``EVENTS`` and ``RECOVERED_COUNT`` take the error either way
    * - ``rst_n`` during a LOAD, UNLOAD or hash command
      - The command is abandoned; see Resets
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Release
+     - ``ID``
+     - Changes
+   * - 1
+     - 1.0
+     - 0x435A4E01
+     - first release
+   * - 2
+     - 1.1
+     - 0x435A4E02
+     - ``CTRL`` bit 1 ``mask_recovered`` added (RW, reset 0); in revision 1 the bit reads 0 and ignores writes, and every recovered error pulses ``mc_error_recovered``
+
+Nothing else changes between the revisions: the ports, commands, other registers, resets, modes and scan chains are the same, apart from the length of the two chains that take the new registers (see the integration notes).
