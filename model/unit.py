@@ -27,8 +27,15 @@ DONE_COUNT = 0x018
 RECOVERED_COUNT = 0x01C
 LAST_CYCLES = 0x020
 
-ID_VALUE = 0x435A4E01
+# interface revisions: release 1.0 implements revision 1 and release 1.1 revision 2, which adds CTRL bit 1
+REVISION = 2
+ID_VALUES = {1: 0x435A4E01, 2: 0x435A4E02}
+CTRL_BITS = {1: 0x1, 2: 0x3}
+ID_VALUE = ID_VALUES[REVISION]
 INJECT_BITS = 0x737
+
+PAUSE = 1
+MASK_RECOVERED = 2
 
 RESIDUE = 1
 PARITY = 2
@@ -68,11 +75,13 @@ class Done(NamedTuple):
     opcode: int
 
 
+# pulsed is False when mask_recovered keeps the error off mc_error_recovered; the registers record it either way
 class Recovered(NamedTuple):
     cause: int
     opcode: int
     unit: int
     pass_number: int
+    pulsed: bool = True
 
 
 class Fatal(NamedTuple):
@@ -153,7 +162,10 @@ def register_address(address):
 
 
 class Unit:
-    def __init__(self, butterflies=4, bank_map=None):
+    def __init__(self, butterflies=4, bank_map=None, revision=REVISION):
+        if revision not in ID_VALUES:
+            raise ValueError(f"interface revision {revision} is not one of {sorted(ID_VALUES)}")
+        self.revision = revision
         self.butterflies = butterflies
         self.bank_map = bank_map or BankMap()
         self.slots = [[None] * N for _ in range(8)]
@@ -177,7 +189,9 @@ class Unit:
         self.hash_init(0)
 
     # an axi operation acts once every earlier host beat that can be taken has been taken and its
-    # command has completed, so a testbench waits for mc_done before it issues the operation
+    # command has completed, so a testbench waits for mc_done before it issues the operation. a write of
+    # mask_recovered therefore acts on every error of a later command and on none of an earlier one; the edge
+    # from which it acts within a command is the testbench's to check
     def run(self, items):
         self.out_beats = []
         self.events = []
@@ -197,7 +211,7 @@ class Unit:
 
     def advance(self):
         while self.queue and not self.fatal:
-            if self.current is None and self.ctrl & 1:
+            if self.current is None and self.ctrl & PAUSE:
                 return
             beat = self.queue.popleft()
             self.accepted += 1
@@ -229,7 +243,7 @@ class Unit:
     def recovered(self, cause, opcode, unit, pass_number):
         self.recovered_count = (self.recovered_count + 1) & MASK32
         self.event_bits |= 2
-        self.events.append(Recovered(cause, opcode, unit, pass_number))
+        self.events.append(Recovered(cause, opcode, unit, pass_number, not self.ctrl & MASK_RECOVERED))
 
     def raise_fatal(self, cause, opcode, unit, pass_number):
         self.fatal = True
@@ -438,11 +452,11 @@ class Unit:
     def status(self):
         idle = self.current is None
         return (int(not idle) | int(self.fatal) << 1 | int(self.output_phase) << 2
-                | int(bool(self.ctrl & 1) and idle) << 3)
+                | int(bool(self.ctrl & PAUSE) and idle) << 3)
 
     def axi_read(self, address):
         values = {
-            ID: ID_VALUE,
+            ID: ID_VALUES[self.revision],
             CTRL: self.ctrl,
             STATUS: self.status(),
             EVENTS: self.event_bits,
@@ -461,7 +475,7 @@ class Unit:
         mask = sum(0xFF << 8 * i for i in range(4) if strobe >> i & 1)
         register = register_address(address)
         if register == CTRL:
-            self.ctrl = (self.ctrl & ~mask | data & mask) & 1
+            self.ctrl = (self.ctrl & ~mask | data & mask) & CTRL_BITS[self.revision]
         elif register == EVENTS:
             self.event_bits &= ~(data & mask)
         elif register == ERR_LOG:

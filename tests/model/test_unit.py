@@ -6,9 +6,9 @@ import pytest
 from model.arith import MLDSA_Q, MLKEM_Q, basemul, intt, ntt, pointwise
 from model.sampling import rej_ntt_poly, sample_ntt
 from model.unit import (BMUL, CTRL, DONE_COUNT, ERR_LOG, EVENTS, HASH_ABSORB, HASH_INIT, HASH_SQUEEZE, ID,
-                        ILLEGAL, INJECT, INTT, LAST_CYCLES, LOAD, NTT, PARITY, PMUL, RANGE,
-                        RECOVERED_COUNT, RESIDUE, SAMPLE, STATUS, UNLOAD, AxiRead, AxiWrite, ClockReset, Done,
-                        Fatal, ReadResponse, Recovered, Unit, WriteResponse, beats_message, coefficient_beats,
+                        ILLEGAL, INJECT, INTT, LAST_CYCLES, LOAD, MASK_RECOVERED, NTT, PARITY, PAUSE, PMUL, RANGE,
+                        RECOVERED_COUNT, RESIDUE, SAMPLE, STATUS, UNLOAD, AxiRead, AxiReset, AxiWrite, ClockReset,
+                        Done, Fatal, ReadResponse, Recovered, Unit, WriteResponse, beats_message, coefficient_beats,
                         command, message_beats)
 
 
@@ -409,7 +409,7 @@ def test_register_access():
     _, events = unit.run([AxiRead(ID), AxiRead(0x024), AxiRead(0x027), AxiWrite(ID, 1), AxiWrite(STATUS, 1),
                           AxiWrite(0x100, 1), AxiWrite(INJECT, 0xFFFF_FFFF, 0b0010), AxiRead(INJECT),
                           AxiWrite(INJECT, 0xFF, 0b0001), AxiRead(INJECT), AxiRead(LAST_CYCLES)])
-    assert events[0] == ReadResponse(ID, 0x435A4E01, False)
+    assert events[0] == ReadResponse(ID, 0x435A4E02, False)
     assert events[1] == ReadResponse(0x024, 0, True)
     assert events[2] == ReadResponse(0x027, 0, True)
     assert events[3:6] == [WriteResponse(ID, True), WriteResponse(STATUS, True), WriteResponse(0x100, True)]
@@ -422,7 +422,7 @@ def test_address_bits_1_0_ignored():
     unit = Unit()
     _, events = unit.run([AxiRead(0x002), AxiWrite(0x007, 0x15), AxiRead(0x005), AxiWrite(0x003, 1),
                           AxiWrite(0x016, 0x12, 0b0001), AxiRead(0x017), AxiRead(0x00B)])
-    assert events[0] == ReadResponse(0x002, 0x435A4E01, False)
+    assert events[0] == ReadResponse(0x002, 0x435A4E02, False)
     assert events[1] == WriteResponse(0x007, False)
     assert events[2].data == 1
     assert events[3] == WriteResponse(0x003, True)
@@ -497,3 +497,132 @@ def test_reset_during_load_drops_it():
     assert out == [None] * 64
     assert events == [Done(UNLOAD)]
 
+
+
+# interface revisions and mask_recovered
+
+def registers(unit, addresses=(CTRL, STATUS, EVENTS, ERR_LOG, INJECT, DONE_COUNT, RECOVERED_COUNT)):
+    _, events = unit.run([AxiRead(address) for address in addresses])
+    return [event.data for event in events]
+
+
+def pmul_operands():
+    return load(0, [1] * 256) + load(3, [2] * 256)
+
+
+def pmul():
+    return command(PMUL, src0=0, src1=3, dst=7)
+
+
+@pytest.mark.parametrize("revision, value", [(1, 0x435A4E01), (2, 0x435A4E02)])
+def test_id_by_revision(revision, value):
+    unit = Unit(revision=revision)
+    assert read(unit, ID) == value
+    assert read(unit, ID + 2) == value
+    assert read(unit, ID) & 0xFF == revision
+
+
+def test_revision_2_by_default():
+    assert read(Unit(), ID) == 0x435A4E02
+    assert Unit().revision == 2
+
+
+@pytest.mark.parametrize("revision", [0, 3])
+def test_unknown_revision(revision):
+    with pytest.raises(ValueError):
+        Unit(revision=revision)
+
+
+@pytest.mark.parametrize("revision, fields", [(1, PAUSE), (2, PAUSE | MASK_RECOVERED)])
+def test_ctrl_fields_by_revision(revision, fields):
+    unit = Unit(revision=revision)
+    _, events = unit.run([AxiWrite(CTRL, 0xFFFF_FFFF), AxiRead(CTRL), AxiWrite(CTRL, MASK_RECOVERED), AxiRead(CTRL),
+                          AxiWrite(CTRL, 0xFFFF_FFFC), AxiRead(CTRL), AxiWrite(CTRL, 0xFF, 0b1110), AxiRead(CTRL),
+                          AxiWrite(CTRL + 1, 0xFFFF_FF03, 0b0001), AxiRead(CTRL + 3)])
+    assert [event.data for event in events[1::2]] == [fields, fields & MASK_RECOVERED, 0, 0, fields]
+    assert not any(event.error for event in events)
+
+
+def test_mask_does_not_pause():
+    unit = Unit()
+    _, events = unit.run([AxiWrite(CTRL, MASK_RECOVERED), command(HASH_INIT), AxiRead(STATUS), AxiRead(DONE_COUNT),
+                          AxiWrite(CTRL, PAUSE | MASK_RECOVERED), command(HASH_INIT), AxiRead(STATUS)])
+    assert events[1] == Done(HASH_INIT)
+    assert events[2].data == 0
+    assert events[3].data == 1
+    assert events[-1].data == 8
+    assert len(unit.queue) == 1
+
+
+@pytest.mark.parametrize("kind, unit_number", [(RESIDUE, 2), (PARITY, 1)])
+def test_mask_keeps_the_line_quiet_and_the_registers_as_before(kind, unit_number):
+    injection = inject(kind, butterfly=unit_number) if kind == RESIDUE else inject(kind, bank=unit_number)
+    results = {}
+    for masked in (0, 1):
+        unit = Unit()
+        unit.run(pmul_operands() + [AxiWrite(CTRL, masked * MASK_RECOVERED)])
+        out, events = unit.run([injection, pmul()] + unload(7))
+        results[masked] = (out, events, registers(unit))
+    clear, masked = results[0], results[1]
+    assert Recovered(kind, PMUL, unit_number, 0, True) in clear[1]
+    assert Recovered(kind, PMUL, unit_number, 0, False) in masked[1]
+    assert coefficients(masked[0]) == [2] * 256
+    assert masked[0] == clear[0]
+    assert [event for event in masked[1] if not isinstance(event, Recovered)] == \
+        [event for event in clear[1] if not isinstance(event, Recovered)]
+    # CTRL aside, the registers read the same
+    assert clear[2][0] == 0 and masked[2][0] == MASK_RECOVERED
+    assert masked[2][1:] == clear[2][1:]
+    assert masked[2][2:] == [3, error_log(kind, PMUL, unit_number, 0, 0), 0, 4, 1]
+
+
+def test_mask_on_unload_read_again():
+    unit = Unit()
+    bank = unit.bank_map.bank(0, 0)
+    unit.run(load(0, [5] * 256) + [AxiWrite(CTRL, MASK_RECOVERED), inject(PARITY, bank=bank)])
+    out, events = unit.run(unload(0))
+    assert coefficients(out) == [5] * 256
+    assert events == [Recovered(PARITY, UNLOAD, bank, 0, False), Done(UNLOAD)]
+    assert registers(unit, (EVENTS, ERR_LOG, RECOVERED_COUNT)) == [3, error_log(PARITY, UNLOAD, bank, 0, 0), 1]
+
+
+def test_mask_ignored_in_revision_1():
+    unit = Unit(revision=1)
+    _, events = unit.run(pmul_operands() + [AxiWrite(CTRL, 0xFFFF_FFFE), inject(RESIDUE), pmul(), AxiRead(CTRL)])
+    assert Recovered(RESIDUE, PMUL, 0, 0, True) in events
+    assert events[-1].data == 0
+
+
+def test_mask_set_and_cleared_between_commands():
+    unit = Unit()
+    unit.run(pmul_operands())
+    _, events = unit.run([inject(RESIDUE), pmul(), AxiWrite(CTRL, MASK_RECOVERED), inject(RESIDUE, butterfly=1),
+                          pmul(), AxiWrite(CTRL, 0), inject(PARITY, bank=2), pmul(), AxiRead(RECOVERED_COUNT),
+                          AxiRead(ERR_LOG)])
+    assert [event for event in events if isinstance(event, Recovered)] == [
+        Recovered(RESIDUE, PMUL, 0, 0, True), Recovered(RESIDUE, PMUL, 1, 0, False),
+        Recovered(PARITY, PMUL, 2, 0, True)]
+    assert events[-2].data == 3
+    assert events[-1].data == error_log(RESIDUE, PMUL, 0, 0, 0)
+
+
+@pytest.mark.parametrize("masked", [0, 1])
+def test_mask_does_not_change_uncorrectable_errors(masked):
+    unit = Unit()
+    unit.run(pmul_operands() + [AxiWrite(CTRL, masked * MASK_RECOVERED)])
+    _, events = unit.run([inject(RESIDUE, every=1, butterfly=2), pmul(), command(HASH_INIT)])
+    assert events[-1] == Fatal(RESIDUE, PMUL, 2, 0)
+    assert not any(isinstance(event, (Recovered, Done)) for event in events[1:])
+    assert registers(unit, (CTRL, STATUS, EVENTS, ERR_LOG, RECOVERED_COUNT)) == [
+        masked * MASK_RECOVERED, 2, 5, error_log(RESIDUE, PMUL, 2, 0, 1), 0]
+
+
+def test_mask_cleared_by_clock_reset_and_kept_by_axi_reset():
+    unit = Unit()
+    unit.run(pmul_operands())
+    _, events = unit.run([AxiWrite(CTRL, PAUSE | MASK_RECOVERED), AxiReset(), AxiRead(CTRL), ClockReset(),
+                          AxiRead(CTRL), inject(RESIDUE), pmul(), AxiWrite(CTRL, MASK_RECOVERED), AxiReset(),
+                          inject(RESIDUE), pmul()])
+    assert events[1].data == PAUSE | MASK_RECOVERED
+    assert events[2].data == 0
+    assert [event.pulsed for event in events if isinstance(event, Recovered)] == [True, False]
