@@ -167,6 +167,26 @@ layer-rc:
 	@test -n "$(RC_RUN)" || { echo "RC_RUN names the run that routed $(RC_DB)"; exit 1; }
 	$(OPENROAD_PYTHON) scripts/fit_layer_rc.py $(RC_DB) $(RC_SPEF) flow/layer_rc.tcl --run $(RC_RUN)
 
+# cells by unit and by flow step. The flat netlist keeps no unit names on its gates, so unit-cells synthesizes the
+# RTL again with the settings of flow/synth.tcl and every unit kept whole; UNIT_LIB_DIR may name another build's
+# prepared libraries, and FLOW_BUILD another build's netlist and final database
+UNIT_CELLS ?= build/unit_cells
+UNIT_LIB_DIR ?= $(FLOW_BUILD)/lib
+
+.PHONY: unit-cells placed-cells
+
+unit-cells: $(UNIT_LIB_DIR)/done
+	@mkdir -p $(UNIT_CELLS)
+	@echo "unit-cells: $(UNIT_CELLS)/synth.log"
+	@UNIT_LIB_DIR=$(UNIT_LIB_DIR) UNIT_CELLS_DIR=$(UNIT_CELLS) yosys -c scripts/count_unit_cells.tcl \
+	  > $(UNIT_CELLS)/synth.log 2>&1 || { tail -30 $(UNIT_CELLS)/synth.log; exit 1; }
+	@cat $(UNIT_CELLS)/unit_cells.txt
+
+placed-cells:
+	@mkdir -p $(UNIT_CELLS)
+	@$(OPENROAD_PYTHON) scripts/count_placed_cells.py $(FINAL).odb --netlist $(FLOW_BUILD)/1_synth.v \
+	  --out $(UNIT_CELLS)/placed_cells.txt 2>&1 | grep -v "^\["; exit $${PIPESTATUS[0]}
+
 # sign-off from a clean checkout: the flow to GDS, the command in every mode and corner, and the project's own checks;
 # every part runs whatever the others find
 SIGNOFF_OUT ?= build/signoff/full
