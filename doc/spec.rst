@@ -3,7 +3,7 @@ Cozad-NTT design specification
 
 Cozad-NTT is the lattice-polynomial and hash unit of the mainframe's post-quantum coprocessor. The chip carries eight of them, one beside each core, and this specification describes one instance. The unit runs the number-theoretic transforms, polynomial multiplies, SHAKE hashes and rejection samplers of ML-KEM (FIPS 203) and ML-DSA (FIPS 204) on commands from its core, and it carries the store bus of its L2 neighbor from the west edge to the east edge. The ports, registers and commands are specified in the Cozad-NTT interface specification.
 
-The block is hardened flat as one level, ``cozad_ntt``, on ASAP7 for 1.2 GHz at the slow corner (SS, 0.63 V, 100 C). It is estimated at about 51,000 standard cells as placed, plus eight 128x64 two-port register-file macros (``fakeregfile_128x64``) that hold the coefficients. Four butterfly units work on the eight coefficient banks, a Keccak-f[1600] engine runs one round per cycle, and a sampler turns SHAKE128 output into coefficients.
+The block is hardened flat as one level, ``cozad_ntt``, on ASAP7 for 1.2 GHz at the slow corner (SS, 0.63 V, 100 C). It is planned at 85,890 standard cells as placed, the count of run r7, against about 51,000 in the requirement's estimate. Eight 128x64 two-port register-file macros (``fakeregfile_128x64``) hold the coefficients. Four butterfly units work on the eight coefficient banks, a Keccak-f[1600] engine runs one round per cycle, and a sampler turns SHAKE128 output into coefficients.
 
 The banking follows the conflict-free ping-pong addressing of the reference FPGA accelerator document (FPGA Dynamic Partial Reconfiguration: Agile Post-Quantum Cryptography Acceleration and Microarchitecture, Section 4.1.2), and the Keccak engine its state register closed around combinational rounds (Section 4.3.1), here at one round per cycle instead of two. The partial reconfiguration and the masking described in that document are not used.
 
@@ -16,53 +16,122 @@ Units
    * - Module
      - Instance
      - Function
-     - Cells (estimate)
    * - ``host_if``
      -
      - host stream registers and skid buffers, command and data demultiplexing
-     - 2,000
    * - ``seq``
      -
      - command decode and legality, pass scheduling, bank addresses, replay and error control
-     - 2,000
    * - ``keccak``, ``keccak_round``
      - ``u_keccak``
      - 1600-bit state, one round per cycle, SHAKE128 and SHAKE256 absorb, padding and squeeze
-     - 10,000
    * - ``sampler``
      - ``u_sampler``
      - SampleNTT and RejNTTPoly from SHAKE128 output into a slot
-     - 1,000
    * - ``bfu`` x 4
      - ``lanes[p].u_bfu``
      - forward, inverse, multiply and paired butterflies with mod-15 residue checks
-     - 7,000 each
    * - ``twiddle_rom``
      - ``u_rom``
      - zeta tables of both moduli, four read ports
-     - 3,000
    * - ``bank_xbar``
      -
      - routes four bank words to the butterflies and the results back
-     - 3,000
    * - ``bank`` x 8
      -
      - macro wrapper, parity generation and check, parity injection
-     - 300 each
    * - ``axi_regs``
      -
      - AXI4-Lite protocol on ``axi_clk``, register file on ``clk``
-     - 1,500
    * - ``l2_thru``
      -
      - two free-running ranks of 296 flops
-     - 900
    * - ``clk_rst``, ``clock_gate``, ``reset_sync``
      - ``u_clk_rst``
      - AXI clock gate, phase flop, reset synchronizers
-     - 50
 
-The estimates add up to about 54,000 cells before placement buffers. The number of butterflies, B, is 4. The requirement allows 2 to 4 butterflies, and the bank map below delivers a cube of four butterflies a cycle, which splits evenly only for 2 or 4, so B = 3 is excluded. Cells are counted at the first synthesis and again at the first placement, since 51,000 is a placed count, and B is set to whichever of 2 and 4 brings the placed count nearer 51,000. The placement run record states the choice. At B = 2 a layer takes 77 cycles and an 8-layer transform 616, within the limit of 1024/B + 120 = 632 cycles but above the counts of the interface specification, which are those of B = 4.
+The number of butterflies, B, is 4. The requirement allows 2 to 4 butterflies, and the bank map below delivers a cube of four butterflies a cycle, which splits evenly only for 2 or 4, so B = 3 is excluded. At B = 2 a layer takes 77 cycles and an 8-layer transform 616, within the limit of 1024/B + 120 = 632 cycles but above the counts of the interface specification, which are those of B = 4. Two butterflies would bring the placed count nearer the requirement's estimate, but run p1 kept B = 4 for the cycle counts of the interface specification.
+
+Unit sizes
+~~~~~~~~~~
+
+The unit estimates of the plan added up to 53,850 cells. The table compares them with the RTL of commit 3ccf305, the RTL of run r7, synthesized by ``make unit-cells`` with the settings of ``flow/synth.tcl`` and the libraries prepared in run r7. The flat netlist carries no unit names on its gates, so this synthesis keeps each unit as a module and flattens only the submodules inside it. The cells added in placement are those of run r7's final database that serve a single unit, counted by ``make placed-cells``. Hold buffers are assigned by the register or macro pins they reach, port buffers by their port and tie cells by their load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Plan
+     - Synthesized
+     - Added in placement
+     - Difference from the plan
+   * - ``host_if``
+     - 2,000
+     - 1,842
+     - 537
+     - Within the plan. The additions are 259 port buffers and 278 hold buffers in front of the host registers.
+   * - ``seq``
+     - 2,000
+     - 1,863
+     - 31
+     - Within the plan.
+   * - ``keccak``
+     - 10,000
+     - 19,342
+     - 41
+     - The absorb lane placement, the squeeze lane selection and the state's next-value select take 5,247 AND-OR cells beside the 5,670 XOR and XNOR cells of the round and the absorb. Synthesis adds 3,068 buffers.
+   * - ``sampler``
+     - 1,000
+     - 1,793
+     - 46
+     - The two 128-bit beat registers and the byte window that picks each 3-byte group across the beat boundary take most of the 413 flops and the 640 AND-OR cells.
+   * - ``bfu`` x 4
+     - 7,000 each
+     - 10,004 to 10,083, 40,107 in all
+     - 8
+     - Each lane has 799 pipeline flops, a reduction tree for each modulus and eleven mod-15 residue folds. Its carry-save trees and adders take about 2,300 XOR and XNOR and 850 majority cells.
+   * - ``twiddle_rom``
+     - 3,000
+     - 2,805
+     - 0
+     - Within the plan. The tables are 1,314 AND-OR and 855 simple gates.
+   * - ``bank_xbar``
+     - 3,000
+     - 3,823
+     - 77
+     - The selects of both directions take 1,768 AND-OR cells, and synthesis adds 718 buffers.
+   * - ``bank`` x 8
+     - 300 each
+     - 372 each, 2,976 in all
+     - 3,787
+     - Most of the 115 flops of a bank drive an inverter, because the flop that synthesis maps to (DFFHQN) has only an inverted output. The additions are 3,147 hold buffers on the paths into the macros and bank registers and 640 tie cells on macro pins.
+   * - ``axi_regs``
+     - 1,500
+     - 1,001
+     - 231
+     - Below the plan. The additions are 76 port buffers and 155 hold buffers.
+   * - ``l2_thru``
+     - 900
+     - 1,184
+     - 2,362
+     - Each of the 592 flops drives an inverter (DFFHQN). The additions are 592 port buffers and 1,770 hold buffers on the ``l2_in`` paths into rank 1, five to seven a bit.
+   * - ``clk_rst``
+     - 50
+     - 28
+     - 9
+     - Within the plan.
+   * - top level
+     -
+     - 17
+     -
+     - Buffers between unit ports and a tie cell.
+   * - Total
+     - 53,850
+     - 76,781
+     - 7,129
+     - The other 11,926 cells added in placement serve no single unit (see Estimates and repair margins).
+
+The estimate missed the Keccak engine by 9,342 cells and the butterflies by 12,107, and the crossbar, the sampler, the banks and the through bus by 284 to 823 cells each. The synthesized counts include 7,301 buffers of synthesis, which global placement removes. Kept whole, the units add up to 3,591 cells more than run r7's flat netlist of 73,190 cells (``reports/synth_stat.txt``), because flat synthesis optimizes across unit ports. It merges the identical control registers of the four butterflies (valid, mode and modulus) and removes registers whose values no unit uses, such as the pair-mode registers of lanes 0 and 2, which never run PAIR. It also lets abc restructure logic across the ports. The flat netlist has 8,411 flops against 8,537, 107 of the difference in the butterflies.
 
 Clocks, resets and modes
 ------------------------
@@ -490,6 +559,47 @@ Placement, clock-tree and global-route repair time the design on estimated wires
 
 No per-um value predicts the detours and vias of a single long net, so repair keeps margins that come from the same comparison. Extraction read the slew of long and high-fanout nets up to 1.83 times their global-route estimate, so global-route repair aims at 320 / 1.83 = 175 ps against the 320 ps limit, a slew margin of 45%. Setup repair keeps 10 ps and hold repair 8 ps. The gap on setup differs from path to path, so the last picoseconds are repaired on the extraction itself: the ECO stage swaps cells between LVT and SLVT on the routed database, which changes no wire (run e1). Registers on scripted sites keep the width that synthesis gave them, and every other flop and clock gate may be sized.
 
+The placed count differs from the synthesized count by the cells that the flow removes and adds. Global placement removes every buffer of synthesis before it inserts port buffers and repairs, and the hold margin, the slew margin and the clock tree add the rest. The steps below account for run r7, from its synthesized netlist to its final database, counted by ``make placed-cells``. Each step's cells are told apart by the instance names that OpenROAD and the flow scripts give them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cells
+     - Instance names
+   * - synthesized netlist (commit 3ccf305, as in run r7)
+     - 73,190
+     -
+   * - synthesis buffers removed ahead of global placement
+     - -6,353
+     -
+   * - tie cells, one for each load, in place of the two of synthesis
+     - +657
+     - named after their load
+   * - port buffers
+     - +966
+     - ``input``, ``output``, ``scan_in_``, ``scan_out_``, ``test_mode_buffer``
+   * - repair kept by timing-driven global placement
+     - +6,475
+     - ``place``
+   * - slew, capacitance and wire-length repair
+     - +2,667
+     - ``wire``, ``load_slew``, ``max_length``
+   * - setup repair
+     - +223
+     - ``rebuffer``, ``split``, ``clone``
+   * - hold repair
+     - +6,962
+     - ``hold``
+   * - clock tree, 641 buffers and 462 dummy loads
+     - +1,103
+     - ``clkbuf_``, ``delaybuf_``, ``bank_clock_``, ``skew_``, ``clkload``
+   * - placed, run r7's final database
+     - 85,890
+     -
+
+Scan flops replace 8,404 flops one for one and the seven synchronizer flops stay plain, so scan adds no cells. No clock gate is added to the 21 of synthesis. The count leaves out the 3,433 tap and end-cap cells, the 319,458 fill cells and the eight macros. Of the hold buffers, 3,147 lie on the paths into the bank macros and bank registers, 1,770 on the ``l2_in`` paths into rank 1, 639 in front of the registers of other units, 1,374 on the scan shift paths and 32 on paths to several units or none. The last two groups serve no single unit, and neither do the repair cells, the clock tree, the 34 scan and test port buffers and the 18 tie cells without a load, 11,926 cells in all.
+
 Main risks
 ----------
 
@@ -498,4 +608,4 @@ Main risks
 3. The through bus and the Keccak ring compete for horizontal tracks. The bus stays over the bank row on M6, which depends on the M6 strap spacing of 3.2 um or more, and the congestion over the row is read at the first placement.
 4. Hold at the banks. The early bank clock must cover 50 ps without breaking setup into the macros, and any shortfall costs buffers on up to 1,152 pins.
 5. The IR drop near 4 W/mm2, higher over the Keccak ring. The grid leaves about half of the 21 mV unused, and the first IR run on the workload's power decides whether M5 is tightened over the ring.
-6. The cell count. The unit estimates exceed 51,000 by about 6% before buffers, and the placed count decides between B = 4 and B = 2.
+6. The cell count. Run r7 places 85,890 cells, 68% over the requirement's estimate of about 51,000, mainly in the Keccak engine, the butterflies and the hold buffers of the bank macros and the through bus. B stays 4 for the cycle counts of the interface specification.
