@@ -1,6 +1,7 @@
 SHELL := /bin/bash
 PYTHON ?= python3
-THREADS ?= 4
+# releases are built at 8 threads, since placement and routing repeat exactly only at a fixed count
+THREADS ?= 8
 SIGNOFF_CONFIG := signoff/cozad_ntt.toml
 
 .PHONY: all model-test map-proof cases unit unit-bfu unit-rom unit-keccak unit-axi unit-l2 unit-bank unit-engine xcheck xcheck-selftest bench bench-ci mutants coverage early ci ci-tests signoff
@@ -42,7 +43,7 @@ ci:
 
 .NOTPARALLEL: ci-tests
 ci-tests: override THREADS = $(CI_TEST_THREADS)
-ci-tests: model-test map-proof cases unit xcheck xcheck-selftest bench-ci
+ci-tests: model-test map-proof cases unit xcheck xcheck-selftest bench-ci eco-bench-ci eco-xcheck
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
@@ -190,7 +191,7 @@ placed-cells:
 # sign-off from a clean checkout: the flow to GDS, the command in every mode and corner, and the project's own checks;
 # every part runs whatever the others find
 SIGNOFF_OUT ?= build/signoff/full
-SIGNOFF_THREADS ?= 8
+SIGNOFF_THREADS ?= 12
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_ARGS ?=
 
@@ -203,10 +204,13 @@ signoff: flow-gds $(FLOW_BUILD)/power_sources.toml
 	$(MAKE) --no-print-directory xcheck xcheck-selftest || failed=1; \
 	$(MAKE) --no-print-directory signoff-scripts || failed=1; \
 	$(MAKE) --no-print-directory signoff-scripts-selftest || failed=1; \
+	$(MAKE) --no-print-directory eco-signoff || failed=1; \
 	$(MAKE) --no-print-directory handoff || failed=1; \
 	exit $$failed
 
-# hand-off views for the chip
+# hand-off views for the chip, from the layout of release 1.1 (the ECO); make handoff-1.0 builds the
+# package of release 1.0 from the flow's own layout
+RELEASE_BUILD ?= $(ECO_BUILD)
 VIEWS ?= build/views
 HANDOFF ?= build/handoff
 VIEW_CORNERS = ss tt ff
@@ -215,21 +219,24 @@ tt_LIBS = $(subst _SS_nldm_,_TT_nldm_,$(LIB_SOURCES))
 ff_LIBS = $(FAST_LIB_SOURCES)
 func_SDC = $(FUNC_SDC)
 shift_SDC = $(SHIFT_SDC)
-VIEW_SESSION = HANDOFF=$(HANDOFF) $(OPENROAD) flow/views.tcl
+VIEW_SESSION = FLOW_BUILD=$(RELEASE_BUILD) HANDOFF=$(HANDOFF) $(OPENROAD) flow/views.tcl
 RUN_RECORDS = $(wildcard runs/*.rst runs/figures/*)
 HANDOFF_FILES = $(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .lef .v .spef $(foreach corner,$(VIEW_CORNERS),_$(corner)_late.lib \
   _$(corner)_early.lib) _func.sdc _shift.sdc) \
   $(HANDOFF)/place_registers.py $(HANDOFF)/integration.rst $(addprefix $(HANDOFF)/,$(RUN_RECORDS))
 
-.PHONY: handoff handoff-check handoff-check-selftest
+.PHONY: handoff handoff-1.0 handoff-check handoff-check-selftest
 
-handoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.odb $(HANDOFF)/manifest.sha256
+handoff: $(RELEASE_BUILD)/6_final.gds $(RELEASE_BUILD)/6_final.odb $(HANDOFF)/manifest.sha256
+
+handoff-1.0:
+	@$(MAKE) --no-print-directory handoff RELEASE_BUILD=$(FLOW_BUILD) HANDOFF=build/handoff-1.0 VIEWS=build/views-1.0
 
 # each session takes THREADS, so the views are built one at a time
 .NOTPARALLEL: $(HANDOFF)/manifest.sha256
 
-$(VIEWS)/stamps/views.hash: $(FLOW_BUILD)/6_final.odb FORCE
-	$(call stamp,$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef flow/setup.tcl flow/views.tcl \
+$(VIEWS)/stamps/views.hash: $(RELEASE_BUILD)/6_final.odb FORCE
+	$(call stamp,$(RELEASE_BUILD)/6_final.odb $(RELEASE_BUILD)/6_final.spef flow/setup.tcl flow/views.tcl \
 	  scripts/write_timing_views.py scripts/port_fanout.tcl $(FUNC_SDC) $(SHIFT_SDC) \
 	  $(MACRO_LIB) $(foreach corner,$(VIEW_CORNERS),$($(corner)_LIBS)),$(call settings,DESIGN_NAME VIEW_CORNERS))
 
@@ -274,19 +281,19 @@ $(HANDOFF)/$(DESIGN_NAME)_%.sdc: $(VIEWS)/stamps/views.hash
 	@grep "worst slack" $(VIEWS)/logs/sdc_$*.log | sed 's/^/constraints $*: /'
 
 # the abstract is opened at every pin, so the chip reaches the signal pins from outside and the M7 straps from M8
-$(HANDOFF)/$(DESIGN_NAME).lef: $(FLOW_BUILD)/6_final.odb flow/abstract.tcl
+$(HANDOFF)/$(DESIGN_NAME).lef: $(RELEASE_BUILD)/6_final.odb flow/abstract.tcl
 	@mkdir -p $(@D) $(VIEWS)/logs
 	@echo "abstract: $(VIEWS)/logs/abstract.log"
-	@HANDOFF=$(HANDOFF) $(OPENROAD) flow/abstract.tcl > $(VIEWS)/logs/abstract.log 2>&1 \
+	@FLOW_BUILD=$(RELEASE_BUILD) HANDOFF=$(HANDOFF) $(OPENROAD) flow/abstract.tcl > $(VIEWS)/logs/abstract.log 2>&1 \
 	  || { tail -30 $(VIEWS)/logs/abstract.log; exit 1; }
 
-$(HANDOFF)/$(DESIGN_NAME).gds: $(FLOW_BUILD)/6_final.gds
+$(HANDOFF)/$(DESIGN_NAME).gds: $(RELEASE_BUILD)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/$(DESIGN_NAME).%: $(FLOW_BUILD)/6_final.odb
+$(HANDOFF)/$(DESIGN_NAME).%: $(RELEASE_BUILD)/6_final.odb
 	@mkdir -p $(@D)
-	cp $(FLOW_BUILD)/6_final.$* $@
+	cp $(RELEASE_BUILD)/6_final.$* $@
 
 $(HANDOFF)/place_registers.py: scripts/place_registers.py
 	@mkdir -p $(@D)
@@ -323,7 +330,7 @@ handoff-check:
 # and with one clock-to-output table, read as both views; the last two reuse the netlist's slacks of handoff-check
 handoff-check-selftest:
 	@mkdir -p $(VIEWS)/selftest
-	@if $(PYTHON) scripts/check_abstract_lef.py $(FLOW_BUILD)/6_final.lef --tech $(TECH_LEF) --netlist $(HANDOFF)/$(DESIGN_NAME).v \
+	@if $(PYTHON) scripts/check_abstract_lef.py $(RELEASE_BUILD)/6_final.lef --tech $(TECH_LEF) --netlist $(HANDOFF)/$(DESIGN_NAME).v \
 	  > $(VIEWS)/selftest/lef_covered.log 2>&1; then echo "check_abstract_lef.py passed pins under the obstruction"; exit 1; fi
 	@grep -q "^FAIL  .*: no shape on the edge clear of the obstruction" $(VIEWS)/selftest/lef_covered.log
 	@grep "^FAIL: " $(VIEWS)/selftest/lef_covered.log | sed 's/^/abstract of the final stage: /'

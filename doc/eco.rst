@@ -22,19 +22,19 @@ The change
 
 ``recovered_q`` still drives ``EVENTS`` bit 1 and ``RECOVERED_COUNT``, and ``ERR_LOG`` takes its inputs from the sequencer as before, so the mask acts on the port alone. A pulse that ``recovered_line_q`` would launch at edge L is suppressed when ``ctrl_mask_q`` holds 1 before L. ``ctrl_mask_q`` changes at the ``axi_clk`` edge at which ``b_valid_q`` is set, one ``clk`` edge before ``s_axi_bvalid`` is first sampled high (edge E of the interface), so pulses seen at E or earlier follow the old value and pulses seen after E the new one.
 
-In the gate netlist the change is four endpoints: the two new registers, the two read-data registers ``u_axi.r_data_q[0]`` and ``u_axi.r_data_q[1]`` (``ID`` bits 0 and 1 and the new ``CTRL`` bit), and the gate ahead of the ``mc_error_recovered`` port buffer.
+In the gate netlist the change has five endpoints: the two new registers, the read-data registers ``u_axi.r_data_q[0]`` and ``u_axi.r_data_q[1]`` (``ID`` bits 0 and 1 and the new ``CTRL`` bit), and the ``mc_error_recovered`` port. They are listed in ``eco/endpoints.txt``, which also names the 1.0 register beside which each new register is placed.
 
 Building the ECO
 ----------------
 
-``make eco`` applies the patches in ``eco/`` to a copy of the sources in ``build/eco/src`` and synthesizes the copy with the unchanged synthesis script into ``build/eco/synth``. No tool computes the functional patch, so ``scripts/eco_netlist.py`` derives it from the two netlists:
+``make eco`` applies the patches in ``eco/`` to a copy of the sources in ``build/eco/src`` and synthesizes the copy with the unchanged synthesis script into ``build/eco/synth``. No tool computes the functional patch, so ``eco/eco_netlist.py`` derives it from the two netlists, which Yosys writes as JSON:
 
-1. The 1.0 final netlist and the patched synthesized netlist are simulated in functional mode (``scan_en`` and ``test_mode`` at 0) on the same random register states and inputs, with registers matched by name. A register whose next-state function, an output port whose value, or a clock gate whose enable differs between the two is a changed endpoint, and so is a register that exists only in the patched netlist. The script stops if the changed endpoints are not exactly the ones expected from the patch (listed in ``eco/endpoints.txt``).
-2. The fan-in cone of each changed endpoint is copied from the patched netlist, gate by gate from the endpoint back. The copy stops at register outputs, ports and at any net of the 1.0 netlist that computes the same function as the net reached. Such a net is first found by its simulation signature and is then accepted only if an exhaustive simulation over the union of both nets' supports (at most 20 inputs) shows them equal; otherwise the gate is copied and the walk goes on. Register outputs keep their polarity because both netlists use flops with a QN output.
+1. Both netlists are simulated in functional mode (``scan_en`` and ``test_mode`` at 0) on 2,048 random patterns of the same register states, macro outputs and inputs, with registers matched by name. A register whose next-state function or clock-gate enable differs, a register that exists only in the patched netlist, and an output port whose value differs are changed endpoints. The ``scan_in`` and ``scan_out`` ports are left out, since the chains exist only in the layout. The script stops unless the changed endpoints are exactly those of ``eco/endpoints.txt``.
+2. The fan-in cone of each changed endpoint is copied from the patched netlist, gate by gate from the endpoint back. The copy stops at register outputs, ports, macro outputs, and at any net of the 1.0 netlist that computes the same function. A candidate net is first found by its simulation signature and is then accepted only if the two cones agree on every pattern of their joint support (at most 20 inputs), or else on 65,536 new random patterns over that support, with the net at 1 on at least 1 in 256 of them. A net that feeds the D pin of an unchanged register in the patched netlist is taken as that register's 1.0 D net. The new gate drives the head of the endpoint's buffer chain, so hold buffers in front of a D pin and the port buffer stay.
 3. Gates of the 1.0 netlist left without a load are removed, repeatedly.
-4. Each new register becomes an ``SDFHx1_ASAP7_75t_L`` scan flop. Its clock pin joins the clock-tree leaf net of the nearest 1.0 register of the same clock, its ``SE`` pin the scan-enable net of that register, and it is inserted into that register's chain just after it, so the chain keeps its order and grows by one.
+4. Each new register becomes an ``SDFHx1_ASAP7_75t_L`` scan flop. It takes the clock-tree leaf and scan-enable net of a 1.0 register of the same clock within 20 um of its sibling, on a chain of the shortest length, and is inserted into that chain right after it. The two new registers go on two different chains, so the chain lengths still differ by at most one flop. The scan link that led from that register to its successor now leads into the new flop, with its hold buffers, and the new flop drives the successor's scan input.
 
-``flow/eco_change.tcl`` then works on a copy of the 1.0 final database. It removes the filler cells, applies the edit list written by ``scripts/eco_netlist.py``, places each new cell at the centre of its pins with every 1.0 cell locked, legalizes, and reroutes only the nets whose pins changed: their wires are destroyed, incremental global routing gives them guides, and the detailed router routes the guided nets while every other net keeps its wires, which the stage checks before it writes the database. Fill, the final netlist, DEF, SPEF and GDS follow as in the 1.0 final stage, into ``build/eco/flow``. The stage records the nets that the router reworked, its peak memory and its time.
+``eco/eco_change.tcl`` then works on a copy of the 1.0 final database. It removes the filler cells, opens incremental global routing, applies the edit list, places each new cell at the mean of the pins it connects to with every 1.0 cell locked, legalizes, and fails if any 1.0 cell moved. Only the nets whose pins changed are rerouted: their wires are destroyed, incremental global routing gives them guides, every other net's guides are cleared, and the detailed router routes the guided nets while the others keep their wires. The stage lists the nets with changed pins and the nets that the detailed router reworked besides them. The 1.0 final stage (``flow/final.tcl``) then adds fill and writes the netlist, DEF, SPEF and picture into ``build/eco/flow``, and the GDS follows as in the flow.
 
 Every input of the ECO (the 1.0 database, the patches, the patched sources, the scripts and their settings) is stamped by content, so an ECO iteration starts from the saved 1.0 database and reruns only the steps whose inputs changed.
 
@@ -46,9 +46,9 @@ Checks
 Timing
 ------
 
-The new paths are short. ``ctrl_mask_q`` to ``recovered_line_q`` is one AND gate and a wire from the AXI registers in the south tier to the sequencer, and the read-data cones gain at most a few gates. The ECO keeps setup and hold positive in both modes at SS, TT and FF. Only new cells may be resized or buffered, since a resized 1.0 cell would move or change the frozen placement.
+The new paths are short. ``ctrl_mask_q`` to ``recovered_line_q`` is one AND gate and a wire from the AXI registers in the south tier to the sequencer, and the read-data cones are a few gates deep. The ECO must keep setup and hold positive in both modes at SS, TT and FF. Only new cells may be resized or buffered, since a resized 1.0 cell could move or change the frozen placement.
 
 What the ECO does not change
 ----------------------------
 
-The ports, pin shapes and order, outline, power grid, macro and register placement, the clock-tree buffers and every 1.0 register other than the two read-data bits keep their 1.0 form. Two chains grow by one flop each. The timing views and abstract of the hand-off package are written again from the ECO's database.
+The ports, pin shapes and order, outline, power grid, macro and register placement, the clock-tree buffers and every 1.0 register other than the two read-data bits keep their 1.0 form. Two chains grow by one flop each (the integration notes give the lengths). The timing views and abstract of the hand-off package are written again from the ECO's database.

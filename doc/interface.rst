@@ -327,7 +327,7 @@ Writes reach the ``clk`` domain as a single ``clk``-cycle action, and every ``cl
 
 A write that sets ``pause`` stops command beats at the edge at which ``s_axi_bvalid`` is first high with its response. A command beat can still be accepted at the edge before it, and none is accepted at that edge or later while ``pause`` stays set. After a write that clears ``pause``, with no command running, ``host_in_ready`` is first high at the edge after the one at which ``s_axi_bvalid`` is first high with its response, and a waiting command beat is accepted there. Both hold whichever phase of ``axi_clk`` the command beats are offered at. Data beats of a running LOAD or HASH_ABSORB do not depend on ``pause``.
 
-``mask_recovered`` lets diagnostic software inject errors through ``INJECT`` without raising machine checks at the core. While it is set, a recovered error does not pulse ``mc_error_recovered``, and ``EVENTS`` bit 1, ``RECOVERED_COUNT`` and ``ERR_LOG`` record it exactly as they do with the bit clear. Let E be the edge at which ``s_axi_bvalid`` is first high with the response of a write that changes the bit. A pulse of ``mc_error_recovered`` that would be high at E or earlier follows the old value, and one that would be high at the edge after E or later follows the new value. This holds at either phase of ``axi_clk``, and also when the write's strobe falls in the cycle in which the recovered error is detected. Uncorrectable errors and ``mc_error_fatal`` do not depend on the bit.
+``mask_recovered`` lets diagnostic software inject errors through ``INJECT`` without raising machine checks at the core. While it is set, a recovered error does not pulse ``mc_error_recovered``, and ``EVENTS`` bit 1, ``RECOVERED_COUNT`` and ``ERR_LOG`` record it exactly as they do with the bit clear. Let E be the edge at which ``s_axi_bvalid`` is first high with the response of a write that changes the bit. A pulse of ``mc_error_recovered`` that would be high at E or earlier follows the old value, and one that would be high at the edge after E or later follows the new value. This holds at either phase of ``axi_clk``, and also when the write's strobe falls in the cycle in which the recovered error is detected. Note that the pulse at E itself still follows the old value, one edge later than the general rule that a write takes effect before its response is offered. If ``s_axi_aresetn`` takes effect after the write has reached the ``clk`` domain, the response is dropped but the bit still changes, and pulses follow the new value from the edge after the one at which the response would have been first high. Uncorrectable errors and ``mc_error_fatal`` do not depend on the bit.
 
 Resets
 ------

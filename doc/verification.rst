@@ -109,6 +109,25 @@ Exact timing checks
    * - Pause write
      - The ready run offers a command beat in every cycle and takes the edge at which ``s_axi_bvalid`` is first high with each response. After the setting write, the last command beat must be accepted at the last edge before that edge at which the unit is free, at either ``axi_clk`` phase, and none may follow until the clearing write's response. The first one after it must be accepted exactly at the edge after the one at which that response is first high. The unit completes its last command exactly at the first of these edges in some trials. The axi run checks the setting write against the same edge with commands at both phases and with the response held back
 
+Revision 2
+~~~~~~~~~~
+
+Release 1.1 is verified on the sources with the patches in ``eco/`` applied (``make eco-src``, in ``build/eco/src``). ``eco/tb.patch`` changes the bench for interface revision 2: ``ID`` reads 0x435A4E02, ``CTRL`` has the fields 0x3, and every existing check of ``CTRL`` (reset value, read-back, byte strobes, aliased addresses, a read and a write on one edge, input noise) covers bit 1. The command's bench allows twelve runs, so ``eco/design.patch`` renames the run ``+test=thru`` to ``+test=mask,thru``, and the patched bench runs the named tests in turn. The reference model takes a revision (``Unit(revision=2)`` by default), and its recovered events say whether ``mc_error_recovered`` pulses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - Covers
+   * - ``+test=mask,thru``
+     - 5,300
+     - ``CTRL`` reset and fields with ``pause`` beside ``mask_recovered``; once residue and parity injections in a PMUL with the bit clear and set, with one pulse at its edge or none, and the same ``EVENTS``, ``ERR_LOG``, ``INJECT`` and ``RECOVERED_COUNT`` either way; ``EVENTS`` read around the edge of a suppressed pulse; 14 writes that set or clear the bit, raced so that the pulse falls from 3 edges before E to 3 after, each position counted in each direction and at both ``axi_clk`` phases of the pulse; pulses back after a clearing write; an UNLOAD read again with the bit clear and set; an every-access injection with the bit set still fatal; ``rst_n`` clears the bit and ``s_axi_aresetn`` alone keeps it; then the through-bus run
+
+The bench counts the pulses that the mask suppressed, so its check of ``RECOVERED_COUNT`` against the pulses at the port still holds. With the 1.0 RTL under the patched bench every run fails, the first on ``register 000 reads 435a4e01, expected 435a4e02``, and the mask run with 48 failures such as ``register 004 reads 00000000, expected 00000002`` and ``UNLOAD read again with mask_recovered 1: 1 pulses``.
+
+Weaknesses of the mask run: the interface gives no recovery latency, so the bench learns the pulse's edge from a run with the bit clear and a uniform shift of every pulse would go unseen; the bench knows from the bank map, not the interface, which banks the PMUL of slots 0 and 3 and the UNLOAD of slot 0 read; and E falls on one phase of ``axi_clk`` only, as the response changes only at ``axi_clk`` edges, so both phases are covered by the pulse's edge. The unit benches ``tb/unit/axi_regs_unit_tb.sv`` and ``tb/unit/engine_smoke_tb.sv`` are not patched and run on the 1.0 RTL only. A trailing comma in ``+test=`` is accepted.
+
 Readings of the interface
 -------------------------
 

@@ -41,3 +41,74 @@ eco-bench: eco-src
 
 eco-bench-ci: eco-src
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/eco-bench-ci
+
+# both netlists as yosys json, for eco/eco_netlist.py
+ECO_LIBERTY = $(sort $(wildcard $(FLOW_BUILD)/lib/*.lib)) $(MACRO_LIB)
+ECO_JSON = yosys -q -p "$(foreach lib,$(ECO_LIBERTY),read_liberty -lib $(lib);) read_verilog $(1); hierarchy -top $(DESIGN_NAME); write_json $(2)"
+
+$(ECO_STAMPS)/netlist.hash: $(FLOW_BUILD)/6_final.odb $(ECO_SYNTH)/1_synth.v FORCE
+	$(call stamp,$(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.def $(ECO_SYNTH)/1_synth.v $(FLOW_BUILD)/lib/done \
+	  eco/eco_netlist.py eco/endpoints.txt,)
+$(ECO_BUILD)/edits.json: $(ECO_STAMPS)/netlist.hash
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	@echo "eco netlist: $(ECO_BUILD)/logs/eco_netlist.log"
+	@$(call ECO_JSON,$(FLOW_BUILD)/6_final.v,$(ECO_BUILD)/released.json)
+	@$(call ECO_JSON,$(ECO_SYNTH)/1_synth.v,$(ECO_BUILD)/patched.json)
+	@$(PYTHON) eco/eco_netlist.py --old $(ECO_BUILD)/released.json --new $(ECO_BUILD)/patched.json \
+	  --def $(FLOW_BUILD)/6_final.def --liberty $(wildcard $(FLOW_BUILD)/lib/*.lib) --endpoints eco/endpoints.txt \
+	  --out $@ > $(ECO_BUILD)/logs/eco_netlist.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/eco_netlist.log; exit 1; }
+	@grep "^changed\|^  \|^new register\|^added_cells" $(ECO_BUILD)/logs/eco_netlist.log
+
+# the change on a copy of the released database, then the 1.0 final stage into the ECO's folder
+$(ECO_STAMPS)/layout.hash: $(ECO_BUILD)/edits.json FORCE
+	$(call stamp,$(FLOW_BUILD)/6_final.odb $(ECO_BUILD)/edits.json eco/eco_change.tcl flow/setup.tcl flow/layer_rc.tcl \
+	  $(FUNC_SDC),$(call settings,$(ROUTE_VARS)))
+$(ECO_BUILD)/5_3_eco.odb: $(ECO_STAMPS)/layout.hash
+	@echo "eco layout: $(ECO_BUILD)/logs/eco_change.log"
+	@/usr/bin/time -f "eco_change %e s %M KB" -a -o $(ECO_BUILD)/logs/times.txt env FLOW_BUILD=$(ECO_BUILD) \
+	  ECO_START=$(FLOW_BUILD)/6_final.odb ECO_EDITS=$(ECO_BUILD)/edits.json $(OPENROAD) eco/eco_change.tcl \
+	  > $(ECO_BUILD)/logs/eco_change.log 2>&1 || { tail -30 $(ECO_BUILD)/logs/eco_change.log; exit 1; }
+	@grep "FLW-009[5-9]\|FLW-0050" $(ECO_BUILD)/logs/eco_change.log | grep -v FLW-0096
+	@tail -1 $(ECO_BUILD)/logs/times.txt
+
+$(ECO_STAMPS)/final.hash: $(ECO_BUILD)/5_3_eco.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/layer_rc.tcl flow/final.tcl $(FUNC_SDC),$(call settings,$(FINAL_VARS)))
+$(ECO_BUILD)/6_final.odb: $(ECO_STAMPS)/final.hash
+	@echo "eco final: $(ECO_BUILD)/logs/final.log"
+	@env FLOW_BUILD=$(ECO_BUILD) ROUTED_DB=$(ECO_BUILD)/5_3_eco.odb $(OPENROAD) flow/final.tcl \
+	  > $(ECO_BUILD)/logs/final.log 2>&1 || { tail -30 $(ECO_BUILD)/logs/final.log; exit 1; }
+	@cat $(ECO_BUILD)/reports/final.txt
+
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(ECO_BUILD)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEFS) $(MACRO_LEF) --reference-dir $(ECO_BUILD)
+	@echo "eco gds: $(ECO_BUILD)/logs/gds.log"
+	@klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(ECO_BUILD)/6_final.def \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(ECO_BUILD)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(ECO_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -30 $(ECO_BUILD)/logs/gds.log; exit 1; }
+
+.PHONY: eco eco-layout
+
+eco-layout: $(ECO_BUILD)/6_final.gds
+
+eco: eco-layout
+
+# sign-off of the ECO and the project's own checks on its layout and on the patched RTL
+ECO_SIGNOFF_OUT ?= build/signoff/eco
+ECO_SIGNOFF_ARGS ?=
+
+.PHONY: eco-signoff eco-xcheck
+
+eco-xcheck: eco-src
+	@XCHECK_OUT=$(ECO_DIR)/xcheck bash scripts/sim_x_check.sh $(ECO_SRC)/rtl
+
+eco-signoff: eco-layout eco-synth
+	@failed=0; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_ARGS) || failed=1; \
+	$(OPENROAD_PYTHON) scripts/check_register_sites.py $(FLOW_BUILD)/3_1_registers.odb $(ECO_BUILD)/6_final.odb \
+	  > $(ECO_BUILD)/logs/final_register_sites.log 2>&1 || failed=1; \
+	tail -2 $(ECO_BUILD)/logs/final_register_sites.log; \
+	$(MAKE) --no-print-directory eco-xcheck || failed=1; \
+	$(MAKE) --no-print-directory signoff-scripts FINAL=$(ECO_BUILD)/6_final CHECKS=$(ECO_DIR)/checks || failed=1; \
+	exit $$failed

@@ -205,39 +205,18 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
-set report [open $build/reports/eco_nets.txt w]
+set report [open $build/eco_nets.txt w]
 puts $report [join [lsort [dict keys $touched]] \n]
 close $report
 utl::info FLW 98 "[dict size $touched] nets with changed pins rerouted"
 
-global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
-elapsed "global route"
-
-# the detailed router reroutes every net that has a guide, so only the touched nets keep theirs
-foreach net [$block getNets] {
-  if {![$net isSpecial] && ![dict exists $touched [$net getName]]} {
-    $net clearGuides
-  }
-}
-detailed_route -output_drc $build/reports/eco_route.drc.rpt \
-  -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -or_seed 1 -verbose 1
-elapsed "detailed route"
-
-# nets that the router reworked beyond the touched ones
-set after [wire_signatures]
-set reworked {}
+# the wires of every other net, for the check after the splice
+set report [open $build/eco_wires_before.txt w]
 dict for {name signature} $wires_before {
-  if {[dict exists $touched $name]} {
-    continue
-  }
-  if {![dict exists $after $name] || [dict get $after $name] ne $signature} {
-    lappend reworked $name
+  if {![dict exists $touched $name]} {
+    puts $report [list $name {*}$signature]
   }
 }
-set report [open $build/reports/eco_reworked.txt w]
-puts $report [join [lsort $reworked] \n]
 close $report
-utl::info FLW 99 "[llength $reworked] untouched nets reworked by the detailed router"
-
-check_antennas -report_file $build/reports/eco_route.antenna.rpt
-write_db $build/5_3_eco.odb
+write_db $build/5_3_eco_placed.odb
+write_def $build/5_3_eco_placed.def

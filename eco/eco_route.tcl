@@ -1,0 +1,95 @@
+source flow/setup.tcl
+read_def $::env(ECO_PLACED_DEF)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set_layers
+set_route_adjustments
+
+# the nets to route
+set touched [dict create]
+set channel [open $::env(ECO_NETS)]
+foreach name [split [string trim [read $channel]] \n] {
+  dict set touched $name 1
+}
+close $channel
+
+# the router's patches on each net, which the wire paths leave out
+set patches [dict create]
+set channel [open $::env(ECO_PLACED_DEF)]
+set in_nets 0
+while {[gets $channel line] >= 0} {
+  if {[string match "NETS *" $line]} {
+    set in_nets 1
+  } elseif {[string match "END NETS*" $line]} {
+    break
+  } elseif {$in_nets} {
+    if {[regexp {^\s*- (\S+)} $line -> name]} {
+      set net_name [string map {\\ ""} $name]
+    } elseif {[regexp {NEW (\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y x1 y1 x2 y2]} {
+      dict lappend patches $net_name [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+    }
+  }
+}
+close $channel
+
+# every other routed net becomes a special net with its exact shapes, so the router routes around it and
+# never rips it up
+set itr [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set held 0
+set shapes 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set boxes {}
+  set vias {}
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set point [$path_shape cget -point]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend vias [list $via [$point x] [$point y]]
+      } else {
+        lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  set name [string map {\\ ""} [$net getName]]
+  if {[dict exists $patches $name]} {
+    foreach patch [dict get $patches $name] {
+      lassign $patch layer x1 y1 x2 y2
+      lappend boxes [list [$tech findLayer $layer] $x1 $y1 $x2 $y2]
+    }
+  }
+  odb::dbWire_destroy $wire
+  $net setSpecial
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach box $boxes {
+    odb::dbSBox_create $swire {*}$box NONE
+  }
+  foreach via $vias {
+    odb::dbSBox_create $swire {*}$via NONE
+  }
+  incr held
+  incr shapes [expr {[llength $boxes] + [llength $vias]}]
+}
+utl::info FLW 100 "$held routed nets held as special nets with $shapes shapes, [dict size $touched] nets to route"
+elapsed "held nets"
+
+global_route -congestion_report_file $build/reports/eco_scratch_congestion.rpt
+elapsed "global route"
+detailed_route -output_drc $build/reports/eco_route.drc.rpt \
+  -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -or_seed 1 -verbose 1
+elapsed "detailed route"
+write_def $build/eco_scratch_routed.def
