@@ -208,10 +208,15 @@ handoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.odb $(HANDOFF)/manifest
 # each session takes THREADS, so the views are built one at a time
 .NOTPARALLEL: $(HANDOFF)/manifest.sha256
 
+# the inputs' constraints are tables against the transition at the pin, timed behind three buffers that span
+# the library's drive strengths. The SDC's own driving cell is left out of them, so that handoff-check tests
+# the tables between their points.
+VIEW_DRIVERS = BUFx16f_ASAP7_75t_R BUFx5_ASAP7_75t_R HB1xp67_ASAP7_75t_R
+
 $(VIEWS)/stamps/views.hash: $(FLOW_BUILD)/6_final.odb FORCE
-	$(call stamp,$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef flow/setup.tcl flow/views.tcl \
-	  scripts/write_timing_views.py scripts/port_fanout.tcl $(FUNC_SDC) $(SHIFT_SDC) \
-	  $(MACRO_LIB) $(foreach corner,$(VIEW_CORNERS),$($(corner)_LIBS)),$(call settings,DESIGN_NAME VIEW_CORNERS))
+	$(call stamp,$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef $(FLOW_BUILD)/6_final.lef flow/setup.tcl \
+	  flow/views.tcl scripts/write_timing_views.py scripts/port_fanout.tcl $(FUNC_SDC) $(SHIFT_SDC) \
+	  $(MACRO_LIB) $(foreach corner,$(VIEW_CORNERS),$($(corner)_LIBS)),$(call settings,DESIGN_NAME VIEW_CORNERS VIEW_DRIVERS))
 
 # write_timing_model relates arcs only to clocks defined on ports, so the models read func.sdc with the
 # generated axi_clk left out and the AXI registers clocked by clk through their gate. clk keeps no driving
@@ -224,26 +229,23 @@ $(VIEWS)/func_model.sdc: $(VIEWS)/stamps/views.hash
 	  grep '^[^#]*set_driving_cell' $@ | grep -qv '\[all_inputs -no_clocks\]$$'; then \
 	  echo "$@ keeps a generated clock or a driving cell on clk"; rm $@; exit 1; fi
 
-# the arcs are timed without the driving cells, whose delay the chip times with its own drivers
-$(VIEWS)/func_time.sdc: $(VIEWS)/func_model.sdc
-	@sed -e '/^\s*set_driving_cell/{:a;/\\$$/{N;ba};d}' $< > $@
-	@if grep -q '^[^#]*set_driving_cell' $@; then echo "$@ keeps a driving cell"; rm $@; exit 1; fi
-
-# one corner a session, since with several corners loaded the fast model took the slow clock-to-output;
-# the session writes write_timing_model's view and times each arc again with the derates, and
-# write_timing_views.py makes the late and the early view of the corner from the two
-$(HANDOFF)/$(DESIGN_NAME)_%_late.lib $(HANDOFF)/$(DESIGN_NAME)_%_early.lib: $(VIEWS)/func_model.sdc $(VIEWS)/func_time.sdc
+# one corner a session, since with several corners loaded the fast model took the slow clock-to-output.
+# The raw step writes write_timing_model's view, the drive step times that view as a cell behind each driver,
+# and the time step times each arc of the block again with the derates; write_timing_views.py makes the late
+# and the early view of the corner from the three
+$(HANDOFF)/$(DESIGN_NAME)_%_late.lib $(HANDOFF)/$(DESIGN_NAME)_%_early.lib: $(VIEWS)/func_model.sdc
 	@mkdir -p $(@D) $(VIEWS)/logs
 	@rm -f $(HANDOFF)/$(DESIGN_NAME)_$*_late.lib $(HANDOFF)/$(DESIGN_NAME)_$*_early.lib
-	@echo "views $*: $(VIEWS)/logs/views_$*_raw.log, $(VIEWS)/logs/views_$*_time.log"
-	@for step in raw:$(VIEWS)/func_model.sdc time:$(VIEWS)/func_time.sdc; do \
-	  VIEW_STEP=$${step%%:*} VIEW_SDC=$${step#*:} VIEW_CORNER=$* VIEW_RAW_MODEL=$(VIEWS)/raw_$*.lib \
-	    VIEW_SLEWS=$(VIEWS)/slews_$*.txt VIEW_MEASURE=$(VIEWS)/timed_$*.txt LIB_FILES="$($*_LIBS)" \
-	    $(VIEW_SESSION) > $(VIEWS)/logs/views_$*_$${step%%:*}.log 2>&1 \
-	    || { tail -30 $(VIEWS)/logs/views_$*_$${step%%:*}.log; exit 1; }; \
+	@echo "views $*: $(foreach step,raw drive time,$(VIEWS)/logs/views_$*_$(step).log)"
+	@for step in raw drive time; do \
+	  VIEW_STEP=$$step VIEW_SDC=$< VIEW_CORNER=$* VIEW_RAW_MODEL=$(VIEWS)/raw_$*.lib VIEW_WRAPPER=$(VIEWS)/wrapper_$*.v \
+	    VIEW_DRIVERS="$(VIEW_DRIVERS)" VIEW_DRIVE=$(VIEWS)/driven_$*.txt VIEW_MEASURE=$(VIEWS)/timed_$*.txt \
+	    LIB_FILES="$($*_LIBS)" $(VIEW_SESSION) > $(VIEWS)/logs/views_$*_$$step.log 2>&1 \
+	    || { tail -30 $(VIEWS)/logs/views_$*_$$step.log; exit 1; }; \
 	done
-	@$(PYTHON) scripts/write_timing_views.py --raw $(VIEWS)/raw_$*.lib --measure $(VIEWS)/timed_$*.txt --sdc $< \
-	  --corner $* --late $(HANDOFF)/$(DESIGN_NAME)_$*_late.lib --early $(HANDOFF)/$(DESIGN_NAME)_$*_early.lib
+	@$(PYTHON) scripts/write_timing_views.py --raw $(VIEWS)/raw_$*.lib --measure $(VIEWS)/timed_$*.txt \
+	  --drive $(VIEWS)/driven_$*.txt --sdc $< --corner $* \
+	  --late $(HANDOFF)/$(DESIGN_NAME)_$*_late.lib --early $(HANDOFF)/$(DESIGN_NAME)_$*_early.lib
 
 $(HANDOFF)/$(DESIGN_NAME)_%.sdc: $(VIEWS)/stamps/views.hash
 	@mkdir -p $(@D) $(VIEWS)/logs

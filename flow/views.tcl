@@ -1,4 +1,36 @@
 source flow/setup.tcl
+
+# the drive step times the raw view as a cell behind each characterization driver, as the chip will time it,
+# for the driver's delay and transition at every input pin. It has no derates, so a chip that derates its
+# own driver reads the views on the safe side.
+if {[info exists ::env(VIEW_STEP)] && $::env(VIEW_STEP) eq "drive"} {
+  read_lef $build/6_final.lef
+  read_liberty $::env(VIEW_RAW_MODEL)
+  read_verilog $::env(VIEW_WRAPPER)
+  link_design $::env(DESIGN_NAME)_wrapper
+
+  create_clock -name drive -period 1000
+  set inputs [lmap port [all_inputs] {
+    if {[get_full_name $port] in {clk VDD VSS}} continue
+    set port
+  }]
+  set_input_delay 0 -clock [get_clocks drive] $inputs
+
+  set out [open $::env(VIEW_DRIVE) w]
+  foreach cell $::env(VIEW_DRIVERS) {
+    set_driving_cell -lib_cell $cell $inputs
+    sta::find_timing
+    foreach port $inputs {
+      set pin [get_pins u_block/[get_full_name $port]]
+      puts $out "$cell [get_full_name $port] [lmap side {arrival_max_rise arrival_max_fall arrival_min_rise \
+        arrival_min_fall slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {get_property $pin $side}]"
+    }
+  }
+  close $out
+  utl::info FLW 76 "$::env(VIEW_CORNER) raw model timed behind [llength $::env(VIEW_DRIVERS)] drivers"
+  exit
+}
+
 read_db $build/6_final.odb
 
 # every cell with a signal pin needs a timing view at this corner
@@ -43,29 +75,43 @@ if {[info exists ::env(VIEW_MODE)]} {
   # write_timing_model relates arcs only to clocks defined on ports, so the model SDC drops the generated
   # axi_clk and clk reaches the AXI registers through their gate. Paths between the AXI registers and
   # the clk registers then read one clk cycle short, so this session reports no slack.
-  # The model SDC has no set_driving_cell either, which write_timing_model would add to every arc.
   source scripts/port_fanout.tcl
 
   set corner $::env(VIEW_CORNER)
   if {$::env(VIEW_STEP) eq "raw"} {
-    # the transition that the SDC's driving cell gives at each input, for timing the arcs without the cell
-    set out [open $::env(VIEW_SLEWS) w]
-    foreach port [all_inputs -no_clocks] {
-      set pin [sta::get_port_pin $port]
-      puts $out "[get_full_name $port] [lmap side {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} \
-        {get_property $pin $side}]"
-    }
-    close $out
     write_timing_model -library_name ${name}_$corner -cell_name $name $::env(VIEW_RAW_MODEL)
+
+    # a netlist with the block as its one cell, for the drive step
+    set buses [dict create]
+    set directions [dict create]
+    foreach port [get_ports *] {
+      set bus [get_full_name $port]
+      if {$bus in {VDD VSS}} {
+        continue
+      }
+      set bit {}
+      regexp {^(.+)\[([0-9]+)\]$} $bus -> bus bit
+      dict lappend buses $bus {*}$bit
+      dict set directions $bus [get_property $port direction]
+    }
+    set out [open $::env(VIEW_WRAPPER) w]
+    puts $out "module ${name}_wrapper ([join [dict keys $buses] {, }]);"
+    dict for {bus bits} $buses {
+      set range [expr {[llength $bits] ? "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] " : ""}]
+      puts $out "  [dict get $directions $bus] $range$bus;"
+    }
+    puts $out "  $name u_block ([join [lmap bus [dict keys $buses] {string cat . $bus ( $bus )}] {, }]);"
+    puts $out "endmodule"
+    close $out
     utl::info FLW 73 "$corner raw model written"
     exit
   }
 
   # write_timing_model leaves out the derates and writes one clock-to-output table, the late one. Each arc is
   # therefore timed again in a session of its own, derates in, from an ideal clk edge at the port with no
-  # uncertainty: every input at a zero delay with the transition that the SDC's driving cell gave it in the
-  # raw session, but without the cell's delay, which the chip times itself; and every output at a zero delay
-  # under each load of the raw view's tables. After write_timing_model, a new load changed no delay in the same session.
+  # uncertainty: every input at a zero delay behind each characterization driver, through the extracted net
+  # as the chip's driver will see it, and every output at a zero delay under each load of the raw view's
+  # tables. After write_timing_model, a new load changed no delay in the same session.
   # scripts/write_timing_views.py turns the slacks into the late and the early view.
   set_clock_uncertainty -setup 0 [get_clocks clk]
   set_clock_uncertainty -hold 0 [get_clocks clk]
@@ -83,27 +129,20 @@ if {[info exists ::env(VIEW_MODE)]} {
   }
   # a delay without -add_delay replaces the budget and its reference pin
   set_input_delay 0 -clock [get_clocks clk] $inputs
-  set handle [open $::env(VIEW_SLEWS)]
-  foreach line [split [string trim [read $handle]] \n] {
-    lassign $line name max_rise max_fall min_rise min_fall
-    set port [get_ports $name]
-    set_input_transition -rise -max $max_rise $port
-    set_input_transition -fall -max $max_fall $port
-    set_input_transition -rise -min $min_rise $port
-    set_input_transition -fall -min $min_fall $port
-  }
-  close $handle
   set_output_delay 0 -clock [get_clocks clk] $outputs
 
   set out [open $::env(VIEW_MEASURE) w]
   puts $out "period [get_property [get_clocks clk] period]"
   set sides {slack_max_rise slack_max_fall slack_min_rise slack_min_fall}
-  foreach port $inputs {
-    # an input that reaches no endpoint reads a slack of 0
-    if {[fanout $port] == 0} {
-      puts $out "input [get_full_name $port] INF INF INF INF"
-    } else {
-      puts $out "input [get_full_name $port] [lmap side $sides {get_property $port $side}]"
+  foreach cell $::env(VIEW_DRIVERS) {
+    set_driving_cell -lib_cell $cell $inputs
+    foreach port $inputs {
+      # an input that reaches no endpoint reads a slack of 0
+      if {[fanout $port] == 0} {
+        puts $out "input [get_full_name $port] $cell INF INF INF INF"
+      } else {
+        puts $out "input [get_full_name $port] $cell [lmap side $sides {get_property $port $side}]"
+      }
     }
   }
   # the loads of the raw view's clock-to-output tables

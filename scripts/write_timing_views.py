@@ -7,6 +7,9 @@ import sys
 
 SIDES = ("max_rise", "max_fall", "min_rise", "min_fall")
 
+# transitions at a pin closer than this (ps) make one point of its constraint table
+MERGE = 1.0
+
 
 def number(text):
     value = float(text)
@@ -21,8 +24,8 @@ def read_measure(path):
             continue
         if fields[0] == "period" and len(fields) == 2:
             period = float(fields[1])
-        elif fields[0] == "input" and len(fields) == 6:
-            inputs[fields[1]] = dict(zip(SIDES, map(number, fields[2:6])))
+        elif fields[0] == "input" and len(fields) == 7:
+            inputs.setdefault(fields[1], {})[fields[2]] = dict(zip(SIDES, map(number, fields[3:7])))
         elif fields[0] == "output" and len(fields) == 11:
             slacks = dict(zip(SIDES, map(number, fields[3:7])))
             slews = dict(zip(SIDES, map(number, fields[7:11])))
@@ -34,6 +37,21 @@ def read_measure(path):
     if period is None or tree is None or not inputs or not outputs:
         sys.exit(f"FAIL: {path} lacks the period, the clock tree, the inputs or the outputs")
     return period, inputs, outputs, tree
+
+
+def read_drive(path, inputs):
+    """Each driver's delay and transition at each input pin of the raw view, as the chip times them."""
+    drive = {}
+    for line in open(path):
+        fields = line.split()
+        if len(fields) != 10:
+            sys.exit(f"FAIL: cannot read '{line.strip()}' in {path}")
+        values = [float(value) for value in fields[2:]]
+        drive.setdefault(fields[1], {})[fields[0]] = (dict(zip(SIDES, values[:4])), dict(zip(SIDES, values[4:])))
+    for port, drivers in inputs.items():
+        if set(drivers) - set(drive.get(port, {})):
+            sys.exit(f"FAIL: {port} was timed behind {sorted(drivers)} but {path} lacks some of them")
+    return drive
 
 
 def read_edges(path, period):
@@ -62,21 +80,45 @@ def read_edges(path, period):
     return edges, held
 
 
+def constraint_table(pin, timing_type, table, data):
+    """The transitions at the pin and the constraint at each, one point a driver.
+
+    The driver's delay into the pin is left out of the constraint as the chip will add it, so that the chip's
+    driver delay and the constraint at its transition give the block's slack behind that driver."""
+    period, inputs, outputs, tree, edges, drive = data
+    if pin not in inputs:
+        sys.exit(f"FAIL: {pin} has a {timing_type} arc but was not timed")
+    side = ("max_" if timing_type == "setup_rising" else "min_") + ("rise" if "rise" in table else "fall")
+    points = []
+    for driver, slacks in inputs[pin].items():
+        if slacks[side] is None:
+            return None
+        arrivals, transitions = drive[pin][driver]
+        if timing_type == "setup_rising":
+            # a reset's required edge is its max delay, so that the chip's own max delay gives the block's slack
+            value = edges.get(pin, period) - arrivals[side] - slacks[side]
+        else:
+            value = arrivals[side] - slacks[side]
+        points.append((transitions[side], value))
+
+    groups = []
+    for transition, value in sorted(points):
+        if groups and transition - groups[-1][-1][0] < MERGE:
+            groups[-1].append((transition, value))
+        else:
+            groups.append([(transition, value)])
+    index = [sum(point[0] for point in group) / len(group) for group in groups]
+    values = [sum(point[1] for point in group) / len(group) for group in groups]
+    return index, values
+
+
 def arc_values(view, pin, timing_type, table, loads, data):
     """The numbers of one table of the raw view, from the measurement."""
-    period, inputs, outputs, tree, edges = data
+    period, inputs, outputs, tree, edges, drive = data
     transition = "rise" if "rise" in table else "fall"
     if timing_type in ("setup_rising", "hold_rising"):
-        if pin not in inputs:
-            sys.exit(f"FAIL: {pin} has a {timing_type} arc but was not timed")
-        # a reset's required edge is its max delay, so that the chip's own max delay gives the block's slack
-        slacks = inputs[pin]
-        if timing_type == "setup_rising":
-            slack = slacks[f"max_{transition}"]
-            values = None if slack is None else [edges.get(pin, period) - slack]
-        else:
-            slack = slacks[f"min_{transition}"]
-            values = None if slack is None else [-slack]
+        result = constraint_table(pin, timing_type, table, data)
+        values = None if result is None else result[1]
     elif timing_type == "rising_edge":
         if pin not in outputs:
             sys.exit(f"FAIL: {pin} has a clock-to-output arc but was not timed")
@@ -109,6 +151,7 @@ def write_view(raw, view, data, out, corner):
     result, written = [], set()
     pin = timing_type = table = None
     loads = None
+    template = False
     for line in lines:
         stripped = line.strip()
         library = re.fullmatch(r"library \((\w+)\) \{", stripped)
@@ -117,6 +160,11 @@ def write_view(raw, view, data, out, corner):
         elif stripped.startswith("comment "):
             line = (f'  comment : "{view} view at {corner}: arcs of write_timing_model retimed with the derates '
                     f'by scripts/write_timing_views.py";')
+        elif stripped.startswith("lu_table_template(") and not template:
+            # each constraint table gives its own transitions
+            result += ["  lu_table_template(pin_transition) {", "    variable_1 : constrained_pin_transition;",
+                       '    index_1("10.0, 40.0, 160.0");', "  }"]
+            template = True
         elif re.fullmatch(r'pin\("(.+)"\) \{', stripped):
             pin = re.fullmatch(r'pin\("(.+)"\) \{', stripped).group(1)
             timing_type = capacitance = None
@@ -130,6 +178,13 @@ def write_view(raw, view, data, out, corner):
                              "fall_transition"):
                 sys.exit(f"FAIL: no rule for the {table} table of {pin}")
             loads = [] if "(scalar)" in stripped else None
+            if timing_type in ("setup_rising", "hold_rising") and "(scalar)" in stripped:
+                constraint = constraint_table(pin, timing_type, table, data)
+                if constraint and len(constraint[0]) > 1:
+                    indent = line[:len(line) - len(line.lstrip())]
+                    result.append(f"{indent}{table}(pin_transition) {{")
+                    line = f'{indent}  index_1("{", ".join(f"{value:.4f}" for value in constraint[0])}");'
+                    loads = constraint[0]
         elif stripped.startswith("index_1("):
             loads = [float(value) for value in re.search(r'"([^"]*)"', stripped).group(1).split(",")]
             if timing_type == "rising_edge":
@@ -154,6 +209,8 @@ def write_view(raw, view, data, out, corner):
         elif stripped == "}" and table is None and timing_type and line.startswith("      }"):
             timing_type = None
         result.append(line)
+    if not template:
+        sys.exit(f"FAIL: {raw} has no table template to put the constraints' template beside")
     with open(out, "w") as handle:
         handle.write("\n".join(result) + "\n")
     return written
@@ -163,6 +220,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--raw", required=True, help="write_timing_model's view")
     parser.add_argument("--measure", required=True, help="the derated timing of flow/views.tcl")
+    parser.add_argument("--drive", required=True, help="each driver's delay and transition at the raw view's pins")
     parser.add_argument("--sdc", required=True, help="the model session's SDC")
     parser.add_argument("--corner", required=True)
     parser.add_argument("--late", required=True)
@@ -173,18 +231,20 @@ def main():
     edges, held = read_edges(args.sdc, period)
     for port in held:
         inputs.pop(port, None)
-    data = (period, inputs, outputs, tree, edges)
+    drive = read_drive(args.drive, inputs)
+    data = (period, inputs, outputs, tree, edges, drive)
     written = write_view(args.raw, "late", data, args.late, args.corner)
     if write_view(args.raw, "early", data, args.early, args.corner) != written:
         sys.exit("FAIL: the late and the early view differ in their arcs")
 
     # every port that the session times has its arcs
     missing = []
-    for port, slacks in inputs.items():
+    for port, drivers in inputs.items():
         for timing_type, side in (("setup_rising", "max"), ("hold_rising", "min")):
             for transition in ("rise", "fall"):
                 table = f"{transition}_constraint"
-                if slacks[f"{side}_{transition}"] is not None and (port, timing_type, table) not in written:
+                timed = all(slacks[f"{side}_{transition}"] is not None for slacks in drivers.values())
+                if timed and (port, timing_type, table) not in written:
                     missing.append(f"{port} {timing_type} {table}")
     for port, loads in outputs.items():
         timed = any(slacks[side] is not None for slacks, _ in loads.values() for side in SIDES)
