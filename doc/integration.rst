@@ -300,18 +300,20 @@ Each corner has two Liberty views of the block: ``cozad_ntt_<corner>_late.lib`` 
 
 Both views of a corner have the same pins, arcs and setup and hold constraints, and differ only in their clock-to-output tables. Read alone, the late view gives the outputs' hold from their latest arrival, 47 to 194 ps optimistic at SS in run r7.
 
-The views come from two sessions of their own corner on the final netlist and SPEF. The first runs ``write_timing_model``, which relates an arc only to a clock defined on a port, so it reads the functional SDC without the generated clock ``axi_clk``, and ``clk`` reaches the AXI registers through their clock gate. Its view gives the pins, their capacitance and the arcs, but its numbers leave out the on-chip variation derates, and each clock-to-output arc has one table, the late one. The second session times every port again under the same SDC with its derates, from an ideal ``clk`` edge at the pin and without clock uncertainty: each input at a zero input delay, with the transition that the SDC's ``BUFx4_ASAP7_75t_R`` gives it but without that cell's delay, and each output at a zero output delay under each load of the view's tables. ``scripts/write_timing_views.py`` then writes these numbers into the arcs:
+The views come from three sessions of their own corner. The first runs ``write_timing_model`` on the final netlist and SPEF. It relates an arc only to a clock defined on a port, so it reads the functional SDC without the generated clock ``axi_clk``, and ``clk`` reaches the AXI registers through their clock gate. Its view gives the pins, their capacitance and the arcs, but its numbers leave out the on-chip variation derates, and each clock-to-output arc has one table, the late one. The second session times that view as a cell in a wrapper netlist, as the chip will, with the inputs driven in turn by three buffers that span the library's drive strengths (``BUFx16f_ASAP7_75t_R``, ``BUFx5_ASAP7_75t_R`` and ``HB1xp67_ASAP7_75t_R``), and records each buffer's delay and transition at every input pin. The third times every port of the netlist and SPEF again under the functional SDC with its derates, from an ideal ``clk`` edge at the pin and without clock uncertainty: each input at a zero input delay behind each of the three buffers, through its extracted net, and each output at a zero output delay under each load of the view's tables. ``scripts/write_timing_views.py`` then writes these numbers into the arcs:
 
-- setup constraint: one ``clk`` period less the input's setup slack. For ``rst_n`` and ``s_axi_aresetn`` it is their maximum delay less the slack, so that the chip's own ``set_max_delay -ignore_clock_latency`` (see Resets) gives the block's slack.
-- hold constraint: the input's hold slack, negated.
+- setup constraint: a table against the transition at the pin with one point a buffer, each one ``clk`` period less the input's setup slack behind that buffer and less the buffer's delay into the pin. For ``rst_n`` and ``s_axi_aresetn`` their maximum delay takes the place of the period, so that the chip's own ``set_max_delay -ignore_clock_latency`` (see Resets) gives the block's slack.
+- hold constraint: a table against the same transitions, each point the buffer's delay into the pin less the input's hold slack behind it.
 - clock to output: the late arrival at the port in the late view and the early arrival in the early view, each with its transition. The loads were set on the port, and the chip adds the output pin's own capacitance to the load that it looks up, so each table's index is the load plus that capacitance.
 - clock-tree paths: the least early and the greatest late arrival at a register or bank (see Clocks).
 
-The arcs hold the block's derates, so the chip derates its own cells and wires and leaves the block's arcs at 1.0. An arc counts from the ``clk`` pin, so the chip's clock tree and the cell that drives each input add their own delay at the pin. The constraints are single numbers at the transition that the SDC's driving cell gives; a slower transition at a pin moves them. Every signal port with a timed path has arcs against ``clk``, the AXI ports, ``s_axi_aresetn`` and the ``scan_in`` pins of chains that start at an ``axi_clk`` register included. ``scan_en`` and ``test_mode`` are held at 0 in the functional mode and have no arcs. ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` are constant and the unused ``s_axi_awaddr``, ``s_axi_araddr`` and ``s_axi_wdata`` bits reach no register, so they have none either. VDD and VSS are plain input pins.
+The arcs hold the block's derates, so the chip derates its own cells and wires and leaves the block's arcs at 1.0. An arc counts from the ``clk`` pin, so the chip's clock tree and the cell that drives each input add their own delay at the pin. Every signal port with a timed path has arcs against ``clk``, the AXI ports, ``s_axi_aresetn`` and the ``scan_in`` pins of chains that start at an ``axi_clk`` register included. ``scan_en`` and ``test_mode`` are held at 0 in the functional mode and have no arcs. ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` are constant and the unused ``s_axi_awaddr``, ``s_axi_araddr`` and ``s_axi_wdata`` bits reach no register, so they have none either. VDD and VSS are plain input pins.
 
-``scripts/check_timing_model.py`` times the block as a cell of its two views in a wrapper netlist, under the port constraints of the package's functional SDC, and compares each port's worst setup and hold slack with the timing of the netlist and SPEF under that SDC. Both sides time ``clk`` without the SDC's driving cell, because the arcs count from the pin and the chip drives ``clk`` from its own tree. The other inputs keep theirs. In the wrapper a delay that counts from a register pin of the block is replaced by a number, the delay plus that pin's clock arrival in the netlist (late for a maximum, early for a minimum). Ports on ``axi_clk`` move to ``clk`` with the multicycle above. The derates are left out of the wrapper, since the views stand for the derated block. The check fails when a port that the netlist times has no arc, or when the views' slack reads more than 5 ps above the netlist's or more than 25 ps below it.
+The chip times its driver into the view's pin capacitance, which is that of the whole net inside the block, and reads the constraint at the transition that its driver gives there. On the extracted net the same driver also meets the net's resistance, and the transition at the net's first cell is slower than at the pin, by amounts that depend on the driver's strength. Each table point holds that difference for one buffer, so the chip's driver delay and the constraint at its transition give the netlist's slack behind that buffer, and a driver between two buffers falls between two points. Transitions within 1 ps of each other make one point. The tables cover the transitions of the three buffers, and beyond them the chip's timer extrapolates. The pin capacitance stays the net's total, the charge that the chip's driver delivers, which its capacitance and transition limits need. The buffers' delays into the pin are taken without derates, so a chip that derates its own driver reads the views pessimistic by the derate's share of that delay, about 1 ps for ``BUFx4_ASAP7_75t_R`` on the longest ``l2_in`` nets at SS.
 
-.. list-table:: Worst slack of each port group at SS, run r7 (ps)
+``scripts/check_timing_model.py`` times the block as a cell of its two views in a wrapper netlist, under the port constraints of the package's functional SDC, and compares each port's worst setup and hold slack with the timing of the netlist and SPEF under that SDC. Both sides time ``clk`` without the SDC's driving cell, because the arcs count from the pin and the chip drives ``clk`` from its own tree. The other inputs keep theirs. In the wrapper a delay that counts from a register pin of the block is replaced by a number, the delay plus that pin's clock arrival in the netlist (late for a maximum, early for a minimum). Ports on ``axi_clk`` move to ``clk`` with the multicycle above. The derates are left out of the wrapper, since the views stand for the derated block. The check fails when a port that the netlist times has no arc, or when the views' slack reads more than 5 ps above the netlist's or more than 25 ps below it. The SDC's ``BUFx4_ASAP7_75t_R`` is not one of the three buffers of the tables, so the check tests the tables between their points.
+
+.. list-table:: Worst slack of each port group at SS, run r7's final database (ps)
    :header-rows: 1
 
    * - Ports
@@ -321,14 +323,14 @@ The arcs hold the block's derates, so the chip derates its own cells and wires a
      - Model less netlist
    * - host inputs
      - setup
-     - 8.1
+     - 8.8
      - 8.6
-     - -3.1 to +0.1
+     - -0.1 to +0.2
    * - host inputs
      - hold
-     - 32.1
+     - 31.3
      - 31.8
-     - +0.3 to +4.2
+     - -0.8 to -0.1
    * - host outputs
      - setup
      - 106.3
@@ -351,24 +353,24 @@ The arcs hold the block's derates, so the chip derates its own cells and wires a
      - +0.0 to +0.0
    * - ``axi_clk_en``
      - setup
+     - 236.2
      - 236.3
-     - 236.3
-     - +0.0 to +0.0
+     - -0.1 to -0.1
    * - ``axi_clk_en``
      - hold
-     - 77.8
+     - 77.0
      - 77.4
-     - +0.3 to +0.3
+     - -0.4 to -0.4
    * - ``l2_in``
      - setup
-     - 100.7
+     - 102.6
      - 102.1
-     - -4.4 to +0.1
+     - -0.1 to +0.7
    * - ``l2_in``
      - hold
-     - 73.6
+     - 72.9
      - 73.1
-     - +0.3 to +7.2
+     - -0.8 to -0.1
    * - ``l2_out``
      - setup
      - 222.5
@@ -381,14 +383,14 @@ The arcs hold the block's derates, so the chip derates its own cells and wires a
      - -0.1 to +0.0
    * - ``scan_in``
      - setup
-     - 197.2
      - 197.1
-     - +0.0 to +0.0
+     - 197.1
+     - -0.1 to -0.1
    * - ``scan_in``
      - hold
-     - 43.6
+     - 42.4
      - 43.3
-     - +0.3 to +0.5
+     - -0.9 to -0.2
    * - ``scan_out``
      - setup
      - 269.5
@@ -401,14 +403,14 @@ The arcs hold the block's derates, so the chip derates its own cells and wires a
      - -0.0 to +0.0
    * - AXI inputs
      - setup
-     - 460.1
+     - 460.0
      - 471.4
-     - -11.3 to -11.2
+     - -11.4 to -11.1
    * - AXI inputs
      - hold
-     - 19.5
+     - 18.8
      - 30.3
-     - -10.9 to -10.6
+     - -11.6 to -11.4
    * - AXI outputs
      - setup
      - 743.9
@@ -421,18 +423,18 @@ The arcs hold the block's derates, so the chip derates its own cells and wires a
      - -0.1 to +0.0
    * - ``rst_n``
      - setup
+     - 532.7
      - 532.8
-     - 532.8
-     - +0.0 to +0.0
+     - -0.1 to -0.1
    * - ``s_axi_aresetn``
      - setup
+     - 1434.9
      - 1435.0
-     - 1435.0
-     - +0.0 to +0.0
+     - -0.1 to -0.1
 
-At TT and FF the views read within the same spread: the host and ``l2_in`` inputs up to 3.9 ps low on setup, ``l2_in`` up to 5.6 ps (TT) and 4.5 ps (FF) high on hold, the AXI inputs 7.2 and 5.1 ps low, and the outputs within 0.1 ps at both. The check passes at FF and fails at SS and TT on the same three ports: ``l2_in[151]``, ``l2_in[215]`` and ``l2_in[250]`` read 5.9 to 7.2 ps high on hold at SS and 5.1 to 5.7 ps at TT. They are among the eleven ``l2_in`` pins whose net inside the block carries more than 10 fF (11.0 to 12.2 fF, against a median of 2.6 fF). The views give such a net as one lumped pin capacitance, which the chip's driver charges without the net's resistance, and OpenSTA then splits the delay between the driver and the net otherwise than on the extracted net: on ``l2_in[250]`` at SS the driver's early delay reads 19.2 ps into the lumped pin and 25.1 ps into the extracted net, while the path from the pin to its register reads 13 ps shorter behind that driver than behind the ideal source at which the views were timed. The chip should allow 8 ps of extra hold margin on ``l2_in``, or time these pins from the netlist.
+At TT and FF every port but the AXI inputs reads within 0.5 ps of the netlist, and the AXI inputs read 7.1 to 7.4 ps (TT) and 4.9 to 5.2 ps (FF) low. The check passes at all three corners. With the SDC's driving cell replaced by ``BUFx2_ASAP7_75t_R`` or by ``BUFx12f_ASAP7_75t_R`` in the netlist's timing and the views' alike, every port but the AXI inputs reads between 1.2 ps below and 2.2 ps above the netlist at every corner, the largest on setup behind ``BUFx2_ASAP7_75t_R`` at SS (``l2_in[160]``).
 
-The AXI inputs read 5 to 11 ps below the netlist on both setup and hold, which is on the safe side. The netlist times them against the generated ``axi_clk`` and the views against ``clk`` through its gate, and the cause of the offset was not traced further.
+The AXI inputs read low on both setup and hold by the clock reconvergence pessimism that the netlist removes on them. Their delays count from a register clock pin on ``axi_clk``, so the launch and the capture share the clock's source path from ``clk`` through the gate ``u_clk_rst.u_axi_gate.u_icg``, and OpenSTA credits the spread between the late and the early arrival at the gate's output: 11.2 ps at SS, 7.2 ps at TT and 5.0 ps at FF. The wrapper gives the same delays as numbers, which share no path with the capture, so it credits nothing. The offset is on the safe side.
 
 Estimates
 ---------

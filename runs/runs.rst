@@ -226,3 +226,13 @@ One row per run that decided something. Slack figures are at the slow corner (SS
      - 0
      - 85,890
      - 11,664
+   * - `v1 <v1-input-views.rst>`_ (r7's final database)
+     - eac341c
+     - hand-off views, input constraints timed behind three buffers; make handoff-check PASS at SS, TT and FF
+     - +1.7
+     - 0
+     - +2.2 (FF, extracted)
+     - not run
+     - not run
+     - 85,890
+     - 11,664

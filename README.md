@@ -37,7 +37,7 @@ Setup and hold pass with less than 3 ps to spare, on the host input path through
 
 ## Open items
 
-- The timing models fail their check against the netlist (`make handoff-check`) at SS and TT on three `l2_in` pins, which read 5.9 to 7.2 ps (SS) and 5.1 to 5.7 ps (TT) high on hold against a tolerance of 5 ps; FF passes, and every other slack at SS lies between 11.3 ps below and 4.9 ps above the netlist's (run r7's package). The views carry each of these long input nets as one lumped pin capacitance, and the integration notes ask the chip for 8 ps of extra hold margin on `l2_in`.
+- Release 1.0's timing models fail their check against the netlist (`make handoff-check`) at SS and TT on three `l2_in` pins, which read 5.9 to 7.2 ps (SS) and 5.1 to 5.7 ps (TT) high on hold against a tolerance of 5 ps. The views now take each input's setup and hold constraints as tables against the transition at the pin, timed behind three buffers, and built on run r7's final database they pass at SS, TT and FF, every port but the AXI inputs within 0.9 ps of the netlist (run v1). No release carries them yet.
 - Setup and hold pass by 1.7 and 2.2 ps. The range-check cone into `u_host.head_bad_q` and `u_host.tail_bad_q` has no skew buffer of its own, and it was the worst endpoint after global route's first repair round (-20.7 ps, runs r6 and r7).
 - The ECO stage swaps VT only. Buffering and rerouting on the extraction (`ECO_REROUTE = 1`) has not completed a run, and `signoff/pending` lists it.
 - There are no placement fences. A fence for each butterfly tripled the wire length and worsened setup (run p6a), and the scan chains have no lockup latches.
