@@ -34,7 +34,11 @@ Building the ECO
 3. Gates of the 1.0 netlist left without a load are removed, repeatedly.
 4. Each new register becomes an ``SDFHx1_ASAP7_75t_L`` scan flop. It takes the clock-tree leaf and scan-enable net of a 1.0 register of the same clock within 20 um of its sibling, on a chain of the shortest length, and is inserted into that chain right after it. The two new registers go on two different chains, so the chain lengths still differ by at most one flop. The scan link that led from that register to its successor now leads into the new flop, with its hold buffers, and the new flop drives the successor's scan input.
 
-``eco/eco_change.tcl`` then works on a copy of the 1.0 final database. It removes the filler cells, opens incremental global routing, applies the edit list, places each new cell at the mean of the pins it connects to with every 1.0 cell locked, legalizes, and fails if any 1.0 cell moved. Only the nets whose pins changed are rerouted: their wires are destroyed, incremental global routing gives them guides, every other net's guides are cleared, and the detailed router routes the guided nets while the others keep their wires. The stage lists the nets with changed pins and the nets that the detailed router reworked besides them. The 1.0 final stage (``flow/final.tcl``) then adds fill and writes the netlist, DEF, SPEF and picture into ``build/eco/flow``, and the GDS follows as in the flow.
+``eco/eco_change.tcl`` then works on a copy of the 1.0 final database. It removes the filler cells, applies the edit list, places each new cell at the mean of the pins it connects to with every 1.0 cell locked, legalizes, and fails if any 1.0 cell moved. It destroys the wires of the nets whose pins changed and writes the placed database and its DEF.
+
+The detailed router, given a routed database, visits every routing window of the die and rips up untouched nets near the new wires. On the 1.0 database that took 26 GB and 11 minutes a pass on 6 threads, with 473 violations after the first pass, and it stopped in its third pass on an untouched flop's pin without an access point (DRT-1231). The changed nets are therefore routed in a session of their own (``eco/eco_route.tcl``). It reads the placed DEF and turns every other routed net into a special net that carries the exact shapes of its wire, the router's patches included, so the router routes around them and can move none. Global and detailed routing then see only the changed nets. A held net that still meets a new wire in a violation after routing is released: the next round destroys its wire and routes it with the others, for at most three rounds. ``eco/eco_splice.py`` copies the new wiring of the routed nets into the placed DEF, and ``eco/eco_finish.tcl`` reads the result, requires every other net's wire to be the same as in release 1.0, and writes the routed database.
+
+The 1.0 final stage (``flow/final.tcl``) then adds fill and writes the netlist, DEF, SPEF and picture into ``build/eco/flow``, and the GDS follows as in the flow.
 
 Every input of the ECO (the 1.0 database, the patches, the patched sources, the scripts and their settings) is stamped by content, so an ECO iteration starts from the saved 1.0 database and reruns only the steps whose inputs changed.
 

@@ -286,7 +286,7 @@ Every register but the reset synchronizers is on one of 16 chains from ``scan_in
      - 1.2 GHz
      - at most 100 MHz
 
-The chains are stitched by location. The scan flops are split into 16 slices of equal count west to east, so chain lengths differ by at most one flop, and chain i runs up the west half of slice i and down its east half, starting with its ``axi_clk`` registers. The frozen netlist has 8,404 scan flops, so chains 3, 7, 11 and 15 hold 526 and the other twelve 525. The netlist gives the order. Each scan pin has a buffer beside it, and the chains have no lockup latches. The shift SDC times the chains at 10 ns with the same uncertainty and derates as the functional mode.
+The chains are stitched by location. The scan flops are split into 16 slices of equal count west to east, so chain lengths differ by at most one flop, and chain i runs up the west half of slice i and down its east half, starting with its ``axi_clk`` registers. Release 1.0 has 8,404 scan flops, so chains 3, 7, 11 and 15 hold 526 and the other twelve 525. The revision 2 ECO adds two scan flops without restitching: ``u_axi.ctrl_mask_q`` in chain 8 after ``lanes[3].u_bfu.reduce.estimate_q[0]``, and ``u_seq.recovered_line_q`` in chain 9 after ``u_seq.recovered_q``. Release 1.1 therefore has 8,406 scan flops, chains 3, 7, 8, 9, 11 and 15 hold 526 and the other ten 525. The netlist gives the order. Each scan pin has a buffer beside it, and the chains have no lockup latches. The shift SDC times the chains at 10 ns with the same uncertainty and derates as the functional mode.
 
 Timing models
 -------------

@@ -59,17 +59,46 @@ $(ECO_BUILD)/edits.json: $(ECO_STAMPS)/netlist.hash
 	  --out $@ > $(ECO_BUILD)/logs/eco_netlist.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/eco_netlist.log; exit 1; }
 	@grep "^changed\|^  \|^new register\|^added_cells" $(ECO_BUILD)/logs/eco_netlist.log
 
-# the change on a copy of the released database, then the 1.0 final stage into the ECO's folder
+# the change on a copy of the released database: edits and placement, routing of the changed nets in a session
+# that holds every other wire, the splice of their wiring into the placed DEF, then the 1.0 final stage
+ECO_ROUTE_ROUNDS = 3
+ECO_ROUTE_ITERATIONS = 20
+export ECO_ROUTE_ITERATIONS
+
 $(ECO_STAMPS)/layout.hash: $(ECO_BUILD)/edits.json FORCE
-	$(call stamp,$(FLOW_BUILD)/6_final.odb $(ECO_BUILD)/edits.json eco/eco_change.tcl flow/setup.tcl flow/layer_rc.tcl \
-	  $(FUNC_SDC),$(call settings,$(ROUTE_VARS)))
+	$(call stamp,$(FLOW_BUILD)/6_final.odb $(ECO_BUILD)/edits.json eco/eco_change.tcl eco/eco_route.tcl \
+	  eco/eco_splice.py eco/eco_finish.tcl flow/setup.tcl flow/layer_rc.tcl $(FUNC_SDC),$(call settings,$(ROUTE_VARS) \
+	  ECO_ROUTE_ROUNDS ECO_ROUTE_ITERATIONS))
 $(ECO_BUILD)/5_3_eco.odb: $(ECO_STAMPS)/layout.hash
+	@rm -f $(ECO_BUILD)/eco_extra_nets.txt $@
 	@echo "eco layout: $(ECO_BUILD)/logs/eco_change.log"
-	@/usr/bin/time -f "eco_change %e s %M KB" -a -o $(ECO_BUILD)/logs/times.txt env FLOW_BUILD=$(ECO_BUILD) \
+	@/usr/bin/time -f "eco_change %e s %M KB" -o $(ECO_BUILD)/logs/times.txt env FLOW_BUILD=$(ECO_BUILD) \
 	  ECO_START=$(FLOW_BUILD)/6_final.odb ECO_EDITS=$(ECO_BUILD)/edits.json $(OPENROAD) eco/eco_change.tcl \
 	  > $(ECO_BUILD)/logs/eco_change.log 2>&1 || { tail -30 $(ECO_BUILD)/logs/eco_change.log; exit 1; }
-	@grep "FLW-009[5-9]\|FLW-0050" $(ECO_BUILD)/logs/eco_change.log | grep -v FLW-0096
-	@tail -1 $(ECO_BUILD)/logs/times.txt
+	@grep "FLW-009[5789]\|FLW-0050" $(ECO_BUILD)/logs/eco_change.log
+	@touch $(ECO_BUILD)/eco_extra_nets.txt
+	@for round in $$(seq $(ECO_ROUTE_ROUNDS)); do \
+	  echo "eco route, round $$round: $(ECO_BUILD)/logs/eco_route_$$round.log"; \
+	  /usr/bin/time -f "eco_route_$$round %e s %M KB" -a -o $(ECO_BUILD)/logs/times.txt env FLOW_BUILD=$(ECO_BUILD) \
+	    ECO_PLACED_DEF=$(ECO_BUILD)/5_3_eco_placed.def ECO_NETS=$(ECO_BUILD)/eco_nets.txt \
+	    ECO_EXTRA_NETS=$(ECO_BUILD)/eco_extra_nets.txt $(OPENROAD) eco/eco_route.tcl \
+	    > $(ECO_BUILD)/logs/eco_route_$$round.log 2>&1 || { tail -30 $(ECO_BUILD)/logs/eco_route_$$round.log; exit 1; }; \
+	  grep "FLW-010[05]" $(ECO_BUILD)/logs/eco_route_$$round.log; \
+	  if grep -q "FLW-0105\] 0 violations" $(ECO_BUILD)/logs/eco_route_$$round.log; then break; fi; \
+	  if [ ! -s $(ECO_BUILD)/eco_route_offenders.txt ]; then echo "violations remain on no held net"; exit 1; fi; \
+	  cat $(ECO_BUILD)/eco_route_offenders.txt >> $(ECO_BUILD)/eco_extra_nets.txt; \
+	done
+	@grep -q "FLW-0105\] 0 violations" $$(ls -t $(ECO_BUILD)/logs/eco_route_*.log | head -1) \
+	  || { echo "the rerouted nets still have violations after $(ECO_ROUTE_ROUNDS) rounds"; exit 1; }
+	@cat $(ECO_BUILD)/eco_nets.txt $(ECO_BUILD)/eco_extra_nets.txt | sed '/^$$/d' > $(ECO_BUILD)/eco_rerouted.txt
+	@$(PYTHON) eco/eco_splice.py --placed $(ECO_BUILD)/5_3_eco_placed.def --routed $(ECO_BUILD)/eco_scratch_routed.def \
+	  --nets $(ECO_BUILD)/eco_rerouted.txt --out $(ECO_BUILD)/5_3_eco.def
+	@/usr/bin/time -f "eco_finish %e s %M KB" -a -o $(ECO_BUILD)/logs/times.txt env FLOW_BUILD=$(ECO_BUILD) \
+	  ECO_ROUTED_DEF=$(ECO_BUILD)/5_3_eco.def ECO_WIRES_BEFORE=$(ECO_BUILD)/eco_wires_before.txt \
+	  ECO_EXTRA_NETS=$(ECO_BUILD)/eco_extra_nets.txt $(OPENROAD) \
+	  eco/eco_finish.tcl > $(ECO_BUILD)/logs/eco_finish.log 2>&1 || { tail -30 $(ECO_BUILD)/logs/eco_finish.log; exit 1; }
+	@grep "FLW-010[23]" $(ECO_BUILD)/logs/eco_finish.log
+	@cat $(ECO_BUILD)/logs/times.txt
 
 $(ECO_STAMPS)/final.hash: $(ECO_BUILD)/5_3_eco.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/layer_rc.tcl flow/final.tcl $(FUNC_SDC),$(call settings,$(FINAL_VARS)))

@@ -117,8 +117,8 @@ connect_supplies
 check_supplies
 utl::info FLW 95 "[llength $added] cells added, [llength [dict get $edits remove]] removed, $emptied nets left without pins removed"
 
-# each new cell starts at the mean of the placed pins that it connects to; new cells that feed each
-# other settle over a few rounds
+# each new cell starts at the mean of the drivers of its inputs and the loads of its outputs; new cells that
+# feed each other settle over a few rounds
 proc pin_centre {inst} {
   set xs {}
   set ys {}
@@ -127,13 +127,15 @@ proc pin_centre {inst} {
     if {$net eq "NULL" || [$net isSpecial]} {
       continue
     }
+    set output [$iterm isOutputSignal]
     foreach other [$net getITerms] {
       set owner [$other getInst]
-      if {$owner ne $inst && [$owner getPlacementStatus] ne "NONE"} {
-        lassign [$owner getLocation] x y
-        lappend xs $x
-        lappend ys $y
+      if {$owner eq $inst || [$owner getPlacementStatus] eq "NONE" || [$other isOutputSignal] == $output} {
+        continue
       }
+      lassign [$owner getLocation] x y
+      lappend xs $x
+      lappend ys $y
     }
     foreach bterm [$net getBTerms] {
       foreach pin [$bterm getBPins] {
@@ -213,7 +215,7 @@ utl::info FLW 98 "[dict size $touched] nets with changed pins rerouted"
 # the wires of every other net, for the check after the splice
 set report [open $build/eco_wires_before.txt w]
 dict for {name signature} $wires_before {
-  if {![dict exists $touched $name]} {
+  if {![dict exists $touched $name] && [$block findNet $name] ne "NULL"} {
     puts $report [list $name {*}$signature]
   }
 }

@@ -455,8 +455,9 @@ def main():
                     reused.append((result, f"next state of the unchanged register {load_name}"))
                     realized[bit] = result
                     return result
-            if near is not None:
-                candidates = sorted(candidates, key=lambda b: math.dist(driver_location(b) or (1e9, 1e9), near))
+            # nets that the released cones of the endpoints read come first, then the nearest
+            candidates = sorted(candidates, key=lambda b: (b not in preferred,
+                                                           math.dist(driver_location(b) or (1e9, 1e9), near or (0, 0))))
             for candidate in candidates[:60]:
                 method = cones_equal(old, new, library, candidate, bit)
                 if method:
@@ -495,6 +496,15 @@ def main():
             inputs = [(p, bits[0]) for p, (d, bits) in old.cells[driver[0]]["pins"].items() if d != "output"]
             head = (driver[0], inputs[0][0])
             bit = inputs[0][1]
+
+    # the inputs of the released cones that the patch replaces
+    preferred = set()
+    for bit in [next_state_bit(old, name) for name in changed] + [old.ports[label][1] for label in outputs]:
+        cells, _ = cone(old, bit, CONE_LIMIT)
+        for cell in cells or []:
+            for pin, (direction, bits) in old.cells[cell]["pins"].items():
+                if direction != "output":
+                    preferred.update(bits)
 
     dropped = []
 

@@ -12,6 +12,15 @@ foreach name [split [string trim [read $channel]] \n] {
   dict set touched $name 1
 }
 close $channel
+if {[info exists ::env(ECO_EXTRA_NETS)] && [file exists $::env(ECO_EXTRA_NETS)]} {
+  set channel [open $::env(ECO_EXTRA_NETS)]
+  foreach name [split [string trim [read $channel]] \n] {
+    if {$name ne ""} {
+      dict set touched $name 1
+    }
+  }
+  close $channel
+}
 
 # the router's patches on each net, which the wire paths leave out
 set patches [dict create]
@@ -31,6 +40,17 @@ while {[gets $channel line] >= 0} {
   }
 }
 close $channel
+
+# nets whose wires the router must redo
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 104 "net $name is not in the database"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 # every other routed net becomes a special net with its exact shapes, so the router routes around it and
 # never rips it up
@@ -90,6 +110,30 @@ elapsed "held nets"
 global_route -congestion_report_file $build/reports/eco_scratch_congestion.rpt
 elapsed "global route"
 detailed_route -output_drc $build/reports/eco_route.drc.rpt \
-  -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -or_seed 1 -verbose 1
+  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -or_seed 1 -verbose 1
 elapsed "detailed route"
 write_def $build/eco_scratch_routed.def
+
+# held nets in a violation are released for the next round, which routes them again
+set offenders {}
+set violations 0
+set channel [open $build/reports/eco_route.drc.rpt]
+while {[gets $channel line] >= 0} {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr violations
+  }
+  if {[regexp {srcs:(.*)} $line -> sources]} {
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+      set name [string range $source 4 end]
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net isSpecial] && $name ni {VDD VSS} && $name ni $offenders} {
+        lappend offenders $name
+      }
+    }
+  }
+}
+close $channel
+set channel [open $build/eco_route_offenders.txt w]
+puts $channel [join $offenders \n]
+close $channel
+utl::info FLW 105 "$violations violations after routing, [llength $offenders] held nets among their sources"

@@ -37,10 +37,9 @@ def main():
     placed = open(arguments.placed).read()
     routed = open(arguments.routed).read()
     names = [line.strip() for line in open(arguments.nets) if line.strip()]
-    names = [re.sub(r"([\[\]])", r"\\\1", name) if "\\" not in name else name for name in names]
-
     placed_nets = entries(placed, "NETS")
     routed_nets = entries(routed, "NETS")
+    names = [name if name in placed_nets else re.sub(r"([\[\]])", r"\\\1", name) for name in names]
     missing = [name for name in names if name not in routed_nets or name not in placed_nets]
     if missing:
         print(f"FAIL  {len(missing)} rerouted nets are missing from a DEF, such as {missing[:3]}")
