@@ -62,7 +62,7 @@ $(ECO_BUILD)/edits.json: $(ECO_STAMPS)/netlist.hash
 # the change on a copy of the released database: edits and placement, routing of the changed nets in a session
 # that holds every other wire, the splice of their wiring into the placed DEF, then the 1.0 final stage
 ECO_ROUTE_ROUNDS = 3
-ECO_ROUTE_ITERATIONS = 20
+ECO_ROUTE_ITERATIONS = 12
 export ECO_ROUTE_ITERATIONS
 
 $(ECO_STAMPS)/layout.hash: $(ECO_BUILD)/edits.json FORCE

@@ -227,6 +227,16 @@ def is_buffer(netlist, name):
     return cell["kind"] == "logic" and re.match(r"(BUF|HB)", cell["type"]) and len(cell["pins"]) == 2
 
 
+def buffered_input(netlist, label):
+    # logic reads an input port behind its port buffer
+    bit = netlist.ports[label][1]
+    loads = netlist.loads.get(bit, [])
+    if len(loads) == 1 and loads[0][0] and is_buffer(netlist, loads[0][0]):
+        cell = netlist.cells[loads[0][0]]
+        return [bits[0] for pin, (direction, bits) in cell["pins"].items() if direction == "output"][0]
+    return bit
+
+
 def scan_links(netlist, bit):
     # the SI pins that a net reaches directly or through buffers, with the net at each pin
     links = []
@@ -435,7 +445,7 @@ def main():
             return realized[bit]
         driver = new.driver[bit]
         if driver[0] == "":
-            result = old.net_name(old.ports[driver[1]][1])
+            result = old.net_name(buffered_input(old, driver[1]))
         elif new.cells[driver[0]]["kind"] == "sequential":
             if driver[0] in added:
                 result = f"{driver[0]}_{driver[1]}"

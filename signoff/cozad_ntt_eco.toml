@@ -88,8 +88,6 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   # registers of the patch: CTRL bit 1 and the mc_error_recovered port register, scan flops on the clk tree
   "u_axi.ctrl_mask_q", "u_seq.recovered_line_q",
-  # gates copied from the patched netlist: the CTRL and ID read data, the mask's next state, the port gate
-  "eco_cell_*",
   # 1.0 gates of the old read data of bits 0 and 1 and the old mc_error_recovered gate, left without a load
   "_114156_", "_114157_", "_114158_", "_114159_", "_114160_", "_114161_", "_114162_", "_114163_", "_114164_",
   "_114165_", "_114166_", "_132245_", "place8189",

@@ -1,0 +1,46 @@
+e2: the revision 2 ECO on the 1.0 database
+==========================================
+
+Run e2 developed the revision 2 ECO (Cozad-NTT revision 2 ECO) on a copy of run r7's build, whose final database is bit-identical to that of release 1.0. It decided how the patch is derived, how the new cells are placed and how the changed nets are routed. The attempts below ran on 6 or 8 threads beside other runs, so their times are rough.
+
+Patch
+-----
+
+The first form of ``eco/eco_netlist.py`` accepted a 1.0 net as equal to a patched one only after an exhaustive simulation over at most 20 inputs. The cone of ``recovered_line_q`` reaches ``recovered_d``, whose support is far wider, so the whole recovery decode was copied (33 cells added). A second form compared wide cones on 65,536 random patterns and took ``_017185_``, a net in a butterfly that is almost always 0, for ``recovered_d & ~ctrl_mask_q``, which is also almost always 0. Random matches now need the net at 1 on at least 1 in 256 patterns, and a net that feeds the D pin of an unchanged register is taken as that register's 1.0 D net. The patch then reads::
+
+  changed endpoints:
+    new u_axi.ctrl_mask_q
+    new u_seq.recovered_line_q
+    output mc_error_recovered
+    register u_axi.r_data_q[0]
+    register u_axi.r_data_q[1]
+  new register u_axi.ctrl_mask_q beside u_axi.ctrl_pause_q: clock clknet_leaf_305_clk_regs, scan_in[8] after lanes[3].u_bfu.reduce.estimate_q[0] (position 11 of 526)
+  new register u_seq.recovered_line_q beside u_seq.recovered_q: clock clknet_leaf_151_clk_regs, scan_in[9] after u_seq.recovered_q (position 77 of 526)
+  added_cells 27 removed_cells 13 reused_nets 23 reconnected_pins 5
+
+The chain search first traced only 1,482 of the 8,404 scan flops, because a chain link can pass through a string of more than eight hold buffers. It now follows up to 64.
+
+Routing
+-------
+
+The first attempt rerouted the 85 nets with changed pins in the 1.0 database itself, with the guides of every other net cleared (6 threads)::
+
+  [INFO DRT-0267] cpu time = 00:27:43, elapsed time = 00:04:38, memory = 2404.87 (MB), peak = 2411.42 (MB)   (pin access)
+      Completing 100% with 408 violations.
+      elapsed time = 00:11:03, memory = 24808.25 (MB).
+  [INFO DRT-0199]   Number of violations = 473.
+  [INFO DRT-0199]   Number of violations = 139.
+  [ERROR DRT-1231] Pin u_seq.word_q\[5\]\[3\]/D does not have access point
+
+The router walked every window of the die in each pass, at 26 GB, and ripped up untouched nets near the new wires until it met a pin of an untouched flop without an access point. The ECO now routes in a session of its own that holds every other routed net as a special net with the exact shapes of its wire (``eco/eco_route.tcl``). Its first run (6 threads) held 86,210 nets with 1,798,621 shapes and routed the 85 nets in 570 s at 6.5 GB, pin access included, but two M2 shorts stayed between new wires and the held net ``net5773`` beside ``eco_cell_38``::
+
+  violation type: Short
+          srcs: net:net10495 net:net5773
+          bbox = (104.4310, 13.0680) - (104.4770, 13.0860) on Layer M2
+
+A held net that meets a new wire in a violation is now released and rerouted in the next round. The second round routed it and ``_003277_`` with the others and ended with no violation. Every one of the other 86,208 nets kept its 1.0 wire through the splice into the placed DEF and the DEF's reading back.
+
+Timing
+------
+
+The first routed and extracted ECO layout missed setup by 18.6 ps at SS on ``mc_error_recovered``: the new port gate took the clock-domain reset from ``place6172``, the last buffer of the reset tree (678.8 ps), since all buffers of that tree carry the same function and it was the nearest. The 1.0 gate had read ``net6174`` from ``place6174`` (515.1 ps). Equal nets that the replaced cones read now come first, and each new cell starts at the mean of the drivers of its inputs and the loads of its outputs, not of every pin on its nets.
