@@ -81,21 +81,23 @@ $(ECO_BUILD)/5_3_eco.odb: $(ECO_STAMPS)/layout.hash
 	  echo "eco route, round $$round: $(ECO_BUILD)/logs/eco_route_$$round.log"; \
 	  /usr/bin/time -f "eco_route_$$round %e s %M KB" -a -o $(ECO_BUILD)/logs/times.txt env FLOW_BUILD=$(ECO_BUILD) \
 	    ECO_PLACED_DEF=$(ECO_BUILD)/5_3_eco_placed.def ECO_NETS=$(ECO_BUILD)/eco_nets.txt \
-	    ECO_EXTRA_NETS=$(ECO_BUILD)/eco_extra_nets.txt $(OPENROAD) eco/eco_route.tcl \
+	    ECO_EXTRA_NETS=$(ECO_BUILD)/eco_extra_nets.txt ECO_CELLS=$(ECO_BUILD)/eco_cells.txt $(OPENROAD) eco/eco_route.tcl \
 	    > $(ECO_BUILD)/logs/eco_route_$$round.log 2>&1 || { tail -30 $(ECO_BUILD)/logs/eco_route_$$round.log; exit 1; }; \
-	  grep "FLW-010[05]" $(ECO_BUILD)/logs/eco_route_$$round.log; \
+	  grep "FLW-010[056]" $(ECO_BUILD)/logs/eco_route_$$round.log | cut -c1-160; \
 	  if grep -q "FLW-0105\] 0 violations" $(ECO_BUILD)/logs/eco_route_$$round.log; then break; fi; \
 	  if [ ! -s $(ECO_BUILD)/eco_route_offenders.txt ]; then echo "violations remain on no held net"; exit 1; fi; \
 	  cat $(ECO_BUILD)/eco_route_offenders.txt >> $(ECO_BUILD)/eco_extra_nets.txt; \
 	done
 	@grep -q "FLW-0105\] 0 violations" $$(ls -t $(ECO_BUILD)/logs/eco_route_*.log | head -1) \
 	  || { echo "the rerouted nets still have violations after $(ECO_ROUTE_ROUNDS) rounds"; exit 1; }
-	@cat $(ECO_BUILD)/eco_nets.txt $(ECO_BUILD)/eco_extra_nets.txt | sed '/^$$/d' > $(ECO_BUILD)/eco_rerouted.txt
+	@cat $(ECO_BUILD)/eco_extra_nets.txt $(ECO_BUILD)/eco_route_released.txt | sed '/^$$/d' > $(ECO_BUILD)/eco_released.txt
+	@cat $(ECO_BUILD)/eco_nets.txt $(ECO_BUILD)/eco_released.txt > $(ECO_BUILD)/eco_rerouted.txt
+	@echo "$$(wc -l < $(ECO_BUILD)/eco_rerouted.txt) nets rerouted: $(ECO_BUILD)/eco_rerouted.txt"
 	@$(PYTHON) eco/eco_splice.py --placed $(ECO_BUILD)/5_3_eco_placed.def --routed $(ECO_BUILD)/eco_scratch_routed.def \
 	  --nets $(ECO_BUILD)/eco_rerouted.txt --out $(ECO_BUILD)/5_3_eco.def
 	@/usr/bin/time -f "eco_finish %e s %M KB" -a -o $(ECO_BUILD)/logs/times.txt env FLOW_BUILD=$(ECO_BUILD) \
 	  ECO_ROUTED_DEF=$(ECO_BUILD)/5_3_eco.def ECO_WIRES_BEFORE=$(ECO_BUILD)/eco_wires_before.txt \
-	  ECO_EXTRA_NETS=$(ECO_BUILD)/eco_extra_nets.txt $(OPENROAD) \
+	  ECO_EXTRA_NETS=$(ECO_BUILD)/eco_released.txt $(OPENROAD) \
 	  eco/eco_finish.tcl > $(ECO_BUILD)/logs/eco_finish.log 2>&1 || { tail -30 $(ECO_BUILD)/logs/eco_finish.log; exit 1; }
 	@grep "FLW-010[23]" $(ECO_BUILD)/logs/eco_finish.log
 	@cat $(ECO_BUILD)/logs/times.txt

@@ -207,6 +207,9 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
+set report [open $build/eco_cells.txt w]
+puts $report [join [lmap inst $added {$inst getName}] \n]
+close $report
 set report [open $build/eco_nets.txt w]
 puts $report [join [lsort [dict keys $touched]] \n]
 close $report
