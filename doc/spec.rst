@@ -1,7 +1,7 @@
 Cozad-NTT design specification
 ==============================
 
-Cozad-NTT is the lattice-polynomial and hash unit of the mainframe's post-quantum coprocessor. The chip carries eight of them, one beside each core, and this specification describes one instance. The unit runs the number-theoretic transforms, polynomial multiplies, SHAKE hashes and rejection samplers of ML-KEM (FIPS 203) and ML-DSA (FIPS 204) on commands from its core, and it carries the store bus of its L2 neighbor from the west edge to the east edge. The ports, registers and commands are specified in the Cozad-NTT interface specification.
+Cozad-NTT is the lattice-polynomial and hash unit of the mainframe's post-quantum coprocessor. The chip carries eight of them, one beside each core, and this specification describes one instance. The unit runs the number-theoretic transforms, polynomial multiplies, SHAKE hashes and rejection samplers of ML-KEM (FIPS 203) and ML-DSA (FIPS 204) on commands from its core, and it carries the store bus of its L2 neighbor from the west edge to the east edge. The ports, registers and commands are specified in the Cozad-NTT interface specification. This specification describes interface revision 2, which release 1.1 implements as an ECO on the layout of release 1.0 (Cozad-NTT revision 2 ECO).
 
 The block is hardened flat as one level, ``cozad_ntt``, on ASAP7 for 1.2 GHz at the slow corner (SS, 0.63 V, 100 C). It is planned at 85,890 standard cells as placed, the count of run r7, against about 51,000 in the requirement's estimate. Eight 128x64 two-port register-file macros (``fakeregfile_128x64``) hold the coefficients. Four butterfly units work on the eight coefficient banks, a Keccak-f[1600] engine runs one round per cycle, and a sampler turns SHAKE128 output into coefficients.
 
@@ -397,7 +397,7 @@ Error detection and replay
 
 Each bank word carries an even parity bit per coefficient, generated at cycle 12 and checked at cycle 2 of the read. Each butterfly checks its multiply, reduction and modular adds under mod-15 residues. A check fails on a parity error in a word read by NTT, INTT, PMUL or BMUL, or on a residue error.
 
-A pass is one layer of a transform, the PMUL, or one of the two passes of a BMUL. On a failed check the sequencer stops issuing, drops every item still in flight without writing it, and runs the pass again from its first cycle in the next cycle. The pass reads slots that it never writes, so the second run reads the same input and rewrites every word of the destination, and the dropped items are not missed. A clean second run pulses ``mc_error_recovered`` at its end and the command goes on. A second failure in the same pass, of either kind and in any unit, ends the command as an uncorrectable error.
+A pass is one layer of a transform, the PMUL, or one of the two passes of a BMUL. On a failed check the sequencer stops issuing, drops every item still in flight without writing it, and runs the pass again from its first cycle in the next cycle. The pass reads slots that it never writes, so the second run reads the same input and rewrites every word of the destination, and the dropped items are not missed. A clean second run pulses ``mc_error_recovered`` at its end and the command goes on. The pulse comes from ``u_seq.recovered_line_q``, which is loaded beside ``recovered_q`` unless ``CTRL`` bit 1 ``mask_recovered`` (``u_axi.ctrl_mask_q``) is set. ``recovered_q`` still sets ``EVENTS`` bit 1 and counts ``RECOVERED_COUNT``, so the mask acts on the port alone. In revision 1 the port came from ``recovered_q`` itself and ``CTRL`` had no bit 1. A second failure in the same pass, of either kind and in any unit, ends the command as an uncorrectable error.
 
 UNLOAD checks both words of a beat before offering it. A parity error causes one more read of the two words, and the beat is sent if that read is clean. LOAD and SAMPLE only write, so their words are checked by the next command that reads them.
 

@@ -61,16 +61,16 @@ $(ECO_BUILD)/edits.json: $(ECO_STAMPS)/netlist.hash
 
 # the change on a copy of the released database: edits and placement, routing of the changed nets in a session
 # that holds every other wire, the splice of their wiring into the placed DEF, then the 1.0 final stage
-ECO_ROUTE_ROUNDS = 3
+ECO_ROUTE_ROUNDS = 5
 ECO_ROUTE_ITERATIONS = 12
 export ECO_ROUTE_ITERATIONS
 
 $(ECO_STAMPS)/layout.hash: $(ECO_BUILD)/edits.json FORCE
 	$(call stamp,$(FLOW_BUILD)/6_final.odb $(ECO_BUILD)/edits.json eco/eco_change.tcl eco/eco_route.tcl \
-	  eco/eco_splice.py eco/eco_finish.tcl flow/setup.tcl flow/layer_rc.tcl $(FUNC_SDC),$(call settings,$(ROUTE_VARS) \
+	  eco/eco_splice.py eco/eco_check.tcl eco/eco_offenders.py eco/eco_finish.tcl flow/setup.tcl flow/layer_rc.tcl $(FUNC_SDC),$(call settings,$(ROUTE_VARS) \
 	  ECO_ROUTE_ROUNDS ECO_ROUTE_ITERATIONS))
 $(ECO_BUILD)/5_3_eco.odb: $(ECO_STAMPS)/layout.hash
-	@rm -f $(ECO_BUILD)/eco_extra_nets.txt $@
+	@rm -f $(ECO_BUILD)/eco_extra_nets.txt $(ECO_BUILD)/eco_checked $@
 	@echo "eco layout: $(ECO_BUILD)/logs/eco_change.log"
 	@/usr/bin/time -f "eco_change %e s %M KB" -o $(ECO_BUILD)/logs/times.txt env FLOW_BUILD=$(ECO_BUILD) \
 	  ECO_START=$(FLOW_BUILD)/6_final.odb ECO_EDITS=$(ECO_BUILD)/edits.json $(OPENROAD) eco/eco_change.tcl \
@@ -84,17 +84,30 @@ $(ECO_BUILD)/5_3_eco.odb: $(ECO_STAMPS)/layout.hash
 	    ECO_EXTRA_NETS=$(ECO_BUILD)/eco_extra_nets.txt ECO_CELLS=$(ECO_BUILD)/eco_cells.txt $(OPENROAD) eco/eco_route.tcl \
 	    > $(ECO_BUILD)/logs/eco_route_$$round.log 2>&1 || { tail -30 $(ECO_BUILD)/logs/eco_route_$$round.log; exit 1; }; \
 	  grep "FLW-010[056]" $(ECO_BUILD)/logs/eco_route_$$round.log | cut -c1-160; \
-	  if grep -q "FLW-0105\] 0 violations" $(ECO_BUILD)/logs/eco_route_$$round.log; then break; fi; \
-	  if [ ! -s $(ECO_BUILD)/eco_route_offenders.txt ]; then echo "violations remain on no held net"; exit 1; fi; \
-	  cat $(ECO_BUILD)/eco_route_offenders.txt >> $(ECO_BUILD)/eco_extra_nets.txt; \
+	  if ! grep -q "FLW-0105\] 0 violations" $(ECO_BUILD)/logs/eco_route_$$round.log; then \
+	    if [ ! -s $(ECO_BUILD)/eco_route_offenders.txt ]; then echo "violations remain on no held net"; exit 1; fi; \
+	    cat $(ECO_BUILD)/eco_route_offenders.txt >> $(ECO_BUILD)/eco_extra_nets.txt; continue; \
+	  fi; \
+	  cat $(ECO_BUILD)/eco_extra_nets.txt $(ECO_BUILD)/eco_route_released.txt | sed '/^$$/d' > $(ECO_BUILD)/eco_released.txt; \
+	  cat $(ECO_BUILD)/eco_nets.txt $(ECO_BUILD)/eco_released.txt > $(ECO_BUILD)/eco_rerouted.txt; \
+	  $(PYTHON) eco/eco_splice.py --placed $(ECO_BUILD)/5_3_eco_placed.def --routed $(ECO_BUILD)/eco_scratch_routed.def \
+	    --nets $(ECO_BUILD)/eco_rerouted.txt --out $(ECO_BUILD)/5_3_eco.def || exit 1; \
+	  rm -f $(ECO_BUILD)/eco_check_box.txt; \
+	  for database in $(ECO_BUILD)/5_3_eco.def:eco $(FLOW_BUILD)/5_3_eco.odb:released; do \
+	    env FLOW_BUILD=$(ECO_BUILD) ECO_CHECK_DB=$${database%:*} ECO_CHECK_BOX=$(ECO_BUILD)/eco_check_box.txt \
+	      ECO_REROUTED=$(ECO_BUILD)/eco_rerouted.txt ECO_CHECK_REPORT=$(ECO_BUILD)/reports/eco_check_$${database#*:}.rpt \
+	      $(OPENROAD) eco/eco_check.tcl > $(ECO_BUILD)/logs/eco_check_$${database#*:}_$$round.log 2>&1 \
+	      || { tail -20 $(ECO_BUILD)/logs/eco_check_$${database#*:}_$$round.log; exit 1; }; \
+	  done; \
+	  $(PYTHON) eco/eco_offenders.py --report $(ECO_BUILD)/reports/eco_check_eco.rpt \
+	    --released $(ECO_BUILD)/reports/eco_check_released.rpt --rerouted $(ECO_BUILD)/eco_rerouted.txt \
+	    --out $(ECO_BUILD)/eco_check_offenders.txt || exit 1; \
+	  if [ ! -s $(ECO_BUILD)/eco_check_offenders.txt ]; then touch $(ECO_BUILD)/eco_checked; break; fi; \
+	  cat $(ECO_BUILD)/eco_check_offenders.txt >> $(ECO_BUILD)/eco_extra_nets.txt; \
 	done
-	@grep -q "FLW-0105\] 0 violations" $$(ls -t $(ECO_BUILD)/logs/eco_route_*.log | head -1) \
+	@test -f $(ECO_BUILD)/eco_checked \
 	  || { echo "the rerouted nets still have violations after $(ECO_ROUTE_ROUNDS) rounds"; exit 1; }
-	@cat $(ECO_BUILD)/eco_extra_nets.txt $(ECO_BUILD)/eco_route_released.txt | sed '/^$$/d' > $(ECO_BUILD)/eco_released.txt
-	@cat $(ECO_BUILD)/eco_nets.txt $(ECO_BUILD)/eco_released.txt > $(ECO_BUILD)/eco_rerouted.txt
 	@echo "$$(wc -l < $(ECO_BUILD)/eco_rerouted.txt) nets rerouted: $(ECO_BUILD)/eco_rerouted.txt"
-	@$(PYTHON) eco/eco_splice.py --placed $(ECO_BUILD)/5_3_eco_placed.def --routed $(ECO_BUILD)/eco_scratch_routed.def \
-	  --nets $(ECO_BUILD)/eco_rerouted.txt --out $(ECO_BUILD)/5_3_eco.def
 	@/usr/bin/time -f "eco_finish %e s %M KB" -a -o $(ECO_BUILD)/logs/times.txt env FLOW_BUILD=$(ECO_BUILD) \
 	  ECO_ROUTED_DEF=$(ECO_BUILD)/5_3_eco.def ECO_WIRES_BEFORE=$(ECO_BUILD)/eco_wires_before.txt \
 	  ECO_EXTRA_NETS=$(ECO_BUILD)/eco_released.txt $(OPENROAD) \
