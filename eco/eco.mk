@@ -70,7 +70,7 @@ $(ECO_STAMPS)/layout.hash: $(ECO_BUILD)/edits.json FORCE
 	  eco/eco_splice.py eco/eco_check.tcl eco/eco_offenders.py eco/eco_finish.tcl flow/setup.tcl flow/layer_rc.tcl $(FUNC_SDC),$(call settings,$(ROUTE_VARS) \
 	  ECO_ROUTE_ROUNDS ECO_ROUTE_ITERATIONS))
 $(ECO_BUILD)/5_3_eco.odb: $(ECO_STAMPS)/layout.hash
-	@rm -f $(ECO_BUILD)/eco_extra_nets.txt $(ECO_BUILD)/eco_checked $@
+	@rm -f $(ECO_BUILD)/eco_extra_nets.txt $(ECO_BUILD)/eco_checked $(ECO_BUILD)/5_3_eco.def $@
 	@echo "eco layout: $(ECO_BUILD)/logs/eco_change.log"
 	@/usr/bin/time -f "eco_change %e s %M KB" -o $(ECO_BUILD)/logs/times.txt env FLOW_BUILD=$(ECO_BUILD) \
 	  ECO_START=$(FLOW_BUILD)/6_final.odb ECO_EDITS=$(ECO_BUILD)/edits.json $(OPENROAD) eco/eco_change.tcl \
@@ -105,8 +105,9 @@ $(ECO_BUILD)/5_3_eco.odb: $(ECO_STAMPS)/layout.hash
 	  if [ ! -s $(ECO_BUILD)/eco_check_offenders.txt ]; then touch $(ECO_BUILD)/eco_checked; break; fi; \
 	  cat $(ECO_BUILD)/eco_check_offenders.txt >> $(ECO_BUILD)/eco_extra_nets.txt; \
 	done
-	@test -f $(ECO_BUILD)/eco_checked \
-	  || { echo "the rerouted nets still have violations after $(ECO_ROUTE_ROUNDS) rounds"; exit 1; }
+	@test -f $(ECO_BUILD)/5_3_eco.def || { echo "no round of $(ECO_ROUTE_ROUNDS) routed the nets without violations"; exit 1; }
+	@test -f $(ECO_BUILD)/eco_checked || echo "warning: after $(ECO_ROUTE_ROUNDS) rounds the rule check still finds \
+	  $$(wc -l < $(ECO_BUILD)/eco_check_offenders.txt) held nets in new violations ($(ECO_BUILD)/reports/eco_check_eco.rpt), which sign-off judges"
 	@echo "$$(wc -l < $(ECO_BUILD)/eco_rerouted.txt) nets rerouted: $(ECO_BUILD)/eco_rerouted.txt"
 	@/usr/bin/time -f "eco_finish %e s %M KB" -a -o $(ECO_BUILD)/logs/times.txt env FLOW_BUILD=$(ECO_BUILD) \
 	  ECO_ROUTED_DEF=$(ECO_BUILD)/5_3_eco.def ECO_WIRES_BEFORE=$(ECO_BUILD)/eco_wires_before.txt \

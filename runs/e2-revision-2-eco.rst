@@ -40,6 +40,22 @@ The router walked every window of the die in each pass, at 26 GB, and ripped up 
 
 A held net that meets a new wire in a violation is now released and rerouted in the next round. The second round routed it and ``_003277_`` with the others and ended with no violation. Every one of the other 86,208 nets kept its 1.0 wire through the splice into the placed DEF and the DEF's reading back.
 
+The sign-off of that layout found what the routing session had not seen, because the router does not check held shapes against cells or, for corner spacing, against its own new wires::
+
+  FAIL  lvs          6 of 7 items passed, 328 s
+          fail shorts: 3 shorts: clknet_leaf_306_clk_regs to eco_net_48 to lanes[3].u_bfu.reduce.remainder_dsa_tree.g_compress[0].y[0], net18932 to the inside of u_axi.ctrl_mask_q, net9990 to net9993
+
+``SDFHx1_ASAP7_75t_L`` has M2 inside, and held M2 wires ran across the new flop. The routing session now releases every held net whose wire meets a pin or obstruction of a new cell on that shape's own layer, within 45 nm (30 nets on this layout). With that, LVS passed and the routing and DRC checks failed instead::
+
+  FAIL  drc          3 of 5 items passed, 774 s
+          fail rule/M2.S.6: 2 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (88.91, 10.47) in cozad_ntt, (95.64, 14.75) in cozad_ntt; stock blocks have none
+          fail rule/M3.S.6: 3 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (97.05, 14.49) in cozad_ntt, (93.56, 12.14) in cozad_ntt, (114.54, 52.45) in cozad_ntt; stock blocks have none
+  FAIL  routing      5 of 7 items passed, 776 s
+          fail rules/Corner_Spacing/M2: 9 in .../routing/violations.txt: _003234_ and _050575_ at 95.641 14.751 um, ...
+          fail rules/Corner_Spacing/M3: 23 in .../routing/violations.txt: _000161_ and _003301_ at 99.675 13.674 um, ...
+
+Each of the 32 pairs was a rerouted net and a held one. The router's own rule check (``drt::check_drc``) over the same box of the spliced layout finds exactly these 32 corner-spacing faults beyond those it also reports on the 1.0 layout, which sign-off does not count. Each round now ends with that check on both layouts (``eco/eco_check.tcl``, ``eco/eco_offenders.py``), and the held nets of every new fault are routed again in the next round.
+
 Timing
 ------
 
