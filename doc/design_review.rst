@@ -1,7 +1,7 @@
 Cozad-NTT design review
 =======================
 
-Each row is a case that fails on the design as first planned, worked through step by step, with the fix now in the design specification and the test or run that covers it. DR-1 to DR-12 come from the first design review, DR-13 and DR-14 from working out the schedules, R2-1 to R2-4 from a second review of the reset and command changes, and R3-1 to R3-9 from a review of interface revision 2 and its ECO plan (the Cozad-NTT revision 2 ECO) before the ECO scripts were written. Bench runs are runs of ``tb/cozad_ntt_tb.sv`` selected by the ``test`` plusarg. The status is open until the covering test or run has passed on the current design. Bench rows passed with every run of ``signoff run --only lock,design,bench`` at RTL commit 2bfc99f, and the proof rows with ``scripts/prove_bank_map.py`` at the same commit.
+Each row is a case that fails on the design as first planned, worked through step by step, with the fix now in the design specification and the test or run that covers it. DR-1 to DR-12 come from the first design review, DR-13 and DR-14 from working out the schedules, R2-1 to R2-4 from a second review of the reset and command changes, and R3-1 to R3-9 from a review of interface revision 2 and its ECO plan (the Cozad-NTT revision 2 ECO) before the ECO scripts were written. Bench runs are runs of ``tb/cozad_ntt_tb.sv`` selected by the ``test`` plusarg. The status is open until the covering test or run has passed on the current design. Bench rows passed with every run of ``signoff run --only lock,design,bench`` at RTL commit 2bfc99f, and the proof rows with ``scripts/prove_bank_map.py`` at the same commit. The R3 rows were checked in run r8 on the patched sources and the ECO's layout.
 
 .. list-table::
    :header-rows: 1
@@ -126,52 +126,52 @@ Each row is a case that fails on the design as first planned, worked through ste
      - high
      - ``eco/tb.patch`` expects the new ``ID`` and fields, counts suppressed pulses, and adds the mask run, which races the write against the pulse from three edges before E to three after, in both directions and at both phases. ``model/unit.py`` describes both revisions.
      - ``test=mask,thru`` on the patched bench
-     - RECOVERED_STATUS_1
+     - passed (run r8)
    * - R3-2
      - The patched synthesized netlist drives ``scan_out`` with 0, while the 1.0 layout drives it from the chains, so a comparison of every output finds 16 changed endpoints that the patch does not explain.
      - medium
      - The endpoint search leaves out the ``scan_in`` and ``scan_out`` ports, as sign-off's equivalence check does for inserted scan.
      - ``eco/eco_netlist.py`` endpoint list
-     - RECOVERED_STATUS_2
+     - passed (run r8)
    * - R3-3
      - The cone of ``recovered_line_q`` reaches ``recovered_d``, whose support (valid flags, state, lane and bank errors, replay flags) is far over 20 inputs, so the exhaustive match fails and the whole recovery decode would be copied.
      - medium
      - A net that feeds the D pin of an unchanged register is taken as that register's 1.0 D net, and wide cones are compared on 65,536 random patterns. ``recovered_line_q`` needs one AND gate.
      - ``eco/eco_netlist.py`` edit list, sign-off ``equiv``
-     - RECOVERED_STATUS_3
+     - passed (run r8, one AND gate)
    * - R3-4
      - The nearest register of the same clock may sit behind a clock gate (for example the ``ERR_LOG`` fields behind ``err_log_take``), and a new flop on its leaf would miss CTRL writes.
      - medium
      - A new flop takes the leaf of a register whose clock traces to the ``clk`` port with no gate, within 20 um of the 1.0 register named as its sibling (``ctrl_pause_q``, ``recovered_q``).
      - sign-off ``equiv`` (clocks, registers), ``test=mask,thru`` on the ECO netlist
-     - RECOVERED_STATUS_4
+     - passed (run r8)
    * - R3-5
      - Chains 3, 7, 11 and 15 hold 526 flops and the others 525. A flop added to a 526 chain gives 527 against 525, which the scan shift check rejects, and both flops could land on one chain.
      - medium
      - Each new flop goes on a different chain of 525 flops. The integration notes give the new lengths.
      - scan shift check on the ECO netlist
-     - RECOVERED_STATUS_5
+     - passed (run r8, 8,406 flops in 16 chains of 525 or 526)
    * - R3-6
      - Rerouting on the 1.0 database has never completed: in run e1 the guided detailed route swept the whole die and was stopped at 20% and 25 GB. The router may also rework neighbors of the changed nets.
      - high
      - Only nets with changed pins are rerouted. The stage records the nets that the router reworked besides them, its time and its peak memory, and the ECO's sign-off bounds the rerouted nets at 1,000.
      - ECO run record, ``nets_rerouted`` goal
-     - RECOVERED_STATUS_6
+     - open: rerouting completes, but corner-spacing faults between rerouted and held wires remain (run r8)
    * - R3-7
      - A write of CTRL whose action reaches the ``clk`` domain just before ``s_axi_aresetn`` takes effect changes the bit, but its response is dropped, so the edge E of the rule never occurs.
      - low
      - The interface states that the bit still changes and gives the edge from which pulses follow it.
      - ``test=mask,thru`` (``s_axi_aresetn`` alone keeps the bit)
-     - RECOVERED_STATUS_7
+     - passed (run r8)
    * - R3-8
      - The registers section says a write takes effect before its response is offered, but a pulse at E still follows the old mask value.
      - low
      - The mask rule notes the one-edge difference.
      - ``test=mask,thru`` (the pulse at E)
-     - RECOVERED_STATUS_8
+     - passed (run r8)
    * - R3-9
      - The ECO plan named the scripts under other folders, counted four endpoints for five, and gave no ``make eco`` target, endpoint list or ``except`` list.
      - low
      - Names, target, ``eco/endpoints.txt`` and the ``[frozen]`` exceptions are aligned.
      - ECO sign-off ``frozen``
-     - RECOVERED_STATUS_9
+     - passed (run r8)

@@ -60,3 +60,44 @@ Timing
 ------
 
 The first routed and extracted ECO layout missed setup by 18.6 ps at SS on ``mc_error_recovered``: the new port gate took the clock-domain reset from ``place6172``, the last buffer of the reset tree (678.8 ps), since all buffers of that tree carry the same function and it was the nearest. The 1.0 gate had read ``net6174`` from ``place6174`` (515.1 ps). Equal nets that the replaced cones read now come first, and each new cell starts at the mean of the drivers of its inputs and the loads of its outputs, not of every pin on its nets.
+
+Rounds of the check
+-------------------
+
+Run r8 built the ECO with these rounds. Each round routes the nets with changed pins, the held nets over the new cells and the held nets released before. A round whose router ends with violations releases the held nets in them, and a round that ends clean is spliced and checked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Nets routed
+     - Router's violations
+     - New faults of the rule check
+     - Held nets released for the next round
+   * - 1
+     - 113
+     - 5
+     - not checked
+     - 5
+   * - 2
+     - 118
+     - 0
+     - 32
+     - 31
+   * - 3
+     - 149
+     - 0
+     - 22
+     - 18
+   * - 4
+     - 167
+     - 0
+     - 22
+     - 17
+   * - 5
+     - 184
+     - 0
+     - 19
+     - 15
+
+The rounds do not converge: each new route meets other held wires at their corners, where the router does not look. A round takes 6 to 7 minutes of routing at 8 to 9 GB and about 3 minutes of rule checks, whose check of the ECO's layout peaks near 28 GB. Two such checks side by side ran out of memory, so rounds must not overlap with another run's check. The next attempt would hold the nets near the rerouted ones as regular nets with their 1.0 wires and guides, so that the router checks them and may move them, and hold only the rest as special nets.

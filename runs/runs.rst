@@ -236,3 +236,23 @@ One row per run that decided something. Slack figures are at the slow corner (SS
      - not run
      - 85,890
      - 11,664
+   * - `e2 <e2-revision-2-eco.rst>`_ (r7's final database, revision 2 ECO)
+     - eac341c with eco/rtl.patch
+     - ECO development: patch, placement, routing in a held-net session, sign-off of the ECO; best SIGNOFF FAIL on corner spacing
+     - +2.0
+     - 0
+     - +2.1 (FF, extracted)
+     - 0
+     - 32 (router's rule check)
+     - 85,904
+     - 11,666
+   * - `r8 <r8-release-1.1.rst>`_ (clean clone, 1.0 from scratch)
+     - eac341c, and with eco/rtl.patch for 1.1
+     - make signoff: 1.0 SIGNOFF PASS, databases bit-identical to r7's; revision 2 ECO SIGNOFF OPEN (routing, drc)
+     - +1.6 (1.1), +1.7 (1.0)
+     - 0
+     - +2.2 (FF, extracted)
+     - 0
+     - 19 (1.1, router's rule check), 0 (1.0)
+     - 85,904 (1.1), 85,890 (1.0)
+     - 11,666 (1.1), 11,664 (1.0)
