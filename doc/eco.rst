@@ -36,7 +36,9 @@ Building the ECO
 
 ``eco/eco_change.tcl`` then works on a copy of the 1.0 final database. It removes the filler cells, applies the edit list, places each new cell at the mean of the pins it connects to with every 1.0 cell locked, legalizes, and fails if any 1.0 cell moved. It destroys the wires of the nets whose pins changed and writes the placed database and its DEF.
 
-The detailed router, given a routed database, visits every routing window of the die and rips up untouched nets near the new wires. On the 1.0 database that took 26 GB and 11 minutes a pass on 6 threads, with 473 violations after the first pass, and it stopped in its third pass on an untouched flop's pin without an access point (DRT-1231). The changed nets are therefore routed in a session of their own (``eco/eco_route.tcl``). It reads the placed DEF and turns every other routed net into a special net that carries the exact shapes of its wire, the router's patches included, so the router routes around them and can move none. Global and detailed routing then see only the changed nets. A held net that still meets a new wire in a violation after routing is released: the next round destroys its wire and routes it with the others, for at most three rounds. ``eco/eco_splice.py`` copies the new wiring of the routed nets into the placed DEF, and ``eco/eco_finish.tcl`` reads the result, requires every other net's wire to be the same as in release 1.0, and writes the routed database.
+The detailed router, given a routed database, visits every routing window of the die and rips up untouched nets near the new wires. On the 1.0 database that took 26 GB and 11 minutes a pass on 6 threads, with 473 violations after the first pass, and it stopped in its third pass on an untouched flop's pin without an access point (DRT-1231). The changed nets are therefore routed in a session of their own (``eco/eco_route.tcl``). It reads the placed DEF and turns every other routed net into a special net that carries the exact shapes of its wire, the router's patches included, so that the router routes around them and can move none. A held net whose wire meets a pin or obstruction of a new cell on that shape's own layer, within 45 nm, is not held but routed again, since the router does not check held shapes against cells. Global and detailed routing then see only the nets to route.
+
+The router checks no corner spacing against special nets either. Each round therefore ends with the splice of the new wiring into the placed DEF (``eco/eco_splice.py``) and the router's own rule check (``eco/eco_check.tcl``, ``drt::check_drc``) over the box of the rerouted wires, on the spliced layout and on the 1.0 layout. Every held net in a violation that the 1.0 layout does not have (``eco/eco_offenders.py``), or in a violation that the router itself reports, is routed again in the next round, for at most five rounds. The check peaks near 28 GB, so two must not run side by side. ``eco/eco_finish.tcl`` reads the last spliced DEF, requires every net that was not routed to keep its 1.0 wire, and writes the routed database. Faults that the last check still finds go to sign-off, which judges them (run r8 left 5 DRC markers of corner spacing, see the runs).
 
 The 1.0 final stage (``flow/final.tcl``) then adds fill and writes the netlist, DEF, SPEF and picture into ``build/eco/flow``, and the GDS follows as in the flow.
 
@@ -45,7 +47,7 @@ Every input of the ECO (the 1.0 database, the patches, the patched sources, the 
 Checks
 ------
 
-``signoff/cozad_ntt_eco.toml`` includes the same locked limits as release 1.0 and adds a ``[frozen]`` table against the 1.0 final database. Ports, pins, pin order, outline, placement and the clock tree are kept, and ``except`` names only the cells that the patch removes or adds, each with its reason. Its own goals are no 1.0 cell moved, at most 100 cells added (fill aside) and at most 1,000 nets rerouted. ``equiv`` compares the ECO's final netlist with the patched synthesized netlist, and ``rtl`` with the patched RTL. The bench, mutants and coverage run on the patched RTL and testbench. The project's own checks (scan shift through every chain, layout targets, register sites, the four-state simulation) run on the ECO's layout and the patched RTL as they do for release 1.0.
+``signoff/cozad_ntt_eco.toml`` includes the same locked limits as release 1.0 and adds a ``[frozen]`` table against the 1.0 final database. Ports, pins, pin order, outline, placement and the clock tree are kept. ``except`` names the two new scan flops, which the clock-tree check counts as new sinks, and the 13 removed 1.0 gates, which the placement check counts, each group with its reason. The frozen checks report no other change of the patch. Its own goals are no 1.0 cell moved, at most 100 cells added (fill aside) and at most 1,000 nets rerouted. ``equiv`` compares the ECO's final netlist with the patched synthesized netlist, and ``rtl`` with the patched RTL. The bench, mutants and coverage run on the patched RTL and testbench. The project's own checks (scan shift through every chain, layout targets, register sites, the four-state simulation) run on the ECO's layout and the patched RTL as they do for release 1.0.
 
 Timing
 ------

@@ -128,6 +128,8 @@ The bench counts the pulses that the mask suppressed, so its check of ``RECOVERE
 
 Weaknesses of the mask run: the interface gives no recovery latency, so the bench learns the pulse's edge from a run with the bit clear and a uniform shift of every pulse would go unseen; the bench knows from the bank map, not the interface, which banks the PMUL of slots 0 and 3 and the UNLOAD of slot 0 read; and E falls on one phase of ``axi_clk`` only, as the response changes only at ``axi_clk`` edges, so both phases are covered by the pulse's edge. The unit benches ``tb/unit/axi_regs_unit_tb.sv`` and ``tb/unit/engine_smoke_tb.sv`` are not patched and run on the 1.0 RTL only. A trailing comma in ``+test=`` is accepted.
 
+In run r8 the sign-off of the ECO ran the patched bench on the patched RTL and on both netlists (12 of 12 runs, 24 of 24 gate-level items), with 100% of lines and 99.7% of branches covered and 96.7% of the mutants caught, the control mutants all caught. Its one survivor is mutant 20 below, in 1.0 logic. The draw held one mutant of the new logic, mutant 103 (``recovered_d & ~ctrl_mask_recovered`` stuck at 0), which the mask run caught. ``make ci`` runs the same groups on the patched sources and the four-state check of the patched RTL.
+
 Readings of the interface
 -------------------------
 

@@ -33,7 +33,7 @@ Cozad-NTT is the lattice-polynomial and hash unit of a mainframe post-quantum co
 | Outline | 1.6:1 at 53% starting utilization | core 1.602:1, 60.3% as routed | run r8, `scripts/check_layout_targets.py` |
 | Cells as placed (B = 4) | about 51,000 (estimate) | 85,904 after the ECO (85,890 in 1.0), 73,190 synthesized in 1.0 | run r8, signoff figures |
 
-The ECO moved setup at SS from +1.7 to +1.6 ps and hold at FF from +2.2 to +2.2 ps. Setup on the host inputs depends on which register the port budgets count from, the one whose clock arrival lies nearest the mean, and an ECO that moves the mean by a fraction of a picosecond can pick another register whose late arrival differs by several picoseconds (run e2: one layout read -1.0 ps for this reason alone). The runs table is [runs/runs.rst](runs/runs.rst), run r8's record is [runs/r8-release-1.1.rst](runs/r8-release-1.1.rst), the ECO's development is in [runs/e2-revision-2-eco.rst](runs/e2-revision-2-eco.rst), and `runs/signoff.csv` holds the sign-off figures of release 1.0.
+The ECO moved setup at SS from +1.705 to +1.596 ps and hold at FF from +2.163 to +2.164 ps. Setup on the host inputs depends on which register the port budgets count from, the one whose clock arrival lies nearest the mean, and an ECO that moves the mean by a fraction of a picosecond can pick another register whose late arrival differs by several picoseconds (run e2: one layout read -1.0 ps for this reason alone). The runs table is [runs/runs.rst](runs/runs.rst), run r8's record is [runs/r8-release-1.1.rst](runs/r8-release-1.1.rst), the ECO's development is in [runs/e2-revision-2-eco.rst](runs/e2-revision-2-eco.rst), and `runs/signoff.csv` holds the sign-off figures of release 1.0 and of the ECO.
 
 ## Open items
 
