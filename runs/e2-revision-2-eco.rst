@@ -100,4 +100,4 @@ Run r8 built the ECO with these rounds. Each round routes the nets with changed 
      - 19
      - 15
 
-The rounds do not converge: each new route meets other held wires at their corners, where the router does not look. A round takes 6 to 7 minutes of routing at 8 to 9 GB and about 3 minutes of rule checks, whose check of the ECO's layout peaks near 28 GB. Two such checks side by side ran out of memory, so rounds must not overlap with another run's check. The next attempt would hold the nets near the rerouted ones as regular nets with their 1.0 wires and guides, so that the router checks them and may move them, and hold only the rest as special nets.
+The rounds do not converge: each new route meets other held wires at their corners, where the router does not look. A round takes 6 to 7 minutes of routing at 8 to 9 GB and about 3 minutes of rule checks, whose check of the ECO's layout peaks near 28 GB. Two such checks side by side ran out of memory, so rounds must not overlap with another run's check. A probe outside the flow put 20 nm obstruction squares at the outer corners of every held M2 to M4 shape inside the guides of the nets to route (206,400 squares), so that the router would keep its corners clear. It left 2,120, 887 and 835 violations after the first three passes, since the squares also crowd the pins, and was stopped. The next attempt would hold the nets near the rerouted ones as regular nets with their 1.0 wires and guides, so that the router checks them and may move them, and hold only the rest as special nets.
