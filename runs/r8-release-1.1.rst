@@ -101,4 +101,4 @@ The ECO
 Not checked
 -----------
 
-The hand-off views of release 1.1 and ``make handoff-check`` on them are reported in the README as far as they ran. The unit benches were not patched for revision 2. The ECO's layout was not checked with ``signoff run --release``, since it is not signed off.
+``make handoff`` built the 1.1 package from the ECO's layout, and ``make handoff-check`` passed it: the abstract, and the late and early views at SS, TT and FF with 968 timed ports each within the check's tolerance (at SS every port but the AXI inputs within 0.9 ps of the netlist, the AXI inputs 11.1 to 11.6 ps low). ``make handoff-check-selftest`` was not run on this package. The unit benches were not patched for revision 2. The ECO's layout was not checked with ``signoff run --release``, since it is not signed off.
