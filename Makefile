@@ -206,6 +206,8 @@ signoff: flow-gds $(FLOW_BUILD)/power_sources.toml
 	$(MAKE) --no-print-directory signoff-scripts-selftest || failed=1; \
 	$(MAKE) --no-print-directory eco-signoff || failed=1; \
 	$(MAKE) --no-print-directory handoff || failed=1; \
+	$(MAKE) --no-print-directory handoff-check || failed=1; \
+	$(MAKE) --no-print-directory handoff-check-selftest || failed=1; \
 	exit $$failed
 
 # hand-off views for the chip, from the layout of release 1.1 (the ECO); make handoff-1.0 builds the

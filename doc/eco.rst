@@ -38,7 +38,11 @@ Building the ECO
 
 The detailed router, given a routed database, visits every routing window of the die and rips up untouched nets near the new wires. On the 1.0 database that took 26 GB and 11 minutes a pass on 6 threads, with 473 violations after the first pass, and it stopped in its third pass on an untouched flop's pin without an access point (DRT-1231). The changed nets are therefore routed in a session of their own (``eco/eco_route.tcl``). It reads the placed DEF and turns every other routed net into a special net that carries the exact shapes of its wire, the router's patches included, so that the router routes around them and can move none. A held net whose wire meets a pin or obstruction of a new cell on that shape's own layer, within 45 nm, is not held but routed again, since the router does not check held shapes against cells. Global and detailed routing then see only the nets to route.
 
-The router checks no corner spacing against special nets either. Each round therefore ends with the splice of the new wiring into the placed DEF (``eco/eco_splice.py``) and the router's own rule check (``eco/eco_check.tcl``, ``drt::check_drc``) over the box of the rerouted wires, on the spliced layout and on the 1.0 layout. Every held net in a violation that the 1.0 layout does not have (``eco/eco_offenders.py``), or in a violation that the router itself reports, is routed again in the next round, for at most five rounds. The check peaks near 28 GB, so two must not run side by side. ``eco/eco_finish.tcl`` reads the last spliced DEF, requires every net that was not routed to keep its 1.0 wire, and writes the routed database. Faults that the last check still finds go to sign-off, which judges them (run r8 left 5 DRC markers of corner spacing, see the runs).
+The router checks no corner spacing against special nets either. Each round therefore ends with the splice of the new wiring into the placed DEF (``eco/eco_splice.py``) and the router's own rule check (``eco/eco_check.tcl``, ``drt::check_drc``) over the box of the rerouted wires, on the spliced layout and on the 1.0 layout. Every held net in a violation that the 1.0 layout does not have (``eco/eco_offenders.py``), or in a violation that the router itself reports, is routed again in the next round, for at most five rounds. The check peaks near 35 GB, so two must not run side by side.
+
+The rounds do not converge on their own: each new route can end next to another held line end (run e2). The corner faults that the last round leaves are cleared by ``eco/eco_corners.py``. A fault of this kind on M2 or M3 is two line ends on adjacent tracks, 18 nm apart across the tracks and less than 9 nm apart along them, so that their corners lie closer than the rule's 20 nm. The script lengthens the rerouted wire's end along its track by a rectangle of the wire's width, until it runs 4 nm past the held end. The two ends then face each other across the track gap, which is the layer's minimum spacing of 18 nm, and neither corner faces the other. Only rerouted nets get such a patch, so every held net keeps its 1.0 wire. M4 and above need 44 nm of parallel run between adjacent tracks, so a fault there would be left to sign-off. The rule check then runs again on the patched layout; the make rule allows two such passes (``ECO_CORNER_PASSES``).
+
+``eco/eco_finish.tcl`` reads the last DEF, requires every net that was not routed to keep its 1.0 wire, and writes the routed database. Faults that the last check still finds go to sign-off, which judges them.
 
 The 1.0 final stage (``flow/final.tcl``) then adds fill and writes the netlist, DEF, SPEF and picture into ``build/eco/flow``, and the GDS follows as in the flow.
 

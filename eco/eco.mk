@@ -63,14 +63,17 @@ $(ECO_BUILD)/edits.json: $(ECO_STAMPS)/netlist.hash
 # that holds every other wire, the splice of their wiring into the placed DEF, then the 1.0 final stage
 ECO_ROUTE_ROUNDS = 5
 ECO_ROUTE_ITERATIONS = 12
+# corner faults that the rounds leave are cleared by lengthening the rerouted line ends (eco/eco_corners.py),
+# each pass followed by the rule check
+ECO_CORNER_PASSES = 2
 export ECO_ROUTE_ITERATIONS
 
 $(ECO_STAMPS)/layout.hash: $(ECO_BUILD)/edits.json FORCE
 	$(call stamp,$(FLOW_BUILD)/6_final.odb $(ECO_BUILD)/edits.json eco/eco_change.tcl eco/eco_route.tcl \
-	  eco/eco_splice.py eco/eco_check.tcl eco/eco_offenders.py eco/eco_finish.tcl flow/setup.tcl flow/layer_rc.tcl $(FUNC_SDC),$(call settings,$(ROUTE_VARS) \
-	  ECO_ROUTE_ROUNDS ECO_ROUTE_ITERATIONS))
+	  eco/eco_splice.py eco/eco_check.tcl eco/eco_offenders.py eco/eco_corners.py eco/eco_finish.tcl flow/setup.tcl \
+	  flow/layer_rc.tcl $(FUNC_SDC),$(call settings,$(ROUTE_VARS) ECO_ROUTE_ROUNDS ECO_ROUTE_ITERATIONS ECO_CORNER_PASSES))
 $(ECO_BUILD)/5_3_eco.odb: $(ECO_STAMPS)/layout.hash
-	@rm -f $(ECO_BUILD)/eco_extra_nets.txt $(ECO_BUILD)/eco_checked $(ECO_BUILD)/5_3_eco.def $@
+	@rm -f $(ECO_BUILD)/eco_extra_nets.txt $(ECO_BUILD)/eco_checked $(ECO_BUILD)/5_3_eco.def $(ECO_BUILD)/5_3_eco_spliced.def $@
 	@echo "eco layout: $(ECO_BUILD)/logs/eco_change.log"
 	@/usr/bin/time -f "eco_change %e s %M KB" -o $(ECO_BUILD)/logs/times.txt env FLOW_BUILD=$(ECO_BUILD) \
 	  ECO_START=$(FLOW_BUILD)/6_final.odb ECO_EDITS=$(ECO_BUILD)/edits.json $(OPENROAD) eco/eco_change.tcl \
@@ -106,8 +109,28 @@ $(ECO_BUILD)/5_3_eco.odb: $(ECO_STAMPS)/layout.hash
 	  cat $(ECO_BUILD)/eco_check_offenders.txt >> $(ECO_BUILD)/eco_extra_nets.txt; \
 	done
 	@test -f $(ECO_BUILD)/5_3_eco.def || { echo "no round of $(ECO_ROUTE_ROUNDS) routed the nets without violations"; exit 1; }
-	@test -f $(ECO_BUILD)/eco_checked || echo "warning: after $(ECO_ROUTE_ROUNDS) rounds the rule check still finds \
-	  $$(wc -l < $(ECO_BUILD)/eco_check_offenders.txt) held nets in new violations ($(ECO_BUILD)/reports/eco_check_eco.rpt), which sign-off judges"
+	@test -f $(ECO_BUILD)/eco_checked || cp $(ECO_BUILD)/5_3_eco.def $(ECO_BUILD)/5_3_eco_spliced.def
+	@for pass in $$(seq $(ECO_CORNER_PASSES)); do \
+	  test -f $(ECO_BUILD)/eco_checked && break; \
+	  echo "eco corners, pass $$pass: $(ECO_BUILD)/logs/eco_corners_$$pass.log"; \
+	  $(PYTHON) eco/eco_corners.py --def $(ECO_BUILD)/5_3_eco.def --report $(ECO_BUILD)/reports/eco_check_eco.rpt \
+	    --released $(ECO_BUILD)/reports/eco_check_released.rpt --rerouted $(ECO_BUILD)/eco_rerouted.txt \
+	    --lef $(TECH_LEF) --out $(ECO_BUILD)/5_3_eco_corners.def > $(ECO_BUILD)/logs/eco_corners_$$pass.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/logs/eco_corners_$$pass.log; exit 1; }; \
+	  tail -1 $(ECO_BUILD)/logs/eco_corners_$$pass.log; \
+	  mv $(ECO_BUILD)/5_3_eco_corners.def $(ECO_BUILD)/5_3_eco.def; \
+	  env FLOW_BUILD=$(ECO_BUILD) ECO_CHECK_DB=$(ECO_BUILD)/5_3_eco.def ECO_CHECK_BOX=$(ECO_BUILD)/eco_check_box.txt \
+	    ECO_REROUTED=$(ECO_BUILD)/eco_rerouted.txt ECO_CHECK_REPORT=$(ECO_BUILD)/reports/eco_check_eco.rpt \
+	    $(OPENROAD) eco/eco_check.tcl > $(ECO_BUILD)/logs/eco_check_eco_corners_$$pass.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/logs/eco_check_eco_corners_$$pass.log; exit 1; }; \
+	  $(PYTHON) eco/eco_offenders.py --report $(ECO_BUILD)/reports/eco_check_eco.rpt \
+	    --released $(ECO_BUILD)/reports/eco_check_released.rpt --rerouted $(ECO_BUILD)/eco_rerouted.txt \
+	    --out $(ECO_BUILD)/eco_check_offenders.txt || exit 1; \
+	  if [ ! -s $(ECO_BUILD)/eco_check_offenders.txt ]; then touch $(ECO_BUILD)/eco_checked; fi; \
+	done
+	@test -f $(ECO_BUILD)/eco_checked || echo "warning: after $(ECO_ROUTE_ROUNDS) rounds and $(ECO_CORNER_PASSES) corner passes the \
+	  rule check still finds $$(wc -l < $(ECO_BUILD)/eco_check_offenders.txt) held nets in new violations \
+	  ($(ECO_BUILD)/reports/eco_check_eco.rpt), which sign-off judges"
 	@echo "$$(wc -l < $(ECO_BUILD)/eco_rerouted.txt) nets rerouted: $(ECO_BUILD)/eco_rerouted.txt"
 	@/usr/bin/time -f "eco_finish %e s %M KB" -a -o $(ECO_BUILD)/logs/times.txt env FLOW_BUILD=$(ECO_BUILD) \
 	  ECO_ROUTED_DEF=$(ECO_BUILD)/5_3_eco.def ECO_WIRES_BEFORE=$(ECO_BUILD)/eco_wires_before.txt \
