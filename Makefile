@@ -43,7 +43,7 @@ ci:
 
 .NOTPARALLEL: ci-tests
 ci-tests: override THREADS = $(CI_TEST_THREADS)
-ci-tests: model-test map-proof cases unit xcheck xcheck-selftest bench-ci eco-bench-ci eco-xcheck
+ci-tests: model-test map-proof cases unit xcheck xcheck-selftest bench-ci eco-bench-ci eco-unit eco-unit-selftest eco-xcheck
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
@@ -51,8 +51,10 @@ mutants:
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
 
-# unit benches
+# unit benches, on rtl/ and tb/ unless UNIT_RTL and UNIT_TB name other sources
 UNIT := build/unit
+UNIT_RTL ?= rtl
+UNIT_TB ?= tb
 VERILATOR_UNIT = verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style
 ICG_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
@@ -60,38 +62,38 @@ unit: unit-bfu unit-rom unit-keccak unit-axi unit-l2 unit-bank unit-engine
 
 unit-bfu:
 	@mkdir -p $(UNIT)
-	$(PYTHON) tb/unit/bfu_vectors.py $(UNIT)/bfu_vectors.hex
-	$(VERILATOR_UNIT) --top-module bfu_unit_tb -Mdir $(UNIT)/bfu -o bfu tb/unit/bfu_unit_tb.sv rtl/bfu*.sv > $(UNIT)/bfu.log
+	$(PYTHON) $(UNIT_TB)/unit/bfu_vectors.py $(UNIT)/bfu_vectors.hex
+	$(VERILATOR_UNIT) --top-module bfu_unit_tb -Mdir $(UNIT)/bfu -o bfu $(UNIT_TB)/unit/bfu_unit_tb.sv $(UNIT_RTL)/bfu*.sv > $(UNIT)/bfu.log
 	$(UNIT)/bfu/bfu +vectors=$(UNIT)/bfu_vectors.hex
 
 unit-rom:
 	@mkdir -p $(UNIT)
-	$(PYTHON) scripts/gen_twiddle_rom.py --check
-	$(VERILATOR_UNIT) --top-module twiddle_rom_tb -Mdir $(UNIT)/rom -o rom tb/unit/twiddle_rom_tb.sv rtl/twiddle_rom.sv > $(UNIT)/rom.log
+	$(PYTHON) scripts/gen_twiddle_rom.py --check --output $(UNIT_RTL)/twiddle_rom.sv
+	$(VERILATOR_UNIT) --top-module twiddle_rom_tb -Mdir $(UNIT)/rom -o rom $(UNIT_TB)/unit/twiddle_rom_tb.sv $(UNIT_RTL)/twiddle_rom.sv > $(UNIT)/rom.log
 	$(UNIT)/rom/rom
 
 unit-keccak:
-	bash tb/unit/run_keccak_units.sh
+	bash $(UNIT_TB)/unit/run_keccak_units.sh
 
 unit-axi:
 	@mkdir -p $(UNIT)
-	iverilog -g2012 -Wno-timescale -s axi_regs_unit_tb -o $(UNIT)/axi.vvp tb/unit/axi_regs_unit_tb.sv \
-	  rtl/clk_rst.sv rtl/clock_gate.sv rtl/reset_sync.sv rtl/axi_regs.sv $(ICG_MODEL) 2> $(UNIT)/axi.log
+	iverilog -g2012 -Wno-timescale -s axi_regs_unit_tb -o $(UNIT)/axi.vvp $(UNIT_TB)/unit/axi_regs_unit_tb.sv \
+	  $(UNIT_RTL)/clk_rst.sv $(UNIT_RTL)/clock_gate.sv $(UNIT_RTL)/reset_sync.sv $(UNIT_RTL)/axi_regs.sv $(ICG_MODEL) 2> $(UNIT)/axi.log
 	vvp -n $(UNIT)/axi.vvp | tail -3
 
 unit-l2:
 	@mkdir -p $(UNIT)
-	iverilog -g2012 -s l2_thru_unit_tb -o $(UNIT)/l2.vvp tb/unit/l2_thru_unit_tb.sv rtl/l2_thru.sv
+	iverilog -g2012 -s l2_thru_unit_tb -o $(UNIT)/l2.vvp $(UNIT_TB)/unit/l2_thru_unit_tb.sv $(UNIT_RTL)/l2_thru.sv
 	vvp -n $(UNIT)/l2.vvp | tail -2
 
 unit-bank:
 	@mkdir -p $(UNIT)
-	iverilog -g2012 -s fakeregfile_unit_tb -o $(UNIT)/bank.vvp tb/unit/fakeregfile_unit_tb.sv tb/fakeregfile_128x64.sv
+	iverilog -g2012 -s fakeregfile_unit_tb -o $(UNIT)/bank.vvp $(UNIT_TB)/unit/fakeregfile_unit_tb.sv $(UNIT_TB)/fakeregfile_128x64.sv
 	vvp -n $(UNIT)/bank.vvp | tail -2
 
 # the whole engine on a few commands, with the butterfly path from bank read to bank write timed
 unit-engine:
-	bash tb/unit/run_engine_smoke.sh
+	bash $(UNIT_TB)/unit/run_engine_smoke.sh
 
 # four-state simulation: no control output unknown after reset
 xcheck:

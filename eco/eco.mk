@@ -10,7 +10,7 @@ ECO_CONFIG := signoff/cozad_ntt_eco.toml
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 ECO_SOURCES = $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/unit/*)) design.json
 
-.PHONY: eco-src eco-synth eco-bench eco-bench-ci
+.PHONY: eco-src eco-synth eco-bench eco-bench-ci eco-unit eco-unit-selftest
 
 $(ECO_STAMPS)/src.hash: FORCE
 	$(call stamp,$(ECO_SOURCES) $(ECO_PATCHES) eco/eco.mk,)
@@ -41,6 +41,33 @@ eco-bench: eco-src
 
 eco-bench-ci: eco-src
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/eco-bench-ci
+
+# the unit benches on the patched copy. the copy holds no model/, so the vector scripts import it from the
+# checkout. pipefail is set because the iverilog benches are piped through tail, which would hide their exit status
+ECO_UNIT := $(ECO_DIR)/unit
+
+eco-unit: eco-src
+	@PYTHONPATH=$(CURDIR) ENGINE_OUT=$(abspath $(ECO_UNIT)/engine) KECCAK_OUT=$(abspath $(ECO_UNIT)/keccak) \
+	  $(MAKE) --no-print-directory unit UNIT=$(ECO_UNIT) UNIT_RTL=$(ECO_SRC)/rtl UNIT_TB=$(ECO_SRC)/tb \
+	  THREADS=$(THREADS) .SHELLFLAGS="-o pipefail -c"
+
+# the patched axi bench must fail on a copy of the patched axi_regs.sv with the revision 1 ID, and on one that
+# writes mask_recovered without its byte strobe
+eco-unit-selftest: eco-src
+	@rm -rf $(ECO_UNIT)/selftest && mkdir -p $(ECO_UNIT)/selftest
+	@sed "s/32'h435A_4E02/32'h435A_4E01/" $(ECO_SRC)/rtl/axi_regs.sv > $(ECO_UNIT)/selftest/axi_id.sv
+	@sed "/ctrl_mask_next = 1'b0;/{n;s/ && w_strb_q\[0\])/)/}" $(ECO_SRC)/rtl/axi_regs.sv > $(ECO_UNIT)/selftest/axi_strobe.sv
+	@for fault in id strobe; do \
+	  if cmp -s $(ECO_SRC)/rtl/axi_regs.sv $(ECO_UNIT)/selftest/axi_$$fault.sv; then echo "no place for the $$fault fault"; exit 1; fi; \
+	  iverilog -g2012 -Wno-timescale -s axi_regs_unit_tb -o $(ECO_UNIT)/selftest/axi_$$fault.vvp \
+	    $(ECO_SRC)/tb/unit/axi_regs_unit_tb.sv $(addprefix $(ECO_SRC)/rtl/,clk_rst.sv clock_gate.sv reset_sync.sv) \
+	    $(ECO_UNIT)/selftest/axi_$$fault.sv $(ICG_MODEL) 2> $(ECO_UNIT)/selftest/axi_$$fault.build.log || exit 1; \
+	  if vvp -n $(ECO_UNIT)/selftest/axi_$$fault.vvp > $(ECO_UNIT)/selftest/axi_$$fault.log 2>&1; then \
+	    echo "the patched axi bench passed the $$fault fault"; exit 1; fi; \
+	done
+	@grep -m1 "^FAIL .*read 000 gave 435a4e01" $(ECO_UNIT)/selftest/axi_id.log | sed 's/^/revision 1 ID: /' | grep .
+	@grep -m1 "^FAIL .*byte strobes: read 004" $(ECO_UNIT)/selftest/axi_strobe.log \
+	  | sed 's/^/mask_recovered without its strobe: /' | grep .
 
 # both netlists as yosys json, for eco/eco_netlist.py
 ECO_LIBERTY = $(sort $(wildcard $(FLOW_BUILD)/lib/*.lib)) $(MACRO_LIB)
