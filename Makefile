@@ -79,17 +79,17 @@ unit-axi:
 	@mkdir -p $(UNIT)
 	iverilog -g2012 -Wno-timescale -s axi_regs_unit_tb -o $(UNIT)/axi.vvp $(UNIT_TB)/unit/axi_regs_unit_tb.sv \
 	  $(UNIT_RTL)/clk_rst.sv $(UNIT_RTL)/clock_gate.sv $(UNIT_RTL)/reset_sync.sv $(UNIT_RTL)/axi_regs.sv $(ICG_MODEL) 2> $(UNIT)/axi.log
-	vvp -n $(UNIT)/axi.vvp | tail -3
+	set -o pipefail; vvp -n $(UNIT)/axi.vvp | tail -3
 
 unit-l2:
 	@mkdir -p $(UNIT)
 	iverilog -g2012 -s l2_thru_unit_tb -o $(UNIT)/l2.vvp $(UNIT_TB)/unit/l2_thru_unit_tb.sv $(UNIT_RTL)/l2_thru.sv
-	vvp -n $(UNIT)/l2.vvp | tail -2
+	set -o pipefail; vvp -n $(UNIT)/l2.vvp | tail -2
 
 unit-bank:
 	@mkdir -p $(UNIT)
 	iverilog -g2012 -s fakeregfile_unit_tb -o $(UNIT)/bank.vvp $(UNIT_TB)/unit/fakeregfile_unit_tb.sv $(UNIT_TB)/fakeregfile_128x64.sv
-	vvp -n $(UNIT)/bank.vvp | tail -2
+	set -o pipefail; vvp -n $(UNIT)/bank.vvp | tail -2
 
 # the whole engine on a few commands, with the butterfly path from bank read to bank write timed
 unit-engine:

@@ -101,3 +101,24 @@ Run r8 built the ECO with these rounds. Each round routes the nets with changed 
      - 15
 
 The rounds do not converge: each new route meets other held wires at their corners, where the router does not look. A round takes 6 to 7 minutes of routing at 8 to 9 GB and about 3 minutes of rule checks, whose check of the ECO's layout peaks near 28 GB. Two such checks side by side ran out of memory, so rounds must not overlap with another run's check. A probe outside the flow put 20 nm obstruction squares at the outer corners of every held M2 to M4 shape inside the guides of the nets to route (206,400 squares), so that the router would keep its corners clear. It left 2,120, 887 and 835 violations after the first three passes, since the squares also crowd the pins, and was stopped. The next attempt would hold the nets near the rerouted ones as regular nets with their 1.0 wires and guides, so that the router checks them and may move them, and hold only the rest as special nets.
+
+Corner passes
+-------------
+
+Every fault that the fifth round left on run r8's layout was two line ends on adjacent tracks of M2 or M3, 18 nm apart across the tracks and 0 to 8 nm apart along them. One of the two was always a rerouted net, often a minimum-area patch that the router had put below a via::
+
+  violation type: Corner Spacing
+          srcs: net:_005207_ net:net6409
+          bbox = (112.8780, 51.1920) - (112.8960, 51.2000) on Layer M3
+
+``eco/eco_corners.py`` lengthens the rerouted end along its track until it runs 4 nm past the held end, so the two ends face each other across the 18 nm track gap, which is the minimum spacing of both layers. On r8's spliced layout it patched 15 line ends on 13 rerouted nets. The router's rule check over the same box then found no new violation with a held net. Four violations of ``_002177_`` alone (end-of-line keep-out and spacing on M3, 99.72, 12.17 um) were already in r8's layout and sign-off passed them there. From that DEF, ``eco/eco_finish.tcl`` kept the 1.0 wires of 86,111 nets, and the final stage and GDS followed. ``signoff run signoff/cozad_ntt_eco.toml --only drc,routing,lvs,frozen,goals`` on the result::
+
+  PASS  frozen       7 of 7 items passed, 201 s
+  PASS  lvs          7 of 7 items passed, 250 s
+  FAIL  drc          3 of 4 items passed, 410 s
+          fail pending/*: nothing fails under the pending row cozad_ntt_eco:drc: remove the row
+  FAIL  routing      6 of 7 items passed, 451 s
+          fail pending/*: nothing fails under the pending row cozad_ntt_eco:routing: remove the row
+
+The only failures were the pending rows of the faults that no longer existed, so both rows were removed. The figures were 27 cells added, 13 removed, 0 moved and 194 nets rerouted, the same as in run r8, since the patches went only to rerouted nets. The check of the patched layout took 152 s with a peak of 35 GB on 8 threads. The make rule now runs the corner script and the check after the last round, for at most two passes.
+
