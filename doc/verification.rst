@@ -165,7 +165,7 @@ The patched benches were run once against the following bad inputs, and each fai
      - Engine
      - 3 failures, ``ID: read 435a4e01, expected 435a4e02``, ``CTRL: read 00000000, expected 00000002`` and ``1 recovered pulses``
 
-On the patched sources the register bench passes 18,657 checks and the engine smoke bench 291, and every other unit bench passes as on 1.0. The iverilog benches of ``make unit`` (register, L2 pass-through and bank model) are piped through ``tail``, and until commit 5a11a49 their failure did not fail make. They now run with ``pipefail``. Each was then run once on a broken copy (an ``ID`` of 0x435A4E03, the second L2 rank loaded from the port, the bank model writing unmasked data), and each target failed, while the same targets on the sources passed.
+On the patched sources the register bench passes 18,657 checks and the engine smoke bench 291, and every other unit bench passes as on 1.0. The iverilog benches of ``make unit`` (register, L2 pass-through and bank model) are piped through ``tail``, and in release 1.0 a failure of theirs did not fail make. They now run with ``pipefail``. Each was then run once on a broken copy (an ``ID`` of 0x435A4E03, the second L2 rank loaded from the port, the bank model writing unmasked data), and each target failed, while the same targets on the sources passed.
 
 Readings of the interface
 -------------------------
