@@ -1,7 +1,7 @@
 Cozad-NTT design review
 =======================
 
-Each row is a case that fails on the design as first planned, worked through step by step, with the fix now in the design specification and the test or run that covers it. DR-1 to DR-12 come from the first design review, DR-13 and DR-14 from working out the schedules, R2-1 to R2-4 from a second review of the reset and command changes, and R3-1 to R3-9 from a review of interface revision 2 and its ECO plan (the Cozad-NTT revision 2 ECO) before the ECO scripts were written. Bench runs are runs of ``tb/cozad_ntt_tb.sv`` selected by the ``test`` plusarg. The status is open until the covering test or run has passed on the current design. Bench rows passed with every run of ``signoff run --only lock,design,bench`` at RTL commit 2bfc99f, and the proof rows with ``scripts/prove_bank_map.py`` at the same commit. The R3 rows were checked in run r8 on the patched sources and the ECO's layout.
+Each row is a case that fails on the design as first planned, worked through step by step, with the fix now in the design specification and the test or run that covers it. DR-1 to DR-12 come from the first design review, DR-13 and DR-14 from working out the schedules, R2-1 to R2-4 from a second review of the reset and command changes, R3-1 to R3-9 from a review of interface revision 2 and its ECO plan (the Cozad-NTT revision 2 ECO) before the ECO scripts were written, and R4-1 to R4-5 from a review of the corner passes of the ECO's routing. Bench runs are runs of ``tb/cozad_ntt_tb.sv`` selected by the ``test`` plusarg. The status is open until the covering test or run has passed on the current design. Bench rows passed with every run of ``signoff run --only lock,design,bench`` at RTL commit 2bfc99f, and the proof rows with ``scripts/prove_bank_map.py`` at the same commit. The R3 rows were checked in run r8 on the patched sources and the ECO's layout.
 
 .. list-table::
    :header-rows: 1
@@ -175,3 +175,33 @@ Each row is a case that fails on the design as first planned, worked through ste
      - Names, target, ``eco/endpoints.txt`` and the ``[frozen]`` exceptions are aligned.
      - ECO sign-off ``frozen``
      - passed (run r8)
+   * - R4-1
+     - OpenROAD writes each via in the statement of its lower layer (``NEW M2 ( x y ) VIA23``), so a parser that reads only the statements of the layer asked for never sees a VIA12's M2 or a VIA23's M3, and a per-point end extension (``( x y 0 )``) applied to both ends misplaces a line end.
+     - medium
+     - ``eco/eco_corners.py`` follows the layer through each via and keeps the extension of each point.
+     - synthetic net with vias and zero extensions; the same 15 patches on run r8's layout
+     - passed
+   * - R4-2
+     - Any rectangle edge that lines up with the marker box was taken as the line end, so a wrong-way jog or a wide DEF via gave a patch several tracks wide, and a long gap along the track gave a long patch.
+     - medium
+     - A fault qualifies only as two line ends of the wire width with 18 to 20 nm across the tracks, less than 20 nm along them, and a corner of the other net's wiring opposite. Other faults are left.
+     - run r8's layout (the 4 faults of one net left, 15 patched)
+     - passed
+   * - R4-3
+     - The rounds count only held nets in new violations, and take a violation as old when the 1.0 layout has one of the same kind between the same nets anywhere in the box. A new fault between two rerouted nets, with a cell, or between a pair that already had one elsewhere passes unseen.
+     - high
+     - The criterion of the rounds stays, so that they route as in run r8. After the corner passes, ``reports/eco_check_new.txt`` lists every new violation at a rerouted net by place, and sign-off judges the layout.
+     - listing of the ECO run
+     - open until a release run lists it
+   * - R4-4
+     - A pass that patches nothing still runs the 35 GB check, and a layout whose check still fails goes on to sign-off with a warning only.
+     - medium
+     - The rule stops when a pass patches nothing. The warning stays, since sign-off judges the layout and fails it on any fault.
+     - ``make eco-layout`` log
+     - passed (run r8's layout)
+   * - R4-5
+     - Net names without escapes, non-default rules, taper rules, virtual points and other DEF units would be misread.
+     - low
+     - Names are matched without escapes, nets with a non-default rule, taper rule or virtual point are left unpatched, and the DEF must be in units of 1 nm.
+     - run r8's layout
+     - passed

@@ -40,7 +40,7 @@ The detailed router, given a routed database, visits every routing window of the
 
 The router checks no corner spacing against special nets either. Each round therefore ends with the splice of the new wiring into the placed DEF (``eco/eco_splice.py``) and the router's own rule check (``eco/eco_check.tcl``, ``drt::check_drc``) over the box of the rerouted wires, on the spliced layout and on the 1.0 layout. Every held net in a violation that the 1.0 layout does not have (``eco/eco_offenders.py``), or in a violation that the router itself reports, is routed again in the next round, for at most five rounds. The check peaks near 35 GB, so two must not run side by side.
 
-The rounds do not converge on their own: each new route can end next to another held line end (run e2). The corner faults that the last round leaves are cleared by ``eco/eco_corners.py``. A fault of this kind on M2 or M3 is two line ends on adjacent tracks, 18 nm apart across the tracks and less than 9 nm apart along them, so that their corners lie closer than the rule's 20 nm. The script lengthens the rerouted wire's end along its track by a rectangle of the wire's width, until it runs 4 nm past the held end. The two ends then face each other across the track gap, which is the layer's minimum spacing of 18 nm, and neither corner faces the other. Only rerouted nets get such a patch, so every held net keeps its 1.0 wire. M4 and above need 44 nm of parallel run between adjacent tracks, so a fault there would be left to sign-off. The rule check then runs again on the patched layout; the make rule allows two such passes (``ECO_CORNER_PASSES``).
+The rounds do not converge on their own: each new route can end next to another held line end (run e2). The corner faults that the last round leaves are cleared by ``eco/eco_corners.py``. Such a fault on M2 or M3 is two line ends of the wire width (18 nm) on adjacent tracks, 18 nm apart across the tracks and less than 20 nm apart along them. The router measures the corner rule along each axis, and the DRC deck as a distance, so the deck finds only those less than 9 nm apart along the tracks. The script lengthens the rerouted wire's end along its track by a rectangle of the wire's width, until it runs 4 nm past the held end. The two ends then face each other across the track gap, which is the layer's minimum spacing of 18 nm, and neither corner faces the other. A fault qualifies only if the marker box is between 18 and 20 nm wide across the tracks, one corner is the end of a rerouted wire or via of the wire width, and the opposite corner is a corner of the other net's wiring. Every other fault is listed and left. Only rerouted nets get such a patch, so every held net keeps its 1.0 wire. M4 and above need 44 nm of parallel run between adjacent tracks, so a fault there is left to sign-off. After a pass that patched a line end, the rule check runs again. The make rule allows two passes (``ECO_CORNER_PASSES``) and stops early when a pass patches nothing. The rounds and passes judge a check by the held nets in new violations, with a violation taken as old when the 1.0 layout has one of the same kind between the same nets anywhere in the box. After the passes, ``reports/eco_check_new.txt`` lists every violation at a rerouted net that the 1.0 layout does not have at the same place, whether or not a held net is in it.
 
 ``eco/eco_finish.tcl`` reads the last DEF, requires every net that was not routed to keep its 1.0 wire, and writes the routed database. Faults that the last check still finds go to sign-off, which judges them.
 

@@ -144,6 +144,7 @@ $(ECO_BUILD)/5_3_eco.odb: $(ECO_STAMPS)/layout.hash
 	    --lef $(TECH_LEF) --out $(ECO_BUILD)/5_3_eco_corners.def > $(ECO_BUILD)/logs/eco_corners_$$pass.log 2>&1 \
 	    || { tail -20 $(ECO_BUILD)/logs/eco_corners_$$pass.log; exit 1; }; \
 	  tail -1 $(ECO_BUILD)/logs/eco_corners_$$pass.log; \
+	  if grep -q "^0 line ends" $(ECO_BUILD)/logs/eco_corners_$$pass.log; then rm $(ECO_BUILD)/5_3_eco_corners.def; break; fi; \
 	  mv $(ECO_BUILD)/5_3_eco_corners.def $(ECO_BUILD)/5_3_eco.def; \
 	  env FLOW_BUILD=$(ECO_BUILD) ECO_CHECK_DB=$(ECO_BUILD)/5_3_eco.def ECO_CHECK_BOX=$(ECO_BUILD)/eco_check_box.txt \
 	    ECO_REROUTED=$(ECO_BUILD)/eco_rerouted.txt ECO_CHECK_REPORT=$(ECO_BUILD)/reports/eco_check_eco.rpt \
@@ -151,7 +152,7 @@ $(ECO_BUILD)/5_3_eco.odb: $(ECO_STAMPS)/layout.hash
 	    || { tail -20 $(ECO_BUILD)/logs/eco_check_eco_corners_$$pass.log; exit 1; }; \
 	  $(PYTHON) eco/eco_offenders.py --report $(ECO_BUILD)/reports/eco_check_eco.rpt \
 	    --released $(ECO_BUILD)/reports/eco_check_released.rpt --rerouted $(ECO_BUILD)/eco_rerouted.txt \
-	    --out $(ECO_BUILD)/eco_check_offenders.txt || exit 1; \
+	    --out $(ECO_BUILD)/eco_check_offenders.txt --listing $(ECO_BUILD)/reports/eco_check_new.txt || exit 1; \
 	  if [ ! -s $(ECO_BUILD)/eco_check_offenders.txt ]; then touch $(ECO_BUILD)/eco_checked; fi; \
 	done
 	@test -f $(ECO_BUILD)/eco_checked || echo "warning: after $(ECO_ROUTE_ROUNDS) rounds and $(ECO_CORNER_PASSES) corner passes the \

@@ -5,12 +5,13 @@ import argparse
 import re
 
 
-def violations(path):
+def violations(path, placed=False):
     found = []
     for block in open(path).read().split("violation type: ")[1:]:
         kind = block.split("\n")[0].strip()
         nets = tuple(sorted(set(re.findall(r"net:(\S+)", block))))
-        found.append((kind, nets))
+        box = re.search(r"bbox = (.*)", block)
+        found.append((kind, nets, box.group(1).strip() if box else "") if placed else (kind, nets))
     return found
 
 
@@ -20,6 +21,7 @@ def main():
     parser.add_argument("--released", required=True, help="the rule check of the 1.0 database over the same box")
     parser.add_argument("--rerouted", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--listing", help="every violation at a rerouted net that the 1.0 layout has not at that place")
     arguments = parser.parse_args()
 
     rerouted = {line.strip().replace("\\", "") for line in open(arguments.rerouted) if line.strip()}
@@ -37,6 +39,15 @@ def main():
     with open(arguments.out, "w") as handle:
         handle.write("".join(f"{net}\n" for net in sorted(offenders)))
     print(f"{count} new violations at the rerouted nets, {len(offenders)} held nets among them")
+
+    # the rounds pass over a new violation whose kind and nets the 1.0 layout has elsewhere, so list by place too
+    if arguments.listing:
+        baseline = set(violations(arguments.released, placed=True))
+        listing = [f"{kind}: {' '.join(nets)} {box}\n" for kind, nets, box in violations(arguments.report, placed=True)
+                   if (kind, nets, box) not in baseline and any(net.replace("\\", "") in rerouted for net in nets)]
+        with open(arguments.listing, "w") as handle:
+            handle.write("".join(listing))
+        print(f"{len(listing)} violations at the rerouted nets that the 1.0 layout has not at their place")
 
 
 if __name__ == "__main__":

@@ -39,7 +39,7 @@ The ECO moved setup at SS from +1.705 to +1.596 ps and hold at FF from +2.163 to
 
 - Release 1.1 is not signed off: its layout has corner-to-corner spacing faults between rerouted and held wires (run r8: 5 DRC markers of rules M2.S.6 and M3.S.6, 13 corner-spacing faults in the routing check). The ECO routes the changed nets in a session that holds every other wire as a special net, and the router checks no corner spacing against special nets. Five rounds that route the held nets of each new fault again brought the router's count from 32 to 19 (runs e2 and r8). Holding the nearby nets as regular nets with their 1.0 wires and guides was not tried.
 - Setup and hold pass by about 2 ps, and the host-input setup slack depends on the register that the port budgets count from (see above). The range-check cone into `u_host.head_bad_q` and `u_host.tail_bad_q` has no skew buffer of its own, and it was the worst endpoint after global route's first repair round (-20.7 ps, runs r6 and r7).
-- The 1.0 flow's own ECO stage swaps VT only, and buffering and rerouting in it (`ECO_REROUTE = 1`) has not completed a run. Rerouting on a routed database completes in the revision 2 ECO by its own method. `signoff/pending` lists both.
+- The 1.0 flow's own ECO stage swaps VT only, and buffering and rerouting in it (`ECO_REROUTE = 1`) has not completed a run. No release uses that mode. Rerouting on a routed database completes in the revision 2 ECO by its own method.
 - There are no placement fences. A fence for each butterfly tripled the wire length and worsened setup (run p6a), and the scan chains have no lockup latches.
 - The figures that involve the banks (their setup, hold, power and the IR drop) rest on the typical-only model of the macro and are estimates.
 - One mutant survives the bench, in the fatal-state done path, which no input reaches. `doc/verification.rst` lists it with its reason.
@@ -47,7 +47,7 @@ The ECO moved setup at SS from +1.705 to +1.596 ps and hold at FF from +2.163 to
 
 ## Release 1.1
 
-Release 1.1 contains interface revision 2 (Cozad-NTT interface, Revisions) and nothing else: the ports, commands, modes, resets and scan structure of release 1.0 stay. The change is an ECO on the final database of release 1.0 (Cozad-NTT revision 2 ECO). The RTL and test changes are the patches in `eco/`, which make applies to a copy of the sources in `build/eco/src`, and `rtl/`, `tb/`, `constraints/` and the flow of release 1.0 are unchanged, so `make` still rebuilds the 1.0 database exactly. `eco/eco_netlist.py` derives the patch from the 1.0 final netlist and the patched RTL synthesized with the 1.0 script, `eco/eco_change.tcl` applies it with every 1.0 cell locked, and `eco/eco_route.tcl` routes only the changed nets while every other net keeps its 1.0 wire. `signoff/cozad_ntt_eco.toml` signs it off with the same locked limits, a `[frozen]` table against the 1.0 database and its own goals. `make handoff` builds the 1.1 package in `build/handoff` from the ECO's layout: the GDS, the abstract LEF, late and early Liberty views at SS, TT and FF, the final netlist with scan, the SPEF, the SDC of both modes, `place_registers.py`, the integration notes, the run records and a manifest of SHA-256 checksums. In run r8, `make handoff-check` on the 1.1 package passed the abstract and the timing views at SS, TT and FF: at SS every timed port reads within 0.9 ps of the netlist but the AXI inputs, 11.1 to 11.6 ps low on the safe side from the clock reconvergence credit that the netlist takes on `axi_clk`'s source path (run v1). The package comes from a layout that is not signed off (see Open items). Nothing of it is committed, and it is rebuilt from committed files alone.
+Release 1.1 contains interface revision 2 (Cozad-NTT interface, Revisions) and nothing else: the ports, commands, modes, resets and scan structure of release 1.0 stay. The change is an ECO on the final database of release 1.0 (Cozad-NTT revision 2 ECO). The RTL and test changes are the patches in `eco/`, which make applies to a copy of the sources in `build/eco/src`, and `rtl/`, `tb/`, `constraints/` and the flow of release 1.0 are unchanged, so `make` still rebuilds the 1.0 database exactly. `eco/eco_netlist.py` derives the patch from the 1.0 final netlist and the patched RTL synthesized with the 1.0 script, `eco/eco_change.tcl` applies it with every 1.0 cell locked, and `eco/eco_route.tcl` routes only the changed nets while every other net keeps its 1.0 wire. The router checks no corner spacing against the wires that it holds, so `eco/eco_corners.py` then lengthens each rerouted line end that stops diagonally next to a held one, and the router's rule check runs again. `signoff/cozad_ntt_eco.toml` signs it off with the same locked limits, a `[frozen]` table against the 1.0 database and its own goals. `make handoff` builds the 1.1 package in `build/handoff` from the ECO's layout: the GDS, the abstract LEF, late and early Liberty views at SS, TT and FF, the final netlist with scan, the SPEF, the SDC of both modes, `place_registers.py`, the integration notes, the run records and a manifest of SHA-256 checksums. In run r8, `make handoff-check` on the 1.1 package passed the abstract and the timing views at SS, TT and FF: at SS every timed port reads within 0.9 ps of the netlist but the AXI inputs, 11.1 to 11.6 ps low on the safe side from the clock reconvergence credit that the netlist takes on `axi_clk`'s source path (run v1). The package comes from a layout that is not signed off (see Open items). Nothing of it is committed, and it is rebuilt from committed files alone.
 
 ## Release 1.0
 
@@ -83,4 +83,4 @@ It installs pytest (and `patch` where it is missing) and runs `make ci` on 8 thr
 
     make signoff
 
-builds and signs off both releases on 8 flow threads and 12 sign-off threads, the counts at which the releases were built (`THREADS` and `SIGNOFF_THREADS`). Placement and routing repeat exactly only at a fixed thread count, so another count gives another layout. The command builds the flow to GDS (`flow-gds`), runs `signoff run signoff/cozad_ntt.toml` in full, and then the project's own checks: the scripted register sites on the final database, the four-state simulation, the scan shift simulation through all 16 chains, the SLVT, outline and utilization check and the self-test of each. It then builds the ECO (`make eco`), runs `signoff run signoff/cozad_ntt_eco.toml` in full and the same project checks on the ECO's layout and the patched RTL (`make eco-signoff`), and ends with `make handoff`. Between detailed routing and fill, the 1.0 flow's ECO stage (`flow/eco.tcl`) extracts the routed database in a session of its own and swaps LVT cells to SLVT on every path within 3 ps of failing, clock-tree cells excepted, which changes no wire. `make handoff` collects the package of release 1.1 (`make handoff-1.0` that of release 1.0), with late and early Liberty views at SS, TT and FF whose input constraints are tables against the pin's transition, timed behind three buffers (`flow/views.tcl`, `scripts/write_timing_views.py`). `make handoff-check` reads the abstract's pins and times each corner's views against the netlist. `doc/integration.rst` describes the package. Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv` after a change that moves the main figures of release 1.0. `make layer-rc RC_RUN=NAME` fits `flow/layer_rc.tcl` to a routed run's extraction, and `make unit-cells` and `make placed-cells` count the cells of each unit as synthesized and as placed.
+builds and signs off both releases on 8 flow threads and 12 sign-off threads, the counts at which the releases were built (`THREADS` and `SIGNOFF_THREADS`). Placement and routing repeat exactly only at a fixed thread count, so another count gives another layout. The command builds the flow to GDS (`flow-gds`), runs `signoff run signoff/cozad_ntt.toml` in full, and then the project's own checks: the scripted register sites on the final database, the four-state simulation, the scan shift simulation through all 16 chains, the SLVT, outline and utilization check and the self-test of each. It then builds the ECO (`make eco`), runs `signoff run signoff/cozad_ntt_eco.toml` in full and the same project checks on the ECO's layout and the patched RTL (`make eco-signoff`), and ends with `make handoff`, `make handoff-check` and its self-test. Between detailed routing and fill, the 1.0 flow's ECO stage (`flow/eco.tcl`) extracts the routed database in a session of its own and swaps LVT cells to SLVT on every path within 3 ps of failing, clock-tree cells excepted, which changes no wire. `make handoff` collects the package of release 1.1 (`make handoff-1.0` that of release 1.0), with late and early Liberty views at SS, TT and FF whose input constraints are tables against the pin's transition, timed behind three buffers (`flow/views.tcl`, `scripts/write_timing_views.py`). `make handoff-check` reads the abstract's pins and times each corner's views against the netlist. `doc/integration.rst` describes the package. Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv` after a change that moves the main figures of release 1.0. `make layer-rc RC_RUN=NAME` fits `flow/layer_rc.tcl` to a routed run's extraction, and `make unit-cells` and `make placed-cells` count the cells of each unit as synthesized and as placed.
