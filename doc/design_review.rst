@@ -1,7 +1,7 @@
 Cozad-NTT design review
 =======================
 
-Each row is a case that fails on the design as first planned, worked through step by step, with the fix now in the design specification and the test or run that covers it. DR-1 to DR-12 come from the first design review, DR-13 and DR-14 from working out the schedules, R2-1 to R2-4 from a second review of the reset and command changes, R3-1 to R3-9 from a review of interface revision 2 and its ECO plan (the Cozad-NTT revision 2 ECO) before the ECO scripts were written, and R4-1 to R4-5 from a review of the corner passes of the ECO's routing. Bench runs are runs of ``tb/cozad_ntt_tb.sv`` selected by the ``test`` plusarg. The status is open until the covering test or run has passed on the current design. Bench rows passed with every run of ``signoff run --only lock,design,bench`` at RTL commit 2bfc99f, and the proof rows with ``scripts/prove_bank_map.py`` at the same commit. The R3 rows were checked in run r8 on the patched sources and the ECO's layout.
+Each row is a case that fails on the design as first planned, worked through step by step, with the fix now in the design specification and the test or run that covers it. DR-1 to DR-12 come from the first design review, DR-13 and DR-14 from working out the schedules, R2-1 to R2-4 from a second review of the reset and command changes, R3-1 to R3-9 from a review of interface revision 2 and its ECO plan (the Cozad-NTT revision 2 ECO) before the ECO scripts were written, and R4-1 to R4-5 from a review of the corner passes of the ECO's routing. Bench runs are runs of ``tb/cozad_ntt_tb.sv`` selected by the ``test`` plusarg. The status is open until the covering test or run has passed on the current design. Bench rows passed with every run of ``signoff run --only lock,design,bench`` at RTL commit 2bfc99f, and the proof rows with ``scripts/prove_bank_map.py`` at the same commit. The R3 rows were checked in runs r8 and r9 on the patched sources and the ECO's layout, and the R4 rows on run r8's and run r9's ECO layouts.
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +156,7 @@ Each row is a case that fails on the design as first planned, worked through ste
      - high
      - Only nets with changed pins are rerouted. The stage records the nets that the router reworked besides them, its time and its peak memory, and the ECO's sign-off bounds the rerouted nets at 1,000.
      - ECO run record, ``nets_rerouted`` goal
-     - open: rerouting completes, but corner-spacing faults between rerouted and held wires remain (run r8)
+     - passed (run r9: rerouting completes, 194 nets rerouted, corner faults cleared, drc and routing pass)
    * - R3-7
      - A write of CTRL whose action reaches the ``clk`` domain just before ``s_axi_aresetn`` takes effect changes the bit, but its response is dropped, so the edge E of the rule never occurs.
      - low
@@ -192,13 +192,13 @@ Each row is a case that fails on the design as first planned, worked through ste
      - high
      - The criterion of the rounds stays, so that they route as in run r8. After the corner passes, ``reports/eco_check_new.txt`` lists every new violation at a rerouted net by place, and sign-off judges the layout.
      - listing of the ECO run
-     - open until a release run lists it
+     - passed (run r9: four markers of one rerouted net, of a kind the 1.0 layout has on the same track)
    * - R4-4
      - A pass that patches nothing still runs the 35 GB check, and a layout whose check still fails goes on to sign-off with a warning only.
      - medium
      - The rule stops when a pass patches nothing. The warning stays, since sign-off judges the layout and fails it on any fault.
      - ``make eco-layout`` log
-     - passed (run r8's layout)
+     - open: no layout has yet needed a pass that patches nothing (run r9 ended after one pass)
    * - R4-5
      - Net names without escapes, non-default rules, taper rules, virtual points and other DEF units would be misread.
      - low

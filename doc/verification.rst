@@ -128,7 +128,7 @@ The bench counts the pulses that the mask suppressed, so its check of ``RECOVERE
 
 Weaknesses of the mask run: the interface gives no recovery latency, so the bench learns the pulse's edge from a run with the bit clear and a uniform shift of every pulse would go unseen; the bench knows from the bank map, not the interface, which banks the PMUL of slots 0 and 3 and the UNLOAD of slot 0 read; and E falls on one phase of ``axi_clk`` only, as the response changes only at ``axi_clk`` edges, so both phases are covered by the pulse's edge. A trailing comma in ``+test=`` is accepted.
 
-In run r8 the sign-off of the ECO ran the patched bench on the patched RTL and on both netlists (12 of 12 runs, 24 of 24 gate-level items), with 100% of lines and 99.7% of branches covered and 96.7% of the mutants caught, the control mutants all caught. Its one survivor is mutant 20 below, in 1.0 logic. The draw held one mutant of the new logic, mutant 103 (``recovered_d & ~ctrl_mask_recovered`` stuck at 0), which the mask run caught. ``make ci`` runs the same groups on the patched sources, the unit benches on them with the self-test below, and the four-state check of the patched RTL.
+In runs r8 and r9 the sign-off of the ECO ran the patched bench on the patched RTL and on both netlists (12 of 12 runs, 24 of 24 gate-level items), with 100% of lines and 99.7% of branches covered and 96.7% of the mutants caught, the control mutants all caught. Its one survivor is mutant 20 below, in 1.0 logic. The draw held one mutant of the new logic, mutant 103 (``recovered_d & ~ctrl_mask_recovered`` stuck at 0), which the mask run caught. ``make ci`` runs the same groups on the patched sources, the unit benches on them with the self-test below, and the four-state check of the patched RTL.
 
 ``eco/unit.patch`` changes two unit benches for revision 2, and ``make eco-unit`` runs every bench of ``make unit`` on the rtl and tb folders of ``build/eco/src``. The register bench ``tb/unit/axi_regs_unit_tb.sv`` expects ``ID`` 0x435A4E02 and connects the new ``ctrl_mask_recovered`` output of ``axi_regs``. It checks ``mask_recovered`` wherever it checks ``pause``, which covers the reset value at the register and at the output, read-back of each bit alone and of both, ones written outside the fields, writes without byte lane 0 and at aliased addresses, both orders of address and data, a read and a write on one edge, the response ready modes, ``s_axi_aresetn`` alone keeping the bit and ``rst_n`` clearing it, also when a write is in flight. A recovered event with the bit set must still set ``EVENTS`` bit 1, count in ``RECOVERED_COUNT`` and be logged, and ``STATUS`` must not report a pause. The engine smoke bench ``tb/unit/engine_smoke_tb.sv`` runs a PMUL with a once residue injection in butterfly 0, first with the bit set and then with it clear. It requires no pulse of ``mc_error_recovered`` and then exactly one, and in both cases ``EVENTS`` 0x3, ``RECOVERED_COUNT`` one higher, ``ERR_LOG`` 0x81500000 and the correct product. An every-access parity injection must still end its PMUL as fatal with the bit set, and ``CTRL`` must read 0 after ``rst_n``. The edge rule around E is tested by the top-level bench only.
 

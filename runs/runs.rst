@@ -256,3 +256,13 @@ One row per run that decided something. Slack figures are at the slow corner (SS
      - 19 (1.1, router's rule check), 0 (1.0)
      - 85,904 (1.1), 85,890 (1.0)
      - 11,666 (1.1), 11,664 (1.0)
+   * - `r9 <r9-release-1.1.rst>`_ (clean clone of 924c482, one make signoff)
+     - eac341c, and with eco/rtl.patch for 1.1
+     - make signoff: 1.0 SIGNOFF PASS, databases bit-identical to r7's; revision 2 ECO SIGNOFF PASS after the corner pass; make handoff-check on 1.1
+     - +1.6 (1.1), +1.7 (1.0)
+     - 0
+     - +2.2 (FF, extracted)
+     - 0
+     - 0 new with a held net (1.1, router's rule check), 0 (1.0)
+     - 85,904 (1.1), 85,890 (1.0)
+     - 11,666 (1.1), 11,664 (1.0)
