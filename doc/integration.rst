@@ -3,7 +3,7 @@ Cozad-NTT integration notes
 
 Cozad-NTT is hardened flat as one block, ``cozad_ntt``, on ASAP7 for 1.2 GHz at the slow corner (SS, 0.63 V, 100 C). The die measures 195.048 x 122.580 um, with a 1.08 um margin around the core on every side (Cozad-NTT design specification, Floorplan). The chip places eight instances, one beside each core, and abuts each block with its L2 neighbors so that the through bus passes straight from ``l2_in`` to ``l2_out``. The block occupies M1 to M7 and leaves M8 and M9 to the chip. Its ports, registers and commands are specified in the Cozad-NTT interface, and its structure in the Cozad-NTT design specification.
 
-These notes describe the package of release 1.1, which implements interface revision 2 as an ECO on the layout of release 1.0 (Cozad-NTT revision 2 ECO). The ECO adds 27 cells, removes 13 with their 13 nets, reroutes 184 nets and lengthens 15 of their line ends, and every other cell, pin, clock-tree cell and wire is that of release 1.0. Release 1.1 passed sign-off in both modes at SS, TT and FF in run r9, which built both releases with one ``make signoff`` (Runs, r9). Figures marked run r7 were measured on the 1.0 layout, which runs r8 and r9 rebuilt bit-identically. Figures marked run r8 were measured on the ECO's layout before the line ends were lengthened, and run r9's sign-off gave the same figures after. Release 1.0 passed sign-off in both modes at SS, TT and FF in runs r7, r8 and r9, and ``signoff run --release`` on r7's build also gave SIGNOFF PASS. ``make handoff-1.0`` builds the 1.0 package. In run r9, ``make handoff-check`` passed on the 1.1 package at SS, TT and FF, with every timed port but the AXI inputs within 0.9 ps of the netlist at SS.
+These notes describe the package of release 1.1, which implements interface revision 2 as an ECO on the layout of release 1.0 (Cozad-NTT revision 2 ECO). The ECO adds 27 cells, removes 13 with their 13 nets, reroutes 184 nets and lengthens 15 of their line ends, and every other cell, pin, clock-tree cell and wire is that of release 1.0. Release 1.1 passed sign-off in both modes at SS, TT and FF in run r9, which built both releases with one ``make signoff`` (Runs, r9), and ``signoff run --release`` on that build also gave SIGNOFF PASS. Figures marked run r7 were measured on the 1.0 layout, which runs r8 and r9 rebuilt bit-identically. Figures marked run r8 were measured on the ECO's layout before the line ends were lengthened, and run r9's sign-off gave the same figures after. Release 1.0 passed sign-off in both modes at SS, TT and FF in runs r7, r8 and r9, and ``signoff run --release`` on r7's build also gave SIGNOFF PASS. ``make handoff-1.0`` builds the 1.0 package. In run r9, ``make handoff-check`` passed on the 1.1 package at SS, TT and FF, with every timed port but the AXI inputs within 0.9 ps of the netlist at SS.
 
 Views
 -----

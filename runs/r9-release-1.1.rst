@@ -17,7 +17,7 @@ Release 1.0
   xcheck: 901 passed, 0 failed
   pass  8404 of 8404 scan flops on 16 traced chains
 
-The routed and final databases, the final DEF and the final netlist are bit-identical to those of runs r7 and r8 (the GDS differs only in its time stamps). The figures equal r8's: setup +1.705 ps at SS, hold +2.163 ps at FF, IR drop 2.18%, power 106.96 mW. Detailed routing took 3,377 s against r8's 2,700 s.
+The routed and final databases, the final DEF and the final netlist are bit-identical to those of runs r7 and r8 (the GDS files differ in their bytes, and KLayout's ``strmcmp`` finds their layouts identical; it reports differences between the 1.0 and the ECO GDS). The figures equal r8's: setup +1.705 ps at SS, hold +2.163 ps at FF, IR drop 2.18%, power 106.96 mW. Detailed routing took 3,377 s against r8's 2,700 s.
 
 Release 1.1
 -----------
@@ -119,8 +119,8 @@ Scripts after the run
 
 Commits after 924c482 change the unit benches for revision 2, make ``make unit`` fail when an iverilog bench fails, and make ``eco/eco_corners.py`` and ``eco/eco_offenders.py`` stricter after a review (design review rows R4-1 to R4-5). The round-5 splice of run r9 is byte-identical to run r8's, and the later corner script on that splice and its rule check (r8's, since r9's corner pass overwrote its own) gives a DEF byte-identical to the one r9 built, so a ``make signoff`` at the later commits builds the same layout. Its listing of new violations by place, run on r9's reports, holds the four of ``_002177_`` above and nothing else.
 
-Not checked
------------
+Hand-off, and what was not run
+------------------------------
 
 ``make handoff`` built the 1.1 package from the ECO's layout and ``make handoff-check`` passed it: the abstract, and the late and early views at SS, TT and FF with 968 timed ports each within the check's tolerance. At SS every port but the AXI inputs reads within 0.9 ps of the netlist, and the AXI inputs read 11.1 to 11.6 ps low, on the safe side, as in run r8 (cause in run v1). ``make handoff-check-selftest`` on the 1.1 package then saw each of its four bad inputs fail::
 
@@ -129,4 +129,4 @@ Not checked
   model without an arc: FAIL  s_axi_awvalid: no setup arc in the model
   raw write_timing_model view: FAIL: 0 arcs missing and 1420 slacks off in the ss model, tolerance +5 / -25 ps
 
-@RELEASE@ The unit benches of revision 2 (``make eco-unit``) came after 924c482 and ran in CI, not in this run. Sign-off's DRC ran the deck on 52 of the die's 260 windows. The router's own rule check ran over the whole box of the rerouted wires, with the LEF's rules, and is the only check that saw every new wire. ``--record`` left ``runs/signoff.csv`` unchanged, since every figure equals run r8's.
+After the run, ``signoff run signoff/cozad_ntt_eco.toml --release -j 6`` on r9's build gave ``SIGNOFF PASS cozad_ntt_eco: 31 passed; not applicable: antenna, levels, faults``. The unit benches of revision 2 (``make eco-unit``) came after 924c482 and ran in CI, not in this run. Sign-off's DRC ran the deck on 52 of the die's 260 windows. The router's own rule check ran over the whole box of the rerouted wires, with the LEF's rules, and is the only check that saw every new wire. ``--record`` left ``runs/signoff.csv`` unchanged, since every figure equals run r8's.

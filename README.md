@@ -4,7 +4,7 @@ Cozad-NTT is the lattice-polynomial and hash unit of a mainframe post-quantum co
 
 ![routed layout](runs/figures/routed.png)
 
-**State: releases 1.0 and 1.1 signed off.** Release 1.1 is the signed-off layout of release 1.0 with the interface revision 2 change made as an ECO on it (`CTRL` bit 1 `mask_recovered`, which keeps recovered errors off `mc_error_recovered`, and `ID` 0x435A4E02). Run r9 built both from an empty build folder on a clean clone of commit 924c482 with one `make signoff`: release 1.0 gave SIGNOFF PASS with databases bit-identical to runs r7 and r8, the ECO gave SIGNOFF PASS with 30 checks passed, both in both modes at SS, TT and FF, the project's checks passed on both, and the 1.1 package passed `make handoff-check` at SS, TT and FF. Later commits change the revision 2 unit benches, the exit status of `make unit` and the corner script's parsing, which builds the same layout (run r9's record). The outline is a core of 192.888 x 120.420 um in a die of 195.048 x 122.580 um (23,909 um2). The picture is flow/final.tcl's image of the ECO's routed layout in run r9, scaled down, and the figures below come from the ECO's sign-off in run r9 unless a row names another run.
+**State: releases 1.0 and 1.1 signed off.** Release 1.1 is the signed-off layout of release 1.0 with the interface revision 2 change made as an ECO on it (`CTRL` bit 1 `mask_recovered`, which keeps recovered errors off `mc_error_recovered`, and `ID` 0x435A4E02). Run r9 built both from an empty build folder on a clean clone of commit 924c482 with one `make signoff`: release 1.0 gave SIGNOFF PASS with databases bit-identical to runs r7 and r8, the ECO gave SIGNOFF PASS with 30 checks passed, both in both modes at SS, TT and FF, the project's checks passed on both, and the 1.1 package passed `make handoff-check` at SS, TT and FF. `signoff run signoff/cozad_ntt_eco.toml --release` on r9's build then gave SIGNOFF PASS with 31 checks passed. Later commits change the revision 2 unit benches, the exit status of `make unit` and the corner script's parsing, which builds the same layout (run r9's record). The outline is a core of 192.888 x 120.420 um in a die of 195.048 x 122.580 um (23,909 um2). The picture is flow/final.tcl's image of the ECO's routed layout in run r9, scaled down, and the figures below come from the ECO's sign-off in run r9 unless a row names another run.
 
 ## Targets and results
 
