@@ -79,7 +79,7 @@ The project needs the installed tools of the ASAP7 flow: Yosys with read_slang, 
 
     bash .ci/run
 
-It installs pytest (and `patch` where it is missing) and runs `make ci` on 8 threads: the model tests and the bank-map proof, the vector check, the unit benches (the butterfly and Keccak latencies among them), the four-state check and its self-test, `signoff run signoff/cozad_ntt.toml --only lock,design,bench,mutants,coverage`, the same groups of `signoff/cozad_ntt_eco.toml` on the patched sources of release 1.1, the unit benches on those sources (`make eco-unit`) with a self-test of the register bench, and the four-state check of the patched RTL, the flow through global placement with its checks of supplies, endpoints, constraints, floorplan, scan chains, layout targets and register sites, and `signoff run --early` on the globally placed database. In CI, global placement holds scan flops and clock gates at their synthesized size, which saves most of the stage's time, so `make signoff` places the design again. The ECO needs the routed 1.0 database, so CI does not build it. A clean clone of commit 3564752 passed it in 10 min 58 s with an empty HOME, at low priority beside run r9's detailed routing (c413716 took 6 min 11 s on a quieter machine).
+It installs pytest (and `patch` where it is missing) and runs `make ci` on 8 threads: the model tests and the bank-map proof, the vector check, the unit benches (the butterfly and Keccak latencies among them), the four-state check and its self-test, `signoff run signoff/cozad_ntt.toml --only lock,design,bench,mutants,coverage`, the same groups of `signoff/cozad_ntt_eco.toml` on the patched sources of release 1.1, the unit benches on those sources (`make eco-unit`) with a self-test of the register bench, and the four-state check of the patched RTL, the flow through global placement with its checks of supplies, endpoints, constraints, floorplan, scan chains, layout targets and register sites, and `signoff run --early` on the globally placed database. In CI, global placement holds scan flops and clock gates at their synthesized size, which saves most of the stage's time, so `make signoff` places the design again. The ECO needs the routed 1.0 database, so CI does not build it. A clean clone of commit 1a4e0d5 passed it in 8 min 34 s with an empty HOME, and one of 3564752 in 10 min 58 s at low priority beside run r9's detailed routing.
 
 ## Sign-off and hand-off
 
