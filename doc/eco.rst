@@ -1,64 +1,70 @@
-Cozad-NTT revision 2 ECO
-========================
+Cozad-NTT ECO flow
+==================
 
-Release 1.1 implements interface revision 2. It is built as a functional ECO on the routed and signed-off database of release 1.0, the way a change reaches a block after hand-off to chip integration. The RTL, testbench, constraints and flow of release 1.0 are not edited, so ``make`` still rebuilds the 1.0 database exactly, and the change is made on that database by script.
+An ECO carries a change of the RTL into the signed-off database of the current release, release 2.0, without running the flow again. Every cell that the change does not touch keeps its place and every net its wire, so the block can still be changed after hand-off to chip integration. The rules of ``eco/eco.mk`` apply the ECO's patches to a copy of the sources, derive the gate-level change from the released netlist and the resynthesized copy, and make that change on a copy of the released layout with the scripts in ``eco/``. ``make eco`` builds the ECO's layout in ``build/eco/flow`` and ``make eco-signoff`` signs it off. Neither is part of ``make signoff`` or ``make ci``.
 
-The change
-----------
+The scripts were run for release 1.1 (run r9, commit b742a29). They have not been run on release 2.0.
 
-``CTRL`` bit 1 ``mask_recovered`` (RW, reset 0) stops ``mc_error_recovered`` from pulsing while it is set, and ``ID`` reads 0x435A4E02. The interface document gives the edge from which a write of the bit takes effect. In the RTL this is the following patch (``eco/rtl.patch``):
+What an ECO brings
+------------------
+
+Release 2.0 holds no ECO. An ECO brings three items of its own:
 
 .. list-table::
    :header-rows: 1
 
-   * - Module
-     - Change
-   * - ``axi_regs``
-     - new register ``ctrl_mask_q`` on ``clk``, written like ``ctrl_pause_q`` from byte lane 0 of a ``CTRL`` write strobe and cleared by the ``clk``-domain reset; read at ``CTRL`` bit 1; ``ID_VALUE`` 0x435A4E02
-   * - ``seq``
-     - new register ``recovered_line_q``, loaded with ``recovered_d & ~ctrl_mask_recovered`` at the edge that loads ``recovered_q`` and reset with it; ``mc_error_recovered`` now comes from it through the same reset gate
-   * - ``cozad_ntt``
-     - the mask wired from ``u_axi`` to ``u_seq``
+   * - Item
+     - File (make variable)
+     - Content
+   * - Patches
+     - ``eco/*.patch``
+     - Patches of ``rtl/``, ``tb/`` and ``design.json``, applied in name order with ``-p1`` to the copy in ``build/eco/src``
+   * - Endpoint list
+     - ``eco/endpoints.txt`` (``ECO_ENDPOINTS``)
+     - Every endpoint whose function the patch changes, one a line: ``register NAME`` for a changed register, ``new NAME beside SIBLING`` for a new register and the released register it is placed beside, ``output PORT`` for a changed output. Lines that start with ``#`` are comments
+   * - Sign-off configuration
+     - ``signoff/cozad_ntt_eco.toml`` (``ECO_CONFIG``)
+     - The release's configuration with ``design`` set to ``build/eco/src/design.json`` and its files taken from ``build/eco``, with a ``[frozen]`` table and the ECO's own goals added (see Checks)
 
-``recovered_q`` still drives ``EVENTS`` bit 1 and ``RECOVERED_COUNT``, and ``ERR_LOG`` takes its inputs from the sequencer as before, so the mask acts on the port alone. A pulse that ``recovered_line_q`` would launch at edge L is suppressed when ``ctrl_mask_q`` holds 1 before L. ``ctrl_mask_q`` changes at the ``axi_clk`` edge at which ``b_valid_q`` is set, one ``clk`` edge before ``s_axi_bvalid`` is first sampled high (edge E of the interface), so pulses seen at E or earlier follow the old value and pulses seen after E the new one.
+Building an ECO
+---------------
 
-In the gate netlist the change has five endpoints: the two new registers, the read-data registers ``u_axi.r_data_q[0]`` and ``u_axi.r_data_q[1]`` (``ID`` bits 0 and 1 and the new ``CTRL`` bit), and the ``mc_error_recovered`` port. They are listed in ``eco/endpoints.txt``, which also names the 1.0 register beside which each new register is placed.
+The ECO starts from the released database in ``build/flow``, as ``make signoff`` leaves it at the release's commit. ``make eco-src`` copies ``rtl/``, ``tb/`` and ``design.json`` to ``build/eco/src`` and applies the patches. ``make eco-synth`` synthesizes the copy with the release's synthesis script, libraries and settings into ``build/eco/synth``.
 
-Building the ECO
-----------------
+No tool computes the functional patch, so ``eco/eco_netlist.py`` derives it from the two netlists, which Yosys writes as JSON, and writes the edit list ``build/eco/flow/edits.json``:
 
-``make eco`` applies the patches in ``eco/`` to a copy of the sources in ``build/eco/src`` and synthesizes the copy with the unchanged synthesis script into ``build/eco/synth``. No tool computes the functional patch, so ``eco/eco_netlist.py`` derives it from the two netlists, which Yosys writes as JSON:
+1. Both netlists are simulated in functional mode (``scan_en`` and ``test_mode`` at 0) on 2,048 random patterns of the same register states, macro outputs and inputs, with registers matched by name. A register whose next-state function or clock-gate enable differs, a register that exists only in the patched netlist, and an output whose value differs are changed endpoints. ``scan_out`` is left out, since the chains exist only in the layout. The script stops unless the changed endpoints are exactly those of the endpoint list. It also stops when a released register is missing from the patched netlist, or when a new register is clocked by anything but ``clk`` directly.
+2. The fan-in cone of each changed endpoint is copied from the patched netlist, gate by gate from the endpoint back. The copy stops at register outputs, ports, macro outputs, and at any released net that computes the same function. A candidate net is found by its simulation signature and accepted only if the two cones agree on every pattern of their joint support (at most 20 inputs), or else on 65,536 new random patterns over that support, with the net at 1 on at least 1 in 256 of them. A net that feeds the D pin of an unchanged register in the patched netlist is taken as that register's released D net. The new gate drives the head of the endpoint's buffer chain, so the hold buffers in front of a D pin and the port buffer stay.
+3. Released gates left without a load are removed, repeatedly.
+4. Each new register becomes an ``SDFHx1_ASAP7_75t_L`` scan flop. It takes the clock-tree leaf and scan-enable net of a released register of the same clock within 20 um of its sibling, in one of the shortest chains, and is inserted into that chain right after that register. No two new registers go on the same chain, so the chain lengths still differ by at most one flop.
 
-1. Both netlists are simulated in functional mode (``scan_en`` and ``test_mode`` at 0) on 2,048 random patterns of the same register states, macro outputs and inputs, with registers matched by name. A register whose next-state function or clock-gate enable differs, a register that exists only in the patched netlist, and an output port whose value differs are changed endpoints. The ``scan_in`` and ``scan_out`` ports are left out, since the chains exist only in the layout. The script stops unless the changed endpoints are exactly those of ``eco/endpoints.txt``.
-2. The fan-in cone of each changed endpoint is copied from the patched netlist, gate by gate from the endpoint back. The copy stops at register outputs, ports, macro outputs, and at any net of the 1.0 netlist that computes the same function. A candidate net is first found by its simulation signature and is then accepted only if the two cones agree on every pattern of their joint support (at most 20 inputs), or else on 65,536 new random patterns over that support, with the net at 1 on at least 1 in 256 of them. A net that feeds the D pin of an unchanged register in the patched netlist is taken as that register's 1.0 D net. The new gate drives the head of the endpoint's buffer chain, so hold buffers in front of a D pin and the port buffer stay.
-3. Gates of the 1.0 netlist left without a load are removed, repeatedly.
-4. Each new register becomes an ``SDFHx1_ASAP7_75t_L`` scan flop. It takes the clock-tree leaf and scan-enable net of a 1.0 register of the same clock within 20 um of its sibling, on a chain of the shortest length, and is inserted into that chain right after it. The two new registers go on two different chains, so the chain lengths still differ by at most one flop. The scan link that led from that register to its successor now leads into the new flop, with its hold buffers, and the new flop drives the successor's scan input.
+``eco/eco_change.tcl`` then works on a copy of the released final database. It removes the filler cells, applies the edit list, places each new cell at the mean of the pins it connects to with every released cell locked, legalizes, and fails if a released cell moved. It removes the wires of the nets whose pins changed and writes the placed database and its DEF.
 
-``eco/eco_change.tcl`` then works on a copy of the 1.0 final database. It removes the filler cells, applies the edit list, places each new cell at the mean of the pins it connects to with every 1.0 cell locked, legalizes, and fails if any 1.0 cell moved. It destroys the wires of the nets whose pins changed and writes the placed database and its DEF.
+The detailed router, given a routed database, visits every routing window of the die and rips up untouched nets near the new wires. On the 1.0 database that took 26 GB and 11 minutes a pass, and the router stopped in its third pass. ``eco/eco_route.tcl`` therefore routes the changed nets in a session of their own. Every other routed net becomes a special net that carries the exact shapes of its wire, so the router routes around it and can move none. A held net whose wire meets a pin or obstruction of a new cell on that shape's own layer, within 45 nm, is routed again instead, because the router does not check held shapes against cells.
 
-The detailed router, given a routed database, visits every routing window of the die and rips up untouched nets near the new wires. On the 1.0 database that took 26 GB and 11 minutes a pass on 6 threads, with 473 violations after the first pass, and it stopped in its third pass on an untouched flop's pin without an access point (DRT-1231). The changed nets are therefore routed in a session of their own (``eco/eco_route.tcl``). It reads the placed DEF and turns every other routed net into a special net that carries the exact shapes of its wire, the router's patches included, so that the router routes around them and can move none. A held net whose wire meets a pin or obstruction of a new cell on that shape's own layer, within 45 nm, is not held but routed again, since the router does not check held shapes against cells. Global and detailed routing then see only the nets to route.
+The router checks no corner spacing against special nets either. Each routing round therefore ends with the splice of the new wiring into the placed DEF (``eco/eco_splice.py``) and the router's own rule check (``eco/eco_check.tcl``) over the box of the rerouted wires, on the ECO's layout and on the released one. ``eco/eco_offenders.py`` lists every held net in a violation that the released layout does not have, and the next round routes those nets again. There are at most five rounds (``ECO_ROUTE_ROUNDS``) of 12 router iterations each. The rule check peaks near 35 GB, so two must not run side by side.
 
-The router checks no corner spacing against special nets either. Each round therefore ends with the splice of the new wiring into the placed DEF (``eco/eco_splice.py``) and the router's own rule check (``eco/eco_check.tcl``, ``drt::check_drc``) over the box of the rerouted wires, on the spliced layout and on the 1.0 layout. Every held net in a violation that the 1.0 layout does not have (``eco/eco_offenders.py``), or in a violation that the router itself reports, is routed again in the next round, for at most five rounds. The check peaks near 35 GB, so two must not run side by side.
+Corner faults on M2 and M3 that the last round leaves are cleared by ``eco/eco_corners.py``. It lengthens the end of the rerouted wire along its track until the end runs 4 nm past the held one. The two ends then face each other across the track gap, which is the minimum spacing of 18 nm, and not corner to corner. A fault qualifies only if its marker is 18 to 20 nm wide across the tracks, one corner is the end of a rerouted wire or via of the wire width, and the opposite corner belongs to the other net's wiring. Every other fault, and every fault on M4 and above, is listed and left to sign-off. The rule check runs after each pass, for at most two passes (``ECO_CORNER_PASSES``), and the passes stop early when one patches nothing. ``reports/eco_check_new.txt`` then lists every violation at a rerouted net that the released layout does not have at the same place.
 
-The rounds do not converge on their own: each new route can end next to another held line end (run e2). The corner faults that the last round leaves are cleared by ``eco/eco_corners.py``. Such a fault on M2 or M3 is two line ends of the wire width (18 nm) on adjacent tracks, 18 nm apart across the tracks and less than 20 nm apart along them. The router measures the corner rule along each axis, and the DRC deck as a distance, so the deck finds only those less than 9 nm apart along the tracks. The script lengthens the rerouted wire's end along its track by a rectangle of the wire's width, until it runs 4 nm past the held end. The two ends then face each other across the track gap, which is the layer's minimum spacing of 18 nm, and neither corner faces the other. A fault qualifies only if the marker box is between 18 and 20 nm wide across the tracks, one corner is the end of a rerouted wire or via of the wire width, and the opposite corner is a corner of the other net's wiring. Every other fault is listed and left. Only rerouted nets get such a patch, so every held net keeps its 1.0 wire. M4 and above need 44 nm of parallel run between adjacent tracks, so a fault there is left to sign-off. After a pass that patched a line end, the rule check runs again. The make rule allows two passes (``ECO_CORNER_PASSES``) and stops early when a pass patches nothing. The rounds and passes judge a check by the held nets in new violations, with a violation taken as old when the 1.0 layout has one of the same kind between the same nets anywhere in the box. After the passes, ``reports/eco_check_new.txt`` lists every violation at a rerouted net that the 1.0 layout does not have at the same place, whether or not a held net is in it.
-
-``eco/eco_finish.tcl`` reads the last DEF, requires every net that was not routed to keep its 1.0 wire, and writes the routed database. Faults that the last check still finds go to sign-off, which judges them.
-
-The 1.0 final stage (``flow/final.tcl``) then adds fill and writes the netlist, DEF, SPEF and picture into ``build/eco/flow``, and the GDS follows as in the flow.
-
-Every input of the ECO (the 1.0 database, the patches, the patched sources, the scripts and their settings) is stamped by content, so an ECO iteration starts from the saved 1.0 database and reruns only the steps whose inputs changed.
+``eco/eco_finish.tcl`` reads the last DEF, requires every net that was not rerouted to keep its released wire, and writes the routed database. The release's final stage (``flow/final.tcl``) adds fill and writes the netlist, DEF, SPEF and picture into ``build/eco/flow``, and the GDS follows as in the flow. Every input of the ECO is stamped by content, so an iteration starts from the saved released database and reruns only the steps whose inputs changed.
 
 Checks
 ------
 
-``signoff/cozad_ntt_eco.toml`` includes the same locked limits as release 1.0 and adds a ``[frozen]`` table against the 1.0 final database. Ports, pins, pin order, outline, placement and the clock tree are kept. ``except`` names the two new scan flops, which the clock-tree check counts as new sinks, and the 13 removed 1.0 gates, which the placement check counts, each group with its reason. The frozen checks report no other change of the patch. Its own goals are no 1.0 cell moved, at most 100 cells added (fill aside) and at most 1,000 nets rerouted. ``equiv`` compares the ECO's final netlist with the patched synthesized netlist, and ``rtl`` with the patched RTL. The bench, mutants and coverage run on the patched RTL and testbench. The project's own checks (scan shift through every chain, layout targets, register sites, the four-state simulation) run on the ECO's layout and the patched RTL as they do for release 1.0.
+``make eco-signoff`` runs the sign-off command with the ECO's configuration, then the register-site check, the four-state simulation of the patched RTL, and the scan shift and layout-target checks on the ECO's layout. Because ``design`` names the patched copy, the bench, mutants and coverage run on the patched RTL and testbench, ``rtl`` compares the ECO's final netlist with the patched RTL, and ``equiv`` compares it with the patched synthesized netlist. ``make unit`` runs the unit benches on the copy with ``UNIT_RTL`` and ``UNIT_TB`` set to ``build/eco/src/rtl`` and ``build/eco/src/tb``. The checkout must then be on ``PYTHONPATH``, because the copy holds no ``model/``, and ``ENGINE_OUT`` and ``KECCAK_OUT`` must name output folders, because the engine and Keccak scripts otherwise write inside the copy.
 
-Timing
-------
+The ``[frozen]`` table starts from the released final database (``build/flow/6_final.odb``) and keeps the ports, pins, pin order, outline, placement and clock tree. Its ``except`` list names, group by group with a reason, the cells that the frozen checks report as changed. These are the new scan flops, which the clock-tree check counts as new sinks, and the removed released gates, which the placement check counts. The goals bound the cells moved, which must be 0, the cells added and the nets rerouted.
 
-The new paths are short. ``ctrl_mask_q`` to ``recovered_line_q`` is one AND gate and a wire from the AXI registers in the south tier to the sequencer, and the read-data cones are a few gates deep. The ECO must keep setup and hold positive in both modes at SS, TT and FF. Only new cells may be resized or buffered, since a resized 1.0 cell could move or change the frozen placement.
+The ECO must keep setup and hold positive in both modes at SS, TT and FF. Only new cells may be resized or buffered, since a resized released cell could move or change the frozen placement.
 
-What the ECO does not change
-----------------------------
+Metal-only ECOs
+---------------
 
-The ports, pin shapes and order, outline, power grid, macro and register placement, the clock-tree buffers and every 1.0 register other than the two read-data bits keep their 1.0 form. Two chains grow by one flop each (the integration notes give the lengths). The timing views and abstract of the hand-off package are written again from the ECO's database.
+Release 2.0 carries groups of spare cells for fixes in metal and vias alone (Cozad-NTT design specification, Spare cells), and the integration notes give the table of groups. A metal-only ECO adds, moves and resizes no cell. Each cell that the change needs is taken from a free spare of the same cell type in a group near its drivers and loads, and its inputs are moved from the group's tie nets to the new nets. A new register takes a group's SDFHx1, which is clocked by ``clk`` and is on no scan chain.
+
+The scripts cannot yet make such an ECO. ``eco/eco_change.tcl`` creates and places every cell of the edit list, so a metal-only change needs each added cell mapped onto a spare of the same cell type, and no script does that mapping. ``eco/eco_netlist.py`` copies the cones in the cells that synthesis chose, which need not be in the spare mix, and it makes every new register a scan flop stitched into a chain.
+
+Release 1.1
+-----------
+
+Release 1.1 (commit b742a29) made interface revision 2 (``CTRL`` bit 1 ``mask_recovered`` and ``ID`` 0x435A4E02) as an ECO with these scripts on the layout of release 1.0, and was signed off in run r9. Its five changed endpoints were the new registers ``u_axi.ctrl_mask_q`` and ``u_seq.recovered_line_q``, the read-data registers ``u_axi.r_data_q[0]`` and ``u_axi.r_data_q[1]``, and the ``mc_error_recovered`` port. The ECO added 27 cells, removed 13 and rerouted 184 nets, the corner pass lengthened 15 of their line ends, and every other net kept its 1.0 wire. ``make signoff`` on a clean clone of that commit builds release 1.0 and then the ECO. Release 2.0 holds revision 2 in its RTL and is built by the flow, so the patches, endpoint list and exceptions of release 1.1 do not apply to it.

@@ -3,7 +3,7 @@ Cozad-NTT interface
 
 Cozad-NTT computes number-theoretic transforms, polynomial multiplies and SHAKE hashes for ML-KEM (FIPS 203) and ML-DSA (FIPS 204). The core sends commands and data on a 128-bit stream and receives results on another. Software on the coprocessor's control bus reads status and error records and injects errors over a 32-bit AXI4-Lite port. Three lines report completion and errors to the core's machine-check logic. The block also carries the L2 neighbor's store bus from its west edge to its east edge.
 
-This document specifies what is seen at the ports and registers of interface revision 2, which release 1.1 implements. Internal structure is in the design specification. The changes from revision 1 (release 1.0) are listed under Revisions at the end.
+This document specifies what is seen at the ports and registers of interface revision 2, which releases 1.1 and 2.0 implement. Internal structure is in the design specification. Revision 1, implemented by release 1.0, differs only in ``CTRL`` bit 1 and the ``ID`` value, as described under Revisions at the end.
 
 Ports
 -----
@@ -401,17 +401,21 @@ Revisions
 .. list-table::
    :header-rows: 1
 
-   * - Revision
-     - Release
+   * - Release
+     - Revision
      - ``ID``
      - Changes
-   * - 1
-     - 1.0
+   * - 1.0
+     - 1
      - 0x435A4E01
      - first release
-   * - 2
-     - 1.1
+   * - 1.1
+     - 2
      - 0x435A4E02
-     - ``CTRL`` bit 1 ``mask_recovered`` added (RW, reset 0); in revision 1 the bit reads 0 and ignores writes, and every recovered error pulses ``mc_error_recovered``
+     - ``CTRL`` bit 1 ``mask_recovered`` added (RW, reset 0), made as an ECO on the layout of release 1.0
+   * - 2.0
+     - 2
+     - 0x435A4E02
+     - no interface change, with revision 2 built into the RTL
 
-Nothing else changes between the revisions: the ports, commands, other registers, resets, modes and scan chains are the same, apart from the length of the two chains that take the new registers (see the integration notes).
+In revision 1, ``CTRL`` bit 1 reads 0 and ignores writes, and every recovered error pulses ``mc_error_recovered``. Nothing else differs between the revisions. The ports, commands, other registers, resets, modes and the 16 scan chains are the same. The length of each chain differs between releases and is given in the integration notes.

@@ -76,9 +76,11 @@ Runs
    * - ``+test=illegal``
      - 6,700
      - Every kind of illegal command, including each way an NTT or INTT breaks its slot rule for both moduli and every hash command but HASH_INIT after SAMPLE, LOAD lanes out of range for both moduli, the whole ``ERR_LOG`` entry of each, and legal transforms with the slot layouts that the other modulus forbids
-   * - ``+test=thru``
-     - 700
-     - The through bus with random data while a transform runs and through each reset
+   * - ``+test=mask,thru``
+     - 5,300
+     - ``CTRL`` reset and fields with ``pause`` beside ``mask_recovered``, once residue and parity injections in a PMUL with the bit clear and set, with one pulse at its edge or none and the same ``EVENTS``, ``ERR_LOG``, ``INJECT`` and ``RECOVERED_COUNT`` either way, ``EVENTS`` read around the edge of a suppressed pulse, 14 writes that set or clear the bit, raced so that the pulse falls from 3 edges before E to 3 after, each position counted in each direction and at both ``axi_clk`` phases of the pulse, pulses back after a clearing write, an UNLOAD read again with the bit clear and set, an every-access injection with the bit set still fatal, ``rst_n`` clearing the bit and ``s_axi_aresetn`` alone keeping it. Then the through bus with random data while a transform runs and through each reset
+
+The sign-off command takes at most twelve runs from the bench list, so the mask run and the through-bus run share one entry, and the bench runs the tests named in ``+test=`` one after the other. A trailing comma is accepted. E is the edge at which ``s_axi_bvalid`` is first high with the response of a write that changes ``mask_recovered`` (Cozad-NTT interface, Registers).
 
 The run ``workload`` prints ``FIGURE cycles``, the cycles from its first accepted command to its last ``mc_done``. Every run that completes an NTT or INTT without a recovered error prints ``FIGURE ntt_cycles``, the longest such transform from the acceptance of its command beat to its ``mc_done``.
 
@@ -109,30 +111,27 @@ Exact timing checks
    * - Pause write
      - The ready run offers a command beat in every cycle and takes the edge at which ``s_axi_bvalid`` is first high with each response. After the setting write, the last command beat must be accepted at the last edge before that edge at which the unit is free, at either ``axi_clk`` phase, and none may follow until the clearing write's response. The first one after it must be accepted exactly at the edge after the one at which that response is first high. The unit completes its last command exactly at the first of these edges in some trials. The axi run checks the setting write against the same edge with commands at both phases and with the response held back
 
-Revision 2
-~~~~~~~~~~
+Recovered-error mask
+~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 is verified on the sources with the patches in ``eco/`` applied (``make eco-src``, in ``build/eco/src``). ``eco/tb.patch`` changes the bench for interface revision 2: ``ID`` reads 0x435A4E02, ``CTRL`` has the fields 0x3, and every existing check of ``CTRL`` (reset value, read-back, byte strobes, aliased addresses, a read and a write on one edge, input noise) covers bit 1. The command's bench allows twelve runs, so ``eco/design.patch`` renames the run ``+test=thru`` to ``+test=mask,thru``, and the patched bench runs the named tests in turn. The reference model takes a revision (``Unit(revision=2)`` by default), and its recovered events say whether ``mc_error_recovered`` pulses.
+The bench checks interface revision 2. ``ID`` must read 0x435A4E02, ``CTRL`` has the fields 0x3, and every check of ``CTRL`` (reset value, read-back, byte strobes, aliased addresses, a read and a write on one edge, input noise) covers bit 1 as well as ``pause``. The mask run checks the effect of ``mask_recovered`` on ``mc_error_recovered``. The bench counts the pulses that the mask suppressed, so its check of ``RECOVERED_COUNT`` against the pulses at the port still holds. The reference model takes the interface revision (``Unit(revision=2)`` by default), and its recovered events say whether ``mc_error_recovered`` pulses.
 
-.. list-table::
-   :header-rows: 1
+The bench was run once on the revision 1 RTL of release 1.0 and failed every run, the first on ``register 000 reads 435a4e01, expected 435a4e02``, and the mask run with 48 failures such as ``register 004 reads 00000000, expected 00000002`` and ``UNLOAD read again with mask_recovered 1: 1 pulses``.
 
-   * - Run
-     - Cycles
-     - Covers
-   * - ``+test=mask,thru``
-     - 5,300
-     - ``CTRL`` reset and fields with ``pause`` beside ``mask_recovered``; once residue and parity injections in a PMUL with the bit clear and set, with one pulse at its edge or none, and the same ``EVENTS``, ``ERR_LOG``, ``INJECT`` and ``RECOVERED_COUNT`` either way; ``EVENTS`` read around the edge of a suppressed pulse; 14 writes that set or clear the bit, raced so that the pulse falls from 3 edges before E to 3 after, each position counted in each direction and at both ``axi_clk`` phases of the pulse; pulses back after a clearing write; an UNLOAD read again with the bit clear and set; an every-access injection with the bit set still fatal; ``rst_n`` clears the bit and ``s_axi_aresetn`` alone keeps it; then the through-bus run
+The mask run has three weaknesses. The interface gives no recovery latency, so the bench learns the pulse's edge from a run with the bit clear, and a uniform shift of every pulse would go unseen. The bench knows from the bank map, not from the interface, which banks the PMUL of slots 0 and 3 and the UNLOAD of slot 0 read. E falls on one phase of ``axi_clk`` only, because the response changes only at ``axi_clk`` edges, so the two phases are covered through the pulse's edge instead.
 
-The bench counts the pulses that the mask suppressed, so its check of ``RECOVERED_COUNT`` against the pulses at the port still holds. With the 1.0 RTL under the patched bench every run fails, the first on ``register 000 reads 435a4e01, expected 435a4e02``, and the mask run with 48 failures such as ``register 004 reads 00000000, expected 00000002`` and ``UNLOAD read again with mask_recovered 1: 1 pulses``.
+The latest figures for this bench are from the sign-off of release 1.1 in run r9 (the same as in run r8). Release 1.1 was verified on copies of the sources patched for revision 2, and those copies hold the same RTL and bench as ``rtl/`` and ``tb/`` now. All 12 runs passed on the RTL, and all 24 gate-level items on the synthesized and final netlists of the release 1.1 ECO. Coverage was 100% of lines and 99.7% of branches, and 96.7% of the mutants were caught, the control mutants all caught. The one survivor was mutant 20 (see Surviving mutants), in logic that revision 2 does not change. The draw held one mutant of the revision 2 logic, mutant 103 (``recovered_d & ~ctrl_mask_recovered`` stuck at 0), which the mask run caught.
 
-Weaknesses of the mask run: the interface gives no recovery latency, so the bench learns the pulse's edge from a run with the bit clear and a uniform shift of every pulse would go unseen; the bench knows from the bank map, not the interface, which banks the PMUL of slots 0 and 3 and the UNLOAD of slot 0 read; and E falls on one phase of ``axi_clk`` only, as the response changes only at ``axi_clk`` edges, so both phases are covered by the pulse's edge. A trailing comma in ``+test=`` is accepted.
+``make ci`` runs the bench, mutants and coverage on ``rtl/`` and ``tb/`` (``make bench-ci``), the unit benches with their self-test, and the four-state check.
 
-In runs r8 and r9 the sign-off of the ECO ran the patched bench on the patched RTL and on both netlists (12 of 12 runs, 24 of 24 gate-level items), with 100% of lines and 99.7% of branches covered and 96.7% of the mutants caught, the control mutants all caught. Its one survivor is mutant 20 below, in 1.0 logic. The draw held one mutant of the new logic, mutant 103 (``recovered_d & ~ctrl_mask_recovered`` stuck at 0), which the mask run caught. ``make ci`` runs the same groups on the patched sources, the unit benches on them with the self-test below, and the four-state check of the patched RTL.
+Unit benches
+~~~~~~~~~~~~
 
-``eco/unit.patch`` changes two unit benches for revision 2, and ``make eco-unit`` runs every bench of ``make unit`` on the rtl and tb folders of ``build/eco/src``. The register bench ``tb/unit/axi_regs_unit_tb.sv`` expects ``ID`` 0x435A4E02 and connects the new ``ctrl_mask_recovered`` output of ``axi_regs``. It checks ``mask_recovered`` wherever it checks ``pause``, which covers the reset value at the register and at the output, read-back of each bit alone and of both, ones written outside the fields, writes without byte lane 0 and at aliased addresses, both orders of address and data, a read and a write on one edge, the response ready modes, ``s_axi_aresetn`` alone keeping the bit and ``rst_n`` clearing it, also when a write is in flight. A recovered event with the bit set must still set ``EVENTS`` bit 1, count in ``RECOVERED_COUNT`` and be logged, and ``STATUS`` must not report a pause. The engine smoke bench ``tb/unit/engine_smoke_tb.sv`` runs a PMUL with a once residue injection in butterfly 0, first with the bit set and then with it clear. It requires no pulse of ``mc_error_recovered`` and then exactly one, and in both cases ``EVENTS`` 0x3, ``RECOVERED_COUNT`` one higher, ``ERR_LOG`` 0x81500000 and the correct product. An every-access parity injection must still end its PMUL as fatal with the bit set, and ``CTRL`` must read 0 after ``rst_n``. The edge rule around E is tested by the top-level bench only.
+``make unit`` runs the unit benches on ``rtl/`` and ``tb/``, and two of them check revision 2. The register bench ``tb/unit/axi_regs_unit_tb.sv`` expects ``ID`` 0x435A4E02 and connects the ``ctrl_mask_recovered`` output of ``axi_regs``. It checks ``mask_recovered`` wherever it checks ``pause``, which covers the reset value at the register and at the output, read-back of each bit alone and of both, ones written outside the fields, writes without byte lane 0 and at aliased addresses, both orders of address and data, a read and a write on one edge, the response ready modes, and ``s_axi_aresetn`` alone keeping the bit while ``rst_n`` clears it, also with a write in flight. A recovered event with the bit set must still set ``EVENTS`` bit 1, count in ``RECOVERED_COUNT`` and be logged, and ``STATUS`` must not report a pause. The engine smoke bench ``tb/unit/engine_smoke_tb.sv`` runs a PMUL with a once residue injection in butterfly 0, first with the bit set and then with it clear. It requires no pulse of ``mc_error_recovered`` and then exactly one, and in both cases ``EVENTS`` 0x3, ``RECOVERED_COUNT`` one higher, ``ERR_LOG`` 0x81500000 and the correct product. An every-access parity injection must still end its PMUL as fatal with the bit set, and ``CTRL`` must read 0 after ``rst_n``.
 
-The patched benches were run once against the following bad inputs, and each failed. ``make eco-unit-selftest`` repeats the first two rows on every run of ``make ci`` in about one second.
+The unit benches leave the edge rule around E to the top-level bench, and the engine bench injects a residue error in one butterfly only.
+
+Each bench failed on the bad inputs below when the benches were brought to revision 2 in release 1.1, on the sources that ``rtl/`` now holds. ``make unit-selftest`` repeats the first two rows on every run of ``make ci`` in about one second, and requires the register bench to fail on each.
 
 .. list-table::
    :header-rows: 1
@@ -140,32 +139,32 @@ The patched benches were run once against the following bad inputs, and each fai
    * - Bad input
      - Bench
      - Result
-   * - Patched ``axi_regs.sv`` with the revision 1 ``ID``
+   * - ``axi_regs.sv`` with the revision 1 ``ID``
      - Register
      - 11 failures, the first ``read 000 gave 435a4e01/00, expected 435a4e02/00``
-   * - Patched ``axi_regs.sv`` writing ``mask_recovered`` without its strobe
+   * - ``axi_regs.sv`` writing ``mask_recovered`` without its byte strobe
      - Register
      - 3 failures, the first ``read 004 gave 00000001/00, expected 00000003/00``
-   * - Patched ``axi_regs.sv`` reading ``CTRL`` without bit 1
+   * - ``axi_regs.sv`` reading ``CTRL`` without bit 1
      - Register
      - 27 failures, the first ``read 004 gave 00000000/00, expected 00000002/00``
-   * - Patched ``axi_regs.sv`` without the reset of ``mask_recovered``
+   * - ``axi_regs.sv`` without the reset of ``mask_recovered``
      - Register
      - 34 failures, the first ``read 004 gave 0000000X/00, expected 00000000/00``
-   * - 1.0 ``rtl/axi_regs.sv``
+   * - ``axi_regs.sv`` of release 1.0
      - Register
-     - No elaboration, as ``ctrl_mask_recovered`` is not a port of the 1.0 module
-   * - Patched ``seq.sv`` with the mask gate removed (``recovered_line_q <= recovered_d``)
+     - No elaboration, as ``ctrl_mask_recovered`` is not a port of the release 1.0 module
+   * - ``seq.sv`` with the mask gate removed (``recovered_line_q <= recovered_d``)
      - Engine
      - 1 failure, ``residue in PMUL, mask_recovered set: 1 recovered pulses``
-   * - Patched ``seq.sv`` with ``EVENTS`` and ``RECOVERED_COUNT`` fed from the gated pulse
+   * - ``seq.sv`` with ``EVENTS`` and ``RECOVERED_COUNT`` fed from the gated pulse
      - Engine
      - 2 failures, ``EVENTS: read 00000001, expected 00000003`` and ``RECOVERED_COUNT: read 00000006, expected 00000007``
-   * - 1.0 RTL
+   * - RTL of release 1.0
      - Engine
      - 3 failures, ``ID: read 435a4e01, expected 435a4e02``, ``CTRL: read 00000000, expected 00000002`` and ``1 recovered pulses``
 
-On the patched sources the register bench passes 18,657 checks and the engine smoke bench 291, and every other unit bench passes as on 1.0. The iverilog benches of ``make unit`` (register, L2 pass-through and bank model) are piped through ``tail``, and in release 1.0 a failure of theirs did not fail make. They now run with ``pipefail``. Each was then run once on a broken copy (an ``ID`` of 0x435A4E03, the second L2 rank loaded from the port, the bank model writing unmasked data), and each target failed, while the same targets on the sources passed.
+In release 1.1 the register bench passed 18,657 checks and the engine smoke bench 291 on these sources, and every other unit bench passed as it did on release 1.0. The iverilog benches of ``make unit`` (register, L2 pass-through and bank model) are piped through ``tail`` and run with ``pipefail``, so a failure of theirs fails make, which in release 1.0 it did not. Each was run once on a broken copy (an ``ID`` of 0x435A4E03, the second L2 rank loaded from the port, the bank model writing unmasked data), and each target failed, while the same targets on the sources passed.
 
 Readings of the interface
 -------------------------

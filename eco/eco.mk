@@ -1,16 +1,18 @@
-# release 1.1: interface revision 2 as an ECO on the 1.0 database. the patches in eco/ apply to a copy of the
-# sources, and eco/eco_netlist.py and eco/eco_change.tcl carry the change into a copy of the 1.0 layout
+# an ECO on the released database (doc/eco.rst). its patches in eco/ apply to a copy of the sources, and
+# eco/eco_netlist.py and eco/eco_change.tcl carry the change into a copy of the released layout. the ECO brings
+# its patches, its endpoint list and its sign-off configuration; release 2.0 has none
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_SYNTH := $(ECO_DIR)/synth
 ECO_BUILD := $(ECO_DIR)/flow
 ECO_STAMPS := $(ECO_DIR)/stamps
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_CONFIG := signoff/cozad_ntt_eco.toml
+ECO_CONFIG ?= signoff/cozad_ntt_eco.toml
+ECO_ENDPOINTS ?= eco/endpoints.txt
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 ECO_SOURCES = $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/unit/*)) design.json
 
-.PHONY: eco-src eco-synth eco-bench eco-bench-ci eco-unit eco-unit-selftest
+.PHONY: eco-src eco-synth
 
 $(ECO_STAMPS)/src.hash: FORCE
 	$(call stamp,$(ECO_SOURCES) $(ECO_PATCHES) eco/eco.mk,)
@@ -36,52 +38,20 @@ $(ECO_SYNTH)/1_synth.v: $(ECO_STAMPS)/synth.hash
 
 eco-synth: $(ECO_SYNTH)/1_synth.v
 
-eco-bench: eco-src
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco-bench
-
-eco-bench-ci: eco-src
-	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/eco-bench-ci
-
-# the unit benches on the patched copy. the copy holds no model/, so the vector scripts import it from the checkout
-ECO_UNIT := $(ECO_DIR)/unit
-
-eco-unit: eco-src
-	@PYTHONPATH=$(CURDIR) ENGINE_OUT=$(abspath $(ECO_UNIT)/engine) KECCAK_OUT=$(abspath $(ECO_UNIT)/keccak) \
-	  $(MAKE) --no-print-directory unit UNIT=$(ECO_UNIT) UNIT_RTL=$(ECO_SRC)/rtl UNIT_TB=$(ECO_SRC)/tb \
-	  THREADS=$(THREADS)
-
-# the patched axi bench must fail on a copy of the patched axi_regs.sv with the revision 1 ID, and on one that
-# writes mask_recovered without its byte strobe
-eco-unit-selftest: eco-src
-	@rm -rf $(ECO_UNIT)/selftest && mkdir -p $(ECO_UNIT)/selftest
-	@sed "s/32'h435A_4E02/32'h435A_4E01/" $(ECO_SRC)/rtl/axi_regs.sv > $(ECO_UNIT)/selftest/axi_id.sv
-	@sed "/ctrl_mask_next = 1'b0;/{n;s/ && w_strb_q\[0\])/)/}" $(ECO_SRC)/rtl/axi_regs.sv > $(ECO_UNIT)/selftest/axi_strobe.sv
-	@for fault in id strobe; do \
-	  if cmp -s $(ECO_SRC)/rtl/axi_regs.sv $(ECO_UNIT)/selftest/axi_$$fault.sv; then echo "no place for the $$fault fault"; exit 1; fi; \
-	  iverilog -g2012 -Wno-timescale -s axi_regs_unit_tb -o $(ECO_UNIT)/selftest/axi_$$fault.vvp \
-	    $(ECO_SRC)/tb/unit/axi_regs_unit_tb.sv $(addprefix $(ECO_SRC)/rtl/,clk_rst.sv clock_gate.sv reset_sync.sv) \
-	    $(ECO_UNIT)/selftest/axi_$$fault.sv $(ICG_MODEL) 2> $(ECO_UNIT)/selftest/axi_$$fault.build.log || exit 1; \
-	  if vvp -n $(ECO_UNIT)/selftest/axi_$$fault.vvp > $(ECO_UNIT)/selftest/axi_$$fault.log 2>&1; then \
-	    echo "the patched axi bench passed the $$fault fault"; exit 1; fi; \
-	done
-	@grep -m1 "^FAIL .*read 000 gave 435a4e01" $(ECO_UNIT)/selftest/axi_id.log | sed 's/^/revision 1 ID: /' | grep .
-	@grep -m1 "^FAIL .*byte strobes: read 004" $(ECO_UNIT)/selftest/axi_strobe.log \
-	  | sed 's/^/mask_recovered without its strobe: /' | grep .
-
 # both netlists as yosys json, for eco/eco_netlist.py
 ECO_LIBERTY = $(sort $(wildcard $(FLOW_BUILD)/lib/*.lib)) $(MACRO_LIB)
 ECO_JSON = yosys -q -p "$(foreach lib,$(ECO_LIBERTY),read_liberty -lib $(lib);) read_verilog $(1); hierarchy -top $(DESIGN_NAME); write_json $(2)"
 
 $(ECO_STAMPS)/netlist.hash: $(FLOW_BUILD)/6_final.odb $(ECO_SYNTH)/1_synth.v FORCE
 	$(call stamp,$(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.def $(ECO_SYNTH)/1_synth.v $(FLOW_BUILD)/lib/done \
-	  eco/eco_netlist.py eco/endpoints.txt,)
+	  eco/eco_netlist.py $(ECO_ENDPOINTS),)
 $(ECO_BUILD)/edits.json: $(ECO_STAMPS)/netlist.hash
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	@echo "eco netlist: $(ECO_BUILD)/logs/eco_netlist.log"
 	@$(call ECO_JSON,$(FLOW_BUILD)/6_final.v,$(ECO_BUILD)/released.json)
 	@$(call ECO_JSON,$(ECO_SYNTH)/1_synth.v,$(ECO_BUILD)/patched.json)
 	@$(PYTHON) eco/eco_netlist.py --old $(ECO_BUILD)/released.json --new $(ECO_BUILD)/patched.json \
-	  --def $(FLOW_BUILD)/6_final.def --liberty $(wildcard $(FLOW_BUILD)/lib/*.lib) --endpoints eco/endpoints.txt \
+	  --def $(FLOW_BUILD)/6_final.def --liberty $(wildcard $(FLOW_BUILD)/lib/*.lib) --endpoints $(ECO_ENDPOINTS) \
 	  --out $@ > $(ECO_BUILD)/logs/eco_netlist.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/eco_netlist.log; exit 1; }
 	@grep "^changed\|^  \|^new register\|^added_cells" $(ECO_BUILD)/logs/eco_netlist.log
 
@@ -193,10 +163,7 @@ eco: eco-layout
 ECO_SIGNOFF_OUT ?= build/signoff/eco
 ECO_SIGNOFF_ARGS ?=
 
-.PHONY: eco-signoff eco-xcheck
-
-eco-xcheck: eco-src
-	@XCHECK_OUT=$(ECO_DIR)/xcheck bash scripts/sim_x_check.sh $(ECO_SRC)/rtl
+.PHONY: eco-signoff
 
 eco-signoff: eco-layout eco-synth
 	@failed=0; \
@@ -204,6 +171,6 @@ eco-signoff: eco-layout eco-synth
 	$(OPENROAD_PYTHON) scripts/check_register_sites.py $(FLOW_BUILD)/3_1_registers.odb $(ECO_BUILD)/6_final.odb \
 	  > $(ECO_BUILD)/logs/final_register_sites.log 2>&1 || failed=1; \
 	tail -2 $(ECO_BUILD)/logs/final_register_sites.log; \
-	$(MAKE) --no-print-directory eco-xcheck || failed=1; \
+	XCHECK_OUT=$(ECO_DIR)/xcheck bash scripts/sim_x_check.sh $(ECO_SRC)/rtl || failed=1; \
 	$(MAKE) --no-print-directory signoff-scripts FINAL=$(ECO_BUILD)/6_final CHECKS=$(ECO_DIR)/checks || failed=1; \
 	exit $$failed

@@ -27,7 +27,7 @@ DONE_COUNT = 0x018
 RECOVERED_COUNT = 0x01C
 LAST_CYCLES = 0x020
 
-# interface revisions: release 1.0 implements revision 1 and release 1.1 revision 2, which adds CTRL bit 1
+# interface revisions: release 1.0 implements revision 1, releases 1.1 and 2.0 revision 2, which adds CTRL bit 1
 REVISION = 2
 ID_VALUES = {1: 0x435A4E01, 2: 0x435A4E02}
 CTRL_BITS = {1: 0x1, 2: 0x3}

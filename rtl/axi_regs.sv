@@ -26,6 +26,7 @@ module axi_regs (
 
   output logic        ctrl_pause,
   output logic        ctrl_pause_next,
+  output logic        ctrl_mask_recovered,
   output logic [1:0]  inject_kind,
   output logic        inject_every,
   output logic [1:0]  inject_bfu,
@@ -56,7 +57,7 @@ module axi_regs (
   localparam logic [9:0]  WORD_DONE_COUNT = 10'd6;
   localparam logic [9:0]  WORD_RECOVERED_COUNT = 10'd7;
   localparam logic [9:0]  WORD_LAST_CYCLES = 10'd8;
-  localparam logic [31:0] ID_VALUE = 32'h435A_4E01;
+  localparam logic [31:0] ID_VALUE = 32'h435A_4E02;
   localparam logic [1:0]  RESP_OKAY = 2'b00;
   localparam logic [1:0]  RESP_SLVERR = 2'b10;
 
@@ -94,6 +95,8 @@ module axi_regs (
   logic        read_error;
 
   logic        ctrl_pause_q;
+  logic        ctrl_mask_q;
+  logic        ctrl_mask_next;
   logic [2:0]  events_q;
   logic [2:0]  events_clear;
   logic [2:0]  events_set;
@@ -265,7 +268,7 @@ module axi_regs (
       WORD_ID:
         read_data = ID_VALUE;
       WORD_CTRL:
-        read_data = {31'd0, ctrl_pause_q};
+        read_data = {30'd0, ctrl_mask_q, ctrl_pause_q};
       WORD_STATUS:
         read_data = {28'd0, ctrl_pause_q && status_idle, status_hash_output, status_fatal, status_busy};
       WORD_EVENTS:
@@ -302,6 +305,20 @@ module axi_regs (
     ctrl_pause_q <= ctrl_pause_next;
 
   assign ctrl_pause = ctrl_pause_q;
+
+  always_comb begin
+    if (rst_core)
+      ctrl_mask_next = 1'b0;
+    else if (write_strobe && write_ctrl && w_strb_q[0])
+      ctrl_mask_next = w_data_q[1];
+    else
+      ctrl_mask_next = ctrl_mask_q;
+  end
+
+  always_ff @(posedge clk)
+    ctrl_mask_q <= ctrl_mask_next;
+
+  assign ctrl_mask_recovered = ctrl_mask_q;
 
   // events, set wins over clear
   assign events_set = {event_fatal, event_recovered, event_done};

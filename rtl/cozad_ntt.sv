@@ -47,6 +47,7 @@ module cozad_ntt (
   // registers
   logic         ctrl_pause;
   logic         ctrl_pause_next;
+  logic         ctrl_mask_recovered;
   logic [1:0]   inject_kind;
   logic         inject_every;
   logic [1:0]   inject_bfu;
@@ -201,6 +202,7 @@ module cozad_ntt (
     .clk                (clk),
     .rst                (rst_core),
     .ctrl_pause         (ctrl_pause),
+    .ctrl_mask_recovered (ctrl_mask_recovered),
     .inject_kind        (inject_kind),
     .inject_every       (inject_every),
     .inject_bfu         (inject_bfu),
@@ -429,6 +431,7 @@ module cozad_ntt (
     .s_axi_rresp        (s_axi_rresp),
     .ctrl_pause         (ctrl_pause),
     .ctrl_pause_next    (ctrl_pause_next),
+    .ctrl_mask_recovered (ctrl_mask_recovered),
     .inject_kind        (inject_kind),
     .inject_every       (inject_every),
     .inject_bfu         (inject_bfu),

@@ -2,6 +2,7 @@ module seq (
   input  logic         clk,
   input  logic         rst,
   input  logic         ctrl_pause,
+  input  logic         ctrl_mask_recovered,
   input  logic [1:0]   inject_kind,
   input  logic         inject_every,
   input  logic [1:0]   inject_bfu,
@@ -250,6 +251,7 @@ module seq (
   logic         done_q;
   logic         recovered_d;
   logic         recovered_q;
+  logic         recovered_line_q;
   logic         fatal_d;
   logic         fatal_q;
   logic         fatal_event_q;
@@ -857,6 +859,7 @@ module seq (
       hash_wide_q <= 1'b0;
       done_q <= 1'b0;
       recovered_q <= 1'b0;
+      recovered_line_q <= 1'b0;
       fatal_q <= 1'b0;
       fatal_event_q <= 1'b0;
       init_q <= 1'b0;
@@ -871,6 +874,7 @@ module seq (
       issue_done_q <= issue_done_d;
       done_q <= done_d;
       recovered_q <= recovered_d;
+      recovered_line_q <= recovered_d & ~ctrl_mask_recovered;
       fatal_q <= fatal_q | fatal_d;
       fatal_event_q <= fatal_d & ~fatal_q;
       init_q <= init_d;
@@ -967,7 +971,7 @@ module seq (
 
   // status, events and error record
   assign mc_done = done_q & ~rst;
-  assign mc_error_recovered = recovered_q & ~rst;
+  assign mc_error_recovered = recovered_line_q & ~rst;
   assign mc_error_fatal = fatal_q & ~rst;
   assign status_busy = (state_q != S_IDLE) & (state_q != S_FATAL);
   assign status_idle = (state_q == S_IDLE) | (state_q == S_FATAL);

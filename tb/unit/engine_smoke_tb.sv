@@ -16,6 +16,7 @@ module engine_smoke_tb;
   localparam logic [11:0] ID = 12'h000;
   localparam logic [11:0] CTRL = 12'h004;
   localparam logic [11:0] STATUS = 12'h008;
+  localparam logic [11:0] EVENTS = 12'h00C;
   localparam logic [11:0] ERR_LOG = 12'h010;
   localparam logic [11:0] INJECT = 12'h014;
   localparam logic [11:0] RECOVERED_COUNT = 12'h01C;
@@ -498,6 +499,30 @@ module engine_smoke_tb;
     unload(dst, result, what);
   endtask
 
+  // a once residue injection in a PMUL, recovered with mask_recovered set or clear
+  task automatic recover_masked(input bit mask, input string what);
+    int recovered_before;
+    int cycles;
+    logic [31:0] count;
+    axi_write(CTRL, {30'd0, mask, 1'b0});
+    expect_register(CTRL, {30'd0, mask, 1'b0}, {what, " CTRL"});
+    axi_write(ERR_LOG, 32'd0);
+    axi_write(EVENTS, 32'h7);
+    axi_read(RECOVERED_COUNT, count);
+    axi_write(INJECT, 32'h0000_0001);
+    recovered_before = recovered_pulses;
+    command(PMUL, 0, 0, 1, 4);
+    wait_done(cycles, what);
+    repeat (2) step();
+    check(recovered_pulses == recovered_before + (mask ? 0 : 1),
+          $sformatf("%s: %0d recovered pulses", what, recovered_pulses - recovered_before));
+    expect_register(EVENTS, 32'h3, {what, " EVENTS"});
+    expect_register(RECOVERED_COUNT, count + 32'd1, {what, " RECOVERED_COUNT"});
+    expect_register(ERR_LOG, 32'h8150_0000, {what, " ERR_LOG"});
+    expect_register(INJECT, 32'd0, {what, " INJECT returns to 0"});
+    unload(4, KEM_PMUL, what);
+  endtask
+
   initial begin
     int cycles;
     int recovered_before;
@@ -512,7 +537,8 @@ module engine_smoke_tb;
     rst_n = 1'b1;
     s_axi_aresetn = 1'b1;
     repeat (8) step();
-    expect_register(ID, 32'h435A4E01, "ID");
+    expect_register(ID, 32'h435A4E02, "ID");
+    expect_register(CTRL, 32'd0, "CTRL after reset");
 
     // ML-KEM transforms
     load(0, 0, KEM_A);
@@ -602,7 +628,12 @@ module engine_smoke_tb;
     check(data[31:16] == 16'h8131 && data[15:8] == 8'd7, $sformatf("late injection ERR_LOG %08x", data));
     unload(3, DSA_A_NTT, "NTT q=8380417 with a late injection");
 
-    // every-access injections end the command
+    // mask_recovered
+    recover_masked(1'b1, "residue in PMUL, mask_recovered set");
+    recover_masked(1'b0, "residue in PMUL, mask_recovered clear");
+
+    // every-access injections end the command, also with mask_recovered set
+    axi_write(CTRL, 32'd2);
     axi_write(ERR_LOG, 32'd0);
     axi_write(INJECT, 32'h0000_0106);
     command(PMUL, 0, 0, 1, 4);
@@ -612,6 +643,7 @@ module engine_smoke_tb;
     expect_closed("PMUL fatal");
     reset_core();
     check(mc_error_fatal === 1'b0 && host_in_ready === 1'b1, "reset clears the fatal state");
+    expect_register(CTRL, 32'd0, "rst_n clears mask_recovered");
 
     axi_write(INJECT, 32'h0000_0306);
     received.delete();
