@@ -4,7 +4,7 @@ PYTHON ?= python3
 THREADS ?= 8
 SIGNOFF_CONFIG := signoff/cozad_ntt.toml
 
-.PHONY: all model-test map-proof cases unit unit-bfu unit-rom unit-keccak unit-axi unit-l2 unit-bank unit-engine xcheck xcheck-selftest bench bench-ci mutants coverage early ci ci-tests signoff
+.PHONY: all model-test map-proof cases unit unit-selftest unit-bfu unit-rom unit-keccak unit-axi unit-l2 unit-bank unit-engine xcheck xcheck-selftest bench bench-ci mutants coverage early ci ci-tests signoff
 
 all: ci
 
@@ -43,7 +43,7 @@ ci:
 
 .NOTPARALLEL: ci-tests
 ci-tests: override THREADS = $(CI_TEST_THREADS)
-ci-tests: model-test map-proof cases unit xcheck xcheck-selftest bench-ci eco-bench-ci eco-unit eco-unit-selftest eco-xcheck
+ci-tests: model-test map-proof cases unit unit-selftest xcheck xcheck-selftest bench-ci
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
@@ -81,6 +81,24 @@ unit-axi:
 	  $(UNIT_RTL)/clk_rst.sv $(UNIT_RTL)/clock_gate.sv $(UNIT_RTL)/reset_sync.sv $(UNIT_RTL)/axi_regs.sv $(ICG_MODEL) 2> $(UNIT)/axi.log
 	set -o pipefail; vvp -n $(UNIT)/axi.vvp | tail -3
 
+# the axi bench must fail on a copy of axi_regs.sv with the revision 1 ID, and on one that writes
+# mask_recovered without its byte strobe
+unit-selftest:
+	@rm -rf $(UNIT)/selftest && mkdir -p $(UNIT)/selftest
+	@sed "s/32'h435A_4E02/32'h435A_4E01/" $(UNIT_RTL)/axi_regs.sv > $(UNIT)/selftest/axi_id.sv
+	@sed "/ctrl_mask_next = 1'b0;/{n;s/ && w_strb_q\[0\])/)/}" $(UNIT_RTL)/axi_regs.sv > $(UNIT)/selftest/axi_strobe.sv
+	@for fault in id strobe; do \
+	  if cmp -s $(UNIT_RTL)/axi_regs.sv $(UNIT)/selftest/axi_$$fault.sv; then echo "no place for the $$fault fault"; exit 1; fi; \
+	  iverilog -g2012 -Wno-timescale -s axi_regs_unit_tb -o $(UNIT)/selftest/axi_$$fault.vvp \
+	    $(UNIT_TB)/unit/axi_regs_unit_tb.sv $(addprefix $(UNIT_RTL)/,clk_rst.sv clock_gate.sv reset_sync.sv) \
+	    $(UNIT)/selftest/axi_$$fault.sv $(ICG_MODEL) 2> $(UNIT)/selftest/axi_$$fault.build.log || exit 1; \
+	  if vvp -n $(UNIT)/selftest/axi_$$fault.vvp > $(UNIT)/selftest/axi_$$fault.log 2>&1; then \
+	    echo "the axi bench passed the $$fault fault"; exit 1; fi; \
+	done
+	@grep -m1 "^FAIL .*read 000 gave 435a4e01" $(UNIT)/selftest/axi_id.log | sed 's/^/revision 1 ID: /' | grep .
+	@grep -m1 "^FAIL .*byte strobes: read 004" $(UNIT)/selftest/axi_strobe.log \
+	  | sed 's/^/mask_recovered without its strobe: /' | grep .
+
 unit-l2:
 	@mkdir -p $(UNIT)
 	iverilog -g2012 -s l2_thru_unit_tb -o $(UNIT)/l2.vvp $(UNIT_TB)/unit/l2_thru_unit_tb.sv $(UNIT_RTL)/l2_thru.sv
@@ -117,7 +135,7 @@ CHECKS := build/checks
 
 # every check runs, whatever the others find
 signoff-scripts:
-	@$(MAKE) --no-print-directory -k check-scan-shift check-layout-targets
+	@$(MAKE) --no-print-directory -k check-scan-shift check-layout-targets check-spares
 
 check-scan-shift:
 	$(PYTHON) scripts/scan_shift_sim.py $(FINAL).v --out $(CHECKS)/scan
@@ -127,7 +145,7 @@ check-layout-targets:
 	  exit $${PIPESTATUS[0]}
 
 signoff-scripts-selftest:
-	@$(MAKE) --no-print-directory -k check-scan-shift-selftest check-layout-targets-selftest
+	@$(MAKE) --no-print-directory -k check-scan-shift-selftest check-layout-targets-selftest check-spares-selftest
 
 # one chain cut at its input, and one scan flop with its clock stopped, which only the simulation sees
 check-scan-shift-selftest:
@@ -155,6 +173,36 @@ check-layout-targets-selftest:
 	  > $(CHECKS)/selftest/layout_targets.log 2>&1; then echo "check_layout_targets.py passed impossible targets"; exit 1; fi
 	@grep "^FAIL  " $(CHECKS)/selftest/layout_targets.log | sed 's/^/impossible target: /' | grep .
 	@test $$(grep -c "^FAIL  " $(CHECKS)/selftest/layout_targets.log) -eq 3
+
+# spare cells of the final layout: mix, tie-offs, open outputs, spacing and share (scripts/check_spares.py)
+.PHONY: check-spares check-spares-selftest
+
+check-spares:
+	@mkdir -p $(CHECKS)
+	@$(OPENROAD_PYTHON) scripts/check_spares.py $(FINAL).odb --table $(CHECKS)/spare_groups.csv 2>&1 | grep -v "^\["; \
+	  exit $${PIPESTATUS[0]}
+
+# a missing database, and copies of the final one with a spare NAND2 removed, a spare output on a functional net
+# and a spare input on another group's tie-low net, each of which must fail on its own line alone
+check-spares-selftest:
+	@mkdir -p $(CHECKS)/selftest && rm -f $(CHECKS)/selftest/missing.odb
+	@if $(OPENROAD_PYTHON) scripts/check_spares.py $(CHECKS)/selftest/missing.odb \
+	  > $(CHECKS)/selftest/spares_missing.log 2>&1; then echo "check_spares.py passed a missing database"; exit 1; fi
+	@grep "^FAIL: no database" $(CHECKS)/selftest/spares_missing.log | sed 's/^/missing database: /' | grep .
+	@$(OPENROAD_PYTHON) scripts/spares_selftest.py $(FINAL).odb $(CHECKS)/selftest > $(CHECKS)/selftest/spares_faults.log 2>&1 \
+	  || { grep -v "^\[" $(CHECKS)/selftest/spares_faults.log; exit 1; }
+	@for fault in cell output tie; do \
+	  if $(OPENROAD_PYTHON) scripts/check_spares.py $(CHECKS)/selftest/spares_$$fault.odb \
+	    > $(CHECKS)/selftest/spares_$$fault.log 2>&1; then echo "check_spares.py passed the $$fault fault"; exit 1; fi; \
+	  test $$(grep -c "^FAIL  " $(CHECKS)/selftest/spares_$$fault.log) -eq 1 \
+	    || { echo "check_spares.py gave other failures than the $$fault fault"; exit 1; }; \
+	done
+	@grep "^FAIL  group [0-9]*: NAND2x1_ASAP7_75t_L 2, not 3$$" $(CHECKS)/selftest/spares_cell.log \
+	  | sed 's/^/spare NAND2 removed: /' | grep .
+	@grep "^FAIL  spare_[0-9]*_INVx1_[0-9]*/Y: drives " $(CHECKS)/selftest/spares_output.log \
+	  | sed 's/^/spare output on a functional net: /' | grep .
+	@grep "^FAIL  spare_[0-9]*_NOR2x1_[0-9]*/A: on spare_[0-9]*_low (the tie-low net of group [0-9]*), not the tie-low net" \
+	  $(CHECKS)/selftest/spares_tie.log | sed 's/^/spare input on the tie net of another group: /' | grep .
 
 -include flow/flow.mk
 -include eco/eco.mk
@@ -206,15 +254,15 @@ signoff: flow-gds $(FLOW_BUILD)/power_sources.toml
 	$(MAKE) --no-print-directory xcheck xcheck-selftest || failed=1; \
 	$(MAKE) --no-print-directory signoff-scripts || failed=1; \
 	$(MAKE) --no-print-directory signoff-scripts-selftest || failed=1; \
-	$(MAKE) --no-print-directory eco-signoff || failed=1; \
 	$(MAKE) --no-print-directory handoff || failed=1; \
 	$(MAKE) --no-print-directory handoff-check || failed=1; \
 	$(MAKE) --no-print-directory handoff-check-selftest || failed=1; \
+	$(MAKE) --no-print-directory check-abstract-pins || failed=1; \
+	$(MAKE) --no-print-directory check-abstract-pins-selftest || failed=1; \
 	exit $$failed
 
-# hand-off views for the chip, from the layout of release 1.1 (the ECO); make handoff-1.0 builds the
-# package of release 1.0 from the flow's own layout
-RELEASE_BUILD ?= $(ECO_BUILD)
+# hand-off views for the chip, from the flow's final layout
+RELEASE_BUILD ?= $(FLOW_BUILD)
 VIEWS ?= build/views
 HANDOFF ?= build/handoff
 VIEW_CORNERS = ss tt ff
@@ -227,14 +275,11 @@ VIEW_SESSION = FLOW_BUILD=$(RELEASE_BUILD) HANDOFF=$(HANDOFF) $(OPENROAD) flow/v
 RUN_RECORDS = $(wildcard runs/*.rst runs/figures/*)
 HANDOFF_FILES = $(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .lef .v .spef $(foreach corner,$(VIEW_CORNERS),_$(corner)_late.lib \
   _$(corner)_early.lib) _func.sdc _shift.sdc) \
-  $(HANDOFF)/place_registers.py $(HANDOFF)/integration.rst $(addprefix $(HANDOFF)/,$(RUN_RECORDS))
+  $(HANDOFF)/place_registers.py $(HANDOFF)/integration.rst $(HANDOFF)/spare_groups.csv $(addprefix $(HANDOFF)/,$(RUN_RECORDS))
 
-.PHONY: handoff handoff-1.0 handoff-check handoff-check-selftest
+.PHONY: handoff handoff-check handoff-check-selftest
 
 handoff: $(RELEASE_BUILD)/6_final.gds $(RELEASE_BUILD)/6_final.odb $(HANDOFF)/manifest.sha256
-
-handoff-1.0:
-	@$(MAKE) --no-print-directory handoff RELEASE_BUILD=$(FLOW_BUILD) HANDOFF=build/handoff-1.0 VIEWS=build/views-1.0
 
 # each session takes THREADS, so the views are built one at a time
 .NOTPARALLEL: $(HANDOFF)/manifest.sha256
@@ -305,6 +350,12 @@ $(HANDOFF)/place_registers.py: scripts/place_registers.py
 	@mkdir -p $(@D)
 	cp $< $@
 
+# the spare groups for the chip's ECO team, written by the spare check, which must pass
+$(HANDOFF)/spare_groups.csv: $(RELEASE_BUILD)/6_final.odb scripts/check_spares.py
+	@mkdir -p $(@D) $(VIEWS)/logs
+	@$(OPENROAD_PYTHON) scripts/check_spares.py $< --table $@ > $(VIEWS)/logs/spare_groups.log 2>&1 \
+	  || { rm -f $@; grep -v "^\[" $(VIEWS)/logs/spare_groups.log | tail -20; exit 1; }
+
 $(HANDOFF)/integration.rst: doc/integration.rst
 	@mkdir -p $(@D)
 	cp $< $@
@@ -359,3 +410,34 @@ handoff-check-selftest:
 	  --libs "$(ss_LIBS) $(MACRO_LIB)" --out $(VIEWS)/selftest/raw --reuse > $(VIEWS)/selftest/raw.log 2>&1; \
 	  then echo "check_timing_model.py passed write_timing_model's own view"; exit 1; fi
 	@grep "^FAIL: 0 arcs missing and [1-9][0-9]* slacks off" $(VIEWS)/selftest/raw.log | sed 's/^/raw write_timing_model view: /' | grep .
+
+# the chip places release 2.0 where 1.1 sat, so the abstract keeps 1.1's outline, pins, pin order, edges and
+# obstructions, as the table of 1.1's abstract records them
+PIN_TABLE_RELEASE ?= 1.1
+PIN_TABLE_RUN ?= r9
+PIN_TABLE = tests/cases/abstract_pins_$(PIN_TABLE_RELEASE).csv
+
+.PHONY: abstract-pin-table check-abstract-pins check-abstract-pins-selftest
+
+abstract-pin-table:
+	@test -n "$(PIN_TABLE_LEF)" || { echo "PIN_TABLE_LEF names the abstract of release $(PIN_TABLE_RELEASE) (run $(PIN_TABLE_RUN))"; exit 1; }
+	$(PYTHON) scripts/abstract_pin_table.py $(PIN_TABLE_LEF) --release $(PIN_TABLE_RELEASE) --run $(PIN_TABLE_RUN) \
+	  --output $(PIN_TABLE)
+
+check-abstract-pins:
+	$(PYTHON) scripts/check_abstract_pins.py $(HANDOFF)/$(DESIGN_NAME).lef $(PIN_TABLE)
+
+# a missing abstract, and the abstract with host_in_data[5] one M5 track (0.048 um) east along the north edge
+check-abstract-pins-selftest:
+	@mkdir -p $(VIEWS)/selftest && rm -f $(VIEWS)/selftest/missing.lef
+	@if $(PYTHON) scripts/check_abstract_pins.py $(VIEWS)/selftest/missing.lef $(PIN_TABLE) \
+	  > $(VIEWS)/selftest/pins_missing.log 2>&1; then echo "check_abstract_pins.py passed a missing abstract"; exit 1; fi
+	@grep "^FAIL: cannot read" $(VIEWS)/selftest/pins_missing.log | sed 's/^/missing abstract: /' | grep .
+	@awk '$$1 == "PIN" { pin = $$2 } $$1 == "END" && $$2 == pin { pin = "" } \
+	  pin == "host_in_data[5]" && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + 0.048); $$4 = sprintf("%.3f", $$4 + 0.048); \
+	  $$0 = "        " $$0 } 1' $(HANDOFF)/$(DESIGN_NAME).lef > $(VIEWS)/selftest/pin_moved.lef
+	@if cmp -s $(HANDOFF)/$(DESIGN_NAME).lef $(VIEWS)/selftest/pin_moved.lef; then echo "no host_in_data[5] to move"; exit 1; fi
+	@if $(PYTHON) scripts/check_abstract_pins.py $(VIEWS)/selftest/pin_moved.lef $(PIN_TABLE) \
+	  > $(VIEWS)/selftest/pins_moved.log 2>&1; then echo "check_abstract_pins.py passed a moved host_in_data[5]"; exit 1; fi
+	@grep "^FAIL  pin host_in_data\[5\]: shape M5 .* moved to M5 " $(VIEWS)/selftest/pins_moved.log \
+	  | sed 's/^/host_in_data[5] one track east: /' | grep .

@@ -1,7 +1,7 @@
 Cozad-NTT design review
 =======================
 
-Each row is a case that fails on the design as first planned, worked through step by step, with the fix now in the design specification and the test or run that covers it. DR-1 to DR-12 come from the first design review, DR-13 and DR-14 from working out the schedules, R2-1 to R2-4 from a second review of the reset and command changes, R3-1 to R3-9 from a review of interface revision 2 and its ECO plan (the Cozad-NTT revision 2 ECO) before the ECO scripts were written, and R4-1 to R4-5 from a review of the corner passes of the ECO's routing. Bench runs are runs of ``tb/cozad_ntt_tb.sv`` selected by the ``test`` plusarg. The status is open until the covering test or run has passed on the current design. Bench rows passed with every run of ``signoff run --only lock,design,bench`` at RTL commit 2bfc99f, and the proof rows with ``scripts/prove_bank_map.py`` at the same commit. The R3 rows were checked in runs r8 and r9 on the patched sources and the ECO's layout, and the R4 rows on run r8's and run r9's ECO layouts.
+Each row is a case that fails on the design as first planned, worked through step by step, with the fix now in the design specification and the test or run that covers it. DR-1 to DR-12 come from the first design review, DR-13 and DR-14 from working out the schedules, R2-1 to R2-4 from a second review of the reset and command changes, R3-1 to R3-9 from a review of interface revision 2 and its ECO plan (the Cozad-NTT revision 2 ECO) before the ECO scripts were written, R4-1 to R4-5 from a review of the corner passes of the ECO's routing, and R5-1 to R5-7 from a review of the spare-cell plan of release 2.0 (design specification, Spare cells) before its scripts were written. Bench runs are runs of ``tb/cozad_ntt_tb.sv`` selected by the ``test`` plusarg. The status is open until the covering test or run has passed on the current design. Bench rows passed with every run of ``signoff run --only lock,design,bench`` at RTL commit 2bfc99f, and the proof rows with ``scripts/prove_bank_map.py`` at the same commit. The R3 rows were checked in runs r8 and r9 on the patched sources and the ECO's layout, and the R4 rows on run r8's and run r9's ECO layouts.
 
 .. list-table::
    :header-rows: 1
@@ -205,3 +205,45 @@ Each row is a case that fails on the design as first planned, worked through ste
      - Names are matched without escapes, nets with a non-default rule, taper rule or virtual point are left unpatched, and the DEF must be in units of 1 nm.
      - run r8's layout
      - passed
+   * - R5-1
+     - ``scripts/scan_shift_sim.py`` counted every SDF flop against the flops on the chains. With 60 unstitched spare flops it reads 8,404 of 8,464 and fails ``make signoff``.
+     - high
+     - The simulation leaves ``spare_`` flops out of its count and reports how many of them are stitched. ``scripts/check_spares.py`` checks their tie-offs and open outputs.
+     - ``make check-scan-shift``, ``make check-spares`` on the 2.0 layout
+     - open
+   * - R5-2
+     - ``eco/eco_netlist.py`` stops when a released register is missing from the patched netlist, and 60 spare flops are in none, so no later ECO could start. The ECO scripts place new cells and have no step that maps a change onto spares.
+     - high
+     - ``eco_netlist.py`` leaves ``spare_`` cells out of the register comparison and out of the nets it reuses. The mapping of added cells onto spares is written as a procedure in the Cozad-NTT ECO flow and is not scripted.
+     - none yet: no ECO has been made on release 2.0
+     - open
+   * - R5-3
+     - On the run r9 database, a cell marked dont_touch before its supply pins are connected is skipped by ``global_connect`` (ODB-0383), and ``check_supplies`` stops the detail stage. A dont_touch cell also refuses a new connection (ODB-0369, ODB-0370).
+     - medium
+     - ``scripts/place_spares.py`` connects VDD and VSS before it sets dont_touch. A fix that uses a spare clears the flag on the cells and tie net that it rewires.
+     - detail stage of the 2.0 flow (``check_supplies``)
+     - open
+   * - R5-4
+     - The plan said that an unstitched spare flop keeps the chains intact for a fix. A spare flop used as a register with SI and SE tied is an unscanned functional flop, so full scan is lost.
+     - medium
+     - The flops stay off the chains because no spare output may be loaded. A fix that uses one stitches it in metal (SI from a chain link, SE on ``scan_en``) and runs the scan shift simulation again.
+     - design specification, Spare cells
+     - passed
+   * - R5-5
+     - The plan was too loose to check: the distance measure, the group center, the base of the percentage and the tie rule for the flop's CLK were not stated, and names such as ``spare_G_INVx1`` repeat within a group. Measured along x and y, 11% of the row sites lie more than 15 um from a group.
+     - medium
+     - Straight-line distance from the site's center to the center of the group's bounding box, the percentage over the placed cells with the spares, CLK exempt from the tie rule, names ``spare_G_CELL_K``.
+     - ``make check-spares``
+     - open
+   * - R5-6
+     - The revision 2 figures behind the mix were wrong (16 OR, AND and OA terms, not 13), and near the AXI read-data cone, where 21 of its 27 cells sit, the two groups within 15 um held 4 three-input gates against 10 terms that need one.
+     - medium
+     - Figures corrected, and each group holds two NAND3 and two NOR3 in place of one XOR2 and one BUFx2.
+     - design specification, Spare cells
+     - passed
+   * - R5-7
+     - The plan counted 66 groups, 1,650 cells and 160 um2. On the real rows four grid points move off the banks and no group is added: 60 groups, 1,500 cells, 1.7%, 170 um2, about 0.1 mW.
+     - low
+     - Figures corrected in the design specification.
+     - ``scripts/place_spares.py`` log, ``make check-spares``
+     - open

@@ -1,7 +1,7 @@
 Cozad-NTT design specification
 ==============================
 
-Cozad-NTT is the lattice-polynomial and hash unit of the mainframe's post-quantum coprocessor. The chip carries eight of them, one beside each core, and this specification describes one instance. The unit runs the number-theoretic transforms, polynomial multiplies, SHAKE hashes and rejection samplers of ML-KEM (FIPS 203) and ML-DSA (FIPS 204) on commands from its core, and it carries the store bus of its L2 neighbor from the west edge to the east edge. The ports, registers and commands are specified in the Cozad-NTT interface specification. This specification describes interface revision 2, which release 1.1 implements as an ECO on the layout of release 1.0 (Cozad-NTT revision 2 ECO).
+Cozad-NTT is the lattice-polynomial and hash unit of the mainframe's post-quantum coprocessor. The chip carries eight of them, one beside each core, and this specification describes one instance. The unit runs the number-theoretic transforms, polynomial multiplies, SHAKE hashes and rejection samplers of ML-KEM (FIPS 203) and ML-DSA (FIPS 204) on commands from its core, and it carries the store bus of its L2 neighbor from the west edge to the east edge. The ports, registers and commands are specified in the Cozad-NTT interface specification. This specification describes interface revision 2, which release 2.0 holds in its RTL (see Revisions).
 
 The block is hardened flat as one level, ``cozad_ntt``, on ASAP7 for 1.2 GHz at the slow corner (SS, 0.63 V, 100 C). It is planned at 85,890 standard cells as placed, the count of run r7, against about 51,000 in the requirement's estimate. Eight 128x64 two-port register-file macros (``fakeregfile_128x64``) hold the coefficients. Four butterfly units work on the eight coefficient banks, a Keccak-f[1600] engine runs one round per cycle, and a sampler turns SHAKE128 output into coefficients.
 
@@ -451,6 +451,63 @@ The 64 slices of the Keccak state are folded into two rows of 32, z = 0 to 31 we
 
 A vertical line through the middle of the ring cuts it between z = 15 and 16 and between z = 47 and 48. A lane rotated by r sends min(r, 64 - r) bits across each cut by the shorter way, so rho sends 2 x (sum over the 25 lane offsets of min(r, 64 - r)) = 2 x 356 = 712 wires across the middle, with the offsets of FIPS 202 Table 2 (Section 3.2.2). Theta's column parities add 5 wires at each cut, 722 in all. The ring's 35 um height offers 729 M4 and 546 M6 tracks at the cut. Less 66 tracks for 11 M6 straps, at 75% capacity that is about 900 usable tracks, of which the round takes 80%. The longest rho wire is about 87 um, and the longest path of a round, through theta, rho, pi and chi, is taken as 180 um in the timing estimate.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a later fix be made in metal and vias alone. They are placed in groups on a grid over the standard-cell area, so that every row site lies within 15 um of a group center, measured in a straight line from the center of the site to the center of the bounding box of the group's cells. The grid has 10 columns at 19.289 um and 6 rows at 20.070 um over the core, so a site is at most 13.9 um from the nearest grid point. A grid point that falls on a macro or its halo moves to the nearest free row site, and where that leaves a row site more than 15 um from every group center, a group is added at that site. On this floorplan four grid points fall on banks 0, 1, 6 and 7 and move into the channels beside them, and no group is added, so there are 60 groups.
+
+Every group holds the same 25 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use in a fix
+   * - INVx1
+     - 3
+     - inverted enables and selects, the select of the mux, an OR from a NOR
+   * - INVx4
+     - 1
+     - a long net or a high fanout
+   * - BUFx2
+     - 1
+     - hold delay, splitting a load
+   * - BUFx4
+     - 1
+     - a long net or a high fanout
+   * - NAND2x1, NOR2x1
+     - 3 each
+     - enable and decode terms
+   * - NAND3x1, NOR3x1
+     - 2 each
+     - wider decode terms, a three-input OR or AND with an inverter
+   * - AOI22x1, OAI22x1
+     - 2 each
+     - and-or terms of a register's next state
+   * - XOR2x1
+     - 1
+     - parity, residue and Keccak terms
+   * - AO22x1
+     - 1
+     - a two-input mux with an INVx1 of the group on its select, since the kit has no mux cell
+   * - TIEHIx1, TIELOx1
+     - 1 each
+     - the group's tie-offs
+   * - SDFHx1
+     - 1
+     - a missing register or state bit, clocked by ``clk``
+
+The mix follows the revision 2 change, the one fix made so far on this design. It added 27 cells: 16 OR, AND and OA terms (seven OR3, one OR5, one AND4, one AND2, two OA222, two OA211, one OA21 and one OA22), two OAI22, two NAND2, one NOR2, three inverters, one buffer and two scan flops. 21 of them sit in the read-data cone of the AXI slave, where two groups lie within 15 um, so the three-input gates and the two-input NAND and NOR carry most of the mix, and the inverters turn them into OR and AND terms. All cells are LVT, the base library, at sizes the placement may use (the kit's xp sizes are barred).
+
+The 60 groups hold 1,500 cells, 1.7% of the placed cells with the spares counted among them (against 85,890 placed cells in release 1.0), about 170 um2 and about 0.1 mW, mostly the clock pins of the 60 flops.
+
+``scripts/place_spares.py`` creates the groups after global placement and scan stitching, and before detailed placement. Cells are named ``spare_G_CELL_K`` (group G, the K-th cell of that type in the group) and the tie nets ``spare_G_high`` and ``spare_G_low``. Each group is laid out from its center outward on free sites of the row nearest the center and the rows above and below it, avoiding the taps and the scripted registers, and is placed FIRM, so detailed placement moves the other cells around it. Every input of a gate, inverter or buffer is tied low through the group's TIELOx1, but the NAND and AOI inputs, which are tied high through its TIEHIx1, so that every spare output is at a fixed level. The flop's D, SI and SE pins are tied low and its CLK pin is on ``clk``, the one input that is not tied. Every output is left unconnected. The supply pins are connected before the cells are marked dont_touch, since a dont_touch cell is skipped by the supply connection.
+
+The gates, tie cells and tie nets are marked dont_touch, so repair, buffering, resizing and VT swaps leave them alone. The flops are left free, because the tree builder stops on a dont_touch sink. They have no timing path, since their inputs are constants and their outputs are unloaded, so no repair step has a reason to change them. The flops are not stitched into the scan chains, because a stitched flop's output would drive the next scan input and no spare output may be loaded. A fix that uses a spare flop must stitch it in, in metal as well: SI from a link of a chain and SE on ``scan_en``, and the scan shift simulation is then run again. Full scan of the functional flops is unchanged, and the scan shift simulation leaves the ``spare_`` flops out of its count of flops on chains. A fix that uses a spare clears dont_touch on the cells and the tie net that it rewires.
+
+``scripts/check_spares.py`` reads the final database and fails unless every group holds the mix above, every spare input but CLK is on a tie net of its own group, every CLK is on the ``clk`` tree, every spare output is unconnected, every row site lies within 15 um of a group center and the spares are 1.5 to 2% of the placed cells, spares included.
+
 Power grid
 ----------
 
@@ -609,3 +666,24 @@ Main risks
 4. Hold at the banks. The early bank clock must cover 50 ps without breaking setup into the macros, and any shortfall costs buffers on up to 1,152 pins.
 5. The IR drop near 4 W/mm2, higher over the Keccak ring. The grid leaves about half of the 21 mV unused, and the first IR run on the workload's power decides whether M5 is tightened over the ring.
 6. The cell count. Run r7 places 85,890 cells, 68% over the requirement's estimate of about 51,000, mainly in the Keccak engine, the butterflies and the hold buffers of the bank macros and the through bus. B stays 4 for the cycle counts of the interface specification.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Interface revision
+     - Build
+   * - 1.0
+     - 1
+     - The flow, from the frozen RTL
+   * - 1.1
+     - 2
+     - An ECO on the layout of release 1.0 (Cozad-NTT ECO flow)
+   * - 2.0
+     - 2
+     - The flow, from RTL that holds revision 2
+
+The RTL of release 2.0 was changed after freeze for the revision 2 request and for nothing else. It differs from the RTL of release 1.0 only by ``CTRL`` bit 1 ``mask_recovered``, the register ``u_seq.recovered_line_q`` that drives ``mc_error_recovered`` (see Error detection and replay) and the ``ID`` value 0x435A4E02, so every other function of the unit is unchanged.

@@ -321,6 +321,10 @@ def cones_equal(old, new, library, old_bit, new_bit):
 
 # component locations from the released DEF, for the choice of equal nets and the chain neighbor
 
+def is_spare(name):
+    return name.lstrip("\\").startswith("spare_")
+
+
 def def_locations(path):
     locations = {}
     units = 1000
@@ -363,7 +367,8 @@ def main():
     new_simulator = Simulator(new, library, PATTERNS, variables)
 
     # changed endpoints
-    old_registers = {name for name, cell in old.cells.items() if cell["kind"] == "sequential"}
+    # spare cells have no function, so they are neither released registers nor drivers to reuse
+    old_registers = {name for name, cell in old.cells.items() if cell["kind"] == "sequential" and not is_spare(name)}
     new_registers = {name for name, cell in new.cells.items() if cell["kind"] == "sequential"}
     removed = sorted(old_registers - new_registers)
     if removed:
@@ -414,7 +419,7 @@ def main():
     by_signature = {}
     for bit in old.driver:
         driver = old.driver[bit]
-        if driver[0] and old.cells[driver[0]]["kind"] == "clock_gate":
+        if driver[0] and (old.cells[driver[0]]["kind"] == "clock_gate" or is_spare(driver[0])):
             continue
         by_signature.setdefault(old_simulator.value(bit), []).append(bit)
 

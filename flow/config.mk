@@ -16,8 +16,12 @@ export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEFS = $(foreach tag,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 
 # the platform bars the x1p and xp sizes and the scan and gate cells for synthesis
-# DFFHQx4 has no scan twin, so flops map to DFFHQN
-export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# DFFHQx4 has no scan twin, so flops map to DFFHQN. abc counts every path from the clock edge and maps all but
+# the longest for area, into chains of slow three- to five-input AND, OR and AO cells, which put the host range
+# check at 11 levels and 1.7 ps of slack (run r9). Without them the synthesized worst path went from -45 to +24 ps
+# for 1.5% more area (flow/synth.tcl, run s1)
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* AND3x* AND4x* AND5x* OR3x* OR4x* OR5x* \
+  AO222x* OA222x* AO33x* OA33x* AO333x* OA333x*
 # after the scan swap, repair may size scan flops and clock gates
 export PLACE_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 export SYNTH_VT = L
@@ -76,17 +80,16 @@ export TIMING_REWEIGHT_OVERFLOW = 40
 export REGISTER_SITE_LIMIT = 2.0
 export PORT_BUFFER = BUFx4_ASAP7_75t_L
 export PLACED_UTILIZATION_MAX = 70
+# spare groups on a grid over the core, every row site within SPARE_DISTANCE um of one (scripts/place_spares.py)
+export SPARE_COLUMNS = 10
+export SPARE_ROWS = 6
+export SPARE_DISTANCE = 15
 
 # clock tree and repair
 export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_BUFFERS = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export BANK_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export SETUP_MARGIN = 10
-# one BUFx2 on the clock pin of each register named, which the tree clocks well ahead of the mean arrival
-# that its input budget counts from (flow/cts.tcl)
-export SKEW_CLOCK_PINS = u_host.ready_q/CLK
-export SKEW_BUFFER = BUFx2_ASAP7_75t_L
-export SKEW_BUFFERS = 1
 export HOLD_MARGIN = 8
 
 # global-route repair, in percent of the Liberty limits. Extraction of run r2 read the slew of long
@@ -100,10 +103,8 @@ export MAX_WIRE_LENGTH = 150
 
 # routing and fill
 export DETAIL_ROUTE_ITERATIONS = 64
-# ECO = 1 puts flow/eco.tcl between routing and fill. It swaps VT, which keeps every wire, and buffers
-# and reroutes only with ECO_REROUTE = 1, which has not yet completed a run
+# ECO = 1 puts flow/eco.tcl between routing and fill. It swaps VT, which keeps every wire
 export ECO = 1
-export ECO_REROUTE = 0
 export ECO_SETUP_MARGIN = 3
 export ECO_HOLD_MARGIN = 3
 export FILL_CELLS = $(foreach tag,L SL R,FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))

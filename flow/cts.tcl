@@ -267,23 +267,6 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
-estimate_parasitics -placement
-
-# useful skew. The tree clocks u_host.ready_q about 55 ps before the mean arrival that the host_in_data budget
-# counts from, and the range check fills the rest of the cycle (run r4, -14 ps at global route with every cell of
-# the cone SLVT), so each register named gets a delay buffer of its own on its clock pin
-foreach pin $::env(SKEW_CLOCK_PINS) {
-  set before [get_property [get_pins $pin] arrival_max_rise]
-  set name skew_[regsub -all {[^A-Za-z0-9]} $pin _]
-  for {set stage 0} {$stage < $::env(SKEW_BUFFERS)} {incr stage} {
-    insert_buffer -buffer_cell $::env(SKEW_BUFFER) -load_pins [get_pins $pin] -buffer_name ${name}_$stage \
-      -net_name ${name}_$stage
-  }
-  estimate_parasitics -placement
-  set after [get_property [get_pins $pin] arrival_max_rise]
-  utl::info FLW 46 "$pin clock arrival [format %.1f $before] ps, [format %.1f $after] ps behind $::env(SKEW_BUFFERS) $::env(SKEW_BUFFER)"
-}
-
 legalize
 estimate_parasitics -placement
 repick_reference

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $build/3_2_global.odb
+read_db $build/3_2_spares.odb
 read_constraints
 set_layers
 

@@ -31,24 +31,6 @@ proc report_eco {name} {
   return $pins
 }
 
-# VT twins share their pins and outline, so a VT swap leaves the wires as they are
-proc cell_state {inst} {
-  set master [[$inst getMaster] getName]
-  regsub {_ASAP7_75t_[A-Z]+$} $master "" footprint
-  return [list {*}[$inst getLocation] [$inst getOrient] $footprint]
-}
-
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
 set wires_before [wire_signatures]
 read_parasitics eco_before
 set slew_pins [report_eco eco_before]
@@ -147,104 +129,8 @@ check_wires_kept $wires_before
 set slew_pins [report_eco eco_swap]
 elapsed "VT swap"
 
-set closed [expr {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && $slew_pins == 0}]
-if {$closed || !$::env(ECO_REROUTE)} {
-  if {!$closed} {
-    utl::warn FLW 63 "VT swaps leave misses, and ECO_REROUTE is 0, so nothing is rerouted"
-  }
-  write_db $build/5_3_eco.odb
-  exit
+# the stage reroutes nothing, so a miss that the swaps leave stands for sign-off to report
+if {[worst_slack -max] < 0 || [worst_slack -min] < 0 || $slew_pins > 0} {
+  utl::warn FLW 63 "VT swaps leave misses: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps, $slew_pins slew pins"
 }
-
-# cells and net pins before the repair
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [cell_state $inst]
-}
-set nets_before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set nets_before [$net getName] [net_pins $net]
-  }
-}
-
-# new and changed nets are judged by Steiner estimates, the others keep their extracted parasitics,
-# since the routed database holds no global routes to rebuffer along
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-elapsed repair
-
-# only new and resized cells move in legalization
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# a net is rerouted when its pins changed or one of its cells moved or changed size
-set touched [dict create]
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial]} {
-    continue
-  }
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
-    dict set touched $name $net
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  grt::add_net_to_route $net
-}
-utl::info FLW 60 "[dict size $touched] nets rerouted"
-
-# the touched nets get new guides, the others keep theirs from the full route
-global_route -congestion_report_file $build/reports/eco.congestion.rpt
-connect_supplies
-check_supplies
-check_slvt_share
-elapsed "global route"
-
-# the detailed router reroutes every net that has a guide, so only the touched nets keep theirs until it is done
-write_guides $build/eco.guide
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    $net clearGuides
-  }
-}
-detailed_route -output_drc $build/reports/eco.drc.rpt \
-  -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -or_seed 1 -verbose 1
-read_guides $build/eco.guide
-elapsed "detailed route"
-
-foreach name [dict keys $touched] {
-  dict unset wires_before $name
-}
-check_wires_kept $wires_before
 write_db $build/5_3_eco.odb

@@ -19,9 +19,9 @@ SYNTH_VARS = DESIGN_NAME MACRO_NAME KEEP_REGISTERS SYNTH_VT CLOCK_PERIOD CLOCK_G
 PLACE_VARS = VT_LIST DONT_USE_CELLS PLACE_DONT_USE_CELLS CORE_UTILIZATION ASPECT_RATIO CORE_WIDTH CORE_HEIGHT CORE_MARGIN NORTH_TIER BANK_ROW SOUTH_TIER_MIN \
   HOLD_BUFFER HOLD_BUFFERS_PER_INPUT HOLD_BUFFER_DENSITY BANK_REGISTER_COLUMNS RANK_COLUMNS RANK_GAP MACRO_ROW_HALO \
   TAP_CELL TAP_DISTANCE SCAN_CHAINS SCAN_FLOP SCAN_EXCLUDE LATE_CLOCK_GATE PLACE_SITE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-  MIN_CLOCK_ROUTING_LAYER CLOCK_WIRE_LAYER ROUTING_ADJUSTMENT PLACE_DENSITY PORT_BUFFER TIMING_REWEIGHT_OVERFLOW
-CTS_VARS = $(PLACE_VARS) SLVT_MAX_PCT CTS_ROOT_BUFFER CTS_BUFFERS BANK_CLOCK_BUFFER SETUP_MARGIN HOLD_MARGIN \
-  SKEW_CLOCK_PINS SKEW_BUFFER SKEW_BUFFERS
+  MIN_CLOCK_ROUTING_LAYER CLOCK_WIRE_LAYER ROUTING_ADJUSTMENT PLACE_DENSITY PORT_BUFFER TIMING_REWEIGHT_OVERFLOW \
+  SPARE_COLUMNS SPARE_ROWS SPARE_DISTANCE
+CTS_VARS = $(PLACE_VARS) SLVT_MAX_PCT CTS_ROOT_BUFFER CTS_BUFFERS BANK_CLOCK_BUFFER SETUP_MARGIN HOLD_MARGIN
 ROUTE_VARS = $(CTS_VARS) ROUTE_LAYER_ADJUSTMENTS SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH DETAIL_ROUTE_ITERATIONS
 FINAL_VARS = $(ROUTE_VARS) FILL_CELLS GDS_ALLOW_EMPTY ECO
 settings = $(foreach name,$(1),$(name)=$($(name)))
@@ -75,7 +75,13 @@ $(FLOW_BUILD)/3_2_global.odb: $(STAMPS)/global.hash
 	$(call run,global,$(OPENROAD) flow/global.tcl)
 	@cat $(FLOW_BUILD)/reports/global.txt
 
-$(STAMPS)/detail.hash: $(FLOW_BUILD)/3_2_global.odb FORCE
+$(STAMPS)/spares.hash: $(FLOW_BUILD)/3_2_global.odb FORCE
+	$(call stamp,$< scripts/place_spares.py scripts/place_registers.py,$(call settings,$(PLACE_VARS)))
+$(FLOW_BUILD)/3_2_spares.odb: $(STAMPS)/spares.hash
+	$(call run,spares,$(OPENROAD_PYTHON) scripts/place_spares.py $(FLOW_BUILD)/3_2_global.odb $@)
+	@grep "spare groups\|farthest" $(LOGS)/spares.log
+
+$(STAMPS)/detail.hash: $(FLOW_BUILD)/3_2_spares.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/layer_rc.tcl flow/detail.tcl $(FUNC_SDC),$(call settings,$(PLACE_VARS)))
 $(FLOW_BUILD)/3_3_detail.odb: $(STAMPS)/detail.hash
 	$(call run,detail,$(OPENROAD) flow/detail.tcl)
@@ -101,7 +107,7 @@ $(FLOW_BUILD)/5_2_route.odb: $(STAMPS)/detail_route.hash
 	@grep "Total wire length\|Total number of vias\|violations" $(LOGS)/detail_route.log | tail -4
 
 $(STAMPS)/eco.hash: $(FLOW_BUILD)/5_2_route.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/layer_rc.tcl flow/eco_extract.tcl flow/eco.tcl $(FUNC_SDC),$(call settings,$(ROUTE_VARS) ECO_REROUTE ECO_SETUP_MARGIN ECO_HOLD_MARGIN))
+	$(call stamp,$< flow/setup.tcl flow/layer_rc.tcl flow/eco_extract.tcl flow/eco.tcl $(FUNC_SDC),$(call settings,$(ROUTE_VARS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN))
 $(FLOW_BUILD)/5_3_eco.odb: $(STAMPS)/eco.hash
 	$(call run,eco_extract,$(OPENROAD) flow/eco_extract.tcl)
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)
@@ -236,4 +242,4 @@ global-check-selftest: $(GLOBAL_DB)
 	@grep "^FAIL .* clear of" $(SELFTEST)/bank.log | sed 's/^/check_floorplan.py rejects a bank on its neighbour: /' | grep .
 	@grep "^FAIL .* overlaps" $(SELFTEST)/bank.log | sed 's/^/check_floorplan.py rejects a fixed cell in a bank: /' | grep .
 
-ci-flow: flow-check flow-check-selftest global-check-selftest
+ci-flow: flow-check flow-check-selftest global-check-selftest $(FLOW_BUILD)/3_2_spares.odb

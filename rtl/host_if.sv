@@ -36,8 +36,10 @@ module host_if (
   logic         open_next;
   logic         data_next;
   logic [3:0]   lane_bad;
-  logic         bad_push;
   logic         lane_out_of_range;
+  (* keep *) logic any_lane_bad;
+  (* keep *) logic ready_held;
+  (* keep *) logic ready_unless_bad;
   logic         head_valid_q;
   logic         tail_valid_q;
   logic         head_valid_d;
@@ -74,7 +76,12 @@ module host_if (
   end
 
   assign lane_out_of_range = range_check & (|lane_bad);
-  assign bad_push = data_transfer & lane_out_of_range;
+
+  // host_in_data arrives late in the cycle, so the range check is kept apart from the terms of the next
+  // ready that do not depend on it and enters at the last gate
+  assign any_lane_bad = |lane_bad;
+  assign ready_held = open_next | (data_next & ~(data_transfer & range_check));
+  assign ready_unless_bad = data_next & data_transfer & range_check;
 
   // two-entry input queue
   assign head_valid_d = head_pop ? (tail_valid_q | push) : (head_valid_q | push);
@@ -116,10 +123,9 @@ module host_if (
       head_valid_q <= 1'b0;
       tail_valid_q <= 1'b0;
     end else begin
-      // the next pause is used so that host_in_ready needs only its reset gate. the range check
-      // of host_in_data, which arrives late in the cycle, enters last, and the beat holding a
-      // lane out of range is the last one taken
-      ready_q <= open_next | (data_next & ~bad_push);
+      // the next pause is used so that host_in_ready needs only its reset gate, and the beat holding
+      // a lane out of range is the last one taken
+      ready_q <= ready_held | (ready_unless_bad & ~any_lane_bad);
       command_q <= command_open;
       head_valid_q <= head_valid_d;
       tail_valid_q <= tail_valid_d;

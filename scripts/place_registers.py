@@ -39,7 +39,7 @@ def scripted_registers(block):
 class Sites:
     """Free sites on the rows, with the fixed cells already there."""
 
-    def __init__(self, block):
+    def __init__(self, block, held=("FIRM", "LOCKED", "PLACED", "COVER")):
         self.rows = defaultdict(list)
         for row in block.getRows():
             box = row.getBBox()
@@ -49,7 +49,7 @@ class Sites:
         self.ys = sorted(self.rows)
         self.taken = defaultdict(list)
         for inst in block.getInsts():
-            if inst.getPlacementStatus() in ("FIRM", "LOCKED", "PLACED", "COVER") and not inst.getMaster().isBlock():
+            if inst.getPlacementStatus() in held and not inst.getMaster().isBlock():
                 box = inst.getBBox()
                 self.take(box.yMin(), box.xMin(), box.xMax())
 

@@ -421,15 +421,20 @@ def main():
             chains[chain] = trace(graph, chain)
         except Failure as error:
             failed += not report(False, f"chain {chain}: trace breaks: {error}")
+    # spare flops stay off the chains until a fix stitches one in; a stitched one is simulated with its chain
     scan_flops = [name for name, (cell, _) in graph.cells.items() if cell.startswith("SDF")]
-    on_chains = sum(len(flops) for flops, _ in chains.values())
-    failed += not report(on_chains == len(scan_flops) and len(chains) == args.chains,
-                         f"{on_chains} of {len(scan_flops)} scan flops on {len(chains)} traced chains")
+    spares = {name for name in scan_flops if plain(name).startswith("spare_")}
+    chained = {name for flops, _ in chains.values() for name in flops}
+    functional = [name for name in scan_flops if name not in spares]
+    on_chains = sum(name in chained for name in functional)
+    failed += not report(on_chains == len(functional) and len(chains) == args.chains,
+                         f"{on_chains} of {len(functional)} functional scan flops on {len(chains)} traced chains; "
+                         f"{len(spares & chained)} of {len(spares)} spare flops stitched")
     lengths = [len(flops) for flops, _ in chains.values()]
     if lengths:
         failed += not report(max(lengths) - min(lengths) <= 1, f"chain lengths {min(lengths)} to {max(lengths)}")
 
-    cycles = max(lengths, default=len(scan_flops) // args.chains) + args.compare
+    cycles = max(lengths, default=len(functional) // args.chains) + args.compare
     try:
         sent, seen = simulate(netlist, cells_path, args.out, cycles, args.chains, args.seed, args.macro_model)
     except (Failure, OSError) as error:
