@@ -175,7 +175,7 @@ check-layout-targets-selftest:
 	@test $$(grep -c "^FAIL  " $(CHECKS)/selftest/layout_targets.log) -eq 3
 
 # spare cells of the final layout: mix, tie-offs, open outputs, spacing and share (scripts/check_spares.py)
-.PHONY: check-spares check-spares-selftest
+.PHONY: check-spares check-spares-selftest spare-table reference-spread spare-picture
 
 check-spares:
 	@mkdir -p $(CHECKS)
@@ -203,6 +203,23 @@ check-spares-selftest:
 	  | sed 's/^/spare output on a functional net: /' | grep .
 	@grep "^FAIL  spare_[0-9]*_NOR2x1_[0-9]*/A: on spare_[0-9]*_low (the tie-low net of group [0-9]*), not the tie-low net" \
 	  $(CHECKS)/selftest/spares_tie.log | sed 's/^/spare input on the tie net of another group: /' | grep .
+
+# the final layout with each spare group marked, from the table that check-spares writes
+# doc/spare_groups.rst for the integration notes, from the final database of the run named by SPARE_RUN
+spare-table:
+	@test -n "$(SPARE_RUN)" || { echo "SPARE_RUN names the run that built $(FINAL).odb"; exit 1; }
+	@$(OPENROAD_PYTHON) scripts/check_spares.py $(FINAL).odb --rst doc/spare_groups.rst \
+	  --source "the final database of run $(SPARE_RUN)" 2>&1 | grep -v "^\["; exit $${PIPESTATUS[0]}
+
+# the host input budgets against a move of the register they count from (scripts/reference_spread.tcl)
+reference-spread:
+	@SPREAD_DB=$(FINAL).odb SPREAD_SPEF=$(FINAL).spef $(OPENROAD) scripts/reference_spread.tcl 2>&1 \
+	  | grep -v "^\[\|^Warning"; exit $${PIPESTATUS[0]}
+
+spare-picture: check-spares
+	@FLOW_BUILD=$(CHECKS) PICTURE_DB=$(FINAL).odb PICTURE=$(CHECKS)/die.png $(OPENROAD) flow/spare_picture.tcl \
+	  > $(CHECKS)/spare_picture.log 2>&1 || { tail -5 $(CHECKS)/spare_picture.log; exit 1; }
+	@$(PYTHON) scripts/spare_picture.py $(CHECKS)/die.png $(CHECKS)/spare_groups.csv $(CHECKS)/spares.png
 
 -include flow/flow.mk
 -include eco/eco.mk
@@ -275,7 +292,7 @@ VIEW_SESSION = FLOW_BUILD=$(RELEASE_BUILD) HANDOFF=$(HANDOFF) $(OPENROAD) flow/v
 RUN_RECORDS = $(wildcard runs/*.rst runs/figures/*)
 HANDOFF_FILES = $(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .lef .v .spef $(foreach corner,$(VIEW_CORNERS),_$(corner)_late.lib \
   _$(corner)_early.lib) _func.sdc _shift.sdc) \
-  $(HANDOFF)/place_registers.py $(HANDOFF)/integration.rst $(HANDOFF)/spare_groups.csv $(addprefix $(HANDOFF)/,$(RUN_RECORDS))
+  $(HANDOFF)/place_registers.py $(HANDOFF)/integration.rst $(HANDOFF)/spare_groups.rst $(HANDOFF)/spare_groups.csv $(addprefix $(HANDOFF)/,$(RUN_RECORDS))
 
 .PHONY: handoff handoff-check handoff-check-selftest
 
@@ -357,6 +374,10 @@ $(HANDOFF)/spare_groups.csv: $(RELEASE_BUILD)/6_final.odb scripts/check_spares.p
 	  || { rm -f $@; grep -v "^\[" $(VIEWS)/logs/spare_groups.log | tail -20; exit 1; }
 
 $(HANDOFF)/integration.rst: doc/integration.rst
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/spare_groups.rst: doc/spare_groups.rst
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -3,7 +3,7 @@ Cozad-NTT integration notes
 
 Cozad-NTT is hardened flat as one block, ``cozad_ntt``, on ASAP7 for 1.2 GHz at the slow corner (SS, 0.63 V, 100 C). The die measures 195.048 x 122.580 um, with a 1.08 um margin around the core on every side (Cozad-NTT design specification, Floorplan). The chip places eight instances, one beside each core, and abuts each block with its L2 neighbors so that the through bus passes straight from ``l2_in`` to ``l2_out``. The block occupies M1 to M7 and leaves M8 and M9 to the chip. Its ports, registers and commands are specified in the Cozad-NTT interface, and its structure in the Cozad-NTT design specification.
 
-These notes describe the package of release 1.1, which implements interface revision 2 as an ECO on the layout of release 1.0 (Cozad-NTT revision 2 ECO). The ECO adds 27 cells, removes 13 with their 13 nets, reroutes 184 nets and lengthens 15 of their line ends, and every other cell, pin, clock-tree cell and wire is that of release 1.0. Release 1.1 passed sign-off in both modes at SS, TT and FF in run r9, which built both releases with one ``make signoff`` (Runs, r9), and ``signoff run --release`` on that build also gave SIGNOFF PASS. Figures marked run r7 were measured on the 1.0 layout, which runs r8 and r9 rebuilt bit-identically. Figures marked run r8 were measured on the ECO's layout before the line ends were lengthened, and run r9's sign-off gave the same figures after. Release 1.0 passed sign-off in both modes at SS, TT and FF in runs r7, r8 and r9, and ``signoff run --release`` on r7's build also gave SIGNOFF PASS. ``make handoff-1.0`` builds the 1.0 package. In run r9, ``make handoff-check`` passed on the 1.1 package at SS, TT and FF, with every timed port but the AXI inputs within 0.9 ps of the netlist at SS.
+These notes describe the package of release 2.0, the block's next stepping after release 1.1. It has the function of interface revision 2, which release 1.1 carried as an ECO on the layout of release 1.0, now built from RTL that holds it. It drops into the chip where release 1.1 sat: the outline, the pins with their shapes, order and edges, the abstract's obstructions, the port budgets, the driving cell and the load are those of release 1.1, and ``make check-abstract-pins`` compares the abstract with a table of release 1.1's. What changed is inside the block: 60 groups of spare cells for metal-only fixes (see Spare cells), a new synthesis and placement of the same function, and its timing (see Changes from release 1.1). Figures marked run r10 come from the ``make signoff`` that built and signed off this package.
 
 Views
 -----
@@ -37,6 +37,9 @@ Views
    * - ``place_registers.py``
      - placement script
      - places and fixes the Keccak state registers, the bank operand and result registers and the through-bus ranks by netlist name, for any rerun of the block's placement
+   * - ``spare_groups.csv``, ``spare_groups.rst``
+     - spare cells
+     - the center, bounding box and cells of each spare group, written by ``scripts/check_spares.py`` from the final database (see Spare cells)
    * - ``integration.rst``, ``runs/*.rst``, ``runs/figures/*``
      - notes and run records
      - these notes, and the record of every run with its figures
@@ -287,6 +290,21 @@ Every register but the reset synchronizers is on one of 16 chains from ``scan_in
      - at most 100 MHz
 
 The chains are stitched by location. The scan flops are split into 16 slices of equal count west to east, so chain lengths differ by at most one flop, and chain i runs up the west half of slice i and down its east half, starting with its ``axi_clk`` registers. Release 1.0 has 8,404 scan flops, so chains 3, 7, 11 and 15 hold 526 and the other twelve 525. The revision 2 ECO adds two scan flops without restitching: ``u_axi.ctrl_mask_q`` in chain 8 after ``lanes[3].u_bfu.reduce.estimate_q[0]``, and ``u_seq.recovered_line_q`` in chain 9 after ``u_seq.recovered_q``. Release 1.1 therefore has 8,406 scan flops, chains 3, 7, 8, 9, 11 and 15 hold 526 and the other ten 525. The netlist gives the order. Each scan pin has a buffer beside it, and the chains have no lockup latches. The shift SDC times the chains at 10 ns with the same uncertainty and derates as the functional mode.
+
+Spare cells
+-----------
+
+Release 2.0 carries 60 groups of 25 spare cells for fixes made in metal and vias alone (Cozad-NTT design specification, Spare cells). Every standard-cell row site lies within 15 um of a group's center. Each group holds three INVx1, one INVx4, one BUFx2, one BUFx4, three NAND2x1, three NOR2x1, two NAND3x1, two NOR3x1, two AOI22x1, two OAI22x1, one XOR2x1, one AO22x1, one TIEHIx1, one TIELOx1 and one SDFHx1, all LVT. The cells are named ``spare_G_CELL_K`` and the tie nets ``spare_G_high`` and ``spare_G_low``. NAND2, NAND3 and AOI22 inputs are tied high, all other inputs low, and the flop's D, SI and SE low with its CLK on the ``clk`` tree. Every output is open. The flops are on no scan chain.
+
+``spare_groups.csv`` in the package gives each group's center, bounding box and mix, as ``scripts/check_spares.py`` wrote it from the final database, and the table below lists the centers.
+
+.. include:: spare_groups.rst
+
+A metal-only fix uses the spares as follows:
+
+1. Each gate of the fix is taken from the nearest group that holds its type. The kit has no mux or OR3 cell, so a two-input mux is an AO22x1 with an INVx1 on its select, an OR3 a NOR3x1 with an INVx1, and a new register bit an SDFHx1.
+2. dont_touch is cleared on each spare used and on the tie net that it leaves, its inputs are moved from the tie net to the functional nets, and its output is connected. A spare flop also takes SI from a link of a chain and SE from ``scan_en``, and the scan shift simulation is run again, so that full scan is kept.
+3. Only the changed nets are routed, with every other wire held, and the router's rule check, extraction, timing and sign-off follow (Cozad-NTT ECO flow). No cell moves, so the layers below M2 and the cell layouts stay as they are.
 
 Timing models
 -------------

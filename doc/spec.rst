@@ -454,7 +454,7 @@ A vertical line through the middle of the ring cuts it between z = 15 and 16 and
 Spare cells
 ~~~~~~~~~~~
 
-Spare cells let a later fix be made in metal and vias alone. They are placed in groups on a grid over the standard-cell area, so that every row site lies within 15 um of a group center, measured in a straight line from the center of the site to the center of the bounding box of the group's cells. The grid has 10 columns at 19.289 um and 6 rows at 20.070 um over the core, so a site is at most 13.9 um from the nearest grid point. A grid point that falls on a macro or its halo moves to the nearest free row site, and where that leaves a row site more than 15 um from every group center, a group is added at that site. On this floorplan four grid points fall on banks 0, 1, 6 and 7 and move into the channels beside them, and no group is added, so there are 60 groups.
+Spare cells let a later fix be made in metal and vias alone. They are placed in groups on a grid over the standard-cell area, so that every row site lies within 15 um of a group center, measured in a straight line from the center of the site to the center of the bounding box of the group's cells. The grid has 10 columns at 19.289 um and 6 rows at 20.070 um over the core, so a site is at most 13.9 um from the nearest grid point. A grid point that falls on a macro, its halo or a fixed cell moves to the nearest free row site, and where that leaves a row site more than 15 um from every group center, a group is added at that site. On this floorplan four grid points fall on banks 0, 1, 6 and 7 and move 3 to 8.4 um into the channels beside them, two fall on scripted Keccak registers and move about 1 um, and no group is added, so there are 60 groups (run r10).
 
 Every group holds the same 25 cells:
 

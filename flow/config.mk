@@ -19,7 +19,7 @@ export SC_LEFS = $(foreach tag,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_
 # DFFHQx4 has no scan twin, so flops map to DFFHQN. abc counts every path from the clock edge and maps all but
 # the longest for area, into chains of slow three- to five-input AND, OR and AO cells, which put the host range
 # check at 11 levels and 1.7 ps of slack (run r9). Without them the synthesized worst path went from -45 to +24 ps
-# for 1.5% more area (flow/synth.tcl, run s1)
+# for 1.8% more area (run s1)
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* AND3x* AND4x* AND5x* OR3x* OR4x* OR5x* \
   AO222x* OA222x* AO33x* OA33x* AO333x* OA333x*
 # after the scan swap, repair may size scan flops and clock gates

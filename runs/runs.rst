@@ -266,3 +266,13 @@ One row per run that decided something. Slack figures are at the slow corner (SS
      - 0 new with a held net (1.1, router's rule check), 0 (1.0)
      - 85,904 (1.1), 85,890 (1.0)
      - 11,666 (1.1), 11,664 (1.0)
+   * - `s1 <s1-synthesis-wide-cells.rst>`_ (synthesis only, four netlists)
+     - 3d7f08f, and 550021f
+     - synthesis with wide AND, OR and AO cells barred and the range check at the last gate; OpenSTA at SS without wires
+     - +24.0 (no wires, ideal clocks)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 74,184 synthesized
+     - 11,864 (synthesized)

@@ -359,6 +359,7 @@ def main():
     parser.add_argument("--share-max", type=float, default=2.0, help="most spares, percent of placed cells")
     parser.add_argument("--table", help="CSV file for the group table")
     parser.add_argument("--rst", help="reStructuredText file for the group table")
+    parser.add_argument("--source", help="how the tables name the database, such as its run; the path by default")
     args = parser.parse_args()
     if not os.path.isfile(args.database):
         sys.exit(f"FAIL: no database {args.database}")
@@ -385,10 +386,11 @@ def main():
     passed["site distance"], where = check_distance(report, block, groups, args.distance)
     passed["share"], share = check_share(report, block, groups, args.share_min, args.share_max)
 
+    source = args.source or args.database
     if args.table:
-        write_table(args.table, args.database, block, groups)
+        write_table(args.table, source, block, groups)
     if args.rst:
-        write_rst(args.rst, args.database, block, groups)
+        write_rst(args.rst, source, block, groups)
     spares = sum(len(group.cells) for group in groups)
     print(f"{len(groups)} groups, {spares:,} spare cells, {share:.2f}% of placed cells, {where or 'no row sites'}")
     failed = [name for name, ok in passed.items() if not ok]

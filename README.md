@@ -4,9 +4,11 @@ Cozad-NTT is the lattice-polynomial and hash unit of a mainframe post-quantum co
 
 ![routed layout](runs/figures/routed.png)
 
-**State: releases 1.0 and 1.1 signed off.** Release 1.1 is the signed-off layout of release 1.0 with the interface revision 2 change made as an ECO on it (`CTRL` bit 1 `mask_recovered`, which keeps recovered errors off `mc_error_recovered`, and `ID` 0x435A4E02). Run r9 built both from an empty build folder on a clean clone of commit 924c482 with one `make signoff`: release 1.0 gave SIGNOFF PASS with databases bit-identical to runs r7 and r8, the ECO gave SIGNOFF PASS with 30 checks passed, both in both modes at SS, TT and FF, the project's checks passed on both, and the 1.1 package passed `make handoff-check` at SS, TT and FF. `signoff run signoff/cozad_ntt_eco.toml --release` on r9's build then gave SIGNOFF PASS with 31 checks passed. Later commits change the revision 2 unit benches, the exit status of `make unit` and the corner script's parsing, which builds the same layout (run r9's record). The outline is a core of 192.888 x 120.420 um in a die of 195.048 x 122.580 um (23,909 um2). The picture is flow/final.tcl's image of the ECO's routed layout in run r9, scaled down, and the figures below come from the ECO's sign-off in run r9 unless a row names another run.
+**State: release 2.0 is being built and is not signed off; releases 1.0 and 1.1 are signed off.** Release 2.0 is the next stepping of the block: interface revision 2 is now in the RTL (release 1.1 carried it as an ECO on the 1.0 layout), 60 groups of spare cells make the next fix a metal-only one, and it must drop into the chip where 1.1 sits. Run r10, one `make signoff` on a clean clone of commit 550021f, is still running: the figures of 2.0 below are those of its stages so far, and the targets table is that of release 1.1 (run r9) until r10 ends. The outline is a core of 192.888 x 120.420 um in a die of 195.048 x 122.580 um (23,909 um2), the same in every release.
 
 ## Targets and results
+
+The table gives release 1.1 as signed off in run r9 until run r10 ends.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -37,23 +39,36 @@ The ECO moved setup at SS from +1.705 to +1.596 ps and hold at FF from +2.163 to
 
 ## Open items
 
-- The ECO's routing session holds every other net as a special net, and the router checks no corner spacing against special nets, so the routing rounds left 15 corner faults (run r9, as in r8), which `eco/eco_corners.py` cleared by lengthening the rerouted line ends. The rounds judge a check only by the held nets in new violations; the listing by place after the corner pass holds four end-of-line and spacing markers of one rerouted net, of a kind that the router's check also reports on the 1.0 layout on the same track and that sign-off passes (run r9).
-- The corner pass stops early when it patches nothing, and no layout has yet needed that (design review R4-4). Sign-off's DRC ran the deck on 52 of the die's 260 windows in run r9; the router's own rule check covered the whole box of the rerouted wires.
-- The unit benches of revision 2 leave the edge from which a write of `mask_recovered` takes effect to the top-level bench, and the engine bench injects only a residue error in one butterfly (`doc/verification.rst`).
-- Setup and hold pass by about 2 ps, and the host-input setup slack depends on the register that the port budgets count from (see above). The range-check cone into `u_host.head_bad_q` and `u_host.tail_bad_q` has no skew buffer of its own, and it was the worst endpoint after global route's first repair round (-20.7 ps, runs r6 and r7).
-- The 1.0 flow's own ECO stage swaps VT only, and buffering and rerouting in it (`ECO_REROUTE = 1`) has not completed a run. No release uses that mode. Rerouting on a routed database completes in the revision 2 ECO by its own method.
+- Release 2.0 is not signed off: run r10 had not finished when this was written. Its global route needed 32 extra iterations to clear overflow against 19 in release 1.0, its routed wire is 6% longer, and after the first repair of global route its worst endpoint was `u_keccak.out_q[66]` at -36.4 ps (release 1.0: -20.7 ps, then +1.7 ps signed off).
+- The host-input budgets count from the register nearest the mean clock arrival. On release 1.1's layout, 654 registers lie within 1 ps of the mean at SS and their late arrivals span 5.0 ps, against 1.5 ps of slack into `u_host.ready_q` (`scripts/reference_spread.tcl` on run r9's ECO layout), which is why a sub-picosecond move of the reference could flip the verdict. Release 2.0's range check is 82 ps shorter as synthesized (run s1); its routed figure comes from run r10.
+- No script maps the cells that an ECO adds onto spare cells (design review R5-2). The integration notes give the procedure, and `eco/eco_netlist.py` leaves the spares out of its register comparison, but no metal-only ECO has been made.
+- The ECO scripts' corner pass stops early when it patches nothing, and no layout has yet needed that (design review R4-4).
+- The unit benches leave the edge from which a write of `mask_recovered` takes effect to the top-level bench, and the engine bench injects only a residue error in one butterfly (`doc/verification.rst`).
 - There are no placement fences. A fence for each butterfly tripled the wire length and worsened setup (run p6a), and the scan chains have no lockup latches.
 - The figures that involve the banks (their setup, hold, power and the IR drop) rest on the typical-only model of the macro and are estimates.
 - One mutant survives the bench, in the fatal-state done path, which no input reaches. `doc/verification.rst` lists it with its reason.
-- The placed cell count (85,890 in 1.0) is well above the requirement's estimate of 51,000. The design specification now plans 85,890 and gives the count of each unit (`make unit-cells`, `make placed-cells`); two butterflies would come nearer, but the 376-cycle transform limit needs four (run p1).
+- The placed cell count (85,890 in 1.0, and 1,500 spares more in 2.0) is well above the requirement's estimate of 51,000. Two butterflies would come nearer, but the 376-cycle transform limit needs four (run p1).
+
+## Release 2.0
+
+Release 2.0 has the function of interface revision 2 (Cozad-NTT interface, Revisions), built by the flow from RTL that holds it, so no patch step comes before synthesis. `ID` stays 0x435A4E02. Three review findings of release 1.1 are fixed at their cause. The range check of the host inputs into `u_host.ready_q`, `u_host.head_bad_q` and `u_host.tail_bad_q` was mapped by abc into chains of slow three- to five-input cells, because abc counts every input from the clock edge: synthesis now bars those cells, and `host_if` keeps the data-independent terms of the next ready apart, which took the synthesized path from 348 to 266 ps and the design's worst synthesized path from -45 to +24 ps (run s1). The skew buffer on `u_host.ready_q`'s clock is gone. The 1.0 flow's ECO stage loses its `ECO_REROUTE` mode, which never completed a run. Spare cells are placed after global placement (`scripts/place_spares.py`, design specification, Spare cells, design review R5-1 to R5-7) and checked on the final database (`make check-spares`). `make check-abstract-pins` holds the 2.0 abstract to a pin table of the 1.1 abstract (`tests/cases/abstract_pins_1.1.csv`, written by `scripts/abstract_pin_table.py` from run r9's package). The macros keep their places.
+
+| Stage of run r10 | Release 1.0 (run r9) | Release 2.0 (run r10) |
+|---|---|---|
+| Synthesis: cells, area | 73,190, 11,715 um2 | 74,206, 11,876 um2 |
+| Global placement, WNS | -154.4 ps | -134.5 ps |
+| Detailed placement: WNS, cells | +1.7 ps, 75,033 | +3.3 ps, 78,589 with 1,500 spares |
+| Clock tree: WNS, hold | +9.0 ps, +8.0 ps | +8.8 ps, -68.7 ps (scan links, repaired in global route) |
+| Global route: extra iterations, wire | 19, 831,514 um | 32, 880,944 um |
+| Global route, first repair: WNS | -20.7 ps | -36.4 ps (`u_keccak.out_q[66]`) |
 
 ## Release 1.1
 
-Release 1.1 contains interface revision 2 (Cozad-NTT interface, Revisions) and nothing else: the ports, commands, modes, resets and scan structure of release 1.0 stay. The change is an ECO on the final database of release 1.0 (Cozad-NTT revision 2 ECO). The RTL and test changes are the patches in `eco/`, which make applies to a copy of the sources in `build/eco/src`, and `rtl/`, `tb/`, `constraints/` and the flow of release 1.0 are unchanged, so `make` still rebuilds the 1.0 database exactly. `eco/eco_netlist.py` derives the patch from the 1.0 final netlist and the patched RTL synthesized with the 1.0 script, `eco/eco_change.tcl` applies it with every 1.0 cell locked, and `eco/eco_route.tcl` routes only the changed nets while every other net keeps its 1.0 wire. The router checks no corner spacing against the wires that it holds, so `eco/eco_corners.py` then lengthens each rerouted line end that stops diagonally next to a held one, and the router's rule check runs again. `signoff/cozad_ntt_eco.toml` signs it off with the same locked limits, a `[frozen]` table against the 1.0 database and its own goals. `make handoff` builds the 1.1 package in `build/handoff` from the ECO's layout: the GDS, the abstract LEF, late and early Liberty views at SS, TT and FF, the final netlist with scan, the SPEF, the SDC of both modes, `place_registers.py`, the integration notes, the run records and a manifest of SHA-256 checksums. In runs r8 and r9, `make handoff-check` on the 1.1 package passed the abstract and the timing views at SS, TT and FF: at SS every timed port reads within 0.9 ps of the netlist but the AXI inputs, 11.1 to 11.6 ps low on the safe side from the clock reconvergence credit that the netlist takes on `axi_clk`'s source path (run v1). Nothing of it is committed, and it is rebuilt from committed files alone.
+Release 1.1 is the signed-off layout of release 1.0 with the revision 2 change made as an ECO on it. It is built from commit b742a29 with `make signoff` on a clean clone, which builds release 1.0 and then the ECO, and signs off both; run r9 did so, with SIGNOFF PASS for both (30 checks for the ECO) and `make handoff-check` passing on the 1.1 package at SS, TT and FF. The ECO scripts stay in `eco/` for the next ECO (Cozad-NTT ECO flow).
 
 ## Release 1.0
 
-Release 1.0 is commit 3ccf305, built from scratch as run r7 and again as the first part of runs r8 and r9, whose routed and final databases are bit-identical to r7's. It holds the RTL of eac341c, signed off at 1.2 GHz at SS with SIGNOFF PASS in both modes at SS, TT and FF, and `signoff run signoff/cozad_ntt.toml --release` on r7's build gave SIGNOFF PASS, 30 checks passed. Its package had timing views that failed `make handoff-check` on three `l2_in` pins at SS and TT. `make handoff-1.0` builds the 1.0 package from the flow's own layout into `build/handoff-1.0`, with the views of the current method, which pass on r7's database (run v1).
+Release 1.0 is commit 3ccf305, built from scratch as run r7 and again as the first part of runs r8 and r9, whose routed and final databases are bit-identical to r7's. `make signoff` on a clean clone of 3ccf305 rebuilds and signs it off, and `make handoff-1.0` on a clean clone of b742a29 builds its package with the current views, which pass on r7's database (run v1).
 
 ## Layout of the repository
 
@@ -62,13 +77,13 @@ Release 1.0 is commit 3ccf305, built from scratch as run r7 and again as the fir
 | `rtl/` | SystemVerilog, one module per file; top `cozad_ntt` |
 | `tb/` | top-level testbench `cozad_ntt_tb.sv`, macro model, unit benches, four-state check bench |
 | `model/` | Python reference model, bit-exact for every command |
-| `tests/` | model tests, test vectors (`tests/cases`, generated by `tests/gen_cases.py`) |
+| `tests/` | model tests, test vectors and the 1.1 abstract's pin table (`tests/cases`, generated by `tests/gen_cases.py` and `scripts/abstract_pin_table.py`) |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | Tcl flow by stage, driven by `flow/flow.mk` |
 | `scripts/` | placement, floorplan and sign-off helper scripts, bank-map proof, ROM generator |
-| `signoff/` | sign-off configuration of release 1.0 and of the revision 2 ECO, and the specification's limits |
-| `eco/` | revision 2 as patches of the RTL, testbench and bench list, the endpoint list, and the ECO scripts |
-| `doc/` | specification (`spec.rst`), interface (`interface.rst`), revision 2 ECO (`eco.rst`), verification plan, integration notes, design review |
+| `signoff/` | sign-off configuration and the specification's limits |
+| `eco/` | ECO scripts for a change on the released database |
+| `doc/` | specification (`spec.rst`), interface (`interface.rst`), ECO flow (`eco.rst`), verification plan, integration notes with the spare group table, design review |
 | `runs/` | run records and figures |
 
 ## Tools
@@ -79,10 +94,10 @@ The project needs the installed tools of the ASAP7 flow: Yosys with read_slang, 
 
     bash .ci/run
 
-It installs pytest (and `patch` where it is missing) and runs `make ci` on 8 threads: the model tests and the bank-map proof, the vector check, the unit benches (the butterfly and Keccak latencies among them), the four-state check and its self-test, `signoff run signoff/cozad_ntt.toml --only lock,design,bench,mutants,coverage`, the same groups of `signoff/cozad_ntt_eco.toml` on the patched sources of release 1.1, the unit benches on those sources (`make eco-unit`) with a self-test of the register bench, and the four-state check of the patched RTL, the flow through global placement with its checks of supplies, endpoints, constraints, floorplan, scan chains, layout targets and register sites, and `signoff run --early` on the globally placed database. In CI, global placement holds scan flops and clock gates at their synthesized size, which saves most of the stage's time, so `make signoff` places the design again. The ECO needs the routed 1.0 database, so CI does not build it. A clean clone of commit 1a4e0d5 passed it in 8 min 34 s with an empty HOME, and one of 3564752 in 10 min 58 s at low priority beside run r9's detailed routing.
+It installs pytest and runs `make ci` on 8 threads: the model tests and the bank-map proof, the vector check, the unit benches (the butterfly and Keccak latencies among them) and the self-test of the AXI bench, the four-state check and its self-test, `signoff run signoff/cozad_ntt.toml --only lock,design,bench,mutants,coverage`, the flow through global placement and the spare stage, with the checks of supplies, endpoints, constraints, floorplan, scan chains, layout targets and register sites, and `signoff run --early` on the globally placed database. In CI, global placement holds scan flops and clock gates at their synthesized size, which saves most of the stage's time, so `make signoff` places the design again. A clean clone of commit 550021f passed it in 9 min 39 s with an empty HOME, at low priority beside run r10.
 
 ## Sign-off and hand-off
 
     make signoff
 
-builds and signs off both releases on 8 flow threads and 12 sign-off threads, the counts at which the releases were built (`THREADS` and `SIGNOFF_THREADS`). Placement and routing repeat exactly only at a fixed thread count, so another count gives another layout. The command builds the flow to GDS (`flow-gds`), runs `signoff run signoff/cozad_ntt.toml` in full, and then the project's own checks: the scripted register sites on the final database, the four-state simulation, the scan shift simulation through all 16 chains, the SLVT, outline and utilization check and the self-test of each. It then builds the ECO (`make eco`), runs `signoff run signoff/cozad_ntt_eco.toml` in full and the same project checks on the ECO's layout and the patched RTL (`make eco-signoff`), and ends with `make handoff`, `make handoff-check` and its self-test. Between detailed routing and fill, the 1.0 flow's ECO stage (`flow/eco.tcl`) extracts the routed database in a session of its own and swaps LVT cells to SLVT on every path within 3 ps of failing, clock-tree cells excepted, which changes no wire. `make handoff` collects the package of release 1.1 (`make handoff-1.0` that of release 1.0), with late and early Liberty views at SS, TT and FF whose input constraints are tables against the pin's transition, timed behind three buffers (`flow/views.tcl`, `scripts/write_timing_views.py`). `make handoff-check` reads the abstract's pins and times each corner's views against the netlist. `doc/integration.rst` describes the package. Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv` after a change that moves the main figures of release 1.0. `make layer-rc RC_RUN=NAME` fits `flow/layer_rc.tcl` to a routed run's extraction, and `make unit-cells` and `make placed-cells` count the cells of each unit as synthesized and as placed.
+builds and signs off release 2.0 on 8 flow threads and 12 sign-off threads, the counts at which the releases were built (`THREADS` and `SIGNOFF_THREADS`). Placement and routing repeat exactly only at a fixed thread count, so another count gives another layout. The command builds the flow to GDS (`flow-gds`), runs `signoff run signoff/cozad_ntt.toml` in full, and then the project's own checks: the scripted register sites on the final database, the four-state simulation, the scan shift simulation through all 16 chains, the SLVT, outline and utilization check, the spare cells, and the self-test of each. It ends with `make handoff`, `make handoff-check`, `make check-abstract-pins` and their self-tests. Between detailed routing and fill, the flow's ECO stage (`flow/eco.tcl`) extracts the routed database in a session of its own and swaps LVT cells to SLVT on every path within 3 ps of failing, clock-tree cells excepted, which changes no wire. `make handoff` collects the package, with late and early Liberty views at SS, TT and FF whose input constraints are tables against the pin's transition, timed behind three buffers (`flow/views.tcl`, `scripts/write_timing_views.py`), and the spare group table. `make handoff-check` reads the abstract's pins and times each corner's views against the netlist. `doc/integration.rst` describes the package. Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv` after a change that moves the main figures. `make spare-picture` marks the spare groups on a picture of the final layout. `make layer-rc RC_RUN=NAME` fits `flow/layer_rc.tcl` to a routed run's extraction, and `make unit-cells` and `make placed-cells` count the cells of each unit as synthesized and as placed.
