@@ -19,6 +19,7 @@
     "rtl/bank.sv",
     "rtl/bank_xbar.sv",
     "rtl/seq.sv",
+    "rtl/host_range_check.sv",
     "rtl/host_if.sv",
     "rtl/cozad_ntt.sv"
   ],

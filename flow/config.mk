@@ -16,12 +16,8 @@ export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEFS = $(foreach tag,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 
 # the platform bars the x1p and xp sizes and the scan and gate cells for synthesis
-# DFFHQx4 has no scan twin, so flops map to DFFHQN. abc counts every path from the clock edge and maps all but
-# the longest for area, into chains of slow three- to five-input AND, OR and AO cells, which put the host range
-# check at 11 levels and 1.7 ps of slack (run r9). Without them the synthesized worst path went from -45 to +24 ps
-# for 1.8% more area (run s1)
-export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* AND3x* AND4x* AND5x* OR3x* OR4x* OR5x* \
-  AO222x* OA222x* AO33x* OA33x* AO333x* OA333x*
+# DFFHQx4 has no scan twin, so flops map to DFFHQN
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # after the scan swap, repair may size scan flops and clock gates
 export PLACE_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 export SYNTH_VT = L
@@ -38,6 +34,13 @@ export ABC_LOAD_IN_FF = 3.898
 export TIEHI_CELL_AND_PORT = TIEHIx1_ASAP7_75t_L H
 export TIELO_CELL_AND_PORT = TIELOx1_ASAP7_75t_L L
 export MIN_BUF_CELL_AND_PORTS = BUFx2_ASAP7_75t_L A Y
+# abc counts every input from the clock edge, so it mapped the host range check, whose data arrive 375 ps into
+# the cycle, for area into chains of slow wide cells (run r9: 11 levels, 1.7 ps of slack). The check's cone is
+# mapped on its own without them; barring them everywhere made the Keccak ring 37% more congested (run r10)
+export NARROW_WIRE = u_host.any_lane_bad
+export NARROW_STOP_CELLS = DFFHQNx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_L
+export NARROW_DONT_USE = AND3x1 AND3x2 AND3x4 AND4x1 AND4x2 AND5x1 AND5x2 OR3x1 OR3x2 OR3x4 OR4x1 OR4x2 OR5x1 OR5x2 \
+  AO222x2 OA222x2 AO33x2 OA33x2 AO333x1 AO333x2 OA333x1 OA333x2
 
 # floorplan
 export CORE_UTILIZATION = 53

@@ -48,7 +48,18 @@ set constr [open $build/abc.constr w]
 puts $constr "set_driving_cell $::env(ABC_DRIVER_CELL)"
 puts $constr "set_load $::env(ABC_LOAD_IN_FF)"
 close $constr
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args -constr $build/abc.constr -D $::env(CLOCK_PERIOD)
+set abc_args [list -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args -constr $build/abc.constr \
+  -D $::env(CLOCK_PERIOD)]
+
+# the input cone of the narrow wire, back to ports and registers, first and without the wide cells, then the rest
+set narrow_dont_use {}
+foreach cell $::env(NARROW_DONT_USE) {
+  lappend narrow_dont_use -dont_use ${cell}_ASAP7_75t_$::env(SYNTH_VT)
+}
+set narrow "w:$::env(NARROW_WIRE) %ci*:-[join $::env(NARROW_STOP_CELLS) ,]"
+select -assert-min 100 {*}$narrow
+abc {*}$abc_args {*}$narrow_dont_use {*}$narrow
+abc {*}$abc_args
 
 splitnets
 opt_clean -purge

@@ -35,7 +35,6 @@ module host_if (
   logic         push;
   logic         open_next;
   logic         data_next;
-  logic [3:0]   lane_bad;
   logic         lane_out_of_range;
   (* keep *) logic any_lane_bad;
   (* keep *) logic ready_held;
@@ -64,22 +63,17 @@ module host_if (
   assign command_transfer = push & command_q;
   assign data_transfer = push & ~command_q;
 
-  // lanes out of range
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      if (q_sel) begin
-        lane_bad[i] = (host_in_data[32*i+23 +: 9] != 9'd0) | (host_in_data[32*i +: 23] >= 23'd8380417);
-      end else begin
-        lane_bad[i] = (host_in_data[32*i+12 +: 20] != 20'd0) | (host_in_data[32*i +: 12] >= 12'd3329);
-      end
-    end
-  end
+  // lanes out of range, mapped apart in synthesis
+  host_range_check u_range (
+    .data         (host_in_data),
+    .q_sel        (q_sel),
+    .any_lane_bad (any_lane_bad)
+  );
 
-  assign lane_out_of_range = range_check & (|lane_bad);
+  assign lane_out_of_range = range_check & any_lane_bad;
 
   // host_in_data arrives late in the cycle, so the range check is kept apart from the terms of the next
   // ready that do not depend on it and enters at the last gate
-  assign any_lane_bad = |lane_bad;
   assign ready_held = open_next | (data_next & ~(data_transfer & range_check));
   assign ready_unless_bad = data_next & data_transfer & range_check;
 
