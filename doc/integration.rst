@@ -3,7 +3,41 @@ Cozad-NTT integration notes
 
 Cozad-NTT is hardened flat as one block, ``cozad_ntt``, on ASAP7 for 1.2 GHz at the slow corner (SS, 0.63 V, 100 C). The die measures 195.048 x 122.580 um, with a 1.08 um margin around the core on every side (Cozad-NTT design specification, Floorplan). The chip places eight instances, one beside each core, and abuts each block with its L2 neighbors so that the through bus passes straight from ``l2_in`` to ``l2_out``. The block occupies M1 to M7 and leaves M8 and M9 to the chip. Its ports, registers and commands are specified in the Cozad-NTT interface, and its structure in the Cozad-NTT design specification.
 
-These notes describe the package of release 2.0, the block's next stepping after release 1.1. It has the function of interface revision 2, which release 1.1 carried as an ECO on the layout of release 1.0, now built from RTL that holds it. It drops into the chip where release 1.1 sat: the outline, the pins with their shapes, order and edges, the abstract's obstructions, the port budgets, the driving cell and the load are those of release 1.1, and ``make check-abstract-pins`` compares the abstract with a table of release 1.1's. What changed is inside the block: 60 groups of spare cells for metal-only fixes (see Spare cells), a new synthesis and placement of the same function, and its timing (see Changes from release 1.1). Figures marked run r10 come from the ``make signoff`` that built and signed off this package.
+These notes describe the package of release 2.0, the block's next stepping after release 1.1. It has the function of interface revision 2, which release 1.1 carried as an ECO on the layout of release 1.0, now built from RTL that holds it. It drops into the chip where release 1.1 sat: the outline, the pins with their shapes, order and edges, the abstract's obstructions, the port budgets, the driving cell and the load are those of release 1.1, and ``make check-abstract-pins`` compares the abstract with a table of release 1.1's. What changed is inside the block: 60 groups of spare cells for metal-only fixes (see Spare cells), a new synthesis and placement of the same function, and its timing (see Changes from release 1.1). Release 2.0 is not yet signed off. Figures that this document gives without a run are those of release 1.1 (runs r7 to r9) and are measured again on the run that signs off release 2.0.
+
+Changes from release 1.1
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 2.0
+   * - Function, registers, ``ID``
+     - interface revision 2, ``ID`` 0x435A4E02
+     - the same
+   * - Outline, pins, pin order and edges, abstract obstructions
+     - see Pins and Abstract
+     - the same, checked against the 1.1 abstract by ``make check-abstract-pins``
+   * - Port budgets, driving cell, load
+     - see Port budgets
+     - the same SDC files
+   * - Macro places
+     - see Pins
+     - the same
+   * - How it is built
+     - ECO on the 1.0 layout (27 cells added, 13 removed)
+     - the flow from RTL, with the host range check mapped on its own in synthesis
+   * - Spare cells
+     - none
+     - 60 groups of 25 cells (see Spare cells)
+   * - Scan
+     - 8,406 scan flops on 16 chains, two added by the ECO without restitching
+     - the same 8,406 functional flops, stitched by location by the flow; the 60 spare flops are on no chain
+   * - Cells, timing, power, IR drop
+     - run r9
+     - from the run that signs off release 2.0
 
 Views
 -----

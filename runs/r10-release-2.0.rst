@@ -1,7 +1,7 @@
-r10: release 2.0 from a clean clone
-===================================
+r10: first build of release 2.0, stopped in global route
+========================================================
 
-Run r10 built release 2.0 from a clean clone of commit 550021f, with the locked limits beside it and an empty build folder, by one ``make signoff SIGNOFF_ARGS=--record`` on 8 flow threads and 12 sign-off threads. It is the first build of the RTL that holds interface revision 2, with the wide AND and OR cells barred in synthesis (run s1) and 60 spare groups placed after global placement.
+Run r10 started to build release 2.0 on a clean clone of commit 550021f, with the locked limits beside it and an empty build folder, by one ``make signoff SIGNOFF_ARGS=--record`` on 8 flow threads and 12 sign-off threads, and was stopped in global route. It is the first build of the RTL that holds interface revision 2, with the wide AND and OR cells barred in synthesis (run s1) and 60 spare groups placed after global placement.
 
 Placement and clock tree
 ------------------------
@@ -46,4 +46,27 @@ The clock tree's hold repair left 99 buffers and -68.7 ps on scan paths from the
 Global route
 ------------
 
-The first global route cleared its overflow after 32 extra iterations (19 in release 1.0), with 6% more wire. After the first repair, setup read -36.4 ps at ``u_keccak.out_q[66]`` with 26 endpoints short (release 1.0: -20.7 ps at ``u_host.head_bad_q``), and the hold repair brought hold to +5.6 ps with 34 more buffers. The run had not left global route when this record was last written.
+The first global route cleared its overflow after 32 extra iterations (19 in release 1.0), with 6% more wire. After the first repair, setup read -36.4 ps at ``u_keccak.out_q[66]`` with 26 endpoints short (release 1.0: -20.7 ps at ``u_host.head_bad_q``), and the hold repair brought hold to +5.6 ps with 34 more buffers. The incremental route after that repair then ran for 65 minutes without a line of output, inside FastRoute's maze routing (``grt::GlobalRouter::endIncremental``, seen in a backtrace), where release 1.0 had taken minutes, and the run was stopped there.
+
+A first route of each clock-tree database with the flow's layer adjustments and no extra iteration shows the cause. The overflow grew by 37%, and the growth lies in the Keccak ring's east half and the sequencer beside it, not at the spare groups (overflow within 2 um of a group box: 846 in r9's layout at the same places, 1,243 in r10's).
+
+.. list-table::
+   :header-rows: 1
+
+   * - First global route, no extra iteration
+     - r9 (release 1.0)
+     - r10
+   * - overflow, all layers
+     - 14,171
+     - 19,466
+   * - overflow on M2, M4, M6
+     - 3,316, 9,188, 1,652
+     - 5,464, 11,508, 2,480
+   * - wire (um)
+     - 699,317
+     - 721,932
+   * - overflow, x 60 to 100 um, y 80 to 120 um (Keccak ring east, sequencer)
+     - 4,646
+     - 7,792
+
+Barring the wide cells everywhere had turned the Keccak round's and the sequencer's wide terms into trees of two-input cells, with more nets and pins in the most crowded part of the die. Commit 0a9a4ad keeps the bar to the range check's own cone (run s1), and run r11 builds it.

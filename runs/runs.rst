@@ -266,7 +266,7 @@ One row per run that decided something. Slack figures are at the slow corner (SS
      - 0 new with a held net (1.1, router's rule check), 0 (1.0)
      - 85,904 (1.1), 85,890 (1.0)
      - 11,666 (1.1), 11,664 (1.0)
-   * - `s1 <s1-synthesis-wide-cells.rst>`_ (synthesis only, four netlists)
+   * - `s1 <s1-host-range-check.rst>`_ (synthesis only, four netlists)
      - 3d7f08f, and 550021f
      - synthesis with wide AND, OR and AO cells barred and the range check at the last gate; OpenSTA at SS without wires
      - +24.0 (no wires, ideal clocks)
@@ -276,3 +276,13 @@ One row per run that decided something. Slack figures are at the slow corner (SS
      - not run
      - 74,184 synthesized
      - 11,864 (synthesized)
+   * - `r10 <r10-release-2.0.rst>`_ (clean clone of 550021f, make signoff)
+     - 550021f
+     - global route, stopped after 65 minutes in the incremental route after repair; 37% more overflow than release 1.0 at the first route, in the Keccak ring
+     - -36.4 (global route, first repair)
+     - -27.4
+     - +5.6 (global route)
+     - 0 after 32 extra iterations
+     - not run
+     - 85,309 (clock tree)
+     - 11,437 (clock tree)

@@ -1,5 +1,5 @@
-s1: wide AND and OR cells barred from synthesis
-===============================================
+s1: the host range check mapped without wide AND and OR cells
+=============================================================
 
 The worst setup path of release 1.1 (run r9, +1.6 ps) runs from ``host_in_data[127]`` through the range check into ``u_host.ready_q``, and it passes or fails with the register that the port budgets count from (run e2 read -1.0 ps from that alone). Its 11 cells are OR4, OR5, OR4, OR4 and OR5 for the zero test of the upper lane bits, then AO21, AND2, a buffer, AO221, AOI21 and AO21 for the next ready. The routed path spends 350 ps in them against a budget of 833.3 - 375 - 25 ps less setup, and a skew buffer on the clock pin of ``u_host.ready_q`` clocks it about 20 ps after the mean arrival.
 
@@ -46,6 +46,29 @@ Run s1 synthesized the merged RTL (commit 3d7f08f) four ways with ``flow/synth.t
      - 74,206
      - 11,876
 
-A first attempt mapped only the cells whose source is ``host_if.sv`` without the wide cells and the rest as before. The cone crosses into the sequencer's gates, which the second pass mapped apart, and the path got slower (410.9 ps), so it was dropped.
+A first attempt mapped only the cells whose source is ``host_if.sv`` without the wide cells and the rest as before. The cone crosses into the sequencer's gates, which the second pass mapped apart, and the path got slower (410.9 ps), so it was dropped. A second attempt selected the cells of a separate range-check module by source, and lost the same way: techmap gives part of a comparator's gates other sources, so abc saw 193 inputs and 25 outputs where the check has 129 and 1, and the path took 364.3 ps.
 
-The flow now bars AND3 to AND5, OR3 to OR5, AO222, OA222, AO33, OA33, AO333 and OA333 in synthesis (``DONT_USE_CELLS`` in ``flow/config.mk``), and ``host_if`` keeps the terms of the next ready that do not depend on the data apart (``keep``), so that the range check enters at the last gate. Repair may still use the wide cells. Against the merged RTL mapped as before the area is 1.8% larger. The skew buffer on ``u_host.ready_q``'s clock pin is gone. The routed result is in run r10.
+Commit 550021f barred the wide cells in synthesis everywhere (C). Run r10 showed the cost: the Keccak ring and the sequencer beside it were 37% more congested at the first global route, and the routing after repair did not converge.
+
+Commit 0a9a4ad maps the input cone of the kept wire ``u_host.any_lane_bad`` (the range check, now the module ``host_range_check``) first and alone, back to the ports and registers, without the wide cells, and the rest of the design as in release 1.0 (``NARROW_WIRE``, ``NARROW_STOP_CELLS`` and ``NARROW_DONT_USE`` in ``flow/config.mk``). abc saw the cone as 129 inputs and 1 output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - ``host_in_data`` to ``u_host.ready_q`` (ps)
+     - Worst (ps)
+     - Cells
+     - Area (um2)
+   * - run r9
+     - 348.0
+     - -45.1
+     - 73,198
+     - 11,715
+   * - commit 0a9a4ad, the range-check cone alone without the wide cells
+     - 181.9
+     - -42.0 (``u_axi.done_count_q[31]``)
+     - 73,117
+     - 11,703
+
+The skew buffer on ``u_host.ready_q``'s clock pin is gone. The routed result is in run r11.

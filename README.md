@@ -4,11 +4,11 @@ Cozad-NTT is the lattice-polynomial and hash unit of a mainframe post-quantum co
 
 ![routed layout](runs/figures/routed.png)
 
-**State: release 2.0 is being built and is not signed off; releases 1.0 and 1.1 are signed off.** Release 2.0 is the next stepping of the block: interface revision 2 is now in the RTL (release 1.1 carried it as an ECO on the 1.0 layout), 60 groups of spare cells make the next fix a metal-only one, and it must drop into the chip where 1.1 sits. Run r10, one `make signoff` on a clean clone of commit 550021f, is still running: the figures of 2.0 below are those of its stages so far, and the targets table is that of release 1.1 (run r9) until r10 ends. The outline is a core of 192.888 x 120.420 um in a die of 195.048 x 122.580 um (23,909 um2), the same in every release.
+**State: release 2.0 is being built and is not signed off; releases 1.0 and 1.1 are signed off.** Release 2.0 is the next stepping of the block: interface revision 2 is now in the RTL (release 1.1 carried it as an ECO on the 1.0 layout), 60 groups of spare cells make the next fix a metal-only one, and it must drop into the chip where 1.1 sits. Run r10 (commit 550021f) was stopped in global route, where its routing did not converge (record r10), and run r11, one `make signoff` on a clean clone of commit 0a9a4ad, is running. The targets table is that of release 1.1 (run r9) until a 2.0 run ends. The outline is a core of 192.888 x 120.420 um in a die of 195.048 x 122.580 um (23,909 um2), the same in every release.
 
 ## Targets and results
 
-The table gives release 1.1 as signed off in run r9 until run r10 ends.
+The table gives release 1.1 as signed off in run r9 until a release 2.0 run ends.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -39,8 +39,8 @@ The ECO moved setup at SS from +1.705 to +1.596 ps and hold at FF from +2.163 to
 
 ## Open items
 
-- Release 2.0 is not signed off: run r10 had not finished when this was written. Its global route needed 32 extra iterations to clear overflow against 19 in release 1.0, its routed wire is 6% longer, and after the first repair of global route its worst endpoint was `u_keccak.out_q[66]` at -36.4 ps (release 1.0: -20.7 ps, then +1.7 ps signed off).
-- The host-input budgets count from the register nearest the mean clock arrival. On release 1.1's layout, 654 registers lie within 1 ps of the mean at SS and their late arrivals span 5.0 ps, against 1.5 ps of slack into `u_host.ready_q` (`scripts/reference_spread.tcl` on run r9's ECO layout), which is why a sub-picosecond move of the reference could flip the verdict. Release 2.0's range check is 82 ps shorter as synthesized (run s1); its routed figure comes from run r10.
+- Release 2.0 is not signed off. Run r10 was stopped in global route (record r10), and run r11 had not finished when this was written; its figures will replace the targets table.
+- The host-input budgets count from the register nearest the mean clock arrival. On release 1.1's layout, 654 registers lie within 1 ps of the mean at SS and their late arrivals span 5.0 ps, against 1.5 ps of slack into `u_host.ready_q` (`scripts/reference_spread.tcl` on run r9's ECO layout), which is why a sub-picosecond move of the reference could flip the verdict. Release 2.0's range check is 166 ps shorter as synthesized (run s1); its routed figure and its reference spread come from run r11 (`make reference-spread`).
 - No script maps the cells that an ECO adds onto spare cells (design review R5-2). The integration notes give the procedure, and `eco/eco_netlist.py` leaves the spares out of its register comparison, but no metal-only ECO has been made.
 - The ECO scripts' corner pass stops early when it patches nothing, and no layout has yet needed that (design review R4-4).
 - The unit benches leave the edge from which a write of `mask_recovered` takes effect to the top-level bench, and the engine bench injects only a residue error in one butterfly (`doc/verification.rst`).
@@ -51,15 +51,15 @@ The ECO moved setup at SS from +1.705 to +1.596 ps and hold at FF from +2.163 to
 
 ## Release 2.0
 
-Release 2.0 has the function of interface revision 2 (Cozad-NTT interface, Revisions), built by the flow from RTL that holds it, so no patch step comes before synthesis. `ID` stays 0x435A4E02. Three review findings of release 1.1 are fixed at their cause. The range check of the host inputs into `u_host.ready_q`, `u_host.head_bad_q` and `u_host.tail_bad_q` was mapped by abc into chains of slow three- to five-input cells, because abc counts every input from the clock edge: synthesis now bars those cells, and `host_if` keeps the data-independent terms of the next ready apart, which took the synthesized path from 348 to 266 ps and the design's worst synthesized path from -45 to +24 ps (run s1). The skew buffer on `u_host.ready_q`'s clock is gone. The 1.0 flow's ECO stage loses its `ECO_REROUTE` mode, which never completed a run. Spare cells are placed after global placement (`scripts/place_spares.py`, design specification, Spare cells, design review R5-1 to R5-7) and checked on the final database (`make check-spares`). `make check-abstract-pins` holds the 2.0 abstract to a pin table of the 1.1 abstract (`tests/cases/abstract_pins_1.1.csv`, written by `scripts/abstract_pin_table.py` from run r9's package). The macros keep their places.
+Release 2.0 has the function of interface revision 2 (Cozad-NTT interface, Revisions), built by the flow from RTL that holds it, so no patch step comes before synthesis. `ID` stays 0x435A4E02. Three review findings of release 1.1 are fixed at their cause. The range check of the host inputs into `u_host.ready_q`, `u_host.head_bad_q` and `u_host.tail_bad_q` was mapped by abc into chains of slow three- to five-input cells, because abc counts every input from the clock edge and saw the check as short. The check is now its own module, `host_range_check`, whose cone synthesis maps first and alone without those cells, and `host_if` keeps the data-independent terms of the next ready apart, which took the synthesized path from 348 to 182 ps (run s1). Barring the cells everywhere, as run r10 did, made the Keccak ring 37% more congested. The skew buffer on `u_host.ready_q`'s clock is gone. The flow's ECO stage loses its `ECO_REROUTE` mode, which never completed a run. Spare cells are placed after global placement (`scripts/place_spares.py`, design specification, Spare cells, design review R5-1 to R5-7) and checked on the final database (`make check-spares`). `make check-abstract-pins` holds the 2.0 abstract to a pin table of the 1.1 abstract (`tests/cases/abstract_pins_1.1.csv`, written by `scripts/abstract_pin_table.py` from run r9's package). The macros keep their places.
 
-| Stage of run r10 | Release 1.0 (run r9) | Release 2.0 (run r10) |
+| Stage | Release 1.0 (run r9) | Run r10 (550021f, stopped) |
 |---|---|---|
 | Synthesis: cells, area | 73,190, 11,715 um2 | 74,206, 11,876 um2 |
 | Global placement, WNS | -154.4 ps | -134.5 ps |
 | Detailed placement: WNS, cells | +1.7 ps, 75,033 | +3.3 ps, 78,589 with 1,500 spares |
 | Clock tree: WNS, hold | +9.0 ps, +8.0 ps | +8.8 ps, -68.7 ps (scan links, repaired in global route) |
-| Global route: extra iterations, wire | 19, 831,514 um | 32, 880,944 um |
+| First global route: overflow before extra iterations, extra iterations | 14,171, 19 | 19,466, 32 |
 | Global route, first repair: WNS | -20.7 ps | -36.4 ps (`u_keccak.out_q[66]`) |
 
 ## Release 1.1
