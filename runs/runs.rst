@@ -286,3 +286,13 @@ One row per run that decided something. Slack figures are at the slow corner (SS
      - not run
      - 85,309 (clock tree)
      - 11,437 (clock tree)
+   * - `r11 <r11-release-2.0.rst>`_ (clean clone of 0a9a4ad, make signoff)
+     - 0a9a4ad
+     - global route reached; first-route overflow 14,259 (release 1.0: 14,171); routing and sign-off not yet recorded
+     - +9.7 (clock tree)
+     - 0
+     - +6.6 (clock tree)
+     - 14,259 before extra iterations
+     - not run
+     - 83,423 (clock tree)
+     - 11,187 (clock tree)

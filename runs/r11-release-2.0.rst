@@ -1,0 +1,74 @@
+r11: release 2.0 from a clean clone of 0a9a4ad
+==============================================
+
+Run r11 builds release 2.0 on a clean clone of commit 0a9a4ad, with the locked limits beside it and an empty build folder, by one ``make signoff SIGNOFF_ARGS=--record`` on 8 flow threads and 12 sign-off threads. It differs from run r10 in synthesis alone: the wide AND, OR and AO cells are barred only in the cone of the host range check (run s1), and the rest of the design is mapped as in release 1.0.
+
+Placement
+---------
+
+The placement figures follow release 1.0's, with the 1,500 spare cells on top, and the wire that run r10 added is gone. The spare stage placed the same 60 groups as in run r10, since the groups depend only on the rows, the macros and the scripted registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - r9 (release 1.0)
+     - r10
+     - r11
+   * - synthesis, cells
+     - 73,190
+     - 74,206
+     - 73,117
+   * - global placement, WNS (ps)
+     - -154.4
+     - -134.5
+     - -120.3
+   * - global placement, TNS (ns)
+     - -18.8
+     - -25.5
+     - -20.6
+   * - detailed placement, WNS (ps)
+     - +1.7
+     - +3.3
+     - +4.6
+   * - detailed placement, cells
+     - 75,033
+     - 78,589
+     - 76,551
+   * - detailed placement, estimated wire (um)
+     - 719,771
+     - 764,287
+     - 722,877
+   * - detailed placement, routing demand
+     - 31.43%
+     - 33.54%
+     - 31.55%
+
+The clock tree left setup at +9.7 ps and hold at +6.6 ps (release 1.0: +9.0 and +8.0 ps). The hold repair of run r10's tree had left -68.7 ps on scan links into butterfly registers, and nothing like it remains.
+
+Global route
+------------
+
+A first route of the clock-tree database with the flow's layer adjustments and no extra iteration reads as release 1.0 does, so the spares add no congestion of note.
+
+.. list-table::
+   :header-rows: 1
+
+   * - First global route, no extra iteration
+     - r9 (release 1.0)
+     - r10
+     - r11
+   * - overflow, all layers
+     - 14,171
+     - 19,466
+     - 14,259
+   * - overflow on M2, M4, M6
+     - 3,316, 9,188, 1,652
+     - 5,464, 11,508, 2,480
+     - 3,104, 9,318, 1,816
+   * - wire (um)
+     - 699,317
+     - 721,932
+     - 701,436
+
+The run was in global route's extra iterations when this record was last written. Its routing, extraction, sign-off and hand-off follow in a later revision of this record.

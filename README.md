@@ -4,7 +4,7 @@ Cozad-NTT is the lattice-polynomial and hash unit of a mainframe post-quantum co
 
 ![routed layout](runs/figures/routed.png)
 
-**State: release 2.0 is being built and is not signed off; releases 1.0 and 1.1 are signed off.** Release 2.0 is the next stepping of the block: interface revision 2 is now in the RTL (release 1.1 carried it as an ECO on the 1.0 layout), 60 groups of spare cells make the next fix a metal-only one, and it must drop into the chip where 1.1 sits. Run r10 (commit 550021f) was stopped in global route, where its routing did not converge (record r10), and run r11, one `make signoff` on a clean clone of commit 0a9a4ad, is running. The targets table is that of release 1.1 (run r9) until a 2.0 run ends. The outline is a core of 192.888 x 120.420 um in a die of 195.048 x 122.580 um (23,909 um2), the same in every release.
+**State: release 2.0 is being built and is not signed off; releases 1.0 and 1.1 are signed off.** Release 2.0 is the next stepping of the block: interface revision 2 is now in the RTL (release 1.1 carried it as an ECO on the 1.0 layout), 60 groups of spare cells make the next fix a metal-only one, and it must drop into the chip where 1.1 sits. Run r10 (commit 550021f) was stopped in global route, where its routing did not converge (record r10). Run r11, one `make signoff` on a clean clone of commit 0a9a4ad, places and routes like release 1.0 with the spares on top (record r11), and was in global route when this was written, so no 2.0 figure after the clock tree is known yet. The targets table is that of release 1.1 (run r9) until a 2.0 run ends. The outline is a core of 192.888 x 120.420 um in a die of 195.048 x 122.580 um (23,909 um2), the same in every release.
 
 ## Targets and results
 
@@ -39,7 +39,7 @@ The ECO moved setup at SS from +1.705 to +1.596 ps and hold at FF from +2.163 to
 
 ## Open items
 
-- Release 2.0 is not signed off. Run r10 was stopped in global route (record r10), and run r11 had not finished when this was written; its figures will replace the targets table.
+- Release 2.0 is not signed off. Run r10 was stopped in global route (record r10). Run r11 had reached global route when this was written; its routing, sign-off, spare check, abstract check and hand-off are still to come, and its figures will replace the targets table. `signoff/pending` is empty because no sign-off of release 2.0 has run yet.
 - The host-input budgets count from the register nearest the mean clock arrival. On release 1.1's layout, 654 registers lie within 1 ps of the mean at SS and their late arrivals span 5.0 ps, against 1.5 ps of slack into `u_host.ready_q` (`scripts/reference_spread.tcl` on run r9's ECO layout), which is why a sub-picosecond move of the reference could flip the verdict. Release 2.0's range check is 166 ps shorter as synthesized (run s1); its routed figure and its reference spread come from run r11 (`make reference-spread`).
 - No script maps the cells that an ECO adds onto spare cells (design review R5-2). The integration notes give the procedure, and `eco/eco_netlist.py` leaves the spares out of its register comparison, but no metal-only ECO has been made.
 - The ECO scripts' corner pass stops early when it patches nothing, and no layout has yet needed that (design review R4-4).
@@ -53,14 +53,14 @@ The ECO moved setup at SS from +1.705 to +1.596 ps and hold at FF from +2.163 to
 
 Release 2.0 has the function of interface revision 2 (Cozad-NTT interface, Revisions), built by the flow from RTL that holds it, so no patch step comes before synthesis. `ID` stays 0x435A4E02. Three review findings of release 1.1 are fixed at their cause. The range check of the host inputs into `u_host.ready_q`, `u_host.head_bad_q` and `u_host.tail_bad_q` was mapped by abc into chains of slow three- to five-input cells, because abc counts every input from the clock edge and saw the check as short. The check is now its own module, `host_range_check`, whose cone synthesis maps first and alone without those cells, and `host_if` keeps the data-independent terms of the next ready apart, which took the synthesized path from 348 to 182 ps (run s1). Barring the cells everywhere, as run r10 did, made the Keccak ring 37% more congested. The skew buffer on `u_host.ready_q`'s clock is gone. The flow's ECO stage loses its `ECO_REROUTE` mode, which never completed a run. Spare cells are placed after global placement (`scripts/place_spares.py`, design specification, Spare cells, design review R5-1 to R5-7) and checked on the final database (`make check-spares`). `make check-abstract-pins` holds the 2.0 abstract to a pin table of the 1.1 abstract (`tests/cases/abstract_pins_1.1.csv`, written by `scripts/abstract_pin_table.py` from run r9's package). The macros keep their places.
 
-| Stage | Release 1.0 (run r9) | Run r10 (550021f, stopped) |
-|---|---|---|
-| Synthesis: cells, area | 73,190, 11,715 um2 | 74,206, 11,876 um2 |
-| Global placement, WNS | -154.4 ps | -134.5 ps |
-| Detailed placement: WNS, cells | +1.7 ps, 75,033 | +3.3 ps, 78,589 with 1,500 spares |
-| Clock tree: WNS, hold | +9.0 ps, +8.0 ps | +8.8 ps, -68.7 ps (scan links, repaired in global route) |
-| First global route: overflow before extra iterations, extra iterations | 14,171, 19 | 19,466, 32 |
-| Global route, first repair: WNS | -20.7 ps | -36.4 ps (`u_keccak.out_q[66]`) |
+| Stage | Release 1.0 (run r9) | Run r10 (550021f, stopped) | Run r11 (0a9a4ad) |
+|---|---|---|---|
+| Synthesis: cells | 73,190 | 74,206 | 73,117 |
+| Global placement, WNS | -154.4 ps | -134.5 ps | -120.3 ps |
+| Detailed placement: WNS, cells, estimated wire | +1.7 ps, 75,033, 719,771 um | +3.3 ps, 78,589, 764,287 um | +4.6 ps, 76,551, 722,877 um |
+| Clock tree: WNS, hold | +9.0 ps, +8.0 ps | +8.8 ps, -68.7 ps | +9.7 ps, +6.6 ps |
+| First global route, overflow before extra iterations | 14,171 | 19,466 | 14,259 |
+| Global route, first repair: WNS | -20.7 ps | -36.4 ps | not yet |
 
 ## Release 1.1
 
@@ -94,7 +94,7 @@ The project needs the installed tools of the ASAP7 flow: Yosys with read_slang, 
 
     bash .ci/run
 
-It installs pytest and runs `make ci` on 8 threads: the model tests and the bank-map proof, the vector check, the unit benches (the butterfly and Keccak latencies among them) and the self-test of the AXI bench, the four-state check and its self-test, `signoff run signoff/cozad_ntt.toml --only lock,design,bench,mutants,coverage`, the flow through global placement and the spare stage, with the checks of supplies, endpoints, constraints, floorplan, scan chains, layout targets and register sites, and `signoff run --early` on the globally placed database. In CI, global placement holds scan flops and clock gates at their synthesized size, which saves most of the stage's time, so `make signoff` places the design again. A clean clone of commit 550021f passed it in 9 min 39 s with an empty HOME, at low priority beside run r10.
+It installs pytest and runs `make ci` on 8 threads: the model tests and the bank-map proof, the vector check, the unit benches (the butterfly and Keccak latencies among them) and the self-test of the AXI bench, the four-state check and its self-test, `signoff run signoff/cozad_ntt.toml --only lock,design,bench,mutants,coverage`, the flow through global placement and the spare stage, with the checks of supplies, endpoints, constraints, floorplan, scan chains, layout targets and register sites, and `signoff run --early` on the globally placed database. In CI, global placement holds scan flops and clock gates at their synthesized size, which saves most of the stage's time, so `make signoff` places the design again. A clean clone of commit e5b8c2e passed it in 10 min 44 s with an empty HOME, at low priority beside run r11, and one of 550021f in 9 min 39 s beside run r10.
 
 ## Sign-off and hand-off
 
