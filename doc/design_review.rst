@@ -222,7 +222,7 @@ Each row is a case that fails on the design as first planned, worked through ste
      - medium
      - ``scripts/place_spares.py`` connects VDD and VSS before it sets dont_touch. A fix that uses a spare clears the flag on the cells and tie net that it rewires.
      - detail stage of the 2.0 flow (``check_supplies``)
-     - open
+     - passed (runs r10 and r11)
    * - R5-4
      - The plan said that an unstitched spare flop keeps the chains intact for a fix. A spare flop used as a register with SI and SE tied is an unscanned functional flop, so full scan is lost.
      - medium
@@ -246,4 +246,4 @@ Each row is a case that fails on the design as first planned, worked through ste
      - low
      - Figures corrected in the design specification.
      - ``scripts/place_spares.py`` log, ``make check-spares``
-     - open
+     - passed in the spare stage of runs r10 and r11 (60 groups, 1,500 cells, farthest site 14.46 um); ``make check-spares`` on run r10's clock-tree database gave 1.76% of the placed cells

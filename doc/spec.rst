@@ -3,7 +3,7 @@ Cozad-NTT design specification
 
 Cozad-NTT is the lattice-polynomial and hash unit of the mainframe's post-quantum coprocessor. The chip carries eight of them, one beside each core, and this specification describes one instance. The unit runs the number-theoretic transforms, polynomial multiplies, SHAKE hashes and rejection samplers of ML-KEM (FIPS 203) and ML-DSA (FIPS 204) on commands from its core, and it carries the store bus of its L2 neighbor from the west edge to the east edge. The ports, registers and commands are specified in the Cozad-NTT interface specification. This specification describes interface revision 2, which release 2.0 holds in its RTL (see Revisions).
 
-The block is hardened flat as one level, ``cozad_ntt``, on ASAP7 for 1.2 GHz at the slow corner (SS, 0.63 V, 100 C). It is planned at 85,890 standard cells as placed, the count of run r7, against about 51,000 in the requirement's estimate. Eight 128x64 two-port register-file macros (``fakeregfile_128x64``) hold the coefficients. Four butterfly units work on the eight coefficient banks, a Keccak-f[1600] engine runs one round per cycle, and a sampler turns SHAKE128 output into coefficients.
+The block is hardened flat as one level, ``cozad_ntt``, on ASAP7 for 1.2 GHz at the slow corner (SS, 0.63 V, 100 C). It is planned at 85,890 standard cells as placed, the count of run r7, against about 51,000 in the requirement's estimate, and release 2.0 adds 1,500 spare cells (see Spare cells). Eight 128x64 two-port register-file macros (``fakeregfile_128x64``) hold the coefficients. Four butterfly units work on the eight coefficient banks, a Keccak-f[1600] engine runs one round per cycle, and a sampler turns SHAKE128 output into coefficients.
 
 The banking follows the conflict-free ping-pong addressing of the reference FPGA accelerator document (FPGA Dynamic Partial Reconfiguration: Agile Post-Quantum Cryptography Acceleration and Microarchitecture, Section 4.1.2), and the Keccak engine its state register closed around combinational rounds (Section 4.3.1), here at one round per cycle instead of two. The partial reconfiguration and the masking described in that document are not used.
 
