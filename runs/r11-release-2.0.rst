@@ -71,4 +71,9 @@ A first route of the clock-tree database with the flow's layer adjustments and n
      - 721,932
      - 701,436
 
-The run was in global route's extra iterations when this record was last written. Its routing, extraction, sign-off and hand-off follow in a later revision of this record.
+The first route cleared its overflow after 22 extra iterations (release 1.0: 19, run r10: 32). After the first repair on the global routes, setup read +10.0 ps with no endpoint short and hold +8.0 ps, where release 1.0 read -20.7 ps at ``u_host.head_bad_q`` and run r10 -36.4 ps at ``u_keccak.out_q[66]``::
+
+       0* | ... |  -106.279 |   -35225.4 |    -7582.9 |    520 | u_keccak.out_q\[77\]/D
+    final | ... |    10.001 |   -25645.8 |        0.0 |      0 | lanes\[0\].u_bfu.check.error_q\[4\]/D
+
+The run was in global route's second repair when this record was last written. Its routing, extraction, sign-off and hand-off follow in a later revision of this record.

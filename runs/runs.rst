@@ -289,9 +289,9 @@ One row per run that decided something. Slack figures are at the slow corner (SS
    * - `r11 <r11-release-2.0.rst>`_ (clean clone of 0a9a4ad, make signoff)
      - 0a9a4ad
      - global route reached; first-route overflow 14,259 (release 1.0: 14,171); routing and sign-off not yet recorded
-     - +9.7 (clock tree)
+     - +10.0 (global route, first repair)
      - 0
-     - +6.6 (clock tree)
+     - +8.0 (global route, first repair)
      - 14,259 before extra iterations
      - not run
      - 83,423 (clock tree)

@@ -60,7 +60,7 @@ Release 2.0 has the function of interface revision 2 (Cozad-NTT interface, Revis
 | Detailed placement: WNS, cells, estimated wire | +1.7 ps, 75,033, 719,771 um | +3.3 ps, 78,589, 764,287 um | +4.6 ps, 76,551, 722,877 um |
 | Clock tree: WNS, hold | +9.0 ps, +8.0 ps | +8.8 ps, -68.7 ps | +9.7 ps, +6.6 ps |
 | First global route, overflow before extra iterations | 14,171 | 19,466 | 14,259 |
-| Global route, first repair: WNS | -20.7 ps | -36.4 ps | not yet |
+| Global route, first repair: WNS, hold | -20.7 ps, +1.7 ps | -36.4 ps, +5.6 ps | +10.0 ps, +8.0 ps |
 
 ## Release 1.1
 
