@@ -76,4 +76,4 @@ The first route cleared its overflow after 22 extra iterations (release 1.0: 19,
        0* | ... |  -106.279 |   -35225.4 |    -7582.9 |    520 | u_keccak.out_q\[77\]/D
     final | ... |    10.001 |   -25645.8 |        0.0 |      0 | lanes\[0\].u_bfu.check.error_q\[4\]/D
 
-The run was in global route's second repair when this record was last written. Its routing, extraction, sign-off and hand-off follow in a later revision of this record.
+The stage ended at +7.1 ps setup and +7.7 ps hold with 87,421 cells, 3.0% of them SLVT, after 3,847 s (release 1.0: -7.6 ps and +8.1 ps). The run was in detailed routing when this record was last written. Its routing, extraction, sign-off and hand-off follow in a later revision of this record.

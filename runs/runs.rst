@@ -288,10 +288,10 @@ One row per run that decided something. Slack figures are at the slow corner (SS
      - 11,437 (clock tree)
    * - `r11 <r11-release-2.0.rst>`_ (clean clone of 0a9a4ad, make signoff)
      - 0a9a4ad
-     - global route reached; first-route overflow 14,259 (release 1.0: 14,171); routing and sign-off not yet recorded
-     - +10.0 (global route, first repair)
+     - detailed routing reached; first-route overflow 14,259 (release 1.0: 14,171); routing and sign-off not yet recorded
+     - +7.1 (global route)
      - 0
-     - +8.0 (global route, first repair)
+     - +7.7 (global route)
      - 14,259 before extra iterations
      - not run
      - 83,423 (clock tree)

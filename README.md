@@ -4,7 +4,7 @@ Cozad-NTT is the lattice-polynomial and hash unit of a mainframe post-quantum co
 
 ![routed layout](runs/figures/routed.png)
 
-**State: release 2.0 is being built and is not signed off; releases 1.0 and 1.1 are signed off.** Release 2.0 is the next stepping of the block: interface revision 2 is now in the RTL (release 1.1 carried it as an ECO on the 1.0 layout), 60 groups of spare cells make the next fix a metal-only one, and it must drop into the chip where 1.1 sits. Run r10 (commit 550021f) was stopped in global route, where its routing did not converge (record r10). Run r11, one `make signoff` on a clean clone of commit 0a9a4ad, places and routes like release 1.0 with the spares on top (record r11), and was in global route when this was written, so no 2.0 figure after the clock tree is known yet. The targets table is that of release 1.1 (run r9) until a 2.0 run ends. The outline is a core of 192.888 x 120.420 um in a die of 195.048 x 122.580 um (23,909 um2), the same in every release.
+**State: release 2.0 is being built and is not signed off; releases 1.0 and 1.1 are signed off.** Release 2.0 is the next stepping of the block: interface revision 2 is now in the RTL (release 1.1 carried it as an ECO on the 1.0 layout), 60 groups of spare cells make the next fix a metal-only one, and it must drop into the chip where 1.1 sits. Run r10 (commit 550021f) was stopped in global route, where its routing did not converge (record r10). Run r11, one `make signoff` on a clean clone of commit 0a9a4ad, places and routes like release 1.0 with the spares on top (record r11), and was in detailed routing when this was written, so no routed 2.0 figure is known yet. The targets table is that of release 1.1 (run r9) until a 2.0 run ends. The outline is a core of 192.888 x 120.420 um in a die of 195.048 x 122.580 um (23,909 um2), the same in every release.
 
 ## Targets and results
 
@@ -39,7 +39,7 @@ The ECO moved setup at SS from +1.705 to +1.596 ps and hold at FF from +2.163 to
 
 ## Open items
 
-- Release 2.0 is not signed off. Run r10 was stopped in global route (record r10). Run r11 had reached global route when this was written; its routing, sign-off, spare check, abstract check and hand-off are still to come, and its figures will replace the targets table. `signoff/pending` is empty because no sign-off of release 2.0 has run yet.
+- Release 2.0 is not signed off. Run r10 was stopped in global route (record r10). Run r11 had reached detailed routing when this was written; its routing, sign-off, spare check, abstract check and hand-off are still to come, and its figures will replace the targets table. `signoff/pending` is empty because no sign-off of release 2.0 has run yet.
 - The host-input budgets count from the register nearest the mean clock arrival. On release 1.1's layout, 654 registers lie within 1 ps of the mean at SS and their late arrivals span 5.0 ps, against 1.5 ps of slack into `u_host.ready_q` (`scripts/reference_spread.tcl` on run r9's ECO layout), which is why a sub-picosecond move of the reference could flip the verdict. Release 2.0's range check is 166 ps shorter as synthesized (run s1); its routed figure and its reference spread come from run r11 (`make reference-spread`).
 - No script maps the cells that an ECO adds onto spare cells (design review R5-2). The integration notes give the procedure, and `eco/eco_netlist.py` leaves the spares out of its register comparison, but no metal-only ECO has been made.
 - The ECO scripts' corner pass stops early when it patches nothing, and no layout has yet needed that (design review R4-4).
@@ -61,6 +61,7 @@ Release 2.0 has the function of interface revision 2 (Cozad-NTT interface, Revis
 | Clock tree: WNS, hold | +9.0 ps, +8.0 ps | +8.8 ps, -68.7 ps | +9.7 ps, +6.6 ps |
 | First global route, overflow before extra iterations | 14,171 | 19,466 | 14,259 |
 | Global route, first repair: WNS, hold | -20.7 ps, +1.7 ps | -36.4 ps, +5.6 ps | +10.0 ps, +8.0 ps |
+| Global route stage, end: WNS, hold, cells | -7.6 ps, +8.1 ps, 85,890 | not reached | +7.1 ps, +7.7 ps, 87,421 |
 
 ## Release 1.1
 
