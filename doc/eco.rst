@@ -48,6 +48,8 @@ Corner faults on M2 and M3 that the last round leaves are cleared by ``eco/eco_c
 
 ``eco/eco_finish.tcl`` reads the last DEF, requires every net that was not rerouted to keep its released wire, and writes the routed database. The release's final stage (``flow/final.tcl``) adds fill and writes the netlist, DEF, SPEF and picture into ``build/eco/flow``, and the GDS follows as in the flow. Every input of the ECO is stamped by content, so an iteration starts from the saved released database and reruns only the steps whose inputs changed.
 
+The steps from ``eco/eco_change.tcl`` to ``eco/eco_finish.tcl`` are one script, ``eco/eco_layout.sh``, which takes the database to change, the edit list and the routed database to compare with from its environment. The flow's own ECO stage runs it too, for the buffers that mend slew on the routed database (design specification, Estimates and repair margins; run e3), with the routed database before the buffers as the one to compare with.
+
 Checks
 ------
 

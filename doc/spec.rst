@@ -614,7 +614,7 @@ Estimates and repair margins
 
 Placement, clock-tree and global-route repair time the design on estimated wires. The wire resistance and capacitance per layer (``flow/layer_rc.tcl``) are fitted to the extraction of a routed run of this block (run c1). The extraction rules give 3 to 15% more capacitance per um than the platform's values on every signal layer and less resistance on M2 to M4, and the vias that the detailed router adds for pin access make up about half of a net's resistance.
 
-No per-um value predicts the detours and vias of a single long net, so repair keeps margins that come from the same comparison. Extraction read the slew of long and high-fanout nets up to 1.83 times their global-route estimate, so global-route repair aims at 320 / 1.83 = 175 ps against the 320 ps limit, a slew margin of 45%. Setup repair keeps 10 ps and hold repair 8 ps. The gap on setup differs from path to path, so the last picoseconds are repaired on the extraction itself: the ECO stage swaps cells between LVT and SLVT on the routed database, which changes no wire (run e1). Registers on scripted sites keep the width that synthesis gave them, and every other flop and clock gate may be sized.
+No per-um value predicts the detours and vias of a single long net, so repair keeps margins that come from the same comparison. Extraction read the slew of long and high-fanout nets up to 1.83 times their global-route estimate, so global-route repair aims at 320 / 1.83 = 175 ps against the 320 ps limit, a slew margin of 45%. Setup repair keeps 10 ps and hold repair 8 ps. The gap on setup differs from path to path, so the last picoseconds are repaired on the extraction itself: the ECO stage swaps cells between LVT and SLVT on the routed database, which changes no wire (run e1). A hold miss that the swaps leave is mended by the RVT twins of the buffers and inverters on its path, which keep their wires too. Slew that no swap mends, and a clock pin of a register or macro over sign-off's 60 ps bar at TT, which the flow checks in a typical-corner session of its own, get a buffer each; ``eco/eco_layout.sh`` places the buffers with every other cell locked and routes only the nets whose pins changed, holding every other wire (run e3). Registers on scripted sites keep the width that synthesis gave them, and every other flop and clock gate may be sized.
 
 The placed count differs from the synthesized count by the cells that the flow removes and adds. Global placement removes every buffer of synthesis before it inserts port buffers and repairs, and the hold margin, the slew margin and the clock tree add the rest. The steps below account for run r7, from its synthesized netlist to its final database, counted by ``make placed-cells``. Each step's cells are told apart by the instance names that OpenROAD and the flow scripts give them.
 

@@ -66,75 +66,12 @@ export ECO_ROUTE_ITERATIONS
 
 $(ECO_STAMPS)/layout.hash: $(ECO_BUILD)/edits.json FORCE
 	$(call stamp,$(FLOW_BUILD)/6_final.odb $(ECO_BUILD)/edits.json eco/eco_change.tcl eco/eco_route.tcl \
-	  eco/eco_splice.py eco/eco_check.tcl eco/eco_offenders.py eco/eco_corners.py eco/eco_finish.tcl flow/setup.tcl \
-	  flow/layer_rc.tcl $(FUNC_SDC),$(call settings,$(ROUTE_VARS) ECO_ROUTE_ROUNDS ECO_ROUTE_ITERATIONS ECO_CORNER_PASSES))
+	  eco/eco_splice.py eco/eco_check.tcl eco/eco_offenders.py eco/eco_corners.py eco/eco_finish.tcl eco/eco_layout.sh \
+	  flow/setup.tcl flow/layer_rc.tcl $(FUNC_SDC),$(call settings,$(ROUTE_VARS) ECO_ROUTE_ROUNDS ECO_ROUTE_ITERATIONS ECO_CORNER_PASSES))
 $(ECO_BUILD)/5_3_eco.odb: $(ECO_STAMPS)/layout.hash
-	@rm -f $(ECO_BUILD)/eco_extra_nets.txt $(ECO_BUILD)/eco_checked $(ECO_BUILD)/5_3_eco.def $(ECO_BUILD)/5_3_eco_spliced.def $@
-	@echo "eco layout: $(ECO_BUILD)/logs/eco_change.log"
-	@/usr/bin/time -f "eco_change %e s %M KB" -o $(ECO_BUILD)/logs/times.txt env FLOW_BUILD=$(ECO_BUILD) \
-	  ECO_START=$(FLOW_BUILD)/6_final.odb ECO_EDITS=$(ECO_BUILD)/edits.json $(OPENROAD) eco/eco_change.tcl \
-	  > $(ECO_BUILD)/logs/eco_change.log 2>&1 || { tail -30 $(ECO_BUILD)/logs/eco_change.log; exit 1; }
-	@grep "FLW-009[5789]\|FLW-0050" $(ECO_BUILD)/logs/eco_change.log
-	@touch $(ECO_BUILD)/eco_extra_nets.txt
-	@for round in $$(seq $(ECO_ROUTE_ROUNDS)); do \
-	  echo "eco route, round $$round: $(ECO_BUILD)/logs/eco_route_$$round.log"; \
-	  /usr/bin/time -f "eco_route_$$round %e s %M KB" -a -o $(ECO_BUILD)/logs/times.txt env FLOW_BUILD=$(ECO_BUILD) \
-	    ECO_PLACED_DEF=$(ECO_BUILD)/5_3_eco_placed.def ECO_NETS=$(ECO_BUILD)/eco_nets.txt \
-	    ECO_EXTRA_NETS=$(ECO_BUILD)/eco_extra_nets.txt ECO_CELLS=$(ECO_BUILD)/eco_cells.txt $(OPENROAD) eco/eco_route.tcl \
-	    > $(ECO_BUILD)/logs/eco_route_$$round.log 2>&1 || { tail -30 $(ECO_BUILD)/logs/eco_route_$$round.log; exit 1; }; \
-	  grep "FLW-010[056]" $(ECO_BUILD)/logs/eco_route_$$round.log | cut -c1-160; \
-	  if ! grep -q "FLW-0105\] 0 violations" $(ECO_BUILD)/logs/eco_route_$$round.log; then \
-	    if [ ! -s $(ECO_BUILD)/eco_route_offenders.txt ]; then echo "violations remain on no held net"; exit 1; fi; \
-	    cat $(ECO_BUILD)/eco_route_offenders.txt >> $(ECO_BUILD)/eco_extra_nets.txt; continue; \
-	  fi; \
-	  cat $(ECO_BUILD)/eco_extra_nets.txt $(ECO_BUILD)/eco_route_released.txt | sed '/^$$/d' > $(ECO_BUILD)/eco_released.txt; \
-	  cat $(ECO_BUILD)/eco_nets.txt $(ECO_BUILD)/eco_released.txt > $(ECO_BUILD)/eco_rerouted.txt; \
-	  $(PYTHON) eco/eco_splice.py --placed $(ECO_BUILD)/5_3_eco_placed.def --routed $(ECO_BUILD)/eco_scratch_routed.def \
-	    --nets $(ECO_BUILD)/eco_rerouted.txt --out $(ECO_BUILD)/5_3_eco.def || exit 1; \
-	  rm -f $(ECO_BUILD)/eco_check_box.txt; \
-	  for database in $(ECO_BUILD)/5_3_eco.def:eco $(FLOW_BUILD)/5_3_eco.odb:released; do \
-	    env FLOW_BUILD=$(ECO_BUILD) ECO_CHECK_DB=$${database%:*} ECO_CHECK_BOX=$(ECO_BUILD)/eco_check_box.txt \
-	      ECO_REROUTED=$(ECO_BUILD)/eco_rerouted.txt ECO_CHECK_REPORT=$(ECO_BUILD)/reports/eco_check_$${database#*:}.rpt \
-	      $(OPENROAD) eco/eco_check.tcl > $(ECO_BUILD)/logs/eco_check_$${database#*:}_$$round.log 2>&1 \
-	      || { tail -20 $(ECO_BUILD)/logs/eco_check_$${database#*:}_$$round.log; exit 1; }; \
-	  done; \
-	  $(PYTHON) eco/eco_offenders.py --report $(ECO_BUILD)/reports/eco_check_eco.rpt \
-	    --released $(ECO_BUILD)/reports/eco_check_released.rpt --rerouted $(ECO_BUILD)/eco_rerouted.txt \
-	    --out $(ECO_BUILD)/eco_check_offenders.txt || exit 1; \
-	  if [ ! -s $(ECO_BUILD)/eco_check_offenders.txt ]; then touch $(ECO_BUILD)/eco_checked; break; fi; \
-	  cat $(ECO_BUILD)/eco_check_offenders.txt >> $(ECO_BUILD)/eco_extra_nets.txt; \
-	done
-	@test -f $(ECO_BUILD)/5_3_eco.def || { echo "no round of $(ECO_ROUTE_ROUNDS) routed the nets without violations"; exit 1; }
-	@test -f $(ECO_BUILD)/eco_checked || cp $(ECO_BUILD)/5_3_eco.def $(ECO_BUILD)/5_3_eco_spliced.def
-	@for pass in $$(seq $(ECO_CORNER_PASSES)); do \
-	  test -f $(ECO_BUILD)/eco_checked && break; \
-	  echo "eco corners, pass $$pass: $(ECO_BUILD)/logs/eco_corners_$$pass.log"; \
-	  $(PYTHON) eco/eco_corners.py --def $(ECO_BUILD)/5_3_eco.def --report $(ECO_BUILD)/reports/eco_check_eco.rpt \
-	    --released $(ECO_BUILD)/reports/eco_check_released.rpt --rerouted $(ECO_BUILD)/eco_rerouted.txt \
-	    --lef $(TECH_LEF) --out $(ECO_BUILD)/5_3_eco_corners.def > $(ECO_BUILD)/logs/eco_corners_$$pass.log 2>&1 \
-	    || { tail -20 $(ECO_BUILD)/logs/eco_corners_$$pass.log; exit 1; }; \
-	  tail -1 $(ECO_BUILD)/logs/eco_corners_$$pass.log; \
-	  if grep -q "^0 line ends" $(ECO_BUILD)/logs/eco_corners_$$pass.log; then rm $(ECO_BUILD)/5_3_eco_corners.def; break; fi; \
-	  mv $(ECO_BUILD)/5_3_eco_corners.def $(ECO_BUILD)/5_3_eco.def; \
-	  env FLOW_BUILD=$(ECO_BUILD) ECO_CHECK_DB=$(ECO_BUILD)/5_3_eco.def ECO_CHECK_BOX=$(ECO_BUILD)/eco_check_box.txt \
-	    ECO_REROUTED=$(ECO_BUILD)/eco_rerouted.txt ECO_CHECK_REPORT=$(ECO_BUILD)/reports/eco_check_eco.rpt \
-	    $(OPENROAD) eco/eco_check.tcl > $(ECO_BUILD)/logs/eco_check_eco_corners_$$pass.log 2>&1 \
-	    || { tail -20 $(ECO_BUILD)/logs/eco_check_eco_corners_$$pass.log; exit 1; }; \
-	  $(PYTHON) eco/eco_offenders.py --report $(ECO_BUILD)/reports/eco_check_eco.rpt \
-	    --released $(ECO_BUILD)/reports/eco_check_released.rpt --rerouted $(ECO_BUILD)/eco_rerouted.txt \
-	    --out $(ECO_BUILD)/eco_check_offenders.txt --listing $(ECO_BUILD)/reports/eco_check_new.txt || exit 1; \
-	  if [ ! -s $(ECO_BUILD)/eco_check_offenders.txt ]; then touch $(ECO_BUILD)/eco_checked; fi; \
-	done
-	@test -f $(ECO_BUILD)/eco_checked || echo "warning: after $(ECO_ROUTE_ROUNDS) rounds and $(ECO_CORNER_PASSES) corner passes the \
-	  rule check still finds $$(wc -l < $(ECO_BUILD)/eco_check_offenders.txt) held nets in new violations \
-	  ($(ECO_BUILD)/reports/eco_check_eco.rpt), which sign-off judges"
-	@echo "$$(wc -l < $(ECO_BUILD)/eco_rerouted.txt) nets rerouted: $(ECO_BUILD)/eco_rerouted.txt"
-	@/usr/bin/time -f "eco_finish %e s %M KB" -a -o $(ECO_BUILD)/logs/times.txt env FLOW_BUILD=$(ECO_BUILD) \
-	  ECO_ROUTED_DEF=$(ECO_BUILD)/5_3_eco.def ECO_WIRES_BEFORE=$(ECO_BUILD)/eco_wires_before.txt \
-	  ECO_EXTRA_NETS=$(ECO_BUILD)/eco_released.txt $(OPENROAD) \
-	  eco/eco_finish.tcl > $(ECO_BUILD)/logs/eco_finish.log 2>&1 || { tail -30 $(ECO_BUILD)/logs/eco_finish.log; exit 1; }
-	@grep "FLW-010[23]" $(ECO_BUILD)/logs/eco_finish.log
-	@cat $(ECO_BUILD)/logs/times.txt
+	@env ECO_BUILD=$(ECO_BUILD) ECO_START=$(FLOW_BUILD)/6_final.odb ECO_EDITS=$(ECO_BUILD)/edits.json \
+	  ECO_BEFORE=$(ROUTED_DB) OPENROAD="$(OPENROAD)" PYTHON=$(PYTHON) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) \
+	  ECO_CORNER_PASSES=$(ECO_CORNER_PASSES) bash eco/eco_layout.sh
 
 $(ECO_STAMPS)/final.hash: $(ECO_BUILD)/5_3_eco.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/layer_rc.tcl flow/final.tcl $(FUNC_SDC),$(call settings,$(FINAL_VARS)))

@@ -106,10 +106,15 @@ export MAX_WIRE_LENGTH = 150
 
 # routing and fill
 export DETAIL_ROUTE_ITERATIONS = 64
-# ECO = 1 puts flow/eco.tcl between routing and fill. It swaps VT, which keeps every wire
+# ECO = 1 puts the ECO stage between routing and fill. flow/eco.tcl swaps VT, which keeps every wire, and lists
+# buffers for the slew that swaps cannot mend; eco/eco_layout.sh places them and reroutes only the changed nets
 export ECO = 1
 export ECO_SETUP_MARGIN = 3
 export ECO_HOLD_MARGIN = 3
+export ECO_SLEW_BUFFER = BUFx4_ASAP7_75t_L
+export ECO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+# sign-off's bar on the slew at clock pins of registers and macros, at the typical corner, in ps
+export ECO_CLOCK_SLEW = 60
 export FILL_CELLS = $(foreach tag,L SL R,FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
 export GDS_ALLOW_EMPTY = fake.*
 export GDS_FILES = $(foreach tag,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)

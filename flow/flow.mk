@@ -106,12 +106,32 @@ $(FLOW_BUILD)/5_2_route.odb: $(STAMPS)/detail_route.hash
 	$(call run,detail_route,$(OPENROAD) flow/detail_route.tcl)
 	@grep "Total wire length\|Total number of vias\|violations" $(LOGS)/detail_route.log | tail -4
 
+ECO_VARS = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_BUFFER ECO_CLOCK_BUFFER ECO_CLOCK_SLEW
 $(STAMPS)/eco.hash: $(FLOW_BUILD)/5_2_route.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/layer_rc.tcl flow/eco_extract.tcl flow/eco.tcl $(FUNC_SDC),$(call settings,$(ROUTE_VARS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN))
+	$(call stamp,$< flow/setup.tcl flow/layer_rc.tcl flow/eco_extract.tcl flow/eco_typical.tcl flow/eco.tcl $(FUNC_SDC),$(call settings,$(ROUTE_VARS) $(ECO_VARS)))
 $(FLOW_BUILD)/5_3_eco.odb: $(STAMPS)/eco.hash
 	$(call run,eco_extract,$(OPENROAD) flow/eco_extract.tcl)
+	$(call run,eco_typical,$(OPENROAD) flow/eco_typical.tcl)
+	@grep "FLW-0085" $(LOGS)/eco_typical.log
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)
 	@cat $(FLOW_BUILD)/reports/eco_before.txt $(FLOW_BUILD)/reports/eco_swap.txt
+	@grep "FLW-008[6789]" $(LOGS)/eco.log
+
+# the buffers of the edit list, placed and routed with every other wire kept (eco/eco_layout.sh); with no edits
+# the swapped database passes on as it is
+$(STAMPS)/eco_layout.hash: $(FLOW_BUILD)/5_3_eco.odb FORCE
+	$(call stamp,$< $(FLOW_BUILD)/eco_edits.json eco/eco_layout.sh eco/eco_change.tcl eco/eco_route.tcl eco/eco_splice.py \
+	  eco/eco_check.tcl eco/eco_offenders.py eco/eco_corners.py eco/eco_finish.tcl flow/setup.tcl flow/layer_rc.tcl \
+	  $(FUNC_SDC),$(call settings,$(ROUTE_VARS) ECO_ROUTE_ROUNDS ECO_ROUTE_ITERATIONS ECO_CORNER_PASSES))
+$(FLOW_BUILD)/5_4_eco_layout.odb: $(STAMPS)/eco_layout.hash
+	@if grep -q '"add": \[\]' $(FLOW_BUILD)/eco_edits.json; then \
+	  echo "eco layout: no edits"; cp $(FLOW_BUILD)/5_3_eco.odb $@; \
+	else \
+	  rm -rf $(FLOW_BUILD)/eco_layout && env ECO_BUILD=$(FLOW_BUILD)/eco_layout ECO_START=$(FLOW_BUILD)/5_3_eco.odb \
+	    ECO_EDITS=$(FLOW_BUILD)/eco_edits.json ECO_BEFORE=$(FLOW_BUILD)/5_3_eco.odb OPENROAD="$(OPENROAD)" PYTHON=$(PYTHON) \
+	    ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_CORNER_PASSES=$(ECO_CORNER_PASSES) bash eco/eco_layout.sh \
+	  && cp $(FLOW_BUILD)/eco_layout/5_3_eco.odb $@; \
+	fi
 
 # the ECO stage's wire check must fail on wires that extraction rewrote
 flow-wire-check-selftest: $(FLOW_BUILD)/5_2_route.odb
@@ -119,7 +139,7 @@ flow-wire-check-selftest: $(FLOW_BUILD)/5_2_route.odb
 	@grep "rejects" $(LOGS)/wire_check_selftest.log
 
 # the ECO stage runs with ECO = 1
-ROUTED_DB = $(if $(filter 1,$(ECO)),$(FLOW_BUILD)/5_3_eco.odb,$(FLOW_BUILD)/5_2_route.odb)
+ROUTED_DB = $(if $(filter 1,$(ECO)),$(FLOW_BUILD)/5_4_eco_layout.odb,$(FLOW_BUILD)/5_2_route.odb)
 export ROUTED_DB
 
 $(STAMPS)/final.hash: $(ROUTED_DB) FORCE
@@ -150,7 +170,7 @@ flow-detail: $(FLOW_BUILD)/3_3_detail.odb
 flow-cts: $(FLOW_BUILD)/4_cts.odb
 flow-global-route: $(FLOW_BUILD)/5_1_global_route.odb
 flow-detail-route: $(FLOW_BUILD)/5_2_route.odb
-flow-eco: $(FLOW_BUILD)/5_3_eco.odb
+flow-eco: $(FLOW_BUILD)/5_4_eco_layout.odb
 flow-final: $(FLOW_BUILD)/6_final.odb
 flow-gds: $(FLOW_BUILD)/6_final.gds
 

@@ -51,7 +51,7 @@ The ECO moved setup at SS from +1.705 to +1.596 ps and hold at FF from +2.163 to
 
 ## Release 2.0
 
-Release 2.0 has the function of interface revision 2 (Cozad-NTT interface, Revisions), built by the flow from RTL that holds it, so no patch step comes before synthesis. `ID` stays 0x435A4E02. Three review findings of release 1.1 are fixed at their cause. The range check of the host inputs into `u_host.ready_q`, `u_host.head_bad_q` and `u_host.tail_bad_q` was mapped by abc into chains of slow three- to five-input cells, because abc counts every input from the clock edge and saw the check as short. The check is now its own module, `host_range_check`, whose cone synthesis maps first and alone without those cells, and `host_if` keeps the data-independent terms of the next ready apart, which took the synthesized path from 348 to 182 ps (run s1). Barring the cells everywhere, as run r10 did, made the Keccak ring 37% more congested. The skew buffer on `u_host.ready_q`'s clock is gone. The flow's ECO stage loses its `ECO_REROUTE` mode, which never completed a run. Spare cells are placed after global placement (`scripts/place_spares.py`, design specification, Spare cells, design review R5-1 to R5-7) and checked on the final database (`make check-spares`). `make check-abstract-pins` holds the 2.0 abstract to a pin table of the 1.1 abstract (`tests/cases/abstract_pins_1.1.csv`, written by `scripts/abstract_pin_table.py` from run r9's package). The macros keep their places.
+Release 2.0 has the function of interface revision 2 (Cozad-NTT interface, Revisions), built by the flow from RTL that holds it, so no patch step comes before synthesis. `ID` stays 0x435A4E02. Three review findings of release 1.1 are fixed at their cause. The range check of the host inputs into `u_host.ready_q`, `u_host.head_bad_q` and `u_host.tail_bad_q` was mapped by abc into chains of slow three- to five-input cells, because abc counts every input from the clock edge and saw the check as short. The check is now its own module, `host_range_check`, whose cone synthesis maps first and alone without those cells, and `host_if` keeps the data-independent terms of the next ready apart, which took the synthesized path from 348 to 182 ps (run s1). Barring the cells everywhere, as run r10 did, made the Keccak ring 37% more congested. The skew buffer on `u_host.ready_q`'s clock is gone. The flow's ECO stage loses its `ECO_REROUTE` mode, which never completed a run, and buffers for slew now go through the ECO scripts' layout steps (`eco/eco_layout.sh`), which completed for release 1.1 in run r9 and on run r11's database in run e3. Spare cells are placed after global placement (`scripts/place_spares.py`, design specification, Spare cells, design review R5-1 to R5-7) and checked on the final database (`make check-spares`). `make check-abstract-pins` holds the 2.0 abstract to a pin table of the 1.1 abstract (`tests/cases/abstract_pins_1.1.csv`, written by `scripts/abstract_pin_table.py` from run r9's package). The macros keep their places.
 
 | Stage | Release 1.0 (run r9) | Run r10 (550021f, stopped) | Run r11 (0a9a4ad) |
 |---|---|---|---|
@@ -101,4 +101,4 @@ It installs pytest and runs `make ci` on 8 threads: the model tests and the bank
 
     make signoff
 
-builds and signs off release 2.0 on 8 flow threads and 12 sign-off threads, the counts at which the releases were built (`THREADS` and `SIGNOFF_THREADS`). Placement and routing repeat exactly only at a fixed thread count, so another count gives another layout. The command builds the flow to GDS (`flow-gds`), runs `signoff run signoff/cozad_ntt.toml` in full, and then the project's own checks: the scripted register sites on the final database, the four-state simulation, the scan shift simulation through all 16 chains, the SLVT, outline and utilization check, the spare cells, and the self-test of each. It ends with `make handoff`, `make handoff-check`, `make check-abstract-pins` and their self-tests. Between detailed routing and fill, the flow's ECO stage (`flow/eco.tcl`) extracts the routed database in a session of its own and swaps LVT cells to SLVT on every path within 3 ps of failing, clock-tree cells excepted, which changes no wire. `make handoff` collects the package, with late and early Liberty views at SS, TT and FF whose input constraints are tables against the pin's transition, timed behind three buffers (`flow/views.tcl`, `scripts/write_timing_views.py`), and the spare group table. `make handoff-check` reads the abstract's pins and times each corner's views against the netlist. `doc/integration.rst` describes the package. Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv` after a change that moves the main figures. `make spare-picture` marks the spare groups on a picture of the final layout. `make layer-rc RC_RUN=NAME` fits `flow/layer_rc.tcl` to a routed run's extraction, and `make unit-cells` and `make placed-cells` count the cells of each unit as synthesized and as placed.
+builds and signs off release 2.0 on 8 flow threads and 12 sign-off threads, the counts at which the releases were built (`THREADS` and `SIGNOFF_THREADS`). Placement and routing repeat exactly only at a fixed thread count, so another count gives another layout. The command builds the flow to GDS (`flow-gds`), runs `signoff run signoff/cozad_ntt.toml` in full, and then the project's own checks: the scripted register sites on the final database, the four-state simulation, the scan shift simulation through all 16 chains, the SLVT, outline and utilization check, the spare cells, and the self-test of each. It ends with `make handoff`, `make handoff-check`, `make check-abstract-pins` and their self-tests. Between detailed routing and fill, the flow's ECO stage extracts the routed database in a session of its own (`flow/eco_extract.tcl`), lists the clock pins of registers and macros over sign-off's 60 ps bar in a typical-corner session (`flow/eco_typical.tcl`), and then (`flow/eco.tcl`) swaps LVT cells to SLVT on every path within 3 ps of failing setup, clock-tree cells excepted, and buffers and inverters to RVT on every path within 3 ps of failing hold, none of which changes a wire. Pins still over their slew limit and the clock pins of the typical-corner list get a buffer each, which `eco/eco_layout.sh` places and routes with every other wire kept, the same steps that made the 1.1 ECO. `make handoff` collects the package, with late and early Liberty views at SS, TT and FF whose input constraints are tables against the pin's transition, timed behind three buffers (`flow/views.tcl`, `scripts/write_timing_views.py`), and the spare group table. `make handoff-check` reads the abstract's pins and times each corner's views against the netlist. `doc/integration.rst` describes the package. Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv` after a change that moves the main figures. `make spare-picture` marks the spare groups on a picture of the final layout. `make layer-rc RC_RUN=NAME` fits `flow/layer_rc.tcl` to a routed run's extraction, and `make unit-cells` and `make placed-cells` count the cells of each unit as synthesized and as placed.
