@@ -127,8 +127,7 @@ check_slvt_share
 # hold misses that the swaps leave: buffers and inverters on the data path go to their RVT twin, the slowest VT,
 # one cell a path and a pass, from the endpoint back, while the setup slack through the cell keeps its margin (run
 # r11 left -1.9 ps at FF on a bank's write address, with 585 ps of setup slack on the same path). other gates keep
-# their VT: the RVT fast views lack arcs of the slow ones for XOR, XNOR and half adders (STA-1111), and swapping
-# such a gate stopped the timer
+# their VT, since the RVT fast views lack arcs of the slow ones for XOR, XNOR and half adders (STA-1111)
 set ::rvt_tried [dict create]
 proc swap_to_rvt {inst} {
   set name [get_full_name $inst]

@@ -288,11 +288,21 @@ One row per run that decided something. Slack figures are at the slow corner (SS
      - 11,437 (clock tree)
    * - `r11 <r11-release-2.0.rst>`_ (clean clone of 0a9a4ad, make signoff)
      - 0a9a4ad
-     - detailed routing reached; first-route overflow 14,259 (release 1.0: 14,171); routing and sign-off not yet recorded
-     - +7.1 (global route)
+     - make signoff: SIGNOFF FAIL on three items, hold -1.9 ps at FF into a bank's write address, one pin at 341 ps of slew at SS and one clock pin at 61.85 ps at TT; register sites, four-state and scan shift checks passed, the rest cut off by the session's end
+     - +7.0 (SS, extracted)
      - 0
-     - +7.7 (global route)
-     - 14,259 before extra iterations
-     - not run
-     - 83,423 (clock tree)
-     - 11,187 (clock tree)
+     - -1.9 (FF, extracted)
+     - 0
+     - 0
+     - 87,421
+     - 11,836
+   * - `e3 <e3-eco-stage-repair.rst>`_ (r11's routed database, ECO stage of dc9720f, make signoff)
+     - 0a9a4ad (r11's databases), flow of dc9720f
+     - ECO stage: 3 hold buffers to RVT, 2 slew buffers placed and 12 nets rerouted; sign-off: every check passed but the comparison with 1.1's record; project checks passed
+     - +7.4 (SS, extracted)
+     - 0
+     - +3.7 (FF, extracted)
+     - 0
+     - 0
+     - 87,423
+     - 11,836

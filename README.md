@@ -4,7 +4,7 @@ Cozad-NTT is the lattice-polynomial and hash unit of a mainframe post-quantum co
 
 ![routed layout](runs/figures/routed.png)
 
-**State: release 2.0 is being built and is not signed off; releases 1.0 and 1.1 are signed off.** Release 2.0 is the next stepping of the block: interface revision 2 is now in the RTL (release 1.1 carried it as an ECO on the 1.0 layout), 60 groups of spare cells make the next fix a metal-only one, and it must drop into the chip where 1.1 sits. Run r10 (commit 550021f) was stopped in global route, where its routing did not converge (record r10). Run r11, one `make signoff` on a clean clone of commit 0a9a4ad, places and routes like release 1.0 with the spares on top (record r11), and was in detailed routing when this was written, so no routed 2.0 figure is known yet. The targets table is that of release 1.1 (run r9) until a 2.0 run ends. The outline is a core of 192.888 x 120.420 um in a die of 195.048 x 122.580 um (23,909 um2), the same in every release.
+**State: release 2.0 is not yet signed off by a release run; releases 1.0 and 1.1 are signed off.** Release 2.0 is the next stepping of the block: interface revision 2 is now in the RTL (release 1.1 carried it as an ECO on the 1.0 layout), 60 groups of spare cells make the next fix a metal-only one, and it must drop into the chip where 1.1 sits. Run r10 (commit 550021f) was stopped in global route (record r10). Run r11, one `make signoff` on a clean clone of commit 0a9a4ad, routed clean and ended in SIGNOFF FAIL on three single-pin items that its ECO stage could not mend: hold -1.9 ps at FF into a bank's write address, one pin at 341 ps of slew at SS, and one clock pin at 61.85 ps at TT (record r11). Commit dc9720f's ECO stage mends them; run e3 ran it and `make signoff` on r11's routed database, where every sign-off check passed but the comparison with the 1.1 record, which a release run writes instead of comparing, and every project check passed (record e3). Run r12, one `make signoff SIGNOFF_ARGS=--record` on a clean clone of dc9720f, is under way. The targets table is that of release 1.1 (run r9) until a 2.0 release run ends. The outline is a core of 192.888 x 120.420 um in a die of 195.048 x 122.580 um (23,909 um2), the same in every release.
 
 ## Targets and results
 
@@ -39,8 +39,7 @@ The ECO moved setup at SS from +1.705 to +1.596 ps and hold at FF from +2.163 to
 
 ## Open items
 
-- Release 2.0 is not signed off. Run r10 was stopped in global route (record r10). Run r11 had reached detailed routing when this was written; its routing, sign-off, spare check, abstract check and hand-off are still to come, and its figures will replace the targets table. `signoff/pending` is empty because no sign-off of release 2.0 has run yet.
-- The host-input budgets count from the register nearest the mean clock arrival. On release 1.1's layout, 654 registers lie within 1 ps of the mean at SS and their late arrivals span 5.0 ps, against 1.5 ps of slack into `u_host.ready_q` (`scripts/reference_spread.tcl` on run r9's ECO layout), which is why a sub-picosecond move of the reference could flip the verdict. Release 2.0's range check is 166 ps shorter as synthesized (run s1); its routed figure and its reference spread come from run r11 (`make reference-spread`).
+- Release 2.0 is not signed off by a release run. Run r11 failed on three single-pin items (record r11); the ECO stage of dc9720f passed sign-off on r11's routed database in run e3, and release run r12 on a clean clone of dc9720f is under way. `signoff/pending` is empty: no item is waived, and nothing failed in e3 but the record comparison, which a release run writes with `--record`.
 - No script maps the cells that an ECO adds onto spare cells (design review R5-2). The integration notes give the procedure, and `eco/eco_netlist.py` leaves the spares out of its register comparison, but no metal-only ECO has been made.
 - The ECO scripts' corner pass stops early when it patches nothing, and no layout has yet needed that (design review R4-4).
 - The unit benches leave the edge from which a write of `mask_recovered` takes effect to the top-level bench, and the engine bench injects only a residue error in one butterfly (`doc/verification.rst`).
@@ -51,7 +50,7 @@ The ECO moved setup at SS from +1.705 to +1.596 ps and hold at FF from +2.163 to
 
 ## Release 2.0
 
-Release 2.0 has the function of interface revision 2 (Cozad-NTT interface, Revisions), built by the flow from RTL that holds it, so no patch step comes before synthesis. `ID` stays 0x435A4E02. Three review findings of release 1.1 are fixed at their cause. The range check of the host inputs into `u_host.ready_q`, `u_host.head_bad_q` and `u_host.tail_bad_q` was mapped by abc into chains of slow three- to five-input cells, because abc counts every input from the clock edge and saw the check as short. The check is now its own module, `host_range_check`, whose cone synthesis maps first and alone without those cells, and `host_if` keeps the data-independent terms of the next ready apart, which took the synthesized path from 348 to 182 ps (run s1). Barring the cells everywhere, as run r10 did, made the Keccak ring 37% more congested. The skew buffer on `u_host.ready_q`'s clock is gone. The flow's ECO stage loses its `ECO_REROUTE` mode, which never completed a run, and buffers for slew now go through the ECO scripts' layout steps (`eco/eco_layout.sh`), which completed for release 1.1 in run r9 and on run r11's database in run e3. Spare cells are placed after global placement (`scripts/place_spares.py`, design specification, Spare cells, design review R5-1 to R5-7) and checked on the final database (`make check-spares`). `make check-abstract-pins` holds the 2.0 abstract to a pin table of the 1.1 abstract (`tests/cases/abstract_pins_1.1.csv`, written by `scripts/abstract_pin_table.py` from run r9's package). The macros keep their places.
+Release 2.0 has the function of interface revision 2 (Cozad-NTT interface, Revisions), built by the flow from RTL that holds it, so no patch step comes before synthesis. `ID` stays 0x435A4E02. Three review findings of release 1.1 are fixed at their cause. The range check of the host inputs into `u_host.ready_q`, `u_host.head_bad_q` and `u_host.tail_bad_q` was mapped by abc into chains of slow three- to five-input cells, because abc counts every input from the clock edge and saw the check as short. The check is now its own module, `host_range_check`, whose cone synthesis maps first and alone without those cells, and `host_if` keeps the data-independent terms of the next ready apart, which took the synthesized path from 348 to 182 ps (run s1). Routed (run e3), `u_host.ready_q` has 37.1 ps of slack at SS, `u_host.head_bad_q` 60.1 ps and `u_host.tail_bad_q` 61.0 ps, against 1.5, 15.7 and 36.7 ps on release 1.1's layout. The 920 registers within 1 ps of the mean clock arrival, from which the port budgets may count, span 4.8 ps of late arrival (`make reference-spread`), so a move of the reference register cannot flip the verdict. Barring the cells everywhere, as run r10 did, made the Keccak ring 37% more congested. The skew buffer on `u_host.ready_q`'s clock is gone. The flow's ECO stage loses its `ECO_REROUTE` mode, which never completed a run, and buffers for slew now go through the ECO scripts' layout steps (`eco/eco_layout.sh`), which completed for release 1.1 in run r9 and on run r11's database in run e3. Spare cells are placed after global placement (`scripts/place_spares.py`, design specification, Spare cells, design review R5-1 to R5-7) and checked on the final database (`make check-spares`). `make check-abstract-pins` holds the 2.0 abstract to a pin table of the 1.1 abstract (`tests/cases/abstract_pins_1.1.csv`, written by `scripts/abstract_pin_table.py` from run r9's package). The macros keep their places.
 
 | Stage | Release 1.0 (run r9) | Run r10 (550021f, stopped) | Run r11 (0a9a4ad) |
 |---|---|---|---|
@@ -62,6 +61,9 @@ Release 2.0 has the function of interface revision 2 (Cozad-NTT interface, Revis
 | First global route, overflow before extra iterations | 14,171 | 19,466 | 14,259 |
 | Global route, first repair: WNS, hold | -20.7 ps, +1.7 ps | -36.4 ps, +5.6 ps | +10.0 ps, +8.0 ps |
 | Global route stage, end: WNS, hold, cells | -7.6 ps, +8.1 ps, 85,890 | not reached | +7.1 ps, +7.7 ps, 87,421 |
+| Detailed route: violations, wire | 0, 666,984 um | not reached | 0, 666,231 um |
+| ECO stage, extracted: setup before and after, hold, slew pins | -17.1 to +1.6 ps, +2.1 ps, 0 | not reached | -20.7 to +6.0 ps, -2.0 ps, 1 (commit 0a9a4ad); e3 with the stage of dc9720f: +6.0 ps, +3.6 ps, 2 buffers added, 12 nets rerouted |
+| Sign-off: setup SS, hold FF, verdict | +1.7 ps, +2.2 ps, PASS | not reached | +7.0 ps, -1.9 ps, FAIL on 3 items; e3: +7.4 ps, +3.7 ps, all checks but the record comparison pass |
 
 ## Release 1.1
 
