@@ -35,9 +35,18 @@ Changes from release 1.1
    * - Scan
      - 8,406 scan flops on 16 chains, two added by the ECO without restitching
      - the same 8,406 functional flops, stitched by location by the flow; the 60 spare flops are on no chain
-   * - Cells, timing, power, IR drop
-     - run r9
-     - from the run that signs off release 2.0
+   * - Placed cells, cell area
+     - 85,904, 11,666 um2 (run r9)
+     - 87,423 with the 1,500 spares, 11,836 um2 (run e3)
+   * - Setup at SS, hold at FF, extracted
+     - +1.6 ps into ``u_host.ready_q``, +2.2 ps (run r9)
+     - +7.4 ps into ``banks[0].u_bank.wdata_q[23]``, +3.7 ps into a bank write address (run e3); the host inputs have 27.7 ps at worst
+   * - Clock-pin slew at TT, port registers from their clock's mean
+     - 43.2 ps, 25.6 ps at FF (run r9)
+     - 49.3 ps, 16.8 ps at SS and 10.9 ps at FF (run e3)
+   * - Power on the workload at TT, static IR drop (estimates)
+     - 107.0 mW, 2.18% (run r9)
+     - 107.0 mW, 2.18% (run e3)
 
 Views
 -----
@@ -160,7 +169,7 @@ The block's supply pins are its M7 straps. They are 0.544 um wide and run from y
 
 The chip's M8 straps of each net must cross the block at this pitch, six of each net over the die height, and drop a via stack to every M7 strap of the same net that they cross. These 108 crossings of each net are the ideal source points of the block's IR-drop sign-off, whose limit is 3% of the supply per rail inside the block. Run r7 read 2.18% (15.3 mV) on VDD at ``banks[5]`` and 1.84% (12.9 mV) on VSS at ``banks[2]``. The drop of the chip's grid down to the M7 pins adds to these figures and is the chip's budget. With M8 straps only at the block's edges, the M7 straps alone would drop about 91 mV (Cozad-NTT design specification, Power grid).
 
-In run r7 the block draws 107 mW on the workload at TT: 77.7 mW internal, 16.1 mW switching and 1.2 mW leakage, of which 64.7 mW is in the eight banks and 9.3 mW in the clock network. The workload runs 5,893 ns and takes 630 nJ. The activity comes from a simulation without cell delays, so glitch power is left out.
+In run e3 (release 2.0) the block draws 107.0 mW on the workload at TT: 77.8 mW internal, 16.0 mW switching and 1.2 mW leakage, of which 64.7 mW is in the eight banks and 9.5 mW in the clock network, against 107 mW in run r7 (release 1.0). The workload runs 5,893 ns and takes 630 nJ. The activity comes from a simulation without cell delays, so glitch power is left out.
 
 Clocks
 ------
@@ -190,19 +199,19 @@ The insertion delay is the mean arrival of the clock at the block's registers, c
      - Mean arrival, ``axi_clk`` registers (ps)
      - Model clock-tree path, min to max (ps)
    * - SS
-     - 269.8
-     - 202.6
-     - 141.8 to 310.2
+     - 271.8
+     - 208.3
+     - 144.6 to 303.5
    * - TT
-     - 197.4
-     - 139.3
-     - 101.4 to 234.9
+     - 198.3
+     - 142.6
+     - 103.0 to 227.3
    * - FF
-     - 157.5
-     - 104.6
-     - 78.8 to 192.6
+     - 157.7
+     - 106.8
+     - 79.8 to 184.6
 
-Port registers lie within 30 ps of their clock's mean (22.1 ps at SS for ``clk`` and 3.8 ps for ``axi_clk``).
+Port registers lie within 30 ps of their clock's mean (16.8 ps at SS for ``clk`` and 5.1 ps for ``axi_clk``). The figures are release 2.0's, from sign-off and the package of run e3 (release 1.1: 269.8 and 202.6 ps at SS, 141.8 to 310.2 ps, port registers within 22.1 ps).
 
 Port budgets
 ------------
@@ -323,7 +332,7 @@ Every register but the reset synchronizers is on one of 16 chains from ``scan_in
      - 1.2 GHz
      - at most 100 MHz
 
-The chains are stitched by location. The scan flops are split into 16 slices of equal count west to east, so chain lengths differ by at most one flop, and chain i runs up the west half of slice i and down its east half, starting with its ``axi_clk`` registers. Release 1.0 has 8,404 scan flops, so chains 3, 7, 11 and 15 hold 526 and the other twelve 525. The revision 2 ECO adds two scan flops without restitching: ``u_axi.ctrl_mask_q`` in chain 8 after ``lanes[3].u_bfu.reduce.estimate_q[0]``, and ``u_seq.recovered_line_q`` in chain 9 after ``u_seq.recovered_q``. Release 1.1 therefore has 8,406 scan flops, chains 3, 7, 8, 9, 11 and 15 hold 526 and the other ten 525. The netlist gives the order. Each scan pin has a buffer beside it, and the chains have no lockup latches. The shift SDC times the chains at 10 ns with the same uncertainty and derates as the functional mode.
+The chains are stitched by location. The scan flops are split into 16 slices of equal count west to east, so chain lengths differ by at most one flop, and chain i runs up the west half of slice i and down its east half, starting with its ``axi_clk`` registers. Release 1.0 has 8,404 scan flops, so chains 3, 7, 11 and 15 hold 526 and the other twelve 525. The revision 2 ECO adds two scan flops without restitching: ``u_axi.ctrl_mask_q`` in chain 8 after ``lanes[3].u_bfu.reduce.estimate_q[0]``, and ``u_seq.recovered_line_q`` in chain 9 after ``u_seq.recovered_q``. Release 1.1 therefore has 8,406 scan flops, chains 3, 7, 8, 9, 11 and 15 hold 526 and the other ten 525. Release 2.0 stitches its 8,406 functional scan flops in the flow, so chains 2, 5, 7, 10, 13 and 15 hold 526 and the other ten 525 (run e3); those six chains are non-inverting and the others inverting. The netlist gives the order. Each scan pin has a buffer beside it, and the chains have no lockup latches. The shift SDC times the chains at 10 ns with the same uncertainty and derates as the functional mode.
 
 Spare cells
 -----------

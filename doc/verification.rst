@@ -120,7 +120,7 @@ The bench was run once on the revision 1 RTL of release 1.0 and failed every run
 
 The mask run has three weaknesses. The interface gives no recovery latency, so the bench learns the pulse's edge from a run with the bit clear, and a uniform shift of every pulse would go unseen. The bench knows from the bank map, not from the interface, which banks the PMUL of slots 0 and 3 and the UNLOAD of slot 0 read. E falls on one phase of ``axi_clk`` only, because the response changes only at ``axi_clk`` edges, so the two phases are covered through the pulse's edge instead.
 
-On the RTL of release 2.0 (commit 0a9a4ad, which also moves the host range check into ``host_range_check``), ``make bench-ci`` passed all 15 items of the bench check, with 100% of lines and 99.7% of branches covered and 96.7% of the mutants caught, the control mutants all caught. The one survivor is the mutant listed as 20 under Surviving mutants, numbered 21 in this draw because the new module shifts the numbering. The sign-off of release 1.1 in run r9, on copies of the sources patched for revision 2, gave the same coverage and mutant figures, and its draw held one mutant of the revision 2 logic, mutant 103 (``recovered_d & ~ctrl_mask_recovered`` stuck at 0), which the mask run caught. The gate-level figures of release 2.0 are in run r10.
+On the RTL of release 2.0 (commit 0a9a4ad, which also moves the host range check into ``host_range_check``), ``make bench-ci`` passed all 15 items of the bench check, with 100% of lines and 99.7% of branches covered and 96.7% of the mutants caught, the control mutants all caught. The one survivor is the mutant listed as 20 under Surviving mutants, numbered 21 in this draw because the new module shifts the numbering. The sign-off of release 1.1 in run r9, on copies of the sources patched for revision 2, gave the same coverage and mutant figures, and its draw held one mutant of the revision 2 logic, mutant 103 (``recovered_d & ~ctrl_mask_recovered`` stuck at 0), which the mask run caught. On release 2.0's layout, sign-off in runs r11 and e3 passed all 24 gate-level items on the synthesized and final netlists, the equivalence check, and the same bench, coverage and mutant figures.
 
 ``make ci`` runs the bench, mutants and coverage on ``rtl/`` and ``tb/`` (``make bench-ci``), the unit benches with their self-test, and the four-state check.
 

@@ -108,3 +108,7 @@ The host inputs
      - ``u_axi.err_current_q/D``, +27.7 ps
 
 A move of the reference register can shift the budget by at most the 4.8 ps span, which no longer reaches any host input's slack.
+
+``make handoff`` then built the package from e3's final database, and ``make handoff-check`` passed at SS, TT and FF (968 timed ports, each within +5 / -25 ps of the netlist) with its self-test failing each planted fault. ``make check-abstract-pins`` found the abstract equal to release 1.1's pin table (size, origin, 1,001 pins in order with direction, use and edge, 1,035 pin shapes, 1,070 obstruction shapes on 13 layers), and its self-test failed on ``host_in_data[5]`` moved one track east. ``make signoff`` exited 1 for the record comparison alone.
+
+Run e3 is not a release run: its databases up to routing are run r11's, and its flow stages after routing ran from commit dc9720f in a clone that had been r11's build folder. Release run r12 builds dc9720f from an empty folder.
