@@ -210,7 +210,7 @@ Each row is a case that fails on the design as first planned, worked through ste
      - high
      - The simulation leaves ``spare_`` flops out of its count and reports how many of them are stitched. ``scripts/check_spares.py`` checks their tie-offs and open outputs.
      - ``make check-scan-shift``, ``make check-spares`` on the 2.0 layout
-     - passed (runs r11 and e3: 8,406 of 8,406 functional flops on 16 chains, no spare flop stitched; the spare check passed on e3's final database)
+     - passed (runs r11, e3 and r12: 8,406 of 8,406 functional flops on 16 chains, no spare flop stitched; the spare check passed on the final databases of e3 and r12)
    * - R5-2
      - ``eco/eco_netlist.py`` stops when a released register is missing from the patched netlist, and 60 spare flops are in none, so no later ECO could start. The ECO scripts place new cells and have no step that maps a change onto spares.
      - high
@@ -234,7 +234,7 @@ Each row is a case that fails on the design as first planned, worked through ste
      - medium
      - Straight-line distance from the site's center to the center of the group's bounding box, the percentage over the placed cells with the spares, CLK exempt from the tie rule, names ``spare_G_CELL_K``.
      - ``make check-spares``
-     - passed (run e3's final database: 1.72% of the placed cells, every row site within 14.456 um of a group center)
+     - passed (the final databases of runs e3 and r12: 1.72% of the placed cells, every row site within 14.456 um of a group center)
    * - R5-6
      - The revision 2 figures behind the mix were wrong (16 OR, AND and OA terms, not 13), and near the AXI read-data cone, where 21 of its 27 cells sit, the two groups within 15 um held 4 three-input gates against 10 terms that need one.
      - medium

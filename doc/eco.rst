@@ -3,7 +3,7 @@ Cozad-NTT ECO flow
 
 An ECO carries a change of the RTL into the signed-off database of the current release, release 2.0, without running the flow again. Every cell that the change does not touch keeps its place and every net its wire, so the block can still be changed after hand-off to chip integration. The rules of ``eco/eco.mk`` apply the ECO's patches to a copy of the sources, derive the gate-level change from the released netlist and the resynthesized copy, and make that change on a copy of the released layout with the scripts in ``eco/``. ``make eco`` builds the ECO's layout in ``build/eco/flow`` and ``make eco-signoff`` signs it off. Neither is part of ``make signoff`` or ``make ci``.
 
-The scripts were run for release 1.1 (run r9, commit b742a29). They have not been run on release 2.0.
+The scripts were run for release 1.1 (run r9, commit b742a29). On release 2.0 their layout steps (``eco/eco_layout.sh``) run in the flow's own ECO stage, which placed and routed two slew buffers in runs e3 and r12; the netlist steps have not been run on release 2.0.
 
 What an ECO brings
 ------------------

@@ -3,7 +3,7 @@ Cozad-NTT integration notes
 
 Cozad-NTT is hardened flat as one block, ``cozad_ntt``, on ASAP7 for 1.2 GHz at the slow corner (SS, 0.63 V, 100 C). The die measures 195.048 x 122.580 um, with a 1.08 um margin around the core on every side (Cozad-NTT design specification, Floorplan). The chip places eight instances, one beside each core, and abuts each block with its L2 neighbors so that the through bus passes straight from ``l2_in`` to ``l2_out``. The block occupies M1 to M7 and leaves M8 and M9 to the chip. Its ports, registers and commands are specified in the Cozad-NTT interface, and its structure in the Cozad-NTT design specification.
 
-These notes describe the package of release 2.0, the block's next stepping after release 1.1. It has the function of interface revision 2, which release 1.1 carried as an ECO on the layout of release 1.0, now built from RTL that holds it. It drops into the chip where release 1.1 sat: the outline, the pins with their shapes, order and edges, the abstract's obstructions, the port budgets, the driving cell and the load are those of release 1.1, and ``make check-abstract-pins`` compares the abstract with a table of release 1.1's. What changed is inside the block: 60 groups of spare cells for metal-only fixes (see Spare cells), a new synthesis and placement of the same function, and its timing (see Changes from release 1.1). Release 2.0 is not yet signed off. Figures that this document gives without a run are those of release 1.1 (runs r7 to r9) and are measured again on the run that signs off release 2.0.
+These notes describe the package of release 2.0, the block's next stepping after release 1.1. It has the function of interface revision 2, which release 1.1 carried as an ECO on the layout of release 1.0, now built from RTL that holds it. It drops into the chip where release 1.1 sat: the outline, the pins with their shapes, order and edges, the abstract's obstructions, the port budgets, the driving cell and the load are those of release 1.1, and ``make check-abstract-pins`` compares the abstract with a table of release 1.1's. What changed is inside the block: 60 groups of spare cells for metal-only fixes (see Spare cells), a new synthesis and placement of the same function, and its timing (see Changes from release 1.1). Release 2.0 was signed off in run r12 (commit dc9720f). Figures given with run e3 are equal in run r12, whose databases are bit-identical to e3's up to routing and whose ECO stage made the same edits. Figures that this document gives with an earlier run are those of release 1.0 or 1.1 and are marked so.
 
 Changes from release 1.1
 ------------------------
@@ -493,7 +493,7 @@ The chip times its driver into the view's pin capacitance, which is that of the 
      - 1435.0
      - -0.1 to -0.1
 
-At TT and FF every port but the AXI inputs reads within 0.5 ps of the netlist, and the AXI inputs read 7.1 to 7.4 ps (TT) and 4.9 to 5.2 ps (FF) low. The check passes at all three corners. With the SDC's driving cell replaced by ``BUFx2_ASAP7_75t_R`` or by ``BUFx12f_ASAP7_75t_R`` in the netlist's timing and the views' alike, every port but the AXI inputs reads between 1.2 ps below and 2.2 ps above the netlist at every corner, the largest on setup behind ``BUFx2_ASAP7_75t_R`` at SS (``l2_in[160]``).
+At TT and FF every port but the AXI inputs reads within 0.5 ps of the netlist, and the AXI inputs read 7.1 to 7.4 ps (TT) and 4.9 to 5.2 ps (FF) low. On release 2.0's package (run r12), every port group but the AXI inputs reads within 0.9 ps below and 0.7 ps above the netlist at all three corners, and the AXI inputs read 11.2 to 11.7 ps (SS), 7.2 to 7.5 ps (TT) and 4.9 to 5.2 ps (FF) low. The check passes at all three corners. With the SDC's driving cell replaced by ``BUFx2_ASAP7_75t_R`` or by ``BUFx12f_ASAP7_75t_R`` in the netlist's timing and the views' alike, every port but the AXI inputs reads between 1.2 ps below and 2.2 ps above the netlist at every corner, the largest on setup behind ``BUFx2_ASAP7_75t_R`` at SS (``l2_in[160]``).
 
 The AXI inputs read low on both setup and hold by the clock reconvergence pessimism that the netlist removes on them. Their delays count from a register clock pin on ``axi_clk``, so the launch and the capture share the clock's source path from ``clk`` through the gate ``u_clk_rst.u_axi_gate.u_icg``, and OpenSTA credits the spread between the late and the early arrival at the gate's output: 11.2 ps at SS, 7.2 ps at TT and 5.0 ps at FF. The wrapper gives the same delays as numbers, which share no path with the capture, so it credits nothing. The offset is on the safe side.
 

@@ -38,7 +38,7 @@ Result
    * - edit list
      - ``eco_slew_buffer_1`` on ``_005764_`` for ``_081910_/A``, placed at (82.7, 53.5); ``eco_slew_buffer_2`` on ``clknet_2_2__leaf__068222_`` for ``u_seq.cfg_read_group/CLK``, placed at (134.6, 72.6)
    * - routing
-     - 4 nets with changed pins; each of five rounds routed clean in its session and the rule check of the splice found 2 new corner-spacing faults with a held net, which the next round released (12 nets in all); one corner pass lengthened 1 line end and left 0 faults; 86,409 nets kept their wires
+     - 4 nets with changed pins; each of five rounds routed clean in its session, and the rule check of the splice found new corner-spacing faults with a held net (2 after each of the first four rounds, which the next round released, 12 nets in all, and 1 after the fifth); one corner pass lengthened 1 line end and left none; 86,409 nets kept their wires
    * - time
      - eco_change 38 s; rounds 163 to 230 s at 5.9 to 6.9 GB; about 25 minutes for the layout step with its rule checks
 

@@ -306,3 +306,13 @@ One row per run that decided something. Slack figures are at the slow corner (SS
      - 0
      - 87,423
      - 11,836
+   * - `r12 <r12-release-2.0.rst>`_ (clean clone of dc9720f, make signoff)
+     - dc9720f
+     - make signoff: release 2.0 SIGNOFF PASS, databases bit-identical to r11's up to routing, the ECO stage's edits as in e3; project checks, handoff-check and the abstract pin check passed
+     - +7.4 (SS, extracted)
+     - 0
+     - +3.7 (FF, extracted)
+     - 0
+     - 0
+     - 87,423
+     - 11,836

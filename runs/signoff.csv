@@ -1,19 +1,19 @@
 name,figure,value
 cozad_ntt,bench_cycles,7006
 cozad_ntt,bench_ntt_cycles,364
-cozad_ntt,cell_area_um2,11663.8
+cozad_ntt,cell_area_um2,11835.9
 cozad_ntt,core_area_um2,23227.6
 cozad_ntt,die_area_um2,23909
-cozad_ntt,excepted_endpoints,3842
+cozad_ntt,excepted_endpoints,3846
 cozad_ntt,exceptions,12
-cozad_ntt,hold_slack_ns,0.002163
+cozad_ntt,hold_slack_ns,0.003698
 cozad_ntt,max_delays_ns,12.5
 cozad_ntt,period_ns,0.8333
-cozad_ntt,power_mw,106.955
-cozad_ntt,setup_slack_ns,0.001705
-cozad_ntt,synth_cells,73190
-cozad_ntt,timed_endpoints,35664
-cozad_ntt,wire_length_um,666984
+cozad_ntt,power_mw,107.017
+cozad_ntt,setup_slack_ns,0.007398
+cozad_ntt,synth_cells,73109
+cozad_ntt,timed_endpoints,35672
+cozad_ntt,wire_length_um,666167
 cozad_ntt_eco,bench_cycles,7006
 cozad_ntt_eco,bench_ntt_cycles,364
 cozad_ntt_eco,cell_area_um2,11665.5

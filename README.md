@@ -4,42 +4,48 @@ Cozad-NTT is the lattice-polynomial and hash unit of a mainframe post-quantum co
 
 ![routed layout](runs/figures/routed.png)
 
-**State: release 2.0 is not yet signed off by a release run; releases 1.0 and 1.1 are signed off.** Release 2.0 is the next stepping of the block: interface revision 2 is now in the RTL (release 1.1 carried it as an ECO on the 1.0 layout), 60 groups of spare cells make the next fix a metal-only one, and it must drop into the chip where 1.1 sits. Run r10 (commit 550021f) was stopped in global route (record r10). Run r11, one `make signoff` on a clean clone of commit 0a9a4ad, routed clean and ended in SIGNOFF FAIL on three single-pin items that its ECO stage could not mend: hold -1.9 ps at FF into a bank's write address, one pin at 341 ps of slew at SS, and one clock pin at 61.85 ps at TT (record r11). Commit dc9720f's ECO stage mends them; run e3 ran it and `make signoff` on r11's routed database, where every sign-off check passed but the comparison with the 1.1 record, which a release run writes instead of comparing, and every project check passed (record e3). Run r12, one `make signoff SIGNOFF_ARGS=--record` on a clean clone of dc9720f, is under way. The targets table is that of release 1.1 (run r9) until a 2.0 release run ends. The outline is a core of 192.888 x 120.420 um in a die of 195.048 x 122.580 um (23,909 um2), the same in every release.
+**State: release 2.0 is signed off (run r12, commit dc9720f); releases 1.0 and 1.1 stay signed off.** Release 2.0 is the next stepping of the block: interface revision 2 is now in the RTL (release 1.1 carried it as an ECO on the 1.0 layout), 60 groups of spare cells make the next fix a metal-only one, and it drops into the chip where 1.1 sits. Run r12, one `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit dc9720f with the locked limits beside it, gave SIGNOFF PASS in both modes at SS, TT and FF, the project's checks (the spare check among them) passed, and the 2.0 package passed `make handoff-check` and the abstract pin check against release 1.1 (record r12). Run r10 (commit 550021f) was stopped in global route (record r10), and run r11 (commit 0a9a4ad) failed sign-off on three single-pin items that its ECO stage could not mend (record r11); run e3 developed the ECO stage that mends them on r11's routed database (record e3). Later commits change documents only. The outline is a core of 192.888 x 120.420 um in a die of 195.048 x 122.580 um (23,909 um2), the same in every release.
 
 ## Targets and results
 
-The table gives release 1.1 as signed off in run r9 until a release 2.0 run ends.
+The table gives release 2.0 as signed off in run r12 (commit dc9720f), with release 1.1's figure (run r9) beside the main ones.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| `clk` setup at SS, 5% derates, 25 ps uncertainty, extracted | no negative slack | +1.6 ps (`host_in_data[127]` to `u_host.ready_q`); 1.0: +1.7 ps | run r9, ECO signoff slack |
-| Hold at FF, extracted | no negative slack | +2.2 ps; 1.0: +2.2 ps | run r9, ECO signoff slack |
-| Setup and hold at SS, TT and FF, both modes | no negative slack | setup +126.9 ps (TT), +194.3 ps (FF); hold +15.6 ps (SS), +8.5 ps (TT); shift setup 5.73 ns at SS | run r9, ECO signoff slack |
-| 256-point NTT or INTT, command accepted to done | at most 376 cycles | 364 (q = 8380417), 319 (q = 3329) | run r9, bench_max_ntt_cycles |
-| Butterfly latency, bank read address to bank write | at most 14 cycles | 13 cycles, over 1,728 butterflies | CI run of ae6a106, `make unit-engine` |
-| Keccak-f[1600] permutation, one round per cycle | 24 cycles | 24 cycles, over 2,594 permutations | CI run of ae6a106, `make unit-keccak` |
-| Bench on the patched RTL, synthesized and final netlists | every run passes | 12 of 12 test runs on the RTL, the mask run among them; 24 of 24 gate-level items | run r9, ECO signoff bench and gatesim |
-| Testbench coverage on the patched RTL | 90% of lines and branches | 100% lines, 99.7% branches | run r9, ECO signoff coverage |
-| Mutants caught on the patched RTL | 85% of 30, 70% of 20 in control | 96.7%, 100% | run r9, ECO signoff mutants |
-| ECO netlist against the patched RTL and its synthesis | proved | rtl and equiv pass | run r9, ECO signoff rtl and equiv |
-| ECO against the 1.0 layout | ports, pins, pin order, outline, placement and clock tree kept | frozen passes; the only exceptions are the 2 new scan flops and the 13 removed 1.0 gates | run r9, ECO signoff frozen |
-| ECO size | no 1.0 cell moved, at most 100 cells added, at most 1,000 nets rerouted | 0 moved, 27 added, 13 removed, 194 nets rerouted | run r9, ECO signoff goals |
-| Clock-pin slew at TT | at most 60 ps | 43.2 ps | run r9, ECO signoff clocks |
-| Port registers from their clock's mean arrival | within 30 ps (sign-off's limit 41.7 ps) | 25.6 ps at FF | run r9, ECO signoff clocks |
-| Static IR drop, chip M8 every 20 um | at most 3% per rail | 2.18%, the worst rail (estimate) | run r9, ECO signoff ir |
-| Power on the workload at TT |  | 107.0 mW (estimate) | run r9, ECO signoff power |
-| DRC, LVS, routing | no marker beyond a stock block's | LVS clean; no DRC marker beyond a stock block's and no routing fault, after 15 line ends were lengthened at held corners | run r9, ECO signoff routing, drc and lvs |
-| Scan chains through every scan flop | 16 chains, all flops | 8,406 flops, 525 or 526 a chain, all shift | run r9, `scripts/scan_shift_sim.py` on the ECO netlist |
-| Scripted registers from their sites | at most 2 um | all 2,960 on their sites (0.00 um) | run r9, `scripts/check_register_sites.py` on the ECO layout |
-| SLVT share | at most 35% of cells | 2.8% | run r9, `scripts/check_layout_targets.py` on the ECO layout |
-| Outline | 1.6:1 at 53% starting utilization | core 1.602:1, 60.3% as routed | run r9, `scripts/check_layout_targets.py` |
-| Cells as placed (B = 4) | about 51,000 (estimate) | 85,904 after the ECO (85,890 in 1.0), 73,190 synthesized in 1.0 | run r9, signoff figures |
+| `clk` setup at SS, 5% derates, 25 ps uncertainty, extracted | no negative slack | +7.4 ps (`lanes[2].u_bfu.out_error` to `banks[0].u_bank.wdata_q[23]`); 1.1: +1.6 ps | run r12, signoff slack |
+| Hold at FF, extracted | no negative slack | +3.7 ps (`banks[7].u_bank.waddr_q[4]` into its bank); 1.1: +2.2 ps | run r12, signoff slack |
+| Setup and hold at SS, TT and FF, both modes | no negative slack | setup +133.5 ps (TT), +186.8 ps (FF); hold +17.5 ps (SS), +10.4 ps (TT); shift setup 5.72 ns at SS | run r12, signoff slack |
+| Host inputs from the reference register, SS | no negative slack, and no flip from a sub-picosecond move of the reference | worst +27.7 ps (`u_axi.err_current_q`); `u_host.ready_q` +37.1 ps (1.1: +1.6 ps); 920 registers within 1 ps of the mean span 4.8 ps of late arrival | run r12, `make reference-spread` |
+| 256-point NTT or INTT, command accepted to done | at most 376 cycles | 364 (q = 8380417), 319 (q = 3329) | run r12, bench_max_ntt_cycles |
+| Butterfly latency, bank read address to bank write | at most 14 cycles | 13 cycles, over 1,728 butterflies | CI run of ff5d3cf, `make unit-engine` |
+| Keccak-f[1600] permutation, one round per cycle | 24 cycles | 24 cycles, over 2,594 permutations | CI run of ff5d3cf, `make unit-keccak` |
+| Bench on the RTL, synthesized and final netlists | every run passes | 15 of 15 items on the RTL, the mask run among them; 24 of 24 gate-level items | run r12, signoff bench and gatesim |
+| Testbench coverage | 90% of lines and branches | 100% lines, 99.7% branches | run r12, signoff coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 100% | run r12, signoff mutants |
+| Netlist against the RTL | proved | rtl and equiv pass | run r12, signoff rtl and equiv |
+| Drop-in where 1.1 sat | outline, pins, pin order and edges, obstructions as 1.1's | the abstract equals 1.1's pin table: 1,001 pins, 1,035 pin shapes, 1,070 obstruction shapes | run r12, `make check-abstract-pins` |
+| Spare cells | every row site within 15 um of a group, 1.5 to 2% of placed cells, tied, unloaded | 60 groups of 25, 1.72%, worst site 14.456 um | run r12, `make check-spares` |
+| Clock-pin slew at TT | at most 60 ps | 49.3 ps; 1.1: 43.2 ps | run r12, signoff clocks |
+| Port registers from their clock's mean arrival | within 30 ps (sign-off's limit 41.7 ps) | 16.8 ps at SS, 10.9 ps at FF; 1.1: 25.6 ps at FF | run r12, signoff clocks |
+| Static IR drop, chip M8 every 20 um | at most 3% per rail | 2.18%, the worst rail (estimate) | run r12, signoff ir |
+| Power on the workload at TT |  | 107.0 mW (estimate) | run r12, signoff power |
+| DRC, LVS, routing | no marker beyond a stock block's | LVS clean; no DRC marker beyond a stock block's; no routing fault | run r12, signoff routing, drc and lvs |
+| Scan chains through every scan flop | 16 chains, all functional flops | 8,406 flops, 525 or 526 a chain, all shift; the 60 spare flops on no chain | run r12, `scripts/scan_shift_sim.py` |
+| Scripted registers from their sites | at most 2 um | all 2,960 on their sites (0.00 um) | run r12, `scripts/check_register_sites.py` |
+| SLVT share | at most 35% of cells | 3.2% | run r12, `scripts/check_layout_targets.py` |
+| Outline | 1.6:1 at 53% starting utilization | core 1.602:1, 61.1% as routed | run r12, `scripts/check_layout_targets.py` |
+| Cells as placed (B = 4) | about 51,000 (estimate) | 87,423 with 1,500 spares (1.1: 85,904), 73,109 synthesized | run r12, signoff figures |
+| Package | passes `make handoff-check` at SS, TT and FF | 968 timed ports, each within +5 / -25 ps of the netlist | run r12, `make handoff-check` |
 
-The ECO moved setup at SS from +1.705 to +1.596 ps and hold at FF from +2.163 to +2.164 ps, the same in runs r8 and r9. Setup on the host inputs depends on which register the port budgets count from, the one whose clock arrival lies nearest the mean, and an ECO that moves the mean by a fraction of a picosecond can pick another register whose late arrival differs by several picoseconds (run e2: one layout read -1.0 ps for this reason alone). The runs table is [runs/runs.rst](runs/runs.rst), run r9's record is [runs/r9-release-1.1.rst](runs/r9-release-1.1.rst), run r8's is [runs/r8-release-1.1.rst](runs/r8-release-1.1.rst), the ECO's development is in [runs/e2-revision-2-eco.rst](runs/e2-revision-2-eco.rst), and `runs/signoff.csv` holds the sign-off figures of release 1.0 and of the ECO.
+Against release 1.1, setup at SS rose from +1.6 to +7.4 ps because the host range check, 1.1's worst path at every corner, is now mapped on its own in synthesis and has 37.1 ps; the worst path is a butterfly's error flag into a bank's write data. Hold at FF rose from +2.2 to +3.7 ps, clock-pin slew from 43.2 to 49.3 ps with the new tree, and the farthest port register came from 25.6 to 10.9 ps of its clock's mean at FF. Record r12 compares every main figure and gives each move's cause. `runs/signoff.csv` holds the sign-off figures of run r12.
+
+The runs table is [runs/runs.rst](runs/runs.rst); run r12's record is [runs/r12-release-2.0.rst](runs/r12-release-2.0.rst), and release 1.1's is [runs/r9-release-1.1.rst](runs/r9-release-1.1.rst). The second picture marks the 60 spare groups on the final layout of run r12 (`make spare-picture`):
+
+![spare groups](runs/figures/spares.png)
 
 ## Open items
 
-- Release 2.0 is not signed off by a release run. Run r11 failed on three single-pin items (record r11); the ECO stage of dc9720f passed sign-off on r11's routed database in run e3, and release run r12 on a clean clone of dc9720f is under way. `signoff/pending` is empty: no item is waived, and nothing failed in e3 but the record comparison, which a release run writes with `--record`.
+- `signoff/pending` is empty: nothing is waived or open in sign-off.
 - No script maps the cells that an ECO adds onto spare cells (design review R5-2). The integration notes give the procedure, and `eco/eco_netlist.py` leaves the spares out of its register comparison, but no metal-only ECO has been made.
 - The ECO scripts' corner pass stops early when it patches nothing, and no layout has yet needed that (design review R4-4).
 - The unit benches leave the edge from which a write of `mask_recovered` takes effect to the top-level bench, and the engine bench injects only a residue error in one butterfly (`doc/verification.rst`).
@@ -50,7 +56,7 @@ The ECO moved setup at SS from +1.705 to +1.596 ps and hold at FF from +2.163 to
 
 ## Release 2.0
 
-Release 2.0 has the function of interface revision 2 (Cozad-NTT interface, Revisions), built by the flow from RTL that holds it, so no patch step comes before synthesis. `ID` stays 0x435A4E02. Three review findings of release 1.1 are fixed at their cause. The range check of the host inputs into `u_host.ready_q`, `u_host.head_bad_q` and `u_host.tail_bad_q` was mapped by abc into chains of slow three- to five-input cells, because abc counts every input from the clock edge and saw the check as short. The check is now its own module, `host_range_check`, whose cone synthesis maps first and alone without those cells, and `host_if` keeps the data-independent terms of the next ready apart, which took the synthesized path from 348 to 182 ps (run s1). Routed (run e3), `u_host.ready_q` has 37.1 ps of slack at SS, `u_host.head_bad_q` 60.1 ps and `u_host.tail_bad_q` 61.0 ps, against 1.5, 15.7 and 36.7 ps on release 1.1's layout. The 920 registers within 1 ps of the mean clock arrival, from which the port budgets may count, span 4.8 ps of late arrival (`make reference-spread`), so a move of the reference register cannot flip the verdict. Barring the cells everywhere, as run r10 did, made the Keccak ring 37% more congested. The skew buffer on `u_host.ready_q`'s clock is gone. The flow's ECO stage loses its `ECO_REROUTE` mode, which never completed a run, and buffers for slew now go through the ECO scripts' layout steps (`eco/eco_layout.sh`), which completed for release 1.1 in run r9 and on run r11's database in run e3. Spare cells are placed after global placement (`scripts/place_spares.py`, design specification, Spare cells, design review R5-1 to R5-7) and checked on the final database (`make check-spares`). `make check-abstract-pins` holds the 2.0 abstract to a pin table of the 1.1 abstract (`tests/cases/abstract_pins_1.1.csv`, written by `scripts/abstract_pin_table.py` from run r9's package). The macros keep their places.
+Release 2.0 has the function of interface revision 2 (Cozad-NTT interface, Revisions), built by the flow from RTL that holds it, so no patch step comes before synthesis. `ID` stays 0x435A4E02. Three review findings of release 1.1 are fixed at their cause. The range check of the host inputs into `u_host.ready_q`, `u_host.head_bad_q` and `u_host.tail_bad_q` was mapped by abc into chains of slow three- to five-input cells, because abc counts every input from the clock edge and saw the check as short. The check is now its own module, `host_range_check`, whose cone synthesis maps first and alone without those cells, and `host_if` keeps the data-independent terms of the next ready apart, which took the synthesized path from 348 to 182 ps (run s1). Routed (runs e3 and r12), `u_host.ready_q` has 37.1 ps of slack at SS, `u_host.head_bad_q` 60.1 ps and `u_host.tail_bad_q` 61.0 ps, against 1.5, 15.7 and 36.7 ps on release 1.1's layout. The 920 registers within 1 ps of the mean clock arrival, from which the port budgets may count, span 4.8 ps of late arrival (`make reference-spread`), so a move of the reference register cannot flip the verdict. Barring the cells everywhere, as run r10 did, made the Keccak ring 37% more congested. The skew buffer on `u_host.ready_q`'s clock is gone. The flow's ECO stage loses its `ECO_REROUTE` mode, which never completed a run, and buffers for slew now go through the ECO scripts' layout steps (`eco/eco_layout.sh`), which completed for release 1.1 in run r9 and on run r11's database in run e3. Spare cells are placed after global placement (`scripts/place_spares.py`, design specification, Spare cells, design review R5-1 to R5-7) and checked on the final database (`make check-spares`). `make check-abstract-pins` holds the 2.0 abstract to a pin table of the 1.1 abstract (`tests/cases/abstract_pins_1.1.csv`, written by `scripts/abstract_pin_table.py` from run r9's package). The macros keep their places.
 
 | Stage | Release 1.0 (run r9) | Run r10 (550021f, stopped) | Run r11 (0a9a4ad) |
 |---|---|---|---|
@@ -63,7 +69,7 @@ Release 2.0 has the function of interface revision 2 (Cozad-NTT interface, Revis
 | Global route stage, end: WNS, hold, cells | -7.6 ps, +8.1 ps, 85,890 | not reached | +7.1 ps, +7.7 ps, 87,421 |
 | Detailed route: violations, wire | 0, 666,984 um | not reached | 0, 666,231 um |
 | ECO stage, extracted: setup before and after, hold, slew pins | -17.1 to +1.6 ps, +2.1 ps, 0 | not reached | -20.7 to +6.0 ps, -2.0 ps, 1 (commit 0a9a4ad); e3 with the stage of dc9720f: +6.0 ps, +3.6 ps, 2 buffers added, 12 nets rerouted |
-| Sign-off: setup SS, hold FF, verdict | +1.7 ps, +2.2 ps, PASS | not reached | +7.0 ps, -1.9 ps, FAIL on 3 items; e3: +7.4 ps, +3.7 ps, all checks but the record comparison pass |
+| Sign-off: setup SS, hold FF, verdict | +1.7 ps, +2.2 ps, PASS | not reached | +7.0 ps, -1.9 ps, FAIL on 3 items; e3: +7.4 ps, +3.7 ps, all checks but the record comparison pass; r12 (dc9720f, clean clone, the same databases up to routing): +7.4 ps, +3.7 ps, PASS |
 
 ## Release 1.1
 
