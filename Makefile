@@ -255,8 +255,9 @@ placed-cells:
 	@$(OPENROAD_PYTHON) scripts/count_placed_cells.py $(FINAL).odb --netlist $(FLOW_BUILD)/1_synth.v \
 	  --out $(UNIT_CELLS)/placed_cells.txt 2>&1 | grep -v "^\["; exit $${PIPESTATUS[0]}
 
-# sign-off from a clean checkout: the flow to GDS, the command in every mode and corner, and the project's own checks;
-# every part runs whatever the others find
+# sign-off from a clean checkout: the 2.0 flow to GDS, the command in every mode and corner, and the project's own
+# checks; then the 2.1 ECO on the 2.0 database with the same, and the 2.1 package. Every part runs whatever the
+# others find
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_THREADS ?= 12
 # --record renews runs/signoff.csv after a change that moves the main figures
@@ -271,6 +272,7 @@ signoff: flow-gds $(FLOW_BUILD)/power_sources.toml
 	$(MAKE) --no-print-directory xcheck xcheck-selftest || failed=1; \
 	$(MAKE) --no-print-directory signoff-scripts || failed=1; \
 	$(MAKE) --no-print-directory signoff-scripts-selftest || failed=1; \
+	$(MAKE) --no-print-directory eco-signoff || failed=1; \
 	$(MAKE) --no-print-directory handoff || failed=1; \
 	$(MAKE) --no-print-directory handoff-check || failed=1; \
 	$(MAKE) --no-print-directory handoff-check-selftest || failed=1; \
@@ -278,8 +280,8 @@ signoff: flow-gds $(FLOW_BUILD)/power_sources.toml
 	$(MAKE) --no-print-directory check-abstract-pins-selftest || failed=1; \
 	exit $$failed
 
-# hand-off views for the chip, from the flow's final layout
-RELEASE_BUILD ?= $(FLOW_BUILD)
+# hand-off views for the chip, from the final layout of release 2.1 (the ECO) or, by handoff-2.0, of release 2.0
+RELEASE_BUILD ?= build/eco/flow
 VIEWS ?= build/views
 HANDOFF ?= build/handoff
 VIEW_CORNERS = ss tt ff
@@ -294,9 +296,12 @@ HANDOFF_FILES = $(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .lef .v .spef $(forea
   _$(corner)_early.lib) _func.sdc _shift.sdc) \
   $(HANDOFF)/place_registers.py $(HANDOFF)/integration.rst $(HANDOFF)/spare_groups.rst $(HANDOFF)/spare_groups.csv $(addprefix $(HANDOFF)/,$(RUN_RECORDS))
 
-.PHONY: handoff handoff-check handoff-check-selftest
+.PHONY: handoff handoff-2.0 handoff-check handoff-check-selftest
 
 handoff: $(RELEASE_BUILD)/6_final.gds $(RELEASE_BUILD)/6_final.odb $(HANDOFF)/manifest.sha256
+
+handoff-2.0:
+	@$(MAKE) --no-print-directory handoff RELEASE_BUILD=$(FLOW_BUILD) HANDOFF=build/handoff-2.0 VIEWS=build/views-2.0
 
 # each session takes THREADS, so the views are built one at a time
 .NOTPARALLEL: $(HANDOFF)/manifest.sha256

@@ -1,14 +1,10 @@
 Cozad-NTT ECO flow
 ==================
 
-An ECO carries a change of the RTL into the signed-off database of the current release, release 2.0, without running the flow again. Every cell that the change does not touch keeps its place and every net its wire, so the block can still be changed after hand-off to chip integration. The rules of ``eco/eco.mk`` apply the ECO's patches to a copy of the sources, derive the gate-level change from the released netlist and the resynthesized copy, and make that change on a copy of the released layout with the scripts in ``eco/``. ``make eco`` builds the ECO's layout in ``build/eco/flow`` and ``make eco-signoff`` signs it off. Neither is part of ``make signoff`` or ``make ci``.
-
-The scripts were run for release 1.1 (run r9, commit b742a29). On release 2.0 their layout steps (``eco/eco_layout.sh``) run in the flow's own ECO stage, which placed and routed two slew buffers in runs e3 and r12; the netlist steps have not been run on release 2.0.
+An ECO carries a change of the RTL into the signed-off database of the current release without running the flow again. Release 2.1 is such a change on release 2.0: interface revision 3 made in metal and vias alone, with the spare cells that release 2.0 carries (Cozad-NTT design specification, Spare cells). Every cell of the 2.0 layout, fill included, keeps its master and its place, so only the metal and via masks change. The rules of ``eco/eco.mk`` apply the ECO's patches to a copy of the sources, map a hand-written edit list onto free spares of the 2.0 final database, and route the changed nets with the router's own incremental routing over the whole database. ``make eco`` builds the ECO's layout in ``build/eco/flow`` and ``make eco-signoff`` signs it off. ``make signoff`` runs both after release 2.0.
 
 What an ECO brings
 ------------------
-
-Release 2.0 holds no ECO. An ECO brings three items of its own:
 
 .. list-table::
    :header-rows: 1
@@ -19,54 +15,63 @@ Release 2.0 holds no ECO. An ECO brings three items of its own:
    * - Patches
      - ``eco/*.patch``
      - Patches of ``rtl/``, ``tb/`` and ``design.json``, applied in name order with ``-p1`` to the copy in ``build/eco/src``
-   * - Endpoint list
-     - ``eco/endpoints.txt`` (``ECO_ENDPOINTS``)
-     - Every endpoint whose function the patch changes, one a line: ``register NAME`` for a changed register, ``new NAME beside SIBLING`` for a new register and the released register it is placed beside, ``output PORT`` for a changed output. Lines that start with ``#`` are comments
+   * - Edit list
+     - ``eco/edits.txt`` (``ECO_EDITS``)
+     - The gate-level change on the 2.0 netlist, one line per cell, pin or gate (see The edit list)
    * - Sign-off configuration
      - ``signoff/cozad_ntt_eco.toml`` (``ECO_CONFIG``)
-     - The release's configuration with ``design`` set to ``build/eco/src/design.json`` and its files taken from ``build/eco``, with a ``[frozen]`` table and the ECO's own goals added (see Checks)
+     - The release's configuration with ``design`` set to ``build/eco/src/design.json`` and its files taken from ``build/eco``, with a ``[frozen]`` table and the ECO's own goals (see Checks)
 
-Building an ECO
----------------
+The patched sources
+-------------------
 
-The ECO starts from the released database in ``build/flow``, as ``make signoff`` leaves it at the release's commit. ``make eco-src`` copies ``rtl/``, ``tb/`` and ``design.json`` to ``build/eco/src`` and applies the patches. ``make eco-synth`` synthesizes the copy with the release's synthesis script, libraries and settings into ``build/eco/synth``.
+``make eco-src`` copies ``rtl/``, ``tb/`` and ``design.json`` to ``build/eco/src`` and applies the patches, so ``rtl/`` and ``tb/`` stay those of release 2.0 and ``make`` still rebuilds the 2.0 database. ``make eco-synth`` synthesizes the copy with the release's synthesis script, libraries and settings into ``build/eco/synth``. That netlist is the reference of the ``equiv`` check. It gives no gates to the layout, because a metal-only change can only use the cells that are already placed.
 
-No tool computes the functional patch, so ``eco/eco_netlist.py`` derives it from the two netlists, which Yosys writes as JSON, and writes the edit list ``build/eco/flow/edits.json``:
+The edit list
+-------------
 
-1. Both netlists are simulated in functional mode (``scan_en`` and ``test_mode`` at 0) on 2,048 random patterns of the same register states, macro outputs and inputs, with registers matched by name. A register whose next-state function or clock-gate enable differs, a register that exists only in the patched netlist, and an output whose value differs are changed endpoints. ``scan_out`` is left out, since the chains exist only in the layout. The script stops unless the changed endpoints are exactly those of the endpoint list. It also stops when a released register is missing from the patched netlist, or when a new register is clocked by anything but ``clk`` directly.
-2. The fan-in cone of each changed endpoint is copied from the patched netlist, gate by gate from the endpoint back. The copy stops at register outputs, ports, macro outputs, and at any released net that computes the same function. A candidate net is found by its simulation signature and accepted only if the two cones agree on every pattern of their joint support (at most 20 inputs), or else on 65,536 new random patterns over that support, with the net at 1 on at least 1 in 256 of them. A net that feeds the D pin of an unchanged register in the patched netlist is taken as that register's released D net. The new gate drives the head of the endpoint's buffer chain, so the hold buffers in front of a D pin and the port buffer stay.
-3. Released gates left without a load are removed, repeatedly.
-4. Each new register becomes an ``SDFHx1_ASAP7_75t_L`` scan flop. It takes the clock-tree leaf and scan-enable net of a released register of the same clock within 20 um of its sibling, in one of the shortest chains, and is inserted into that chain right after that register. No two new registers go on the same chain, so the chain lengths still differ by at most one flop.
+No tool computes a functional patch, and the cells of a resynthesized cone are not in the spare mix. The change is therefore written by hand as the smallest edit of the 2.0 netlist, one line per item, so that a reader can check it line by line against the revision's RTL. Lines that start with ``#`` are comments.
 
-``eco/eco_change.tcl`` then works on a copy of the released final database. It removes the filler cells, applies the edit list, places each new cell at the mean of the pins it connects to with every released cell locked, legalizes, and fails if a released cell moved. It removes the wires of the nets whose pins changed and writes the placed database and its DEF.
+.. list-table::
+   :header-rows: 1
 
-The detailed router, given a routed database, visits every routing window of the die and rips up untouched nets near the new wires. On the 1.0 database that took 26 GB and 11 minutes a pass, and the router stopped in its third pass. ``eco/eco_route.tcl`` therefore routes the changed nets in a session of their own. Every other routed net becomes a special net that carries the exact shapes of its wire, so the router routes around it and can move none. A held net whose wire meets a pin or obstruction of a new cell on that shape's own layer, within 45 nm, is routed again instead, because the router does not check held shapes against cells.
+   * - Line
+     - Meaning
+   * - ``cell LABEL TYPE PIN=NET ...``
+     - A cell taken from a free spare of ``TYPE`` (a cell of the spare mix, without the ``_ASAP7_75t_L`` suffix). Every signal pin is named. A net is a 2.0 net, a new net whose name starts with ``eco_``, or ``high`` or ``low`` for the tie net of the spare's own group
+   * - ``pin INSTANCE PIN NET``
+     - A pin of a 2.0 cell moves to another net
+   * - ``dead INSTANCE``
+     - A 2.0 gate that the change leaves without a function. It stays placed, its inputs go to the tie-low net of the nearest group and its output is left open
+   * - ``chain LABEL``
+     - The spare flop ``LABEL`` is stitched into the nearest scan chain link
 
-The router checks no corner spacing against special nets either. Each routing round therefore ends with the splice of the new wiring into the placed DEF (``eco/eco_splice.py``) and the router's own rule check (``eco/eco_check.tcl``) over the box of the rerouted wires, on the ECO's layout and on the released one. ``eco/eco_offenders.py`` lists every held net in a violation that the released layout does not have, and the next round routes those nets again. There are at most five rounds (``ECO_ROUTE_ROUNDS``) of 12 router iterations each. The rule check peaks near 35 GB, so two must not run side by side.
+The 2.0 flops are SDFHx1 cells with only a QN output, so a register's QN net carries its complement, and the edit list names each 2.0 net by what it computes in a comment.
 
-Corner faults on M2 and M3 that the last round leaves are cleared by ``eco/eco_corners.py``. It lengthens the end of the rerouted wire along its track until the end runs 4 nm past the held one. The two ends then face each other across the track gap, which is the minimum spacing of 18 nm, and not corner to corner. A fault qualifies only if its marker is 18 to 20 nm wide across the tracks, one corner is the end of a rerouted wire or via of the wire width, and the opposite corner belongs to the other net's wiring. Every other fault, and every fault on M4 and above, is listed and left to sign-off. The rule check runs after each pass, for at most two passes (``ECO_CORNER_PASSES``), and the passes stop early when one patches nothing. ``reports/eco_check_new.txt`` then lists every violation at a rerouted net that the released layout does not have at the same place.
+Mapping onto the spares
+-----------------------
 
-``eco/eco_finish.tcl`` reads the last DEF, requires every net that was not rerouted to keep its released wire, and writes the routed database. The release's final stage (``flow/final.tcl``) adds fill and writes the netlist, DEF, SPEF and picture into ``build/eco/flow``, and the GDS follows as in the flow. Every input of the ECO is stamped by content, so an iteration starts from the saved released database and reruns only the steps whose inputs changed.
+``eco/map_spares.py`` carries the edit list into a database. Each cell goes onto a free spare of exactly its type in the nearest group that still holds one, nearest to the mean location of the 2.0 pins on the nets that the cell connects to. It clears ``dont_touch`` on each spare that it uses and each net that it rewires, moves the used inputs off the group's tie nets, connects the output and creates each new net once. A ``chain`` line puts the spare flop between a scan flop near it and that flop's chain predecessor: the spare's SI takes the link net, the flop's SI moves to the spare's QN net, and the spare's SE joins the flop's scan-enable net. A spare flop is clocked by the ``clk`` tree from release 2.0 on, so no clock wire changes. The script writes the mapping, with the spare, group and distance of each cell and the chain insertion, to ``build/eco/flow/reports/eco_mapping.txt``.
 
-The steps from ``eco/eco_change.tcl`` to ``eco/eco_finish.tcl`` are one script, ``eco/eco_layout.sh``, which takes the database to change, the edit list and the routed database to compare with from its environment. The flow's own ECO stage runs it too, for the buffers that mend slew on the routed database (design specification, Estimates and repair margins; run e3), with the routed database before the buffers as the one to compare with.
+``scripts/check_spare_map.py`` checks the mapping on the ECO's final database against the 2.0 final database: each edit-list cell on exactly one spare that was free in release 2.0, no spare used twice, every connection of the edit list present, and no used input left on a tie net. ``make check-spare-map-selftest`` shows it failing on bad inputs.
+
+Routing
+-------
+
+``eco/eco_metal.py`` works in one session on the 2.0 final database. It starts the global router's incremental mode, makes the connections of the edit list, removes the wires of the nets whose pins changed, ends the incremental global route and runs the detailed router over the whole database. The detailed router visits every routing window and may rip up and reroute neighbours of the new wires, so the script compares every wire with the 2.0 one and lists each rerouted net, the neighbours among them, in ``build/eco/flow/eco_rerouted.txt``. When the router stops at a pin that has no access point, the pin's net is added to the nets routed afresh and the session runs again, at most ``ECO_ATTEMPTS`` times. The release's final stage (``flow/final.tcl``) then finds every site filled, adds no fill, and writes the netlist, DEF, SPEF, abstract and picture. The GDS follows as in the flow.
+
+Only routing may mend timing, slew and antennas in a metal-only change. A spare buffer can add delay for hold or drive for slew, as another ``cell`` line.
+
+Every input of the ECO is stamped by content, so an iteration starts from the saved 2.0 database and reruns only the steps whose inputs changed.
 
 Checks
 ------
 
-``make eco-signoff`` runs the sign-off command with the ECO's configuration, then the register-site check, the four-state simulation of the patched RTL, and the scan shift and layout-target checks on the ECO's layout. Because ``design`` names the patched copy, the bench, mutants and coverage run on the patched RTL and testbench, ``rtl`` compares the ECO's final netlist with the patched RTL, and ``equiv`` compares it with the patched synthesized netlist. ``make unit`` runs the unit benches on the copy with ``UNIT_RTL`` and ``UNIT_TB`` set to ``build/eco/src/rtl`` and ``build/eco/src/tb``. The checkout must then be on ``PYTHONPATH``, because the copy holds no ``model/``, and ``ENGINE_OUT`` and ``KECCAK_OUT`` must name output folders, because the engine and Keccak scripts otherwise write inside the copy.
+``make eco-signoff`` runs the sign-off command with the ECO's configuration, then the register-site check, the four-state simulation of the patched RTL, the scan shift, layout-target and spare checks on the ECO's layout, and the mapping check. Because ``design`` names the patched copy, the bench, mutants and coverage run on the patched RTL and testbench, ``rtl`` compares the ECO's final netlist with the patched RTL, and ``equiv`` compares it with the resynthesized patched RTL.
 
-The ``[frozen]`` table starts from the released final database (``build/flow/6_final.odb``) and keeps the ports, pins, pin order, outline, placement and clock tree. Its ``except`` list names, group by group with a reason, the cells that the frozen checks report as changed. These are the new scan flops, which the clock-tree check counts as new sinks, and the removed released gates, which the placement check counts. The goals bound the cells moved, which must be 0, the cells added and the nets rerouted.
+The ``[frozen]`` table starts from the 2.0 final database (``build/flow/6_final.odb``) and keeps the ports, pins, pin order, outline, placement, base layers and clock tree. The goals allow no cell added, removed, resized or moved, and at most 500 rerouted nets. The spare check names the spares used and checks the rest as in release 2.0.
 
-The ECO must keep setup and hold positive in both modes at SS, TT and FF. Only new cells may be resized or buffered, since a resized released cell could move or change the frozen placement.
+Earlier ECOs
+------------
 
-Metal-only ECOs
----------------
-
-Release 2.0 carries groups of spare cells for fixes in metal and vias alone (Cozad-NTT design specification, Spare cells), and the integration notes give the table of groups. A metal-only ECO adds, moves and resizes no cell. Each cell that the change needs is taken from a free spare of the same cell type in a group near its drivers and loads, and its inputs are moved from the group's tie nets to the new nets. A new register takes a group's SDFHx1, which is clocked by ``clk`` and is on no scan chain.
-
-The scripts cannot yet make such an ECO. ``eco/eco_change.tcl`` creates and places every cell of the edit list, so a metal-only change needs each added cell mapped onto a spare of the same cell type, and no script does that mapping. ``eco/eco_netlist.py`` copies the cones in the cells that synthesis chose, which need not be in the spare mix, and it makes every new register a scan flop stitched into a chain.
-
-Release 1.1
------------
-
-Release 1.1 (commit b742a29) made interface revision 2 (``CTRL`` bit 1 ``mask_recovered`` and ``ID`` 0x435A4E02) as an ECO with these scripts on the layout of release 1.0, and was signed off in run r9. Its five changed endpoints were the new registers ``u_axi.ctrl_mask_q`` and ``u_seq.recovered_line_q``, the read-data registers ``u_axi.r_data_q[0]`` and ``u_axi.r_data_q[1]``, and the ``mc_error_recovered`` port. The ECO added 27 cells, removed 13 and rerouted 184 nets, the corner pass lengthened 15 of their line ends, and every other net kept its 1.0 wire. ``make signoff`` on a clean clone of that commit builds release 1.0 and then the ECO. Release 2.0 holds revision 2 in its RTL and is built by the flow, so the patches, endpoint list and exceptions of release 1.1 do not apply to it.
+Release 1.1 (commit b742a29) made interface revision 2 as an ECO on the layout of release 1.0 before release 1.0 carried spares. A script copied the fan-in cones of the changed registers from the resynthesized netlist, placed the new cells, and routed the changed nets in a session that held every other wire as a special net, with rule-check rounds and a pass that lengthened line ends at corner faults (run r9). That session and its checks (``eco/eco_layout.sh``) now serve the flow's own ECO stage, which places and routes slew and clock buffers between detailed routing and fill in release 2.0 (runs e3 and r12). The cone copy has left the repository, because it adds cells. Release 1.1 rebuilds from its commit.

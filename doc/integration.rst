@@ -345,7 +345,7 @@ Release 2.0 carries 60 groups of 25 spare cells for fixes made in metal and vias
 
 A metal-only fix uses the spares as follows:
 
-1. Each gate of the fix is taken from the nearest group that holds its type. The kit has no mux or OR3 cell, so a two-input mux is an AO22x1 with an INVx1 on its select, an OR3 a NOR3x1 with an INVx1, and a new register bit an SDFHx1.
+1. Each gate of the fix is taken from the nearest group that holds its type. The kit has no mux cell, and the spare mix holds none of the kit's OR3 cells (OR3x1 and larger), so a two-input mux is an AO22x1 with an INVx1 on its select, an OR3 a NOR3x1 with an INVx1, and a new register bit an SDFHx1.
 2. dont_touch is cleared on each spare used and on the tie net that it leaves, its inputs are moved from the tie net to the functional nets, and its output is connected. A spare flop also takes SI from a link of a chain and SE from ``scan_en``, and the scan shift simulation is run again, so that full scan is kept.
 3. Only the changed nets are routed, with every other wire held, and the router's rule check, extraction, timing and sign-off follow (Cozad-NTT ECO flow). No cell moves, so the layers below M2 and the cell layouts stay as they are.
 

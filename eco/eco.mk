@@ -1,6 +1,5 @@
-# an ECO on the released database (doc/eco.rst). its patches in eco/ apply to a copy of the sources, and
-# eco/eco_netlist.py and eco/eco_change.tcl carry the change into a copy of the released layout. the ECO brings
-# its patches, its endpoint list and its sign-off configuration; release 2.0 has none
+# release 2.1, interface revision 3 made in metal on the 2.0 database (doc/eco.rst). the patches in eco/ apply to a
+# copy of the sources, and the edit list goes onto the 2.0 spare cells
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_SYNTH := $(ECO_DIR)/synth
@@ -8,7 +7,7 @@ ECO_BUILD := $(ECO_DIR)/flow
 ECO_STAMPS := $(ECO_DIR)/stamps
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_CONFIG ?= signoff/cozad_ntt_eco.toml
-ECO_ENDPOINTS ?= eco/endpoints.txt
+ECO_EDITS ?= eco/edits.txt
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 ECO_SOURCES = $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/unit/*)) design.json
 
@@ -38,46 +37,38 @@ $(ECO_SYNTH)/1_synth.v: $(ECO_STAMPS)/synth.hash
 
 eco-synth: $(ECO_SYNTH)/1_synth.v
 
-# both netlists as yosys json, for eco/eco_netlist.py
-ECO_LIBERTY = $(sort $(wildcard $(FLOW_BUILD)/lib/*.lib)) $(MACRO_LIB)
-ECO_JSON = yosys -q -p "$(foreach lib,$(ECO_LIBERTY),read_liberty -lib $(lib);) read_verilog $(1); hierarchy -top $(DESIGN_NAME); write_json $(2)"
+# the edit list on the spares of the 2.0 final database and the router's own incremental routing over all of it.
+# A pin that the router finds without an access point stops it, and its net is routed afresh in the next attempt
+ECO_ATTEMPTS = 3
 
-$(ECO_STAMPS)/netlist.hash: $(FLOW_BUILD)/6_final.odb $(ECO_SYNTH)/1_synth.v FORCE
-	$(call stamp,$(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.def $(ECO_SYNTH)/1_synth.v $(FLOW_BUILD)/lib/done \
-	  eco/eco_netlist.py $(ECO_ENDPOINTS),)
-$(ECO_BUILD)/edits.json: $(ECO_STAMPS)/netlist.hash
+.PHONY: eco eco-layout eco-route
+
+$(ECO_STAMPS)/metal.hash: $(FLOW_BUILD)/6_final.odb FORCE
+	$(call stamp,$(FLOW_BUILD)/6_final.odb $(ECO_EDITS) eco/map_spares.py eco/eco_metal.py flow/setup.tcl \
+	  flow/layer_rc.tcl,$(call settings,$(ROUTE_VARS) ECO_ATTEMPTS))
+$(ECO_BUILD)/5_3_metal.odb: $(ECO_STAMPS)/metal.hash
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	@echo "eco netlist: $(ECO_BUILD)/logs/eco_netlist.log"
-	@$(call ECO_JSON,$(FLOW_BUILD)/6_final.v,$(ECO_BUILD)/released.json)
-	@$(call ECO_JSON,$(ECO_SYNTH)/1_synth.v,$(ECO_BUILD)/patched.json)
-	@$(PYTHON) eco/eco_netlist.py --old $(ECO_BUILD)/released.json --new $(ECO_BUILD)/patched.json \
-	  --def $(FLOW_BUILD)/6_final.def --liberty $(wildcard $(FLOW_BUILD)/lib/*.lib) --endpoints $(ECO_ENDPOINTS) \
-	  --out $@ > $(ECO_BUILD)/logs/eco_netlist.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/eco_netlist.log; exit 1; }
-	@grep "^changed\|^  \|^new register\|^added_cells" $(ECO_BUILD)/logs/eco_netlist.log
+	@rm -f $(ECO_BUILD)/eco_access_nets.txt $@
+	@for attempt in $$(seq $(ECO_ATTEMPTS)); do \
+	  echo "eco route, attempt $$attempt: $(ECO_BUILD)/logs/eco_metal_$$attempt.log"; \
+	  FLOW_BUILD=$(ECO_BUILD) ECO_START=$(FLOW_BUILD)/6_final.odb ECO_EDITS=$(ECO_EDITS) \
+	    ECO_EXTRA_NETS=$(ECO_BUILD)/eco_access_nets.txt /usr/bin/time -f "eco_metal_$$attempt %e s %M KB" \
+	    -a -o $(ECO_BUILD)/logs/times.txt $(OPENROAD_PYTHON) eco/eco_metal.py > $(ECO_BUILD)/logs/eco_metal_$$attempt.log 2>&1; \
+	  status=$$?; \
+	  grep "FLW-011[0-2]\|DRT-0199" $(ECO_BUILD)/logs/eco_metal_$$attempt.log | tail -4; \
+	  test $$status -eq 0 && exit 0; \
+	  test $$status -eq 3 || { tail -30 $(ECO_BUILD)/logs/eco_metal_$$attempt.log; exit 1; }; \
+	done; \
+	echo "the router stopped at a pin without an access point in each of $(ECO_ATTEMPTS) attempts"; exit 1
 
-# the change on a copy of the released database: edits and placement, routing of the changed nets in a session
-# that holds every other wire, the splice of their wiring into the placed DEF, then the 1.0 final stage
-ECO_ROUTE_ROUNDS = 5
-ECO_ROUTE_ITERATIONS = 12
-# corner faults that the rounds leave are cleared by lengthening the rerouted line ends (eco/eco_corners.py),
-# each pass followed by the rule check
-ECO_CORNER_PASSES = 2
-export ECO_ROUTE_ITERATIONS
+eco-route: $(ECO_BUILD)/5_3_metal.odb
 
-$(ECO_STAMPS)/layout.hash: $(ECO_BUILD)/edits.json FORCE
-	$(call stamp,$(FLOW_BUILD)/6_final.odb $(ECO_BUILD)/edits.json eco/eco_change.tcl eco/eco_route.tcl \
-	  eco/eco_splice.py eco/eco_check.tcl eco/eco_offenders.py eco/eco_corners.py eco/eco_finish.tcl eco/eco_layout.sh \
-	  flow/setup.tcl flow/layer_rc.tcl $(FUNC_SDC),$(call settings,$(ROUTE_VARS) ECO_ROUTE_ROUNDS ECO_ROUTE_ITERATIONS ECO_CORNER_PASSES))
-$(ECO_BUILD)/5_3_eco.odb: $(ECO_STAMPS)/layout.hash
-	@env ECO_BUILD=$(ECO_BUILD) ECO_START=$(FLOW_BUILD)/6_final.odb ECO_EDITS=$(ECO_BUILD)/edits.json \
-	  ECO_BEFORE=$(ROUTED_DB) OPENROAD="$(OPENROAD)" PYTHON=$(PYTHON) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) \
-	  ECO_CORNER_PASSES=$(ECO_CORNER_PASSES) bash eco/eco_layout.sh
-
-$(ECO_STAMPS)/final.hash: $(ECO_BUILD)/5_3_eco.odb FORCE
+# the 2.0 final stage, which finds every site filled and so adds no fill
+$(ECO_STAMPS)/final.hash: $(ECO_BUILD)/5_3_metal.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/layer_rc.tcl flow/final.tcl $(FUNC_SDC),$(call settings,$(FINAL_VARS)))
 $(ECO_BUILD)/6_final.odb: $(ECO_STAMPS)/final.hash
 	@echo "eco final: $(ECO_BUILD)/logs/final.log"
-	@env FLOW_BUILD=$(ECO_BUILD) ROUTED_DB=$(ECO_BUILD)/5_3_eco.odb $(OPENROAD) flow/final.tcl \
+	@env FLOW_BUILD=$(ECO_BUILD) ROUTED_DB=$(ECO_BUILD)/5_3_metal.odb $(OPENROAD) flow/final.tcl \
 	  > $(ECO_BUILD)/logs/final.log 2>&1 || { tail -30 $(ECO_BUILD)/logs/final.log; exit 1; }
 	@cat $(ECO_BUILD)/reports/final.txt
 
@@ -89,8 +80,6 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb
 	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(ECO_BUILD)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(ECO_BUILD)/logs/gds.log 2>&1 \
 	  || { tail -30 $(ECO_BUILD)/logs/gds.log; exit 1; }
-
-.PHONY: eco eco-layout
 
 eco-layout: $(ECO_BUILD)/6_final.gds
 
