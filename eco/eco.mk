@@ -43,6 +43,20 @@ ECO_ATTEMPTS = 3
 
 .PHONY: eco eco-layout eco-route
 
+# the mapping alone, on a copy, for a reading of the edit list and its spares before the ECO is routed
+$(ECO_STAMPS)/map.hash: $(FLOW_BUILD)/6_final.odb FORCE
+	$(call stamp,$(FLOW_BUILD)/6_final.odb $(ECO_EDITS) eco/map_spares.py,)
+$(ECO_BUILD)/reports/eco_mapping_plan.txt: $(ECO_STAMPS)/map.hash
+	@mkdir -p $(ECO_BUILD)/reports $(ECO_BUILD)/logs
+	@rm -f $@ $(ECO_BUILD)/6_0_mapped.odb
+	@$(OPENROAD_PYTHON) eco/map_spares.py --db $(FLOW_BUILD)/6_final.odb --edits $(ECO_EDITS) \
+	  --out $(ECO_BUILD)/6_0_mapped.odb --report $@ > $(ECO_BUILD)/logs/eco_map.log 2>&1; status=$$?; \
+	  grep -v "^\[" $(ECO_BUILD)/logs/eco_map.log; exit $$status
+
+.PHONY: eco-map
+
+eco-map: $(ECO_BUILD)/reports/eco_mapping_plan.txt
+
 $(ECO_STAMPS)/metal.hash: $(FLOW_BUILD)/6_final.odb FORCE
 	$(call stamp,$(FLOW_BUILD)/6_final.odb $(ECO_EDITS) eco/map_spares.py eco/eco_metal.py flow/setup.tcl \
 	  flow/layer_rc.tcl,$(call settings,$(ROUTE_VARS) ECO_ATTEMPTS))
@@ -100,3 +114,17 @@ eco-signoff: eco-layout eco-synth
 	XCHECK_OUT=$(ECO_DIR)/xcheck bash scripts/sim_x_check.sh $(ECO_SRC)/rtl || failed=1; \
 	$(MAKE) --no-print-directory signoff-scripts FINAL=$(ECO_BUILD)/6_final CHECKS=$(ECO_DIR)/checks || failed=1; \
 	exit $$failed
+
+# the drawn layers that the ECO changed, each a mask, and a picture of the spares and wires that it used
+.PHONY: eco-masks eco-picture
+
+eco-masks: $(ECO_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.gds
+	@$(PYTHON) scripts/mask_layers.py $(FLOW_BUILD)/6_final.gds $(ECO_BUILD)/6_final.gds \
+	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp | tee $(ECO_BUILD)/reports/eco_masks.txt
+
+eco-picture: $(ECO_BUILD)/6_final.odb
+	@mkdir -p $(ECO_DIR)/checks
+	@FLOW_BUILD=$(ECO_DIR)/checks PICTURE_DB=$(ECO_BUILD)/6_final.odb PICTURE=$(ECO_DIR)/checks/die.png $(OPENROAD) \
+	  flow/spare_picture.tcl > $(ECO_DIR)/checks/eco_picture.log 2>&1 || { tail -5 $(ECO_DIR)/checks/eco_picture.log; exit 1; }
+	@$(PYTHON) scripts/eco_picture.py $(ECO_DIR)/checks/die.png $(ECO_BUILD)/6_final.def $(ECO_BUILD)/eco_changed_nets.txt \
+	  $(ECO_BUILD)/eco_rerouted.txt $(ECO_DIR)/checks/eco.png

@@ -30,7 +30,11 @@ before = {net.getName(): wire_signature(net) for net in block.getNets() if not n
 
 # spares rewired inside the incremental window, so that the global router sees every changed net
 design.evalTclString("global_route -start_incremental")
-mapping, changed = map_spares.apply(block, edits, os.path.join(build, "reports", "eco_mapping.txt"))
+try:
+    mapper, changed = map_spares.map_spares(block, edits)
+except map_spares.EditError as error:
+    sys.exit(f"FAIL: {error}")
+map_spares.write_report(os.path.join(build, "reports", "eco_mapping.txt"), mapper, changed, start)
 
 # nets of pins that the router could not reach in an earlier attempt are routed again as well
 extra = []

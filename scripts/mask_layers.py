@@ -45,6 +45,6 @@ for key in keys:
     if difference.is_empty():
         continue
     changed += 1
-    print(f"{key[0]:>4}/{key[1]:<3}  {names.get(key, '?'):<20} {regions[0].area() * dbu2:>14.3f} "
-          f"{regions[1].area() * dbu2:>14.3f} {difference.area() * dbu2:>14.3f}")
+    print(f"{key[0]:>4}/{key[1]:<3}  {names.get(key, '?'):<20} {regions[0].area() * dbu2:>14.4f} "
+          f"{regions[1].area() * dbu2:>14.4f} {difference.area() * dbu2:>14.4f}")
 print(f"{changed} of {len(keys)} layers differ")
