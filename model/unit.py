@@ -27,15 +27,20 @@ DONE_COUNT = 0x018
 RECOVERED_COUNT = 0x01C
 LAST_CYCLES = 0x020
 
-# interface revisions: release 1.0 implements revision 1, releases 1.1 and 2.0 revision 2, which adds CTRL bit 1
+# interface revisions: release 1.0 implements revision 1, releases 1.1 and 2.0 revision 2, which adds CTRL bit 1,
+# and release 2.1 revision 3, which adds ERR_LOG bit 29
 REVISION = 2
-ID_VALUES = {1: 0x435A4E01, 2: 0x435A4E02}
-CTRL_BITS = {1: 0x1, 2: 0x3}
+ID_VALUES = {1: 0x435A4E01, 2: 0x435A4E02, 3: 0x435A4E03}
+CTRL_BITS = {1: 0x1, 2: 0x3, 3: 0x3}
 ID_VALUE = ID_VALUES[REVISION]
 INJECT_BITS = 0x737
 
 PAUSE = 1
 MASK_RECOVERED = 2
+
+LOG_VALID = 1 << 31
+LOG_FATAL = 1 << 30
+LOG_OVERRUN = 1 << 29
 
 RESIDUE = 1
 PARITY = 2
@@ -234,11 +239,17 @@ class Unit:
         self.events.append(Done(opcode))
 
     def log_error(self, cause, opcode, unit, pass_number, fatal):
-        if self.error_log >> 31:
+        if self.error_log & LOG_VALID:
+            self.overrun()
             return False
-        self.error_log = (1 << 31 | int(fatal) << 30 | cause << 24 | opcode << 20 | unit << 16
+        self.error_log = (LOG_VALID | int(fatal) * LOG_FATAL | cause << 24 | opcode << 20 | unit << 16
                           | (pass_number & 0xFF) << 8)
         return True
+
+    # an error that finds the log full is lost, unless it is the second failure of the logged pass
+    def overrun(self):
+        if self.revision >= 3:
+            self.error_log |= LOG_OVERRUN
 
     def recovered(self, cause, opcode, unit, pass_number):
         self.recovered_count = (self.recovered_count + 1) & MASK32
@@ -283,7 +294,9 @@ class Unit:
             self.recovered(cause, opcode, unit, pass_number)
             return True
         if logged:
-            self.error_log |= 1 << 30
+            self.error_log |= LOG_FATAL
+        else:
+            self.overrun()
         self.raise_fatal(second[0], opcode, second[1], pass_number)
         return False
 
@@ -471,17 +484,20 @@ class Unit:
             return ReadResponse(address, 0, True)
         return ReadResponse(address, values[register], False)
 
+    # a write with every strobe low is answered as any other write to its address and changes nothing
     def axi_write(self, address, data, strobe):
         mask = sum(0xFF << 8 * i for i in range(4) if strobe >> i & 1)
         register = register_address(address)
+        if register not in (CTRL, EVENTS, ERR_LOG, INJECT):
+            return WriteResponse(address, True)
+        if not strobe & 0xF:
+            return WriteResponse(address, False)
         if register == CTRL:
             self.ctrl = (self.ctrl & ~mask | data & mask) & CTRL_BITS[self.revision]
         elif register == EVENTS:
             self.event_bits &= ~(data & mask)
         elif register == ERR_LOG:
             self.error_log = 0
-        elif register == INJECT:
-            self.inject = (self.inject & ~mask | data & mask) & INJECT_BITS
         else:
-            return WriteResponse(address, True)
+            self.inject = (self.inject & ~mask | data & mask) & INJECT_BITS
         return WriteResponse(address, False)

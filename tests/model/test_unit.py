@@ -449,13 +449,22 @@ def test_error_log_cleared_by_write():
     assert events[-1].data == 0
 
 
-@pytest.mark.parametrize("address, strobe", [(ERR_LOG, 0), (ERR_LOG + 3, 0b1000)])
-def test_error_log_cleared_by_any_write(address, strobe):
+@pytest.mark.parametrize("address, strobe", [(ERR_LOG, 0b0100), (ERR_LOG + 3, 0b1000), (ERR_LOG + 1, 0b1111)])
+def test_error_log_cleared_by_a_write_with_any_strobe(address, strobe):
     unit = Unit()
     _, events = unit.run(load(0, [0] * 256) + [inject(RESIDUE), command(NTT, src0=0, dst=4, aux=1),
                                                AxiWrite(address, 0, strobe), AxiRead(ERR_LOG)])
     assert events[-2] == WriteResponse(address, False)
     assert events[-1].data == 0
+
+
+@pytest.mark.parametrize("revision", [1, 2, 3])
+def test_error_log_kept_by_a_write_without_strobes(revision):
+    unit = Unit(revision=revision)
+    _, events = unit.run(load(0, [0] * 256) + [inject(RESIDUE), command(NTT, src0=0, dst=4, aux=1),
+                                               AxiWrite(ERR_LOG, 0xFFFF_FFFF, 0), AxiRead(ERR_LOG)])
+    assert events[-2] == WriteResponse(ERR_LOG, False)
+    assert events[-1].data == error_log(RESIDUE, NTT, 0, 0, 0)
 
 
 def test_pause_holds_command_beats():
@@ -514,7 +523,7 @@ def pmul():
     return command(PMUL, src0=0, src1=3, dst=7)
 
 
-@pytest.mark.parametrize("revision, value", [(1, 0x435A4E01), (2, 0x435A4E02)])
+@pytest.mark.parametrize("revision, value", [(1, 0x435A4E01), (2, 0x435A4E02), (3, 0x435A4E03)])
 def test_id_by_revision(revision, value):
     unit = Unit(revision=revision)
     assert read(unit, ID) == value
@@ -527,13 +536,13 @@ def test_revision_2_by_default():
     assert Unit().revision == 2
 
 
-@pytest.mark.parametrize("revision", [0, 3])
+@pytest.mark.parametrize("revision", [0, 4])
 def test_unknown_revision(revision):
     with pytest.raises(ValueError):
         Unit(revision=revision)
 
 
-@pytest.mark.parametrize("revision, fields", [(1, PAUSE), (2, PAUSE | MASK_RECOVERED)])
+@pytest.mark.parametrize("revision, fields", [(1, PAUSE), (2, PAUSE | MASK_RECOVERED), (3, PAUSE | MASK_RECOVERED)])
 def test_ctrl_fields_by_revision(revision, fields):
     unit = Unit(revision=revision)
     _, events = unit.run([AxiWrite(CTRL, 0xFFFF_FFFF), AxiRead(CTRL), AxiWrite(CTRL, MASK_RECOVERED), AxiRead(CTRL),
@@ -626,3 +635,95 @@ def test_mask_cleared_by_clock_reset_and_kept_by_axi_reset():
     assert events[1].data == PAUSE | MASK_RECOVERED
     assert events[2].data == 0
     assert [event.pulsed for event in events if isinstance(event, Recovered)] == [True, False]
+
+
+# writes without strobes, every revision
+
+@pytest.mark.parametrize("revision", [1, 2, 3])
+def test_write_without_strobes_changes_nothing(revision):
+    unit = Unit(revision=revision)
+    unit.run([command(HASH_INIT), AxiWrite(CTRL, PAUSE), AxiWrite(INJECT, 0x0526)])
+    before = registers(unit, (ID, CTRL, STATUS, EVENTS, ERR_LOG, INJECT, DONE_COUNT, RECOVERED_COUNT))
+    _, events = unit.run([AxiWrite(address, value, 0) for address, value in
+                          ((CTRL, 0), (CTRL + 2, 0), (EVENTS, 0x7), (ERR_LOG, 0), (INJECT, 0), (INJECT + 1, 0x0731))])
+    addresses = (CTRL, CTRL + 2, EVENTS, ERR_LOG, INJECT, INJECT + 1)
+    assert events == [WriteResponse(address, False) for address in addresses]
+    assert registers(unit, (ID, CTRL, STATUS, EVENTS, ERR_LOG, INJECT, DONE_COUNT, RECOVERED_COUNT)) == before
+    assert before[1] == PAUSE and before[3] == 1 and before[5] == 0x0526
+
+
+@pytest.mark.parametrize("address", [ID, STATUS, DONE_COUNT, RECOVERED_COUNT, LAST_CYCLES, 0x024, 0xFFC])
+def test_write_without_strobes_to_other_addresses_is_an_error(address):
+    unit = Unit(revision=3)
+    _, events = unit.run([AxiWrite(address, 0xFFFF_FFFF, 0)])
+    assert events == [WriteResponse(address, True)]
+
+
+# error log overrun, revision 3
+
+OVERRUN = 1 << 29
+
+
+def reads(events):
+    return [event.data for event in events if isinstance(event, ReadResponse)]
+
+
+def test_overrun_on_a_second_recovered_error():
+    unit = Unit(revision=3)
+    unit.run(pmul_operands())
+    _, events = unit.run([inject(RESIDUE, butterfly=1), pmul(), AxiRead(ERR_LOG), inject(PARITY, bank=2), pmul(),
+                          AxiRead(ERR_LOG), AxiRead(RECOVERED_COUNT)])
+    assert Recovered(PARITY, PMUL, 2, 0, True) in events
+    assert reads(events) == [error_log(RESIDUE, PMUL, 1, 0, 0), error_log(RESIDUE, PMUL, 1, 0, 0) | OVERRUN, 2]
+
+
+@pytest.mark.parametrize("revision", [1, 2])
+def test_no_overrun_before_revision_3(revision):
+    unit = Unit(revision=revision)
+    unit.run(pmul_operands())
+    unit.run([inject(RESIDUE, butterfly=1), pmul(), inject(RESIDUE, butterfly=3), pmul(), command(12)])
+    assert read(unit, ERR_LOG) == error_log(RESIDUE, PMUL, 1, 0, 0)
+
+
+def test_second_failure_of_the_logged_pass_is_not_an_overrun():
+    unit = Unit(revision=3)
+    unit.run(pmul_operands())
+    _, events = unit.run([inject(RESIDUE, every=1, butterfly=2), pmul(), AxiRead(ERR_LOG)])
+    assert events[-2] == Fatal(RESIDUE, PMUL, 2, 0)
+    assert events[-1].data == error_log(RESIDUE, PMUL, 2, 0, 1)
+
+
+def test_second_failure_of_an_unlogged_pass_is_an_overrun():
+    unit = Unit(revision=3)
+    unit.run(pmul_operands())
+    _, events = unit.run([inject(RESIDUE), pmul(), inject(PARITY, every=1, bank=1), pmul(), AxiRead(ERR_LOG)])
+    assert events[-2] == Fatal(PARITY, PMUL, 1, 0)
+    assert events[-1].data == error_log(RESIDUE, PMUL, 0, 0, 0) | OVERRUN
+
+
+def test_illegal_command_and_load_range_are_overruns():
+    for tail in ([command(12)], [command(LOAD, dst=2)] + [MLKEM_Q] * 64):
+        unit = Unit(revision=3)
+        unit.run(pmul_operands())
+        _, events = unit.run([inject(RESIDUE, butterfly=3), pmul()] + tail + [AxiRead(ERR_LOG)])
+        assert isinstance(events[-2], Fatal)
+        assert events[-1].data == error_log(RESIDUE, PMUL, 3, 0, 0) | OVERRUN
+
+
+def test_overrun_cleared_with_the_log():
+    unit = Unit(revision=3)
+    unit.run(pmul_operands() + [inject(RESIDUE), pmul(), inject(RESIDUE, butterfly=1), pmul()])
+    _, events = unit.run([AxiRead(ERR_LOG), AxiWrite(ERR_LOG, 0, 0), AxiRead(ERR_LOG), AxiWrite(ERR_LOG + 2, 0, 0b0100),
+                          AxiRead(ERR_LOG), inject(PARITY, bank=2), pmul(), AxiRead(ERR_LOG)])
+    assert events[1] == WriteResponse(ERR_LOG, False)
+    assert events[3] == WriteResponse(ERR_LOG + 2, False)
+    assert reads(events) == [error_log(RESIDUE, PMUL, 0, 0, 0) | OVERRUN] * 2 + [0, error_log(PARITY, PMUL, 2, 0, 0)]
+
+
+def test_overrun_cleared_by_clock_reset_and_kept_by_axi_reset():
+    unit = Unit(revision=3)
+    unit.run(pmul_operands() + [inject(RESIDUE), pmul(), command(0)])
+    _, events = unit.run([AxiReset(), AxiRead(ERR_LOG), ClockReset(), AxiRead(ERR_LOG), AxiRead(STATUS)])
+    assert events[0].data == error_log(RESIDUE, PMUL, 0, 0, 0) | OVERRUN
+    assert events[1].data == 0
+    assert events[2].data == 0
