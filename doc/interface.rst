@@ -3,7 +3,7 @@ Cozad-NTT interface
 
 Cozad-NTT computes number-theoretic transforms, polynomial multiplies and SHAKE hashes for ML-KEM (FIPS 203) and ML-DSA (FIPS 204). The core sends commands and data on a 128-bit stream and receives results on another. Software on the coprocessor's control bus reads status and error records and injects errors over a 32-bit AXI4-Lite port. Three lines report completion and errors to the core's machine-check logic. The block also carries the L2 neighbor's store bus from its west edge to its east edge.
 
-This document specifies what is seen at the ports and registers of interface revision 2, which releases 1.1 and 2.0 implement. Internal structure is in the design specification. Revision 1, implemented by release 1.0, differs only in ``CTRL`` bit 1 and the ``ID`` value, as described under Revisions at the end.
+This document specifies what is seen at the ports and registers of interface revision 3, which release 2.1 implements. Internal structure is in the design specification. Revision 2, implemented by releases 1.1 and 2.0, differs only in ``ERR_LOG`` bit 29 and the ``ID`` value, and revision 1, implemented by release 1.0, also in ``CTRL`` bit 1, as described under Revisions at the end.
 
 Ports
 -----
@@ -263,7 +263,7 @@ An uncorrectable error leaves the destination and ``aux`` slots of its command u
 Registers
 ---------
 
-The registers are 32 bits wide at word addresses, and address bits 1:0 are ignored. A read of an unmapped address returns 0 with SLVERR. A write to an unmapped address or to a read-only register has no effect and returns SLVERR. A write acts only on the bytes whose ``wstrb`` bit is set, and takes effect before its write response is offered. Bits outside the fields below read as 0 and ignore writes. Every other access returns OKAY.
+The registers are 32 bits wide at word addresses, and address bits 1:0 are ignored. A read of an unmapped address returns 0 with SLVERR. A write to an unmapped address or to a read-only register has no effect and returns SLVERR. A write acts only on the bytes whose ``wstrb`` bit is set, and takes effect before its write response is offered. A write whose ``wstrb`` bits are all low therefore changes no register, ``ERR_LOG`` included, and is answered as any other write to its address. Bits outside the fields below read as 0 and ignore writes. Every other access returns OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +276,7 @@ The registers are 32 bits wide at word addresses, and address bits 1:0 are ignor
    * - 0x000
      - ``ID``
      - RO
-     - 0x435A4E02
+     - 0x435A4E03
      - block identifier; bits 7:0 are the interface revision
    * - 0x004
      - ``CTRL``
@@ -297,7 +297,7 @@ The registers are 32 bits wide at word addresses, and address bits 1:0 are ignor
      - ``ERR_LOG``
      - RO, write clears
      - 0
-     - first error since cleared: bit 31 valid, bit 30 fatal, bits 27:24 cause, 23:20 opcode, 19:16 unit, 15:8 pass
+     - first error since cleared: bit 31 valid, bit 30 fatal, bit 29 overrun, bits 27:24 cause, 23:20 opcode, 19:16 unit, 15:8 pass
    * - 0x014
      - ``INJECT``
      - RW
@@ -319,7 +319,9 @@ The registers are 32 bits wide at word addresses, and address bits 1:0 are ignor
      - 0
      - cycles from acceptance to ``mc_done`` of the last completed command, saturating
 
-``ERR_LOG`` causes are 1 residue, 2 parity, 3 illegal command, 4 LOAD value out of range. The unit field holds the butterfly (0 to 3) of a residue error and the bank (0 to 7) of a parity error. The pass field holds the layer (0 for the first layer run) of an NTT or INTT, the pass (0 or 1) of a BMUL, 0 for a PMUL and an illegal command, and the beat of an UNLOAD or LOAD. Bit 30 is set when that error ended its command, that is, when its pass or beat failed a second time, and at once for an illegal command or a LOAD value out of range. An error is logged only while bit 31 is clear, so a later uncorrectable error does not change a log that holds an earlier recovered one. Any write to ``ERR_LOG`` clears it, whatever its strobes.
+``ERR_LOG`` causes are 1 residue, 2 parity, 3 illegal command, 4 LOAD value out of range. The unit field holds the butterfly (0 to 3) of a residue error and the bank (0 to 7) of a parity error. The pass field holds the layer (0 for the first layer run) of an NTT or INTT, the pass (0 or 1) of a BMUL, 0 for a PMUL and an illegal command, and the beat of an UNLOAD or LOAD. Bit 30 is set when that error ended its command, that is, when its pass or beat failed a second time, and at once for an illegal command or a LOAD value out of range. An error is logged only while bit 31 is clear, so a later uncorrectable error does not change the fields of a log that holds an earlier recovered one.
+
+Bit 29 ``overrun`` records that an error was lost. It is set when the unit detects an error that the log would record (a failed residue or parity check, an illegal command or a LOAD value out of range) while bit 31 is set, and the error is not recorded. The second failure of the logged pass or beat while its command runs is recorded in bit 30 and does not set ``overrun``. Every other error found with bit 31 set does, the second failure of another pass included, and the other fields keep the earlier error. A write to ``ERR_LOG`` with at least one ``wstrb`` bit set clears the whole register, whatever its data, and so does ``rst_n``.
 
 ``INJECT`` forces a failure of one check. Kind 1 corrupts the residue check of the selected butterfly for the next item that it processes, and kind 2 the parity check of the next read of the selected bank by an NTT, INTT, PMUL, BMUL or UNLOAD. The stored word is not changed. With bit 2 clear the injection acts once and the register then reads 0. With bit 2 set it acts on every such item or read until the register is written again. A once injection therefore recovers through the replay, and an every-access injection ends as an uncorrectable error.
 
@@ -328,6 +330,10 @@ Writes reach the ``clk`` domain as a single ``clk``-cycle action, and every ``cl
 A write that sets ``pause`` stops command beats at the edge at which ``s_axi_bvalid`` is first high with its response. A command beat can still be accepted at the edge before it, and none is accepted at that edge or later while ``pause`` stays set. After a write that clears ``pause``, with no command running, ``host_in_ready`` is first high at the edge after the one at which ``s_axi_bvalid`` is first high with its response, and a waiting command beat is accepted there. Both hold whichever phase of ``axi_clk`` the command beats are offered at. Data beats of a running LOAD or HASH_ABSORB do not depend on ``pause``.
 
 ``mask_recovered`` lets diagnostic software inject errors through ``INJECT`` without raising machine checks at the core. While it is set, a recovered error does not pulse ``mc_error_recovered``, and ``EVENTS`` bit 1, ``RECOVERED_COUNT`` and ``ERR_LOG`` record it exactly as they do with the bit clear. Let E be the edge at which ``s_axi_bvalid`` is first high with the response of a write that changes the bit. A pulse of ``mc_error_recovered`` that would be high at E or earlier follows the old value, and one that would be high at the edge after E or later follows the new value. This holds at either phase of ``axi_clk``, and also when the write's strobe falls in the cycle in which the recovered error is detected. Note that the pulse at E itself still follows the old value, one edge later than the general rule that a write takes effect before its response is offered. If ``s_axi_aresetn`` takes effect after the write has reached the ``clk`` domain, the response is dropped but the bit still changes, and pulses follow the new value from the edge after the one at which the response would have been first high. Uncorrectable errors and ``mc_error_fatal`` do not depend on the bit.
+
+``overrun`` is set at the edge that ends the cycle in which the lost error is detected, which is the edge at which the log would have taken it. For an uncorrectable error this is the edge F at which ``mc_error_fatal`` is first high, at which ``EVENTS`` bit 2 is set too. A read accepted at F or earlier returns the bit clear and a read accepted after F returns it set, at either phase of ``axi_clk``. A recovered error is detected in its pass, before its pulse of ``mc_error_recovered``, so a read accepted after the pulse shows the bit.
+
+Let E be the edge at which ``s_axi_bvalid`` is first high with the response of a write to ``ERR_LOG`` that has a ``wstrb`` bit set. The write clears the log and ``overrun`` at the edge before E, which is always an ``axi_clk`` edge. An error detected in the cycle that ends at that edge, the cycle of the write's action in the ``clk`` domain, is taken into the log as the first error since the clear, with ``overrun`` clear. An error detected in an earlier cycle is cleared with the log, and one detected in a later cycle is logged in the empty log. An uncorrectable error is therefore in the log after the write when F is the edge before E or later, and cleared when F is earlier. An error at the other phase of ``axi_clk`` than the edge before E has F two edges before E, and is cleared, or at E, and is logged. A write with every ``wstrb`` bit low leaves the log as it is, and an error detected in the cycle of its action finds the log as it would without the write. ``rst_n`` clears ``overrun`` with the log when the ``clk`` domain enters reset. ``s_axi_aresetn`` alone does not change the bit.
 
 Resets
 ------
@@ -380,8 +386,12 @@ Where requests meet
      - The read returns the value before the write
    * - ``EVENTS`` cleared in the cycle its event sets it
      - The bit stays set
-   * - ``ERR_LOG`` cleared in the cycle an error is logged
-     - The new error is logged
+   * - ``ERR_LOG`` cleared in the cycle an error is detected
+     - The new error is logged, with ``overrun`` clear
+   * - An error detected while ``ERR_LOG`` holds one
+     - The log keeps the earlier error and ``overrun`` is set, unless the error is the second failure of the logged pass, which sets bit 30
+   * - ``ERR_LOG`` written with every ``wstrb`` bit low
+     - No effect, OKAY
    * - ``INJECT`` written in the cycle a once injection acts
      - The written value stands
    * - ``INJECT`` written while a command runs
@@ -417,5 +427,11 @@ Revisions
      - 2
      - 0x435A4E02
      - no interface change, with revision 2 built into the RTL
+   * - 2.1
+     - 3
+     - 0x435A4E03
+     - ``ERR_LOG`` bit 29 ``overrun`` added (RO, cleared with the log), made as an ECO on the layout of release 2.0
 
-In revision 1, ``CTRL`` bit 1 reads 0 and ignores writes, and every recovered error pulses ``mc_error_recovered``. Nothing else differs between the revisions. The ports, commands, other registers, resets, modes and the 16 scan chains are the same. The length of each chain differs between releases and is given in the integration notes.
+In revision 2, ``ERR_LOG`` bit 29 reads 0 and a lost error leaves no trace in the register. In revision 1, ``CTRL`` bit 1 also reads 0 and ignores writes, and every recovered error pulses ``mc_error_recovered``. Nothing else differs between the revisions.
+
+A write whose ``wstrb`` bits are all low changes no register in any revision. Earlier editions of this document also said that any write clears ``ERR_LOG`` whatever its strobes, but every release keeps the log on such a write, as the rule under Registers states. The ports, commands, other registers, resets, modes and the 16 scan chains are the same. The length of each chain differs between releases and is given in the integration notes.

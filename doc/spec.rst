@@ -1,7 +1,7 @@
 Cozad-NTT design specification
 ==============================
 
-Cozad-NTT is the lattice-polynomial and hash unit of the mainframe's post-quantum coprocessor. The chip carries eight of them, one beside each core, and this specification describes one instance. The unit runs the number-theoretic transforms, polynomial multiplies, SHAKE hashes and rejection samplers of ML-KEM (FIPS 203) and ML-DSA (FIPS 204) on commands from its core, and it carries the store bus of its L2 neighbor from the west edge to the east edge. The ports, registers and commands are specified in the Cozad-NTT interface specification. This specification describes interface revision 2, which release 2.0 holds in its RTL (see Revisions).
+Cozad-NTT is the lattice-polynomial and hash unit of the mainframe's post-quantum coprocessor. The chip carries eight of them, one beside each core, and this specification describes one instance. The unit runs the number-theoretic transforms, polynomial multiplies, SHAKE hashes and rejection samplers of ML-KEM (FIPS 203) and ML-DSA (FIPS 204) on commands from its core, and it carries the store bus of its L2 neighbor from the west edge to the east edge. The ports, registers and commands are specified in the Cozad-NTT interface specification. This specification describes release 2.0, which holds interface revision 2 in its RTL, and release 2.1, which adds revision 3 to it as an ECO (see Revisions).
 
 The block is hardened flat as one level, ``cozad_ntt``, on ASAP7 for 1.2 GHz at the slow corner (SS, 0.63 V, 100 C). It is planned at 85,890 standard cells as placed, the count of run r7, against about 51,000 in the requirement's estimate, and release 2.0 adds 1,500 spare cells (see Spare cells). Eight 128x64 two-port register-file macros (``fakeregfile_128x64``) hold the coefficients. Four butterfly units work on the eight coefficient banks, a Keccak-f[1600] engine runs one round per cycle, and a sampler turns SHAKE128 output into coefficients.
 
@@ -685,5 +685,10 @@ Revisions
    * - 2.0
      - 2
      - The flow, from RTL that holds revision 2
+   * - 2.1
+     - 3
+     - An ECO on the layout of release 2.0 (Cozad-NTT ECO flow), from the patches in ``eco/``
 
 The RTL of release 2.0 was changed after freeze for the revision 2 request and for nothing else. It differs from the RTL of release 1.0 only by ``CTRL`` bit 1 ``mask_recovered``, the register ``u_seq.recovered_line_q`` that drives ``mc_error_recovered`` (see Error detection and replay) and the ``ID`` value 0x435A4E02, so every other function of the unit is unchanged.
+
+Release 2.1 changes only ``u_axi`` (``axi_regs``). The new register ``u_axi.err_overrun_q`` holds ``ERR_LOG`` bit 29. It is set when ``error_valid`` from the sequencer finds ``err_valid_q`` set and the error is neither taken by a clearing write in the same cycle nor the repeat that sets ``err_fatal_q``, that is, a fatal error of the pass held in ``err_pass_q`` while ``err_current_q`` marks the entry as the running command's. A strobed write of ``ERR_LOG`` and ``rst_core`` clear it, and the clear wins over the set. The ``ID`` value becomes 0x435A4E03. A write without strobes already left every register unchanged in releases 1.0 to 2.0, since ``err_log_clear`` needs a strobe bit, so the no-strobe rule of revision 3 needs no change of the RTL.
