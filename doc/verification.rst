@@ -124,12 +124,98 @@ On the RTL of release 2.0 (commit 0a9a4ad, which also moves the host range check
 
 ``make ci`` runs the bench, mutants and coverage on ``rtl/`` and ``tb/`` (``make bench-ci``), the unit benches with their self-test, and the four-state check.
 
+Error log overrun
+~~~~~~~~~~~~~~~~~
+
+Release 2.1 checks interface revision 3 with the bench of ``tb/`` as ``eco/tb.patch`` changes it, and ``eco/design.patch`` makes the last entry of the run list ``+test=mask,overrun,thru`` (14,400 cycles). ``make eco-src`` applies both to the copy in ``build/eco/src``. The patched bench expects ``ID`` 0x435A4E03 in every check of ``ID`` and counts ``ERR_LOG`` bit 29 among the register's fields. It requires bit 29 clear wherever one error meets a cleared log: after each injection case of the inject run, after each illegal command and LOAD lane of the illegal run, and whenever a clearing write wins its race against a recovered error. The byte-strobe checks of the axi run also write ``INJECT``, every read-only address and one unmapped address with every strobe low.
+
+The overrun part first plays ``tests/cases/overrun.hex``, a register script that ``tests/gen_cases.py`` writes from the reference model at revision 3. It holds host beats, writes with their strobes and the model's response, reads with the model's data and response, and resets of either domain. The script starts from a reset and covers recovered and uncorrectable errors with the log empty and full, writes with every strobe low to each writable register, to three read-only ones and to an unmapped address, and clears strobed on one byte lane. The bench issues each access once the unit is idle or fatal, as the model takes it, and compares every read under a mask that leaves out ``LAST_CYCLES``, which the model does not time, and the unit field of illegal commands and LOAD lanes. This script is the only comparison of register contents with the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Hex digits
+     - Content
+   * - Kind
+     - 1
+     - 1 host beat, 2 write, 3 read, 4 ``rst_n``, 5 ``s_axi_aresetn``
+   * - Address
+     - 3
+     - register address, 0 for a host beat
+   * - Data
+     - 8
+     - write data or expected read data
+   * - Strobes or mask
+     - 8
+     - ``wstrb`` of a write, compare mask of a read
+   * - Response
+     - 1
+     - 0 OKAY, 2 SLVERR
+   * - Rest
+     - 15
+     - 0
+
+A host beat line carries the 128-bit beat in place of the last four fields.
+
+The part then checks from the ports, with the PMUL of the mask run and a once residue injection in one butterfly as its recovered error:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Check
+   * - Second and third recovered error
+     - ``ERR_LOG`` keeps the first entry with bit 29 set from the second error on, and ``EVENTS``, ``RECOVERED_COUNT`` and the PMUL result are as without the log
+   * - Writes with every strobe low
+     - To ``ERR_LOG`` and an aliased address with bit 29 set, and to ``EVENTS``, ``CTRL`` and ``INJECT``: OKAY and no change. To ``ID`` and an unmapped address: SLVERR
+   * - Strobed clear
+     - A strobe on one byte lane clears the log and bit 29, and the next error is logged alone
+   * - Second failure of the logged pass
+     - An every-access residue injection in a PMUL after a clear sets bit 30 and leaves bit 29 clear
+   * - Both failures of a later command
+     - An every-access injection in the PMUL after the one that logged leaves the entry with bit 30 clear and sets bit 29
+   * - A later layer of the same NTT
+     - A once injection recovers in the first layer, and an every-access one written after its pulse fails a later layer twice. The layer 0 entry stays and bit 29 is set
+   * - Reads around a lost error
+     - An illegal command meets a full log, moved by one cycle in each of six trials. Every read accepted at or before the edge F at which ``mc_error_fatal`` is first high shows bit 29 clear and every later one set. F must fall at both ``axi_clk`` phases, and reads must be accepted at the last ``axi_clk`` edge up to F and at the first one after it
+   * - Clearing writes against a lost error
+     - With bit 29 set, a write to ``ERR_LOG`` is raced against an illegal command in 15 trials, its strobe on all byte lanes or one, so that F falls from 3 edges before the edge before E to 3 after. The log must hold the illegal command with bit 29 clear when F is the edge before E or later, and read 0 otherwise. Each of five positions (two or more edges before, one before, at, one after, two or more after) must occur. Four more writes with every strobe low must leave the entry and bit 29
+   * - Resets
+     - ``rst_n`` clears bit 29 and the next error is logged without it. ``s_axi_aresetn`` alone keeps it
+
+E is the edge at which ``s_axi_bvalid`` is first high with the write's response (Cozad-NTT interface, Registers).
+
+The patched bench was run once on the RTL of release 2.0. Every run failed, the first on ``register 000 reads 435a4e02, expected 435a4e03``, and the mask, overrun and through-bus run with 55 failures such as ``overrun line 139: read of 010 gave 81510000 000, model a1510000 000``. It also failed on four copies of the patched ``axi_regs.sv``, each with one fault:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Result
+   * - ``err_log_lost`` without ``!err_log_repeat``
+     - Overrun part 2 failures, the first ``overrun line 165: read of 010 gave e1530000 000, model c1530000 000``; inject run 15
+   * - ``err_overrun_q`` without its reset
+     - Overrun part 1 failure, ``overrun line 181: read of 010 gave a1510000 000, model 81510000 000``
+   * - ``err_log_repeat`` without ``err_current_q``
+     - Overrun part 19 failures, the first ``overrun line 177: read of 010 gave e1510000 000, model a1510000 000``
+   * - ``err_log_repeat`` without the pass comparison
+     - Overrun part 1 failure, ``register 010 reads e1300000, expected a1300000``, the later layer of the NTT
+
+A register script written by a model that still cleared the log on a write without strobes failed on the patched RTL at the four reads that follow such writes.
+
+The set edge is checked exactly for uncorrectable errors only. A recovered error is detected inside its pass at an edge that the interface does not give, so for recovered errors the bench relies on the outcome of the race sweep of the inject run. The later-layer case needs the write of ``INJECT`` after the pulse to land before the NTT ends, which its seven layers allow, and fails if it does not. The model's script compares register contents between commands only, since the model has no timing.
+
+On the copy patched at commit e1f9e57, ``make eco-src`` and then ``signoff run signoff/cozad_ntt_eco.toml --only lock,design,bench -j 4`` passed all 15 items of the bench check. ``signoff run signoff/cozad_ntt_eco.toml --only mutants,coverage -j 4`` covered 100% of lines (1,248) and 99.7% of branches (580 of 582) and caught 29 of 30 mutants (96.7%) and 20 of 20 control mutants, the figures of release 2.0. The survivor is again mutant 21, listed as 20 under Surviving mutants. That draw held no mutant of the overrun logic. Draws with ``--seed 2`` and ``--seed 3`` caught 27 and 30 of 30 and 19 of 20 control mutants each, also with no mutant in ``u_axi.err_overrun_q`` or its cone. Their survivors lie in logic that revision 3 does not change and are listed under Not covered.
+
 Unit benches
 ~~~~~~~~~~~~
 
 ``make unit`` runs the unit benches on ``rtl/`` and ``tb/``, and two of them check revision 2. The register bench ``tb/unit/axi_regs_unit_tb.sv`` expects ``ID`` 0x435A4E02 and connects the ``ctrl_mask_recovered`` output of ``axi_regs``. It checks ``mask_recovered`` wherever it checks ``pause``, which covers the reset value at the register and at the output, read-back of each bit alone and of both, ones written outside the fields, writes without byte lane 0 and at aliased addresses, both orders of address and data, a read and a write on one edge, the response ready modes, and ``s_axi_aresetn`` alone keeping the bit while ``rst_n`` clears it, also with a write in flight. A recovered event with the bit set must still set ``EVENTS`` bit 1, count in ``RECOVERED_COUNT`` and be logged, and ``STATUS`` must not report a pause. The engine smoke bench ``tb/unit/engine_smoke_tb.sv`` runs a PMUL with a once residue injection in butterfly 0, first with the bit set and then with it clear. It requires no pulse of ``mc_error_recovered`` and then exactly one, and in both cases ``EVENTS`` 0x3, ``RECOVERED_COUNT`` one higher, ``ERR_LOG`` 0x81500000 and the correct product. An every-access parity injection must still end its PMUL as fatal with the bit set, and ``CTRL`` must read 0 after ``rst_n``.
 
 The unit benches leave the edge rule around E to the top-level bench, and the engine bench injects a residue error in one butterfly only.
+
+``eco/unit.patch`` brings the register bench to revision 3 and sets the ``ID`` of the engine smoke bench to 0x435A4E03. The register bench expects bit 29 in the values of its error-log section. It drives a lost error in the cycle before, at and after the strobe of a write to ``ERR_LOG`` on one byte lane, at both ``axi_clk`` alignments, and requires the log cleared, the error taken with bit 29 clear, and the error taken. A write with every strobe low at the same three cycles must keep the entry and set bit 29. ``rst_n`` must clear the bit and ``s_axi_aresetn`` must keep it. ``make unit`` on the copy, with ``UNIT_RTL=build/eco/src/rtl``, ``UNIT_TB=build/eco/src/tb``, the checkout on ``PYTHONPATH`` and ``ENGINE_OUT`` and ``KECCAK_OUT`` set, passed every bench, the register bench with 21,315 checks and the engine smoke bench with 291. The register bench failed on the ``axi_regs.sv`` of release 2.0 (40 failures), and on the copy with the revision 2 ``ID`` (11, the first ``read 000 gave 435a4e02/00, expected 435a4e03/00``), with ``mask_recovered`` written without its strobe (3) and with the overrun set winning over a clearing write (9, the first ``read 010 gave a4103f00/00, expected 84103f00/00``). ``make unit-selftest`` cannot run on the copy, since its ``ID`` fault replaces 0x435A4E02, which the copy does not hold, so these faults were made by hand with the same commands.
 
 Each bench failed on the bad inputs below when the benches were brought to revision 2 in release 1.1, on the sources that ``rtl/`` now holds. ``make unit-selftest`` repeats the first two rows on every run of ``make ci`` in about one second, and requires the register bench to fail on each.
 
@@ -201,6 +287,8 @@ Not covered
 -----------
 
 Errors in several units in one cycle cannot be made from the ports, since ``INJECT`` selects one butterfly or one bank, so the row of the table for that case is not exercised. Parity errors in stored words exist only through ``INJECT``, and the bench does not know which banks a command reads, so it accepts a parity error in the command or in the UNLOADs that follow it, and it unloads every slot where an UNLOAD alone must meet the injected bank. For the same reason it cannot force a beat to wait on ``host_out`` when ``mc_error_fatal`` rises. It holds ``host_out_ready`` low or random around every-access parity errors in several banks, which leaves such a beat whenever the design reads ahead. The ``aux`` slot after NTT, INTT and BMUL is undefined and not read. Cycle counts of the other commands are judged only against the limits of the interface specification, and squeeze beats are timed exactly only in the cases of the ready run listed above. Within those, only SHAKE128 block boundaries are timed, not SHAKE256 ones. A HASH_SQUEEZE that follows one which has already started a permutation, the read-ahead under random ``host_out_ready``, and a clearing write of ``pause`` while a command runs are checked only against the limits. The bench does not run scan shift or check ``scan_out``; the layout checks below do. The wrapping of the counters and the saturation of ``LAST_CYCLES`` are not reached.
+
+Draws of other seeds on the revision 3 copy left survivors that the sign-off draw does not hold: with ``--seed 2``, ``lane_bad`` of ``host_range_check`` with ``u_seq.modulus_q`` stuck at 1, ``u_clk_rst.u_core_sync.reset_n`` inverted on the test-mode bypass, which no run enters, ``u_seq.kill_front`` stuck at 0 in ``stage2_live`` and the twiddle ROM's ``entry != 23'd0`` stuck at 1, and with ``--seed 3`` the saturation test of ``command_cycles_q`` stuck at 1. None of them has been answered with a test.
 
 Surviving mutants
 -----------------
