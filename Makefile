@@ -81,11 +81,14 @@ unit-axi:
 	  $(UNIT_RTL)/clk_rst.sv $(UNIT_RTL)/clock_gate.sv $(UNIT_RTL)/reset_sync.sv $(UNIT_RTL)/axi_regs.sv $(ICG_MODEL) 2> $(UNIT)/axi.log
 	set -o pipefail; vvp -n $(UNIT)/axi.vvp | tail -3
 
-# the axi bench must fail on a copy of axi_regs.sv with the revision 1 ID, and on one that writes
+# the axi bench must fail on a copy of axi_regs.sv with the previous revision's ID, and on one that writes
 # mask_recovered without its byte strobe
+UNIT_ID ?= 435A_4E02
+UNIT_ID_FAULT ?= 435A_4E01
+
 unit-selftest:
 	@rm -rf $(UNIT)/selftest && mkdir -p $(UNIT)/selftest
-	@sed "s/32'h435A_4E02/32'h435A_4E01/" $(UNIT_RTL)/axi_regs.sv > $(UNIT)/selftest/axi_id.sv
+	@sed "s/32'h$(UNIT_ID)/32'h$(UNIT_ID_FAULT)/" $(UNIT_RTL)/axi_regs.sv > $(UNIT)/selftest/axi_id.sv
 	@sed "/ctrl_mask_next = 1'b0;/{n;s/ && w_strb_q\[0\])/)/}" $(UNIT_RTL)/axi_regs.sv > $(UNIT)/selftest/axi_strobe.sv
 	@for fault in id strobe; do \
 	  if cmp -s $(UNIT_RTL)/axi_regs.sv $(UNIT)/selftest/axi_$$fault.sv; then echo "no place for the $$fault fault"; exit 1; fi; \
@@ -95,7 +98,8 @@ unit-selftest:
 	  if vvp -n $(UNIT)/selftest/axi_$$fault.vvp > $(UNIT)/selftest/axi_$$fault.log 2>&1; then \
 	    echo "the axi bench passed the $$fault fault"; exit 1; fi; \
 	done
-	@grep -m1 "^FAIL .*read 000 gave 435a4e01" $(UNIT)/selftest/axi_id.log | sed 's/^/revision 1 ID: /' | grep .
+	@grep -m1 "^FAIL .*read 000 gave $(shell echo $(UNIT_ID_FAULT) | tr -d _ | tr A-F a-f)" $(UNIT)/selftest/axi_id.log \
+	  | sed 's/^/previous revision ID: /' | grep .
 	@grep -m1 "^FAIL .*byte strobes: read 004" $(UNIT)/selftest/axi_strobe.log \
 	  | sed 's/^/mask_recovered without its strobe: /' | grep .
 

@@ -24,7 +24,15 @@ $(ECO_SRC)/design.json: $(ECO_STAMPS)/src.hash
 
 eco-src: $(ECO_SRC)/design.json
 
-# the 1.0 synthesis script and libraries on the patched RTL
+# the unit benches and their self-test on the patched copy; the copy holds no model, so the checkout is on PYTHONPATH
+.PHONY: eco-unit
+
+eco-unit: $(ECO_SRC)/design.json
+	@$(MAKE) --no-print-directory unit unit-selftest UNIT_RTL=$(ECO_SRC)/rtl UNIT_TB=$(ECO_SRC)/tb UNIT=$(ECO_DIR)/unit \
+	  UNIT_ID=435A_4E03 UNIT_ID_FAULT=435A_4E02 PYTHONPATH=$(CURDIR) ENGINE_OUT=$(CURDIR)/$(ECO_DIR)/unit/engine \
+	  KECCAK_OUT=$(CURDIR)/$(ECO_DIR)/unit/keccak
+
+# the release's synthesis script and libraries on the patched RTL
 $(ECO_STAMPS)/synth.hash: $(ECO_SRC)/design.json $(FLOW_BUILD)/lib/done FORCE
 	$(call stamp,$(ECO_RTL_FILES) flow/synth.tcl $(FLOW_BUILD)/lib/done,$(call settings,$(SYNTH_VARS)))
 $(ECO_SYNTH)/1_synth.v: $(ECO_STAMPS)/synth.hash
