@@ -79,7 +79,7 @@ set wires_before [wire_signatures]
 # the router is notified of every edit, and crashes on a routed database unless incremental routing is open
 global_route -start_incremental
 
-# netlist edits of the edit list
+# netlist edits from eco_netlist.py
 set edits [json::json2dict [read_file $::env(ECO_EDITS)]]
 foreach name [dict get $edits nets] {
   if {[$block findNet $name] ne "NULL"} {

@@ -117,6 +117,13 @@ $(FLOW_BUILD)/5_3_eco.odb: $(STAMPS)/eco.hash
 	@cat $(FLOW_BUILD)/reports/eco_before.txt $(FLOW_BUILD)/reports/eco_swap.txt
 	@grep "FLW-008[6789]" $(LOGS)/eco.log
 
+# routing of the 2.0 edit list's buffers: rounds of the router on the changed nets in a session that holds every
+# other wire, then at most two passes that lengthen the rerouted line ends at corner faults (eco/eco_corners.py)
+ECO_ROUTE_ROUNDS = 5
+ECO_ROUTE_ITERATIONS = 12
+ECO_CORNER_PASSES = 2
+export ECO_ROUTE_ITERATIONS
+
 # the buffers of the edit list, placed and routed with every other wire kept (eco/eco_layout.sh); with no edits
 # the swapped database passes on as it is
 $(STAMPS)/eco_layout.hash: $(FLOW_BUILD)/5_3_eco.odb FORCE
