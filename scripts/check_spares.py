@@ -54,6 +54,22 @@ def verdict(report, failures, summary):
     return not failures
 
 
+def tie_ids(group):
+    return {net.getId() for net in (group.tie_net(level) for level in TIES.values()) if net is not None}
+
+
+def is_free(inst, group, ties=None):
+    """True while every input but the clock is on a tie net of the group and every output is open."""
+    ties = tie_ids(group) if ties is None else ties
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if iterm.isOutputSignal() and net is not None:
+            return False
+        if iterm.isInputSignal() and not is_clock_pin(iterm) and (net is None or net.getId() not in ties):
+            return False
+    return True
+
+
 class Group:
     def __init__(self, number):
         self.number = number

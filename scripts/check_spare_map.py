@@ -1,0 +1,318 @@
+import argparse
+import collections
+import os
+import sys
+
+import odb
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+sys.path.insert(0, os.path.join(HERE, "..", "eco"))
+from check_floorplan import Report, plain  # noqa: E402
+from check_spares import base, find_groups, is_free, verdict  # noqa: E402
+from map_spares import LEVELS, EditError, Names, read_edits, read_report  # noqa: E402
+
+
+def load(path):
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    block = db.getChip().getBlock() if db.getChip() else None
+    if block is None:
+        sys.exit(f"FAIL: {path} holds no block")
+    return block
+
+
+def pin_name(iterm):
+    return f"{plain(iterm.getInst().getName())}/{iterm.getMTerm().getName()}"
+
+
+def net_name(net):
+    return plain(net.getName()) if net is not None else "no net"
+
+
+class Side:
+    """One database with its spares and names."""
+
+    def __init__(self, block):
+        self.block = block
+        self.names = Names(block)
+        self.groups, _ = find_groups(block)
+        self.group_of = {plain(inst.getName()): group for group in self.groups for inst in group.cells}
+        self.tie_nets = {net.getId(): (group.number, level) for group in self.groups for level in LEVELS
+                         for net in [group.tie_net(level)] if net is not None}
+
+    def inst(self, name):
+        try:
+            return self.names.inst(name)
+        except EditError:
+            return None
+
+    def net(self, name):
+        try:
+            return self.names.net(name)
+        except EditError:
+            return None
+
+    def connections(self):
+        found = collections.defaultdict(set)
+        for inst in self.block.getInsts():
+            for iterm in inst.getITerms():
+                if iterm.getNet() is not None:
+                    found[plain(iterm.getNet().getName())].add(pin_name(iterm))
+        for bterm in self.block.getBTerms():
+            if bterm.getNet() is not None:
+                found[plain(bterm.getNet().getName())].add(f"port {plain(bterm.getName())}")
+        for net in self.block.getNets():
+            found.setdefault(plain(net.getName()), set())
+        return found
+
+
+def check_cells(report, before, after):
+    faults = []
+    old = {inst.getName(): inst for inst in before.block.getInsts()}
+    new = {inst.getName(): inst for inst in after.block.getInsts()}
+    for name in sorted(set(old) - set(new)):
+        faults.append(f"{plain(name)}: in 2.0, not in the ECO's database")
+    for name in sorted(set(new) - set(old)):
+        faults.append(f"{plain(name)}: added")
+    for name in sorted(set(old) & set(new)):
+        a, b = old[name], new[name]
+        was = (a.getMaster().getName(), a.getOrigin(), a.getOrient(), a.getPlacementStatus())
+        now = (b.getMaster().getName(), b.getOrigin(), b.getOrient(), b.getPlacementStatus())
+        if was != now:
+            faults.append(f"{plain(name)}: {was} in 2.0, {now} now")
+    return verdict(report, faults, f"cells: all {len(old):,} cells of 2.0 kept master, place, orientation and "
+                                   f"status, none added")
+
+
+def check_rows(report, edits, rows, before):
+    faults = []
+    by_label = collections.defaultdict(list)
+    for row in rows:
+        by_label[row["label"]].append(row)
+    for cell in edits.cells:
+        found = by_label.get(cell.label, [])
+        if not found:
+            faults.append(f"{cell.label} (line {cell.line}): on no spare in the mapping report")
+        elif len(found) > 1:
+            faults.append(f"{cell.label}: on {len(found)} spares ({', '.join(r['spare'] for r in found)})")
+    for label in sorted(set(by_label) - {cell.label for cell in edits.cells}):
+        faults.append(f"{label}: in the mapping report, not in the edit list")
+    for cell in edits.cells:
+        for row in by_label.get(cell.label, [])[:1]:
+            spare = row["spare"]
+            group = before.group_of.get(spare)
+            inst = before.inst(spare)
+            if group is None or inst is None:
+                faults.append(f"{cell.label}: {spare} is not a spare of 2.0")
+            elif base(inst.getMaster()) != cell.type:
+                faults.append(f"{cell.label}: {spare} is a {base(inst.getMaster())}, not a {cell.type}")
+            elif not is_free(inst, group):
+                faults.append(f"{cell.label}: {spare} was not free in 2.0")
+            elif str(group.number) != row["group"]:
+                faults.append(f"{cell.label}: {spare} is in group {group.number}, not {row['group']} as reported")
+    mapped = sum(1 for cell in edits.cells if len(by_label.get(cell.label, [])) == 1)
+    ok = verdict(report, faults, f"spares: each of the {len(edits.cells)} edit-list cells on exactly one spare "
+                                 f"that was a free spare of its type in 2.0")
+
+    uses = collections.Counter(row["spare"] for row in rows)
+    twice = [f"{spare}: used {count} times ({', '.join(r['label'] for r in rows if r['spare'] == spare)})"
+             for spare, count in sorted(uses.items()) if count > 1]
+    return verdict(report, twice, f"no spare used twice ({mapped} mapped)") and ok
+
+
+def check_pins(report, edits, rows, after):
+    wrong, tied, levels = [], [], []
+    named = inputs = held = 0
+    spare_of = {row["label"]: row["spare"] for row in rows}
+    for cell in edits.cells:
+        inst = after.inst(spare_of.get(cell.label, ""))
+        if inst is None:
+            wrong.append(f"{cell.label}: spare {spare_of.get(cell.label, 'none')} not in the ECO's database")
+            continue
+        group = after.group_of.get(plain(inst.getName()))
+        for pin, name in cell.pins.items():
+            iterm = inst.findITerm(pin)
+            if name == "chain":
+                continue
+            actual = iterm.getNet() if iterm is not None else None
+            where = f"{cell.label} {pin_name(iterm) if iterm else plain(inst.getName()) + '/' + pin}"
+            if name in LEVELS:
+                held += 1
+                want = group.tie_net(name) if group else None
+                if want is None or actual is None or actual.getId() != want.getId():
+                    levels.append(f"{where}: on {net_name(actual)}, not the tie-{name} net of its own group")
+                continue
+            named += 1
+            inputs += iterm is not None and iterm.isInputSignal()
+            want = after.net(name)
+            if actual is not None and actual.getId() in after.tie_nets and iterm.isInputSignal():
+                tied.append(f"{where}: left on {net_name(actual)}, not on {name}")
+                continue
+            if want is None:
+                wrong.append(f"{where}: no net {name} in the ECO's database")
+            elif actual is None or actual.getId() != want.getId():
+                wrong.append(f"{where}: on {net_name(actual)}, not {name}")
+
+    moved = 0
+    for name, pin, net, line in edits.moves:
+        inst = after.inst(name)
+        iterm = inst.findITerm(pin) if inst is not None else None
+        want = after.net(net)
+        moved += 1
+        if iterm is None:
+            wrong.append(f"line {line}: no pin {name}/{pin} in the ECO's database")
+        elif want is None or iterm.getNet() is None or iterm.getNet().getId() != want.getId():
+            wrong.append(f"line {line}: {pin_name(iterm)} on {net_name(iterm.getNet())}, not {net}")
+
+    ok = verdict(report, wrong, f"connections: all {named} named spare pins and {moved} moved pins on their nets")
+    ok &= verdict(report, tied, f"tie nets: none of the {inputs} spare inputs named with a net left on a tie net")
+    return verdict(report, levels, f"high and low: all {held} inputs held constant on their own group's tie net") and ok
+
+
+def check_dead(report, edits, rows, after):
+    faults = []
+    by_name = {row["instance"]: row for row in rows}
+    for name, line in edits.dead:
+        inst = after.inst(name)
+        row = by_name.get(plain(name))
+        if inst is None:
+            faults.append(f"line {line}: no instance {name} in the ECO's database")
+            continue
+        if row is None:
+            faults.append(f"{plain(name)}: dead on line {line}, not in the mapping report")
+            continue
+        group = next((g for g in after.groups if str(g.number) == row["group"]), None)
+        low = group.tie_net("low") if group else None
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if iterm.isInputSignal() and (low is None or net is None or net.getId() != low.getId()):
+                faults.append(f"{pin_name(iterm)}: on {net_name(net)}, not on the tie-low net of group {row['group']}")
+            elif iterm.isOutputSignal() and net is not None:
+                faults.append(f"{pin_name(iterm)}: drives {net_name(net)}, not open")
+    extra = sorted(set(by_name) - {plain(name) for name, _ in edits.dead})
+    faults += [f"{name}: dead in the mapping report, not in the edit list" for name in extra]
+    return verdict(report, faults, f"dead gates: all {len(edits.dead)} with inputs on a tie-low net and output open")
+
+
+def check_chain(report, edits, rows, cells, before, after):
+    faults = []
+    by_label = {row["label"]: row for row in rows}
+    spare_of = {row["label"]: row["spare"] for row in cells}
+    for label, line in edits.chains:
+        row = by_label.get(label)
+        if row is None:
+            faults.append(f"{label}: chained on line {line}, not in the mapping report")
+            continue
+        if row["spare"] != spare_of.get(label):
+            faults.append(f"{label}: chained as {row['spare']}, mapped onto {spare_of.get(label)}")
+        spare, flop, driver = (after.inst(row[key]) for key in ("spare", "flop", "driver"))
+        old_flop, old_driver = before.inst(row["flop"]), before.inst(row["driver"])
+        if None in (spare, flop, driver, old_flop, old_driver):
+            faults.append(f"{label}: spare, flop or driver of the report not in both databases")
+            continue
+
+        def on(inst, pin, name):
+            net = inst.findITerm(pin).getNet()
+            return net is not None and plain(net.getName()) == name
+
+        def driven(side_inst, name, side):
+            net = side.net(name)
+            drivers = [i for i in net.getITerms() if i.isOutputSignal()] if net is not None else []
+            return len(drivers) == 1 and drivers[0].getInst().getId() == side_inst.getId()
+
+        if not on(old_flop, "SI", row["link"]) or not driven(old_driver, row["link"], before):
+            faults.append(f"{label}: in 2.0, {row['flop']}/SI was not on {row['link']} driven by {row['driver']}")
+        if not on(spare, "SI", row["link"]) or not driven(driver, row["link"], after):
+            faults.append(f"{label}: {row['spare']}/SI not on {row['link']} driven by {row['driver']}")
+        if not on(spare, "QN", row["flop_si"]) or not on(flop, "SI", row["flop_si"]):
+            faults.append(f"{label}: {row['flop']}/SI not on {row['flop_si']}, the net of {row['spare']}/QN")
+        if not on(spare, "SE", row["se"]) or not on(flop, "SE", row["se"]):
+            faults.append(f"{label}: {row['spare']}/SE not on {row['se']} with {row['flop']}/SE")
+    extra = sorted(set(by_label) - {label for label, _ in edits.chains})
+    faults += [f"{label}: chained in the mapping report, not in the edit list" for label in extra]
+    return verdict(report, faults, f"chain: all {len(edits.chains)} flops stitched between driver and flop "
+                                   f"as reported")
+
+
+def check_rest(report, rows, after):
+    used = {row["spare"] for row in rows}
+    faults, free = [], 0
+    for group in after.groups:
+        for inst in group.cells:
+            name = plain(inst.getName())
+            kind = base(inst.getMaster())
+            if name in used:
+                if inst.isDoNotTouch():
+                    faults.append(f"{name}: used and still dont_touch")
+            elif kind not in ("TIEHIx1", "TIELOx1"):
+                free += 1
+                if not is_free(inst, group):
+                    faults.append(f"{name}: not in the mapping report but not free")
+    return verdict(report, faults, f"other spares: all {free} spares not in the mapping report still free")
+
+
+def check_nets(report, listed, before, after):
+    was, now = before.connections(), after.connections()
+    differ = {name for name in set(was) | set(now) if was.get(name) != now.get(name)}
+    listed = set(listed)
+    faults = [f"{name}: connections changed, not in the report's list" for name in sorted(differ - listed)]
+    faults += [f"{name}: in the report's list, connections as in 2.0" for name in sorted(listed - differ)]
+    for name in sorted(differ & listed):
+        net = after.net(name)
+        if net is None:
+            continue
+        if net.isDoNotTouch():
+            faults.append(f"{name}: changed and still dont_touch")
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        drivers = [i for i in net.getITerms() if i.isOutputSignal()]
+        drivers += [b for b in net.getBTerms() if b.getIoType() in ("INPUT", "INOUT")]
+        loads = [i for i in net.getITerms() if i.isInputSignal()] + \
+                [b for b in net.getBTerms() if b.getIoType() == "OUTPUT"]
+        if len(drivers) > 1 or (loads and not drivers):
+            faults.append(f"{name}: {len(drivers)} drivers, {len(loads)} loads")
+    return verdict(report, faults, f"nets: {len(differ)} nets changed, each on the report's list with at most one "
+                                   f"driver and none left undriven")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--before", required=True, help="2.0 final database")
+    parser.add_argument("--after", required=True, help="the ECO's final database")
+    parser.add_argument("--edits", required=True)
+    parser.add_argument("--report", required=True, help="mapping report of eco/map_spares.py")
+    args = parser.parse_args()
+    for path in (args.before, args.after):
+        if not os.path.isfile(path):
+            sys.exit(f"FAIL: no database {path}")
+    try:
+        edits = read_edits(args.edits)
+        sections = read_report(args.report)
+    except EditError as error:
+        sys.exit(f"FAIL: {error}")
+
+    before, after = Side(load(args.before)), Side(load(args.after))
+    if not before.groups:
+        sys.exit(f"FAIL: no spare groups in {args.before}")
+    report = Report()
+    passed = {
+        "cells": check_cells(report, before, after),
+        "spares": check_rows(report, edits, sections["cells"], before),
+        "pins": check_pins(report, edits, sections["cells"], after),
+        "dead": check_dead(report, edits, sections["dead"], after),
+        "chain": check_chain(report, edits, sections["chain"], sections["cells"], before, after),
+        "other spares": check_rest(report, sections["cells"], after),
+        "nets": check_nets(report, sections["changed"], before, after),
+    }
+    print(f"{len(edits.cells)} cells, {len(edits.moves)} moved pins, {len(edits.dead)} dead gates, "
+          f"{len(edits.chains)} chained flops, {len(sections['changed'])} nets changed")
+    failed = [name for name, ok in passed.items() if not ok]
+    if failed:
+        sys.exit(f"FAIL: {len(report.failures)} findings in {len(failed)} of {len(passed)} checks "
+                 f"({', '.join(failed)})")
+    print("PASS")
+
+
+if __name__ == "__main__":
+    main()
