@@ -54,6 +54,26 @@ def verdict(report, failures, summary):
     return not failures
 
 
+class Used:
+    """Spares in use, by name with their edit-list labels, and the dead gates whose inputs are on tie nets."""
+
+    def __init__(self, spares=None, dead=(), source=None):
+        self.spares = spares or {}
+        self.dead = set(dead)
+        self.source = source
+
+
+def read_used(path):
+    sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "eco"))
+    from map_spares import EditError, read_report
+    try:
+        sections = read_report(path)
+    except EditError as error:
+        sys.exit(f"FAIL: {error}")
+    return Used({row["spare"]: row["label"] for row in sections["cells"]},
+                [row["instance"] for row in sections["dead"]], path)
+
+
 def tie_ids(group):
     return {net.getId() for net in (group.tie_net(level) for level in TIES.values()) if net is not None}
 
@@ -128,7 +148,24 @@ def check_mix(report, groups, strays):
                                      f"all {VT[1:]}")
 
 
-def check_ties(report, groups):
+def check_used(report, groups, used):
+    found = {plain(inst.getName()): (group, inst) for group in groups for inst in group.cells}
+    failures = []
+    for name, label in sorted(used.spares.items()):
+        if name not in found:
+            failures.append(f"{name}: used for {label}, not a spare cell")
+            continue
+        group, inst = found[name]
+        print(f"used  {name} for {label}")
+        if is_free(inst, group):
+            failures.append(f"{name}: used for {label}, but all its inputs are tied and its outputs open")
+    groups_used = len({found[name][0].number for name in used.spares if name in found})
+    return verdict(report, failures, f"used: {len(used.spares)} spares of {groups_used} groups in use as "
+                                     f"{used.source} lists them")
+
+
+def check_ties(report, groups, used=None):
+    used = used or Used()
     tie_nets = {}
     for group in groups:
         for level in TIES.values():
@@ -138,7 +175,7 @@ def check_ties(report, groups):
 
     # a spare input on another group's tie net is reported once, as that input's failure
     spares = {inst.getId() for group in groups for inst in group.cells}
-    failures, inputs = [], 0
+    failures, inputs, skipped = [], 0, 0
     for group in groups:
         for level in TIES.values():
             tie, net = group.tie(level), group.tie_net(level)
@@ -154,7 +191,8 @@ def check_ties(report, groups):
             for iterm in net.getITerms():
                 if iterm.isOutputSignal() and iterm.getId() != tie.getId():
                     failures.append(f"{name}: driven also by {pin(iterm)}")
-                elif not iterm.isOutputSignal() and iterm.getInst().getId() not in spares:
+                elif not iterm.isOutputSignal() and iterm.getInst().getId() not in spares \
+                        and plain(iterm.getInst().getName()) not in used.dead:
                     failures.append(f"{name}: carries {pin(iterm)}, not a spare input of group {group.number}")
 
         for inst in group.cells:
@@ -162,6 +200,9 @@ def check_ties(report, groups):
             want = group.tie_net(level)
             for iterm in signal_iterms(inst, False):
                 if is_clock_pin(iterm) or want is None:
+                    continue
+                if plain(inst.getName()) in used.spares:
+                    skipped += 1
                     continue
                 inputs += 1
                 net = iterm.getNet()
@@ -172,8 +213,13 @@ def check_ties(report, groups):
                     where = f"the tie-{owner[1]} net of group {owner[0]}" if owner else "not a spare tie net"
                     failures.append(f"{pin(iterm)}: on {plain(net.getName())} ({where}), "
                                     f"not the tie-{level} net of group {group.number}")
-    return verdict(report, failures, f"ties: all {inputs:,} inputs but CLK on the tie net of their own group, "
-                                     f"{', '.join(TIED_HIGH)} high, the rest low, no other pin on a tie net")
+    summary = (f"ties: all {inputs:,} inputs but CLK on the tie net of their own group, {', '.join(TIED_HIGH)} "
+               f"high, the rest low, no other pin on a tie net")
+    if used.spares or used.dead:
+        summary = (f"ties: all {inputs:,} inputs of free spares but CLK on the tie net of their own group, "
+                   f"{', '.join(TIED_HIGH)} high, the rest low, no pin on a tie net but those of spares and of "
+                   f"{len(used.dead)} dead gates ({skipped} inputs of used spares not held to the rule)")
+    return verdict(report, failures, summary)
 
 
 def clock_source(net):
@@ -212,11 +258,12 @@ def check_clocks(report, groups):
                                      f"and inverters to port {CLOCK}")
 
 
-def check_outputs(report, groups):
+def check_outputs(report, groups, used=None):
+    used = used or Used()
     failures, outputs = [], 0
     for group in groups:
         for inst in group.cells:
-            if base(inst.getMaster()) in TIES:
+            if base(inst.getMaster()) in TIES or plain(inst.getName()) in used.spares:
                 continue
             for iterm in signal_iterms(inst, True):
                 outputs += 1
@@ -228,7 +275,8 @@ def check_outputs(report, groups):
                 if others:
                     failures.append(f"{pin(iterm)}: drives {plain(net.getName())} with {len(others)} other pins "
                                     f"({', '.join(others[:3])}{', ...' if len(others) > 3 else ''})")
-    return verdict(report, failures, f"outputs: all {outputs:,} spare outputs unconnected (tie cells aside)")
+    kept = " free" if used.spares else ""
+    return verdict(report, failures, f"outputs: all {outputs:,}{kept} spare outputs unconnected (tie cells aside)")
 
 
 def check_supplies(report, groups):
@@ -330,36 +378,60 @@ def um(value, dbu):
     return f"{value / dbu:.3f}"
 
 
-def write_table(path, database, block, groups):
+def free_and_used(group, used):
+    names = [plain(inst.getName()) for inst in group.cells if base(inst.getMaster()) not in TIES]
+    taken = sorted(name for name in names if name in used.spares)
+    return len(names) - len(taken), taken
+
+
+def write_table(path, database, block, groups, used=None):
+    used = used or Used()
     dbu = block.getDbUnitsPerMicron()
     cells = mix_columns(groups)
+    extra = ["free", "used"] if used.spares else []
     with open(path, "w", newline="") as out:
-        out.write(f"# generated by scripts/check_spares.py from {database}\n")
+        out.write(f"# generated by scripts/check_spares.py from {database}")
+        out.write(f", spares in use as {used.source} lists them\n" if used.spares else "\n")
         writer = csv.writer(out)
-        writer.writerow(["group", "x_um", "y_um", "xmin_um", "ymin_um", "xmax_um", "ymax_um"] + cells)
+        writer.writerow(["group", "x_um", "y_um", "xmin_um", "ymin_um", "xmax_um", "ymax_um"] + cells + extra)
         for group in groups:
             mix = group.mix()
             box = group.box()
             corners = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+            free, taken = free_and_used(group, used)
             writer.writerow([group.number] + [um(v, dbu) for v in group.center() + corners]
-                            + [mix[cell] for cell in cells])
+                            + [mix[cell] for cell in cells] + ([free, " ".join(taken)] if extra else []))
 
 
-def write_rst(path, database, block, groups):
+def write_rst(path, database, block, groups, used=None):
+    used = used or Used()
     dbu = block.getDbUnitsPerMicron()
     same = len({tuple(sorted(group.mix().items())) for group in groups}) == 1
     cells = [] if same else mix_columns(groups)
-    lines = [f".. generated by scripts/check_spares.py from {database}", ""]
+    extra = ["Free", "Used"] if used.spares else []
+    source = f"{database}, spares in use as {used.source} lists them" if used.spares else database
+    lines = [f".. generated by scripts/check_spares.py from {source}", ""]
     if same:
         mix = groups[0].mix()
         listed = ", ".join(f"{mix[cell]} {cell}" for cell in mix_columns(groups) if mix[cell])
         lines += [f"Each of the {len(groups)} groups holds {sum(mix.values())} cells, all {VT[1:]}: {listed}. "
                   f"x and y are the center of the bounding box of the group's cells.", ""]
+    if used.spares:
+        left = collections.Counter(base(inst.getMaster()) for group in groups for inst in group.cells
+                                   if base(inst.getMaster()) not in TIES and plain(inst.getName()) not in used.spares)
+        listed = ", ".join(f"{left[cell]} {cell}" for cell in mix_columns(groups) if cell not in TIES)
+        lines += [f"{len(used.spares)} spares are in use. Free counts the gates and flops of a group that are "
+                  f"still free, and Used names the spares in use with the cell each one carries. "
+                  f"Free over all groups: {listed}.", ""]
     lines += [".. list-table::", "   :header-rows: 1", ""]
-    rows = [["Group", "x (um)", "y (um)"] + cells]
+    rows = [["Group", "x (um)", "y (um)"] + cells + extra]
     for group in groups:
         mix = group.mix()
-        rows.append([str(group.number)] + [um(v, dbu) for v in group.center()] + [str(mix[c]) for c in cells])
+        free, taken = free_and_used(group, used)
+        named = ", ".join(f"{SPARE.fullmatch(name).group(2)}_{SPARE.fullmatch(name).group(3)} "
+                          f"({used.spares[name]})" for name in taken) or "none"
+        rows.append([str(group.number)] + [um(v, dbu) for v in group.center()] + [str(mix[c]) for c in cells]
+                    + ([str(free), named] if extra else []))
     for values in rows:
         lines.append(f"   * - {values[0]}")
         lines += [f"     - {value}" for value in values[1:]]
@@ -376,6 +448,7 @@ def main():
     parser.add_argument("--table", help="CSV file for the group table")
     parser.add_argument("--rst", help="reStructuredText file for the group table")
     parser.add_argument("--source", help="how the tables name the database, such as its run; the path by default")
+    parser.add_argument("--used", help="mapping report of a metal-only ECO, whose spares and dead gates are in use")
     args = parser.parse_args()
     if not os.path.isfile(args.database):
         sys.exit(f"FAIL: no database {args.database}")
@@ -390,23 +463,25 @@ def main():
     if not groups:
         sys.exit(f"FAIL: no spare cells named spare_G_CELL_K in {args.database}")
 
+    used = read_used(args.used) if args.used else Used()
     report = Report()
-    passed = {
+    passed = {"used": check_used(report, groups, used)} if args.used else {}
+    passed.update({
         "mix": check_mix(report, groups, strays),
-        "ties": check_ties(report, groups),
+        "ties": check_ties(report, groups, used),
         "clocks": check_clocks(report, groups),
-        "outputs": check_outputs(report, groups),
+        "outputs": check_outputs(report, groups, used),
         "supplies": check_supplies(report, groups),
         "placement": check_placement(report, block, groups),
-    }
+    })
     passed["site distance"], where = check_distance(report, block, groups, args.distance)
     passed["share"], share = check_share(report, block, groups, args.share_min, args.share_max)
 
     source = args.source or args.database
     if args.table:
-        write_table(args.table, source, block, groups)
+        write_table(args.table, source, block, groups, used)
     if args.rst:
-        write_rst(args.rst, source, block, groups)
+        write_rst(args.rst, source, block, groups, used)
     spares = sum(len(group.cells) for group in groups)
     print(f"{len(groups)} groups, {spares:,} spare cells, {share:.2f}% of placed cells, {where or 'no row sites'}")
     failed = [name for name, ok in passed.items() if not ok]
