@@ -62,9 +62,65 @@ The ECO must keep setup and hold positive in both modes at SS, TT and FF. Only n
 Metal-only ECOs
 ---------------
 
-Release 2.0 carries groups of spare cells for fixes in metal and vias alone (Cozad-NTT design specification, Spare cells), and the integration notes give the table of groups. A metal-only ECO adds, moves and resizes no cell. Each cell that the change needs is taken from a free spare of the same cell type in a group near its drivers and loads, and its inputs are moved from the group's tie nets to the new nets. A new register takes a group's SDFHx1, which is clocked by ``clk`` and is on no scan chain.
+Release 2.0 carries groups of spare cells for fixes in metal and vias alone (Cozad-NTT design specification, Spare cells), and the integration notes give the table of groups. A metal-only ECO adds, moves, resizes and swaps no cell. Every cell of the released final database, fill included, keeps its master and place, and only connections, and then wires and vias, change. Each cell that the change needs is taken from a free spare of the same cell type, its inputs move from the group's tie nets to the functional nets, and its output is connected. A spare is free while every input but CLK is on a tie net of its own group and every output is open.
 
-The scripts cannot yet make such an ECO. ``eco/eco_change.tcl`` creates and places every cell of the edit list, so a metal-only change needs each added cell mapped onto a spare of the same cell type, and no script does that mapping. ``eco/eco_netlist.py`` copies the cones in the cells that synthesis chose, which need not be in the spare mix, and it makes every new register a scan flop stitched into a chain.
+The change is written by hand as an edit list, and ``eco/map_spares.py`` maps it onto the spares of a database and makes its connections:
+
+.. code-block:: sh
+
+   openroad -python -exit eco/map_spares.py --db 6_final.odb --edits edits.txt --out eco.odb --report spare_map.txt
+
+``eco/eco_netlist.py`` writes the cells that synthesis chose, which need not be in the spare mix, and ``eco/eco_change.tcl`` creates and places them, so neither serves a metal-only ECO, whose edit list is written by hand. A routing script can call ``map_spares(block, path)`` on a database that is already loaded instead. It returns the mapping and the changed nets by name, whose wires the script destroys between ``global_route -start_incremental`` and ``-end_incremental``. The script writes nothing when it finds a fault, and it never skips a line.
+
+Edit list
+~~~~~~~~~
+
+The list has one edit a line. ``#`` starts a comment, and blank lines are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``cell LABEL TYPE PIN=NET ...``
+     - A new cell of ``TYPE`` (``NAND2x1``, without ``_ASAP7_75t_L``), taken from a spare. Every signal pin is named, but the CLK of an SDFHx1, which keeps its clock net
+   * - ``pin INSTANCE PIN NET``
+     - A pin of a released cell moves to ``NET``
+   * - ``dead INSTANCE``
+     - A released gate is left without function. It stays placed, its inputs move to the tie-low net of the nearest group and its output is left open
+   * - ``chain LABEL``
+     - The SDFHx1 cell ``LABEL``, whose pins are written ``SI=chain SE=chain``, is stitched into the nearest scan chain link
+
+A net is a released net, a new net whose name starts with ``eco_``, or ``high`` or ``low`` for an input held constant, which stays on or moves to that level's tie net of its own spare's group. Names are written as the database gives them or without the backslash escapes (``u_axi.r_data_q[29]``). The tie cells hold their groups' tie nets and are not taken. A dead gate must not be a register, so that the clock tree keeps every sink.
+
+Mapping
+~~~~~~~
+
+Each cell has a target point. For a cell on at least one released net, the target is the mean location of the released pins on those nets. The cells on new nets only are mapped in later passes, each from the spares mapped in the passes before it and the released pins moved onto its nets, in edit-list order within a pass. A cell takes a free spare of its type from the group whose center is nearest the target and still holds one, and within the group the spare nearest the target. No spare is taken twice.
+
+The script clears dont_touch on each spare it uses and on each net whose connections change, the tie nets that an input leaves among them, since odb refuses to connect a dont_touch cell or net. Each new net is created once.
+
+For a ``chain`` line the script finds the scan flop nearest the spare whose SI is on a net driven by another flop, a link of a chain rather than a ``scan_in`` port. The spare's SI takes that link, the flop's SI moves to the spare's QN net and the spare's SE joins the flop's SE net. SDFHx1 has QN only, so each inserted flop adds an inversion to the rest of its chain, and the scan shift simulation must be run again.
+
+After the connections every changed net must have at most one driver, and a net with loads must have one. The script fails on a malformed line, an unknown net, instance, pin or type, a pin of the type left unnamed, a type that no group still holds, a cell with no target point and a net left with two drivers or none.
+
+The mapping report is a text table with one row for each cell of the list: label, type, pass, spare, group, target point, distance from the target to the spare's center in um, and every pin with its net. Sections for the moved pins, the dead gates with their group, the inserted flops with the link, its driving flop, the flop after the spare and their distances, notes (nets left without a load, a spare flop on no chain) and the changed nets follow.
+
+Checking a mapping
+~~~~~~~~~~~~~~~~~~
+
+``scripts/check_spare_map.py`` holds the ECO's final database to the released one, the edit list and the mapping report:
+
+.. code-block:: sh
+
+   openroad -python -exit scripts/check_spare_map.py --before 6_final.odb --after eco/6_final.odb \
+     --edits edits.txt --report spare_map.txt
+
+It fails unless every released cell kept its master, place, orientation and status and none was added, each cell of the list is on exactly one spare that was a free spare of its type in the released database, no spare is used twice, every connection of the list is present, no input named with a net is left on a tie net, every ``high`` and ``low`` input is on its own group's tie net, every dead gate has its inputs on the reported tie-low net and its output open, each inserted flop sits between the reported driver and flop, every spare the report does not name is still free, and the nets that changed are exactly those of the report, each with at most one driver. It prints one line a finding and a summary.
+
+``scripts/check_spare_map_selftest.sh`` maps an edit list made from the given database, which must pass both checks. It then runs the mapping on each ``tests/cases/spare_map_bad_*.txt`` list and on a list that asks for one XOR2x1 more than the groups hold, each of which must fail with the messages named in its ``# fails with:`` lines, and the check on a report with a spare used twice, a report that leaves out a cell and a database with a used input back on its tie net, each of which must fail.
+
+``scripts/check_spares.py`` takes the mapping report with ``--used``. It then names the spares in use, fails if one of them is still free, and checks the others as on release 2.0, with the inputs of the dead gates allowed on the tie nets. Its group tables then give the free gates and flops of each group and the spares in use.
 
 Release 1.1
 -----------

@@ -192,7 +192,8 @@ def check_dead(report, edits, rows, after):
                 faults.append(f"{pin_name(iterm)}: drives {net_name(net)}, not open")
     extra = sorted(set(by_name) - {plain(name) for name, _ in edits.dead})
     faults += [f"{name}: dead in the mapping report, not in the edit list" for name in extra]
-    return verdict(report, faults, f"dead gates: all {len(edits.dead)} with inputs on a tie-low net and output open")
+    return verdict(report, faults, f"dead gates: {len(edits.dead)} of {len(edits.dead)} with inputs on a tie-low net "
+                                   f"and output open")
 
 
 def check_chain(report, edits, rows, cells, before, after):
@@ -231,11 +232,11 @@ def check_chain(report, edits, rows, cells, before, after):
             faults.append(f"{label}: {row['spare']}/SE not on {row['se']} with {row['flop']}/SE")
     extra = sorted(set(by_label) - {label for label, _ in edits.chains})
     faults += [f"{label}: chained in the mapping report, not in the edit list" for label in extra]
-    return verdict(report, faults, f"chain: all {len(edits.chains)} flops stitched between driver and flop "
-                                   f"as reported")
+    return verdict(report, faults, f"chain: {len(edits.chains)} of {len(edits.chains)} inserted flops between the "
+                                   f"reported driver and flop")
 
 
-def check_rest(report, rows, after):
+def check_rest(report, rows, before, after):
     used = {row["spare"] for row in rows}
     faults, free = [], 0
     for group in after.groups:
@@ -245,11 +246,19 @@ def check_rest(report, rows, after):
             if name in used:
                 if inst.isDoNotTouch():
                     faults.append(f"{name}: used and still dont_touch")
+                old = before.inst(name)
+                for iterm in inst.getITerms():
+                    if iterm.getMTerm().getSigType() != "CLOCK" or old is None:
+                        continue
+                    was = old.findITerm(iterm.getMTerm().getName()).getNet()
+                    if net_name(was) != net_name(iterm.getNet()):
+                        faults.append(f"{pin_name(iterm)}: on {net_name(iterm.getNet())}, in 2.0 on {net_name(was)}")
             elif kind not in ("TIEHIx1", "TIELOx1"):
                 free += 1
                 if not is_free(inst, group):
                     faults.append(f"{name}: not in the mapping report but not free")
-    return verdict(report, faults, f"other spares: all {free} spares not in the mapping report still free")
+    return verdict(report, faults, f"other spares: all {free} spares not in the mapping report still free, "
+                                   f"the used ones off dont_touch with their clock pins as in 2.0")
 
 
 def check_nets(report, listed, before, after):
@@ -302,7 +311,7 @@ def main():
         "pins": check_pins(report, edits, sections["cells"], after),
         "dead": check_dead(report, edits, sections["dead"], after),
         "chain": check_chain(report, edits, sections["chain"], sections["cells"], before, after),
-        "other spares": check_rest(report, sections["cells"], after),
+        "spare state": check_rest(report, sections["cells"], before, after),
         "nets": check_nets(report, sections["changed"], before, after),
     }
     print(f"{len(edits.cells)} cells, {len(edits.moves)} moved pins, {len(edits.dead)} dead gates, "

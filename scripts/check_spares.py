@@ -218,7 +218,7 @@ def check_ties(report, groups, used=None):
     if used.spares or used.dead:
         summary = (f"ties: all {inputs:,} inputs of free spares but CLK on the tie net of their own group, "
                    f"{', '.join(TIED_HIGH)} high, the rest low, no pin on a tie net but those of spares and of "
-                   f"{len(used.dead)} dead gates ({skipped} inputs of used spares not held to the rule)")
+                   f"the dead gates ({len(used.dead)}), {skipped} inputs of used spares not held to the rule")
     return verdict(report, failures, summary)
 
 
