@@ -116,9 +116,9 @@ Checking a mapping
    openroad -python -exit scripts/check_spare_map.py --before 6_final.odb --after eco/6_final.odb \
      --edits edits.txt --report spare_map.txt
 
-It fails unless every released cell kept its master, place, orientation and status and none was added, each cell of the list is on exactly one spare that was a free spare of its type in the released database, no spare is used twice, every connection of the list is present, no input named with a net is left on a tie net, every ``high`` and ``low`` input is on its own group's tie net, every dead gate has its inputs on the reported tie-low net and its output open, each inserted flop sits between the reported driver and flop, every spare the report does not name is still free, and the nets that changed are exactly those of the report, each with at most one driver. It prints one line a finding and a summary.
+It fails unless every released cell kept its master, place, orientation and status and none was added, each cell of the list is on exactly one spare that was a free spare of its type in the released database, the targets, passes and choice of group replay from the released database in the reported order, no spare is used twice, every connection of the list is present, no input named with a net is left on a tie net, every ``high`` and ``low`` input is on its own group's tie net, every dead gate has its inputs on the reported tie-low net and its output open, each inserted flop sits between the reported driver and flop, every spare the report does not name is still free, and the nets that changed are exactly those of the report, each with at most one driver. It prints one line a finding and a summary.
 
-``scripts/check_spare_map_selftest.sh`` maps an edit list made from the given database, which must pass both checks. It then runs the mapping on each ``tests/cases/spare_map_bad_*.txt`` list and on a list that asks for one XOR2x1 more than the groups hold, each of which must fail with the messages named in its ``# fails with:`` lines, and the check on a report with a spare used twice, a report that leaves out a cell and a database with a used input back on its tie net, each of which must fail.
+``scripts/check_spare_map_selftest.sh`` maps an edit list made from the given database, which must pass both checks. It then runs the mapping on each ``tests/cases/spare_map_bad_*.txt`` list and on a list that asks for one XOR2x1 more than the groups hold, each of which must fail with the messages named in its ``# fails with:`` lines, and the check on a report with a spare used twice, a report that leaves out a cell, a database with a used input back on its tie net and a mapping moved to a spare of the farthest group, each of which must fail.
 
 ``scripts/check_spares.py`` takes the mapping report with ``--used``. It then names the spares in use, fails if one of them is still free, and checks the others as on release 2.0, with the inputs of the dead gates allowed on the tie nets. Its group tables then give the free gates and flops of each group and the spares in use.
 

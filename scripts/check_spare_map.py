@@ -1,5 +1,6 @@
 import argparse
 import collections
+import math
 import os
 import sys
 
@@ -9,8 +10,8 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 sys.path.insert(0, os.path.join(HERE, "..", "eco"))
 from check_floorplan import Report, plain  # noqa: E402
-from check_spares import base, find_groups, is_free, verdict  # noqa: E402
-from map_spares import LEVELS, EditError, Names, read_edits, read_report  # noqa: E402
+from check_spares import base, center, find_groups, is_free, verdict  # noqa: E402
+from map_spares import LEVELS, EditError, Names, mean, net_points, pin_point, read_edits, read_report  # noqa: E402
 
 
 def load(path):
@@ -119,6 +120,78 @@ def check_rows(report, edits, rows, before):
     twice = [f"{spare}: used {count} times ({', '.join(r['label'] for r in rows if r['spare'] == spare)})"
              for spare, count in sorted(uses.items()) if count > 1]
     return verdict(report, twice, f"no spare used twice ({mapped} mapped)") and ok
+
+
+def check_nearest(report, edits, rows, before):
+    """Replays the choice of each spare from the 2.0 database in the reported order of passes."""
+    dbu = before.block.getDbUnitsPerMicron()
+    row_of = {row["label"]: row for row in rows}
+    cells = [cell for cell in edits.cells if cell.label in row_of]
+    if len(cells) != len(edits.cells):
+        report.check(False, "nearest: not replayed, since a cell has no row")
+        return False
+    faults = []
+    try:
+        order = sorted(cells, key=lambda cell: (int(row_of[cell.label]["pass"]), cell.line))
+    except ValueError:
+        report.check(False, "nearest: not replayed, since a pass is not a number")
+        return False
+    moved = collections.defaultdict(list)
+    for name, pin, net, _ in edits.moves:
+        inst = before.inst(name)
+        iterm = inst.findITerm(pin) if inst is not None else None
+        if iterm is not None and before.net(net) is None:
+            moved[net].append(pin_point(iterm))
+
+    free = collections.defaultdict(list)
+    for group in before.groups:
+        for inst in group.cells:
+            if is_free(inst, group):
+                free[base(inst.getMaster())].append((group, plain(inst.getName())))
+    mapped = {}
+    for cell in order:
+        row = row_of[cell.label]
+        number = int(row["pass"])
+        old = [net for net in (before.net(name) for name in cell.pins.values() if name not in LEVELS + ("chain",))
+               if net is not None]
+        if old:
+            points = [p for net in {n.getId(): n for n in old}.values() for p in net_points(net)]
+            earliest = 1
+        else:
+            points, earliest = [], None
+            for name in set(cell.pins.values()) - set(LEVELS) - {"chain"}:
+                points += moved.get(name, [])
+                earliest = 2 if moved.get(name) else earliest
+                for label, (spare_pass, point) in mapped.items():
+                    if name in edits_nets(edits, label) and spare_pass < number:
+                        points.append(point)
+                        earliest = min(earliest or spare_pass + 1, spare_pass + 1)
+        if earliest != number or not points:
+            faults.append(f"{cell.label}: reported in pass {number}, due in pass {earliest}")
+            continue
+        x, y = mean(points)
+        reported = tuple(float(v) for v in row["target_um"].split(","))
+        if math.dist((x / dbu, y / dbu), reported) > 0.002:
+            faults.append(f"{cell.label}: target ({x / dbu:.3f}, {y / dbu:.3f}) um, reported {row['target_um']}")
+
+        options = free.get(cell.type, [])
+        chosen = next((option for option in options if option[1] == row["spare"]), None)
+        if chosen is None:
+            faults.append(f"{cell.label}: {row['spare']} not free when its turn came")
+            continue
+        nearest = min(math.dist(group.center(), (x, y)) for group, _ in options)
+        if math.dist(chosen[0].center(), (x, y)) > nearest + 1:
+            faults.append(f"{cell.label}: group {chosen[0].number} is {math.dist(chosen[0].center(), (x, y)) / dbu:.3f} "
+                          f"um from the target, a group with a free {cell.type} {nearest / dbu:.3f} um")
+        options.remove(chosen)
+        mapped[cell.label] = (number, center(before.inst(row["spare"]).getBBox()))
+    return verdict(report, faults, f"nearest: all {len(cells)} targets and passes replayed from 2.0, each spare "
+                                   f"in the nearest group that still held its type")
+
+
+def edits_nets(edits, label):
+    cell = next(cell for cell in edits.cells if cell.label == label)
+    return set(cell.pins.values())
 
 
 def check_pins(report, edits, rows, after):
@@ -308,6 +381,7 @@ def main():
     passed = {
         "cells": check_cells(report, before, after),
         "spares": check_rows(report, edits, sections["cells"], before),
+        "nearest": check_nearest(report, edits, sections["cells"], before),
         "pins": check_pins(report, edits, sections["cells"], after),
         "dead": check_dead(report, edits, sections["dead"], after),
         "chain": check_chain(report, edits, sections["chain"], sections["cells"], before, after),

@@ -75,6 +75,8 @@ check short "$out/spare_map_good.odb" "$out/spare_map_short.txt" \
   "^FAIL  st_nor (line [0-9]*): on no spare in the mapping report$" "cell with no spare"
 check tied "$out/spare_map_tied.odb" "$out/spare_map_good.txt" \
   "^FAIL  st_nand spare_[0-9]*_NAND2x1_[0-9]*/A: left on spare_[0-9]*_high, not on eco_st_inv$" "used input on a tie net"
+check far "$out/spare_map_far.odb" "$out/spare_map_far.txt" \
+  "^FAIL  st_rep: group [0-9]* is [0-9.]* um from the target, a group with a free INVx1 [0-9.]* um$" "spare in a far group"
 
 # a used spare that the report leaves out fails the spare check
 if $run scripts/check_spares.py "$out/spare_map_good.odb" --used "$out/spare_map_short.txt" \

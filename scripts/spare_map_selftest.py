@@ -1,3 +1,4 @@
+import math
 import os
 import sys
 
@@ -7,7 +8,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 sys.path.insert(0, os.path.join(HERE, "..", "eco"))
 from check_floorplan import plain  # noqa: E402
-from check_spares import find_groups  # noqa: E402
+from check_spares import base, find_groups, is_free  # noqa: E402
 from map_spares import is_scan_flop, read_report  # noqa: E402
 
 
@@ -88,8 +89,37 @@ def write_faults(after, report, out):
     iterm.disconnect()
     iterm.connect(tie)
     odb.write_db(db, os.path.join(out, "spare_map_tied.odb"))
-    print(f"{spare['st_inv2']} reported as {spare['st_inv']}, st_nor left out, {spare['st_nand']}/A on "
-          f"{plain(tie.getName())}")
+    tied = f"{spare['st_nand']}/A on {plain(tie.getName())}"
+
+    # st_rep moved to a free INVx1 of the group farthest from its own, the report following it
+    db, block = load(after)
+    found = find_groups(block)[0]
+    groups = {plain(inst.getName()): group for group in found for inst in group.cells}
+    near = block.findInst(spare["st_rep"])
+    home = groups[spare["st_rep"]]
+    far = max(found, key=lambda group: (math.dist(group.center(), home.center()), -group.number))
+    other = next(inst for inst in far.cells if base(inst.getMaster()) == "INVx1" and is_free(inst, far))
+    for inst in (near, other):
+        inst.setDoNotTouch(False)
+    for pin in ("A", "Y"):
+        source, target = near.findITerm(pin), other.findITerm(pin)
+        net, old = source.getNet(), target.getNet()
+        for item in (net, old):
+            if item is not None:
+                item.setDoNotTouch(False)
+        source.disconnect()
+        target.disconnect()
+        if pin == "A":
+            source.connect(home.tie_net("low"))
+        target.connect(net)
+    odb.write_db(db, os.path.join(out, "spare_map_far.odb"))
+    name = plain(other.getName())
+    moved = [line.replace(spare["st_rep"], name).replace(f"  {home.number}  ", f"  {far.number}  ".ljust(
+             len(f"  {home.number}  "))) if line.startswith("st_rep ") else line for line in lines]
+    with open(os.path.join(out, "spare_map_far.txt"), "w") as copy:
+        copy.write("\n".join(moved) + "\n")
+    print(f"{spare['st_inv2']} reported as {spare['st_inv']}, st_nor left out, {tied}, "
+          f"st_rep moved from {spare['st_rep']} to {name}")
 
 
 def main():
