@@ -70,7 +70,7 @@ The change is written by hand as an edit list, and ``eco/map_spares.py`` maps it
 
    openroad -python -exit eco/map_spares.py --db 6_final.odb --edits edits.txt --out eco.odb --report spare_map.txt
 
-``eco/eco_netlist.py`` writes the cells that synthesis chose, which need not be in the spare mix, and ``eco/eco_change.tcl`` creates and places them, so neither serves a metal-only ECO, whose edit list is written by hand. A routing script can call ``map_spares(block, path)`` on a database that is already loaded instead. It returns the mapping and the changed nets by name, whose wires the script destroys between ``global_route -start_incremental`` and ``-end_incremental``. The script writes nothing when it finds a fault, and it never skips a line.
+``eco/eco_netlist.py`` writes the cells that synthesis chose, which need not be in the spare mix, and ``eco/eco_change.tcl`` creates and places them, so neither serves a metal-only ECO, whose edit list is written by hand. A routing script can call ``map_spares(block, path)`` on a database that is already loaded instead. It returns the mapping and the changed nets by name, whose wires the script destroys between ``global_route -start_incremental`` and ``-end_incremental``. The command leaves those wires as they were, so its database is not routed until such a step has run. The script writes nothing when it finds a fault, and it never skips a line.
 
 Edit list
 ~~~~~~~~~

@@ -16,12 +16,12 @@ TYPES = [cell for cell in MIX if cell not in TIES]
 LEVELS = ("high", "low")
 NEW_NET = re.compile(r"eco_\w+")
 LABEL = re.compile(r"[A-Za-z_]\w*")
-ORDER = ("Cells are mapped in passes. Pass 1 takes, in edit-list order, every cell with a pin on a 2.0 net, "
-         "and its target point is the mean of the 2.0 pins on those nets. Each later pass takes, in edit-list "
-         "order, the cells on new nets only that share a net with a cell mapped in an earlier pass or with a 2.0 "
-         "pin moved there, and its target point is the mean of those spares and pins. A cell goes to the group "
-         "with the nearest center that still holds a free spare of its type, and to that group's free spare "
-         "nearest the target. Distances are straight lines from the target to the spare's center.")
+ORDER = ("Cells are mapped in passes. Pass 1 takes, in edit-list order, every cell with a pin on a released "
+         "net, and its target point is the mean of the released pins on those nets. Each later pass takes, in "
+         "edit-list order, the cells on new nets only that share a net with a cell mapped in an earlier pass or "
+         "with a released pin moved there, and its target point is the mean of those spares and pins. A cell goes "
+         "to the group with the nearest center that still holds a free spare of its type, and to that group's free "
+         "spare nearest the target. Distances are straight lines from the target to the spare's center.")
 
 
 class EditError(Exception):
@@ -98,7 +98,7 @@ def read_edits(path):
             if key in moved:
                 faults.append(f"{where}: {key[0]}/{key[1]} also moved on line {moved[key]}")
             if values[2] in LEVELS + ("chain",):
-                faults.append(f"{where}: a 2.0 pin moves to a 2.0 net or a new eco_ net, not {values[2]}")
+                faults.append(f"{where}: a released pin moves to a released net or a new eco_ net, not {values[2]}")
             moved.setdefault(key, number)
             edits.moves.append((values[0], values[1], values[2], number))
         elif keyword == "dead":
@@ -362,7 +362,7 @@ class Mapper:
             if old:
                 points = [point for net in {n.getId(): n for n in old}.values() for point in net_points(net)]
                 if not points:
-                    raise EditError(f"{self.where(cell.line)}: the 2.0 nets of {cell.label} have no placed pins")
+                    raise EditError(f"{self.where(cell.line)}: the released nets of {cell.label} have no placed pins")
                 cell.target, cell.pass_number = mean(points), 1
                 self.choose(cell, free)
             else:
@@ -386,7 +386,7 @@ class Mapper:
             if not ready:
                 labels = ", ".join(f"{c.label} (line {c.line})" for c in waiting)
                 raise EditError(f"{self.edits.path}: no target point for {labels}: their new nets reach no "
-                                f"mapped cell and no moved 2.0 pin")
+                                f"mapped cell and no moved released pin")
             for cell in ready:
                 self.choose(cell, free)
                 waiting.remove(cell)

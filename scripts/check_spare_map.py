@@ -73,7 +73,7 @@ def check_cells(report, before, after):
     old = {inst.getName(): inst for inst in before.block.getInsts()}
     new = {inst.getName(): inst for inst in after.block.getInsts()}
     for name in sorted(set(old) - set(new)):
-        faults.append(f"{plain(name)}: in 2.0, not in the ECO's database")
+        faults.append(f"{plain(name)}: released, not in the ECO's database")
     for name in sorted(set(new) - set(old)):
         faults.append(f"{plain(name)}: added")
     for name in sorted(set(old) & set(new)):
@@ -81,8 +81,8 @@ def check_cells(report, before, after):
         was = (a.getMaster().getName(), a.getOrigin(), a.getOrient(), a.getPlacementStatus())
         now = (b.getMaster().getName(), b.getOrigin(), b.getOrient(), b.getPlacementStatus())
         if was != now:
-            faults.append(f"{plain(name)}: {was} in 2.0, {now} now")
-    return verdict(report, faults, f"cells: all {len(old):,} cells of 2.0 kept master, place, orientation and "
+            faults.append(f"{plain(name)}: {was} when released, {now} now")
+    return verdict(report, faults, f"cells: all {len(old):,} released cells kept master, place, orientation and "
                                    f"status, none added")
 
 
@@ -105,16 +105,16 @@ def check_rows(report, edits, rows, before):
             group = before.group_of.get(spare)
             inst = before.inst(spare)
             if group is None or inst is None:
-                faults.append(f"{cell.label}: {spare} is not a spare of 2.0")
+                faults.append(f"{cell.label}: {spare} is not a released spare")
             elif base(inst.getMaster()) != cell.type:
                 faults.append(f"{cell.label}: {spare} is a {base(inst.getMaster())}, not a {cell.type}")
             elif not is_free(inst, group):
-                faults.append(f"{cell.label}: {spare} was not free in 2.0")
+                faults.append(f"{cell.label}: {spare} was not free when released")
             elif str(group.number) != row["group"]:
                 faults.append(f"{cell.label}: {spare} is in group {group.number}, not {row['group']} as reported")
     mapped = sum(1 for cell in edits.cells if len(by_label.get(cell.label, [])) == 1)
     ok = verdict(report, faults, f"spares: each of the {len(edits.cells)} edit-list cells on exactly one spare "
-                                 f"that was a free spare of its type in 2.0")
+                                 f"that was a free spare of its type when released")
 
     uses = collections.Counter(row["spare"] for row in rows)
     twice = [f"{spare}: used {count} times ({', '.join(r['label'] for r in rows if r['spare'] == spare)})"
@@ -123,7 +123,7 @@ def check_rows(report, edits, rows, before):
 
 
 def check_nearest(report, edits, rows, before):
-    """Replays the choice of each spare from the 2.0 database in the reported order of passes."""
+    """Replays the choice of each spare from the released database in the reported order of passes."""
     dbu = before.block.getDbUnitsPerMicron()
     row_of = {row["label"]: row for row in rows}
     cells = [cell for cell in edits.cells if cell.label in row_of]
@@ -181,12 +181,13 @@ def check_nearest(report, edits, rows, before):
             continue
         nearest = min(math.dist(group.center(), (x, y)) for group, _ in options)
         if math.dist(chosen[0].center(), (x, y)) > nearest + 1:
-            faults.append(f"{cell.label}: group {chosen[0].number} is {math.dist(chosen[0].center(), (x, y)) / dbu:.3f} "
-                          f"um from the target, a group with a free {cell.type} {nearest / dbu:.3f} um")
+            away = math.dist(chosen[0].center(), (x, y)) / dbu
+            faults.append(f"{cell.label}: group {chosen[0].number} is {away:.3f} um from the target, a group with "
+                          f"a free {cell.type} {nearest / dbu:.3f} um")
         options.remove(chosen)
         mapped[cell.label] = (number, center(before.inst(row["spare"]).getBBox()))
-    return verdict(report, faults, f"nearest: all {len(cells)} targets and passes replayed from 2.0, each spare "
-                                   f"in the nearest group that still held its type")
+    return verdict(report, faults, f"nearest: all {len(cells)} targets and passes replayed from the released "
+                                   f"database, each spare in the nearest group that still held its type")
 
 
 def edits_nets(edits, label):
@@ -296,7 +297,8 @@ def check_chain(report, edits, rows, cells, before, after):
             return len(drivers) == 1 and drivers[0].getInst().getId() == side_inst.getId()
 
         if not on(old_flop, "SI", row["link"]) or not driven(old_driver, row["link"], before):
-            faults.append(f"{label}: in 2.0, {row['flop']}/SI was not on {row['link']} driven by {row['driver']}")
+            faults.append(f"{label}: when released, {row['flop']}/SI was not on {row['link']} "
+                          f"driven by {row['driver']}")
         if not on(spare, "SI", row["link"]) or not driven(driver, row["link"], after):
             faults.append(f"{label}: {row['spare']}/SI not on {row['link']} driven by {row['driver']}")
         if not on(spare, "QN", row["flop_si"]) or not on(flop, "SI", row["flop_si"]):
@@ -325,13 +327,14 @@ def check_rest(report, rows, before, after):
                         continue
                     was = old.findITerm(iterm.getMTerm().getName()).getNet()
                     if net_name(was) != net_name(iterm.getNet()):
-                        faults.append(f"{pin_name(iterm)}: on {net_name(iterm.getNet())}, in 2.0 on {net_name(was)}")
+                        faults.append(f"{pin_name(iterm)}: on {net_name(iterm.getNet())}, "
+                                      f"when released on {net_name(was)}")
             elif kind not in ("TIEHIx1", "TIELOx1"):
                 free += 1
                 if not is_free(inst, group):
                     faults.append(f"{name}: not in the mapping report but not free")
     return verdict(report, faults, f"other spares: all {free} spares not in the mapping report still free, "
-                                   f"the used ones off dont_touch with their clock pins as in 2.0")
+                                   f"the used ones off dont_touch with their clock pins as released")
 
 
 def check_nets(report, listed, before, after):
@@ -339,7 +342,7 @@ def check_nets(report, listed, before, after):
     differ = {name for name in set(was) | set(now) if was.get(name) != now.get(name)}
     listed = set(listed)
     faults = [f"{name}: connections changed, not in the report's list" for name in sorted(differ - listed)]
-    faults += [f"{name}: in the report's list, connections as in 2.0" for name in sorted(listed - differ)]
+    faults += [f"{name}: in the report's list, connections as released" for name in sorted(listed - differ)]
     for name in sorted(differ & listed):
         net = after.net(name)
         if net is None:
@@ -360,7 +363,7 @@ def check_nets(report, listed, before, after):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--before", required=True, help="2.0 final database")
+    parser.add_argument("--before", required=True, help="released final database")
     parser.add_argument("--after", required=True, help="the ECO's final database")
     parser.add_argument("--edits", required=True)
     parser.add_argument("--report", required=True, help="mapping report of eco/map_spares.py")
