@@ -170,8 +170,11 @@ def check_nearest(report, edits, rows, before):
             faults.append(f"{cell.label}: reported in pass {number}, due in pass {earliest}")
             continue
         x, y = mean(points)
-        reported = tuple(float(v) for v in row["target_um"].split(","))
-        if math.dist((x / dbu, y / dbu), reported) > 0.002:
+        try:
+            reported = tuple(float(v) for v in row["target_um"].split(","))
+        except ValueError:
+            reported = ()
+        if len(reported) != 2 or math.dist((x / dbu, y / dbu), reported) > 0.002:
             faults.append(f"{cell.label}: target ({x / dbu:.3f}, {y / dbu:.3f}) um, reported {row['target_um']}")
 
         options = free.get(cell.type, [])
