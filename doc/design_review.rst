@@ -215,7 +215,7 @@ Each row is a case that fails on the design as first planned, worked through ste
      - ``eco/eco_netlist.py`` stops when a released register is missing from the patched netlist, and 60 spare flops are in none, so no later ECO could start. The ECO scripts place new cells and have no step that maps a change onto spares.
      - high
      - ``eco_netlist.py`` leaves ``spare_`` cells out of the register comparison and out of the nets it reuses. ``eco/map_spares.py`` maps a hand-written edit list onto spares and makes the connections, and ``scripts/check_spare_map.py`` checks the mapping (Cozad-NTT ECO flow, Metal-only ECOs).
-     - ``scripts/check_spare_map_selftest.sh`` on a copy of the spare stage's database passed; no ECO has been made on release 2.0
+     - ``scripts/check_spare_map_selftest.sh`` passed on a copy of a rebuilt 2.0 final database, and the scan shift simulation passed on its mapped netlist with the spare flop stitched; no ECO has been made on release 2.0
      - open
    * - R5-3
      - On the run r9 database, a cell marked dont_touch before its supply pins are connected is skipped by ``global_connect`` (ODB-0383), and ``check_supplies`` stops the detail stage. A dont_touch cell also refuses a new connection (ODB-0369, ODB-0370).

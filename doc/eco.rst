@@ -100,7 +100,7 @@ Each cell has a target point. For a cell on at least one released net, the targe
 
 The script clears dont_touch on each spare it uses and on each net whose connections change, the tie nets that an input leaves among them, since odb refuses to connect a dont_touch cell or net. Each new net is created once.
 
-For a ``chain`` line the script finds the scan flop nearest the spare whose SI is on a net driven by another flop, a link of a chain rather than a ``scan_in`` port. The spare's SI takes that link, the flop's SI moves to the spare's QN net and the spare's SE joins the flop's SE net. SDFHx1 has QN only, so each inserted flop adds an inversion to the rest of its chain, and the scan shift simulation must be run again.
+For a ``chain`` line the script finds the scan flop nearest the spare whose SI is on a net driven by another flop, a link of a chain rather than a ``scan_in`` port. The spare's SI takes that link, the flop's SI moves to the spare's QN net and the spare's SE joins the flop's SE net. SDFHx1 has QN only, so each inserted flop adds an inversion to the rest of its chain, and the scan shift simulation must be run again. The link is chosen by distance alone, so a flop inserted into one of the longer chains (526 flops in release 2.0) makes a chain of 527, which the simulation's rule of chain lengths within one flop of each other refuses.
 
 After the connections every changed net must have at most one driver, and a net with loads must have one. The script fails on a malformed line, an unknown net, instance, pin or type, a pin of the type left unnamed, a type that no group still holds, a cell with no target point and a net left with two drivers or none.
 

@@ -46,7 +46,7 @@ The runs table is [runs/runs.rst](runs/runs.rst); run r12's record is [runs/r12-
 ## Open items
 
 - `signoff/pending` is empty: nothing is waived or open in sign-off.
-- No metal-only ECO has been made (design review R5-2). `eco/map_spares.py` maps a hand-written edit list onto spare cells and `scripts/check_spare_map.py` checks the result (Cozad-NTT ECO flow, Metal-only ECOs), but both have run only on copies of the spare stage's database, and no script yet routes the changed nets of such an ECO.
+- No metal-only ECO has been made (design review R5-2). `eco/map_spares.py` maps a hand-written edit list onto spare cells and `scripts/check_spare_map.py` checks the result (Cozad-NTT ECO flow, Metal-only ECOs), but both have run only on copies of 2.0 databases with a test edit list, and no script yet routes the changed nets of such an ECO.
 - The ECO scripts' corner pass stops early when it patches nothing, and no layout has yet needed that (design review R4-4).
 - The ECO stage's routing rounds do not converge on their own: in runs e3 and r12 each round left one or two corner-spacing faults against a held net, and the corner pass cleared the last. Its hold repair swaps only buffers and inverters to RVT, and its timer read -754 ps in one session after such swaps until the parasitics were read again (record e3).
 - The unit benches leave the edge from which a write of `mask_recovered` takes effect to the top-level bench, and the engine bench injects only a residue error in one butterfly (`doc/verification.rst`).
