@@ -38,22 +38,46 @@ No tool computes a functional patch, and the cells of a resynthesized cone are n
    * - Line
      - Meaning
    * - ``cell LABEL TYPE PIN=NET ...``
-     - A cell taken from a free spare of ``TYPE`` (a cell of the spare mix, without the ``_ASAP7_75t_L`` suffix). Every signal pin is named. A net is a 2.0 net, a new net whose name starts with ``eco_``, or ``high`` or ``low`` for the tie net of the spare's own group
+     - A cell taken from a free spare of ``TYPE`` (a cell of the spare mix, without the ``_ASAP7_75t_L`` suffix). Every signal pin is named, but the CLK of an SDFHx1, which keeps its clock net
    * - ``pin INSTANCE PIN NET``
      - A pin of a 2.0 cell moves to another net
    * - ``dead INSTANCE``
      - A 2.0 gate that the change leaves without a function. It stays placed, its inputs go to the tie-low net of the nearest group and its output is left open
    * - ``chain LABEL``
-     - The spare flop ``LABEL`` is stitched into the nearest scan chain link
+     - The spare flop ``LABEL``, whose pins are written ``SI=chain SE=chain``, is stitched into the nearest scan chain link
 
-The 2.0 flops are SDFHx1 cells with only a QN output, so a register's QN net carries its complement, and the edit list names each 2.0 net by what it computes in a comment.
+A net is a 2.0 net, a new net whose name starts with ``eco_``, or ``high`` or ``low`` for an input held constant, which stays on or moves to that level's tie net of its own spare's group. Names are written as the database gives them or without the backslash escapes (``u_axi.r_data_q[29]``). The tie cells hold their groups' tie nets and are not taken. A dead gate must not be a register, so that the clock tree keeps every sink. The 2.0 flops are SDFHx1 cells with only a QN output, so a register's QN net carries its complement, and the edit list names each 2.0 net by what it computes in a comment.
 
 Mapping onto the spares
 -----------------------
 
-``eco/map_spares.py`` carries the edit list into a database. Each cell goes onto a free spare of exactly its type in the nearest group that still holds one, nearest to the mean location of the 2.0 pins on the nets that the cell connects to. It clears ``dont_touch`` on each spare that it uses and each net that it rewires, moves the used inputs off the group's tie nets, connects the output and creates each new net once. A ``chain`` line puts the spare flop between a scan flop near it and that flop's chain predecessor: the spare's SI takes the link net, the flop's SI moves to the spare's QN net, and the spare's SE joins the flop's scan-enable net. A spare flop is clocked by the ``clk`` tree from release 2.0 on, so no clock wire changes. The script writes the mapping, with the spare, group and distance of each cell and the chain insertion, to ``build/eco/flow/reports/eco_mapping.txt``.
+``eco/map_spares.py`` carries the edit list into a database, as a command or, from a routing script, as ``map_spares(block, path)``, which returns the mapping and the changed nets by name. It writes nothing when it finds a fault, and it never skips a line. ``make eco-map`` runs it on the 2.0 final database alone and writes the mapping to ``build/eco/flow/reports/eco_mapping_plan.txt``, so that the edit list and its mapping are read before any script changes the database.
 
-``scripts/check_spare_map.py`` checks the mapping on the ECO's final database against the 2.0 final database: each edit-list cell on exactly one spare that was free in release 2.0, no spare used twice, every connection of the edit list present, and no used input left on a tie net. ``make check-spare-map-selftest`` shows it failing on bad inputs.
+Each cell has a target point. For a cell on at least one released net, the target is the mean location of the released pins on those nets. The cells on new nets only are mapped in later passes, each from the spares mapped in the passes before it and the released pins moved onto its nets, in edit-list order within a pass. A cell takes a free spare of its type from the group whose center is nearest the target and still holds one, and within the group the spare nearest the target. No spare is taken twice.
+
+The script clears dont_touch on each spare it uses and on each net whose connections change, the tie nets that an input leaves among them, since odb refuses to connect a dont_touch cell or net. Each new net is created once.
+
+For a ``chain`` line the script finds the scan flop nearest the spare whose SI is on a net driven by another flop, a link of a chain rather than a ``scan_in`` port. The spare's SI takes that link, the flop's SI moves to the spare's QN net and the spare's SE joins the flop's SE net. SDFHx1 has QN only, so each inserted flop adds an inversion to the rest of its chain, and the scan shift simulation must be run again. The link is chosen by distance alone, so a flop inserted into one of the longer chains (526 flops in release 2.0) makes a chain of 527, which the simulation's rule of chain lengths within one flop of each other refuses.
+
+After the connections every changed net must have at most one driver, and a net with loads must have one. The script fails on a malformed line, an unknown net, instance, pin or type, a pin of the type left unnamed, a type that no group still holds, a cell with no target point and a net left with two drivers or none.
+
+The mapping report is a text table with one row for each cell of the list: label, type, pass, spare, group, target point, distance from the target to the spare's center in um, and every pin with its net. Sections for the moved pins, the dead gates with their group, the inserted flops with the link, its driving flop, the flop after the spare and their distances, notes (nets left without a load, a spare flop on no chain) and the changed nets follow.
+
+Checking a mapping
+~~~~~~~~~~~~~~~~~~
+
+``scripts/check_spare_map.py`` holds the ECO's final database to the released one, the edit list and the mapping report:
+
+.. code-block:: sh
+
+   openroad -python -exit scripts/check_spare_map.py --before 6_final.odb --after eco/6_final.odb \
+     --edits edits.txt --report spare_map.txt
+
+It fails unless every released cell kept its master, place, orientation and status and none was added, each cell of the list is on exactly one spare that was a free spare of its type in the released database, the targets, passes and choice of group replay from the released database in the reported order, no spare is used twice, every connection of the list is present, no input named with a net is left on a tie net, every ``high`` and ``low`` input is on its own group's tie net, every dead gate has its inputs on the reported tie-low net and its output open, each inserted flop sits between the reported driver and flop, every spare the report does not name is still free, and the nets that changed are exactly those of the report, each with at most one driver. It prints one line a finding and a summary.
+
+``scripts/check_spare_map_selftest.sh`` maps an edit list made from the given database, which must pass both checks. It then runs the mapping on each ``tests/cases/spare_map_bad_*.txt`` list and on a list that asks for one XOR2x1 more than the groups hold, each of which must fail with the messages named in its ``# fails with:`` lines, and the check on a report with a spare used twice, a report that leaves out a cell, a database with a used input back on its tie net and a mapping moved to a spare of the farthest group, each of which must fail.
+
+``scripts/check_spares.py`` takes the mapping report with ``--used``. It then names the spares in use, fails if one of them is still free, and checks the others as on release 2.0, with the inputs of the dead gates allowed on the tie nets. Its group tables then give the free gates and flops of each group and the spares in use.
 
 Routing
 -------
@@ -74,4 +98,4 @@ The ``[frozen]`` table starts from the 2.0 final database (``build/flow/6_final.
 Earlier ECOs
 ------------
 
-Release 1.1 (commit b742a29) made interface revision 2 as an ECO on the layout of release 1.0 before release 1.0 carried spares. A script copied the fan-in cones of the changed registers from the resynthesized netlist, placed the new cells, and routed the changed nets in a session that held every other wire as a special net, with rule-check rounds and a pass that lengthened line ends at corner faults (run r9). That session and its checks (``eco/eco_layout.sh``) now serve the flow's own ECO stage, which places and routes slew and clock buffers between detailed routing and fill in release 2.0 (runs e3 and r12). The cone copy has left the repository, because it adds cells. Release 1.1 rebuilds from its commit.
+Release 1.1 (commit b742a29) made interface revision 2 (``CTRL`` bit 1 ``mask_recovered`` and ``ID`` 0x435A4E02) as an ECO on the layout of release 1.0, before release 1.0 carried spares, and was signed off in run r9. A script copied the fan-in cones of the five changed endpoints (the new registers ``u_axi.ctrl_mask_q`` and ``u_seq.recovered_line_q``, the read-data registers ``u_axi.r_data_q[0]`` and ``u_axi.r_data_q[1]``, and the ``mc_error_recovered`` port) from the resynthesized netlist, placed the new cells, and routed the changed nets in a session that held every other wire as a special net, with rule-check rounds and a pass that lengthened line ends at corner faults. The ECO added 27 cells, removed 13 and rerouted 184 nets, the corner pass lengthened 15 of their line ends, and every other net kept its 1.0 wire. That session and its checks (``eco/eco_layout.sh``) now serve the flow's own ECO stage, which places and routes slew and clock buffers between detailed routing and fill in release 2.0 (runs e3 and r12). The cone copy has left the repository, because it adds cells; ``make signoff`` on a clean clone of commit b742a29 builds release 1.0 and then that ECO.
