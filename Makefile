@@ -178,12 +178,15 @@ check-layout-targets-selftest:
 	@grep "^FAIL  " $(CHECKS)/selftest/layout_targets.log | sed 's/^/impossible target: /' | grep .
 	@test $$(grep -c "^FAIL  " $(CHECKS)/selftest/layout_targets.log) -eq 3
 
-# spare cells of the final layout: mix, tie-offs, open outputs, spacing and share (scripts/check_spares.py)
+# spare cells of the final layout: mix, tie-offs, open outputs, spacing and share (scripts/check_spares.py).
+# After a metal-only ECO, SPARE_USED names its mapping report, whose spares are in use
+SPARE_USED ?=
 .PHONY: check-spares check-spares-selftest spare-table reference-spread spare-picture
 
 check-spares:
 	@mkdir -p $(CHECKS)
-	@$(OPENROAD_PYTHON) scripts/check_spares.py $(FINAL).odb --table $(CHECKS)/spare_groups.csv 2>&1 | grep -v "^\["; \
+	@$(OPENROAD_PYTHON) scripts/check_spares.py $(FINAL).odb --table $(CHECKS)/spare_groups.csv \
+	  $(if $(SPARE_USED),--used $(SPARE_USED)) 2>&1 | grep -v "^\["; \
 	  exit $${PIPESTATUS[0]}
 
 # a missing database, and copies of the final one with a spare NAND2 removed, a spare output on a functional net
@@ -212,7 +215,7 @@ check-spares-selftest:
 # doc/spare_groups.rst for the integration notes, from the final database of the run named by SPARE_RUN
 spare-table:
 	@test -n "$(SPARE_RUN)" || { echo "SPARE_RUN names the run that built $(FINAL).odb"; exit 1; }
-	@$(OPENROAD_PYTHON) scripts/check_spares.py $(FINAL).odb --rst doc/spare_groups.rst \
+	@$(OPENROAD_PYTHON) scripts/check_spares.py $(FINAL).odb --rst doc/spare_groups.rst $(if $(SPARE_USED),--used $(SPARE_USED)) \
 	  --source "the final database of run $(SPARE_RUN)" 2>&1 | grep -v "^\["; exit $${PIPESTATUS[0]}
 
 # the host input budgets against a move of the register they count from (scripts/reference_spread.tcl)
@@ -376,10 +379,14 @@ $(HANDOFF)/place_registers.py: scripts/place_registers.py
 	@mkdir -p $(@D)
 	cp $< $@
 
-# the spare groups for the chip's ECO team, written by the spare check, which must pass
-$(HANDOFF)/spare_groups.csv: $(RELEASE_BUILD)/6_final.odb scripts/check_spares.py
+# the spare groups for the chip's ECO team, written by the spare check, which must pass. The ECO's database
+# has spares in use, which its mapping report names
+HANDOFF_SPARE_USED = $(if $(filter $(ECO_BUILD),$(RELEASE_BUILD)),$(ECO_BUILD)/reports/eco_mapping.txt)
+
+$(HANDOFF)/spare_groups.csv: $(RELEASE_BUILD)/6_final.odb scripts/check_spares.py $(HANDOFF_SPARE_USED)
 	@mkdir -p $(@D) $(VIEWS)/logs
-	@$(OPENROAD_PYTHON) scripts/check_spares.py $< --table $@ > $(VIEWS)/logs/spare_groups.log 2>&1 \
+	@$(OPENROAD_PYTHON) scripts/check_spares.py $< --table $@ $(if $(HANDOFF_SPARE_USED),--used $(HANDOFF_SPARE_USED)) \
+	  > $(VIEWS)/logs/spare_groups.log 2>&1 \
 	  || { rm -f $@; grep -v "^\[" $(VIEWS)/logs/spare_groups.log | tail -20; exit 1; }
 
 $(HANDOFF)/integration.rst: doc/integration.rst

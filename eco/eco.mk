@@ -120,8 +120,24 @@ eco-signoff: eco-layout eco-synth
 	  > $(ECO_BUILD)/logs/final_register_sites.log 2>&1 || failed=1; \
 	tail -2 $(ECO_BUILD)/logs/final_register_sites.log; \
 	XCHECK_OUT=$(ECO_DIR)/xcheck bash scripts/sim_x_check.sh $(ECO_SRC)/rtl || failed=1; \
-	$(MAKE) --no-print-directory signoff-scripts FINAL=$(ECO_BUILD)/6_final CHECKS=$(ECO_DIR)/checks || failed=1; \
+	$(MAKE) --no-print-directory signoff-scripts FINAL=$(ECO_BUILD)/6_final CHECKS=$(ECO_DIR)/checks \
+	  SPARE_USED=$(ECO_MAPPING) || failed=1; \
+	$(MAKE) --no-print-directory -k check-spare-map check-spare-map-selftest || failed=1; \
 	exit $$failed
+
+# the mapping on the ECO's final database against the 2.0 one, and the check's faults on bad edit lists, reports
+# and databases made from the 2.0 one
+ECO_MAPPING = $(ECO_BUILD)/reports/eco_mapping.txt
+
+.PHONY: check-spare-map check-spare-map-selftest
+
+check-spare-map:
+	@$(OPENROAD_PYTHON) scripts/check_spare_map.py --before $(FLOW_BUILD)/6_final.odb --after $(ECO_BUILD)/6_final.odb \
+	  --edits $(ECO_EDITS) --report $(ECO_MAPPING) 2>&1 | grep -v "^\["; exit $${PIPESTATUS[0]}
+
+check-spare-map-selftest:
+	@OPENROAD_PYTHON="$(OPENROAD_PYTHON)" bash scripts/check_spare_map_selftest.sh $(FLOW_BUILD)/6_final.odb \
+	  $(ECO_DIR)/checks/selftest/spare_map
 
 # the drawn layers that the ECO changed, each a mask, and a picture of the spares and wires that it used
 .PHONY: eco-masks eco-picture
@@ -135,4 +151,4 @@ eco-picture: $(ECO_BUILD)/6_final.odb
 	@FLOW_BUILD=$(ECO_DIR)/checks PICTURE_DB=$(ECO_BUILD)/6_final.odb PICTURE=$(ECO_DIR)/checks/die.png $(OPENROAD) \
 	  flow/spare_picture.tcl > $(ECO_DIR)/checks/eco_picture.log 2>&1 || { tail -5 $(ECO_DIR)/checks/eco_picture.log; exit 1; }
 	@$(PYTHON) scripts/eco_picture.py $(ECO_DIR)/checks/die.png $(ECO_BUILD)/6_final.def $(ECO_BUILD)/eco_changed_nets.txt \
-	  $(ECO_BUILD)/eco_rerouted.txt $(ECO_DIR)/checks/eco.png
+	  $(ECO_BUILD)/eco_rerouted.txt $(ECO_DIR)/checks/eco.png --zoom $(ECO_DIR)/checks/eco_zoom.png

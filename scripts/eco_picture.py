@@ -16,6 +16,7 @@ def main():
     parser.add_argument("changed", help="nets whose pins the ECO changed")
     parser.add_argument("rerouted", help="every net whose wire differs from the one before the ECO")
     parser.add_argument("out")
+    parser.add_argument("--zoom", help="second picture, of the changed region alone at full resolution")
     parser.add_argument("--resolution", type=float, default=0.08)
     parser.add_argument("--width", type=int, default=900)
     args = parser.parse_args()
@@ -71,6 +72,20 @@ def main():
         left, top = pixel(x - 0.4 * dbu, y + 0.67 * dbu)
         right, bottom = pixel(x + 1.2 * dbu, y - 0.4 * dbu)
         boxes.append(f"rectangle {left},{top} {right},{bottom}")
+    marks = ["-fill", "none", "-strokewidth", "5", "-stroke", "#20a0ff",
+             "-draw", lines(segments[False]) or "point 0,0", "-stroke", "#ff2020", "-draw", lines(segments[True]),
+             "-strokewidth", "8", "-stroke", "#ffd000", "-draw", " ".join(boxes) or "point 0,0"]
+    if args.zoom:
+        corners = [pixel(*point) for pair in segments[True] for point in pair]
+        corners += [pixel(places[name][1], places[name][2]) for name in spares]
+        margin = 150
+        left = max(0, min(x for x, _ in corners) - margin)
+        top = max(0, min(y for _, y in corners) - margin)
+        width = max(x for x, _ in corners) + margin - left
+        tall = max(y for _, y in corners) + margin - top
+        subprocess.run(["convert", args.image, *marks, "-crop", f"{width}x{tall}+{left}+{top}", "+repage",
+                        f"PNG8:{args.zoom}"], check=True)
+
     command = ["convert", args.image, "-fill", "none", "-strokewidth", "5", "-stroke", "#20a0ff",
                "-draw", lines(segments[False]) or "point 0,0", "-stroke", "#ff2020", "-draw", lines(segments[True]),
                "-strokewidth", "8", "-stroke", "#ffd000", "-draw", " ".join(boxes) or "point 0,0",
