@@ -1,7 +1,7 @@
 Cozad-NTT design review
 =======================
 
-Each row is a case that fails on the design as first planned, worked through step by step, with the fix now in the design specification and the test or run that covers it. DR-1 to DR-12 come from the first design review, DR-13 and DR-14 from working out the schedules, R2-1 to R2-4 from a second review of the reset and command changes, R3-1 to R3-9 from a review of interface revision 2 and its ECO plan (the Cozad-NTT revision 2 ECO) before the ECO scripts were written, R4-1 to R4-5 from a review of the corner passes of the ECO's routing, and R5-1 to R5-7 from a review of the spare-cell plan of release 2.0 (design specification, Spare cells) before its scripts were written. Bench runs are runs of ``tb/cozad_ntt_tb.sv`` selected by the ``test`` plusarg. The status is open until the covering test or run has passed on the current design. Bench rows passed with every run of ``signoff run --only lock,design,bench`` at RTL commit 2bfc99f, and the proof rows with ``scripts/prove_bank_map.py`` at the same commit. The R3 rows were checked in runs r8 and r9 on the patched sources and the ECO's layout, and the R4 rows on run r8's and run r9's ECO layouts.
+Each row is a case that fails on the design as first planned, worked through step by step, with the fix now in the design specification and the test or run that covers it. DR-1 to DR-12 come from the first design review, DR-13 and DR-14 from working out the schedules, R2-1 to R2-4 from a second review of the reset and command changes, R3-1 to R3-9 from a review of interface revision 2 and its ECO plan (the Cozad-NTT revision 2 ECO) before the ECO scripts were written, R4-1 to R4-5 from a review of the corner passes of the ECO's routing, R5-1 to R5-7 from a review of the spare-cell plan of release 2.0 (design specification, Spare cells) before its scripts were written, and R6-1 to R6-3 from a reading of the release 2.1 edit list and its mapping onto run r13's 2.0 database (``make eco-map``) before any script changed the database. That reading traced each named 2.0 net through the final netlist against the revision 3 RTL, exhaustively over the inputs of each cone (up to 2^20 cases), compared the edited logic with the RTL on 200,000 random vectors weighted to the ``ERR_LOG`` and ``ID`` addresses without a mismatch, and timed the new paths in OpenSTA with the edits applied in memory and placement estimates. It did not read ``eco/tb.patch`` or ``eco/unit.patch``, and it ran neither routing nor sign-off. Bench runs are runs of ``tb/cozad_ntt_tb.sv`` selected by the ``test`` plusarg. The status is open until the covering test or run has passed on the current design. Bench rows passed with every run of ``signoff run --only lock,design,bench`` at RTL commit 2bfc99f, and the proof rows with ``scripts/prove_bank_map.py`` at the same commit. The R3 rows were checked in runs r8 and r9 on the patched sources and the ECO's layout, and the R4 rows on run r8's and run r9's ECO layouts.
 
 .. list-table::
    :header-rows: 1
@@ -247,3 +247,21 @@ Each row is a case that fails on the design as first planned, worked through ste
      - Figures corrected in the design specification.
      - ``scripts/place_spares.py`` log, ``make check-spares``
      - passed in the spare stage of runs r10 and r11 (60 groups, 1,500 cells, farthest site 14.46 um); ``make check-spares`` on run r10's clock-tree database gave 1.76% of the placed cells
+   * - R6-1
+     - The ECO puts ``spare_4_SDFHx1_0`` into chain 6 between ``u_axi.command_cycles_q[27]`` and ``u_axi.last_cycles_q[26]``. Chain 6 then holds 526 flops and no longer inverts, while the integration notes still give chains 2, 5, 7, 10, 13 and 15 as the only ones of 526. A tester program built from the notes would miscompare on every bit that chain 6 shifts out.
+     - low
+     - The integration notes give the 2.1 chains: 8,407 scan flops, chains 2, 5, 6, 7, 10, 13 and 15 of 526 flops and non-inverting, and the new flop's place in chain 6.
+     - ``make check-scan-shift`` on the ECO's netlist
+     - open
+   * - R6-2
+     - A cell's target point is the mean of every pin on its released nets. ``overrun_next`` has only ``net6589`` (46 pins) as a released net, so it lands in group 5 although both of its other nets run to group 4, and ``read_id_n`` and ``read_id`` split between groups 5 and 4 on the way to ``u_axi.r_data_q[0]``. Each costs about 20 um of wire and a few more neighbours for the router, and no timing fault was found from the placement (``u_axi.r_data_q[0]`` 191.7 ps and the new flop's D 291 ps at SS, estimated).
+     - low
+     - Accepted. A target from the driver of each input net and the loads of the output net would still put ``overrun_next`` beside ``net6589``'s buffer in group 5, so no simple rule removes the crossing, and the mapping stays as reported.
+     - the ECO's sign-off timing and its count of rerouted nets
+     - open
+   * - R6-3
+     - Not a fault, a hazard to check by name. With placement estimates the new path from the overrun flop through ``read_overrun`` into ``u_axi.r_data_q[29]`` has -5.9 ps of hold at FF, against +1.4 ps for the 2.0 path from ``u_axi.last_cycles_q[29]`` that the extraction puts at +22.0 ps. The new scan links estimate +24.6 ps (into the spare) and +17.2 ps (out of it) at FF.
+     - medium
+     - A spare BUFx2 on ``eco_overrun_n`` before ``read_overrun`` if the extracted hold is negative.
+     - the ECO's sign-off hold at FF on these three paths
+     - open

@@ -123,6 +123,7 @@ eco-signoff: eco-layout eco-synth
 	$(MAKE) --no-print-directory signoff-scripts FINAL=$(ECO_BUILD)/6_final CHECKS=$(ECO_DIR)/checks \
 	  SPARE_USED=$(ECO_MAPPING) || failed=1; \
 	$(MAKE) --no-print-directory -k check-spare-map check-spare-map-selftest || failed=1; \
+	$(MAKE) --no-print-directory eco-masks eco-picture || failed=1; \
 	exit $$failed
 
 # the mapping on the ECO's final database against the 2.0 one, and the check's faults on bad edit lists, reports
