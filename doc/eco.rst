@@ -1,7 +1,7 @@
 Cozad-NTT ECO flow
 ==================
 
-An ECO carries a change of the RTL into the signed-off database of the current release without running the flow again. Release 2.1 is such a change on release 2.0: interface revision 3 made in metal and vias alone, with the spare cells that release 2.0 carries (Cozad-NTT design specification, Spare cells). Every cell of the 2.0 layout, fill included, keeps its master and its place, so only the metal and via masks change. The rules of ``eco/eco.mk`` apply the ECO's patches to a copy of the sources, map a hand-written edit list onto free spares of the 2.0 final database, and route the changed nets with the router's own incremental routing over the whole database. ``make eco`` builds the ECO's layout in ``build/eco/flow`` and ``make eco-signoff`` signs it off. ``make signoff`` runs both after release 2.0.
+An ECO carries a change of the RTL into the signed-off database of the current release without running the flow again. Release 2.1 is such a change on release 2.0: interface revision 3 made in metal and vias alone, with the spare cells that release 2.0 carries (Cozad-NTT design specification, Spare cells). Every cell of the 2.0 layout, fill included, keeps its master and its place, so only the metal and via masks change. The rules of ``eco/eco.mk`` apply the ECO's patches to a copy of the sources, map a hand-written edit list onto free spares of the 2.0 final database, and route the changed nets in a session that holds every other wire. ``make eco`` builds the ECO's layout in ``build/eco/flow`` and ``make eco-signoff`` signs it off. ``make signoff`` runs both after release 2.0.
 
 What an ECO brings
 ------------------
@@ -82,7 +82,9 @@ It fails unless every released cell kept its master, place, orientation and stat
 Routing
 -------
 
-``eco/eco_metal.py`` works in one session on the 2.0 final database. It starts the global router's incremental mode, makes the connections of the edit list, removes the wires of the nets whose pins changed, ends the incremental global route and runs the detailed router over the whole database. The detailed router visits every routing window and may rip up and reroute neighbours of the new wires, so the script compares every wire with the 2.0 one and lists each rerouted net, the neighbours among them, in ``build/eco/flow/eco_rerouted.txt``. When the router stops at a pin that has no access point, the pin's net is added to the nets routed afresh and the session runs again, at most ``ECO_ATTEMPTS`` times. The release's final stage (``flow/final.tcl``) then finds every site filled, adds no fill, and writes the netlist, DEF, SPEF, abstract and picture. The GDS follows as in the flow.
+``make eco-route`` works in three steps. ``eco/eco_metal.py plan`` maps the edit list onto the 2.0 final database in memory, writes the mapping report, and writes the result as the connections of every pin on a changed net (``build/eco/flow/eco_edits.json``). ``eco/eco_metal.py start`` opens the outputs of the dead gates on a copy of the database and clears dont_touch on every cell and net that the connections name. ``eco/eco_layout.sh`` then makes the connections and routes the changed nets as the 2.0 flow's ECO stage routes its buffers: in a session that holds every other wire, with rounds that add a held net to the routed ones when the router leaves a violation against it, the splice of the new wiring into the layout, rule checks against the 2.0 layout over the box of the rerouted wires, and at most two passes that lengthen rerouted line ends at corner faults. Each net that a round adds is a neighbour rerouted in full, and ``build/eco/flow/eco_rerouted.txt`` lists every rerouted net. The session removes the fill before the edits, and the release's final stage (``flow/final.tcl``) puts it back on the same sites and writes the netlist, DEF, SPEF, abstract and picture. The GDS follows as in the flow.
+
+The router's own incremental routing over the whole database was tried first (run e4, first attempt). Its first iteration found 275 violations, most of them spacing between clock nets with a non-default rule and the rails far from the change, which the router finds in the 2.0 layout and sign-off does not judge (it holds such nets to the LEF spacing), and its second iteration stopped at a pin far from the change without an access point (``u_keccak.out_q[12]/SI``), leaving the 23 changed nets without wires. The error did not reach the script, which wrote the database as it stood, so sign-off failed on 23 open nets. That session ran 26 minutes and took 27 GB, and the held-net session that replaced it took 21 minutes and 8.5 GB (run e4, second attempt).
 
 Only routing may mend timing, slew and antennas in a metal-only change. A spare buffer can add delay for hold or drive for slew, as another ``cell`` line.
 
@@ -91,7 +93,7 @@ Every input of the ECO is stamped by content, so an iteration starts from the sa
 Checks
 ------
 
-``make eco-signoff`` runs the sign-off command with the ECO's configuration, then the register-site check, the four-state simulation of the patched RTL, the scan shift, layout-target and spare checks on the ECO's layout, and the mapping check. Because ``design`` names the patched copy, the bench, mutants and coverage run on the patched RTL and testbench, ``rtl`` compares the ECO's final netlist with the patched RTL, and ``equiv`` compares it with the resynthesized patched RTL.
+``make eco-signoff`` runs the sign-off command with the ECO's configuration, then the register-site check, the four-state simulation of the patched RTL, the scan shift, layout-target and spare checks on the ECO's layout, the mapping check and its self-test. ``make eco-masks`` then lists the drawn layers whose shapes differ between the 2.0 and the ECO's GDS (``scripts/mask_layers.py``, one XOR a layer), since each is a mask to make again, and ``make eco-picture`` marks the used spares, the changed nets and their rerouted neighbours on the ECO's layout. Because ``design`` names the patched copy, the bench, mutants and coverage run on the patched RTL and testbench, ``rtl`` compares the ECO's final netlist with the patched RTL, and ``equiv`` compares it with the resynthesized patched RTL.
 
 The ``[frozen]`` table starts from the 2.0 final database (``build/flow/6_final.odb``) and keeps the ports, pins, pin order, outline, placement, base layers and clock tree. The goals allow no cell added, removed, resized or moved, and at most 500 rerouted nets. The spare check names the spares used and checks the rest as in release 2.0.
 

@@ -332,12 +332,12 @@ Every register but the reset synchronizers is on one of 16 chains from ``scan_in
      - 1.2 GHz
      - at most 100 MHz
 
-The chains are stitched by location. The scan flops are split into 16 slices of equal count west to east, so chain lengths differ by at most one flop, and chain i runs up the west half of slice i and down its east half, starting with its ``axi_clk`` registers. Release 1.0 has 8,404 scan flops, so chains 3, 7, 11 and 15 hold 526 and the other twelve 525. The revision 2 ECO adds two scan flops without restitching: ``u_axi.ctrl_mask_q`` in chain 8 after ``lanes[3].u_bfu.reduce.estimate_q[0]``, and ``u_seq.recovered_line_q`` in chain 9 after ``u_seq.recovered_q``. Release 1.1 therefore has 8,406 scan flops, chains 3, 7, 8, 9, 11 and 15 hold 526 and the other ten 525. Release 2.0 stitches its 8,406 functional scan flops in the flow, so chains 2, 5, 7, 10, 13 and 15 hold 526 and the other ten 525 (run e3); those six chains are non-inverting and the others inverting. The netlist gives the order. Each scan pin has a buffer beside it, and the chains have no lockup latches. The shift SDC times the chains at 10 ns with the same uncertainty and derates as the functional mode.
+The chains are stitched by location. The scan flops are split into 16 slices of equal count west to east, so chain lengths differ by at most one flop, and chain i runs up the west half of slice i and down its east half, starting with its ``axi_clk`` registers. Release 1.0 has 8,404 scan flops, so chains 3, 7, 11 and 15 hold 526 and the other twelve 525. The revision 2 ECO adds two scan flops without restitching: ``u_axi.ctrl_mask_q`` in chain 8 after ``lanes[3].u_bfu.reduce.estimate_q[0]``, and ``u_seq.recovered_line_q`` in chain 9 after ``u_seq.recovered_q``. Release 1.1 therefore has 8,406 scan flops, chains 3, 7, 8, 9, 11 and 15 hold 526 and the other ten 525. Release 2.0 stitches its 8,406 functional scan flops in the flow, so chains 2, 5, 7, 10, 13 and 15 hold 526 and the other ten 525 (run e3); those six chains are non-inverting and the others inverting. The revision 3 ECO of release 2.1 adds the spare flop ``spare_4_SDFHx1_0``, which holds ``ERR_LOG`` bit 29 ``overrun``, to chain 6 between ``u_axi.command_cycles_q[27]`` and ``u_axi.last_cycles_q[26]``. Release 2.1 therefore has 8,407 scan flops, chains 2, 5, 6, 7, 10, 13 and 15 hold 526 and are non-inverting, and the other nine hold 525 and are inverting (run e4, ``scripts/scan_shift_sim.py``). The netlist gives the order. Each scan pin has a buffer beside it, and the chains have no lockup latches. The shift SDC times the chains at 10 ns with the same uncertainty and derates as the functional mode.
 
 Spare cells
 -----------
 
-Release 2.0 carries 60 groups of 25 spare cells for fixes made in metal and vias alone (Cozad-NTT design specification, Spare cells). Every standard-cell row site lies within 15 um of a group's center. Each group holds three INVx1, one INVx4, one BUFx2, one BUFx4, three NAND2x1, three NOR2x1, two NAND3x1, two NOR3x1, two AOI22x1, two OAI22x1, one XOR2x1, one AO22x1, one TIEHIx1, one TIELOx1 and one SDFHx1, all LVT. The cells are named ``spare_G_CELL_K`` and the tie nets ``spare_G_high`` and ``spare_G_low``. NAND2, NAND3 and AOI22 inputs are tied high, all other inputs low, and the flop's D, SI and SE low with its CLK on the ``clk`` tree. Every output is open. The flops are on no scan chain.
+Release 2.0 carries 60 groups of 25 spare cells for fixes made in metal and vias alone (Cozad-NTT design specification, Spare cells). Every standard-cell row site lies within 15 um of a group's center. Each group holds three INVx1, one INVx4, one BUFx2, one BUFx4, three NAND2x1, three NOR2x1, two NAND3x1, two NOR3x1, two AOI22x1, two OAI22x1, one XOR2x1, one AO22x1, one TIEHIx1, one TIELOx1 and one SDFHx1, all LVT. The cells are named ``spare_G_CELL_K`` and the tie nets ``spare_G_high`` and ``spare_G_low``. NAND2, NAND3 and AOI22 inputs are tied high, all other inputs low, and the flop's D, SI and SE low with its CLK on the ``clk`` tree. Every output is open. The flops are on no scan chain in release 2.0. Release 2.1 uses eight spares of groups 4 and 5 and leaves one 2.0 inverter (``_113938_``) dead with its input on ``spare_4_low``, and its spare flop is stitched into chain 6. The table gives what is left in each group.
 
 ``spare_groups.csv`` in the package gives each group's center, bounding box and mix, as ``scripts/check_spares.py`` wrote it from the final database, and the table below lists the centers.
 
@@ -347,7 +347,9 @@ A metal-only fix uses the spares as follows:
 
 1. Each gate of the fix is taken from the nearest group that holds its type. The kit has no mux cell, and the spare mix holds none of the kit's OR3 cells (OR3x1 and larger), so a two-input mux is an AO22x1 with an INVx1 on its select, an OR3 a NOR3x1 with an INVx1, and a new register bit an SDFHx1.
 2. dont_touch is cleared on each spare used and on the tie net that it leaves, its inputs are moved from the tie net to the functional nets, and its output is connected. A spare flop also takes SI from a link of a chain and SE from ``scan_en``, and the scan shift simulation is run again, so that full scan is kept.
-3. Only the changed nets are routed, with every other wire held, and the router's rule check, extraction, timing and sign-off follow (Cozad-NTT ECO flow). No cell moves, so the layers below M2 and the cell layouts stay as they are.
+3. Only the changed nets are routed, with every other wire held, and the router's rule check, extraction, timing and sign-off follow (Cozad-NTT ECO flow). No cell moves, so the cell layouts stay as they are, and a held net is rerouted only where the new wires meet it.
+
+Release 2.1 was made this way from a hand-written edit list (``eco/edits.txt``) and ``make eco``, which the Cozad-NTT ECO flow describes.
 
 Timing models
 -------------

@@ -45,10 +45,9 @@ $(ECO_SYNTH)/1_synth.v: $(ECO_STAMPS)/synth.hash
 
 eco-synth: $(ECO_SYNTH)/1_synth.v
 
-# the edit list on the spares of the 2.0 final database and the router's own incremental routing over all of it.
-# A pin that the router finds without an access point stops it, and its net is routed afresh in the next attempt
-ECO_ATTEMPTS = 3
-
+# the edit list on the spares of the 2.0 final database, routed in the ECO scripts' session that holds every other
+# wire (eco/eco_layout.sh), with the settings of the 2.0 flow's ECO stage. The router's own incremental routing
+# over the whole database reworked markers across the die and stopped at a pin far from the change (run e4)
 .PHONY: eco eco-layout eco-route
 
 # the mapping alone, on a copy, for a reading of the edit list and its spares before the ECO is routed
@@ -66,22 +65,25 @@ $(ECO_BUILD)/reports/eco_mapping_plan.txt: $(ECO_STAMPS)/map.hash
 eco-map: $(ECO_BUILD)/reports/eco_mapping_plan.txt
 
 $(ECO_STAMPS)/metal.hash: $(FLOW_BUILD)/6_final.odb FORCE
-	$(call stamp,$(FLOW_BUILD)/6_final.odb $(ECO_EDITS) eco/map_spares.py eco/eco_metal.py flow/setup.tcl \
-	  flow/layer_rc.tcl,$(call settings,$(ROUTE_VARS) ECO_ATTEMPTS))
+	$(call stamp,$(FLOW_BUILD)/6_final.odb $(ECO_EDITS) eco/map_spares.py eco/eco_metal.py eco/eco_layout.sh \
+	  eco/eco_change.tcl eco/eco_route.tcl eco/eco_splice.py eco/eco_check.tcl eco/eco_offenders.py eco/eco_corners.py \
+	  eco/eco_finish.tcl flow/setup.tcl flow/layer_rc.tcl $(FUNC_SDC),$(call settings,$(ROUTE_VARS) ECO_ROUTE_ROUNDS \
+	  ECO_ROUTE_ITERATIONS ECO_CORNER_PASSES))
 $(ECO_BUILD)/5_3_metal.odb: $(ECO_STAMPS)/metal.hash
-	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	@rm -f $(ECO_BUILD)/eco_access_nets.txt $@
-	@for attempt in $$(seq $(ECO_ATTEMPTS)); do \
-	  echo "eco route, attempt $$attempt: $(ECO_BUILD)/logs/eco_metal_$$attempt.log"; \
-	  FLOW_BUILD=$(ECO_BUILD) ECO_START=$(FLOW_BUILD)/6_final.odb ECO_EDITS=$(ECO_EDITS) \
-	    ECO_EXTRA_NETS=$(ECO_BUILD)/eco_access_nets.txt /usr/bin/time -f "eco_metal_$$attempt %e s %M KB" \
-	    -a -o $(ECO_BUILD)/logs/times.txt $(OPENROAD_PYTHON) eco/eco_metal.py > $(ECO_BUILD)/logs/eco_metal_$$attempt.log 2>&1; \
-	  status=$$?; \
-	  grep "FLW-011[0-2]\|DRT-0199" $(ECO_BUILD)/logs/eco_metal_$$attempt.log | tail -4; \
-	  test $$status -eq 0 && exit 0; \
-	  test $$status -eq 3 || { tail -30 $(ECO_BUILD)/logs/eco_metal_$$attempt.log; exit 1; }; \
-	done; \
-	echo "the router stopped at a pin without an access point in each of $(ECO_ATTEMPTS) attempts"; exit 1
+	@rm -rf $(ECO_BUILD)/layout $@ && mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports $(ECO_BUILD)/layout
+	@echo "eco plan: $(ECO_BUILD)/logs/eco_plan.log"
+	@for step in plan start; do \
+	  ECO_BUILD=$(ECO_BUILD) ECO_START=$(FLOW_BUILD)/6_final.odb ECO_EDITS=$(ECO_EDITS) \
+	    $(OPENROAD_PYTHON) eco/eco_metal.py $$step > $(ECO_BUILD)/logs/eco_$$step.log 2>&1 \
+	    || { grep -v "^\[INFO ODB" $(ECO_BUILD)/logs/eco_$$step.log | tail -20; exit 1; }; \
+	  grep "FLW-011" $(ECO_BUILD)/logs/eco_$$step.log; \
+	done
+	@env ECO_BUILD=$(ECO_BUILD)/layout ECO_START=$(ECO_BUILD)/5_0_start.odb ECO_EDITS=$(ECO_BUILD)/eco_edits.json \
+	  ECO_BEFORE=$(FLOW_BUILD)/6_final.odb OPENROAD="$(OPENROAD)" PYTHON=$(PYTHON) \
+	  ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_CORNER_PASSES=$(ECO_CORNER_PASSES) bash eco/eco_layout.sh
+	@cp $(ECO_BUILD)/layout/eco_nets.txt $(ECO_BUILD)/eco_changed_nets.txt
+	@cp $(ECO_BUILD)/layout/eco_rerouted.txt $(ECO_BUILD)/eco_rerouted.txt
+	@cp $(ECO_BUILD)/layout/5_3_eco.odb $@
 
 eco-route: $(ECO_BUILD)/5_3_metal.odb
 

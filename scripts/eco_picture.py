@@ -43,7 +43,8 @@ def main():
         name = found.group(1).replace("\\", "")
         if name not in rerouted:
             continue
-        if name in changed:
+        # a group's tie nets reach every spare of the group, so only the other changed nets mark spares in use
+        if name in changed and not re.fullmatch(r"spare_\d+_(high|low)", name):
             spares.update(cell.replace("\\", "") for cell, _ in re.findall(r"\( (\S+) (\S+) \)", entry)
                           if cell.replace("\\", "").startswith("spare_"))
         # each routed statement is a chain of points, where * repeats the previous coordinate
