@@ -3,9 +3,11 @@ Cozad-NTT integration notes
 
 Cozad-NTT is hardened flat as one block, ``cozad_ntt``, on ASAP7 for 1.2 GHz at the slow corner (SS, 0.63 V, 100 C). The die measures 195.048 x 122.580 um, with a 1.08 um margin around the core on every side (Cozad-NTT design specification, Floorplan). The chip places eight instances, one beside each core, and abuts each block with its L2 neighbors so that the through bus passes straight from ``l2_in`` to ``l2_out``. The block occupies M1 to M7 and leaves M8 and M9 to the chip. Its ports, registers and commands are specified in the Cozad-NTT interface, and its structure in the Cozad-NTT design specification.
 
-These notes describe the package of release 2.0, the block's next stepping after release 1.1. It has the function of interface revision 2, which release 1.1 carried as an ECO on the layout of release 1.0, now built from RTL that holds it. It drops into the chip where release 1.1 sat: the outline, the pins with their shapes, order and edges, the abstract's obstructions, the port budgets, the driving cell and the load are those of release 1.1, and ``make check-abstract-pins`` compares the abstract with a table of release 1.1's. What changed is inside the block: 60 groups of spare cells for metal-only fixes (see Spare cells), a new synthesis and placement of the same function, and its timing (see Changes from release 1.1). Release 2.0 was signed off in run r12 (commit dc9720f). Figures given with run e3 are equal in run r12, whose databases are bit-identical to e3's up to routing and whose ECO stage made the same edits. Figures that this document gives with an earlier run are those of release 1.0 or 1.1 and are marked so.
+These notes describe the package of release 2.1, which carries interface revision 3 (``ERR_LOG`` bit 29 ``overrun`` and ``ID`` 0x435A4E03, Cozad-NTT interface, Revisions) as a metal-only ECO on the layout of release 2.0. Every cell of release 2.0, fill included, keeps its master and place: eight spare cells of groups 4 and 5 carry the new logic, one 2.0 inverter is left dead, and the spare flop that holds ``overrun`` joins scan chain 6. Only metal and via shapes change, on M1 to M7 and V1 to V6 (see Changes between releases). Release 2.1 drops into the chip where releases 2.0 and 1.1 sat: the outline, the pins with their shapes, order and edges, the abstract's obstructions, the port budgets, the driving cell and the load are those of release 1.1, and ``make check-abstract-pins`` compares the abstract with a table of release 1.1's. Its figures come from run e4 on run r13's 2.0 database.
 
-Changes from release 1.1
+Release 2.0 is the block's stepping after release 1.1. It has the function of interface revision 2, which release 1.1 carried as an ECO on the layout of release 1.0, built from RTL that holds it, with 60 groups of spare cells for metal-only fixes (see Spare cells), a new synthesis and placement of the same function, and its timing. Release 2.0 was signed off in run r12 (commit dc9720f) and rebuilt bit-identically up to its final database in run r13. Figures given with run e3 are equal in run r12, whose databases are bit-identical to e3's up to routing and whose ECO stage made the same edits. Figures that this document gives with an earlier run are those of release 1.0 or 1.1 and are marked so.
+
+Changes between releases
 ------------------------
 
 .. list-table::
@@ -14,39 +16,51 @@ Changes from release 1.1
    * - Item
      - Release 1.1
      - Release 2.0
+     - Release 2.1 (run e4)
    * - Function, registers, ``ID``
      - interface revision 2, ``ID`` 0x435A4E02
      - the same
+     - interface revision 3, ``ERR_LOG`` bit 29 ``overrun``, ``ID`` 0x435A4E03
    * - Outline, pins, pin order and edges, abstract obstructions
      - see Pins and Abstract
      - the same, checked against the 1.1 abstract by ``make check-abstract-pins``
+     - the same
    * - Port budgets, driving cell, load
      - see Port budgets
      - the same SDC files
+     - the same
    * - Macro places
      - see Pins
+     - the same
      - the same
    * - How it is built
      - ECO on the 1.0 layout (27 cells added, 13 removed)
      - the flow from RTL, with the host range check mapped on its own in synthesis
+     - metal-only ECO on the 2.0 layout: 8 spares used, 1 gate left dead, 63 nets rerouted, M1 to M7 and V1 to V6 changed
    * - Spare cells
      - none
      - 60 groups of 25 cells (see Spare cells)
+     - 1,492 spares left, 8 in use (see Spare cells)
    * - Scan
      - 8,406 scan flops on 16 chains, two added by the ECO without restitching
      - the same 8,406 functional flops, stitched by location by the flow; the 60 spare flops are on no chain
+     - 8,407 scan flops, the spare flop of ``overrun`` in chain 6
    * - Placed cells, cell area
      - 85,904, 11,666 um2 (run r9)
      - 87,423 with the 1,500 spares, 11,836 um2 (run e3)
+     - the same cells and places
    * - Setup at SS, hold at FF, extracted
      - +1.6 ps into ``u_host.ready_q``, +2.2 ps (run r9)
      - +7.4 ps into ``banks[0].u_bank.wdata_q[23]``, +3.7 ps into a bank write address (run e3); the host inputs have 27.7 ps at worst
+     - +7.4 ps into the same register, +3.7 ps into the same bank write address
    * - Clock-pin slew at TT, port registers from their clock's mean
      - 43.2 ps, 25.6 ps at FF (run r9)
      - 49.3 ps, 16.8 ps at SS and 10.9 ps at FF (run e3)
+     - 49.3 ps, 16.8 ps at SS and 10.9 ps at FF
    * - Power on the workload at TT, static IR drop (estimates)
      - 107.0 mW, 2.18% (run r9)
      - 107.0 mW, 2.18% (run e3)
+     - 107.0 mW, 2.18%
 
 Views
 -----
