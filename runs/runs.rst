@@ -316,3 +316,33 @@ One row per run that decided something. Slack figures are at the slow corner (SS
      - 0
      - 87,423
      - 11,836
+   * - `r13 <r13-release-2.0-rebuild.rst>`_ (clean clone of 52d02ac, make signoff, new machine)
+     - 52d02ac
+     - make signoff: release 2.0 SIGNOFF PASS, databases bit-identical to r12's; project checks, handoff-check and the abstract pin check passed
+     - +7.4 (SS, extracted)
+     - 0
+     - +3.7 (FF, extracted)
+     - 0
+     - 0
+     - 87,423
+     - 11,836
+   * - `e4 <e4-metal-eco-2.1.rst>`_ first attempt (r13's final database, 7dbb22a)
+     - 7dbb22a
+     - release 2.1 ECO, router's incremental routing over the whole database: stopped at a pin without an access point far from the change, 23 nets left open; SIGNOFF FAIL on routing, lvs, parasitics and record
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 134 (iteration 1)
+     - 87,423
+     - 11,836
+   * - `e4 <e4-metal-eco-2.1.rst>`_ (r13's final database, scripts of 00a7c16)
+     - 00a7c16
+     - release 2.1 ECO in the held-net session: 8 spares, 63 nets rerouted, 13 masks; SIGNOFF PASS, project checks and the mapping check passed
+     - +7.4 (SS, extracted)
+     - 0
+     - +3.7 (FF, extracted)
+     - 0
+     - 0
+     - 87,423
+     - 11,836
