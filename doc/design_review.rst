@@ -198,7 +198,7 @@ Each row is a case that fails on the design as first planned, worked through ste
      - medium
      - The rule stops when a pass patches nothing. The warning stays, since sign-off judges the layout and fails it on any fault.
      - ``make eco-layout`` log
-     - open: no layout has yet needed a pass that patches nothing (run r9 ended after one pass)
+     - open: in run e4 the first corner pass left the layout clean, so the loop ended on the clean check; a second pass run by hand on that layout lengthened 0 line ends, which is the stop condition, but the loop has not yet stopped on it
    * - R4-5
      - Net names without escapes, non-default rules, taper rules, virtual points and other DEF units would be misread.
      - low
@@ -216,7 +216,7 @@ Each row is a case that fails on the design as first planned, worked through ste
      - high
      - ``eco_netlist.py`` leaves ``spare_`` cells out of the register comparison and out of the nets it reuses. ``eco/map_spares.py`` maps a hand-written edit list onto spares and makes the connections, and ``scripts/check_spare_map.py`` checks the mapping (Cozad-NTT ECO flow, Mapping onto the spares).
      - ``scripts/check_spare_map_selftest.sh`` passed on a copy of a rebuilt 2.0 final database, and the scan shift simulation passed on its mapped netlist with the spare flop stitched; no ECO has been made on release 2.0
-     - open
+     - passed (run e4: the 2.1 ECO mapped eight cells onto spares of groups 4 and 5 with ``eco/map_spares.py``, ``make check-spare-map`` passed on its final database, and its self-test failed each planted fault)
    * - R5-3
      - On the run r9 database, a cell marked dont_touch before its supply pins are connected is skipped by ``global_connect`` (ODB-0383), and ``check_supplies`` stops the detail stage. A dont_touch cell also refuses a new connection (ODB-0369, ODB-0370).
      - medium
@@ -252,16 +252,16 @@ Each row is a case that fails on the design as first planned, worked through ste
      - low
      - The integration notes give the 2.1 chains: 8,407 scan flops, chains 2, 5, 6, 7, 10, 13 and 15 of 526 flops and non-inverting, and the new flop's place in chain 6.
      - ``make check-scan-shift`` on the ECO's netlist
-     - open
+     - passed (run e4: chain 6 traced 526 flops, non-inverting, and the integration notes give it)
    * - R6-2
      - A cell's target point is the mean of every pin on its released nets. ``overrun_next`` has only ``net6589`` (46 pins) as a released net, so it lands in group 5 although both of its other nets run to group 4, and ``read_id_n`` and ``read_id`` split between groups 5 and 4 on the way to ``u_axi.r_data_q[0]``. Each costs about 20 um of wire and a few more neighbours for the router, and no timing fault was found from the placement (``u_axi.r_data_q[0]`` 191.7 ps and the new flop's D 291 ps at SS, estimated).
      - low
      - Accepted. A target from the driver of each input net and the loads of the output net would still put ``overrun_next`` beside ``net6589``'s buffer in group 5, so no simple rule removes the crossing, and the mapping stays as reported.
      - the ECO's sign-off timing and its count of rerouted nets
-     - open
+     - accepted (run e4: the two cells cost no timing fault, ``u_axi.r_data_q[0]`` +159.9 ps and the new flop's D +343.8 ps of setup at SS, and 42 neighbours were rerouted)
    * - R6-3
      - Not a fault, a hazard to check by name. With placement estimates the new path from the overrun flop through ``read_overrun`` into ``u_axi.r_data_q[29]`` has -5.9 ps of hold at FF, against +1.4 ps for the 2.0 path from ``u_axi.last_cycles_q[29]`` that the extraction puts at +22.0 ps. The new scan links estimate +24.6 ps (into the spare) and +17.2 ps (out of it) at FF.
      - medium
      - A spare BUFx2 on ``eco_overrun_n`` before ``read_overrun`` if the extracted hold is negative.
      - the ECO's sign-off hold at FF on these three paths
-     - open
+     - passed (run e4, extracted, FF: +39.3 ps into ``u_axi.r_data_q[29]``, +24.5 ps into the spare flop's SI and +14.5 ps out of it, so no spare buffer was used)

@@ -215,7 +215,7 @@ Unit benches
 
 The unit benches leave the edge rule around E to the top-level bench, and the engine bench injects a residue error in one butterfly only.
 
-``eco/unit.patch`` brings the register bench to revision 3 and sets the ``ID`` of the engine smoke bench to 0x435A4E03. The register bench expects bit 29 in the values of its error-log section. It drives a lost error in the cycle before, at and after the strobe of a write to ``ERR_LOG`` on one byte lane, at both ``axi_clk`` alignments, and requires the log cleared, the error taken with bit 29 clear, and the error taken. A write with every strobe low at the same three cycles must keep the entry and set bit 29. ``rst_n`` must clear the bit and ``s_axi_aresetn`` must keep it. ``make unit`` on the copy, with ``UNIT_RTL=build/eco/src/rtl``, ``UNIT_TB=build/eco/src/tb``, the checkout on ``PYTHONPATH`` and ``ENGINE_OUT`` and ``KECCAK_OUT`` set, passed every bench, the register bench with 21,315 checks and the engine smoke bench with 291. The register bench failed on the ``axi_regs.sv`` of release 2.0 (40 failures), and on the copy with the revision 2 ``ID`` (11, the first ``read 000 gave 435a4e02/00, expected 435a4e03/00``), with ``mask_recovered`` written without its strobe (3) and with the overrun set winning over a clearing write (9, the first ``read 010 gave a4103f00/00, expected 84103f00/00``). ``make unit-selftest`` cannot run on the copy, since its ``ID`` fault replaces 0x435A4E02, which the copy does not hold, so these faults were made by hand with the same commands.
+``eco/unit.patch`` brings the register bench to revision 3 and sets the ``ID`` of the engine smoke bench to 0x435A4E03. The register bench expects bit 29 in the values of its error-log section. It drives a lost error in the cycle before, at and after the strobe of a write to ``ERR_LOG`` on one byte lane, at both ``axi_clk`` alignments, and requires the log cleared, the error taken with bit 29 clear, and the error taken. A write with every strobe low at the same three cycles must keep the entry and set bit 29. ``rst_n`` must clear the bit and ``s_axi_aresetn`` must keep it. ``make unit`` on the copy, with ``UNIT_RTL=build/eco/src/rtl``, ``UNIT_TB=build/eco/src/tb``, the checkout on ``PYTHONPATH`` and ``ENGINE_OUT`` and ``KECCAK_OUT`` set, passed every bench, the register bench with 21,315 checks and the engine smoke bench with 291. The register bench failed on the ``axi_regs.sv`` of release 2.0 (40 failures), and on the copy with the revision 2 ``ID`` (11, the first ``read 000 gave 435a4e02/00, expected 435a4e03/00``), with ``mask_recovered`` written without its strobe (3) and with the overrun set winning over a clearing write (9, the first ``read 010 gave a4103f00/00, expected 84103f00/00``). These faults were made by hand with the same commands. ``make eco-unit`` now runs the unit benches and ``make unit-selftest`` on the copy, with 0x435A4E03 as the ``ID`` and the revision 2 ``ID`` as the self-test's fault, and both passed.
 
 Each bench failed on the bad inputs below when the benches were brought to revision 2 in release 1.1, on the sources that ``rtl/`` now holds. ``make unit-selftest`` repeats the first two rows on every run of ``make ci`` in about one second, and requires the register bench to fail on each.
 

@@ -4,56 +4,81 @@ Cozad-NTT is the lattice-polynomial and hash unit of a mainframe post-quantum co
 
 ![routed layout](runs/figures/routed.png)
 
-**State: release 2.0 is signed off (run r12, commit dc9720f); releases 1.0 and 1.1 stay signed off.** Release 2.0 is the next stepping of the block: interface revision 2 is now in the RTL (release 1.1 carried it as an ECO on the 1.0 layout), 60 groups of spare cells make the next fix a metal-only one, and it drops into the chip where 1.1 sits. Run r12, one `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit dc9720f with the locked limits beside it, gave SIGNOFF PASS in both modes at SS, TT and FF, the project's checks (the spare check among them) passed, and the 2.0 package passed `make handoff-check` and the abstract pin check against release 1.1 (record r12). Run r10 (commit 550021f) was stopped in global route (record r10), and run r11 (commit 0a9a4ad) failed sign-off on three single-pin items that its ECO stage could not mend (record r11); run e3 developed the ECO stage that mends them on r11's routed database (record e3). Later commits change documents only. The outline is a core of 192.888 x 120.420 um in a die of 195.048 x 122.580 um (23,909 um2), the same in every release.
+**State: release 2.1 is signed off in run e4 on run r13's 2.0 database; releases 2.0, 1.1 and 1.0 stay signed off.** Release 2.1 is interface revision 3 (`ERR_LOG` bit 29 `overrun`, `ID` 0x435A4E03) made in metal and vias alone on the 2.0 layout with its spare cells: eight spares of groups 4 and 5 carry the new logic, one 2.0 inverter is left dead, the spare flop that holds `overrun` joins scan chain 6, and M1 to M7 and V1 to V6 change. Every cell of 2.0, fill included, keeps its master and place. Run e4's second attempt gave SIGNOFF PASS for the ECO in both modes at SS, TT and FF, with sign-off's `[frozen]` table against the 2.0 final database holding and 63 nets rerouted, and the project's checks passed on it (record e4). Its first attempt, the router's incremental routing over the whole database, stopped at a pin far from the change and failed sign-off. Run r13 rebuilt release 2.0 at commit 52d02ac on this machine, bit-identical to run r12 and signed off. The figures below come from runs e4 and r13; one `make signoff` on a clean clone that builds both releases (run r14) had not finished when this commit was made. The outline is a core of 192.888 x 120.420 um in a die of 195.048 x 122.580 um (23,909 um2), the same in every release.
 
 ## Targets and results
 
-The table gives release 2.0 as signed off in run r12 (commit dc9720f), with release 1.1's figure (run r9) beside the main ones.
+The table gives release 2.1 as signed off in run e4 (ECO scripts of commit 00a7c16 on run r13's 2.0 database), with release 2.0's figure (runs r12 and r13) beside the main ones where it differs.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| `clk` setup at SS, 5% derates, 25 ps uncertainty, extracted | no negative slack | +7.4 ps (`lanes[2].u_bfu.out_error` to `banks[0].u_bank.wdata_q[23]`); 1.1: +1.6 ps | run r12, signoff slack |
-| Hold at FF, extracted | no negative slack | +3.7 ps (`banks[7].u_bank.waddr_q[4]` into its bank); 1.1: +2.2 ps | run r12, signoff slack |
-| Setup and hold at SS, TT and FF, both modes | no negative slack | setup +133.5 ps (TT), +186.8 ps (FF); hold +17.5 ps (SS), +10.4 ps (TT); shift setup 5.72 ns at SS | run r12, signoff slack |
-| Host inputs from the reference register, SS | no negative slack, and no flip from a sub-picosecond move of the reference | worst +27.7 ps (`u_axi.err_current_q`); `u_host.ready_q` +37.1 ps (1.1: +1.6 ps); 920 registers within 1 ps of the mean span 4.8 ps of late arrival | run r12, `make reference-spread` |
-| 256-point NTT or INTT, command accepted to done | at most 376 cycles | 364 (q = 8380417), 319 (q = 3329) | run r12, bench_max_ntt_cycles |
+| `clk` setup at SS, 5% derates, 25 ps uncertainty, extracted | no negative slack | +7.395 ps (`lanes[2].u_bfu.out_error` to `banks[0].u_bank.wdata_q[23]`); 2.0: +7.398 ps | run e4, signoff slack |
+| Hold at FF, extracted | no negative slack | +3.698 ps (`banks[7].u_bank.waddr_q[4]` into its bank), as in 2.0 | run e4, signoff slack |
+| Setup and hold at SS, TT and FF, both modes | no negative slack | setup +132.8 ps (TT), +186.4 ps (FF); hold +17.6 ps (SS), +10.4 ps (TT); shift setup 5.72 ns at SS | run e4, signoff slack |
+| Host inputs from the reference register, SS | no negative slack, and no flip from a sub-picosecond move of the reference | worst +27.7 ps (`u_axi.err_current_q`); `u_host.ready_q` +37.1 ps (1.1: +1.6 ps); 920 registers within 1 ps of the mean span 4.8 ps of late arrival | run r12, `make reference-spread`; not run on 2.1 |
+| 256-point NTT or INTT, command accepted to done | at most 376 cycles | 364 (q = 8380417), 319 (q = 3329) | run e4, bench_max_ntt_cycles |
 | Butterfly latency, bank read address to bank write | at most 14 cycles | 13 cycles, over 1,728 butterflies | CI run of ff5d3cf, `make unit-engine` |
 | Keccak-f[1600] permutation, one round per cycle | 24 cycles | 24 cycles, over 2,594 permutations | CI run of ff5d3cf, `make unit-keccak` |
-| Bench on the RTL, synthesized and final netlists | every run passes | 15 of 15 items on the RTL, the mask run among them; 24 of 24 gate-level items | run r12, signoff bench and gatesim |
-| Testbench coverage | 90% of lines and branches | 100% lines, 99.7% branches | run r12, signoff coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 100% | run r12, signoff mutants |
-| Netlist against the RTL | proved | rtl and equiv pass | run r12, signoff rtl and equiv |
+| Bench on the RTL, synthesized and final netlists | every run passes | 15 of 15 items on the patched RTL, the overrun run among them; 24 of 24 gate-level items | run e4, signoff bench and gatesim |
+| Testbench coverage | 90% of lines and branches | 100% lines, 99.7% branches | run e4, signoff coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 100% | run e4, signoff mutants |
+| Netlist against the RTL | proved | rtl passes against the revision 3 RTL, equiv against its resynthesis (8,414 of 8,414 registers) | run e4, signoff rtl and equiv |
 | Drop-in where 1.1 sat | outline, pins, pin order and edges, obstructions as 1.1's | the abstract equals 1.1's pin table: 1,001 pins, 1,035 pin shapes, 1,070 obstruction shapes | run r12, `make check-abstract-pins` |
-| Spare cells | every row site within 15 um of a group, 1.5 to 2% of placed cells, tied, unloaded | 60 groups of 25, 1.72%, worst site 14.456 um | run r12, `make check-spares` |
-| Clock-pin slew at TT | at most 60 ps | 49.3 ps; 1.1: 43.2 ps | run r12, signoff clocks |
-| Port registers from their clock's mean arrival | within 30 ps (sign-off's limit 41.7 ps) | 16.8 ps at SS, 10.9 ps at FF; 1.1: 25.6 ps at FF | run r12, signoff clocks |
-| Static IR drop, chip M8 every 20 um | at most 3% per rail | 2.18%, the worst rail (estimate) | run r12, signoff ir |
-| Power on the workload at TT |  | 107.0 mW (estimate) | run r12, signoff power |
-| DRC, LVS, routing | no marker beyond a stock block's | LVS clean; no DRC marker beyond a stock block's; no routing fault | run r12, signoff routing, drc and lvs |
-| Scan chains through every scan flop | 16 chains, all functional flops | 8,406 flops, 525 or 526 a chain, all shift; the 60 spare flops on no chain | run r12, `scripts/scan_shift_sim.py` |
-| Scripted registers from their sites | at most 2 um | all 2,960 on their sites (0.00 um) | run r12, `scripts/check_register_sites.py` |
-| SLVT share | at most 35% of cells | 3.2% | run r12, `scripts/check_layout_targets.py` |
-| Outline | 1.6:1 at 53% starting utilization | core 1.602:1, 61.1% as routed | run r12, `scripts/check_layout_targets.py` |
-| Cells as placed (B = 4) | about 51,000 (estimate) | 87,423 with 1,500 spares (1.1: 85,904), 73,109 synthesized | run r12, signoff figures |
-| Package | passes `make handoff-check` at SS, TT and FF | 968 timed ports, each within +5 / -25 ps of the netlist | run r12, `make handoff-check` |
+| Spare cells | every row site within 15 um of a group, 1.5 to 2% of placed cells, tied, unloaded | 60 groups of 25, 1.72%, worst site 14.456 um; 8 in use, 1,492 free and tied | run e4, `make check-spares` |
+| Clock-pin slew at TT | at most 60 ps | 49.3 ps | run e4, signoff clocks |
+| Port registers from their clock's mean arrival | within 30 ps (sign-off's limit 41.7 ps) | 16.8 ps at SS, 10.9 ps at FF | run e4, signoff clocks |
+| Static IR drop, chip M8 every 20 um | at most 3% per rail | 2.18%, the worst rail (estimate) | run e4, signoff ir |
+| Power on the workload at TT |  | 107.0 mW (estimate) | run e4, signoff power |
+| DRC, LVS, routing | no marker beyond a stock block's | LVS clean; no DRC marker beyond a stock block's; no routing fault | run e4, signoff routing, drc and lvs |
+| Scan chains through every scan flop | 16 chains, all functional flops | 8,407 flops, 525 or 526 a chain, all shift; the overrun spare flop in chain 6 | run e4, `scripts/scan_shift_sim.py` |
+| Scripted registers from their sites | at most 2 um | all 2,960 on their sites (0.00 um) | run e4, `scripts/check_register_sites.py` |
+| SLVT share | at most 35% of cells | 3.2% | run e4, `scripts/check_layout_targets.py` |
+| Outline | 1.6:1 at 53% starting utilization | core 1.602:1, 61.1% as routed | run e4, `scripts/check_layout_targets.py` |
+| Cells as placed (B = 4) | about 51,000 (estimate) | 87,423 with 1,500 spares, as in 2.0; 73,109 synthesized for 2.0 | run e4, signoff figures |
+| Metal-only ECO | no cell added, removed, resized or moved; at most 500 nets rerouted; `[frozen]` against 2.0 | 0, 0, 0, 0; 63 nets; ports, pins, pin order, outline, placement, base layers and clock tree unchanged | run e4, signoff goals and frozen |
+| Spare mapping | each edit-list cell on one free spare, none used twice, no used input on a tie net | 8 cells on 8 spares, 23 nets changed as mapped | run e4, `make check-spare-map` |
+| Package | passes `make handoff-check` at SS, TT and FF | 968 timed ports, each within +5 / -25 ps of the netlist (2.0, run r13) | run r13, `make handoff-check` |
 
-Against release 1.1, setup at SS rose from +1.6 to +7.4 ps because the host range check, 1.1's worst path at every corner, is now mapped on its own in synthesis and has 37.1 ps; the worst path is a butterfly's error flag into a bank's write data. Hold at FF rose from +2.2 to +3.7 ps, clock-pin slew from 43.2 to 49.3 ps with the new tree, and the farthest port register came from 25.6 to 10.9 ps of its clock's mean at FF. Record r12 compares every main figure and gives each move's cause. `runs/signoff.csv` holds the sign-off figures of run r12.
+Against release 2.0 no main figure moves by more than 1 ps: setup at SS lost 0.003 ps and at TT 0.76 ps, hold is unchanged at every corner, and the clock tree, slew, power and IR drop are those of 2.0. The paths that the change adds have wide margins (record e4): hold at FF is +39.3 ps into `u_axi.r_data_q[29]`, +24.5 ps into the new scan flop's SI from `u_axi.command_cycles_q[27]` and +14.5 ps out of it into `u_axi.last_cycles_q[26]`, and `banks[7].u_bank.waddr_q[4]` keeps its +3.7 ps. Against release 1.1, release 2.0's setup at SS rose from +1.6 to +7.4 ps because the host range check is mapped on its own in synthesis, and hold at FF from +2.2 to +3.7 ps (record r12). `runs/signoff.csv` holds the sign-off figures of run r12 for 2.0 and of run e4 for 2.1.
 
-The runs table is [runs/runs.rst](runs/runs.rst); run r12's record is [runs/r12-release-2.0.rst](runs/r12-release-2.0.rst), and release 1.1's is [runs/r9-release-1.1.rst](runs/r9-release-1.1.rst). The second picture marks the 60 spare groups on the final layout of run r12 (`make spare-picture`):
+The runs table is [runs/runs.rst](runs/runs.rst); the records are [runs/e4-metal-eco-2.1.rst](runs/e4-metal-eco-2.1.rst) for 2.1, [runs/r13-release-2.0-rebuild.rst](runs/r13-release-2.0-rebuild.rst) and [runs/r12-release-2.0.rst](runs/r12-release-2.0.rst) for 2.0, and [runs/r9-release-1.1.rst](runs/r9-release-1.1.rst) for 1.1. The picture marks the used spares (yellow), the changed nets (red) and their rerouted neighbours (blue) on the 2.1 layout of run e4 (`make eco-picture`), the whole die and the changed region:
+
+![2.1 ECO](runs/figures/eco.png)
+
+![2.1 ECO, changed region](runs/figures/eco_zoom.png)
+
+The second picture of release 2.0 marks the 60 spare groups on the final layout of run r12 (`make spare-picture`):
 
 ![spare groups](runs/figures/spares.png)
 
 ## Open items
 
 - `signoff/pending` is empty: nothing is waived or open in sign-off.
-- No metal-only ECO has been made (design review R5-2). `eco/map_spares.py` maps a hand-written edit list onto spare cells and `scripts/check_spare_map.py` checks the result (Cozad-NTT ECO flow, Mapping onto the spares), but both have run only on copies of 2.0 databases with a test edit list, and no script yet routes the changed nets of such an ECO.
-- The ECO scripts' corner pass stops early when it patches nothing, and no layout has yet needed that (design review R4-4).
+- One `make signoff` on a clean clone that builds 2.0 and then the 2.1 ECO has not yet finished (run r14). Run r14 started on a clean clone of 7dbb22a, whose 2.0 flow inputs are this commit's, and its checkout was moved to commit 484e07a before the ECO's part began; its 2.0 databases are bit-identical to runs r12 and r13 up to the final one. Release 2.1's figures come from run e4 in the working tree.
+- The router's own incremental routing over the whole database does not serve a metal-only ECO on this layout (record e4, first attempt): it reworks non-default-rule spacing faults across the die that sign-off does not judge, and stopped at a pin without an access point far from the change. The ECO routes in the held-net session of the 2.0 ECO stage instead. Its rounds did not converge on their own in run e4 either (13 to 20 corner faults against held nets after each of rounds 2 to 5), and one corner pass cleared them.
+- The spare mapping chooses a group from the mean of all pins on a cell's 2.0 nets, so two cells of 2.1 sit a group away from their other nets (design review R6-2). The chain insertion takes the nearest link by distance alone and would make a 527-flop chain, which the scan shift simulation refuses, if the nearest link were in one of the seven 526-flop chains.
+- The mutants of the patched design landed none in the overrun logic, the set edge of `overrun` is checked cycle-exactly for uncorrectable errors only (`doc/verification.rst`), and the model keeps queued host beats across `rst_n`, which the overrun script works around.
+- The ECO scripts' corner pass stops early when it patches nothing. In run e4 a pass run by hand on the finished layout patched nothing, which is the stop condition, but the loop itself has not yet stopped on it (design review R4-4).
 - The ECO stage's routing rounds do not converge on their own: in runs e3 and r12 each round left one or two corner-spacing faults against a held net, and the corner pass cleared the last. Its hold repair swaps only buffers and inverters to RVT, and its timer read -754 ps in one session after such swaps until the parasitics were read again (record e3).
 - The unit benches leave the edge from which a write of `mask_recovered` takes effect to the top-level bench, and the engine bench injects only a residue error in one butterfly (`doc/verification.rst`).
 - There are no placement fences. A fence for each butterfly tripled the wire length and worsened setup (run p6a), and the scan chains have no lockup latches.
 - The figures that involve the banks (their setup, hold, power and the IR drop) rest on the typical-only model of the macro and are estimates.
 - One mutant survives the bench, in the fatal-state done path, which no input reaches. `doc/verification.rst` lists it with its reason.
-- The placed cell count (85,890 in 1.0, and 1,500 spares more in 2.0) is well above the requirement's estimate of 51,000. Two butterflies would come nearer, but the 376-cycle transform limit needs four (run p1).
+- `make reference-spread` was not run on the 2.1 database; the host input figures are release 2.0's.
+- The placed cell count (85,890 in 1.0, and 1,500 spares more in 2.0 and 2.1) is well above the requirement's estimate of 51,000. Two butterflies would come nearer, but the 376-cycle transform limit needs four (run p1).
+
+## Rebuilding each release
+
+| Release | Commit | Command on a clean clone | Runs |
+|---|---|---|---|
+| 2.1 | this commit (the ECO's scripts are those of 00a7c16) | `make signoff` builds 2.0, makes the ECO on its final database, signs off both and builds the 2.1 package in `build/handoff` | e4 (ECO), r14 (whole command, not finished) |
+| 2.0 | this commit, or dc9720f | the first part of `make signoff`; `make handoff-2.0` builds the 2.0 package in `build/handoff-2.0` | r12 (dc9720f), r13 (52d02ac) |
+| 1.1 | b742a29 | `make signoff` builds 1.0, makes the revision 2 ECO and signs off both | r9 |
+| 1.0 | 3ccf305 | `make signoff`; `make handoff-1.0` on b742a29 for its package | r7, v1 |
+
+## Release 2.1
+
+Release 2.1 has the function of interface revision 3 (Cozad-NTT interface, Revisions): `ERR_LOG` bit 29 `overrun` records that an error was lost while the log was full, and `ID` reads 0x435A4E03. The interface also settles that a write with every `wstrb` bit low changes no register, which the RTL already did, so the model changed and the bench now makes that write. `rtl/`, `tb/` and the flow stay those of 2.0, and `eco/` holds the revision 3 RTL, testbench and unit-bench changes as patches applied to a copy (`make eco-src`), the hand-written edit list `eco/edits.txt` and the scripts that carry it into the 2.0 final database (Cozad-NTT ECO flow). `eco/map_spares.py` maps each edit-list cell onto the nearest free spare of its type, moves its inputs off the group's tie nets and stitches the new flop into a chain; `eco/eco_layout.sh` routes the 23 changed nets with every other wire held. `signoff/cozad_ntt_eco.toml` signs the ECO off with a `[frozen]` table against the 2.0 final database and goals of no cell added, removed, resized or moved and at most 500 rerouted nets. `make eco-signoff` adds the project's checks on the ECO's layout, the mapping check `scripts/check_spare_map.py` with its self-test, the list of changed masks (`make eco-masks`) and the picture (`make eco-picture`). The design review's R6 rows come from a reading of the edit list and its mapping before any script changed the database. The integration notes describe the 2.1 package, whose spare table names the spares in use.
 
 ## Release 2.0
 
@@ -110,4 +135,4 @@ It installs pytest and runs `make ci` on 8 threads: the model tests and the bank
 
     make signoff
 
-builds and signs off release 2.0 on 8 flow threads and 12 sign-off threads, the counts at which the releases were built (`THREADS` and `SIGNOFF_THREADS`). Placement and routing repeat exactly only at a fixed thread count, so another count gives another layout. The command builds the flow to GDS (`flow-gds`), runs `signoff run signoff/cozad_ntt.toml` in full, and then the project's own checks: the scripted register sites on the final database, the four-state simulation, the scan shift simulation through all 16 chains, the SLVT, outline and utilization check, the spare cells, and the self-test of each. It ends with `make handoff`, `make handoff-check`, `make check-abstract-pins` and their self-tests. Between detailed routing and fill, the flow's ECO stage extracts the routed database in a session of its own (`flow/eco_extract.tcl`), lists the clock pins of registers and macros over sign-off's 60 ps bar in a typical-corner session (`flow/eco_typical.tcl`), and then (`flow/eco.tcl`) swaps LVT cells to SLVT on every path within 3 ps of failing setup, clock-tree cells excepted, and buffers and inverters to RVT on every path within 3 ps of failing hold, none of which changes a wire. Pins still over their slew limit and the clock pins of the typical-corner list get a buffer each, which `eco/eco_layout.sh` places and routes with every other wire kept, the same steps that made the 1.1 ECO. `make handoff` collects the package, with late and early Liberty views at SS, TT and FF whose input constraints are tables against the pin's transition, timed behind three buffers (`flow/views.tcl`, `scripts/write_timing_views.py`), and the spare group table. `make handoff-check` reads the abstract's pins and times each corner's views against the netlist. `doc/integration.rst` describes the package. Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv` after a change that moves the main figures. `make spare-picture` marks the spare groups on a picture of the final layout. `make layer-rc RC_RUN=NAME` fits `flow/layer_rc.tcl` to a routed run's extraction, and `make unit-cells` and `make placed-cells` count the cells of each unit as synthesized and as placed.
+builds and signs off release 2.0 and then the 2.1 ECO on 8 flow threads and 12 sign-off threads, the counts at which the releases were built (`THREADS` and `SIGNOFF_THREADS`). Placement and routing repeat exactly only at a fixed thread count, so another count gives another layout. The command builds the flow to GDS (`flow-gds`), runs `signoff run signoff/cozad_ntt.toml` in full, and then the project's own checks: the scripted register sites on the final database, the four-state simulation, the scan shift simulation through all 16 chains, the SLVT, outline and utilization check, the spare cells, and the self-test of each. It then runs `make eco-signoff` on the 2.0 final database and ends with `make handoff` of the 2.1 package, `make handoff-check`, `make check-abstract-pins` and their self-tests. Between detailed routing and fill, the flow's ECO stage extracts the routed database in a session of its own (`flow/eco_extract.tcl`), lists the clock pins of registers and macros over sign-off's 60 ps bar in a typical-corner session (`flow/eco_typical.tcl`), and then (`flow/eco.tcl`) swaps LVT cells to SLVT on every path within 3 ps of failing setup, clock-tree cells excepted, and buffers and inverters to RVT on every path within 3 ps of failing hold, none of which changes a wire. Pins still over their slew limit and the clock pins of the typical-corner list get a buffer each, which `eco/eco_layout.sh` places and routes with every other wire kept, the same steps that made the 1.1 ECO. `make handoff` collects the package, with late and early Liberty views at SS, TT and FF whose input constraints are tables against the pin's transition, timed behind three buffers (`flow/views.tcl`, `scripts/write_timing_views.py`), and the spare group table. `make handoff-check` reads the abstract's pins and times each corner's views against the netlist. `doc/integration.rst` describes the package. Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv` after a change that moves the main figures. `make spare-picture` marks the spare groups on a picture of the final layout. `make layer-rc RC_RUN=NAME` fits `flow/layer_rc.tcl` to a routed run's extraction, and `make unit-cells` and `make placed-cells` count the cells of each unit as synthesized and as placed.
