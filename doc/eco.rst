@@ -93,7 +93,7 @@ Every input of the ECO is stamped by content, so an iteration starts from the sa
 Checks
 ------
 
-``make eco-signoff`` runs the sign-off command with the ECO's configuration, then the register-site check, the four-state simulation of the patched RTL, the scan shift, layout-target and spare checks on the ECO's layout, the mapping check and its self-test. ``make eco-masks`` then lists the drawn layers whose shapes differ between the 2.0 and the ECO's GDS (``scripts/mask_layers.py``, one XOR a layer), since each is a mask to make again, and ``make eco-picture`` marks the used spares, the changed nets and their rerouted neighbours on the ECO's layout. Because ``design`` names the patched copy, the bench, mutants and coverage run on the patched RTL and testbench, ``rtl`` compares the ECO's final netlist with the patched RTL, and ``equiv`` compares it with the resynthesized patched RTL.
+``make eco-signoff`` runs the sign-off command with the ECO's configuration, then the register-site check, the four-state simulation of the patched RTL, the scan shift, layout-target and spare checks on the ECO's layout, the mapping check and its self-test. ``make eco-masks`` then lists the drawn layers whose shapes differ between the 2.0 and the ECO's GDS (``scripts/mask_layers.py``, one XOR a layer), since each is a mask to make again, and ``make eco-picture`` marks the used spares, the changed nets and their rerouted neighbours on the ECO's layout. Because ``design`` names the patched copy, the bench, mutants and coverage run on the patched RTL and testbench, ``rtl`` compares the ECO's final netlist with the patched RTL, and ``equiv`` compares it with the resynthesized patched RTL. A register that the ECO takes from a spare keeps the spare's name, and ``equiv`` matches it to the RTL register: in release 2.1 ``spare_4_SDFHx1_0`` holds ``u_axi.err_overrun_q``, and all 8,414 registers were proved (run e4).
 
 The ``[frozen]`` table starts from the 2.0 final database (``build/flow/6_final.odb``) and keeps the ports, pins, pin order, outline, placement, base layers and clock tree. The goals allow no cell added, removed, resized or moved, and at most 500 rerouted nets. The spare check names the spares used and checks the rest as in release 2.0.
 

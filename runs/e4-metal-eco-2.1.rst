@@ -205,7 +205,12 @@ Thirteen masks change, M1 to M7 and V1 to V6, M1 by 0.02 um2. No layer below M1 
 
 ``runs/figures/eco.png`` marks the used spares (yellow), the changed nets (red) and their rerouted neighbours (blue) on the 2.1 layout, and ``runs/figures/eco_zoom.png`` shows the changed region alone.
 
+Package
+-------
+
+``make handoff`` built the 2.1 package from this database, with the spare table naming the spares in use. ``make handoff-check`` passed at SS, TT and FF (968 timed ports each, every one within +5 / -25 ps of the netlist; the AXI inputs read 4.9 to 5.2 ps low at FF, as on 2.0), and its self-test failed each planted fault. ``make check-abstract-pins`` found the abstract equal to release 1.1's pin table (1,001 pins, 1,035 pin shapes, 1,070 obstruction shapes on 13 layers), and its self-test failed on ``host_in_data[5]`` moved one track east. The first ``make handoff`` stopped at the manifest, because the two ECO pictures were added to ``runs/figures`` while it ran, so the file list it had read at the start was short; the second built the package.
+
 Not run or open
 ---------------
 
-The handoff package of 2.1 was built from this database afterwards (see the README). The early stop of the corner loop has been exercised only as described above. The mapping places two cells a group away from their nets (design review R6-2).
+ The early stop of the corner loop has been exercised only as described above. The mapping places two cells a group away from their nets (design review R6-2).
