@@ -64,6 +64,7 @@ The second picture of release 2.0 marks the 60 spare groups on the final layout 
 - There are no placement fences. A fence for each butterfly tripled the wire length and worsened setup (run p6a), and the scan chains have no lockup latches.
 - The figures that involve the banks (their setup, hold, power and the IR drop) rest on the typical-only model of the macro and are estimates.
 - One mutant survives the bench, in the fatal-state done path, which no input reaches. `doc/verification.rst` lists it with its reason.
+- `make handoff-2.0` copies the current integration notes and spare table document into the 2.0 package, so they describe 2.1; its views, netlist, abstract and `spare_groups.csv` are those of the 2.0 database.
 - `make reference-spread` was not run on the 2.1 database; the host input figures are release 2.0's.
 - The placed cell count (85,890 in 1.0, and 1,500 spares more in 2.0 and 2.1) is well above the requirement's estimate of 51,000. Two butterflies would come nearer, but the 376-cycle transform limit needs four (run p1).
 
