@@ -346,3 +346,13 @@ One row per run that decided something. Slack figures are at the slow corner (SS
      - 0
      - 87,423
      - 11,836
+   * - `r14 <r14-release-2.1.rst>`_ (clean clone of 7dbb22a, moved to 484e07a before the ECO, make signoff)
+     - 484e07a
+     - make signoff: release 2.0 SIGNOFF PASS, databases bit-identical to r12's; release 2.1 ECO SIGNOFF PASS, databases bit-identical to e4's; project checks passed on both
+     - +7.4 (SS, extracted)
+     - 0
+     - +3.7 (FF, extracted)
+     - 0
+     - 0
+     - 87,423
+     - 11,836

@@ -4,11 +4,11 @@ Cozad-NTT is the lattice-polynomial and hash unit of a mainframe post-quantum co
 
 ![routed layout](runs/figures/routed.png)
 
-**State: release 2.1 is signed off in run e4 on run r13's 2.0 database; releases 2.0, 1.1 and 1.0 stay signed off.** Release 2.1 is interface revision 3 (`ERR_LOG` bit 29 `overrun`, `ID` 0x435A4E03) made in metal and vias alone on the 2.0 layout with its spare cells: eight spares of groups 4 and 5 carry the new logic, one 2.0 inverter is left dead, the spare flop that holds `overrun` joins scan chain 6, and M1 to M7 and V1 to V6 change. Every cell of 2.0, fill included, keeps its master and place. Run e4's second attempt gave SIGNOFF PASS for the ECO in both modes at SS, TT and FF, with sign-off's `[frozen]` table against the 2.0 final database holding and 63 nets rerouted, and the project's checks passed on it (record e4). Its first attempt, the router's incremental routing over the whole database, stopped at a pin far from the change and failed sign-off. Run r13 rebuilt release 2.0 at commit 52d02ac on this machine, bit-identical to run r12 and signed off. The figures below come from runs e4 and r13; one `make signoff` on a clean clone that builds both releases (run r14) had not finished when this commit was made. The outline is a core of 192.888 x 120.420 um in a die of 195.048 x 122.580 um (23,909 um2), the same in every release.
+**State: release 2.1 is signed off in run e4 on run r13's 2.0 database; releases 2.0, 1.1 and 1.0 stay signed off.** Release 2.1 is interface revision 3 (`ERR_LOG` bit 29 `overrun`, `ID` 0x435A4E03) made in metal and vias alone on the 2.0 layout with its spare cells: eight spares of groups 4 and 5 carry the new logic, one 2.0 inverter is left dead, the spare flop that holds `overrun` joins scan chain 6, and M1 to M7 and V1 to V6 change. Every cell of 2.0, fill included, keeps its master and place. Run e4's second attempt gave SIGNOFF PASS for the ECO in both modes at SS, TT and FF, with sign-off's `[frozen]` table against the 2.0 final database holding and 63 nets rerouted, and the project's checks passed on it (record e4). Its first attempt, the router's incremental routing over the whole database, stopped at a pin far from the change and failed sign-off. Run r13 rebuilt release 2.0 at commit 52d02ac on this machine, bit-identical to run r12 and signed off. Run r14, one `make signoff` in a clean clone, gave SIGNOFF PASS for 2.0 and for the 2.1 ECO with databases bit-identical to runs r13 and e4 (record r14); its checkout moved from commit 7dbb22a to 484e07a while the 2.0 flow ran, before the ECO's part began. The outline is a core of 192.888 x 120.420 um in a die of 195.048 x 122.580 um (23,909 um2), the same in every release.
 
 ## Targets and results
 
-The table gives release 2.1 as signed off in run e4 (ECO scripts of commit 00a7c16 on run r13's 2.0 database), with release 2.0's figure (runs r12 and r13) beside the main ones where it differs.
+The table gives release 2.1 as signed off in run e4 (ECO scripts of commit 00a7c16 on run r13's 2.0 database), whose databases and sign-off figures run r14 repeated bit for bit with the scripts of commit 484e07a, with release 2.0's figure (runs r12 and r13) beside the main ones where it differs.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -54,7 +54,7 @@ The second picture of release 2.0 marks the 60 spare groups on the final layout 
 ## Open items
 
 - `signoff/pending` is empty: nothing is waived or open in sign-off.
-- One `make signoff` on a clean clone that builds 2.0 and then the 2.1 ECO has not yet finished (run r14). Run r14 started on a clean clone of 7dbb22a, whose 2.0 flow inputs are this commit's, and its checkout was moved to commit 484e07a before the ECO's part began; its 2.0 databases are bit-identical to runs r12 and r13 up to the final one. Release 2.1's figures come from run e4 in the working tree.
+- Run r14 is not a clean clone of one commit from its start: its checkout was fast-forwarded from 7dbb22a to 484e07a while the 2.0 flow ran, between commits whose 2.0 flow inputs are identical. A `make signoff` on a clean clone of the final commit from an empty folder has not been run.
 - The router's own incremental routing over the whole database does not serve a metal-only ECO on this layout (record e4, first attempt): it reworks non-default-rule spacing faults across the die that sign-off does not judge, and stopped at a pin without an access point far from the change. The ECO routes in the held-net session of the 2.0 ECO stage instead. Its rounds did not converge on their own in run e4 either (13 to 20 corner faults against held nets after each of rounds 2 to 5), and one corner pass cleared them.
 - The spare mapping chooses a group from the mean of all pins on a cell's 2.0 nets, so two cells of 2.1 sit a group away from their other nets (design review R6-2). The chain insertion takes the nearest link by distance alone and would make a 527-flop chain, which the scan shift simulation refuses, if the nearest link were in one of the seven 526-flop chains.
 - The mutants of the patched design landed none in the overrun logic, the set edge of `overrun` is checked cycle-exactly for uncorrectable errors only (`doc/verification.rst`), and the model keeps queued host beats across `rst_n`, which the overrun script works around.
@@ -72,7 +72,7 @@ The second picture of release 2.0 marks the 60 spare groups on the final layout 
 
 | Release | Commit | Command on a clean clone | Runs |
 |---|---|---|---|
-| 2.1 | this commit (the ECO's scripts are those of 00a7c16) | `make signoff` builds 2.0, makes the ECO on its final database, signs off both and builds the 2.1 package in `build/handoff` | e4 (ECO), r14 (whole command, not finished) |
+| 2.1 | this commit (the ECO's scripts are those of 00a7c16) | `make signoff` builds 2.0, makes the ECO on its final database, signs off both and builds the 2.1 package in `build/handoff` | e4 (ECO), r14 (whole command) |
 | 2.0 | this commit, or dc9720f | the first part of `make signoff`; `make handoff-2.0` builds the 2.0 package in `build/handoff-2.0`, which passed `make handoff-check` and the abstract pin check on run r13's database | r12 (dc9720f), r13 (52d02ac) |
 | 1.1 | b742a29 | `make signoff` builds 1.0, makes the revision 2 ECO and signs off both | r9 |
 | 1.0 | 3ccf305 | `make signoff`; `make handoff-1.0` on b742a29 for its package | r7, v1 |
