@@ -26,4 +26,4 @@ with run e4's figures: setup +7.395 ps at SS, hold +3.698 ps at FF, 63 nets rero
 
 The project's checks then passed on the ECO's layout: the scripted register sites, the four-state simulation of the patched RTL (901 passed), the scan shift simulation (8,406 functional flops and 1 spare flop on 16 chains of 525 or 526), SLVT, outline and utilization, the spare check with the mapping report (8 spares of 2 groups in use), the mapping check (23 nets changed as reported) and its self-test, which failed each planted fault. ``make eco-masks`` listed the same 13 changed layers as run e4, and ``make eco-picture`` marked 8 spares, 23 changed nets and 42 neighbours.
 
-When this record was written, the run was building the 2.1 package (``make handoff``), which run e4's database, bit-identical to this one, passed with ``make handoff-check`` at SS, TT and FF and the abstract pin check.
+``make handoff`` built the 2.1 package from the ECO's database. ``make handoff-check`` passed at SS, TT and FF (968 timed ports each, every one within +5 / -25 ps of the netlist), its self-test failed each planted fault, and ``make check-abstract-pins`` found the abstract equal to release 1.1's pin table, its self-test failing on ``host_in_data[5]`` moved one track east. ``make signoff`` exited 0 at 07:28, 4 hours 52 minutes after it started.

@@ -348,7 +348,7 @@ One row per run that decided something. Slack figures are at the slow corner (SS
      - 11,836
    * - `r14 <r14-release-2.1.rst>`_ (clean clone of 7dbb22a, moved to 484e07a before the ECO, make signoff)
      - 484e07a
-     - make signoff: release 2.0 SIGNOFF PASS, databases bit-identical to r12's; release 2.1 ECO SIGNOFF PASS, databases bit-identical to e4's; project checks passed on both
+     - make signoff: release 2.0 SIGNOFF PASS, databases bit-identical to r12's; release 2.1 ECO SIGNOFF PASS, databases bit-identical to e4's; project checks passed on both, the 2.1 package passed handoff-check and the abstract pin check
      - +7.4 (SS, extracted)
      - 0
      - +3.7 (FF, extracted)
