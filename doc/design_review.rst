@@ -197,8 +197,8 @@ Each row is a case that fails on the design as first planned, worked through ste
      - A pass that patches nothing still runs the 35 GB check, and a layout whose check still fails goes on to sign-off with a warning only.
      - medium
      - The rule stops when a pass patches nothing. The warning stays, since sign-off judges the layout and fails it on any fault.
-     - ``make eco-layout`` log
-     - open: in run e4 the first corner pass left the layout clean, so the loop ended on the clean check; a second pass run by hand on that layout lengthened 0 line ends, which is the stop condition, but the loop has not yet stopped on it
+     - ``make eco-layout`` log; run e5
+     - passed: in run e5 (2 rounds, 3 passes on run r14's 2.0 database) the second pass lengthened 0 line ends and the loop stopped there, without the rule check after it or the third pass, and left the warning; in runs e4 and r14 the first pass left the layout clean
    * - R4-5
      - Net names without escapes, non-default rules, taper rules, virtual points and other DEF units would be misread.
      - low

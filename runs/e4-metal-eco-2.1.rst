@@ -89,7 +89,7 @@ Second attempt: held-net session
 
 The rounds did not converge: each one routed clean in its session and left corner-spacing faults against held nets that the splice revealed, and the corner pass cleared the 20 that the fifth left. The session took 21 minutes (rounds of 172 to 287 s at up to 8.5 GB). The final stage put back the same 313,573 fill cells, and the GDS followed.
 
-A second corner pass on the finished layout, run by hand with the final check report, lengthened 0 line ends, which is the condition on which the corner loop stops early (design review R4-4). The loop itself did not reach that pass, because the check after the first one was clean.
+A second corner pass on the finished layout, run by hand with the final check report, lengthened 0 line ends, which is the condition on which the corner loop stops early (design review R4-4). The loop itself did not reach that pass, because the check after the first one was clean. Run e5 later ran the loop with 2 rounds and 3 passes, and it stopped on that condition after its second pass.
 
 Sign-off
 --------
@@ -213,4 +213,4 @@ Package
 Not run or open
 ---------------
 
- The early stop of the corner loop has been exercised only as described above. The mapping places two cells a group away from their nets (design review R6-2).
+ The early stop of the corner loop was exercised by hand in this run and by the loop itself in run e5. The mapping places two cells a group away from their nets (design review R6-2).

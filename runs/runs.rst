@@ -356,3 +356,13 @@ One row per run that decided something. Slack figures are at the slow corner (SS
      - 0
      - 87,423
      - 11,836
+   * - `e5 <e5-corner-stop.rst>`_ (r14's 2.0 final database, scripts of ea8d1c2, 2 rounds, 3 corner passes)
+     - ea8d1c2
+     - release 2.1 ECO routing only: the second corner pass lengthened 0 line ends and the loop stopped early with 1 corner fault against a clock net left and a warning (design review R4-4); no final stage or sign-off
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 1 (scripts' rule check)
+     - 87,423
+     - 11,836

@@ -58,7 +58,7 @@ The second picture of release 2.0 marks the 60 spare groups on the final layout 
 - The router's own incremental routing over the whole database does not serve a metal-only ECO on this layout (record e4, first attempt): it reworks non-default-rule spacing faults across the die that sign-off does not judge, and stopped at a pin without an access point far from the change. The ECO routes in the held-net session of the 2.0 ECO stage instead. Its rounds did not converge on their own in run e4 either (13 to 20 corner faults against held nets after each of rounds 2 to 5), and one corner pass cleared them.
 - The spare mapping chooses a group from the mean of all pins on a cell's 2.0 nets, so two cells of 2.1 sit a group away from their other nets (design review R6-2). The chain insertion takes the nearest link by distance alone and would make a 527-flop chain, which the scan shift simulation refuses, if the nearest link were in one of the seven 526-flop chains.
 - The mutants of the patched design landed none in the overrun logic, the set edge of `overrun` is checked cycle-exactly for uncorrectable errors only (`doc/verification.rst`), and the model keeps queued host beats across `rst_n`, which the overrun script works around.
-- The ECO scripts' corner pass stops early when it patches nothing. In run e4 a pass run by hand on the finished layout patched nothing, which is the stop condition, but the loop itself has not yet stopped on it (design review R4-4).
+- The ECO scripts' corner loop stopped early on a pass that patched nothing in run e5 (2 rounds and 3 passes in place of 5 and 2), and left one corner fault against a clock net with a non-default rule, which the pass does not patch (design review R4-4, passed). Two of the scripts' messages still call the layout before the change "the 1.0 layout", and the closing warning names the configured number of corner passes where the loop stopped earlier.
 - The ECO stage's routing rounds do not converge on their own: in runs e3 and r12 each round left one or two corner-spacing faults against a held net, and the corner pass cleared the last. Its hold repair swaps only buffers and inverters to RVT, and its timer read -754 ps in one session after such swaps until the parasitics were read again (record e3).
 - The unit benches leave the edge from which a write of `mask_recovered` takes effect to the top-level bench, and the engine bench injects only a residue error in one butterfly (`doc/verification.rst`).
 - There are no placement fences. A fence for each butterfly tripled the wire length and worsened setup (run p6a), and the scan chains have no lockup latches.
