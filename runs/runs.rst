@@ -366,3 +366,13 @@ One row per run that decided something. Slack figures are at the slow corner (SS
      - 1 (scripts' rule check)
      - 87,423
      - 11,836
+   * - `r15 <r15-release-2.1.rst>`_ (clean clone of ea8d1c2, make signoff)
+     - ea8d1c2
+     - make signoff on a clean clone of one commit: release 2.0 SIGNOFF PASS, databases bit-identical to r12's; release 2.1 ECO SIGNOFF PASS, databases bit-identical to e4's; project checks passed on both, the 2.1 package passed handoff-check at SS, TT and FF and the abstract pin check; 4 h 31 min
+     - +7.4 (SS, extracted)
+     - 0
+     - +3.7 (FF, extracted)
+     - 0
+     - 0
+     - 87,423
+     - 11,836

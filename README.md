@@ -4,44 +4,44 @@ Cozad-NTT is the lattice-polynomial and hash unit of a mainframe post-quantum co
 
 ![routed layout](runs/figures/routed.png)
 
-**State: release 2.1 is signed off in run e4 on run r13's 2.0 database; releases 2.0, 1.1 and 1.0 stay signed off.** Release 2.1 is interface revision 3 (`ERR_LOG` bit 29 `overrun`, `ID` 0x435A4E03) made in metal and vias alone on the 2.0 layout with its spare cells: eight spares of groups 4 and 5 carry the new logic, one 2.0 inverter is left dead, the spare flop that holds `overrun` joins scan chain 6, and M1 to M7 and V1 to V6 change. Every cell of 2.0, fill included, keeps its master and place. Run e4's second attempt gave SIGNOFF PASS for the ECO in both modes at SS, TT and FF, with sign-off's `[frozen]` table against the 2.0 final database holding and 63 nets rerouted, and the project's checks passed on it (record e4). Its first attempt, the router's incremental routing over the whole database, stopped at a pin far from the change and failed sign-off. Run r13 rebuilt release 2.0 at commit 52d02ac on this machine, bit-identical to run r12 and signed off. Run r14, one `make signoff` in a clean clone, gave SIGNOFF PASS for 2.0 and for the 2.1 ECO with databases bit-identical to runs r13 and e4, the project's checks on both, and a 2.1 package that passed `make handoff-check` at SS, TT and FF and the abstract pin check (record r14); its checkout moved from commit 7dbb22a to 484e07a while the 2.0 flow ran, before the ECO's part began. The outline is a core of 192.888 x 120.420 um in a die of 195.048 x 122.580 um (23,909 um2), the same in every release.
+**State: releases 2.0 and 2.1 are signed off by one `make signoff` on a clean clone of commit ea8d1c2 (run r15); releases 1.1 and 1.0 stay signed off.** Release 2.1 is interface revision 3 (`ERR_LOG` bit 29 `overrun`, `ID` 0x435A4E03) made in metal and vias alone on the 2.0 layout with its spare cells: eight spares of groups 4 and 5 carry the new logic, one 2.0 inverter is left dead, the spare flop that holds `overrun` joins scan chain 6, and M1 to M7 and V1 to V6 change. Every cell of 2.0, fill included, keeps its master and place. Run e4's second attempt gave SIGNOFF PASS for the ECO in both modes at SS, TT and FF, with sign-off's `[frozen]` table against the 2.0 final database holding and 63 nets rerouted, and the project's checks passed on it (record e4). Its first attempt, the router's incremental routing over the whole database, stopped at a pin far from the change and failed sign-off. Run r13 rebuilt release 2.0 at commit 52d02ac on this machine, bit-identical to run r12 and signed off. Run r15, one `make signoff` on a clean clone of commit ea8d1c2 with an empty build folder, gave SIGNOFF PASS for 2.0 (30 checks) and for the 2.1 ECO (31 checks, the `[frozen]` table and the goals among them) with databases bit-identical to runs r13, e4 and r14, the project's checks passed on both, and the 2.1 package it built passed `make handoff-check` at SS, TT and FF, its self-test and the abstract pin check; it exited 0 after 4 hours 31 minutes (record r15). Run r14 had done the same, but its checkout moved from commit 7dbb22a to 484e07a while it ran. The outline is a core of 192.888 x 120.420 um in a die of 195.048 x 122.580 um (23,909 um2), the same in every release.
 
 ## Targets and results
 
-The table gives release 2.1 as signed off in run e4 (ECO scripts of commit 00a7c16 on run r13's 2.0 database), whose databases and sign-off figures run r14 repeated bit for bit with the scripts of commit 484e07a, with release 2.0's figure (runs r12 and r13) beside the main ones where it differs.
+The table gives release 2.1 as signed off in run r15 (commit ea8d1c2, one `make signoff` on a clean clone), whose databases and sign-off figures are bit for bit those of runs e4 and r14, with release 2.0's figure (runs r12, r13 and r15) beside the main ones where it differs. Figures that run r15 did not make name their run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| `clk` setup at SS, 5% derates, 25 ps uncertainty, extracted | no negative slack | +7.395 ps (`lanes[2].u_bfu.out_error` to `banks[0].u_bank.wdata_q[23]`); 2.0: +7.398 ps | run e4, signoff slack |
-| Hold at FF, extracted | no negative slack | +3.698 ps (`banks[7].u_bank.waddr_q[4]` into its bank), as in 2.0 | run e4, signoff slack |
-| Setup and hold at SS, TT and FF, both modes | no negative slack | setup +132.8 ps (TT), +186.4 ps (FF); hold +17.6 ps (SS), +10.4 ps (TT); shift setup 5.72 ns at SS | run e4, signoff slack |
-| Host inputs from the reference register, SS | no negative slack, and no flip from a sub-picosecond move of the reference | worst +27.7 ps (`u_axi.err_current_q`); `u_host.ready_q` +37.1 ps (1.1: +1.6 ps); 920 registers within 1 ps of the mean span 4.8 ps of late arrival | run r12, `make reference-spread`; not run on 2.1 |
-| 256-point NTT or INTT, command accepted to done | at most 376 cycles | 364 (q = 8380417), 319 (q = 3329) | run e4, bench_max_ntt_cycles |
+| `clk` setup at SS, 5% derates, 25 ps uncertainty, extracted | no negative slack | +7.395 ps (`lanes[2].u_bfu.out_error` to `banks[0].u_bank.wdata_q[23]`); 2.0: +7.398 ps | run r15, signoff slack |
+| Hold at FF, extracted | no negative slack | +3.698 ps (`banks[7].u_bank.waddr_q[4]` into its bank), as in 2.0 | run r15, signoff slack |
+| Setup and hold at SS, TT and FF, both modes | no negative slack | setup +132.8 ps (TT), +186.4 ps (FF); hold +17.6 ps (SS), +10.4 ps (TT); shift setup 5.72 ns at SS | run r15, signoff slack |
+| Host inputs from the reference register, SS | no negative slack, and no flip from a sub-picosecond move of the reference | worst +26.5 ps (`u_axi.err_current_q`; 2.0: +27.7 ps); `u_host.ready_q` +37.1 ps (1.1: +1.6 ps); 927 registers within 1 ps of the mean span 4.8 ps of late arrival (2.0: 920, 4.8 ps) | run r15's databases, `make reference-spread` |
+| 256-point NTT or INTT, command accepted to done | at most 376 cycles | 364 (q = 8380417), 319 (q = 3329) | run r15, bench_max_ntt_cycles |
 | Butterfly latency, bank read address to bank write | at most 14 cycles | 13 cycles, over 1,728 butterflies | CI run of ff5d3cf, `make unit-engine` |
 | Keccak-f[1600] permutation, one round per cycle | 24 cycles | 24 cycles, over 2,594 permutations | CI run of ff5d3cf, `make unit-keccak` |
-| Bench on the RTL, synthesized and final netlists | every run passes | 15 of 15 items on the patched RTL, the overrun run among them; 24 of 24 gate-level items | run e4, signoff bench and gatesim |
-| Testbench coverage | 90% of lines and branches | 100% lines, 99.7% branches | run e4, signoff coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 100% | run e4, signoff mutants |
-| Netlist against the RTL | proved | rtl passes against the revision 3 RTL, equiv against its resynthesis (8,414 of 8,414 registers) | run e4, signoff rtl and equiv |
-| Drop-in where 1.1 sat | outline, pins, pin order and edges, obstructions as 1.1's | the abstract equals 1.1's pin table: 1,001 pins, 1,035 pin shapes, 1,070 obstruction shapes | run r12, `make check-abstract-pins` |
-| Spare cells | every row site within 15 um of a group, 1.5 to 2% of placed cells, tied, unloaded | 60 groups of 25, 1.72%, worst site 14.456 um; 8 in use, 1,492 free and tied | run e4, `make check-spares` |
-| Clock-pin slew at TT | at most 60 ps | 49.3 ps | run e4, signoff clocks |
-| Port registers from their clock's mean arrival | within 30 ps (sign-off's limit 41.7 ps) | 16.8 ps at SS, 10.9 ps at FF | run e4, signoff clocks |
-| Static IR drop, chip M8 every 20 um | at most 3% per rail | 2.18%, the worst rail (estimate) | run e4, signoff ir |
-| Power on the workload at TT |  | 107.0 mW (estimate) | run e4, signoff power |
-| DRC, LVS, routing | no marker beyond a stock block's | LVS clean; no DRC marker beyond a stock block's; no routing fault | run e4, signoff routing, drc and lvs |
-| Scan chains through every scan flop | 16 chains, all functional flops | 8,407 flops, 525 or 526 a chain, all shift; the overrun spare flop in chain 6 | run e4, `scripts/scan_shift_sim.py` |
-| Scripted registers from their sites | at most 2 um | all 2,960 on their sites (0.00 um) | run e4, `scripts/check_register_sites.py` |
-| SLVT share | at most 35% of cells | 3.2% | run e4, `scripts/check_layout_targets.py` |
-| Outline | 1.6:1 at 53% starting utilization | core 1.602:1, 61.1% as routed | run e4, `scripts/check_layout_targets.py` |
-| Cells as placed (B = 4) | about 51,000 (estimate) | 87,423 with 1,500 spares, as in 2.0; 73,109 synthesized for 2.0 | run e4, signoff figures |
-| Metal-only ECO | no cell added, removed, resized or moved; at most 500 nets rerouted; `[frozen]` against 2.0 | 0, 0, 0, 0; 63 nets; ports, pins, pin order, outline, placement, base layers and clock tree unchanged | run e4, signoff goals and frozen |
-| Spare mapping | each edit-list cell on one free spare, none used twice, no used input on a tie net | 8 cells on 8 spares, 23 nets changed as mapped | run e4, `make check-spare-map` |
-| Package | passes `make handoff-check` at SS, TT and FF | 968 timed ports, each within +5 / -25 ps of the netlist (2.0, run r13) | run r13, `make handoff-check` |
+| Bench on the RTL, synthesized and final netlists | every run passes | 15 of 15 items on the patched RTL, the overrun run among them; 24 of 24 gate-level items | run r15, signoff bench and gatesim |
+| Testbench coverage | 90% of lines and branches | 100% lines, 99.7% branches | run r15, signoff coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 100% | run r15, signoff mutants |
+| Netlist against the RTL | proved | rtl passes against the revision 3 RTL, equiv against its resynthesis (8,414 of 8,414 registers) | run r15, signoff rtl and equiv |
+| Drop-in where 1.1 sat | outline, pins, pin order and edges, obstructions as 1.1's | the abstract equals 1.1's pin table: 1,001 pins, 1,035 pin shapes, 1,070 obstruction shapes | run r15, `make check-abstract-pins` |
+| Spare cells | every row site within 15 um of a group, 1.5 to 2% of placed cells, tied, unloaded | 60 groups of 25, 1.72%, worst site 14.456 um; 8 in use, 1,492 free and tied | run r15, `make check-spares` |
+| Clock-pin slew at TT | at most 60 ps | 49.3 ps | run r15, signoff clocks |
+| Port registers from their clock's mean arrival | within 30 ps (sign-off's limit 41.7 ps) | 16.8 ps at SS, 10.9 ps at FF | run r15, signoff clocks |
+| Static IR drop, chip M8 every 20 um | at most 3% per rail | 2.18%, the worst rail (estimate) | run r15, signoff ir |
+| Power on the workload at TT |  | 107.0 mW (estimate) | run r15, signoff power |
+| DRC, LVS, routing | no marker beyond a stock block's | LVS clean; no DRC marker beyond a stock block's; no routing fault | run r15, signoff routing, drc and lvs |
+| Scan chains through every scan flop | 16 chains, all functional flops | 8,407 flops, 525 or 526 a chain, all shift; the overrun spare flop in chain 6 | run r15, `scripts/scan_shift_sim.py` |
+| Scripted registers from their sites | at most 2 um | all 2,960 on their sites (0.00 um) | run r15, `scripts/check_register_sites.py` |
+| SLVT share | at most 35% of cells | 3.2% | run r15, `scripts/check_layout_targets.py` |
+| Outline | 1.6:1 at 53% starting utilization | core 1.602:1, 61.1% as routed | run r15, `scripts/check_layout_targets.py` |
+| Cells as placed (B = 4) | about 51,000 (estimate) | 87,423 with 1,500 spares, as in 2.0; 73,109 synthesized for 2.0 | run r15, signoff figures |
+| Metal-only ECO | no cell added, removed, resized or moved; at most 500 nets rerouted; `[frozen]` against 2.0 | 0, 0, 0, 0; 63 nets; ports, pins, pin order, outline, placement, base layers and clock tree unchanged | run r15, signoff goals and frozen |
+| Spare mapping | each edit-list cell on one free spare, none used twice, no used input on a tie net | 8 cells on 8 spares, 23 nets changed as mapped | run r15, `make check-spare-map` |
+| Package | passes `make handoff-check` at SS, TT and FF | 968 timed ports at each corner, each within +5 / -25 ps of the netlist; the abstract equals 1.1's pin table | run r15, `make handoff-check` and `make check-abstract-pins` |
 
-Against release 2.0 no main figure moves by more than 1 ps: setup at SS lost 0.003 ps and at TT 0.76 ps, hold is unchanged at every corner, and the clock tree, slew, power and IR drop are those of 2.0. The paths that the change adds have wide margins (record e4): hold at FF is +39.3 ps into `u_axi.r_data_q[29]`, +24.5 ps into the new scan flop's SI from `u_axi.command_cycles_q[27]` and +14.5 ps out of it into `u_axi.last_cycles_q[26]`, and `banks[7].u_bank.waddr_q[4]` keeps its +3.7 ps. Against release 1.1, release 2.0's setup at SS rose from +1.6 to +7.4 ps because the host range check is mapped on its own in synthesis, and hold at FF from +2.2 to +3.7 ps (record r12). `runs/signoff.csv` holds the sign-off figures of run r12 for 2.0 and of run e4 for 2.1.
+Against release 2.0 no main figure moves by more than 1 ps: setup at SS lost 0.003 ps and at TT 0.76 ps, hold is unchanged at every corner, and the clock tree, slew, power and IR drop are those of 2.0. The paths that the change adds have wide margins (record e4): hold at FF is +39.3 ps into `u_axi.r_data_q[29]`, +24.5 ps into the new scan flop's SI from `u_axi.command_cycles_q[27]` and +14.5 ps out of it into `u_axi.last_cycles_q[26]`, and `banks[7].u_bank.waddr_q[4]` keeps its +3.7 ps. Against release 1.1, release 2.0's setup at SS rose from +1.6 to +7.4 ps because the host range check is mapped on its own in synthesis, and hold at FF from +2.2 to +3.7 ps (record r12). `runs/signoff.csv` holds the sign-off figures of run r12 for 2.0 and of run e4 for 2.1, which run r15 gave again.
 
-The runs table is [runs/runs.rst](runs/runs.rst); the records are [runs/e4-metal-eco-2.1.rst](runs/e4-metal-eco-2.1.rst) for 2.1, [runs/r13-release-2.0-rebuild.rst](runs/r13-release-2.0-rebuild.rst) and [runs/r12-release-2.0.rst](runs/r12-release-2.0.rst) for 2.0, and [runs/r9-release-1.1.rst](runs/r9-release-1.1.rst) for 1.1. The picture marks the used spares (yellow), the changed nets (red) and their rerouted neighbours (blue) on the 2.1 layout of run e4 (`make eco-picture`), the whole die and the changed region:
+The runs table is [runs/runs.rst](runs/runs.rst); the records are [runs/r15-release-2.1.rst](runs/r15-release-2.1.rst) and [runs/e4-metal-eco-2.1.rst](runs/e4-metal-eco-2.1.rst) for 2.1, [runs/e5-corner-stop.rst](runs/e5-corner-stop.rst) for the ECO scripts' corner loop, [runs/r13-release-2.0-rebuild.rst](runs/r13-release-2.0-rebuild.rst) and [runs/r12-release-2.0.rst](runs/r12-release-2.0.rst) for 2.0, and [runs/r9-release-1.1.rst](runs/r9-release-1.1.rst) for 1.1. The picture marks the used spares (yellow), the changed nets (red) and their rerouted neighbours (blue) on the 2.1 layout of run r15 (`make eco-picture`), the whole die and the changed region:
 
 ![2.1 ECO](runs/figures/eco.png)
 
@@ -54,7 +54,6 @@ The second picture of release 2.0 marks the 60 spare groups on the final layout 
 ## Open items
 
 - `signoff/pending` is empty: nothing is waived or open in sign-off.
-- Run r14 is not a clean clone of one commit from its start: its checkout was fast-forwarded from 7dbb22a to 484e07a while the 2.0 flow ran, between commits whose 2.0 flow inputs are identical. A `make signoff` on a clean clone of the final commit from an empty folder has not been run.
 - The router's own incremental routing over the whole database does not serve a metal-only ECO on this layout (record e4, first attempt): it reworks non-default-rule spacing faults across the die that sign-off does not judge, and stopped at a pin without an access point far from the change. The ECO routes in the held-net session of the 2.0 ECO stage instead. Its rounds did not converge on their own in run e4 either (13 to 20 corner faults against held nets after each of rounds 2 to 5), and one corner pass cleared them.
 - The spare mapping chooses a group from the mean of all pins on a cell's 2.0 nets, so two cells of 2.1 sit a group away from their other nets (design review R6-2). The chain insertion takes the nearest link by distance alone and would make a 527-flop chain, which the scan shift simulation refuses, if the nearest link were in one of the seven 526-flop chains.
 - The mutants of the patched design landed none in the overrun logic, the set edge of `overrun` is checked cycle-exactly for uncorrectable errors only (`doc/verification.rst`), and the model keeps queued host beats across `rst_n`, which the overrun script works around.
@@ -65,15 +64,14 @@ The second picture of release 2.0 marks the 60 spare groups on the final layout 
 - The figures that involve the banks (their setup, hold, power and the IR drop) rest on the typical-only model of the macro and are estimates.
 - One mutant survives the bench, in the fatal-state done path, which no input reaches. `doc/verification.rst` lists it with its reason.
 - `make handoff-2.0` copies the current integration notes and spare table document into the 2.0 package, so they describe 2.1; its views, netlist, abstract and `spare_groups.csv` are those of the 2.0 database.
-- `make reference-spread` was not run on the 2.1 database; the host input figures are release 2.0's.
 - The placed cell count (85,890 in 1.0, and 1,500 spares more in 2.0 and 2.1) is well above the requirement's estimate of 51,000. Two butterflies would come nearer, but the 376-cycle transform limit needs four (run p1).
 
 ## Rebuilding each release
 
 | Release | Commit | Command on a clean clone | Runs |
 |---|---|---|---|
-| 2.1 | this commit (the ECO's scripts are those of 00a7c16) | `make signoff` builds 2.0, makes the ECO on its final database, signs off both and builds the 2.1 package in `build/handoff` | e4 (ECO), r14 (whole command) |
-| 2.0 | this commit, or dc9720f | the first part of `make signoff`; `make handoff-2.0` builds the 2.0 package in `build/handoff-2.0`, which passed `make handoff-check` and the abstract pin check on run r13's database | r12 (dc9720f), r13 (52d02ac) |
+| 2.1 | ea8d1c2, or this commit: later commits change only documents and run records, which the package carries | `make signoff` builds 2.0, makes the ECO on its final database, signs off both and builds the 2.1 package in `build/handoff` | r15 (whole command), r14, e4 (ECO) |
+| 2.0 | ea8d1c2, this commit, or dc9720f | the first part of `make signoff`; `make handoff-2.0` builds the 2.0 package in `build/handoff-2.0`, which passed `make handoff-check` and the abstract pin check on run r13's database | r12 (dc9720f), r13 (52d02ac), r15 (ea8d1c2) |
 | 1.1 | b742a29 | `make signoff` builds 1.0, makes the revision 2 ECO and signs off both | r9 |
 | 1.0 | 3ccf305 | `make signoff`; `make handoff-1.0` on b742a29 for its package | r7, v1 |
 
