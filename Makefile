@@ -43,7 +43,8 @@ ci:
 
 .NOTPARALLEL: ci-tests
 ci-tests: override THREADS = $(CI_TEST_THREADS)
-ci-tests: model-test map-proof cases unit unit-selftest xcheck xcheck-selftest bench-ci
+ci-tests: model-test map-proof cases unit unit-selftest xcheck xcheck-selftest bench-ci eco-src eco-unit eco-xcheck \
+  eco-bench-ci
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants

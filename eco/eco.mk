@@ -24,11 +24,20 @@ $(ECO_SRC)/design.json: $(ECO_STAMPS)/src.hash
 
 eco-src: $(ECO_SRC)/design.json
 
+# the release 2.1 bench, mutants and coverage, run in ci on every landing
+.PHONY: eco-bench-ci eco-xcheck
+
+eco-bench-ci: $(ECO_SRC)/design.json
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/eco-bench-ci
+
+eco-xcheck: $(ECO_SRC)/design.json
+	XCHECK_OUT=$(ECO_DIR)/xcheck bash scripts/sim_x_check.sh $(ECO_SRC)/rtl
+
 # the unit benches and their self-test on the patched copy; the copy holds no model, so the checkout is on PYTHONPATH
 .PHONY: eco-unit
 
 eco-unit: $(ECO_SRC)/design.json
-	@$(MAKE) --no-print-directory unit unit-selftest UNIT_RTL=$(ECO_SRC)/rtl UNIT_TB=$(ECO_SRC)/tb UNIT=$(ECO_DIR)/unit \
+	@$(MAKE) --no-print-directory unit unit-selftest THREADS=$(THREADS) UNIT_RTL=$(ECO_SRC)/rtl UNIT_TB=$(ECO_SRC)/tb UNIT=$(ECO_DIR)/unit \
 	  UNIT_ID=435A_4E03 UNIT_ID_FAULT=435A_4E02 PYTHONPATH=$(CURDIR) ENGINE_OUT=$(CURDIR)/$(ECO_DIR)/unit/engine \
 	  KECCAK_OUT=$(CURDIR)/$(ECO_DIR)/unit/keccak
 
