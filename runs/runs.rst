@@ -376,3 +376,13 @@ One row per run that decided something. Slack figures are at the slow corner (SS
      - 0
      - 87,423
      - 11,836
+   * - `ci1 <ci1-release-2.1-sources.rst>`_ (bash .ci/run on clean clones of dc9bed3)
+     - dc9bed3
+     - CI with the release 2.1 sources: passed in 9 min 45 s; a clone with a patch that no longer applies and one with the revision 2 ID failed
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not counted
+     - 10,367 (global placement)

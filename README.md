@@ -70,7 +70,7 @@ The second picture of release 2.0 marks the 60 spare groups on the final layout 
 
 | Release | Commit | Command on a clean clone | Runs |
 |---|---|---|---|
-| 2.1 | ea8d1c2, or this commit: later commits change only documents and run records, which the package carries | `make signoff` builds 2.0, makes the ECO on its final database, signs off both and builds the 2.1 package in `build/handoff` | r15 (whole command), r14, e4 (ECO) |
+| 2.1 | ea8d1c2, or this commit: later commits change only documents, run records and the targets that CI runs | `make signoff` builds 2.0, makes the ECO on its final database, signs off both and builds the 2.1 package in `build/handoff` | r15 (whole command), r14, e4 (ECO) |
 | 2.0 | ea8d1c2, this commit, or dc9720f | the first part of `make signoff`; `make handoff-2.0` builds the 2.0 package in `build/handoff-2.0`, which passed `make handoff-check` and the abstract pin check on run r13's database | r12 (dc9720f), r13 (52d02ac), r15 (ea8d1c2) |
 | 1.1 | b742a29 | `make signoff` builds 1.0, makes the revision 2 ECO and signs off both | r9 |
 | 1.0 | 3ccf305 | `make signoff`; `make handoff-1.0` on b742a29 for its package | r7, v1 |
@@ -128,7 +128,7 @@ The project needs the installed tools of the ASAP7 flow: Yosys with read_slang, 
 
     bash .ci/run
 
-It installs pytest and runs `make ci` on 8 threads: the model tests and the bank-map proof, the vector check, the unit benches (the butterfly and Keccak latencies among them) and the self-test of the AXI bench, the four-state check and its self-test, `signoff run signoff/cozad_ntt.toml --only lock,design,bench,mutants,coverage`, the flow through global placement and the spare stage, with the checks of supplies, endpoints, constraints, floorplan, scan chains, layout targets and register sites, and `signoff run --early` on the globally placed database. In CI, global placement holds scan flops and clock gates at their synthesized size, which saves most of the stage's time, so `make signoff` places the design again. A clean clone of commit 37420f8 passed it in 7 min 9 s with an empty HOME, at low priority beside run r15's placement, one of f8a40a1 in 8 min 35 s beside run r14's ECO and the 2.0 package's views, and one of ff5d3cf in 7 min 43 s beside run r12's global route.
+It installs pytest and runs `make ci` on 8 threads. On the release 2.0 sources (`rtl/`, `tb/`) it runs the model tests and the bank-map proof, the vector check, the unit benches (the butterfly and Keccak latencies among them) and the self-test of the AXI bench, the four-state check and its self-test, and `signoff run signoff/cozad_ntt.toml --only lock,design,bench,mutants,coverage`. On the release 2.1 sources, which `make eco-src` makes by applying `eco/*.patch` to a copy, it runs the unit benches and the AXI bench's self-test (`make eco-unit`), the four-state check (`make eco-xcheck`) and `signoff run signoff/cozad_ntt_eco.toml --only lock,design,bench,mutants,coverage` (`make eco-bench-ci`), so a patch that no longer applies or a wrong revision 3 `ID` fails CI ([record ci1](runs/ci1-release-2.1-sources.rst)). It also runs the flow through global placement and the spare stage, with the checks of supplies, endpoints, constraints, floorplan, scan chains, layout targets and register sites, and `signoff run --early` on the globally placed database. In CI, global placement holds scan flops and clock gates at their synthesized size, which saves most of the stage's time, so `make signoff` places the design again. A clean clone of commit dc9bed3 passed it in 9 min 45 s with an empty HOME, at low priority beside run r16's placement.
 
 ## Sign-off and hand-off
 
