@@ -225,7 +225,7 @@ The insertion delay is the mean arrival of the clock at the block's registers, c
      - 106.8
      - 79.8 to 184.6
 
-Port registers lie within 30 ps of their clock's mean (16.8 ps at SS for ``clk`` and 5.1 ps for ``axi_clk``). The figures are release 2.0's, from sign-off and the package of run e3 (release 1.1: 269.8 and 202.6 ps at SS, 141.8 to 310.2 ps, port registers within 22.1 ps).
+Port registers lie within 30 ps of their clock's mean (16.8 ps at SS for ``clk`` and 5.1 ps for ``axi_clk``). At SS the mean arrival of ``axi_clk`` lies 63.5 ps before that of ``clk``. The figures are release 2.0's, from sign-off and the package of run e3 (release 1.1: 269.8 and 202.6 ps at SS, 141.8 to 310.2 ps, port registers within 22.1 ps).
 
 Port budgets
 ------------
@@ -274,7 +274,7 @@ The functional SDC gives each port an external delay that counts from the clock'
 
 The minimum input and output delays are 0 ps. The budgets assume a ``BUFx4_ASAP7_75t_R`` driving each input and a load of 5 fF on each output, with 5% on-chip variation on cells and wires and 10% on the banks. In scan shift the scan ports have 4,000 ps of a 10 ns period, and the other ports keep their functional budgets.
 
-The AXI ports count from the mean arrival of ``axi_clk``, which lies about 67 ps before that of ``clk`` at SS. In the timing models their arcs are written against ``clk`` (see Timing models), so the chip times them against ``clk`` with a multicycle of two ``clk`` cycles for setup and one back for hold, which is the AXI master's own relation to ``clk``. For an instance named ``u_ntt``:
+The AXI ports count from the mean arrival of ``axi_clk``, which lies before that of ``clk`` (see Clocks). In the timing models their arcs are written against ``clk`` (see Timing models), so the chip times them against ``clk`` with a multicycle of two ``clk`` cycles for setup and one back for hold, which is the AXI master's own relation to ``clk``. For an instance named ``u_ntt``:
 
 .. code-block:: tcl
 

@@ -97,12 +97,12 @@ Clocks
 Polynomial slots
 ----------------
 
-The unit holds eight polynomials of 256 coefficients, in slots 0 to 7. Slots 0 to 3 form group A and slots 4 to 7 group B. A coefficient is stored canonical, in [0, *q*), for the modulus of the command that wrote it. Slot contents survive every reset, but a command cut short by a reset leaves its destination slot partly written.
+The unit holds eight polynomials of 256 coefficients, in slots 0 to 7. Slots 0 to 3 form group A and slots 4 to 7 group B. A coefficient is stored canonical, in [0, *q*), for the modulus of the command that wrote it. Slot contents survive every reset, but a command cut short by a reset leaves its destination slot partly written. A slot holds no defined value until it is first written after power-up, and a command that reads it before then can end as an uncorrectable parity error.
 
 Commands
 --------
 
-A command is one 128-bit beat on ``host_in``, followed by its data beats for LOAD and HASH_ABSORB. Commands run one at a time, in order, and each sees the results of every earlier command. A command beat is accepted only when the unit can start it at once, so the core sees ``host_in_ready`` low while an earlier command runs. The data beats of a LOAD or HASH_ABSORB follow its command beat and are accepted as the unit consumes them. Result beats of UNLOAD and HASH_SQUEEZE appear on ``host_out`` in order.
+A command is one 128-bit beat on ``host_in``, followed by its data beats for LOAD and HASH_ABSORB. Commands run one at a time, in order, and each sees the results of every earlier command. A command beat is accepted only when the unit can start it at once, so the core sees ``host_in_ready`` low while an earlier command runs. While no command runs, ``host_in_ready`` is high unless ``pause`` is set (at the edges given under Registers), the ``clk`` domain is in reset or an uncorrectable error has stopped the unit. The data beats of a LOAD or HASH_ABSORB follow its command beat and are accepted as the unit consumes them. Result beats of UNLOAD and HASH_SQUEEZE appear on ``host_out`` in order.
 
 ``mc_done`` pulses for one cycle when a command completes, that is, when its last result is written to a slot, absorbed into the hash state, or transferred on ``host_out``. The next command beat can be accepted in the same cycle.
 
@@ -145,6 +145,8 @@ Command beat
    * - all others
      - reserved
      - ignored, written as 0
+
+A command ignores every field that it does not use, and such a field takes no part in the slot rules.
 
 .. list-table::
    :header-rows: 1
@@ -194,9 +196,9 @@ Command beat
      - ``dst`` = SampleNTT (``modulus`` 0) or RejNTTPoly (``modulus`` 1) of the SHAKE128 output
      - any ``dst``
 
-NTT and INTT are the transforms of FIPS 203 (Algorithms 9 and 10, 7 layers) for *q* = 3329 and of FIPS 204 (Algorithms 41 and 42, 8 layers) for *q* = 8380417, including the final scaling of the inverse. Each layer reads the slot that the previous layer wrote and writes a slot of the other group, so the layers alternate between ``dst`` and ``aux``, and the last one writes ``dst``. This is why the group of ``src0`` depends on the number of layers. BMUL is MultiplyNTTs of FIPS 203 (Algorithm 11). NTT and INTT leave ``src0`` unchanged, PMUL and BMUL leave ``src0`` and ``src1`` unchanged, and NTT, INTT and BMUL leave the ``aux`` slot undefined. Every result is canonical in [0, *q*) and bit-exact to those algorithms, given canonical operands. Operands written under the other modulus give undefined results.
+NTT and INTT are the transforms of FIPS 203 (Algorithms 9 and 10, 7 layers) for *q* = 3329 and of FIPS 204 (Algorithms 41 and 42, 8 layers) for *q* = 8380417, including the final scaling of the inverse. Each layer reads the slot that the previous layer wrote and writes a slot of the other group, so the layers alternate between ``dst`` and ``aux``, and the last one writes ``dst``. This is why the group of ``src0`` depends on the number of layers. BMUL is MultiplyNTTs of FIPS 203 (Algorithm 11). NTT and INTT leave ``src0`` unchanged, PMUL and BMUL leave ``src0`` and ``src1`` unchanged, and NTT, INTT and BMUL leave the ``aux`` slot undefined. Every result is canonical in [0, *q*) and bit-exact to those algorithms, given canonical operands. Operands written under the other modulus give undefined results and can end the command as an uncorrectable residue error.
 
-HASH_INIT clears the hash state. HASH_ABSORB appends ``count`` bytes to the message. With ``last`` set, the message ends, the padding of FIPS 202 (Section 6.2) is applied and the hash enters its output phase. HASH_SQUEEZE returns the next ``count`` x 16 bytes of the SHAKE output, continuing where the previous HASH_SQUEEZE stopped. SAMPLE reads the output of a SHAKE128 hash and fills ``dst`` by FIPS 203 Algorithm 7 (SampleNTT) or FIPS 204 Algorithm 30 (RejNTTPoly). After SAMPLE the hash output position is undefined, so the next hash starts with HASH_INIT. A ``count`` of 0 completes at once.
+HASH_INIT clears the hash state. HASH_ABSORB appends ``count`` bytes to the message. With ``last`` set, the message ends, the padding of FIPS 202 (Section 6.2) is applied and the hash enters its output phase. HASH_SQUEEZE returns the next ``count`` x 16 bytes of the SHAKE output, continuing where the previous HASH_SQUEEZE stopped. SAMPLE reads the output of a SHAKE128 hash and fills ``dst`` by FIPS 203 Algorithm 7 (SampleNTT) or FIPS 204 Algorithm 30 (RejNTTPoly). After SAMPLE the hash output position is undefined, so the next hash starts with HASH_INIT. A HASH_SQUEEZE of 0 beats or a HASH_ABSORB of 0 bytes completes within 16 cycles, but a HASH_ABSORB of 0 bytes with ``last`` first waits up to 26 cycles more for a permutation that is running.
 
 An illegal command ends as an uncorrectable error. A command is illegal when its opcode is 0 or above 10, its slots break the rule above, BMUL has ``modulus`` 1, HASH_ABSORB comes after the message has ended, HASH_ABSORB without ``last`` has a ``count`` that is not a multiple of 8, HASH_SQUEEZE comes before the message has ended, or SAMPLE comes before a SHAKE128 message has ended. A hash is in its output phase only from a HASH_ABSORB with ``last`` until the next HASH_INIT or SAMPLE. After a SAMPLE, every hash command but HASH_INIT is illegal. SAMPLE starts at the current output position, so a HASH_SQUEEZE before it moves the samples along the stream.
 
@@ -239,6 +241,8 @@ A count is the number of rising ``clk`` edges from the edge that accepts the com
      - 64 beats at one beat a cycle, plus at most 16
    * - HASH_SQUEEZE
      - one beat a cycle, plus 26 cycles for each permutation, plus at most 16
+
+With gaps in the beats, ``mc_done`` of a LOAD, UNLOAD or HASH_SQUEEZE is first high at most 16 edges after the edge that transfers its last beat.
 
 Squeeze beats
 ~~~~~~~~~~~~~
@@ -302,7 +306,7 @@ The registers are 32 bits wide at word addresses, and address bits 1:0 are ignor
      - ``INJECT``
      - RW
      - 0
-     - bits 1:0 kind (0 none, 1 residue, 2 parity), bit 2 every access, bits 5:4 butterfly, bits 10:8 bank
+     - bits 1:0 kind (0 none, 1 residue, 2 parity, 3 none), bit 2 every access, bits 5:4 butterfly, bits 10:8 bank
    * - 0x018
      - ``DONE_COUNT``
      - RO
@@ -319,7 +323,9 @@ The registers are 32 bits wide at word addresses, and address bits 1:0 are ignor
      - 0
      - cycles from acceptance to ``mc_done`` of the last completed command, saturating
 
-``ERR_LOG`` causes are 1 residue, 2 parity, 3 illegal command, 4 LOAD value out of range. The unit field holds the butterfly (0 to 3) of a residue error and the bank (0 to 7) of a parity error. The pass field holds the layer (0 for the first layer run) of an NTT or INTT, the pass (0 or 1) of a BMUL, 0 for a PMUL and an illegal command, and the beat of an UNLOAD or LOAD. Bit 30 is set when that error ended its command, that is, when its pass or beat failed a second time, and at once for an illegal command or a LOAD value out of range. An error is logged only while bit 31 is clear, so a later uncorrectable error does not change the fields of a log that holds an earlier recovered one.
+``STATUS`` bit 0 is set at the edge that accepts the command beat and cleared at the edge before the one at which ``mc_done`` or ``mc_error_fatal`` is first high. ``DONE_COUNT`` and ``LAST_CYCLES`` change at the edge at which ``mc_done`` is first high.
+
+``ERR_LOG`` causes are 1 residue, 2 parity, 3 illegal command, 4 LOAD value out of range. The unit field holds the butterfly (0 to 3) of a residue error, the bank (0 to 7) of a parity error, and 0 for the other causes. The pass field holds the layer (0 for the first layer run) of an NTT or INTT, the pass (0 or 1) of a BMUL, 0 for a PMUL and an illegal command, and the beat of an UNLOAD or LOAD. Bit 30 is set when that error ended its command, that is, when its pass or beat failed a second time, and at once for an illegal command or a LOAD value out of range. An error is logged only while bit 31 is clear, so a later uncorrectable error does not change the fields of a log that holds an earlier recovered one.
 
 Bit 29 ``overrun`` records that an error was lost. It is set when the unit detects an error that the log would record (a failed residue or parity check, an illegal command or a LOAD value out of range) while bit 31 is set, and the error is not recorded. The second failure of the logged pass or beat while its command runs is recorded in bit 30 and does not set ``overrun``. Every other error found with bit 31 set does, the second failure of another pass included, and the other fields keep the earlier error. A write to ``ERR_LOG`` with at least one ``wstrb`` bit set clears the whole register, whatever its data, and so does ``rst_n``.
 
@@ -356,7 +362,7 @@ Each reset is synchronized to its own clock, on assertion as well as release, so
      - at the 2nd rising ``axi_clk`` edge after ``s_axi_aresetn`` falls
      - at the 2nd rising ``axi_clk`` edge after ``s_axi_aresetn`` rises
 
-``rst_n`` alone resets the ``clk`` domain. The running command is abandoned, with its destination slot partly written, and partial LOAD or HASH_ABSORB data is dropped, so the core sends the whole command again. The hash state is cleared to an empty SHAKE128 message. The registers take their reset values and ``mc_error_fatal`` falls. While the domain is in reset ``host_in_ready``, ``host_out_valid`` and the ``mc_`` lines are low. In the first cycle after release ``host_in_ready`` is high and a command beat is accepted. The AXI slave keeps running, and its outputs change only at ``axi_clk`` edges. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low from the first ``axi_clk`` edge after the 3rd rising ``clk`` edge after ``rst_n`` falls (that is, from the 4th or the 5th edge) until the first ``axi_clk`` edge after the domain is released. An access accepted before then but not yet performed when the domain enters reset is answered with SLVERR and has no effect, so the master always gets its response. The first access after release is accepted at the second ``axi_clk`` edge after the domain is released.
+``rst_n`` alone resets the ``clk`` domain. The running command is abandoned, with its destination slot partly written, and partial LOAD or HASH_ABSORB data is dropped, so the core sends the whole command again. The hash state is cleared to an empty SHAKE128 message. The registers take their reset values and ``mc_error_fatal`` falls. While the domain is in reset ``host_in_ready``, ``host_out_valid`` and the ``mc_`` lines are low. In the first cycle after release ``host_in_ready`` is high and a command beat is accepted. The AXI slave keeps running, and its outputs change only at ``axi_clk`` edges. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low from the first ``axi_clk`` edge after the 3rd rising ``clk`` edge after ``rst_n`` falls (that is, from the 4th or the 5th edge) until the first ``axi_clk`` edge after the domain is released. An access accepted before then but not yet performed when the domain enters reset is answered with SLVERR and has no effect, so the master always gets its response. This includes a write of which only the address or only the data was taken before then and the rest after release. The first access after release is accepted at the second ``axi_clk`` edge after the domain is released.
 
 ``s_axi_aresetn`` alone resets the AXI slave. An access in progress is dropped without a response, as the master is reset with it. ``s_axi_bvalid``, ``s_axi_rvalid`` and the three ready outputs are low while the slave is in reset. The ``clk`` domain and its registers are not affected, and a write whose action has already reached the ``clk`` domain takes effect. The first access after release is accepted at the first ``axi_clk`` edge after release.
 
@@ -395,7 +401,7 @@ Where requests meet
    * - ``INJECT`` written in the cycle a once injection acts
      - The written value stands
    * - ``INJECT`` written while a command runs
-     - It acts from the next item or read of the selected unit
+     - It acts from the next item or read of the selected unit. An UNLOAD reads ahead of ``host_out``, so the beat that meets it can be any beat not yet offered
    * - Errors in several units in one cycle
      - One failure of the pass; the log takes the residue error of the lowest butterfly, else the parity error of the lowest bank
    * - ``pause`` set while a command runs
@@ -434,4 +440,4 @@ Revisions
 
 In revision 2, ``ERR_LOG`` bit 29 reads 0 and a lost error leaves no trace in the register. In revision 1, ``CTRL`` bit 1 also reads 0 and ignores writes, and every recovered error pulses ``mc_error_recovered``. Nothing else differs between the revisions.
 
-A write whose ``wstrb`` bits are all low changes no register in any revision. Earlier editions of this document also said that any write clears ``ERR_LOG`` whatever its strobes, but every release keeps the log on such a write, as the rule under Registers states. The ports, commands, other registers, resets, modes and the 16 scan chains are the same. The length of each chain differs between releases and is given in the integration notes.
+A write whose ``wstrb`` bits are all low changes no register in any revision. The ports, commands, other registers, resets, modes and the 16 scan chains are the same. The length of each chain differs between releases and is given in the integration notes.

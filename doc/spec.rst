@@ -558,7 +558,7 @@ The M6 straps over the bank row lie 3.24 um apart at least, so the through bus k
 Clock tree
 ----------
 
-The clock enters on the south edge. The tree is built with the M5 wire setting and LVT buffers, and the banks' clock pins are on the register tree, not on a separate tree. The tree is built without them, and then each bank's ``rclk`` and ``wclk`` get a BUFx8 of their own beside the macro, fed from the net that drives the nearest register leaf of that bank, so that a leaf does not carry 50 fF of macro pins and the bank keeps the leaf's arrival. Clock slew at every clock pin is at most 60 ps at TT, and the tree is built against that limit at SS. Port registers lie within 30 ps of their clock's mean arrival. The clock gate of ``axi_clk`` sits by the AXI slave at the root of its subtree, with ``axi_clk_en_q`` beside it, and the subtree is balanced with the ``clk`` tree because paths between the two clocks are timed as synchronous.
+The clock enters on the south edge. The tree is built with the M5 wire setting and LVT buffers, and the banks' clock pins are on the register tree, not on a separate tree. The tree is built without them, and then each bank's ``rclk`` and ``wclk`` get a BUFx8 of their own beside the macro, fed from the net that drives the nearest register leaf of that bank, so that a leaf does not carry 50 fF of macro pins and the bank keeps the leaf's arrival. Clock slew at every clock pin is at most 60 ps at TT, and the tree is built against that limit at SS. Port registers lie within 30 ps of their clock's mean arrival. The clock gate of ``axi_clk`` sits by the AXI slave at the root of its subtree, with ``axi_clk_en_q`` beside it. The ``axi_clk`` registers are clocked earlier than the ``clk`` registers, by the difference of mean arrivals given in the Cozad-NTT integration notes, Clocks, and paths between the two clocks are timed as synchronous with that skew.
 
 The banks' model is typical-only, so their 50 ps hold time applies at every corner and would cost hold buffers on their 8 x 144 = 1,152 input pins. The banks are therefore clocked early from the register tree by about their hold time, which the short paths from the result and address registers beside them can afford in setup.
 

@@ -271,22 +271,22 @@ The bench takes the following readings where the interface specification leaves 
    * - Write responses
      - A write acts no later than the edge at which its response is first offered, so a read accepted after it returns the new value
    * - Accesses caught by ``rst_n``
-     - Either answered OKAY with their effect or SLVERR without it, since the bench cannot see when an access is performed. A write whose address came before the window and whose data came after it is judged the same way
+     - Either answered OKAY with their effect or SLVERR without it, since the bench cannot see when an access is performed. A write whose address came before the window and whose data came after it is judged the same way, although the Cozad-NTT interface, Resets, allows only SLVERR without effect
    * - Uncorrectable error
      - A beat counts as already offered only if it was offered and not taken in the cycle before ``mc_error_fatal`` rose, and a LOAD takes no data beat after the one with the bad lane
    * - ``ERR_LOG`` pass field
      - Below the layer count for NTT and INTT and 0 or 1 for BMUL, since the bench does not know which pass an injection hits, and for an UNLOAD the number of its beats sent before it ended
    * - ``ERR_LOG`` unit field
-     - Not checked for illegal commands and LOAD lanes, for which the specification gives no value
+     - Not checked for illegal commands and LOAD lanes, although the Cozad-NTT interface, Registers, gives 0 for them
    * - ``src1`` of NTT and INTT
-     - An unused field, so only ``src0`` is checked to be unchanged
+     - Ignored as an unused field (Cozad-NTT interface, Command beat), so only ``src0`` is checked to be unchanged
    * - Banks read by an UNLOAD
      - A once parity injection fails the beat that holds the first word that the UNLOAD reads from its bank, or none if the UNLOAD reads nothing there and the injection stays armed. A beat holds two words, so at most two banks first fail at one beat. An every-access injection in a bank that a once injection did not find leaves the UNLOAD untouched
 
 Not covered
 -----------
 
-Errors in several units in one cycle cannot be made from the ports, since ``INJECT`` selects one butterfly or one bank, so the row of the table for that case is not exercised. Parity errors in stored words exist only through ``INJECT``, and the bench does not know which banks a command reads, so it accepts a parity error in the command or in the UNLOADs that follow it, and it unloads every slot where an UNLOAD alone must meet the injected bank. For the same reason it cannot force a beat to wait on ``host_out`` when ``mc_error_fatal`` rises. It holds ``host_out_ready`` low or random around every-access parity errors in several banks, which leaves such a beat whenever the design reads ahead. The ``aux`` slot after NTT, INTT and BMUL is undefined and not read. Cycle counts of the other commands are judged only against the limits of the interface specification, and squeeze beats are timed exactly only in the cases of the ready run listed above. Within those, only SHAKE128 block boundaries are timed, not SHAKE256 ones. A HASH_SQUEEZE that follows one which has already started a permutation, the read-ahead under random ``host_out_ready``, and a clearing write of ``pause`` while a command runs are checked only against the limits. The bench does not run scan shift or check ``scan_out``; the layout checks below do. The wrapping of the counters and the saturation of ``LAST_CYCLES`` are not reached.
+Errors in several units in one cycle cannot be made from the ports, since ``INJECT`` selects one butterfly or one bank, so the row of the table for that case is not exercised. The bench writes every slot before it reads it, so parity errors in stored words exist only through ``INJECT``. The bench does not know which banks a command reads, so it accepts a parity error in the command or in the UNLOADs that follow it, and it unloads every slot where an UNLOAD alone must meet the injected bank. For the same reason it cannot force a beat to wait on ``host_out`` when ``mc_error_fatal`` rises. It holds ``host_out_ready`` low or random around every-access parity errors in several banks, which leaves such a beat whenever the design reads ahead. The ``aux`` slot after NTT, INTT and BMUL is undefined and not read. Cycle counts of the other commands are judged only against the limits of the interface specification, and squeeze beats are timed exactly only in the cases of the ready run listed above. Within those, only SHAKE128 block boundaries are timed, not SHAKE256 ones. A HASH_SQUEEZE that follows one which has already started a permutation, the read-ahead under random ``host_out_ready``, and a clearing write of ``pause`` while a command runs are checked only against the limits. The bench does not run scan shift or check ``scan_out``; the layout checks below do. The wrapping of the counters and the saturation of ``LAST_CYCLES`` are not reached.
 
 Draws of other seeds on the revision 3 copy left survivors that the sign-off draw does not hold: with ``--seed 2``, ``lane_bad`` of ``host_range_check`` with ``u_seq.modulus_q`` stuck at 1, ``u_clk_rst.u_core_sync.reset_n`` inverted on the test-mode bypass, which no run enters, ``u_seq.kill_front`` stuck at 0 in ``stage2_live`` and the twiddle ROM's ``entry != 23'd0`` stuck at 1, and with ``--seed 3`` the saturation test of ``command_cycles_q`` stuck at 1. None of them has been answered with a test.
 
