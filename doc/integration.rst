@@ -213,19 +213,19 @@ The insertion delay is the mean arrival of the clock at the block's registers, c
      - Mean arrival, ``axi_clk`` registers (ps)
      - Model clock-tree path, min to max (ps)
    * - SS
-     - 271.8
-     - 208.3
-     - 144.6 to 303.5
+     - 272.2
+     - 208.9
+     - 144.7 to 303.5
    * - TT
-     - 198.3
-     - 142.6
+     - 198.5
+     - 142.9
      - 103.0 to 227.3
    * - FF
-     - 157.7
-     - 106.8
-     - 79.8 to 184.6
+     - 157.9
+     - 107.1
+     - 79.9 to 184.6
 
-Port registers lie within 30 ps of their clock's mean (16.8 ps at SS for ``clk`` and 5.1 ps for ``axi_clk``). At SS the mean arrival of ``axi_clk`` lies 63.5 ps before that of ``clk``. The figures are release 2.0's, from sign-off and the package of run e3 (release 1.1: 269.8 and 202.6 ps at SS, 141.8 to 310.2 ps, port registers within 22.1 ps).
+Port registers lie within 30 ps of their clock's mean (16.8 ps at SS for ``clk`` and 5.3 ps for ``axi_clk``). At SS the mean arrival of ``axi_clk`` lies 63.3 ps before that of ``clk``. The figures are release 2.1's, from sign-off and the package of run r16 (release 2.0, run e3: 271.8 and 208.3 ps at SS, 144.6 to 303.5 ps; release 1.1: 269.8 and 202.6 ps at SS, 141.8 to 310.2 ps, port registers within 22.1 ps).
 
 Port budgets
 ------------

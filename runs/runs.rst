@@ -386,3 +386,13 @@ One row per run that decided something. Slack figures are at the slow corner (SS
      - not run
      - not counted
      - 10,367 (global placement)
+   * - `r16 <r16-release-2.1-new-host.rst>`_ (clean clone of 1bc6600 on a new host, make signoff)
+     - 1bc6600
+     - make signoff: releases 2.0 and 2.1 SIGNOFF PASS, every database bit-identical to r15's, project checks passed on both, the 2.1 package passed handoff-check and the abstract pin check; 4 h 41 min
+     - +7.4 (SS, extracted)
+     - 0
+     - +3.7 (FF, extracted)
+     - 0
+     - 0
+     - 87,423
+     - 11,836

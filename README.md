@@ -4,7 +4,7 @@ Cozad-NTT is the lattice-polynomial and hash unit of a mainframe post-quantum co
 
 ![routed layout](runs/figures/routed.png)
 
-**State: releases 2.0 and 2.1 are signed off by one `make signoff` on a clean clone of commit ea8d1c2 (run r15); releases 1.1 and 1.0 stay signed off.** Release 2.1 is interface revision 3 (`ERR_LOG` bit 29 `overrun`, `ID` 0x435A4E03) made in metal and vias alone on the 2.0 layout with its spare cells: eight spares of groups 4 and 5 carry the new logic, one 2.0 inverter is left dead, the spare flop that holds `overrun` joins scan chain 6, and M1 to M7 and V1 to V6 change. Every cell of 2.0, fill included, keeps its master and place. Run e4's second attempt gave SIGNOFF PASS for the ECO in both modes at SS, TT and FF, with sign-off's `[frozen]` table against the 2.0 final database holding and 63 nets rerouted, and the project's checks passed on it (record e4). Its first attempt, the router's incremental routing over the whole database, stopped at a pin far from the change and failed sign-off. Run r13 rebuilt release 2.0 at commit 52d02ac on this machine, bit-identical to run r12 and signed off. Run r15, one `make signoff` on a clean clone of commit ea8d1c2 with an empty build folder, gave SIGNOFF PASS for 2.0 (30 checks) and for the 2.1 ECO (31 checks, the `[frozen]` table and the goals among them) with databases bit-identical to runs r13, e4 and r14, the project's checks passed on both, and the 2.1 package it built passed `make handoff-check` at SS, TT and FF, its self-test and the abstract pin check; it exited 0 after 4 hours 31 minutes (record r15). Run r14 had done the same, but its checkout moved from commit 7dbb22a to 484e07a while it ran. The outline is a core of 192.888 x 120.420 um in a die of 195.048 x 122.580 um (23,909 um2), the same in every release.
+**State: releases 2.0 and 2.1 are signed off by one `make signoff` on a clean clone of commit ea8d1c2 (run r15); releases 1.1 and 1.0 stay signed off.** Release 2.1 is interface revision 3 (`ERR_LOG` bit 29 `overrun`, `ID` 0x435A4E03) made in metal and vias alone on the 2.0 layout with its spare cells: eight spares of groups 4 and 5 carry the new logic, one 2.0 inverter is left dead, the spare flop that holds `overrun` joins scan chain 6, and M1 to M7 and V1 to V6 change. Every cell of 2.0, fill included, keeps its master and place. Run e4's second attempt gave SIGNOFF PASS for the ECO in both modes at SS, TT and FF, with sign-off's `[frozen]` table against the 2.0 final database holding and 63 nets rerouted, and the project's checks passed on it (record e4). Its first attempt, the router's incremental routing over the whole database, stopped at a pin far from the change and failed sign-off. Run r13 rebuilt release 2.0 at commit 52d02ac on this machine, bit-identical to run r12 and signed off. Run r15, one `make signoff` on a clean clone of commit ea8d1c2 with an empty build folder, gave SIGNOFF PASS for 2.0 (30 checks) and for the 2.1 ECO (31 checks, the `[frozen]` table and the goals among them) with databases bit-identical to runs r13, e4 and r14, the project's checks passed on both, and the 2.1 package it built passed `make handoff-check` at SS, TT and FF, its self-test and the abstract pin check; it exited 0 after 4 hours 31 minutes (record r15). Run r16 did it again on a new host from a clean clone of commit 1bc6600, which has the same flow, RTL, patches and scripts, with every database bit-identical to run r15's and SIGNOFF PASS for both releases, in 4 hours 41 minutes (record r16). Run r14 had done the same, but its checkout moved from commit 7dbb22a to 484e07a while it ran. The outline is a core of 192.888 x 120.420 um in a die of 195.048 x 122.580 um (23,909 um2), the same in every release.
 
 ## Targets and results
 
@@ -41,7 +41,7 @@ The table gives release 2.1 as signed off in run r15 (commit ea8d1c2, one `make 
 
 Against release 2.0 no main figure moves by more than 1 ps: setup at SS lost 0.003 ps and at TT 0.76 ps, hold is unchanged at every corner, and the clock tree, slew, power and IR drop are those of 2.0. The paths that the change adds have wide margins (record e4): hold at FF is +39.3 ps into `u_axi.r_data_q[29]`, +24.5 ps into the new scan flop's SI from `u_axi.command_cycles_q[27]` and +14.5 ps out of it into `u_axi.last_cycles_q[26]`, and `banks[7].u_bank.waddr_q[4]` keeps its +3.7 ps. Against release 1.1, release 2.0's setup at SS rose from +1.6 to +7.4 ps because the host range check is mapped on its own in synthesis, and hold at FF from +2.2 to +3.7 ps (record r12). `runs/signoff.csv` holds the sign-off figures of run r12 for 2.0 and of run e4 for 2.1, which run r15 gave again.
 
-The runs table is [runs/runs.rst](runs/runs.rst); the records are [runs/r15-release-2.1.rst](runs/r15-release-2.1.rst) and [runs/e4-metal-eco-2.1.rst](runs/e4-metal-eco-2.1.rst) for 2.1, [runs/e5-corner-stop.rst](runs/e5-corner-stop.rst) for the ECO scripts' corner loop, [runs/r13-release-2.0-rebuild.rst](runs/r13-release-2.0-rebuild.rst) and [runs/r12-release-2.0.rst](runs/r12-release-2.0.rst) for 2.0, and [runs/r9-release-1.1.rst](runs/r9-release-1.1.rst) for 1.1. The picture marks the used spares (yellow), the changed nets (red) and their rerouted neighbours (blue) on the 2.1 layout of run r15 (`make eco-picture`), the whole die and the changed region:
+The runs table is [runs/runs.rst](runs/runs.rst); the records are [runs/r16-release-2.1-new-host.rst](runs/r16-release-2.1-new-host.rst), [runs/r15-release-2.1.rst](runs/r15-release-2.1.rst) and [runs/e4-metal-eco-2.1.rst](runs/e4-metal-eco-2.1.rst) for 2.1, [runs/e5-corner-stop.rst](runs/e5-corner-stop.rst) for the ECO scripts' corner loop, [runs/r13-release-2.0-rebuild.rst](runs/r13-release-2.0-rebuild.rst) and [runs/r12-release-2.0.rst](runs/r12-release-2.0.rst) for 2.0, and [runs/r9-release-1.1.rst](runs/r9-release-1.1.rst) for 1.1. The picture marks the used spares (yellow), the changed nets (red) and their rerouted neighbours (blue) on the 2.1 layout of run r15 (`make eco-picture`), the whole die and the changed region:
 
 ![2.1 ECO](runs/figures/eco.png)
 
@@ -60,6 +60,7 @@ The second picture of release 2.0 marks the 60 spare groups on the final layout 
 - The ECO scripts' corner loop stopped early on a pass that patched nothing in run e5 (2 rounds and 3 passes in place of 5 and 2), and left one corner fault against a clock net with a non-default rule, which the pass does not patch (design review R4-4, passed). Two of the scripts' messages still call the layout before the change "the 1.0 layout", and the closing warning names the configured number of corner passes where the loop stopped earlier.
 - The ECO stage's routing rounds do not converge on their own: in runs e3 and r12 each round left one or two corner-spacing faults against a held net, and the corner pass cleared the last. Its hold repair swaps only buffers and inverters to RVT, and its timer read -754 ps in one session after such swaps until the parasitics were read again (record e3).
 - The unit benches leave the edge from which a write of `mask_recovered` takes effect to the top-level bench, and the engine bench injects only a residue error in one butterfly (`doc/verification.rst`).
+- The bench accepts OKAY with its effect for a write caught by `rst_n` with only its address or only its data taken, where the interface allows only SLVERR without effect, and it does not check the `ERR_LOG` unit field of illegal commands and LOAD lanes (`doc/verification.rst`).
 - There are no placement fences. A fence for each butterfly tripled the wire length and worsened setup (run p6a), and the scan chains have no lockup latches.
 - The figures that involve the banks (their setup, hold, power and the IR drop) rest on the typical-only model of the macro and are estimates.
 - One mutant survives the bench, in the fatal-state done path, which no input reaches. `doc/verification.rst` lists it with its reason.
@@ -70,8 +71,8 @@ The second picture of release 2.0 marks the 60 spare groups on the final layout 
 
 | Release | Commit | Command on a clean clone | Runs |
 |---|---|---|---|
-| 2.1 | ea8d1c2, or this commit: later commits change only documents, run records and the targets that CI runs | `make signoff` builds 2.0, makes the ECO on its final database, signs off both and builds the 2.1 package in `build/handoff` | r15 (whole command), r14, e4 (ECO) |
-| 2.0 | ea8d1c2, this commit, or dc9720f | the first part of `make signoff`; `make handoff-2.0` builds the 2.0 package in `build/handoff-2.0`, which passed `make handoff-check` and the abstract pin check on run r13's database | r12 (dc9720f), r13 (52d02ac), r15 (ea8d1c2) |
+| 2.1 | ea8d1c2, or this commit: later commits change only documents, run records and the targets that CI runs | `make signoff` builds 2.0, makes the ECO on its final database, signs off both and builds the 2.1 package in `build/handoff` | r16 and r15 (whole command), r14, e4 (ECO) |
+| 2.0 | ea8d1c2, this commit, or dc9720f | the first part of `make signoff`; `make handoff-2.0` builds the 2.0 package in `build/handoff-2.0`, which passed `make handoff-check` and the abstract pin check on run r13's database | r12 (dc9720f), r13 (52d02ac), r15 (ea8d1c2), r16 (1bc6600) |
 | 1.1 | b742a29 | `make signoff` builds 1.0, makes the revision 2 ECO and signs off both | r9 |
 | 1.0 | 3ccf305 | `make signoff`; `make handoff-1.0` on b742a29 for its package | r7, v1 |
 
@@ -128,7 +129,7 @@ The project needs the installed tools of the ASAP7 flow: Yosys with read_slang, 
 
     bash .ci/run
 
-It installs pytest and runs `make ci` on 8 threads. On the release 2.0 sources (`rtl/`, `tb/`) it runs the model tests and the bank-map proof, the vector check, the unit benches (the butterfly and Keccak latencies among them) and the self-test of the AXI bench, the four-state check and its self-test, and `signoff run signoff/cozad_ntt.toml --only lock,design,bench,mutants,coverage`. On the release 2.1 sources, which `make eco-src` makes by applying `eco/*.patch` to a copy, it runs the unit benches and the AXI bench's self-test (`make eco-unit`), the four-state check (`make eco-xcheck`) and `signoff run signoff/cozad_ntt_eco.toml --only lock,design,bench,mutants,coverage` (`make eco-bench-ci`), so a patch that no longer applies or a wrong revision 3 `ID` fails CI ([record ci1](runs/ci1-release-2.1-sources.rst)). It also runs the flow through global placement and the spare stage, with the checks of supplies, endpoints, constraints, floorplan, scan chains, layout targets and register sites, and `signoff run --early` on the globally placed database. In CI, global placement holds scan flops and clock gates at their synthesized size, which saves most of the stage's time, so `make signoff` places the design again. A clean clone of commit dc9bed3 passed it in 9 min 45 s with an empty HOME, at low priority beside run r16's placement.
+It installs pytest and runs `make ci` on 8 threads. On the release 2.0 sources (`rtl/`, `tb/`) it runs the model tests and the bank-map proof, the vector check, the unit benches (the butterfly and Keccak latencies among them) and the self-test of the AXI bench, the four-state check and its self-test, and `signoff run signoff/cozad_ntt.toml --only lock,design,bench,mutants,coverage`. On the release 2.1 sources, which `make eco-src` makes by applying `eco/*.patch` to a copy, it runs the unit benches and the AXI bench's self-test (`make eco-unit`), the four-state check (`make eco-xcheck`) and `signoff run signoff/cozad_ntt_eco.toml --only lock,design,bench,mutants,coverage` (`make eco-bench-ci`), so a patch that no longer applies or a wrong revision 3 `ID` fails CI ([record ci1](runs/ci1-release-2.1-sources.rst)). It also runs the flow through global placement and the spare stage, with the checks of supplies, endpoints, constraints, floorplan, scan chains, layout targets and register sites, and `signoff run --early` on the globally placed database. In CI, global placement holds scan flops and clock gates at their synthesized size, which saves most of the stage's time, so `make signoff` places the design again. A clean clone of commit f9677cd passed it in 9 min 12 s with an empty HOME, at low priority beside run r16's global route, and one of dc9bed3 in 9 min 45 s beside its placement.
 
 ## Sign-off and hand-off
 
